@@ -1,0 +1,115 @@
+Visaginas-FRX design review
+===========================
+
+The architecture was reviewed against the requirements before design work began. Each finding
+below was shown with a concrete failing case and was fixed in the Visaginas-FRX specification. The
+last column names the test or run that holds the fix. Tests are runs of the top-level testbench (``test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Single-fragment datagrams on uniform keys take all 32 pages by cycle 8. From then on a page
+       returns only when a fragment lands and leaves at one beat per cycle, so a 512-cycle window
+       accepts about 1.1 descriptors per cycle against a sustained target of four.
+     - high
+     - The specification bounds payload-carrying fragments by the ingress beat rate in steady
+       state. The sustained figure is measured with 32 open 512-byte datagrams in 8-byte
+       fragments, with payload still at one beat per cycle.
+     - ``test=workload``, sustained figure and the steady-state figure with full-size fragments
+   * - R2
+     - The first fragment of a 2,000-byte datagram at a 1,500-byte MTU touches three 512-byte
+       windows, but C3 offered one page and two pulls. A fragment at offset 255 with 16 bytes
+       ends past byte 2,048.
+     - high
+     - C3 takes up to four pages from the ranked free pages, sub-bank 0 first. One pull per
+       fragment carries the page map. A fragment ending past byte 2,048 is PAST_END. A merge joins at
+       most two lanes.
+     - ``test=windows``
+   * - R3
+     - Update A's write is captured on the edge that captures update D's read of the same entry.
+       In D's C3 the two forwarding registers hold only the two updates in between, so D takes
+       the old word and loses A's bytes and page.
+     - high
+     - Forwarding from the C3 result, C4 and C5 registers. The SRAM wrapper and its model return
+       the old word on a read and write of one row in one cycle.
+     - ``test=forwarding``
+   * - R4
+     - A pull of an aborted datagram is still queued at the parser when its page is given to a
+       new datagram. The late beats land in the new owner's page.
+     - high
+     - An outstanding-word count per page, lowered by landed notices. A released page rejoins the
+       free list only when drained, and allocation clears its written bits. The ECO never
+       reclaims a POSTED entry. The parser's pull engine and the DMA's egress port are reset with
+       ``rst_n``.
+     - ``test=page_reuse`` and ``test=core_reset``
+   * - R5
+     - The first fragment of a three-fragment datagram arrives twice, then the last. Received
+       bytes equal the total and stale bytes leave with an OK completion. A zero-length fragment
+       on a free entry completes an empty datagram.
+     - high
+     - One written bit per 8-byte word in the gather. Egress starts only when every word below
+       the total is written, and a beat on a written word is an overlap. Zero-length fragments
+       that are not last and fragments past the total are exceptions.
+     - ``test=coverage``
+   * - R6
+     - Nine 1,024-byte datagrams in one partition whose first fragments arrive first take all
+       eight pages. No second fragment gets a page, so nothing completes or frees a page.
+     - high
+     - C3 never stalls. A fragment short of pages is NO_PAGES and aborts its datagram. The sweep
+       aborts OPEN entries older than TIMEOUT on idle cycles.
+     - ``test=exhaustion``
+   * - R7
+     - Outlines were sized at 0.13 um2 a cell, but the levels are mostly registers. The west band
+       holds thousands of scan flops at 0.36 um2, and the context partition came to 65% against
+       54%.
+     - high
+     - Outlines derived from register counts, with the context partition at 68 x 125 um and the
+       die about 343 x 205 um, to be resized from the first synthesis.
+     - floorplan utilization report of the first placement, recorded under ``runs/``
+   * - R8
+     - At the west edge of ``u_context_0`` the crossbar and pull wires filled nearly every usable
+       M6 track before power vias, and M7 carries no east-west runs.
+     - medium
+     - The payload handle stays in the top, which issues the pulls. The taller row gives 1,464
+       usable M6 tracks.
+     - global-route congestion over the context row at the first top-level route (not yet run)
+   * - R9
+     - Four partitions, three channels and the west band came to 314 um on a 312-um die, with no
+       area for the ``egr_`` and ``cpl_`` port registers. Completions from ``u_context_0`` would
+       run about 390 um to the east pins with 277 ps available.
+     - medium
+     - An east band holds the east port registers, and the outline counts the channels.
+     - first top-level floorplan and placed timing of the ``cpl_`` and ``egr_`` outputs
+   * - R10
+     - The divider's phase register was cleared by the core reset, so during a core reset alone
+       ``axil_clk`` stopped, leaving an AXI4-Lite read unanswered, or passed every core edge.
+     - medium
+     - The phase register is cleared only while both synchronized resets are asserted. The event
+       counters count in the core domain.
+     - ``test=core_reset`` and ``test=axil_reset``
+   * - R11
+     - A 1,480-byte datagram with a 20-byte strip needs 24 row reads for 23 beats, so
+       back-to-back datagrams leave at 0.96 beats per cycle.
+     - medium
+     - Reads start at word floor(strip/8) through per-column addresses, the byte rotate shifts 0
+       to 7 bytes with a one-row carry, and consecutive datagrams overlap by one row.
+     - ``test=workload`` egress figure and ``test=strip``
+   * - R12
+     - Four input FIFO entries against a credit loop of about six cycles cap a port below one
+       request per cycle, so the peak of eight descriptors per cycle fails.
+     - high
+     - Eight entries per sub-bank FIFO (``REQ_CREDITS`` = 8).
+     - ``test=workload`` peak figure
+   * - R13
+     - Egress and completion lanes whose ready is registered on both sides of a boundary stall
+       unless buffering covers the loop, so egress falls below one beat per cycle.
+     - high
+     - Credit-based egress and completion lanes with four-entry buffers in the east band.
+     - ``test=backpressure`` and the ``test=workload`` egress figure

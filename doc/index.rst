@@ -1,0 +1,10 @@
+Visaginas-FRX
+=============
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   integration
+   design_review

@@ -1,0 +1,757 @@
+Visaginas-FRX specification
+===========================
+
+Visaginas-FRX is the fragment reassembly crossbar of the 400G DPU. The parser offers it up to eight
+96-bit fragment descriptors per cycle. For each descriptor the block finds the context of its
+datagram, pulls the fragment payload from the parser into its own page SRAM and, once every byte of
+the datagram is present, streams the datagram to the DMA block and posts a completion. The design
+is implemented in ASAP7 at 1.125 GHz (888.89 ps) at the SS corner, 0.63 V and 100 C.
+
+The behaviour at the ports and registers is specified in the Visaginas-FRX interface specification.
+This document describes how the block is built to meet it.
+
+Levels and instances
+--------------------
+
+The design is a top level that contains four copies of a context partition and one gather
+partition. Each partition is hardened on its own and placed in the top as an abstract.
+
+=================  =================  ==============================  ================  ======
+Level              Module             Instances                       Own cells (est.)  SRAMs
+=================  =================  ==============================  ================  ======
+Top                ``frx_top``        one                             16,000            none
+Context partition  ``frx_context``    ``u_context_0`` to ``_3``       18,000 each       4 each
+Gather partition   ``frx_gather``     ``u_gather``                    20,000            16
+=================  =================  ==============================  ================  ======
+
+The context partitions are numbered west to east. Every level uses the kit's 7.5-track cells,
+with SLVT cells at most 28% of its cells.
+
+The top hashes the descriptors, merges descriptors of one datagram that arrive together,
+arbitrates them through an 8x8 crossbar onto eight sub-bank ports (two per context partition),
+issues the pulls and holds the AXI4-Lite block. Each context partition keeps 256 contexts in two
+sub-banks, allocates pages and posts egress requests and completions. The gather writes the pulled
+payload into 16 KB of page SRAM and reads finished datagrams onto the egress stream. The signoff
+configurations are named after the modules, and the ECO revision is the variant ``eco`` of each.
+
+The cell counts are the estimates of the requirements. The register counts under Floorplan put the
+top's own count nearer 26,000, which the first synthesis will settle.
+
+Formats
+-------
+
+Every format below is a packed structure of the package ``frx_pkg``. The first field listed is
+the most significant. Widths are in bits.
+
+Descriptor
+~~~~~~~~~~
+
+A descriptor (``desc_t``, 96 bits) occupies one lane of ``desc_data``.
+
+==========  =========  =======================================================================
+Field       Bits       Meaning
+==========  =========  =======================================================================
+strip       [95:90]    leading bytes removed at egress, taken from the offset-0 fragment
+handle      [89:68]    parser buffer address of the payload, kept in the top
+more        [67]       more fragments follow (0 on the last fragment)
+length      [66:56]    fragment length in bytes
+offset      [55:48]    fragment offset in units of 8 bytes
+key         [47:0]     datagram identity as folded by the parser
+==========  =========  =======================================================================
+
+A fragment covers datagram bytes ``8*offset`` to ``8*offset + length - 1`` and datagram words
+``offset`` to ``offset + ceil(length/8) - 1`` (none when the length is zero). A word is 8 bytes.
+The fragment fields travel past the hash stage as ``frag_t`` (26 bits): strip [25:20], more [19],
+length [18:8] and offset [7:0].
+
+The hash is ``h = key_hash(key)``, the exclusive OR of the key's four low 10-bit slices and its top
+8 bits. The partition is ``h[1:0]``, the sub-bank ``h[2]`` and the entry ``h[9:3]``. The sub-bank
+port is ``2*partition + sub-bank``, and the tag of a context is ``{sub-bank, entry}`` (8 bits).
+
+Context
+~~~~~~~
+
+A context (``context_t``, 128 bits) is stored as two 64-bit halves in the two macros of its
+sub-bank. The low half holds the key and arrival time, the high half the rest.
+
+==========  =========  =======================================================================
+Field       Bits       Meaning
+==========  =========  =======================================================================
+spare       [127:113]  unused, written as zero
+strip       [112:107]  from the offset-0 fragment
+pages       [106:91]   page map, four slots
+total       [90:79]    datagram length in bytes, zero until the last fragment arrives
+received    [78:67]    payload bytes accepted so far
+state       [66:64]    FREE (0), OPEN (1) or POSTED (2)
+arrival     [63:48]    partition time base at allocation
+key         [47:0]     datagram key
+==========  =========  =======================================================================
+
+A page map (``page_map_t``, 16 bits) has one slot for each 512-byte window of the datagram. Slot
+``w`` is bits ``[4w+3:4w]``, with the valid bit at ``4w+3`` and the page number in ``[4w+2:4w]``.
+Window ``w`` holds datagram bytes ``512w`` to ``512w + 511``, so datagram word ``W`` lies in window
+``W[7:6]`` at word ``W[5:0]`` of its page. A datagram is at most 2,048 bytes and fits in four pages.
+
+Crossbar request and pull return
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A crossbar request (``req_t``, 108 bits) carries one or two fragments of one datagram to a sub-bank
+port. The sub-bank is implied by the port.
+
+==========  =========  =======================================================================
+Field       Bits       Meaning
+==========  =========  =======================================================================
+second      [107:82]   second fragment (``frag_t``), valid when merged is 1
+merged      [81]       the request carries two fragments
+first       [80:55]    first fragment, from the lower lane
+key         [54:7]     datagram key
+entry       [6:0]      entry within the sub-bank
+==========  =========  =======================================================================
+
+Each request processed by a sub-bank returns one pull return (``pull_ret_t``, 57 bits) to the top,
+in request order and without back-pressure.
+
+===============  =========  ===================================================================
+Field            Bits       Meaning
+===============  =========  ===================================================================
+pages            [56:41]    page map after this request
+second_length    [40:30]    second fragment length
+second_offset    [29:22]    second fragment offset
+second_discard   [21]       second fragment rejected
+merged           [20]       two fragments
+first_length     [19:9]     first fragment length
+first_offset     [8:1]      first fragment offset
+first_discard    [0]        first fragment rejected
+===============  =========  ===================================================================
+
+Pull and payload side information
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top joins each pull return to the handles kept for that port and issues one pull
+(``pull_t``, 60 bits) per fragment on ``pull_data``. The parser copies the partition, page map and
+offset into ``pay_tuser`` (``pay_user_t``, 26 bits) on every beat of the payload packet.
+
+==========  ============  ================  ===============================================
+Field       ``pull_t``    ``pay_user_t``    Meaning
+==========  ============  ================  ===============================================
+discard     [59]                            fragment rejected, no payload follows
+partition   [58:57]       [25:24]           owning context partition
+pages       [56:41]       [23:8]            page map after the request
+length      [40:30]                         fragment length in bytes
+offset      [29:22]       [7:0]             fragment offset in 8-byte units
+handle      [21:0]                          parser buffer address
+==========  ============  ================  ===============================================
+
+Egress request and landed notice
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A context partition sends an egress request (``egr_req_t``, 42 bits) to the gather when a datagram
+is complete. The gather returns one landed notice (``landed_t``, 15 bits) to the owning partition
+for every payload beat. A beat of 64 bytes covers at most eight words and can cross one page
+boundary, so the notice names two pages.
+
+=========  =======  ==========================================
+Field      Bits     Egress request
+=========  =======  ==========================================
+strip      [41:36]  bytes to drop at the start
+total      [35:24]  datagram length in bytes
+pages      [23:8]   page map
+tag        [7:0]    ``{sub-bank, entry}``
+=========  =======  ==========================================
+
+==============  =======  ==========================================
+Field           Bits     Landed notice
+==============  =======  ==========================================
+overlap         [14]     a word of the beat was already written
+second_count    [13:10]  words landed in the second page
+second_page     [9:7]    second page
+first_count     [6:3]    words landed in the first page
+first_page      [2:0]    first page
+==============  =======  ==========================================
+
+``egr_tuser`` is ``{partition[1:0], tag[7:0]}``.
+
+Completion
+~~~~~~~~~~
+
+A completion (``cpl_t``, 128 bits) is posted on the lane of its partition. The statuses and the
+fields that each carries are given in the interface specification.
+
+===============  =========  ===================================================================
+Field            Bits       Meaning
+===============  =========  ===================================================================
+reserved_high    [127:114]  zero
+strip            [113:108]  strip of the fragment or context
+more             [107]      fragment more bit
+length           [106:96]   fragment length
+offset           [95:88]    fragment offset
+total            [87:76]    context total
+received         [75:64]    context received bytes
+key              [63:16]    datagram key
+reserved_low     [15]       zero
+entry            [14:8]     entry
+subbank          [7]        sub-bank
+merged           [6]        the failing request carried two fragments
+occupant_older   [5]        the occupant's age exceeds TIMEOUT
+aborted          [4]        the context and its pages were released
+status           [3:0]      ``status_t``
+===============  =========  ===================================================================
+
+The status codes are OK (0), MISS_OCCUPIED (1), BAD_LENGTH (2), PAST_END (3), PAST_TOTAL (4),
+NO_PAGES (5), TIMEOUT (6), OVERLAP (7) and, in the ECO revision only, RECLAIMED (8).
+
+Pipeline
+--------
+
+Cycle 0 is the cycle in which a descriptor is accepted on ``desc_*``. Each stage does its work in
+the cycle given and registers its result at the end of it.
+
+=====  =====  ==============  ===================================================================
+Stage  Cycle  Level           Work
+=====  =====  ==============  ===================================================================
+T0     0      top, west band  lane register captures the descriptor at the pin
+T1     1      top             hash to partition, sub-bank and entry
+T2     2      top             28 pairwise key compares of the eight lanes
+T3     3      top             merge of up to two lanes of one key, request held in the lane
+T4     4      top             round-robin grant per port with credit check, 8:1 select, output register
+T5     5      top to context  one cycle of wire over the context row into the partition's input register
+C1     6      context         read address to both macros, entry compared with updates in C2 to C4
+C2     7      context         macro output (218 ps after the edge, typical view) registered
+C3     8      context         forwarding select, key compare, byte add, completion compare, page allocation
+C4     9      context         write to both macros, pull return, egress request or completion enqueue
+C5     10     context         written word held one more cycle for forwarding
+=====  =====  ==============  ===================================================================
+
+The input FIFO of a sub-bank has a bypass, so an idle sub-bank takes a request into C1 in the
+cycle after T5. The macros capture the write at the end of cycle 9, and a read from cycle 10 on
+returns the new word. A descriptor therefore reaches its context in 10 cycles without
+contention, two inside the requirement of 12.
+
+The pull path continues from C4 as follows.
+
+=====  =====================================================================================
+Cycle  Step
+=====  =====================================================================================
+9      pull return registered at the partition boundary
+10     one cycle of wire over the context row, captured in the west band
+11     joined to the handles at the head of the port's handle queue
+12     pull port register drives ``pull_valid`` and ``pull_data``
+=====  =====================================================================================
+
+The interface guarantees the pull by cycle 14. The two spare cycles allow the top to register the
+handle-queue read and the lane select if timing needs it.
+
+Crossbar and credits
+~~~~~~~~~~~~~~~~~~~~
+
+Each lane holds its request until it is granted, so the crossbar is input-queued with head-of-line
+blocking. Each sub-bank port grants round robin among the lanes that request it. A merge joins at
+most two lanes of one key into the request of the lower lane, and any further lane of that key
+waits for a later request.
+
+No ready signal crosses a partition boundary. A port is granted only when it holds a credit. A
+credit spent by a grant in cycle ``g`` comes back to the grant logic about six cycles later: one
+cycle to the partition's input register, one to leave the FIFO, one for the ``req_credit``
+register, one of wire back over the context row and one or two in the top's credit counter. With
+``n`` credits a port is granted at most ``n`` times in any six consecutive cycles. Four credits
+would cap a port at two thirds of a request per cycle and the peak at 5.3 descriptors per cycle,
+so each sub-bank has an input FIFO of eight entries and the top starts with ``REQ_CREDITS = 8``.
+The two extra entries cover cycles in which the FIFO head waits for the init walk, an internal
+operation or room in the completion queue.
+
+The top keeps the handles of each port in a queue of 16, pushed at grant (first fragment, then
+second) and popped when the pull return is joined to them. A port is granted only when its handle
+queue has room for two more. Keeping the handle in the top saves 44 wires per sub-bank over the
+context row.
+
+The completion lanes and the egress lane are also credit based. Their port registers in the east
+band sit behind buffers of ``CPL_CREDITS = 4`` entries per completion lane and
+``EGR_CREDITS = 4`` entries for egress, which cover the loop between the east band and the
+partitions with ``cpl_ready`` and ``egr_tready`` registered at the pins.
+
+Context loop and forwarding
+---------------------------
+
+C3 is the context loop. The forwarded merge, the byte-count add, the completion compare and the
+page allocation close in one cycle, so that updates to one entry can issue in consecutive cycles.
+
+An update to an entry can be followed by another update to the same entry at any spacing. The
+macros return the old word when a row is read and written in one cycle, so an update whose write
+has not reached the array when the later update's read is captured must be forwarded. If update A
+is in C1 in cycle ``t`` and update D of the same entry in C1 in cycle ``t + k``, D needs A's result
+from a register for ``k`` = 1, 2 or 3. In D's C3 cycle that result is held as follows.
+
+===  ==========================================  ===================================================
+k    Where A is in D's C3 cycle                   Register forwarded
+===  ==========================================  ===================================================
+1    C4                                           C3 result register
+2    C5                                           C4 register (the word written at the end of C4)
+3    one cycle after C5                           C5 register
+4    done (write captured before D's read)        none, D reads the new word
+===  ==========================================  ===================================================
+
+D's C1 compares its entry with the updates then in C2, C3 and C4 and records the matches. C3
+selects the youngest match, else the registered macro output. Every pipeline operation takes part
+in forwarding: descriptors, sweep reads, egress-done releases and overlap aborts.
+
+Page allocation
+---------------
+
+Each partition owns eight pages of 512 bytes, numbered 0 to 7, and keeps an 8-bit free vector. The
+free pages are ranked lowest first outside the loop. In C3 a hit takes one page for each window
+that the fragment (or the pair of fragments) touches and the page map lacks, up to four. Sub-bank 0
+takes the lowest ranked pages it needs and sub-bank 1 takes the next ones in the same cycle, so C3
+never stalls. A fragment that finds too few pages gets NO_PAGES. A page returned to the free list
+in the two cycles before an allocation may be missed by it. A miss on a FREE entry allocates the
+context, records the arrival time and takes pages the same way.
+
+When a page is allocated the partition pulses ``page_clear`` for it, and the gather clears that
+page's written bits and overlap flag. The clear crosses two registers and reaches the gather before
+any beat of a pull issued for the new owner can land, because such a pull leaves the top no
+earlier than cycle 12.
+
+Exceptions and aborts
+---------------------
+
+C3 never stalls and never retries. A descriptor that cannot be applied goes to the exception path,
+which writes the context unchanged or aborted, returns a discard pull and enqueues a completion
+with the exception status. The checks apply in this order and the first that fails decides:
+
+#. miss on an occupied entry (MISS_OCCUPIED, the occupant is kept)
+#. zero-length fragment that is not last, a last fragment whose end makes the total zero, or a
+   strip not below the total when the datagram completes (BAD_LENGTH)
+#. fragment ending past byte 2,048 (PAST_END)
+#. received bytes exceeding the total, or 2,048 while the total is unknown, a last fragment that
+   disagrees with a known total, or a fragment ending beyond a known total (PAST_TOTAL)
+#. too few free pages (NO_PAGES)
+
+Except for MISS_OCCUPIED, an exception aborts the datagram when its entry is OPEN. On a FREE entry
+the request opens nothing, and the completion shows ``aborted`` = 1 only when a context would have
+existed before the failure (the first fragment passed and the second or the strip check failed).
+An abort writes the entry FREE at once and posts a completion with ``aborted`` = 1. Each page of the aborted datagram returns to the free list once all payload pulled
+into it has landed. An entry in the POSTED state is never aborted by a descriptor, because its
+pages may already be leaving on egress. A failing fragment on a POSTED entry is rejected with
+``aborted`` = 0 and the datagram goes on.
+
+A merged request is accepted or rejected whole. The first fragment is checked against the context,
+the second against the context as the first would leave it. If either fails, neither is applied,
+both get discard pulls and one completion with ``merged`` = 1 describes the first fragment that
+failed. Whether the datagram is aborted is decided by the entry's state before the request.
+
+A miss on an occupied entry also reports in ``occupant_older`` whether the occupant's age exceeds
+TIMEOUT. This is the compare that the ECO uses.
+
+The sweep
+---------
+
+In the base revision a background sweep reads one entry in each idle read cycle of a sub-bank,
+walking the 128 entries in order. The read takes a pipeline slot like a descriptor. If the entry is
+OPEN and older than TIMEOUT, C3 aborts it with status TIMEOUT. The age is
+``(now - arrival) mod 2^16``, where ``now`` is the partition's 16-bit time base. All four time
+bases are reset together and advance on the same registered ``time_tick``, which the top pulses
+every PRESCALE + 1 core cycles, so no time bus crosses the die. The sweep never delays a
+descriptor, and because every abort releases pages, the page pool cannot stay dry while the
+sub-banks have idle cycles.
+
+After a core reset an init walk writes every entry FREE, one entry per cycle in each sub-bank,
+before the pipelines take requests. The input FIFO accepts requests during the walk.
+
+Page reuse and outstanding counts
+---------------------------------
+
+A page may still be the target of a pull when its datagram is aborted, because the parser can hold
+the payload indefinitely. Each partition therefore keeps an outstanding-word count for each of its
+pages. C4 raises the count by the words of the fragment that fall in that page, and the gather's
+landed notices lower it. ``page_drained`` is high while a page's count is zero. A released page
+rejoins the free list only when it is drained, so a late beat never lands in a page owned by a new
+datagram. An OPEN datagram accepts at most 2,048 bytes and every word pulled carries at least one
+byte, so a count never exceeds 2,048 and is 12 bits wide.
+
+A partition also keeps a page owner table (the tag of each page's datagram). An abort clears the
+owner of each of its pages, because the entry can be allocated again before those pages drain. An
+overlap in a landed notice looks up the owner and takes a pipeline slot as an overlap abort. If the owner is
+still OPEN in C3 it is aborted with status OVERLAP. If it is POSTED it is left to the gather, which
+finishes it with an overlap at egress.
+
+Internal operations (egress-done releases and overlap aborts) take a pipeline slot ahead of new
+requests. The completion queue holds ``CQ_DEPTH`` entries and takes up to three writes per cycle
+(one from each sub-bank and one from a release). A partition stops taking requests from its FIFOs
+while the queue lacks room for every operation already in its pipelines.
+
+Gather write path and written bits
+----------------------------------
+
+The page SRAM is sixteen macros in two groups of eight columns. Partitions 0 and 1 use group 0,
+partitions 2 and 3 group 1. Datagram word ``W`` of partition ``q`` in page ``p`` lies in column
+``W[2:0]`` of group ``q/2``, at row ``{q[0], p[2:0], W[5:3]}``.
+
+Beat ``k`` of a payload packet covers datagram words ``offset + 8k`` onward, at most eight
+consecutive words with a kept byte. The word rotate turns the beat by ``(offset + 8k) mod 8`` words
+so that each word meets its column, and each column gets its own row address because the eight
+words can straddle two rows and two pages. The gather keeps one written bit per word, 2,048 in all
+(four partitions, eight pages, 64 words), and one overlap flag per page. A word whose bit is
+already set is an overlap, which sets the page's flag and the notice's overlap bit. Each beat
+sends one landed notice to its partition.
+
+Egress and the byte rotate
+--------------------------
+
+When received bytes equal the total, C3 moves the entry to POSTED and C4 sends an egress request
+with the page map, total, strip and tag. The gather queues up to eight requests per partition and
+serves the partitions round robin. A partition never has more than eight datagrams POSTED (each
+holds a page), so the request lane needs no back-pressure.
+
+A request starts when every word below ``ceil(total/8)`` is written and each of its pages is
+drained. If an overlap flag of one of its pages is set by then, the request finishes at once with
+``egr_done_overlap`` and no beats. Otherwise the gather reads eight words per cycle through the
+per-column read addresses, starting at word ``floor(strip/8)``. The byte rotate shifts by
+``strip mod 8`` bytes and carries one row into the next beat. The last row of one datagram
+overlaps the first row of the next, so back-to-back datagrams leave at one beat per cycle with any
+strip (a 1,480-byte datagram with a 20-byte strip needs 23 reads for 23 beats).
+
+After the last row is read the gather sends ``egr_done`` with the tag. The partition releases the
+context and pages and posts an OK completion, or OVERLAP when the gather reports one.
+
+Throughput
+----------
+
+The descriptor path is built for eight descriptors per cycle at peak, when each cycle offers eight
+keys for eight different sub-banks. Every lane stage and every port then moves once per cycle, and
+eight credits cover the six-cycle credit loop. On keys spread uniformly over the sub-banks the
+input-queued crossbar saturates near 4.9 requests per cycle for eight ports, which meets the
+sustained target of four.
+
+The payload path carries one fragment per beat at best, so in steady state the rate of fragments
+that carry payload is bounded by the ingress beat rate of one per cycle. The descriptor path runs
+ahead of it only while pages and the parser's pull queues absorb the difference, until the 32
+pages are taken. With single-fragment datagrams on uniform keys the pages are taken by cycle 8,
+and from then on a page returns only when a datagram lands and leaves, so a 512-cycle window
+accepts about 1.1 descriptors per cycle. The sustained figure is therefore measured with 32 open
+512-byte datagrams in 8-byte fragments, so that pages do not limit it, while payload still returns
+at one beat per cycle. The testbench also prints the steady-state rate with full-size fragments
+as a plain figure.
+
+The workload run of the top-level testbench prints these figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 8 60
+
+   * - Figure
+     - Target
+     - Measured as
+   * - ``peak_descriptors_per_cycle``
+     - 8.0
+     - descriptors accepted per cycle over at least 32 cycles in which each cycle offers eight
+       descriptors for eight different sub-banks
+   * - ``sustained_descriptors_per_cycle``
+     - 4.0
+     - descriptors accepted per cycle over at least 512 cycles with all eight lanes offered every
+       cycle, keys of 32 open 512-byte datagrams spread uniformly in 8-byte fragments, pulls
+       always accepted and payload returned at one beat per cycle
+   * - ``ingress_beats_per_cycle``
+     - 1.0
+     - ``pay_*`` beats accepted per cycle over at least 1,024 cycles with a beat offered every cycle
+   * - ``egress_beats_per_cycle``
+     - 1.0
+     - ``egr_*`` beats sent per cycle over at least 1,024 cycles in which complete datagrams of
+       mixed lengths and non-zero strips are waiting and ``egr_tready`` is high
+
+Memories
+--------
+
+All 32 SRAMs are one macro, ``ram_1r1w_128x64``, with one read port (``rd_ce_in``,
+``rd_addr_in[6:0]``, ``rd_out[63:0]``) and one write port (``we_in``, ``wr_addr_in[6:0]``,
+``wd_in[63:0]``). The kit's ``fakeram7_128x64`` has a single address port and cannot read and write
+in one cycle, so a committed script generates this abstract at build time. It keeps the kit
+macro's footprint (16.72 x 21.6 um), its M1 to M4 obstructions, its pin pitch on the left edge and
+its timing (218 ps clock to output, 50 ps setup and hold). The abstract has a typical view only.
+Signoff derates it by 10%, and every figure that rests on it (macro timing, macro power, IR drop)
+is an estimate. It has no GDS and is a black box in DRC and LVS.
+
+The RTL reaches the macro only through the wrapper ``frx_ram_128x64``. Read data is valid in the
+cycle after the read enable. A read and a write of one row in one cycle return the old word, in
+the macro model and in the wrapper alike. Contents are not reset.
+
+=================  ===============================  =============================================
+Use                Macros                           Organisation
+=================  ===============================  =============================================
+Context sub-bank   2 per sub-bank, 16 in all        128 entries, low and high 64-bit halves
+Page SRAM          16 in the gather                 two groups of eight columns, one word per column and row
+=================  ===============================  =============================================
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 28 20
+
+   * - Clock
+     - Source
+     - Period
+     - Domain
+   * - ``clk``
+     - port, south edge
+     - 888.89 ps in ``func``, 10 ns in ``shift``
+     - core
+   * - ``axil_clk``
+     - output of the divider's clock gate
+     - 1777.78 ps
+     - AXI4-Lite block
+   * - ``axil_clk_out``
+     - output port, south edge
+     - 1777.78 ps
+     - AXI4-Lite master
+
+The divider ``frx_clock_divider`` is a clock gate enabled every second core cycle, so ``axil_clk``
+is synchronous to ``clk`` and shares its tree. Paths between the two clocks are timed as
+synchronous paths and there is no clock-domain crossing. The divider's test enable is
+``test_mode``, so in shift it passes ``clk`` unchanged. Clock gates are the kit's ICG behind
+``frx_clock_gate`` with the test enable on ``scan_en``, and they are used on register banks of 32
+bits or more that share one enable.
+
+Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF (0.77 V, 0 C), with 27 ps of setup
+and 8 ps of hold uncertainty and 5% OCV. The port budgets are given in the integration notes.
+
+================ =============================== =============================================
+Reset            Port                            Scope
+================ =============================== =============================================
+Core             ``rst_n``, active low           core logic of the top and all partitions
+AXI4-Lite        ``s_axil_aresetn``, active low  AXI4-Lite registers and interface
+================ =============================== =============================================
+
+Each reset is asynchronous at its pin and enters a two-stage synchronizer (``frx_reset_sync``).
+Beyond it every register is reset synchronously, because ASAP7 has no scan flop with an
+asynchronous reset. Both synchronizers are clocked by ``clk``, because ``axil_clk`` can be stopped
+while a reset is asserted. The synchronized core reset reaches each partition and the top's own
+core logic through one pipeline register per destination.
+
+The divider's phase register is cleared only while both synchronized resets are asserted, so
+``axil_clk`` runs through either reset alone. While both are asserted ``axil_clk`` has no edges.
+The AXI4-Lite block's reset is therefore held until the first ``axil_clk`` edge after the divider
+restarts, so that its registers see the reset on a clock edge.
+
+A core reset alone returns every core register to its reset value, drops every open datagram and
+cuts an egress packet short. The parser's pull engine and the DMA's egress port must be reset with
+``rst_n``. The AXI4-Lite block keeps working and the counters read zero. An AXI4-Lite reset alone
+returns the AXI4-Lite registers to their reset values while the core keeps running with them. No
+port accepts a transfer while the logic behind it is in reset.
+
+The modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` and ``scan_en`` are held at 1 by
+case analysis and ``clk`` is the 100 MHz scan clock. Scan is full. Every flop except the two stages
+of each reset synchronizer is on a chain, with at most 1,000 flops per chain. Chains stay within one
+level, and each level's chains run on its own ports.
+
+========================  ======  ==========================  ================
+Level                     Chains  Ports (``scan_in``)         Capacity
+========================  ======  ==========================  ================
+Top                       12      ``[11:0]``                  12,000 flops
+``u_context_0``           8       ``[19:12]``                 8,000 flops
+``u_context_1``           8       ``[27:20]``                 8,000 flops
+``u_context_2``           8       ``[35:28]``                 8,000 flops
+``u_context_3``           8       ``[43:36]``                 8,000 flops
+``u_gather``              10      ``[53:44]``                 10,000 flops
+========================  ======  ==========================  ================
+
+``scan_out`` has the same bit assignment. The 54 chains are counted in ``SCAN_CHAINS``.
+
+Floorplan
+---------
+
+Sizes
+~~~~~
+
+Most of the area is registers, so the outlines are sized from register counts as well as cell
+counts. A scan flop (``SDFHx1``) is 0.3645 um2 and other cells are taken as 0.07 um2 on average.
+Utilization counts macros with the cells, as the flow reports it. The register counts below are
+planning estimates from the formats and queue depths above, and the first synthesis replaces them.
+
+====================================================================  =============
+Context partition, one copy                                           Registers
+====================================================================  =============
+input registers and two 8-entry FIFOs of 108 bits                     1,946
+C1 to C5 pipelines of two sub-banks                                   1,860
+completion queue (``CQ_DEPTH`` = 16) and output register              2,177
+page counts, owner table, free list, time base, sweep, boundary       420
+Total                                                                 6,400
+====================================================================  =============
+
+====================================================================  =============
+Gather partition                                                      Registers
+====================================================================  =============
+payload input register                                                604
+word rotate, write data and 16 row addresses                          650
+written bits and overlap flags                                        2,080
+egress request queues (4 x 8 x 42) and pointers                       1,374
+read addresses, selected row, carry row and output register           1,724
+landed, done, clear and drained boundary registers                    248
+Total                                                                 6,700
+====================================================================  =============
+
+====================================================================  =============
+Top                                                                   Registers
+====================================================================  =============
+descriptor lanes T0 to T3 (eight lanes)                               3,764
+port output registers, credits, grant pointers                        928
+handle queues (8 x 16 x 22) and pointers                              2,896
+pull-return capture and pull port registers                           960
+payload port register                                                 604
+AXI4-Lite block, prescaler, divider, reset synchronizers              390
+West band total                                                       9,540
+egress buffer (4 x 587) and port register (588)                       2,936
+completion buffers (4 x 4 x 128) and port registers (4 x 129)         2,564
+East band total                                                       5,500
+====================================================================  =============
+
+The context partition holds about 6,400 registers (2,333 um2) and 11,600 other cells (812 um2),
+3,145 um2 in all. With its four macros (4 x 361.2 = 1,445 um2) it needs 4,590 um2, which at 54%
+is 8,500 um2. Its height is set by the M6 tracks that the top needs over the row (below), and
+125 um gives a width of 68 um. The two macros of a sub-bank stacked at a north corner take
+43.2 um of the height and 16.7 um of the width, which leaves the middle 35 um for the two
+pipelines and the merge stages.
+
+The gather holds about 6,700 registers (2,442 um2) and 13,300 other cells (931 um2), 3,373 um2 in
+all, and with its sixteen macros (5,778 um2) it needs 9,151 um2. Its width follows the context row
+at 302 um. At 47% it would be 64.5 um tall. It is made 66 um, two macro rows of 21.6 um and a
+22.8-um middle band for the column registers, which puts it at 46%.
+
+The context row is 4 x 68 + 3 x 10 = 302 um wide with 10-um channels. The gather lies under it
+across a 10-um channel. A west band of 33 um and an east band of 8 um complete the width, and
+2 um at the north and south edges complete the height.
+
+==================  =====================  ====================  ========================
+Region              Size (first estimate)  Cells and macros      Start utilization
+==================  =====================  ====================  ========================
+Die                 343 x 205 um           all                   1.67:1 aspect
+Context partition   68 x 125 um            4,590 um2             54%
+Gather partition    302 x 66 um            9,151 um2             46% (target 47%)
+West band           33 x 201 um            about 4,250 um2       64% (target about 50%)
+East band           8 x 201 um             about 2,040 um2       above 100%
+==================  =====================  ====================  ========================
+
+The partitions fit their targets, but by these counts the bands do not. If the first synthesis
+confirms the counts, the west band becomes 42 um (50%) and the east band 19 um (55%). The context
+partitions then take a 66 x 129-um outline (54%) to keep the aspect ratio, the gather becomes
+294 x 66 um (47%) and the die about 355 x 209 um (1.70:1). The same counts give the top about
+15,000 registers against a scan capacity of 12,000 in twelve chains, so the top's chain count is
+also settled by the first synthesis.
+
+Placement
+~~~~~~~~~
+
+The context partitions sit in a row along the north edge, ``u_context_0`` at the west. The gather
+runs along the south between the two bands, so payload enters its west end and egress leaves its
+east end. The west band holds the descriptor lanes, hash, merge, crossbar and pull issue in its
+north part and the payload port registers, the AXI4-Lite block, the clock divider and the reset
+synchronizers in its south part. The east band holds the ``egr_`` and ``cpl_`` port registers and
+their buffers. The AXI4-Lite pins are on the south edge under the west band.
+
+In each context partition the two macros of sub-bank 0 are stacked at the north-west corner and
+those of sub-bank 1 at the north-east corner, with their pins facing the centre. The partition's
+signal pins are on its south edge. In the gather the eight columns are placed west to east. Each
+column has its group 0 macro at the north edge and its group 1 macro at the south edge, with their
+pin edges on one gap that holds the column's write and read registers. The word rotate is at the
+west end, the byte rotate at the east end, and the 512-bit buses run over the macros on M5 and M6.
+
+Routing over the context row
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The context partitions route on M1 to M5 so that the top can cross them on M6 (horizontal) and M7
+(vertical). The crossbar outputs, the pull-return lanes and the completion lanes run east and west
+over the row on M6 and turn down to the partitions' pins on M7. M6 has a 64-nm pitch, so a 125-um
+row has 1,953 tracks, and 1,464 remain after the router's 25% adjustment.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 40 14
+
+   * - Cut
+     - Wires
+     - Total
+   * - west edge of ``u_context_0``, before its own lanes turn down
+     - 8 x 109 + 8 x 58 + 8 + 21
+     - 1,365
+   * - over ``u_context_0``, lanes of the three partitions beyond
+     - 6 x 109 + 6 x 58 + 6 + 21
+     - 1,029
+   * - west edge of ``u_context_1``, with the completion lane of ``u_context_0``
+     - 1,029 + 130
+     - 1,159
+   * - west edge of ``u_context_2``
+     - 4 x 109 + 4 x 58 + 4 + 21 + 2 x 130
+     - 953
+   * - west edge of ``u_context_3``
+     - 2 x 109 + 2 x 58 + 2 + 21 + 3 x 130
+     - 747
+
+A request lane is 109 wires, a pull-return lane 58 and a completion lane with its credit 130. The
+21 wires are the timeout, the time tick and the resets. Each partition's own lanes turn down at
+the west end of its south edge, so the full count at the west edge of ``u_context_0`` (93% of the
+tracks) holds only for the few microns before they turn. Beyond that the worst cut uses 1,159 of
+1,464 tracks (79%) before the power vias. The top reaches the partitions' grids through M6 and M7
+only where its straps cross them.
+
+Clock tree
+~~~~~~~~~~
+
+The clock enters at the middle of the south edge, crosses the gather on M7 and is split by the
+top's trunk to each partition's clock pin (the middle of its south or north edge) and to the top's
+own leaves. Insertion delay must be at most 595 ps to every flop and SRAM clock pin, and 714 ps
+through the divider, with skew within 100 ps. The top is given up to 280 ps to each partition's
+clock pin and each partition 250 to 300 ps inside, 580 ps at most in all. The partitions' own
+spread of 50 ps leaves 50 ps for the spread of the top's arrivals at the four clock pins. The
+top's own leaves are padded to the partitions' total. The divider adds up to 119 ps for the gate
+and the AXI4-Lite block's leaves.
+
+Power
+~~~~~
+
+The supplies are VDD and VSS. The top's mesh is on M8 and M9, fed at bump positions on a 40-um
+pitch, about 40 positions over the die. The context partitions bring their grid pins up to M5 and
+the gather up to M6.
+
+================  ================  =====================================  ====================
+Level             Signal layers     Pin layers                             IR drop share
+================  ================  =====================================  ====================
+``frx_context``   M1 to M5          M5, south edge                         1.0% (6.3 mV)
+``frx_gather``    M1 to M6          M4 and M6 west and east, M5 north      1.0% (6.3 mV)
+``frx_top``       M1 to M7          M4 and M6 west and east, M5 south      2.0% (12.6 mV)
+================  ================  =====================================  ====================
+
+The 3% limit (18.9 mV at 0.63 V) is shared because the drops of the levels add. Each macro is
+taken as 2.5 mW, 10 mW (15.9 mA) in a context partition and 40 mW (63.5 mA) in the gather. The
+logic's share comes from the activity of the workload run. IR drop figures are estimates because
+the macro power rests on the typical-only abstract.
+
+Configuration and status
+------------------------
+
+The AXI4-Lite block holds the control register (enable), the timeout, the time-base prescaler, and
+event counters for accepted descriptors, merged requests, exceptions, completions and pulls, with
+the page occupancy of each partition. The counters count in the core domain and are read from the
+AXI4-Lite block. The register map is in the interface specification.
+
+Size parameter
+--------------
+
+``CQ_DEPTH`` is the completion-queue depth of each context partition. It is planned at 16 and may
+be set from 8 to 24. Each entry is 128 registers (47 um2), so the range moves a context partition
+by about 1,000 registers either way. It is set once the first synthesis has been counted, to bring
+the context partition nearest 18,000 cells.
+
+ECO provision
+-------------
+
+The next stepping reclaims an entry whose occupant is older than TIMEOUT when a descriptor misses
+on it. It posts a RECLAIMED completion for the occupant (``aborted`` = 1, the occupant's context
+fields), releases its pages and installs the new descriptor. An occupant in the POSTED state is
+never reclaimed, because its data may already be leaving. The change is about 90 gates and three
+flops in C3 and only ``frx_context`` changes, by at most 150 cells added or moved.
+
+The base revision prepares for it. C3 already has the timeout value, the arrival-time compare and
+the entry state, and it already has the abort, page-release and completion-enqueue paths, which
+the sweep uses. The base placement keeps free sites within 10 um of each merge stage, and the
+clock leaves there keep room for three more flops. The floorplan, pins, power grid and clock tree
+stay frozen, and the new flops join existing clock leaves and scan chains. The ECO is a script on
+the routed database, proved equivalent to the changed RTL and signed off again.

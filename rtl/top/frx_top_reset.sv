@@ -1,0 +1,64 @@
+module frx_top_reset
+  import frx_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  s_axil_aresetn,
+  input  logic                  test_mode,
+
+  output logic                  axil_clk,
+  output logic                  core_rst_n,
+  output logic [PARTITIONS-1:0] context_rst_n,
+  output logic                  gather_rst_n,
+  output logic                  axil_rst_n
+);
+
+  logic core_sync_n;
+  logic axil_sync_n;
+  logic divider_clear;
+  logic divider_cleared;
+
+  frx_reset_sync u_core_sync (
+    .clk           (clk),
+    .async_reset_n (rst_n),
+    .sync_reset_n  (core_sync_n)
+  );
+
+  // on clk, since axil_clk stops while both resets are asserted
+  frx_reset_sync u_axil_sync (
+    .clk           (clk),
+    .async_reset_n (s_axil_aresetn),
+    .sync_reset_n  (axil_sync_n)
+  );
+
+  assign divider_clear = !core_sync_n && !axil_sync_n;
+
+  frx_clock_divider u_divider (
+    .clk         (clk),
+    .clear       (divider_clear),
+    .test_enable (test_mode),
+    .divided_clk (axil_clk)
+  );
+
+  // one register per destination
+  logic [PARTITIONS-1:0] context_reset_q;
+  logic                  gather_reset_q;
+  logic                  core_reset_q;
+
+  always_ff @(posedge clk) begin
+    context_reset_q <= {PARTITIONS{core_sync_n}};
+    gather_reset_q <= core_sync_n;
+    core_reset_q <= core_sync_n;
+  end
+
+  assign context_rst_n = context_reset_q;
+  assign gather_rst_n = gather_reset_q;
+  assign core_rst_n = core_reset_q;
+
+  // the first axil_clk edge after a divider clear comes two core cycles later, so the reset is held one cycle more to be seen there
+  always_ff @(posedge clk) begin
+    divider_cleared <= divider_clear;
+    axil_rst_n <= axil_sync_n && !divider_cleared;
+  end
+
+endmodule
