@@ -1,0 +1,69 @@
+{
+  "top": "frx_context",
+  "files": [
+    "rtl/common/frx_pkg.sv",
+    "rtl/common/frx_clock_divider.sv",
+    "rtl/common/frx_clock_gate.sv",
+    "rtl/common/frx_ram_128x64.sv",
+    "rtl/common/frx_reset_sync.sv",
+    "rtl/context/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.88889,
+      "target_ns": 0.88889
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "frx_tb",
+    "files": [
+      "rtl/gather/*.sv",
+      "rtl/top/frx_top_pkg.sv",
+      "rtl/top/frx_top.sv",
+      "rtl/top/frx_top_arbiter.sv",
+      "rtl/top/frx_top_axil.sv",
+      "rtl/top/frx_top_counters.sv",
+      "rtl/top/frx_top_credit_port.sv",
+      "rtl/top/frx_top_crossbar.sv",
+      "rtl/top/frx_top_lane.sv",
+      "rtl/top/frx_top_merge.sv",
+      "rtl/top/frx_top_payload_port.sv",
+      "rtl/top/frx_top_pull_issue.sv",
+      "rtl/top/frx_top_request_queue.sv",
+      "rtl/top/frx_top_reset.sv",
+      "tb/*.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "instance": "dut.u_context_0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": null,
+  "macros": [
+    "ram_1r1w_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/frx_context/config.mk",
+    "sdc": [
+      "constraints/frx_context_func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

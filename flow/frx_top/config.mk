@@ -1,0 +1,30 @@
+FRX_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+
+export DESIGN_NAME = frx_top
+export PLATFORM = asap7
+
+# sources
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(FRX_ROOT)/rtl/common/frx_pkg.sv \
+	$(filter-out %/frx_pkg.sv,$(sort $(wildcard $(FRX_ROOT)/rtl/common/*.sv))) \
+	$(FRX_ROOT)/rtl/top/frx_top_pkg.sv \
+	$(filter-out %/frx_top_pkg.sv,$(sort $(wildcard $(FRX_ROOT)/rtl/top/*.sv)))
+export SDC_FILE = $(FRX_ROOT)/constraints/frx_top_func.sdc
+
+# memories and the hardened partitions, taken at the slow corner
+export ADDITIONAL_LEFS = $(FRX_ROOT)/build/views/ram_1r1w_128x64.lef \
+	$(FRX_ROOT)/build/frx_context/frx_context.lef \
+	$(FRX_ROOT)/build/frx_gather/frx_gather.lef
+export ADDITIONAL_LIBS = $(FRX_ROOT)/build/views/ram_1r1w_128x64.lib \
+	$(FRX_ROOT)/build/frx_context/frx_context_slow.lib \
+	$(FRX_ROOT)/build/frx_gather/frx_gather_slow.lib
+export SYNTH_BLACKBOXES = frx_context frx_gather
+
+# synthesis
+# lvt is named first, so flops and clock buffers are lvt. slvt is left out because abc spread it over
+# 30% of the cells for no gain in slack, and the 28% cap on slvt belongs to timing repair.
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =

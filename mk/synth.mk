@@ -1,0 +1,41 @@
+SYNTH_CORES := 4
+
+# the platform resets DONT_USE_CELLS, so the list goes on the command line. DFFHQx4 is barred
+# because it has no scan twin.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+RAM_VIEW_FILES := build/views/ram_1r1w_128x64.lef build/views/ram_1r1w_128x64.lib
+COMMON_RTL := $(wildcard rtl/common/*.sv)
+yosys_netlist = build/$(1)/results/asap7/$(1)/base/1_2_yosys.v
+
+# the flow does not see a changed config.mk or sdc, so its synthesis results are cleared first
+define orfs_synth
+$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1) clean_synth
+$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1) \
+	NUM_CORES=$(SYNTH_CORES) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
+endef
+
+.PHONY: synth-frx_context synth-frx_gather synth-frx_top
+
+synth-frx_context: $(call yosys_netlist,frx_context)
+	cp $< build/frx_context/synth.v
+
+synth-frx_gather: $(call yosys_netlist,frx_gather)
+	cp $< build/frx_gather/synth.v
+
+synth-frx_top: $(call yosys_netlist,frx_top)
+	cp $< build/frx_top/synth.v
+
+$(call yosys_netlist,frx_context): flow/frx_context/config.mk constraints/frx_context_func.sdc $(RAM_VIEW_FILES) \
+	$(COMMON_RTL) $(wildcard rtl/context/*.sv)
+	$(call orfs_synth,frx_context)
+
+$(call yosys_netlist,frx_gather): flow/frx_gather/config.mk constraints/frx_gather_func.sdc $(RAM_VIEW_FILES) \
+	$(COMMON_RTL) $(wildcard rtl/gather/*.sv)
+	$(call orfs_synth,frx_gather)
+
+$(call yosys_netlist,frx_top): flow/frx_top/config.mk constraints/frx_top_func.sdc $(RAM_VIEW_FILES) \
+	$(COMMON_RTL) $(wildcard rtl/top/*.sv) \
+	build/frx_context/frx_context.lef build/frx_context/frx_context_slow.lib \
+	build/frx_gather/frx_gather.lef build/frx_gather/frx_gather_slow.lib
+	$(call orfs_synth,frx_top)

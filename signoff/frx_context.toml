@@ -1,0 +1,60 @@
+include = "signoff/frx_context.limits.toml"
+design = "designs/frx_context.json"
+
+[files]
+synth = "build/frx_context/synth.v"
+odb = "build/frx_context/final.odb"
+gds = "build/frx_context/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/frx_context_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/frx_context_shift.sdc"]
+
+[[macro]]
+name = "ram_1r1w_128x64"
+lef = "build/views/ram_1r1w_128x64.lef"
+lib = { typical = "build/views/ram_1r1w_128x64.lib" }
+model = ["macros/ram_1r1w_128x64/ram_1r1w_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in after placement, and the RTL only declares the chain ports"
+
+# reset, registered at the top beside the partition and fanned out to every register here
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.222]
+
+# test enable and chains, which the top does not register
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+
+# partition boundary, registered on both sides
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.667]
+output_ns = [0.0, 0.667]
+
+# every port in scan shift
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+# drive and load of every port in every mode
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
