@@ -8,7 +8,7 @@ package frx_pkg;
   localparam int PAGES = 8;
   localparam int WINDOWS = 4;
 
-  localparam int TOP_SCAN_CHAINS = 12;
+  localparam int TOP_SCAN_CHAINS = 24;
   localparam int CONTEXT_SCAN_CHAINS = 8;
   localparam int GATHER_SCAN_CHAINS = 10;
   localparam int SCAN_CHAINS = TOP_SCAN_CHAINS + PARTITIONS * CONTEXT_SCAN_CHAINS + GATHER_SCAN_CHAINS;

@@ -1,0 +1,61 @@
+# floorplan
+# context row on the north, u_context_0 at the west; gather on the south between the bands
+set partition_row u_context_*
+set south_partition u_gather
+set channel 10.0
+set core_margin 2.16
+set west_band_min 33.0
+set west_band_utilization 0.50
+set east_band_min 8.0
+set east_band_utilization 0.30
+# egress buffer and completion buffers, registered next to the east pins
+set east_band_cells {u_egress_port/* g_completion*u_completion_port/*}
+
+# macros
+set macro_groups {
+  {cells u_context_* corner nw direction east inset west_band_um gap 10.0 orient R0}
+  {cells u_gather corner sw direction east inset west_band_um gap 0 orient R0}
+}
+set macro_halo {1.08 1.08}
+set pin_keepout_masters {}
+set pin_keepout_width 0
+set pin_keepout_density 0
+
+# pins
+set clock_pin {clk bottom M5}
+set pin_groups {
+  {edge left span {0.02 0.98} pins {desc_* pay_* pull_*}}
+  {edge right span {0.02 0.98} pins {egr_* cpl_*}}
+  {edge bottom span {0.01 0.10} pins {s_axil_* axil_clk_out}}
+  {edge bottom span {0.30 0.70} pins {rst_n test_mode scan_*}}
+}
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical M5
+set pin_min_distance 0.048
+set pin_corner_avoidance 2.0
+
+# power grid
+# m8 and m9 mesh fed at bumps on a 40 um pitch; m6 and m7 only carry vias into the partitions
+set pdn_pin_layers M9
+set pdn_straps {
+  {M5 0.12 0.072 5.4 0.3}
+  {M8 1.6 18.4 40.0 10.0}
+  {M9 1.6 18.4 40.0 10.0}
+}
+set pdn_connects {
+  {M1 M2}
+  {M2 M5}
+  {M5 M8 0.078}
+  {M8 M9 0.114}
+}
+set pdn_macro_grids {
+  {name context masters frx_context halo {0 0 0 0} straps {} connects {{M5 M8 0.078}}}
+  {name gather masters frx_gather halo {0 0 0 0} straps {} connects {{M6 M9 0.114}}}
+}
+
+# placement
+set max_routing_layer M7
+set routing_adjustment 0.25
+set place_density 0.60
+set place_repair_timing 1
+set eco_merge_stages {}

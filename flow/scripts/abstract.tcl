@@ -1,0 +1,22 @@
+set input_db $::env(LEVEL_DIR)/3_place.odb
+if {$::env(VIEW) eq "lef"} {
+  set skip_sdc 1
+}
+source $::env(FLOW_DIR)/scripts/open.tcl
+
+if {$::env(VIEW) eq "lef"} {
+  # every layer the partition routes on is blocked whole, so the top keeps to the layers above
+  write_abstract_lef -bloat_occupied_layers $build/$level.lef
+} else {
+  # the clock port's driving cell would be counted into every arc of the model
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      if {[get_property $source is_port]} {
+        set_drive 0 [get_ports [get_full_name $source]]
+      }
+    }
+  }
+  set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
+  estimate_parasitics -placement
+  write_timing_model -library_name ${level}_$corner -cell_name $level $build/${level}_$corner.lib
+}

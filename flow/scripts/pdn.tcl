@@ -1,0 +1,60 @@
+set input_db $::env(LEVEL_DIR)/2_3_pins.odb
+set skip_sdc 1
+source $::env(FLOW_DIR)/scripts/open.tcl
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# standard cell rails and straps
+define_pdn_grid -name core -voltage_domains CORE -pins $pdn_pin_layers
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+foreach strap $pdn_straps {
+  lassign $strap layer width spacing pitch offset
+  add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+}
+foreach connect $pdn_connects {
+  lassign $connect lower upper cut_pitch
+  if {$cut_pitch eq ""} {
+    add_pdn_connect -grid core -layers [list $lower $upper]
+  } else {
+    add_pdn_connect -grid core -layers [list $lower $upper] -cut_pitch $cut_pitch
+  }
+}
+
+# macros: straps over them where needed, and vias to their rails or pins
+foreach grid $pdn_macro_grids {
+  set name [dict get $grid name]
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && [string match [dict get $grid masters] [$master getName]]} {
+      lappend masters [$master getName]
+    }
+  }
+  if {[llength $masters] == 0} {
+    error "no macro master matches [dict get $grid masters]"
+  }
+  define_pdn_grid -name $name -voltage_domains CORE -macro -cells [lsort -unique $masters] \
+    -halo [dict get $grid halo]
+  foreach strap [dict get $grid straps] {
+    lassign $strap layer width spacing pitch offset
+    add_pdn_stripe -grid $name -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+  }
+  foreach connect [dict get $grid connects] {
+    lassign $connect lower upper cut_pitch
+    if {$cut_pitch eq ""} {
+      add_pdn_connect -grid $name -layers [list $lower $upper]
+    } else {
+      add_pdn_connect -grid $name -layers [list $lower $upper] -cut_pitch $cut_pitch
+    }
+  }
+}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $::env(LEVEL_DIR)/2_4_pdn.odb
