@@ -13,6 +13,7 @@ module frx_context_loop
   input  logic [11:0]     first_end,
   input  logic [11:0]     second_end,
   input  logic [11:0]     length_sum,
+  input  logic [11:0]     request_end,
   input  logic [3:0]      first_windows,
   input  logic [3:0]      all_windows,
   input  logic            merged,
@@ -142,12 +143,20 @@ module frx_context_loop
   assign complete_known = sum_equals({1'b0, received}, {1'b0, length_sum}, {1'b0, total});
 
   // byte counts, total unknown before this request
-  logic first_over_open;
-  logic second_over_open;
-  logic complete_open;
+  logic [11:0] highest_end;
+  logic        end_over_open_total;
+  logic        first_over_open;
+  logic        second_over_open;
+  logic        complete_open;
 
-  assign first_over_open = (received > first_open_limit);
-  assign second_over_open = second_open_over || (received > second_open_limit) || second_open_conflict;
+  // the spare bits hold the highest fragment end. a fragment accepted before the last one can end beyond the
+  // total and leave a hole that the byte count does not show, so the request that sets the total fails instead.
+  assign highest_end = context_old.spare[11:0];
+  assign end_over_open_total = (highest_end > open_total);
+
+  assign first_over_open = (received > first_open_limit) || (!first_more && end_over_open_total);
+  assign second_over_open = second_open_over || (received > second_open_limit) || second_open_conflict
+                         || (first_more && !second_more && end_over_open_total);
   assign complete_open = open_target_valid && (received == open_target);
 
   assign first_past_total = total_known ? (first_over_known || first_conflict_known) : first_over_open;
@@ -248,6 +257,7 @@ module frx_context_loop
     context_grown.pages = map_grown;
     context_grown.strip = final_strip;
     context_grown.spare = '0;
+    context_grown.spare[11:0] = (highest_end > request_end) ? highest_end : request_end;
     if (state_free) begin
       context_grown.arrival = now;
     end

@@ -205,6 +205,7 @@ module frx_context_pipeline
   logic [12:0] first_start;
   logic [12:0] second_start;
   logic [12:0] second_limit;
+  logic [11:0] request_end;
   logic [11:0] open_total;
   logic        open_last;
   logic [12:0] open_target;
@@ -221,6 +222,7 @@ module frx_context_pipeline
   assign length_sum = {1'b0, s1_first.length} + {1'b0, s1_second.length};
   assign first_start = {2'b00, s1_first.offset, 3'b000};
   assign second_start = {2'b00, s1_second.offset, 3'b000};
+  assign request_end = (s1_merged && (second_end > first_end)) ? second_end : first_end;
 
   // an end less the pair's length is the other fragment's start less its own length, one adder each
   always_comb begin
@@ -279,6 +281,7 @@ module frx_context_pipeline
   logic [11:0] s2_first_end;
   logic [11:0] s2_second_end;
   logic [11:0] s2_length_sum;
+  logic [11:0] s2_request_end;
   logic [3:0]  s2_first_windows;
   logic [3:0]  s2_all_windows;
   logic        s2_first_bad_length;
@@ -325,6 +328,7 @@ module frx_context_pipeline
     s2_first_end <= first_end;
     s2_second_end <= second_end;
     s2_length_sum <= length_sum;
+    s2_request_end <= request_end;
     s2_first_windows <= touched_windows(s1_first, first_end);
     s2_all_windows <= touched_windows(s1_first, first_end) | (s1_merged ? touched_windows(s1_second, second_end) : 4'd0);
     s2_first_bad_length <= first_bad_length;
@@ -336,7 +340,8 @@ module frx_context_pipeline
     s2_first_open_limit <= s1_first.more ? (12'd2048 - {1'b0, s1_first.length}) : first_start[11:0];
     s2_second_open_over <= second_limit[12];
     s2_second_open_limit <= second_limit[11:0];
-    s2_second_open_conflict <= !s1_first.more && ((!s1_second.more && (second_end != first_end)) || (second_end > first_end));
+    s2_second_open_conflict <= (!s1_first.more && ((!s1_second.more && (second_end != first_end)) || (second_end > first_end)))
+                            || (s1_first.more && !s1_second.more && (first_end > second_end));
     s2_open_target_valid <= open_last && !open_target[12];
     s2_open_target <= open_target[11:0];
     s2_open_total <= open_total;
@@ -402,6 +407,7 @@ module frx_context_pipeline
     .first_end              (s2_first_end),
     .second_end             (s2_second_end),
     .length_sum             (s2_length_sum),
+    .request_end            (s2_request_end),
     .first_windows          (s2_first_windows),
     .all_windows            (s2_all_windows),
     .merged                 (s2_merged),
