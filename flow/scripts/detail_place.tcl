@@ -5,6 +5,7 @@ detailed_placement
 optimize_mirroring
 detailed_placement
 check_placement -verbose
+global_connect
 
 write_db $::env(LEVEL_DIR)/3_place.odb
 

@@ -36,6 +36,9 @@ repair_design
 if {$place_repair_timing} {
   repair_timing -setup -skip_last_gasp
 }
+# buffers from repair join the supplies
+global_connect
+
 report_design_area
 report_worst_slack -max
 report_tns
