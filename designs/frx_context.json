@@ -46,7 +46,18 @@
     "data": [],
     "instance": "dut.u_context_0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=windows",
+      "+test=forwarding",
+      "+test=reuse",
+      "+test=coverage",
+      "+test=exhaustion",
+      "+test=resets",
+      "+test=strips",
+      "+test=backpressure",
+      "+test=registers",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -45,14 +45,27 @@
   "bench": {
     "top": "frx_tb",
     "files": [
-      "tb/*.sv"
+      "tb/frx_model_pkg.sv",
+      "tb/frx_stimulus_pkg.sv",
+      "tb/frx_tb.sv"
     ],
     "inc": [
       "tb"
     ],
     "data": [],
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=windows",
+      "+test=forwarding",
+      "+test=reuse",
+      "+test=coverage",
+      "+test=exhaustion",
+      "+test=resets",
+      "+test=strips",
+      "+test=backpressure",
+      "+test=registers",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

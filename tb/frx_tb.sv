@@ -1,0 +1,1734 @@
+module frx_tb;
+
+  timeunit 1ps;
+  timeprecision 1ps;
+
+  import frx_pkg::*;
+  import frx_model_pkg::*;
+  import frx_stimulus_pkg::*;
+
+  localparam logic [7:0] ADDRESS_CONTROL = 8'h00;
+  localparam logic [7:0] ADDRESS_TIMEOUT = 8'h04;
+  localparam logic [7:0] ADDRESS_PRESCALE = 8'h08;
+  localparam logic [7:0] ADDRESS_ID = 8'h0C;
+  localparam logic [7:0] ADDRESS_ACCEPTED = 8'h10;
+  localparam logic [7:0] ADDRESS_MERGED = 8'h14;
+  localparam logic [7:0] ADDRESS_EXCEPTIONS = 8'h18;
+  localparam logic [7:0] ADDRESS_COMPLETIONS = 8'h1C;
+  localparam logic [7:0] ADDRESS_PULLS = 8'h20;
+  localparam logic [7:0] ADDRESS_OCCUPANCY = 8'h24;
+  localparam logic [31:0] ID_VALUE = 32'h4652_5801;
+  localparam logic [1:0] RESPONSE_OKAY = 2'b00;
+  localparam logic [1:0] RESPONSE_SLVERR = 2'b10;
+
+  // ports
+  logic           clk;
+  logic           rst_n;
+  logic           s_axil_aresetn;
+  logic           axil_clk_out;
+  logic           test_mode;
+  logic           scan_en;
+  logic [frx_pkg::SCAN_CHAINS-1:0] scan_in;
+  logic [frx_pkg::SCAN_CHAINS-1:0] scan_out;
+  logic [7:0]     desc_valid;
+  logic [7:0]     desc_ready;
+  logic [767:0]   desc_data;
+  logic           pay_tvalid;
+  logic           pay_tready;
+  logic [511:0]   pay_tdata;
+  logic [63:0]    pay_tkeep;
+  logic           pay_tlast;
+  logic [25:0]    pay_tuser;
+  logic [7:0]     pull_valid;
+  logic [7:0]     pull_ready;
+  logic [479:0]   pull_data;
+  logic           egr_tvalid;
+  logic           egr_tready;
+  logic [511:0]   egr_tdata;
+  logic [63:0]    egr_tkeep;
+  logic           egr_tlast;
+  logic [9:0]     egr_tuser;
+  logic [3:0]     cpl_valid;
+  logic [3:0]     cpl_ready;
+  logic [511:0]   cpl_data;
+  logic           s_axil_awvalid;
+  logic           s_axil_awready;
+  logic [7:0]     s_axil_awaddr;
+  logic           s_axil_wvalid;
+  logic           s_axil_wready;
+  logic [31:0]    s_axil_wdata;
+  logic [3:0]     s_axil_wstrb;
+  logic           s_axil_bvalid;
+  logic           s_axil_bready;
+  logic [1:0]     s_axil_bresp;
+  logic           s_axil_arvalid;
+  logic           s_axil_arready;
+  logic [7:0]     s_axil_araddr;
+  logic           s_axil_rvalid;
+  logic           s_axil_rready;
+  logic [31:0]    s_axil_rdata;
+  logic [1:0]     s_axil_rresp;
+
+  frx_top dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .s_axil_aresetn (s_axil_aresetn),
+    .axil_clk_out   (axil_clk_out),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .desc_valid     (desc_valid),
+    .desc_ready     (desc_ready),
+    .desc_data      (desc_data),
+    .pay_tvalid     (pay_tvalid),
+    .pay_tready     (pay_tready),
+    .pay_tdata      (pay_tdata),
+    .pay_tkeep      (pay_tkeep),
+    .pay_tlast      (pay_tlast),
+    .pay_tuser      (pay_tuser),
+    .pull_valid     (pull_valid),
+    .pull_ready     (pull_ready),
+    .pull_data      (pull_data),
+    .egr_tvalid     (egr_tvalid),
+    .egr_tready     (egr_tready),
+    .egr_tdata      (egr_tdata),
+    .egr_tkeep      (egr_tkeep),
+    .egr_tlast      (egr_tlast),
+    .egr_tuser      (egr_tuser),
+    .cpl_valid      (cpl_valid),
+    .cpl_ready      (cpl_ready),
+    .cpl_data       (cpl_data),
+    .s_axil_awvalid (s_axil_awvalid),
+    .s_axil_awready (s_axil_awready),
+    .s_axil_awaddr  (s_axil_awaddr),
+    .s_axil_wvalid  (s_axil_wvalid),
+    .s_axil_wready  (s_axil_wready),
+    .s_axil_wdata   (s_axil_wdata),
+    .s_axil_wstrb   (s_axil_wstrb),
+    .s_axil_bvalid  (s_axil_bvalid),
+    .s_axil_bready  (s_axil_bready),
+    .s_axil_bresp   (s_axil_bresp),
+    .s_axil_arvalid (s_axil_arvalid),
+    .s_axil_arready (s_axil_arready),
+    .s_axil_araddr  (s_axil_araddr),
+    .s_axil_rvalid  (s_axil_rvalid),
+    .s_axil_rready  (s_axil_rready),
+    .s_axil_rdata   (s_axil_rdata),
+    .s_axil_rresp   (s_axil_rresp)
+  );
+
+  frx_model       model;
+  frx_random      random;
+  string          test_name;
+  int             seed;
+  real            period_ns;
+  longint         cycle;
+  longint         watchdog_cycles;
+
+  // descriptor lanes
+  desc_t          lane_queue [LANES][$];
+  bit             lane_latency [LANES][$];
+  int             lane_offer_percent;
+  int             next_handle;
+
+  // parser payload
+  frx_descriptor  payload_queue [$];
+  frx_descriptor  payload_current;
+  int             payload_beat;
+  int             payload_percent;
+  bit             payload_shuffle;
+  logic [47:0]    payload_hold [$];
+
+  // output back-pressure
+  int             pull_ready_percent;
+  int             egr_ready_percent;
+  int             cpl_ready_percent;
+  bit             egr_hold;
+
+  // resets
+  bit             core_in_reset;
+  bit             core_release_next;
+  longint         core_reset_cycle;
+  bit             axil_in_reset;
+  longint         axil_cycle;
+  longint         axil_reset_cycle;
+  int             axil_edges_in_core_reset;
+
+  bit             axil_ready_high;
+  int             quiet_cycles;
+  bit             started;
+
+  // measurements
+  bit             measure_peak;
+  longint         peak_cycles;
+  longint         peak_accepted;
+  bit             measure_sustained;
+  longint         sustained_cycles;
+  longint         sustained_accepted;
+  bit             measure_ingress;
+  longint         ingress_cycles;
+  longint         ingress_beats;
+  bit             measure_egress;
+  longint         egress_cycles;
+  longint         egress_beats;
+  bit             measure_steady;
+  longint         steady_cycles;
+  longint         steady_accepted;
+  int             accepted_now;
+
+  // clock, in whole picoseconds
+  initial begin
+    int period_ps;
+    int high_ps;
+    period_ns = 0.88889;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    period_ps = int'(period_ns * 1000.0);
+    high_ps = period_ps / 2;
+    clk = 1'b0;
+    forever begin
+      #(period_ps - high_ps) clk = 1'b1;
+      #(high_ps) clk = 1'b0;
+    end
+  end
+
+  // engine: sample the handshakes of the edge, then drive the next cycle
+  always @(posedge clk) begin
+    bit taken [LANES];
+    bit pay_taken;
+    cycle++;
+    accepted_now = 0;
+    pay_taken = 0;
+    for (int i = 0; i < LANES; i++) taken[i] = 0;
+
+    if (started && cycle > watchdog_cycles) begin
+      $display("ERROR cycle %0d: watchdog expired in test %s", cycle, test_name);
+      $display("BENCH FAIL");
+      $finish(0);
+    end
+
+    // the reset takes the synchronizer, the pipeline register and the port register, so outputs drop on the third edge
+    if (core_in_reset) begin
+      if (cycle - core_reset_cycle >= 3) begin
+        if (desc_ready !== 8'h00) model.fail($sformatf("desc_ready %02h during core reset, %0d cycles after it was asserted", desc_ready, cycle - core_reset_cycle));
+        if (pay_tready !== 1'b0) model.fail("pay_tready high during core reset");
+        if (pull_valid !== 8'h00) model.fail($sformatf("pull_valid %02h during core reset", pull_valid));
+        if (egr_tvalid !== 1'b0) model.fail("egr_tvalid high during core reset");
+        if (cpl_valid !== 4'h0) model.fail($sformatf("cpl_valid %01h during core reset", cpl_valid));
+      end
+    end else if (started) begin
+      for (int i = 0; i < LANES; i++) begin
+        if (desc_valid[i] && desc_ready[i]) begin
+          desc_t taken_desc;
+          taken_desc = desc_data[96 * i +: 96];
+          void'(model.accept(i, taken_desc, cycle, lane_latency[i][0]));
+          void'(lane_queue[i].pop_front());
+          void'(lane_latency[i].pop_front());
+          taken[i] = 1;
+          accepted_now++;
+        end
+      end
+
+      for (int p = 0; p < PORTS; p++) begin
+        if (pull_valid[p] && pull_ready[p]) model.observe_pull(p, pull_t'(pull_data[60 * p +: 60]), cycle);
+      end
+
+      if (pay_tvalid && pay_tready) begin
+        pay_taken = 1;
+        model.beat_sent(payload_current, payload_beat, pay_tlast, cycle);
+        payload_beat++;
+        if (pay_tlast) payload_current = null;
+      end
+
+      if (egr_tvalid && egr_tready) model.egress_beat(egr_tdata, egr_tkeep, egr_tlast, egr_tuser, cycle);
+
+      for (int q = 0; q < PARTITIONS; q++) begin
+        if (cpl_valid[q] && cpl_ready[q]) model.observe_completion(q, cpl_t'(cpl_data[128 * q +: 128]), cycle);
+      end
+
+      model.tick(cycle);
+      begin
+        frx_descriptor ready;
+        ready = model.take_payload();
+        while (ready != null) begin
+          payload_queue.push_back(ready);
+          ready = model.take_payload();
+        end
+      end
+
+      // no unknown on a control output once out of reset
+      if ($isunknown({desc_ready, pay_tready, pull_valid, egr_tvalid, cpl_valid}))
+        model.fail("unknown value on a valid or ready output");
+      if (pull_valid != 0 && $isunknown(pull_data)) model.fail("unknown value on pull_data");
+      if (cpl_valid != 0 && $isunknown(cpl_data)) model.fail("unknown value on cpl_data");
+      if (egr_tvalid && $isunknown({egr_tlast, egr_tkeep, egr_tuser})) model.fail("unknown value on egress control");
+
+      if (pull_valid == 0 && !egr_tvalid && cpl_valid == 0 && desc_valid == 0 && !pay_tvalid) quiet_cycles++;
+      else quiet_cycles = 0;
+
+      measure();
+    end
+
+    drive(taken, pay_taken);
+  end
+
+  task automatic measure();
+    bit all_offered;
+    bit distinct;
+    bit [7:0] ports;
+    all_offered = desc_valid == 8'hFF;
+    ports = '0;
+    distinct = 1;
+    for (int i = 0; i < LANES; i++) begin
+      int port;
+      port = port_of(desc_data[96 * i +: 48]);
+      if (ports[port]) distinct = 0;
+      ports[port] = 1;
+    end
+    if (measure_peak && all_offered && distinct) begin
+      peak_cycles++;
+      peak_accepted += accepted_now;
+    end
+    if (measure_sustained && all_offered) begin
+      sustained_cycles++;
+      sustained_accepted += accepted_now;
+    end
+    if (measure_ingress && pay_tvalid) begin
+      ingress_cycles++;
+      if (pay_tready) ingress_beats++;
+    end
+    if (measure_egress && egr_tready && complete_waiting()) begin
+      egress_cycles++;
+      if (egr_tvalid) egress_beats++;
+    end
+    if (measure_steady) begin
+      steady_cycles++;
+      steady_accepted += accepted_now;
+    end
+  endtask
+
+  function automatic bit complete_waiting();
+    foreach (model.egress_expected[i]) begin
+      if (model.egress_expected[i].payload_pending == 0 && model.egress_expected[i].resolved_cycle + 32 <= cycle) return 1;
+    end
+    return 0;
+  endfunction
+
+  task automatic drive(bit taken [LANES], bit pay_taken);
+    logic [7:0] next_valid;
+    logic [767:0] next_data;
+    next_valid = '0;
+    next_data = desc_data;
+
+    for (int i = 0; i < LANES; i++) begin
+      bit holding;
+      holding = desc_valid[i] && !taken[i] && !core_in_reset;
+      if (core_in_reset && !core_release_next) begin
+        if (cycle - core_reset_cycle >= 2) begin
+          next_valid[i] = 1'b1;
+          next_data[96 * i +: 96] = {random.next(), random.next()};
+        end
+      end else if (lane_queue[i].size() > 0 && (holding || random.chance(lane_offer_percent))) begin
+        next_valid[i] = 1'b1;
+        next_data[96 * i +: 96] = lane_queue[i][0];
+      end
+    end
+    desc_valid <= next_valid;
+    desc_data <= next_data;
+
+    // payload, one packet at a time
+    if (core_in_reset) begin
+      pay_tvalid <= !core_release_next && cycle - core_reset_cycle >= 2;
+      pay_tlast <= 1'b1;
+      pay_tkeep <= '1;
+    end else begin
+      if (payload_current == null) begin
+        int pick;
+        pick = -1;
+        for (int k = 0; k < payload_queue.size(); k++) begin
+          bit held;
+          held = 0;
+          foreach (payload_hold[h]) if (payload_hold[h] == payload_queue[k].desc.key) held = 1;
+          if (!held) begin
+            pick = k;
+            if (!payload_shuffle || random.chance(50)) break;
+          end
+        end
+        if (pick >= 0) begin
+          payload_current = payload_queue[pick];
+          payload_queue.delete(pick);
+          payload_beat = 0;
+        end
+      end
+      if (payload_current != null && ((pay_tvalid && !pay_taken) || random.chance(payload_percent))) begin
+        logic [511:0] data;
+        logic [63:0] keep;
+        int start;
+        int length;
+        start = int'(payload_current.desc.offset) * 8 + 64 * payload_beat;
+        length = int'(payload_current.desc.length);
+        for (int j = 0; j < 64; j++) begin
+          if (64 * payload_beat + j < length) begin
+            keep[j] = 1'b1;
+            data[8 * j +: 8] = payload_byte(payload_current.desc.key, start + j);
+          end else begin
+            keep[j] = 1'b0;
+            data[8 * j +: 8] = 8'hA5;
+          end
+        end
+        pay_tvalid <= 1'b1;
+        pay_tdata <= data;
+        pay_tkeep <= keep;
+        pay_tlast <= 64 * (payload_beat + 1) >= length;
+        pay_tuser <= {payload_current.pull.partition, payload_current.pull.pages, payload_current.pull.offset};
+      end else begin
+        pay_tvalid <= 1'b0;
+      end
+    end
+
+    for (int p = 0; p < PORTS; p++) pull_ready[p] <= random.chance(pull_ready_percent);
+    egr_tready <= !egr_hold && random.chance(egr_ready_percent);
+    for (int q = 0; q < PARTITIONS; q++) cpl_ready[q] <= random.chance(cpl_ready_percent);
+  endtask
+
+  // AXI4-Lite reset and clock checks
+  always @(negedge axil_clk_out) begin
+    axil_cycle++;
+    if (core_in_reset) axil_edges_in_core_reset++;
+    if (axil_in_reset && axil_cycle - axil_reset_cycle >= 3) begin
+      if ({s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid} !== 5'b0)
+        model.fail($sformatf("AXI4-Lite handshake high during its reset (aw %0b w %0b ar %0b b %0b r %0b)",
+                             s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid));
+    end
+  end
+
+  // The master drives and samples on the falling edge of axil_clk_out, where every AXI4-Lite output is settled; a
+  // handshake seen there takes place on the next rising edge. Order 1 raises AW before W and order 2 W before AW,
+  // neither waiting for a ready.
+  task automatic axil_write(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobe, input int order,
+                            output logic [1:0] response);
+    bit address_done;
+    bit data_done;
+    bit address_fires;
+    bit data_fires;
+    int wait_count;
+    address_done = 0;
+    data_done = 0;
+    wait_count = 0;
+    @(negedge axil_clk_out);
+    s_axil_awaddr = address;
+    s_axil_wdata = data;
+    s_axil_wstrb = strobe;
+    s_axil_awvalid = order != 2;
+    s_axil_wvalid = order != 1;
+    while (!(address_done && data_done)) begin
+      address_fires = s_axil_awvalid && s_axil_awready;
+      data_fires = s_axil_wvalid && s_axil_wready;
+      @(negedge axil_clk_out);
+      wait_count++;
+      if (address_fires) begin
+        address_done = 1;
+        s_axil_awvalid = 1'b0;
+      end
+      if (data_fires) begin
+        data_done = 1;
+        s_axil_wvalid = 1'b0;
+      end
+      if (wait_count == 2 && order == 1 && !data_done) s_axil_wvalid = 1'b1;
+      if (wait_count == 2 && order == 2 && !address_done) s_axil_awvalid = 1'b1;
+      if (wait_count > 200) begin
+        model.fail($sformatf("AXI4-Lite write to %02h not accepted", address));
+        s_axil_awvalid = 1'b0;
+        s_axil_wvalid = 1'b0;
+        response = 2'b11;
+        return;
+      end
+    end
+    if (!axil_ready_high) begin
+      repeat (random.below(4)) @(negedge axil_clk_out);
+      s_axil_bready = 1'b1;
+    end
+    while (!(s_axil_bvalid && s_axil_bready) && wait_count < 400) begin
+      @(negedge axil_clk_out);
+      wait_count++;
+    end
+    if (!(s_axil_bvalid && s_axil_bready)) model.fail($sformatf("AXI4-Lite write to %02h got no response", address));
+    response = s_axil_bresp;
+    @(negedge axil_clk_out);
+    if (!axil_ready_high) s_axil_bready = 1'b0;
+  endtask
+
+  task automatic axil_read_now(input logic [7:0] address, output logic [31:0] data, output logic [1:0] response);
+    int wait_count;
+    wait_count = 0;
+    s_axil_araddr = address;
+    s_axil_arvalid = 1'b1;
+    while (!s_axil_arready && wait_count < 200) begin
+      @(negedge axil_clk_out);
+      wait_count++;
+    end
+    if (!s_axil_arready) model.fail($sformatf("AXI4-Lite read of %02h not accepted", address));
+    @(negedge axil_clk_out);
+    s_axil_arvalid = 1'b0;
+    if (!axil_ready_high) begin
+      repeat (random.below(4)) @(negedge axil_clk_out);
+      s_axil_rready = 1'b1;
+    end
+    while (!(s_axil_rvalid && s_axil_rready) && wait_count < 400) begin
+      @(negedge axil_clk_out);
+      wait_count++;
+    end
+    if (!(s_axil_rvalid && s_axil_rready)) model.fail($sformatf("AXI4-Lite read of %02h got no data", address));
+    data = s_axil_rdata;
+    response = s_axil_rresp;
+    @(negedge axil_clk_out);
+    if (!axil_ready_high) s_axil_rready = 1'b0;
+  endtask
+
+  task automatic axil_read(input logic [7:0] address, output logic [31:0] data, output logic [1:0] response);
+    @(negedge axil_clk_out);
+    axil_read_now(address, data, response);
+  endtask
+
+  task automatic check_read(logic [7:0] address, logic [31:0] want, logic [31:0] mask, logic [1:0] want_response);
+    logic [31:0] data;
+    logic [1:0] response;
+    axil_read(address, data, response);
+    if (response !== want_response) model.fail($sformatf("read %02h answered %02b, expected %02b", address, response, want_response));
+    if (want_response == RESPONSE_OKAY && ((data ^ want) & mask) != 0)
+      model.fail($sformatf("read %02h gave %08h, expected %08h under mask %08h", address, data, want, mask));
+  endtask
+
+  task automatic check_write(logic [7:0] address, logic [31:0] data, logic [3:0] strobe, int order, logic [1:0] want_response);
+    logic [1:0] response;
+    axil_write(address, data, strobe, order, response);
+    if (response !== want_response) model.fail($sformatf("write %02h answered %02b, expected %02b", address, response, want_response));
+  endtask
+
+  task automatic write_timing(int timeout_ticks, int prescale_value);
+    check_write(ADDRESS_TIMEOUT, 32'(timeout_ticks), 4'hF, 0, RESPONSE_OKAY);
+    check_write(ADDRESS_PRESCALE, 32'(prescale_value), 4'hF, 0, RESPONSE_OKAY);
+    model.set_timing(timeout_ticks, prescale_value);
+  endtask
+
+  // counters against the model, at rest
+  task automatic check_counters();
+    logic [31:0] data;
+    logic [1:0] response;
+    logic [31:0] occupancy;
+    check_read(ADDRESS_ACCEPTED, 32'(model.count_accepted), '1, RESPONSE_OKAY);
+    check_read(ADDRESS_PULLS, 32'(model.count_pulls), '1, RESPONSE_OKAY);
+    check_read(ADDRESS_COMPLETIONS, 32'(model.count_completions), '1, RESPONSE_OKAY);
+    check_read(ADDRESS_EXCEPTIONS, 32'(model.count_exceptions), '1, RESPONSE_OKAY);
+    axil_read(ADDRESS_MERGED, data, response);
+    if (longint'(data) < model.count_merged_known || longint'(data) > model.count_merged_possible)
+      model.fail($sformatf("MERGED reads %0d, the pulls allow %0d to %0d", data, model.count_merged_known, model.count_merged_possible));
+    occupancy = '0;
+    for (int q = 0; q < PARTITIONS; q++) occupancy[8 * q +: 4] = 4'(model.pages_held(q));
+    check_read(ADDRESS_OCCUPANCY, occupancy, 32'h0F0F_0F0F, RESPONSE_OKAY);
+  endtask
+
+  function automatic int send(int lane, logic [47:0] key, fragment_t f, bit latency_check);
+    desc_t desc;
+    desc.key = key;
+    desc.offset = f.offset;
+    desc.length = f.length;
+    desc.more = f.more;
+    desc.strip = f.strip;
+    desc.handle = 22'(next_handle);
+    next_handle++;
+    lane_queue[lane].push_back(desc);
+    lane_latency[lane].push_back(latency_check);
+    return int'(desc.handle);
+  endfunction
+
+  function automatic bit lanes_empty();
+    for (int i = 0; i < LANES; i++) if (lane_queue[i].size() > 0) return 0;
+    return 1;
+  endfunction
+
+  function automatic bit handle_done(int handle);
+    if (!model.descriptors.exists(handle)) return 0;
+    return model.descriptors[handle].processed;
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic settle(int limit, string label);
+    int waited;
+    waited = 0;
+    while (waited < limit) begin
+      @(posedge clk);
+      waited++;
+      if (lanes_empty() && payload_queue.size() == 0 && payload_current == null && quiet_cycles >= 24) begin
+        model.flush();
+        if (model.outstanding() == 0) return;
+      end
+    end
+    model.fail($sformatf("%s: block did not come to rest within %0d cycles", label, limit));
+    model.flush();
+    model.report_outstanding();
+  endtask
+
+  task automatic core_reset(int length);
+    @(negedge clk);
+    rst_n = 1'b0;
+    core_in_reset = 1;
+    core_release_next = 0;
+    core_reset_cycle = cycle;
+    axil_edges_in_core_reset = 0;
+    model.reset();
+    for (int i = 0; i < LANES; i++) begin
+      lane_queue[i].delete();
+      lane_latency[i].delete();
+    end
+    payload_queue.delete();
+    payload_current = null;
+    wait_cycles(length);
+    core_release_next = 1;
+    @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    core_in_reset = 0;
+    core_release_next = 0;
+    if (axil_edges_in_core_reset < length / 2 - 1)
+      model.fail($sformatf("axil_clk_out gave %0d edges in %0d core cycles of core reset", axil_edges_in_core_reset, length + 1));
+  endtask
+
+  task automatic finish_run();
+    settle(6000, "end of run");
+    model.flush();
+    model.report_outstanding();
+    $display("run %s: %0d cycles, %0d descriptors, %0d pulls, %0d completions (%0d ok, %0d timeouts), %0d egress packets, %0d errors",
+             test_name, cycle, model.count_accepted, model.count_pulls, model.count_completions, model.count_ok,
+             model.count_timeouts, model.count_egress_packets, model.errors);
+    for (int status = 0; status < 9; status++) begin
+      if (model.count_status[status] != 0) $display("  %s completions: %0d", status_name(status), model.count_status[status]);
+    end
+    if (model.errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish(0);
+  endtask
+
+  // random traffic with a scoreboard
+  task automatic run_random(int cycles, int max_active, int port_span, int entry_span, int error_percent,
+                            int abandon_percent, int collide_permille);
+    bit collide;
+    frx_plan active [$];
+    frx_plan abandoned [$];
+    int budget [PARTITIONS];
+    bit busy [PORTS][ENTRIES];
+    longint release_at [$];
+    int release_partition [$];
+    int release_pages [$];
+    for (int q = 0; q < PARTITIONS; q++) budget[q] = 0;
+    for (int p = 0; p < PORTS; p++) for (int e = 0; e < ENTRIES; e++) busy[p][e] = 0;
+
+    repeat (cycles) begin
+      @(posedge clk);
+
+      // retire plans whose datagram is gone
+      for (int i = active.size() - 1; i >= 0; i--) begin
+        frx_plan plan;
+        bit processed;
+        frx_datagram current;
+        plan = active[i];
+        if (plan.next < plan.fragments.size()) continue;
+        processed = 1;
+        foreach (plan.handles[h]) if (!handle_done(plan.handles[h])) processed = 0;
+        if (!processed) continue;
+        current = model.contexts[plan.port / 2][plan.port % 2][plan.entry];
+        if (plan.collider) begin
+          active.delete(i);
+          continue;
+        end
+        if (plan.abandoned) begin
+          if (current != null && current.key == plan.key) abandoned.push_back(plan);
+          else busy[plan.port][plan.entry] = 0;
+          active.delete(i);
+          continue;
+        end
+        if (current != null && current.key == plan.key) continue;
+        release_at.push_back(cycle + 128);
+        release_partition.push_back(plan.port / 2);
+        release_pages.push_back(plan.windows);
+        busy[plan.port][plan.entry] = 0;
+        active.delete(i);
+      end
+      while (release_at.size() > 0 && release_at[0] <= cycle) begin
+        budget[release_partition[0]] -= release_pages[0];
+        void'(release_at.pop_front());
+        void'(release_partition.pop_front());
+        void'(release_pages.pop_front());
+      end
+
+      // offers
+      for (int lane = 0; lane < LANES; lane++) begin
+        frx_plan plan;
+        if (lane_queue[lane].size() > 0 || !random.chance(lane_offer_percent)) continue;
+        collide = random.below(1000) < collide_permille;
+        plan = null;
+        if (active.size() > 0 && (active.size() >= max_active || random.chance(70))) begin
+          int pick;
+          pick = random.below(active.size());
+          for (int k = 0; k < active.size(); k++) begin
+            frx_plan candidate;
+            candidate = active[(pick + k) % active.size()];
+            if (candidate.next >= candidate.fragments.size()) continue;
+            if (gate_blocked(candidate)) continue;
+            plan = candidate;
+            break;
+          end
+        end
+        if (plan == null && active.size() < max_active) begin
+          plan = new_random_plan(busy, budget, port_span, entry_span, error_percent, abandon_percent);
+          if (plan == null && abandoned.size() > 0 && collide) begin
+            frx_plan victim;
+            victim = abandoned[random.below(abandoned.size())];
+            plan = new();
+            plan.collider = 1;
+            plan.port = victim.port;
+            plan.entry = victim.entry;
+            plan.key = make_key(victim.port, victim.entry, random.range(1, 32'h7FFF_FFFF));
+            plan.total = 0;
+            plan.windows = 0;
+            plan.fragments.push_back(fragment(0, 8 * random.range(1, 8), 1, random.below(64)));
+          end
+          if (plan != null) active.push_back(plan);
+        end
+        if (plan == null) continue;
+        plan.handles.push_back(send(lane, plan.key, plan.fragments[plan.next], 0));
+        plan.next++;
+
+        // a second fragment of the datagram beside it, for the merge stage
+        if (plan.next < plan.fragments.size() && !gate_blocked(plan) && random.chance(25)) begin
+          for (int other = lane + 1; other < LANES; other++) begin
+            if (lane_queue[other].size() == 0) begin
+              plan.handles.push_back(send(other, plan.key, plan.fragments[plan.next], 0));
+              plan.next++;
+              break;
+            end
+          end
+        end
+      end
+    end
+  endtask
+
+  // an error fragment goes first and alone, so that it meets a free entry
+  function automatic bit gate_blocked(frx_plan plan);
+    if (plan.gated && plan.next == 1) return !handle_done(plan.handles[0]);
+    return 0;
+  endfunction
+
+  function automatic frx_plan new_random_plan(ref bit busy [PORTS][ENTRIES], ref int budget [PARTITIONS], input int port_span,
+                                              input int entry_span, input int error_percent, input int abandon_percent);
+    frx_plan plan;
+    int port;
+    int entry;
+    int total;
+    int strip;
+    int pieces;
+    int size_class;
+    port = random.below(port_span);
+    entry = random.below(entry_span);
+    if (busy[port][entry]) return null;
+    size_class = random.below(10);
+    if (size_class < 5) total = random.range(1, 256);
+    else if (size_class < 8) total = random.range(257, 1024);
+    else total = random.range(1025, 2048);
+    strip = random.below(64);
+    if (strip >= total) strip = total - 1;
+    if (random.chance(20)) strip = 0;
+    plan = make_plan(random, port, entry, random.range(1, 32'h7FFF_FFFF), total, strip, random.range(1, 6), random.chance(60));
+    if (budget[port / 2] + plan.windows > PAGES) return null;
+    budget[port / 2] += plan.windows;
+    busy[port][entry] = 1;
+
+    if (random.chance(error_percent)) begin
+      fragment_t bad;
+      if (random.chance(50)) bad = fragment(8 * random.range(0, 100), 0, 1, random.below(64));
+      else bad = fragment(8 * random.range(200, 255), random.range(500, 1200), random.chance(50), random.below(64));
+      plan.fragments.push_front(bad);
+      plan.gated = 1;
+    end else if (plan.fragments.size() > 1 && random.chance(abandon_percent)) begin
+      for (int i = 0; i < plan.fragments.size(); i++) begin
+        if (plan.fragments[i].more) begin
+          plan.fragments.delete(i);
+          break;
+        end
+      end
+      plan.abandoned = 1;
+    end
+    return plan;
+  endfunction
+
+  task automatic push_plan(frx_plan plan, int lane, bit spread, bit latency_check);
+    foreach (plan.fragments[i]) begin
+      int target;
+      target = spread ? random.below(LANES) : lane;
+      plan.handles.push_back(send(target, plan.key, plan.fragments[i], latency_check));
+    end
+  endtask
+
+  function automatic frx_plan plan_of(int port, int entry, int salt, int total, int strip);
+    frx_plan plan;
+    plan = new();
+    plan.port = port;
+    plan.entry = entry;
+    plan.key = make_key(port, entry, salt);
+    plan.total = total;
+    plan.strip = strip;
+    plan.windows = windows_of(total);
+    return plan;
+  endfunction
+
+  task automatic wait_handle(int handle, int limit);
+    int waited;
+    waited = 0;
+    while (!handle_done(handle) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!handle_done(handle)) model.fail($sformatf("handle %0d was not pulled within %0d cycles", handle, limit));
+  endtask
+
+  // one fragment alone into a block at rest
+  task automatic single(int lane, frx_plan plan, fragment_t f);
+    plan.handles.push_back(send(lane, plan.key, f, 1));
+    settle(3000, $sformatf("key %012h offset %0d", plan.key, f.offset));
+  endtask
+
+  task automatic expect_status_count(int status, longint prior, int more, string label);
+    if (model.count_status[status] != prior + more)
+      model.fail($sformatf("%s: %0d %s completions, expected %0d", label, model.count_status[status] - prior, status_name(status), more));
+  endtask
+
+  task automatic expect_merged(logic [31:0] prior, int more, string label);
+    logic [31:0] data;
+    logic [1:0] response;
+    axil_read(ADDRESS_MERGED, data, response);
+    if (data != prior + 32'(more)) model.fail($sformatf("%s: MERGED rose by %0d, expected %0d", label, data - prior, more));
+  endtask
+
+  task automatic read_value(logic [7:0] address, output logic [31:0] data);
+    logic [1:0] response;
+    axil_read(address, data, response);
+  endtask
+
+  task automatic print_figure(string name, longint amount, longint cycles, real target, longint least_cycles);
+    real value;
+    value = cycles > 0 ? real'(amount) / real'(cycles) : 0.0;
+    $display("FIGURE %s %0.3f", name, value);
+    $display("measured %s over %0d cycles (%0d events)", name, cycles, amount);
+    if (cycles < least_cycles) model.fail($sformatf("%s measured over %0d cycles, fewer than %0d", name, cycles, least_cycles));
+    if (target > 0.0 && value < target) model.fail($sformatf("%s is %0.3f, below its target %0.1f", name, value, target));
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "workload": test_workload();
+      "windows": test_windows();
+      "forwarding": test_forwarding();
+      "reuse": test_reuse();
+      "coverage": test_coverage();
+      "exhaustion": test_exhaustion();
+      "resets": test_resets();
+      "strips": test_strips();
+      "backpressure": test_backpressure();
+      "registers": test_registers();
+      "random": test_random();
+      default: begin
+        model.fail($sformatf("unknown test %s", test_name));
+      end
+    endcase
+  endtask
+
+  // throughput figures and power activity
+  task automatic test_workload();
+    watchdog_cycles = 40000;
+    wait_cycles(300);
+    phase_peak();
+    phase_sustained();
+    phase_egress();
+    phase_steady();
+    settle(6000, "workload");
+    check_counters();
+    print_figure("peak_descriptors_per_cycle", peak_accepted, peak_cycles, 8.0, 32);
+    print_figure("sustained_descriptors_per_cycle", sustained_accepted, sustained_cycles, 4.0, 512);
+    print_figure("ingress_beats_per_cycle", ingress_beats, ingress_cycles, 1.0, 1024);
+    print_figure("egress_beats_per_cycle", egress_beats, egress_cycles, 1.0, 1024);
+    print_figure("steady_descriptors_per_cycle", steady_accepted, steady_cycles, 0.0, 512);
+    $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  // eight datagrams, one per sub-bank port, and each lane steps through the ports
+  task automatic phase_peak();
+    frx_plan plans [PORTS];
+    for (int port = 0; port < PORTS; port++) begin
+      plans[port] = plan_of(port, 10 + port, 100 + port, 512, port + 1);
+      for (int k = 0; k < 64; k++) plans[port].fragments.push_back(fragment(8 * k, 8, k != 63, k == 0 ? port + 1 : 0));
+    end
+    for (int k = 0; k < 64; k++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        int port;
+        port = (lane + k) % PORTS;
+        void'(send(lane, plans[port].key, plans[port].fragments[k], 0));
+      end
+    end
+    measure_peak = 1;
+    while (!lanes_empty()) @(posedge clk);
+    measure_peak = 0;
+    settle(4000, "peak");
+  endtask
+
+  // 32 open 512-byte datagrams in 8-byte fragments, all lanes busy
+  task automatic phase_sustained();
+    for (int generation = 0; generation < 3 && sustained_cycles < 512; generation++) begin
+      frx_plan plans [$];
+      logic [47:0] keys [$];
+      fragment_t fragments [$];
+      int position;
+      for (int port = 0; port < PORTS; port++) begin
+        for (int j = 0; j < 4; j++) begin
+          frx_plan plan;
+          plan = plan_of(port, 20 + 8 * generation + j, 1000 * generation + 10 * port + j, 512, random.range(1, 63));
+          for (int k = 0; k < 64; k++) plan.fragments.push_back(fragment(8 * k, 8, k != 63, k == 0 ? plan.strip : random.below(64)));
+          plans.push_back(plan);
+        end
+      end
+      for (int round = 0; round < 64; round++) begin
+        int order [32];
+        for (int i = 0; i < 32; i++) order[i] = i;
+        for (int i = 31; i > 0; i--) begin
+          int j;
+          int swap;
+          j = random.below(i + 1);
+          swap = order[i];
+          order[i] = order[j];
+          order[j] = swap;
+        end
+        for (int i = 0; i < 32; i++) begin
+          keys.push_back(plans[order[i]].key);
+          fragments.push_back(plans[order[i]].fragments[round]);
+        end
+      end
+      position = 0;
+      foreach (keys[i]) begin
+        void'(send(position % LANES, keys[i], fragments[i], 0));
+        position++;
+      end
+      measure_sustained = 1;
+      measure_ingress = 1;
+      @(posedge clk);
+      @(posedge clk);
+      while (desc_valid == 8'hFF) @(posedge clk);
+      measure_sustained = 0;
+      while (!lanes_empty()) @(posedge clk);
+      settle(8000, "sustained");
+      measure_ingress = 0;
+    end
+  endtask
+
+  // complete datagrams of mixed lengths and strips wait while egr_tready is high
+  task automatic phase_egress();
+    frx_plan active [$];
+    int budget [PARTITIONS];
+    bit busy [PORTS][ENTRIES];
+    int spent;
+    bit filled;
+    for (int q = 0; q < PARTITIONS; q++) budget[q] = 0;
+    for (int p = 0; p < PORTS; p++) for (int e = 0; e < ENTRIES; e++) busy[p][e] = 0;
+    egr_hold = 1;
+    filled = 0;
+    spent = 0;
+    while (spent < 6000 && egress_cycles < 1100) begin
+      @(posedge clk);
+      spent++;
+
+      for (int i = active.size() - 1; i >= 0; i--) begin
+        frx_plan plan;
+        frx_descriptor d;
+        if (!handle_done(active[i].handles[0])) continue;
+        plan = active[i];
+        d = model.descriptors[plan.handles[0]];
+        if (d.datagram != null && d.datagram.state != DATAGRAM_DONE && d.datagram.state != DATAGRAM_DEAD) continue;
+        budget[plan.port / 2] -= plan.windows;
+        busy[plan.port][plan.entry] = 0;
+        active.delete(i);
+      end
+
+      for (int lane = 0; lane < LANES; lane++) begin
+        frx_plan plan;
+        int port;
+        int entry;
+        int total;
+        int strip;
+        if (lane_queue[lane].size() > 0) continue;
+        port = random.below(PORTS);
+        entry = 40 + random.below(40);
+        if (busy[port][entry]) continue;
+        strip = random.range(1, 63);
+        total = 64 * random.range(8, 31) + random.range(0, 63);
+        if (total % 64 != 0 && total % 64 <= strip) total = total - total % 64;
+        if (budget[port / 2] + windows_of(total) > PAGES) continue;
+        plan = plan_of(port, entry, random.range(1, 32'h7FFF_FFFF), total, strip);
+        plan.fragments.push_back(fragment(0, total, 0, strip));
+        plan.handles.push_back(send(lane, plan.key, plan.fragments[0], 0));
+        budget[port / 2] += plan.windows;
+        busy[port][entry] = 1;
+        active.push_back(plan);
+      end
+
+      // let the pool fill prior the egress opens
+      if (!filled && spent > 600) begin
+        filled = 1;
+        egr_hold = 0;
+        measure_egress = 1;
+      end
+    end
+    measure_egress = 0;
+    egr_hold = 0;
+    while (!lanes_empty()) @(posedge clk);
+    settle(6000, "egress");
+  endtask
+
+  // single 64-byte datagrams, as fast as pages come back
+  task automatic phase_steady();
+    frx_plan active [$];
+    int budget [PARTITIONS];
+    bit busy [PORTS][ENTRIES];
+    for (int q = 0; q < PARTITIONS; q++) budget[q] = 0;
+    for (int p = 0; p < PORTS; p++) for (int e = 0; e < ENTRIES; e++) busy[p][e] = 0;
+    for (int spent = 0; spent < 128 + 520; spent++) begin
+      @(posedge clk);
+      if (spent == 128) measure_steady = 1;
+      for (int i = active.size() - 1; i >= 0; i--) begin
+        frx_plan plan;
+        frx_descriptor d;
+        if (!handle_done(active[i].handles[0])) continue;
+        plan = active[i];
+        d = model.descriptors[plan.handles[0]];
+        if (d.datagram != null && d.datagram.state != DATAGRAM_DONE && d.datagram.state != DATAGRAM_DEAD) continue;
+        budget[plan.port / 2]--;
+        busy[plan.port][plan.entry] = 0;
+        active.delete(i);
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        frx_plan plan;
+        int port;
+        int entry;
+        if (lane_queue[lane].size() > 0) continue;
+        port = random.below(PORTS);
+        entry = random.below(ENTRIES);
+        if (busy[port][entry] || budget[port / 2] >= PAGES) continue;
+        plan = plan_of(port, entry, random.range(1, 32'h7FFF_FFFF), 64, random.below(64));
+        plan.fragments.push_back(fragment(0, 64, 0, plan.strip));
+        plan.handles.push_back(send(lane, plan.key, plan.fragments[0], 0));
+        budget[port / 2]++;
+        busy[port][entry] = 1;
+        active.push_back(plan);
+      end
+    end
+    measure_steady = 0;
+    while (!lanes_empty()) @(posedge clk);
+    settle(4000, "steady");
+  endtask
+
+  // fragments over one to four windows, merges, and the end of the datagram
+  task automatic test_windows();
+    frx_plan plan;
+    logic [31:0] merged;
+    longint prior;
+    watchdog_cycles = 30000;
+    wait_cycles(300);
+
+    plan = plan_of(0, 1, 11, 300, 5);
+    single(0, plan, fragment(0, 300, 0, 5));
+    plan = plan_of(1, 2, 12, 1000, 7);
+    single(1, plan, fragment(0, 1000, 0, 7));
+    plan = plan_of(2, 3, 13, 2000, 9);
+    single(2, plan, fragment(0, 1480, 1, 9));
+    single(3, plan, fragment(1480, 520, 0, 0));
+    plan = plan_of(3, 4, 14, 2048, 3);
+    single(4, plan, fragment(448, 1600, 0, 0));
+    single(5, plan, fragment(0, 448, 1, 3));
+    prior = model.count_ok;
+    for (int port = 0; port < PORTS; port++) begin
+      plan = plan_of(port, 9, 20 + port, 64 * port + 40, port);
+      plan.handles.push_back(send(7 - port, plan.key, fragment(0, 64 * port + 40, 0, port), 1));
+    end
+    settle(3000, "eight sub-banks");
+    if (model.count_ok != prior + 8) model.fail($sformatf("eight sub-banks: %0d datagrams delivered, expected 8", model.count_ok - prior));
+
+    // two lanes of one datagram in one cycle
+    read_value(ADDRESS_MERGED, merged);
+    plan = plan_of(4, 5, 15, 1024, 12);
+    void'(send(2, plan.key, fragment(0, 512, 1, 12), 1));
+    void'(send(5, plan.key, fragment(512, 512, 0, 0), 1));
+    settle(3000, "two lanes");
+    expect_merged(merged, 1, "two lanes");
+
+    // three lanes: two join and the third waits
+    read_value(ADDRESS_MERGED, merged);
+    plan = plan_of(5, 6, 16, 24, 2);
+    void'(send(1, plan.key, fragment(0, 8, 1, 2), 0));
+    void'(send(4, plan.key, fragment(8, 8, 1, 0), 0));
+    void'(send(6, plan.key, fragment(16, 8, 0, 0), 0));
+    settle(3000, "three lanes");
+    expect_merged(merged, 1, "three lanes");
+
+    // a merged request whose second fragment ends past 2 KB is rejected whole
+    read_value(ADDRESS_MERGED, merged);
+    prior = model.count_status[STATUS_PAST_END];
+    plan = plan_of(6, 7, 17, 128, 0);
+    void'(send(0, plan.key, fragment(0, 64, 1, 0), 0));
+    void'(send(3, plan.key, fragment(8 * 255, 16, 1, 0), 0));
+    settle(3000, "merged past end");
+    expect_merged(merged, 1, "merged past end");
+    expect_status_count(STATUS_PAST_END, prior, 1, "merged past end");
+
+    // past 2 KB on a free entry and on an open datagram
+    prior = model.count_status[STATUS_PAST_END];
+    plan = plan_of(7, 8, 18, 64, 0);
+    single(7, plan, fragment(8 * 255, 16, 1, 0));
+    plan = plan_of(7, 9, 19, 2048, 0);
+    single(6, plan, fragment(0, 64, 1, 0));
+    single(6, plan, fragment(8 * 250, 100, 0, 0));
+    expect_status_count(STATUS_PAST_END, prior, 2, "past end");
+
+    // two merged fragments that need a page each
+    read_value(ADDRESS_MERGED, merged);
+    plan = plan_of(1, 10, 21, 2048, 4);
+    void'(send(0, plan.key, fragment(0, 1024, 1, 4), 1));
+    void'(send(3, plan.key, fragment(1024, 1024, 0, 0), 1));
+    settle(3000, "merged pages");
+    expect_merged(merged, 1, "merged pages");
+    check_counters();
+  endtask
+
+  task automatic spaced_datagram(int gap);
+    frx_plan plan;
+    plan = plan_of(gap - 1, 30, 200 + gap, 8 * 24, gap);
+    for (int k = 0; k < 24; k++) begin
+      void'(send(gap, plan.key, fragment(8 * k, 8, k != 23, k == 0 ? gap : 0), 0));
+      wait_cycles(gap);
+    end
+  endtask
+
+  // last fragment first, two lanes taking turns
+  task automatic alternating_datagram();
+    frx_plan plan;
+    plan = plan_of(4, 31, 210, 8 * 32, 9);
+    for (int k = 0; k < 32; k++) begin
+      void'(send(k % 2, plan.key, fragment(8 * (31 - k), 8, k != 0, k == 31 ? 9 : 0), 0));
+      @(posedge clk);
+    end
+  endtask
+
+  // updates to one entry one to four cycles apart
+  task automatic test_forwarding();
+    watchdog_cycles = 30000;
+    wait_cycles(300);
+    fork
+      spaced_datagram(1);
+      spaced_datagram(2);
+      spaced_datagram(3);
+      spaced_datagram(4);
+      alternating_datagram();
+    join
+    settle(4000, "spacing");
+    if (model.count_ok != 5) model.fail($sformatf("spacing: %0d datagrams delivered, expected 5", model.count_ok));
+
+    // two entries of one sub-bank interleaved
+    begin
+      frx_plan first;
+      frx_plan second;
+      first = plan_of(5, 32, 220, 8 * 16, 1);
+      second = plan_of(5, 33, 221, 8 * 16, 2);
+      for (int k = 0; k < 16; k++) begin
+        void'(send(2, first.key, fragment(8 * k, 8, k != 15, k == 0 ? 1 : 0), 0));
+        void'(send(3, second.key, fragment(8 * k, 8, k != 15, k == 0 ? 2 : 0), 0));
+        wait_cycles(1 + k % 3);
+      end
+    end
+    settle(4000, "interleaved");
+
+    lane_offer_percent = 70;
+    run_random(3500, 6, 2, 2, 4, 0, 0);
+    lane_offer_percent = 100;
+    settle(6000, "few keys");
+    check_counters();
+  endtask
+
+  // an aborted datagram's pages with payload held back
+  task automatic test_reuse();
+    frx_plan victim;
+    frx_plan holders [6];
+    frx_plan late [2];
+    frx_plan big [2];
+    longint no_pages;
+    longint ok;
+    int port;
+    watchdog_cycles = 30000;
+    wait_cycles(300);
+
+    victim = plan_of(0, 40, 41, 1024, 0);
+    payload_hold.push_back(victim.key);
+    victim.handles.push_back(send(0, victim.key, fragment(0, 512, 1, 0), 0));
+    victim.handles.push_back(send(0, victim.key, fragment(512, 512, 1, 0), 0));
+    wait_handle(victim.handles[1], 500);
+    victim.handles.push_back(send(0, victim.key, fragment(8 * 250, 100, 0, 0), 0));
+    wait_handle(victim.handles[2], 500);
+    wait_cycles(20);
+
+    // six open datagrams take every page that is not draining
+    for (int i = 0; i < 6; i++) begin
+      holders[i] = plan_of(i % 2, 41 + i, 50 + i, 512, i + 1);
+      holders[i].handles.push_back(send(i, holders[i].key, fragment(0, 256, 1, i + 1), 0));
+    end
+    for (int i = 0; i < 6; i++) wait_handle(holders[i].handles[0], 500);
+    wait_cycles(60);
+    no_pages = model.count_status[STATUS_NO_PAGES];
+    for (int i = 0; i < 2; i++) begin
+      late[i] = plan_of(i, 50 + i, 60 + i, 512, 0);
+      late[i].handles.push_back(send(6 + i, late[i].key, fragment(0, 256, 1, 0), 0));
+    end
+    for (int i = 0; i < 2; i++) wait_handle(late[i].handles[0], 500);
+    wait_cycles(100);
+    expect_status_count(STATUS_NO_PAGES, no_pages, 2, "pages held by a draining datagram");
+
+    // the late payload lands in the old pages only
+    payload_hold.delete();
+    wait_cycles(200);
+    ok = model.count_ok;
+    for (int i = 0; i < 6; i++) void'(send(i, holders[i].key, fragment(256, 256, 0, 0), 0));
+    settle(4000, "holders");
+    if (model.count_ok != ok + 6) model.fail($sformatf("holders: %0d datagrams delivered, expected 6", model.count_ok - ok));
+
+    // the whole pool again
+    no_pages = model.count_status[STATUS_NO_PAGES];
+    ok = model.count_ok;
+    for (int i = 0; i < 2; i++) begin
+      big[i] = plan_of(i, 60 + i, 70 + i, 2048, 10 + i);
+      void'(send(2 * i, big[i].key, fragment(0, 1024, 1, 10 + i), 0));
+      void'(send(2 * i + 1, big[i].key, fragment(1024, 1024, 0, 0), 0));
+    end
+    settle(4000, "whole pool");
+    expect_status_count(STATUS_NO_PAGES, no_pages, 0, "whole pool");
+    if (model.count_ok != ok + 2) model.fail($sformatf("whole pool: %0d datagrams delivered, expected 2", model.count_ok - ok));
+
+    // and with traffic on every partition, payload out of order
+    payload_shuffle = 1;
+    payload_percent = 80;
+    run_random(2500, 20, 8, 128, 5, 2, 10);
+    settle(6000, "reuse traffic");
+    check_counters();
+  endtask
+
+  // duplicates, overlaps, zero-length fragments, fragments out of order
+  task automatic test_coverage();
+    frx_plan plan;
+    frx_plan other;
+    longint prior;
+    longint ok;
+    watchdog_cycles = 40000;
+    wait_cycles(300);
+
+    // a duplicate first fragment lands on an open datagram
+    prior = model.count_status[STATUS_OVERLAP];
+    plan = plan_of(2, 50, 80, 24, 3);
+    single(0, plan, fragment(0, 8, 1, 3));
+    single(1, plan, fragment(0, 8, 1, 3));
+    expect_status_count(STATUS_OVERLAP, prior, 1, "duplicate while open");
+    ok = model.count_ok;
+    single(2, plan, fragment(16, 8, 0, 0));
+    single(2, plan, fragment(0, 8, 1, 3));
+    single(2, plan, fragment(8, 8, 1, 0));
+    if (model.count_ok != ok + 1) model.fail("datagram after a duplicate was not delivered");
+
+    // the duplicate's payload lands once the byte count is complete
+    prior = model.count_status[STATUS_OVERLAP];
+    ok = model.count_egress_packets;
+    plan = plan_of(2, 51, 81, 24, 0);
+    payload_hold.push_back(plan.key);
+    plan.handles.push_back(send(3, plan.key, fragment(0, 8, 1, 0), 0));
+    plan.handles.push_back(send(3, plan.key, fragment(0, 8, 1, 0), 0));
+    plan.handles.push_back(send(3, plan.key, fragment(16, 8, 0, 0), 0));
+    wait_handle(plan.handles[2], 500);
+    wait_cycles(10);
+    payload_hold.delete();
+    settle(3000, "duplicate complete");
+    expect_status_count(STATUS_OVERLAP, prior, 1, "duplicate complete");
+    if (model.count_egress_packets != ok) model.fail("a datagram with an overlap was sent on egress");
+
+    // fragments of different sizes that overlap
+    prior = model.count_status[STATUS_OVERLAP];
+    plan = plan_of(3, 52, 82, 32, 0);
+    single(4, plan, fragment(0, 16, 1, 0));
+    single(5, plan, fragment(8, 16, 1, 0));
+    expect_status_count(STATUS_OVERLAP, prior, 1, "overlap");
+
+    // zero-length fragments
+    prior = model.count_status[STATUS_BAD_LENGTH];
+    plan = plan_of(4, 53, 83, 128, 0);
+    single(6, plan, fragment(0, 64, 1, 0));
+    single(6, plan, fragment(64, 0, 1, 0));
+    plan = plan_of(4, 54, 84, 128, 0);
+    single(7, plan, fragment(64, 0, 1, 0));
+    plan = plan_of(4, 55, 85, 0, 0);
+    single(7, plan, fragment(0, 0, 0, 0));
+    expect_status_count(STATUS_BAD_LENGTH, prior, 3, "zero length");
+    ok = model.count_ok;
+    plan = plan_of(5, 56, 86, 64, 6);
+    single(0, plan, fragment(0, 64, 1, 6));
+    single(0, plan, fragment(64, 0, 0, 0));
+    if (model.count_ok != ok + 1) model.fail("datagram ended by a zero-length fragment was not delivered");
+
+    // last fragment first
+    ok = model.count_ok;
+    plan = plan_of(5, 57, 87, 1500, 20);
+    single(1, plan, fragment(1000, 500, 0, 0));
+    single(2, plan, fragment(0, 504, 1, 20));
+    single(3, plan, fragment(504, 496, 1, 0));
+    if (model.count_ok != ok + 1) model.fail("datagram with its last fragment first was not delivered");
+
+    // strip not below the total
+    prior = model.count_status[STATUS_BAD_LENGTH];
+    plan = plan_of(6, 58, 88, 40, 50);
+    single(4, plan, fragment(0, 40, 0, 50));
+    plan = plan_of(6, 59, 89, 40, 40);
+    single(4, plan, fragment(0, 40, 0, 40));
+    expect_status_count(STATUS_BAD_LENGTH, prior, 2, "strip against total");
+
+    // byte counts against the total
+    prior = model.count_status[STATUS_PAST_TOTAL];
+    plan = plan_of(7, 60, 90, 16, 0);
+    single(5, plan, fragment(8, 8, 0, 0));
+    single(5, plan, fragment(0, 16, 1, 0));
+    plan = plan_of(7, 61, 91, 24, 0);
+    single(6, plan, fragment(16, 8, 0, 0));
+    single(6, plan, fragment(8, 8, 0, 0));
+    plan = plan_of(7, 62, 92, 16, 0);
+    single(7, plan, fragment(8, 8, 0, 0));
+    single(7, plan, fragment(16, 8, 1, 0));
+    expect_status_count(STATUS_PAST_TOTAL, prior, 3, "past total");
+
+    // a fragment for a posted datagram is refused and the datagram goes on
+    prior = model.count_status[STATUS_PAST_TOTAL];
+    ok = model.count_ok;
+    egr_hold = 1;
+    plan = plan_of(0, 63, 93, 1600, 7);
+    plan.handles.push_back(send(0, plan.key, fragment(0, 1600, 0, 7), 0));
+    wait_handle(plan.handles[0], 500);
+    wait_cycles(80);
+    plan.handles.push_back(send(1, plan.key, fragment(0, 8, 1, 0), 0));
+    wait_handle(plan.handles[1], 500);
+    wait_cycles(40);
+    egr_hold = 0;
+    settle(3000, "posted");
+    expect_status_count(STATUS_PAST_TOTAL, prior, 1, "posted");
+    if (model.count_ok != ok + 1) model.fail("posted datagram was not delivered after a refused fragment");
+
+    // another key on an occupied entry
+    prior = model.count_status[STATUS_MISS_OCCUPIED];
+    ok = model.count_ok;
+    plan = plan_of(1, 64, 94, 128, 0);
+    other = plan_of(1, 64, 95, 64, 0);
+    single(2, plan, fragment(0, 64, 1, 0));
+    single(3, other, fragment(0, 64, 0, 0));
+    single(2, plan, fragment(64, 64, 0, 0));
+    expect_status_count(STATUS_MISS_OCCUPIED, prior, 1, "occupied");
+    if (model.count_ok != ok + 1) model.fail("occupant was not delivered after a miss");
+
+    payload_shuffle = 1;
+    run_random(2000, 16, 8, 128, 10, 0, 0);
+    settle(6000, "coverage traffic");
+    check_counters();
+  endtask
+
+  // nine 1,024-byte datagrams in one partition, first fragments first
+  task automatic test_exhaustion();
+    frx_plan plans [9];
+    longint no_pages;
+    longint ok;
+    frx_plan plan;
+    logic [31:0] occupancy;
+    watchdog_cycles = 30000;
+    wait_cycles(300);
+
+    no_pages = model.count_status[STATUS_NO_PAGES];
+    for (int i = 0; i < 9; i++) begin
+      plans[i] = plan_of(2 + i % 2, 70 + i, 300 + i, 1024, i);
+      plans[i].handles.push_back(send(i % LANES, plans[i].key, fragment(0, 512, 1, i), 0));
+    end
+    settle(3000, "first fragments");
+    expect_status_count(STATUS_NO_PAGES, no_pages, 1, "first fragments");
+    for (int i = 0; i < 9; i++) plans[i].handles.push_back(send((i + 3) % LANES, plans[i].key, fragment(512, 512, 0, 0), 0));
+    settle(3000, "second fragments");
+
+    // the block still takes and delivers work
+    ok = model.count_ok;
+    for (int i = 0; i < 4; i++) begin
+      plan = plan_of(2 + i % 2, 90 + i, 400 + i, 256, 1);
+      single(i, plan, fragment(0, 256, 0, 1));
+    end
+    if (model.count_ok != ok + 4) model.fail($sformatf("after exhaustion: %0d datagrams delivered, expected 4", model.count_ok - ok));
+
+    // the sweep frees what is left open
+    write_timing(20, 3);
+    wait_cycles(1500);
+    settle(3000, "sweep");
+    write_timing(16'h0100, 16'h00FF);
+    read_value(ADDRESS_OCCUPANCY, occupancy);
+    if (occupancy != 0) model.fail($sformatf("OCCUPANCY %08h after the sweep, expected 0", occupancy));
+    for (int q = 0; q < PARTITIONS; q++) if (model.pages_held(q) != 0) model.fail($sformatf("model holds %0d pages in partition %0d", model.pages_held(q), q));
+
+    // and once more with every partition short of pages
+    run_random(2500, 40, 8, 128, 2, 0, 0);
+    settle(6000, "exhaustion traffic");
+    check_counters();
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] data;
+    logic [1:0] response;
+    longint accepted_before;
+    frx_plan plan;
+    int handle;
+    watchdog_cycles = 30000;
+    wait_cycles(300);
+
+    // core reset alone with a read in flight
+    lane_offer_percent = 80;
+    payload_shuffle = 1;
+    run_random(500, 24, 8, 128, 4, 2, 10);
+    fork
+      begin
+        axil_read(ADDRESS_ACCEPTED, data, response);
+        if (response !== RESPONSE_OKAY) model.fail("read in flight across the core reset failed");
+      end
+      begin
+        @(negedge axil_clk_out);
+        while (!s_axil_arvalid) @(negedge axil_clk_out);
+        @(negedge clk);
+        rst_n = 1'b0;
+        core_in_reset = 1;
+        core_reset_cycle = cycle;
+        model.reset();
+        for (int i = 0; i < LANES; i++) begin
+          lane_queue[i].delete();
+          lane_latency[i].delete();
+        end
+        payload_queue.delete();
+        payload_current = null;
+        axil_edges_in_core_reset = 0;
+      end
+    join
+    wait_cycles(12);
+    check_read(ADDRESS_ACCEPTED, 0, '1, RESPONSE_OKAY);
+    check_read(ADDRESS_PULLS, 0, '1, RESPONSE_OKAY);
+    check_read(ADDRESS_ID, ID_VALUE, '1, RESPONSE_OKAY);
+    wait_cycles(8);
+    if (axil_edges_in_core_reset < 10) model.fail($sformatf("axil_clk_out gave %0d edges during the core reset", axil_edges_in_core_reset));
+
+    // a descriptor on the first cycle after the core reset
+    lane_offer_percent = 100;
+    plan = plan_of(3, 5, 500, 200, 4);
+    handle = send(0, plan.key, fragment(0, 200, 0, 4), 0);
+    for (int lane = 1; lane < LANES; lane++) begin
+      frx_plan extra;
+      extra = plan_of(lane, 6, 500 + lane, 100, 1);
+      void'(send(lane, extra.key, fragment(0, 100, 0, 1), 0));
+    end
+    core_release_next = 1;
+    @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    core_in_reset = 0;
+    core_release_next = 0;
+    @(posedge clk);
+    if (desc_valid != 8'hFF) model.fail("descriptors were not offered in the first cycle after the core reset");
+    settle(4000, "after core reset");
+    if (model.count_ok != 8) model.fail($sformatf("after core reset: %0d datagrams delivered, expected 8", model.count_ok));
+    check_counters();
+
+    // AXI4-Lite reset alone in mid-traffic
+    check_write(ADDRESS_TIMEOUT, 32'h0000_1234, 4'hF, 0, RESPONSE_OKAY);
+    check_write(ADDRESS_PRESCALE, 32'h0000_0077, 4'hF, 0, RESPONSE_OKAY);
+    model.set_timing(16'h1234, 16'h0077);
+    fork
+      run_random(700, 24, 8, 128, 4, 2, 10);
+      begin
+        wait_cycles(300);
+        @(negedge axil_clk_out);
+        s_axil_aresetn = 1'b0;
+        axil_in_reset = 1;
+        axil_reset_cycle = axil_cycle;
+        model.set_timing(16'h0100, 16'h00FF);
+        accepted_before = model.count_accepted;
+        repeat (20) @(negedge axil_clk_out);
+        if (model.count_accepted == accepted_before) model.fail("the core took no descriptor during the AXI4-Lite reset");
+        @(negedge axil_clk_out);
+        s_axil_aresetn = 1'b1;
+        axil_in_reset = 0;
+        axil_read_now(ADDRESS_TIMEOUT, data, response);
+        if (data[15:0] != 16'h0100 || response != RESPONSE_OKAY)
+          model.fail($sformatf("TIMEOUT read %08h after the AXI4-Lite reset, expected 0x100", data));
+        check_read(ADDRESS_PRESCALE, 32'h00FF, 32'hFFFF, RESPONSE_OKAY);
+        check_read(ADDRESS_CONTROL, 32'h1, 32'h1, RESPONSE_OKAY);
+      end
+    join
+    settle(6000, "after AXI4-Lite reset");
+    check_counters();
+
+    // a second core reset with payload and egress in flight
+    egr_ready_percent = 60;
+    run_random(400, 24, 8, 128, 4, 2, 10);
+    core_reset(30);
+    egr_ready_percent = 100;
+    lane_offer_percent = 100;
+    run_random(800, 24, 8, 128, 4, 2, 10);
+    settle(6000, "after second core reset");
+    check_counters();
+  endtask
+
+  // strips of 0 to 63 bytes over lengths around the row boundaries
+  task automatic test_strips();
+    int lengths [] = '{1, 8, 63, 64, 65, 127, 128, 129, 191, 500, 511, 512, 513, 1000, 1480, 1500, 2047, 2048};
+    int count;
+    watchdog_cycles = 40000;
+    wait_cycles(300);
+    count = 0;
+    for (int batch = 0; batch < 16; batch++) begin
+      egr_hold = batch % 2;
+      for (int port = 0; port < PORTS; port++) begin
+        frx_plan plan;
+        int total;
+        int strip;
+        total = lengths[random.below(lengths.size())];
+        if (port % 2 == 1 && total > 1024) total = total - 1024;
+        strip = (count * 7 + batch) % 64;
+        if (strip >= total) strip = total - 1;
+        plan = make_plan(random, port, 100 + batch, 600 + count, total, strip, random.range(1, 4), random.chance(50));
+        push_plan(plan, 0, 1, 0);
+        count++;
+      end
+      wait_cycles(150);
+      egr_hold = 0;
+      settle(4000, $sformatf("strip batch %0d", batch));
+    end
+    if (model.count_ok != count) model.fail($sformatf("strips: %0d datagrams delivered, expected %0d", model.count_ok, count));
+    check_counters();
+  endtask
+
+  task automatic test_backpressure();
+    watchdog_cycles = 40000;
+    wait_cycles(300);
+    pull_ready_percent = 55;
+    egr_ready_percent = 45;
+    cpl_ready_percent = 35;
+    payload_percent = 70;
+    payload_shuffle = 1;
+    lane_offer_percent = 60;
+    run_random(7000, 24, 8, 128, 6, 2, 15);
+    settle(8000, "back-pressure");
+    pull_ready_percent = 100;
+    egr_ready_percent = 100;
+    cpl_ready_percent = 100;
+    check_counters();
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [1:0] response;
+    longint accepted;
+    longint prior;
+    frx_plan plan;
+    frx_plan other;
+    watchdog_cycles = 30000;
+    wait_cycles(300);
+
+    // reset values
+    check_read(ADDRESS_CONTROL, 32'h1, 32'h1, RESPONSE_OKAY);
+    check_read(ADDRESS_TIMEOUT, 32'h0100, 32'hFFFF, RESPONSE_OKAY);
+    check_read(ADDRESS_PRESCALE, 32'h00FF, 32'hFFFF, RESPONSE_OKAY);
+    check_read(ADDRESS_ID, ID_VALUE, '1, RESPONSE_OKAY);
+    check_read(ADDRESS_ACCEPTED, 0, '1, RESPONSE_OKAY);
+    check_read(ADDRESS_MERGED, 0, '1, RESPONSE_OKAY);
+    check_read(ADDRESS_EXCEPTIONS, 0, '1, RESPONSE_OKAY);
+    check_read(ADDRESS_COMPLETIONS, 0, '1, RESPONSE_OKAY);
+    check_read(ADDRESS_PULLS, 0, '1, RESPONSE_OKAY);
+    check_read(ADDRESS_OCCUPANCY, 0, 32'h0F0F_0F0F, RESPONSE_OKAY);
+
+    // write orders and byte strobes
+    check_write(ADDRESS_TIMEOUT, 32'h0000_A5C3, 4'hF, 0, RESPONSE_OKAY);
+    check_read(ADDRESS_TIMEOUT, 32'hA5C3, 32'hFFFF, RESPONSE_OKAY);
+    check_write(ADDRESS_TIMEOUT, 32'h0000_3C00, 4'hF, 1, RESPONSE_OKAY);
+    check_read(ADDRESS_TIMEOUT, 32'h3C00, 32'hFFFF, RESPONSE_OKAY);
+    check_write(ADDRESS_TIMEOUT, 32'h0000_0077, 4'hF, 2, RESPONSE_OKAY);
+    check_read(ADDRESS_TIMEOUT, 32'h0077, 32'hFFFF, RESPONSE_OKAY);
+    check_write(ADDRESS_TIMEOUT, 32'h0000_BB11, 4'b0010, 0, RESPONSE_OKAY);
+    check_read(ADDRESS_TIMEOUT, 32'hBB77, 32'hFFFF, RESPONSE_OKAY);
+    check_write(ADDRESS_TIMEOUT, 32'h0000_2299, 4'b0001, 2, RESPONSE_OKAY);
+    check_read(ADDRESS_TIMEOUT, 32'hBB99, 32'hFFFF, RESPONSE_OKAY);
+    check_write(ADDRESS_TIMEOUT, 32'h0000_0000, 4'b0000, 1, RESPONSE_OKAY);
+    check_read(ADDRESS_TIMEOUT, 32'hBB99, 32'hFFFF, RESPONSE_OKAY);
+    check_write(ADDRESS_PRESCALE, 32'hFFFF_1234, 4'b1101, 0, RESPONSE_OKAY);
+    check_read(ADDRESS_PRESCALE, 32'h0034, 32'hFFFF, RESPONSE_OKAY);
+    check_write(ADDRESS_PRESCALE, 32'h0000_4400, 4'b0010, 0, RESPONSE_OKAY);
+    check_read(ADDRESS_PRESCALE, 32'h4434, 32'hFFFF, RESPONSE_OKAY);
+    check_write(ADDRESS_CONTROL, 32'h0000_0000, 4'b0010, 0, RESPONSE_OKAY);
+    check_read(ADDRESS_CONTROL, 32'h1, 32'h1, RESPONSE_OKAY);
+    write_timing(16'h0100, 16'h00FF);
+
+    // read-only and unmapped addresses
+    check_write(ADDRESS_ID, 32'h0, 4'hF, 0, RESPONSE_SLVERR);
+    check_read(ADDRESS_ID, ID_VALUE, '1, RESPONSE_OKAY);
+    check_write(ADDRESS_ACCEPTED, 32'h55, 4'hF, 1, RESPONSE_SLVERR);
+    check_write(ADDRESS_MERGED, 32'h55, 4'hF, 0, RESPONSE_SLVERR);
+    check_write(ADDRESS_EXCEPTIONS, 32'h55, 4'hF, 2, RESPONSE_SLVERR);
+    check_write(ADDRESS_COMPLETIONS, 32'h55, 4'hF, 0, RESPONSE_SLVERR);
+    check_write(ADDRESS_PULLS, 32'h55, 4'hF, 0, RESPONSE_SLVERR);
+    check_write(ADDRESS_OCCUPANCY, 32'h55, 4'hF, 0, RESPONSE_SLVERR);
+    check_read(ADDRESS_ACCEPTED, 0, '1, RESPONSE_OKAY);
+    check_read(8'h28, 0, 0, RESPONSE_SLVERR);
+    check_read(8'h40, 0, 0, RESPONSE_SLVERR);
+    check_read(8'hFC, 0, 0, RESPONSE_SLVERR);
+    check_write(8'h28, 32'h1, 4'hF, 0, RESPONSE_SLVERR);
+    check_write(8'hFC, 32'h1, 4'hF, 2, RESPONSE_SLVERR);
+    check_read(ADDRESS_CONTROL, 32'h1, 32'h1, RESPONSE_OKAY);
+    check_read(ADDRESS_TIMEOUT, 32'h0100, 32'hFFFF, RESPONSE_OKAY);
+
+    // enable gates the descriptor port
+    check_write(ADDRESS_CONTROL, 32'h0, 4'hF, 0, RESPONSE_OKAY);
+    check_read(ADDRESS_CONTROL, 32'h0, 32'h1, RESPONSE_OKAY);
+    wait_cycles(10);
+    accepted = model.count_accepted;
+    for (int lane = 0; lane < LANES; lane++) begin
+      plan = plan_of(lane, 3, 700 + lane, 96, lane);
+      void'(send(lane, plan.key, fragment(0, 96, 0, lane), 0));
+    end
+    wait_cycles(80);
+    if (model.count_accepted != accepted) model.fail("descriptors accepted while CONTROL.enable was 0");
+    check_write(ADDRESS_CONTROL, 32'h1, 4'hF, 0, RESPONSE_OKAY);
+    settle(3000, "enable");
+    if (model.count_accepted != accepted + 8) model.fail("descriptors not accepted after CONTROL.enable returned to 1");
+
+    // counters after mixed traffic
+    run_random(1500, 24, 8, 128, 10, 3, 20);
+    settle(6000, "register traffic");
+    check_counters();
+
+    // the sweep ends an open datagram with TIMEOUT
+    write_timing(30, 3);
+    prior = model.count_timeouts;
+    plan = plan_of(6, 20, 800, 256, 0);
+    single(0, plan, fragment(0, 64, 1, 0));
+    wait_cycles(1200);
+    settle(2000, "sweep");
+    if (model.count_timeouts == prior) model.fail("no TIMEOUT completion for an open datagram past the timeout");
+    for (int q = 0; q < PARTITIONS; q++) if (model.pages_held(q) != 0) model.fail($sformatf("pages still held in partition %0d after the sweep", q));
+    check_counters();
+
+    // the age of an occupant on a miss
+    prior = model.count_status[STATUS_MISS_OCCUPIED];
+    egr_hold = 1;
+    plan = plan_of(7, 21, 801, 1600, 0);
+    plan.handles.push_back(send(1, plan.key, fragment(0, 1600, 0, 0), 0));
+    wait_handle(plan.handles[0], 500);
+    wait_cycles(300);
+    other = plan_of(7, 21, 802, 64, 0);
+    other.handles.push_back(send(2, other.key, fragment(0, 64, 0, 0), 0));
+    wait_handle(other.handles[0], 500);
+    plan = plan_of(5, 22, 803, 256, 0);
+    plan.handles.push_back(send(3, plan.key, fragment(0, 64, 1, 0), 0));
+    wait_handle(plan.handles[0], 500);
+    other = plan_of(5, 22, 804, 64, 0);
+    other.handles.push_back(send(4, other.key, fragment(0, 64, 0, 0), 0));
+    wait_handle(other.handles[0], 500);
+    wait_cycles(40);
+    expect_status_count(STATUS_MISS_OCCUPIED, prior, 2, "occupant age");
+    egr_hold = 0;
+    wait_cycles(1500);
+    settle(3000, "occupant age");
+    write_timing(16'h0100, 16'h00FF);
+    check_counters();
+  endtask
+
+  task automatic test_random();
+    watchdog_cycles = 40000;
+    wait_cycles(300);
+    pull_ready_percent = 90;
+    egr_ready_percent = 80;
+    cpl_ready_percent = 85;
+    payload_percent = 90;
+    payload_shuffle = 1;
+    lane_offer_percent = 70;
+    run_random(10000, 32, 8, 128, 6, 3, 20);
+    settle(8000, "random");
+    check_counters();
+  endtask
+
+  initial begin
+    model = new();
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    if (!$value$plusargs("test=%s", test_name)) test_name = "random";
+    random = new(longint'(seed) * 1000003 + test_name.len());
+    cycle = 0;
+    watchdog_cycles = 60000;
+    next_handle = 1;
+    lane_offer_percent = 100;
+    payload_percent = 100;
+    payload_shuffle = 0;
+    pull_ready_percent = 100;
+    egr_ready_percent = 100;
+    cpl_ready_percent = 100;
+    egr_hold = 0;
+    core_in_reset = 1;
+    core_release_next = 0;
+    core_reset_cycle = 0;
+    axil_in_reset = 1;
+    axil_reset_cycle = 0;
+    started = 0;
+    rst_n = 1'b0;
+    s_axil_aresetn = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    desc_valid = '0;
+    desc_data = '0;
+    pay_tvalid = 1'b0;
+    pay_tdata = '0;
+    pay_tkeep = '0;
+    pay_tlast = 1'b0;
+    pay_tuser = '0;
+    pull_ready = '0;
+    egr_tready = 1'b0;
+    cpl_ready = '0;
+    s_axil_awvalid = 1'b0;
+    s_axil_awaddr = '0;
+    s_axil_wvalid = 1'b0;
+    s_axil_wdata = '0;
+    s_axil_wstrb = '0;
+    axil_ready_high = test_name != "registers";
+    s_axil_bready = axil_ready_high;
+    s_axil_arvalid = 1'b0;
+    s_axil_araddr = '0;
+    s_axil_rready = axil_ready_high;
+
+    // both resets for some cycles
+    repeat (12) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    s_axil_aresetn = 1'b1;
+    core_in_reset = 0;
+    axil_in_reset = 0;
+    started = 1;
+    run_test();
+    finish_run();
+  end
+
+endmodule
