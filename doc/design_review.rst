@@ -1,9 +1,13 @@
 Visaginas-FRX design review
 ===========================
 
-The architecture was reviewed against the requirements before design work began. Each finding
-below was shown with a concrete failing case and was fixed in the Visaginas-FRX specification. The
-last column names the test or run that holds the fix. Tests are runs of the top-level testbench (``test=NAME``).
+The architecture was reviewed against the requirements before design work began, and R1 to R11
+are the findings of that review. R12 to R14 were found after it, R14 during the implementation of
+the context partition. Every finding was shown with a concrete failing case and was fixed in the
+Visaginas-FRX specification. The last column names the test or run that holds the fix. Tests are
+runs of the top-level testbench (``test=NAME``), and the throughput figures are those of
+``test=workload`` at commit a33c636, listed in the Visaginas-FRX specification, section
+Throughput.
 
 .. list-table::
    :header-rows: 1
@@ -22,15 +26,16 @@ last column names the test or run that holds the fix. Tests are runs of the top-
      - The specification bounds payload-carrying fragments by the ingress beat rate in steady
        state. The sustained figure is measured with 32 open 512-byte datagrams in 8-byte
        fragments, with payload still at one beat per cycle.
-     - ``test=workload``, sustained figure and the steady-state figure with full-size fragments
+     - ``test=workload``, sustained figure (5.248) and steady-state figure with 64-byte
+       single-fragment datagrams (0.842)
    * - R2
      - The first fragment of a 2,000-byte datagram at a 1,500-byte MTU touches three 512-byte
        windows, but C3 offered one page and two pulls. A fragment at offset 255 with 16 bytes
        ends past byte 2,048.
      - high
-     - C3 takes up to four pages from the ranked free pages, sub-bank 0 first. One pull per
-       fragment carries the page map. A fragment ending past byte 2,048 is PAST_END. A merge joins at
-       most two lanes.
+     - C3 takes up to four pages from the ranked free pages, sub-bank 0 from the lowest and
+       sub-bank 1 from the highest. One pull per fragment carries the page map. A fragment ending past byte 2,048 is PAST_END. A merge joins at most
+       two lanes.
      - ``test=windows``
    * - R3
      - Update A's write is captured on the edge that captures update D's read of the same entry.
@@ -48,7 +53,7 @@ last column names the test or run that holds the fix. Tests are runs of the top-
        free list only when drained, and allocation clears its written bits. The ECO never
        reclaims a POSTED entry. The parser's pull engine and the DMA's egress port are reset with
        ``rst_n``.
-     - ``test=page_reuse`` and ``test=core_reset``
+     - ``test=reuse`` and ``test=resets``
    * - R5
      - The first fragment of a three-fragment datagram arrives twice, then the last. Received
        bytes equal the total and stale bytes leave with an OK completion. A zero-length fragment
@@ -62,22 +67,23 @@ last column names the test or run that holds the fix. Tests are runs of the top-
      - Nine 1,024-byte datagrams in one partition whose first fragments arrive first take all
        eight pages. No second fragment gets a page, so nothing completes or frees a page.
      - high
-     - C3 never stalls. A fragment short of pages is NO_PAGES and aborts its datagram. The sweep
-       aborts OPEN entries older than TIMEOUT on idle cycles.
+     - C3 never stalls. A fragment short of pages is NO_PAGES and aborts its datagram when one
+       is open. The sweep aborts OPEN entries older than TIMEOUT on idle cycles.
      - ``test=exhaustion``
    * - R7
      - Outlines were sized at 0.13 um2 a cell, but the levels are mostly registers. The west band
        holds thousands of scan flops at 0.36 um2, and the context partition came to 65% against
        54%.
      - high
-     - Outlines derived from register counts, with the context partition at 68 x 125 um and the
-       die about 343 x 205 um, to be resized from the first synthesis.
-     - floorplan utilization report of the first placement, recorded under ``runs/``
+     - Outlines derived from register counts, then resized from the first syntheses, with the
+       context partition at 79.38 x 129.06 um and the die at 441.18 x 259.47 um.
+     - placed utilization of runs context-place-2 (53.45%) and gather-place-2 (46.9%), held by
+       the floorplan check
    * - R8
      - At the west edge of ``u_context_0`` the crossbar and pull wires filled nearly every usable
        M6 track before power vias, and M7 carries no east-west runs.
      - medium
-     - The payload handle stays in the top, which issues the pulls. The taller row gives 1,464
+     - The payload handle stays in the top, which issues the pulls. The taller row gives 1,512
        usable M6 tracks.
      - global-route congestion over the context row at the first top-level route (not yet run)
    * - R9
@@ -93,23 +99,35 @@ last column names the test or run that holds the fix. Tests are runs of the top-
      - medium
      - The phase register is cleared only while both synchronized resets are asserted. The event
        counters count in the core domain.
-     - ``test=core_reset`` and ``test=axil_reset``
+     - ``test=resets``: a core reset alone with an AXI4-Lite read in flight and an AXI4-Lite reset
+       alone, each in traffic and each with an access in the first cycle after
    * - R11
      - A 1,480-byte datagram with a 20-byte strip needs 24 row reads for 23 beats, so
        back-to-back datagrams leave at 0.96 beats per cycle.
      - medium
      - Reads start at word floor(strip/8) through per-column addresses, the byte rotate shifts 0
        to 7 bytes with a one-row carry, and consecutive datagrams overlap by one row.
-     - ``test=workload`` egress figure and ``test=strip``
+     - ``test=workload`` egress figure (1.0) and ``test=strips``
    * - R12
      - Four input FIFO entries against a credit loop of about six cycles cap a port below one
        request per cycle, so the peak of eight descriptors per cycle fails.
      - high
      - Eight entries per sub-bank FIFO (``REQ_CREDITS`` = 8).
-     - ``test=workload`` peak figure
+     - ``test=workload`` peak figure (8.0)
    * - R13
      - Egress and completion lanes whose ready is registered on both sides of a boundary stall
        unless buffering covers the loop, so egress falls below one beat per cycle.
      - high
-     - Credit-based egress and completion lanes with four-entry buffers in the east band.
-     - ``test=backpressure`` and the ``test=workload`` egress figure
+     - Credit-based egress and completion lanes, each with a buffer of four credits in the east
+       band (the output register and three entries).
+     - ``test=backpressure`` and the ``test=workload`` egress figure (1.0)
+   * - R14
+     - F0 carries bytes 0 to 7 and F1 bytes 24 to 31 before the total is known, then the last
+       fragment F2 carries bytes 16 to 23. Received bytes equal the total of 24 with bytes 8 to 15
+       missing. No overlap reveals the hole, so the gather waits for ever on that egress request.
+     - high
+     - The context keeps the highest fragment end accepted in its spare bits. PAST_TOTAL also
+       applies when a last fragment sets a total below that end.
+     - the reference model, which applies the same rule in every run that compares the block
+       with it (``test=coverage``, ``test=random +seed=1`` and ``+seed=2`` among them). The
+       testbench has no directed case for this sequence.

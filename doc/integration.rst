@@ -9,41 +9,42 @@ specification, and its floorplan and clocking in the Visaginas-FRX specification
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout. The DPU top needs the views of ``frx_top``.
-The partition views are delivered for hierarchical timing and for debug.
+The views are built per level from the repository. Today ``make abstract-frx_context`` and
+``make abstract-frx_gather`` write each partition's LEF and its Liberty views at the slow, fast and
+typical corners from the placed database, and the top is placed on them. The synthesized netlist
+of each level and the constraints by mode (``func``, ``shift``) exist as well. GDS, SPEF, routed
+netlists and the top's own LEF and Liberty views come with routing, which has not been run yet.
+The DPU top needs the views of ``frx_top``, and the partition views are delivered for hierarchical
+timing and for debug.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 10 10 22 14 14 14
+   :widths: 16 14 14 24 16 16
 
    * - Level
-     - GDS
      - LEF
      - Liberty
      - Netlist
-     - SPEF
      - SDC
+     - GDS, SPEF
    * - ``frx_top``
-     - yes
-     - abstract
-     - SS 0.63 V 100 C, FF 0.77 V 0 C
-     - Verilog
-     - per corner
+     - after routing
+     - after routing
+     - synthesized, routed after routing
      - ``func``, ``shift``
+     - after routing
    * - ``frx_context``
-     - yes
-     - abstract
-     - SS, FF
-     - Verilog
-     - per corner
+     - abstract, placed
+     - SS, FF, typical
+     - synthesized, routed after routing
      - ``func``, ``shift``
+     - after routing
    * - ``frx_gather``
-     - yes
-     - abstract
-     - SS, FF
-     - Verilog
-     - per corner
+     - abstract, placed
+     - SS, FF, typical
+     - synthesized, routed after routing
      - ``func``, ``shift``
+     - after routing
 
 The 32 SRAMs are the abstract ``ram_1r1w_128x64``, which has a LEF and a typical Liberty view but
 no GDS. The block's GDS therefore leaves the macro sites empty, and the macros are black boxes in
@@ -53,8 +54,9 @@ macro derated by 10%.
 Outline and pins
 ----------------
 
-The die is about 343 x 205 um as first estimated, and the first synthesis can widen it to about
-355 x 209 um. The block routes on M1 to M7 and leaves M8 and M9 to its power mesh.
+The die is 441.18 x 259.47 um (1.70:1), as derived in the Visaginas-FRX specification, section
+Floorplan. Its placement is still being closed. The block routes on M1 to M7 and leaves M8 and M9
+to its power mesh.
 
 =====================================  ======  ==============  ==============  ===============
 Interface                              Edge    Clock           Budget          Inside
@@ -122,13 +124,13 @@ most 1,000 flops. Chains stay within one level, and each level's chains run on t
 =============================  ======  ==========================
 Level                          Chains  ``scan_in``, ``scan_out``
 =============================  ======  ==========================
-``frx_top``                    12      [11:0]
-``u_context_0``                8       [19:12]
-``u_context_1``                8       [27:20]
-``u_context_2``                8       [35:28]
-``u_context_3``                8       [43:36]
-``u_gather``                   10      [53:44]
-All                            54      [53:0]
+``frx_top``                    24      [23:0]
+``u_context_0``                8       [31:24]
+``u_context_1``                8       [39:32]
+``u_context_2``                8       [47:40]
+``u_context_3``                8       [55:48]
+``u_gather``                   10      [65:56]
+All                            66      [65:0]
 =============================  ======  ==========================
 
 Power

@@ -45,9 +45,9 @@ from a register. The AXI4-Lite ports are timed against ``axil_clk``, which leave
      - held at 0 in functional operation
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 54 each
-     - scan chains, [11:0] top, [19:12] to [43:36] ``u_context_0`` to ``u_context_3``,
-       [53:44] ``u_gather``
+     - 66 each
+     - scan chains, [23:0] top, [24+8q+7:24+8q] ``u_context_q`` ([31:24] to [55:48]),
+       [65:56] ``u_gather``
    * - ``desc_valid``, ``desc_ready``
      - in, out
      - 8 each
@@ -121,10 +121,10 @@ Transfer rules
 --------------
 
 A transfer takes place on a rising edge of ``clk`` (of ``axil_clk`` for AXI4-Lite) at which valid
-and ready are both high. The block never makes a valid output depend on the ready input of the
-same lane, and once it raises a valid output it holds it and the data until the transfer. Its
-ready outputs do not depend on the valid inputs of the same cycle. The block does not need a source to hold a valid
-input, except that the AXI4-Lite master must follow the AXI4-Lite rules.
+and ready are both high. The block never makes a valid output depend on the ready input of the same
+lane, and once it raises a valid output it holds it and the data until the transfer. Its ready
+outputs do not depend on the valid inputs of the same cycle. The block does not need a source to
+hold a valid input, except that the AXI4-Lite master must follow the AXI4-Lite rules.
 
 The descriptor lanes, pull lanes and completion lanes are independent of each other. A lane's
 ``data`` carries no meaning while its ``valid`` is low.
@@ -201,9 +201,9 @@ already written is detected as an overlap.
 Egress
 ------
 
-The block sends one egress packet for each datagram that completes, unless an overlap in it is
-seen before its egress starts. The packet carries datagram bytes ``strip`` to ``total - 1``. With ``m = total - strip`` the packet
-has ``n = ceil(m/64)`` beats.
+The block sends one egress packet for each datagram that completes, unless an overlap in it is seen
+before its egress starts. The packet carries datagram bytes ``strip`` to ``total - 1``. With
+``m = total - strip`` the packet has ``n = ceil(m/64)`` beats.
 
 * Byte ``j`` of beat ``k`` (``egr_tdata[8j+7:8j]``) is datagram byte ``strip + 64k + j``.
 * ``egr_tkeep`` is all ones on every beat but the last. On the last beat ``egr_tkeep[j]`` is 1
@@ -290,7 +290,8 @@ no meaning, except that ``merged`` and ``occupant_older`` are 0 where they do no
    * - PAST_TOTAL
      - 4
      - received bytes would exceed the total (or 2,048 while the total is unknown), a last
-       fragment disagrees with a known total, or a fragment ends beyond a known total
+       fragment disagrees with a known total, a fragment ends beyond a known total, or a last
+       fragment sets a total below the end of a fragment already accepted
      - see below
      - fragment fields
    * - NO_PAGES
@@ -335,6 +336,10 @@ The checks apply to each fragment in this order, and the first that fails gives 
 #. end past byte 2,048 (PAST_END)
 #. past the total (PAST_TOTAL)
 #. too few free pages (NO_PAGES)
+#. strip not below the total when the datagram completes (BAD_LENGTH)
+
+For a merged request the first fragment is checked through the first five, then the second
+fragment, then the strip.
 
 A miss on a FREE entry opens a context and is then checked like a hit. Fragments of an aborted
 datagram that arrive later find the entry FREE and open a new context, which ends with TIMEOUT
@@ -477,14 +482,21 @@ accepts a transfer while the logic behind it is in reset.
      - as for ``s_axil_aresetn`` alone. While both synchronized resets are asserted,
        ``axil_clk_out`` has no edges.
 
+When ``rst_n`` falls, ``desc_ready``, ``pay_tready``, ``pull_valid``, ``egr_tvalid`` and
+``cpl_valid`` are low at the third ``clk`` edge and every edge after it. The synchronizer asserts
+at once, and the top's reset pipeline register and the port register each take one edge. A
+transfer on the first two edges after ``rst_n`` falls may therefore still take place. A descriptor
+or payload beat taken then is lost with the rest of the core state, and a pull, egress beat or
+completion taken then is complete at the port.
+
 The parser's pull engine and the DMA's egress port must be reset with ``rst_n``, because a core
 reset drops the pulls and the egress packet that they are part of.
 
-After ``rst_n`` rises, the core leaves reset three core cycles later. Each sub-bank then writes
-all 128 entries FREE, one per cycle. Descriptors accepted
-during this walk wait in the input FIFOs, and the latency figures below hold from 140 core cycles
-after ``rst_n`` rises. An AXI4-Lite access in the first ``axil_clk`` cycle after ``rst_n`` rises
-completes normally, and a counter read then returns zero.
+After ``rst_n`` rises, the core leaves reset three core cycles later. Each sub-bank then writes all
+128 entries FREE, one per cycle. Descriptors accepted during this walk wait in the input FIFOs, and
+the latency figures below hold from 140 core cycles after ``rst_n`` rises. An AXI4-Lite access in
+the first ``axil_clk`` cycle after ``rst_n`` rises completes normally, and a counter read then
+returns zero.
 
 After ``s_axil_aresetn`` rises, ``awready``, ``wready`` and ``arready`` rise within eight
 ``axil_clk`` cycles. An access presented in the first ``axil_clk`` cycle after the pin rises is
@@ -523,12 +535,17 @@ order is free with the guarantees stated.
        cycles before an allocation may be missed, so NO_PAGES can occur then. A page is never
        allocated while it belongs to a datagram or while pulled payload for it is outstanding,
        and its written bits are cleared before any payload for the new owner lands.
+   * - Both sub-banks of a partition need pages in one cycle
+     - Both allocate in that cycle, and the pages they take are distinct. Each page belongs to
+       one datagram. Sub-bank 1 is offered only the pages that remain after sub-bank 0's need,
+       counted whether or not sub-bank 0's request is accepted, so sub-bank 1 can get NO_PAGES
+       in a cycle in which sub-bank 0's request is rejected for another reason.
    * - A read and a write to one SRAM row in one cycle
      - The macro returns the old word. The context pipeline forwards the new one, so the outcome
        is as if the write came first. Egress never reads a row that can still be written.
    * - Completions from several sources in one cycle
-     - A partition queues up to three in one cycle (two sub-banks and one release). Their order
-       is free. Each is sent exactly once on the partition's lane.
+     - A partition queues up to two in one cycle, one from each sub-bank (a release is an operation
+       of its sub-bank). Their order is free. Each is sent exactly once on the partition's lane.
    * - Payload beats for different datagrams
      - Beats of consecutive packets are independent, including back-to-back beats of different
        partitions. A beat on a word already written by any packet is an overlap.

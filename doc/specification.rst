@@ -16,13 +16,13 @@ Levels and instances
 The design is a top level that contains four copies of a context partition and one gather
 partition. Each partition is hardened on its own and placed in the top as an abstract.
 
-=================  =================  ==============================  ================  ======
-Level              Module             Instances                       Own cells (est.)  SRAMs
-=================  =================  ==============================  ================  ======
-Top                ``frx_top``        one                             16,000            none
-Context partition  ``frx_context``    ``u_context_0`` to ``_3``       18,000 each       4 each
-Gather partition   ``frx_gather``     ``u_gather``                    20,000            16
-=================  =================  ==============================  ================  ======
+==================  ================  =========================  ============  ======
+Level               Module            Instances                  Cells         SRAMs
+==================  ================  =========================  ============  ======
+Top                 ``frx_top``       one                        61,015        none
+Context partition   ``frx_context``   ``u_context_0`` to ``_3``  29,132 each   4 each
+Gather partition    ``frx_gather``    ``u_gather``               45,787        16
+==================  ================  =========================  ============  ======
 
 The context partitions are numbered west to east. Every level uses the kit's 7.5-track cells,
 with SLVT cells at most 28% of its cells.
@@ -34,8 +34,13 @@ sub-banks, allocates pages and posts egress requests and completions. The gather
 payload into 16 KB of page SRAM and reads finished datagrams onto the egress stream. The signoff
 configurations are named after the modules, and the ECO revision is the variant ``eco`` of each.
 
-The cell counts are the estimates of the requirements. The register counts under Floorplan put the
-top's own count nearer 26,000, which the first synthesis will settle.
+The cell counts are those of ORFS hierarchical synthesis at the slow corner, the top's own cells
+without its partitions. The requirements estimated 16,000 cells for the top, 18,000 for a context
+partition and 20,000 for the gather. The kit's only scan-capable flip-flops have a QN output
+alone, so every flop maps to a QN-only flip-flop and an inverter. That roughly doubles the cell
+count of a design that is mostly registers, and the estimates are replaced by the measured figures
+above. The top's count (21,632 of its cells are flops) is over the sign-off size bar of 48,000
+logic cells, which remains an open item.
 
 Formats
 -------
@@ -77,7 +82,7 @@ sub-bank. The low half holds the key and arrival time, the high half the rest.
 ==========  =========  =======================================================================
 Field       Bits       Meaning
 ==========  =========  =======================================================================
-spare       [127:113]  unused, written as zero
+spare       [127:113]  [124:113] highest fragment end accepted, [127:125] zero
 strip       [112:107]  from the offset-0 fragment
 pages       [106:91]   page map, four slots
 total       [90:79]    datagram length in bytes, zero until the last fragment arrives
@@ -215,17 +220,18 @@ T2     2      top             28 pairwise key compares of the eight lanes
 T3     3      top             merge of up to two lanes of one key, request held in the lane
 T4     4      top             round-robin grant per port with credit check, 8:1 select, output register
 T5     5      top to context  one cycle of wire over the context row into the partition's input register
-C1     6      context         read address to both macros, entry compared with updates in C2 to C4
-C2     7      context         macro output (218 ps after the edge, typical view) registered
-C3     8      context         forwarding select, key compare, byte add, completion compare, page allocation
-C4     9      context         write to both macros, pull return, egress request or completion enqueue
-C5     10     context         written word held one more cycle for forwarding
+C1     6      context         admission of an internal operation, a request or a sweep read, read address registered
+C2     7      context         read address at both macros, entry compared with the three operations ahead
+C3     8      context         macro output (218 ps, typical view), forwarding select, key compare, byte add,
+                              completion compare, page allocation
+C4     9      context         verdict, write register, pull return, egress request or completion enqueue
+C5     10     context         write into both macros, written word held one more cycle for forwarding
 =====  =====  ==============  ===================================================================
 
 The input FIFO of a sub-bank has a bypass, so an idle sub-bank takes a request into C1 in the
-cycle after T5. The macros capture the write at the end of cycle 9, and a read from cycle 10 on
-returns the new word. A descriptor therefore reaches its context in 10 cycles without
-contention, two inside the requirement of 12.
+cycle after T5. The macros capture the write at the end of cycle 10, and a read captured from the
+end of cycle 11 on returns the new word. A descriptor therefore reaches its context in 10 cycles
+without contention, two inside the requirement of 12.
 
 The pull path continues from C4 as follows.
 
@@ -264,10 +270,12 @@ second) and popped when the pull return is joined to them. A port is granted onl
 queue has room for two more. Keeping the handle in the top saves 44 wires per sub-bank over the
 context row.
 
-The completion lanes and the egress lane are also credit based. Their port registers in the east
-band sit behind buffers of ``CPL_CREDITS = 4`` entries per completion lane and
-``EGR_CREDITS = 4`` entries for egress, which cover the loop between the east band and the
-partitions with ``cpl_ready`` and ``egr_tready`` registered at the pins.
+The completion lanes and the egress lane are also credit based, with ``CPL_CREDITS = 4`` per
+completion lane and ``EGR_CREDITS = 4`` for egress (``REQ_CREDITS``, ``CPL_CREDITS`` and
+``EGR_CREDITS`` are set in ``frx_top_pkg``). The east band holds the egress buffer and one
+completion buffer per lane, each an output register at the pins and three entries behind it. A
+credit returns when a transfer leaves the output register, and an empty buffer passes a beat
+straight to the output register.
 
 Context loop and forwarding
 ---------------------------
@@ -285,25 +293,31 @@ from a register for ``k`` = 1, 2 or 3. In D's C3 cycle that result is held as fo
 k    Where A is in D's C3 cycle                   Register forwarded
 ===  ==========================================  ===================================================
 1    C4                                           C3 result register
-2    C5                                           C4 register (the word written at the end of C4)
-3    one cycle after C5                           C5 register
+2    C5                                           C4 write register
+3    one cycle after C5                           C5 register (the word written in C5)
 4    done (write captured before D's read)        none, D reads the new word
 ===  ==========================================  ===================================================
 
-D's C1 compares its entry with the updates then in C2, C3 and C4 and records the matches. C3
-selects the youngest match, else the registered macro output. Every pipeline operation takes part
+While its read address is at the macros in C2, D compares its entry with the three operations
+ahead of it and records the matches. C3 selects the youngest match, else the macro output. C3
+registers both the updated and the unchanged word, because the verdict of an update is taken in
+C4. A following update that forwards from the C3 result register picks between the two with that
+verdict. Every pipeline operation takes part
 in forwarding: descriptors, sweep reads, egress-done releases and overlap aborts.
 
 Page allocation
 ---------------
 
 Each partition owns eight pages of 512 bytes, numbered 0 to 7, and keeps an 8-bit free vector. The
-free pages are ranked lowest first outside the loop. In C3 a hit takes one page for each window
-that the fragment (or the pair of fragments) touches and the page map lacks, up to four. Sub-bank 0
-takes the lowest ranked pages it needs and sub-bank 1 takes the next ones in the same cycle, so C3
-never stalls. A fragment that finds too few pages gets NO_PAGES. A page returned to the free list
-in the two cycles before an allocation may be missed by it. A miss on a FREE entry allocates the
-context, records the arrival time and takes pages the same way.
+free pages are ranked outside the loop, the four lowest for sub-bank 0 and the four highest for
+sub-bank 1. In C3 a request takes one page for each window that the fragment (or the pair of
+fragments) touches and the page map lacks, up to four. Both sub-banks allocate in the same cycle,
+so C3 never stalls. Sub-bank 1 is offered the free pages that remain after sub-bank 0's need,
+which is counted before sub-bank 0's request is accepted or rejected, to keep sub-bank 0's verdict
+out of sub-bank 1's loop. Sub-bank 1 can therefore see NO_PAGES in a cycle in which sub-bank 0's
+request is rejected for another reason. A fragment that finds too few pages gets NO_PAGES. A page
+returned to the free list in the two cycles before an allocation may be missed by it. A miss on a
+FREE entry allocates the context, records the arrival time and takes pages the same way.
 
 When a page is allocated the partition pulses ``page_clear`` for it, and the gather clears that
 page's written bits and overlap flag. The clear crosses two registers and reaches the gather before
@@ -318,20 +332,29 @@ which writes the context unchanged or aborted, returns a discard pull and enqueu
 with the exception status. The checks apply in this order and the first that fails decides:
 
 #. miss on an occupied entry (MISS_OCCUPIED, the occupant is kept)
-#. zero-length fragment that is not last, a last fragment whose end makes the total zero, or a
-   strip not below the total when the datagram completes (BAD_LENGTH)
+#. zero-length fragment that is not last, or a last fragment whose end makes the total zero
+   (BAD_LENGTH)
 #. fragment ending past byte 2,048 (PAST_END)
 #. received bytes exceeding the total, or 2,048 while the total is unknown, a last fragment that
-   disagrees with a known total, or a fragment ending beyond a known total (PAST_TOTAL)
+   disagrees with a known total, a fragment ending beyond a known total, or a last fragment that
+   sets a total below the end of a fragment already accepted (PAST_TOTAL)
 #. too few free pages (NO_PAGES)
+#. a strip not below the total when the datagram completes (BAD_LENGTH)
+
+The partition keeps the highest fragment end accepted so far in the context's spare bits
+[124:113]. Without it an earlier fragment could end beyond the total that the last fragment sets.
+The byte count would then reach the total with a hole below it that no overlap reveals, and the
+gather would wait for ever on that egress request. The request that sets the total therefore
+fails with PAST_TOTAL instead.
 
 Except for MISS_OCCUPIED, an exception aborts the datagram when its entry is OPEN. On a FREE entry
 the request opens nothing, and the completion shows ``aborted`` = 1 only when a context would have
-existed before the failure (the first fragment passed and the second or the strip check failed).
-An abort writes the entry FREE at once and posts a completion with ``aborted`` = 1. Each page of the aborted datagram returns to the free list once all payload pulled
-into it has landed. An entry in the POSTED state is never aborted by a descriptor, because its
-pages may already be leaving on egress. A failing fragment on a POSTED entry is rejected with
-``aborted`` = 0 and the datagram goes on.
+existed before the failure (the first fragment passed and the second or the strip check failed). An
+abort writes the entry FREE at once and posts a completion with ``aborted`` = 1. Each page of the
+aborted datagram returns to the free list once all payload pulled into it has landed. An entry in
+the POSTED state is never aborted by a descriptor, because its pages may already be leaving on
+egress. A failing fragment on a POSTED entry is rejected with ``aborted`` = 0 and the datagram goes
+on.
 
 A merged request is accepted or rejected whole. The first fragment is checked against the context,
 the second against the context as the first would leave it. If either fails, neither is applied,
@@ -369,14 +392,18 @@ byte, so a count never exceeds 2,048 and is 12 bits wide.
 
 A partition also keeps a page owner table (the tag of each page's datagram). An abort clears the
 owner of each of its pages, because the entry can be allocated again before those pages drain. An
-overlap in a landed notice looks up the owner and takes a pipeline slot as an overlap abort. If the owner is
-still OPEN in C3 it is aborted with status OVERLAP. If it is POSTED it is left to the gather, which
-finishes it with an overlap at egress.
+overlap in a landed notice looks up the owner and takes a pipeline slot as an overlap abort. If the
+owner is still OPEN in C3 it is aborted with status OVERLAP. If it is POSTED it is left to the
+gather, which finishes it with an overlap at egress.
 
-Internal operations (egress-done releases and overlap aborts) take a pipeline slot ahead of new
-requests. The completion queue holds ``CQ_DEPTH`` entries and takes up to three writes per cycle
-(one from each sub-bank and one from a release). A partition stops taking requests from its FIFOs
-while the queue lacks room for every operation already in its pipelines.
+Egress-done releases and overlap aborts are internal operations. Each takes a pipeline slot of
+the sub-bank that holds its entry, ahead of new requests, and an egress-done release goes ahead of
+an overlap abort. A sweep read takes a slot only when neither is waiting.
+
+The completion queue is built as two banks of ``CQ_DEPTH``/2 entries, one per sub-bank, so each
+bank takes at most one write per cycle. A sub-bank admits a new operation into C1 only when its bank
+has room for every operation already in its C1 to C3. The two banks take turns on the partition's
+``cpl_`` lane when both hold completions.
 
 Gather write path and written bits
 ----------------------------------
@@ -404,8 +431,13 @@ holds a page), so the request lane needs no back-pressure.
 A request starts when every word below ``ceil(total/8)`` is written and each of its pages is
 drained. If an overlap flag of one of its pages is set by then, the request finishes at once with
 ``egr_done_overlap`` and no beats. Otherwise the gather reads eight words per cycle through the
-per-column read addresses, starting at word ``floor(strip/8)``. The byte rotate shifts by
-``strip mod 8`` bytes and carries one row into the next beat. The last row of one datagram
+per-column read addresses, starting at word ``floor(strip/8)``. The words come back in column
+order, so a word rotate by ``floor(strip/8)`` puts them in datagram order. The byte rotate then
+shifts by ``strip mod 8`` bytes and carries one word of the next row into the beat.
+
+When the egress output waits for a credit, the column read enables are held low and every stage
+of the read pipeline keeps its contents. The macro output then keeps the last word read, which the
+stalled read stage still needs (see Memories). The last row of one datagram
 overlaps the first row of the next, so back-to-back datagrams leave at one beat per cycle with any
 strip (a 1,480-byte datagram with a 20-byte strip needs 23 reads for 23 beats).
 
@@ -424,38 +456,50 @@ sustained target of four.
 The payload path carries one fragment per beat at best, so in steady state the rate of fragments
 that carry payload is bounded by the ingress beat rate of one per cycle. The descriptor path runs
 ahead of it only while pages and the parser's pull queues absorb the difference, until the 32
-pages are taken. With single-fragment datagrams on uniform keys the pages are taken by cycle 8,
-and from then on a page returns only when a datagram lands and leaves, so a 512-cycle window
-accepts about 1.1 descriptors per cycle. The sustained figure is therefore measured with 32 open
-512-byte datagrams in 8-byte fragments, so that pages do not limit it, while payload still returns
-at one beat per cycle. The testbench also prints the steady-state rate with full-size fragments
-as a plain figure.
+pages are taken. With single-fragment datagrams on uniform keys the pages are taken within a few
+cycles, and from then on a page returns only when a datagram lands and leaves. The sustained
+figure is therefore measured with 32 open 512-byte datagrams in 8-byte fragments, so that pages do
+not limit it, while payload still returns at one beat per cycle. The steady-state rate with
+full-beat single-fragment datagrams is printed as a plain figure, and it is the bound that this
+paragraph states.
 
-The workload run of the top-level testbench prints these figures.
+The workload run of the top-level testbench (``test=workload``) prints these figures. The
+measured values are from ``signoff run signoff/frx_top.toml --only lock,design,bench`` at commit
+a33c636, on the RTL.
 
 .. list-table::
    :header-rows: 1
-   :widths: 32 8 60
+   :widths: 30 8 10 52
 
    * - Figure
      - Target
+     - Measured
      - Measured as
    * - ``peak_descriptors_per_cycle``
+     - 8.0
      - 8.0
      - descriptors accepted per cycle over at least 32 cycles in which each cycle offers eight
        descriptors for eight different sub-banks
    * - ``sustained_descriptors_per_cycle``
      - 4.0
+     - 5.248
      - descriptors accepted per cycle over at least 512 cycles with all eight lanes offered every
        cycle, keys of 32 open 512-byte datagrams spread uniformly in 8-byte fragments, pulls
        always accepted and payload returned at one beat per cycle
    * - ``ingress_beats_per_cycle``
      - 1.0
+     - 1.0
      - ``pay_*`` beats accepted per cycle over at least 1,024 cycles with a beat offered every cycle
    * - ``egress_beats_per_cycle``
      - 1.0
+     - 1.0
      - ``egr_*`` beats sent per cycle over at least 1,024 cycles in which complete datagrams of
        mixed lengths and non-zero strips are waiting and ``egr_tready`` is high
+   * - ``steady_descriptors_per_cycle``
+     - none
+     - 0.842
+     - descriptors accepted per cycle over 520 cycles, after 128 cycles of warm-up, of 64-byte
+       single-fragment datagrams on uniform keys with payload returned at one beat per cycle
 
 Memories
 --------
@@ -470,8 +514,15 @@ Signoff derates it by 10%, and every figure that rests on it (macro timing, macr
 is an estimate. It has no GDS and is a black box in DRC and LVS.
 
 The RTL reaches the macro only through the wrapper ``frx_ram_128x64``. Read data is valid in the
-cycle after the read enable. A read and a write of one row in one cycle return the old word, in
-the macro model and in the wrapper alike. Contents are not reset.
+cycle after the read enable. The design relies on two properties of the macro, which the abstract
+and the behavioural model must both keep:
+
+* A read and a write of one row in one cycle return the old word. The context forwarding depends
+  on it.
+* ``rd_out`` holds the last word read while ``rd_ce_in`` is low. The egress stall in the gather
+  depends on it.
+
+Contents are not reset.
 
 =================  ===============================  =============================================
 Use                Macros                           Organisation
@@ -521,11 +572,14 @@ Core             ``rst_n``, active low           core logic of the top and all p
 AXI4-Lite        ``s_axil_aresetn``, active low  AXI4-Lite registers and interface
 ================ =============================== =============================================
 
-Each reset is asynchronous at its pin and enters a two-stage synchronizer (``frx_reset_sync``).
-Beyond it every register is reset synchronously, because ASAP7 has no scan flop with an
-asynchronous reset. Both synchronizers are clocked by ``clk``, because ``axil_clk`` can be stopped
-while a reset is asserted. The synchronized core reset reaches each partition and the top's own
-core logic through one pipeline register per destination.
+Each reset is asynchronous at its pin and enters a two-stage synchronizer (``frx_reset_sync``)
+that asserts at once and releases on the second edge. Beyond it every register is reset
+synchronously, because ASAP7 has no scan flop with an asynchronous reset. Both synchronizers are
+clocked by ``clk``, because ``axil_clk`` stops while both resets are held. The synchronized core
+reset reaches each partition and the top's own core logic through one pipeline register per
+destination. A port register therefore sees an asserting core reset on the second edge after
+``rst_n`` falls. What that allows at the ports is given in the Visaginas-FRX interface
+specification, section Resets.
 
 The divider's phase register is cleared only while both synchronized resets are asserted, so
 ``axil_clk`` runs through either reset alone. While both are asserted ``axil_clk`` has no edges.
@@ -543,18 +597,20 @@ case analysis and ``clk`` is the 100 MHz scan clock. Scan is full. Every flop ex
 of each reset synchronizer is on a chain, with at most 1,000 flops per chain. Chains stay within one
 level, and each level's chains run on its own ports.
 
-========================  ======  ==========================  ================
-Level                     Chains  Ports (``scan_in``)         Capacity
-========================  ======  ==========================  ================
-Top                       12      ``[11:0]``                  12,000 flops
-``u_context_0``           8       ``[19:12]``                 8,000 flops
-``u_context_1``           8       ``[27:20]``                 8,000 flops
-``u_context_2``           8       ``[35:28]``                 8,000 flops
-``u_context_3``           8       ``[43:36]``                 8,000 flops
-``u_gather``              10      ``[53:44]``                 10,000 flops
-========================  ======  ==========================  ================
+==================  ======  ===================  ========  ============
+Level               Chains  ``scan_in`` bits     Flops     Capacity
+==================  ======  ===================  ========  ============
+Top                 24      ``[23:0]``           21,632    24,000
+``u_context_0``     8       ``[31:24]``          6,063     8,000
+``u_context_1``     8       ``[39:32]``          6,063     8,000
+``u_context_2``     8       ``[47:40]``          6,063     8,000
+``u_context_3``     8       ``[55:48]``          6,063     8,000
+``u_gather``        10      ``[65:56]``          7,216     10,000
+==================  ======  ===================  ========  ============
 
-``scan_out`` has the same bit assignment. The 54 chains are counted in ``SCAN_CHAINS``.
+Context partition ``q`` has bits ``[24+8q+7:24+8q]``. ``scan_out`` has the same bit assignment,
+and the 66 chains are counted in ``SCAN_CHAINS``. The top's flop count is that of synthesis, the
+partitions' counts are those of their placements.
 
 Floorplan
 ---------
@@ -562,80 +618,77 @@ Floorplan
 Sizes
 ~~~~~
 
-Most of the area is registers, so the outlines are sized from register counts as well as cell
-counts. A scan flop (``SDFHx1``) is 0.3645 um2 and other cells are taken as 0.07 um2 on average.
-Utilization counts macros with the cells, as the flow reports it. The register counts below are
-planning estimates from the formats and queue depths above, and the first synthesis replaces them.
+The outlines are derived from the first syntheses and placements, because most of the area is
+registers and the cell counts came out near twice the estimates. Utilization counts macros with
+the cells, as the flow reports it. The placements below ran at the slow corner at 888.89 ps with
+ideal clocks. Their slack includes macro paths on the typical-only abstract and is an estimate.
 
-====================================================================  =============
-Context partition, one copy                                           Registers
-====================================================================  =============
-input registers and two 8-entry FIFOs of 108 bits                     1,946
-C1 to C5 pipelines of two sub-banks                                   1,860
-completion queue (``CQ_DEPTH`` = 16) and output register              2,177
-page counts, owner table, free list, time base, sweep, boundary       420
-Total                                                                 6,400
-====================================================================  =============
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 10 9 18 11 10 14
 
-====================================================================  =============
-Gather partition                                                      Registers
-====================================================================  =============
-payload input register                                                604
-word rotate, write data and 16 row addresses                          650
-written bits and overlap flags                                        2,080
-egress request queues (4 x 8 x 42) and pointers                       1,374
-read addresses, selected row, carry row and output register           1,724
-landed, done, clear and drained boundary registers                    248
-Total                                                                 6,700
-====================================================================  =============
+   * - Level
+     - Synthesized cells
+     - Placed cells
+     - Flops
+     - Die (um)
+     - Start utilization
+     - Worst slack
+     - Run
+   * - ``frx_context``
+     - 29,132
+     - 28,517
+     - 6,063
+     - 79.38 x 129.06
+     - 53.45%
+     - -6.1 ps
+     - context-place-2
+   * - ``frx_gather``
+     - 45,787
+     - 45,275
+     - 7,216
+     - 347.54 x 70.20
+     - 46.9%
+     - -6.8 ps
+     - gather-place-2
+   * - ``frx_top``
+     - 61,015
+     - not yet closed
+     - 21,632
+     - 441.18 x 259.47
+     - bands 50% and 30%
+     - not yet closed
+     - 
 
-====================================================================  =============
-Top                                                                   Registers
-====================================================================  =============
-descriptor lanes T0 to T3 (eight lanes)                               3,764
-port output registers, credits, grant pointers                        928
-handle queues (8 x 16 x 22) and pointers                              2,896
-pull-return capture and pull port registers                           960
-payload port register                                                 604
-AXI4-Lite block, prescaler, divider, reset synchronizers              390
-West band total                                                       9,540
-egress buffer (4 x 587) and port register (588)                       2,936
-completion buffers (4 x 4 x 128) and port registers (4 x 129)         2,564
-East band total                                                       5,500
-====================================================================  =============
+The context partition is 78.30 um wide inside 0.54-um margins, 79.38 um in all, a width chosen to
+keep the die near 1.7:1. Its height follows from its cells and four macros at 54% and is
+rounded to whole rows, 129.06 um, which places it at 53.45%. The two macros of a sub-bank stacked
+at a north corner take 43.2 um of the height and 16.7 um of the width, which leaves the middle
+44.9 um for the two pipelines and the merge stages.
 
-The context partition holds about 6,400 registers (2,333 um2) and 11,600 other cells (812 um2),
-3,145 um2 in all. With its four macros (4 x 361.2 = 1,445 um2) it needs 4,590 um2, which at 54%
-is 8,500 um2. Its height is set by the M6 tracks that the top needs over the row (below), and
-125 um gives a width of 68 um. The two macros of a sub-bank stacked at a north corner take
-43.2 um of the height and 16.7 um of the width, which leaves the middle 35 um for the two
-pipelines and the merge stages.
+The gather is as wide as the context row, four partitions of 79.38 um and three 10-um channels,
+347.5 um. Its height follows from 47% and is 70.20 um, which places it at 46.9%. It holds two macro
+rows of 21.6 um and a middle band for the column registers.
 
-The gather holds about 6,700 registers (2,442 um2) and 13,300 other cells (931 um2), 3,373 um2 in
-all, and with its sixteen macros (5,778 um2) it needs 9,151 um2. Its width follows the context row
-at 302 um. At 47% it would be 64.5 um tall. It is made 66 um, two macro rows of 21.6 um and a
-22.8-um middle band for the column registers, which puts it at 46%.
+The top's own cells are mostly flops (10,165 um2 at the first synthesis, 1,828 um2 of it in the
+east band). The bands are sized from that area over the full core height, the west band at 50%
+and the east band at 30%. At the height of the partitions alone the bands would come to 79 and
+29 um and the die to 2.1:1, so the core is raised until the die is 1.70:1. The die is
+441.18 x 259.47 um with 2.16-um margins, the west band 65.4 um and the east band 23.9 um
+(2.16 + 65.4 + 347.5 + 23.9 + 2.16 um). The extra height, about 55 um, lies between the context
+row and the gather. It holds the crossbar outputs and pull returns beside the partitions' south
+pins, so it is a band of logic and not a plain channel. The plain channels between the context
+partitions are 10 um, within the 12-um limit.
 
-The context row is 4 x 68 + 3 x 10 = 302 um wide with 10-um channels. The gather lies under it
-across a 10-um channel. A west band of 33 um and an east band of 8 um complete the width, and
-2 um at the north and south edges complete the height.
-
-==================  =====================  ====================  ========================
-Region              Size (first estimate)  Cells and macros      Start utilization
-==================  =====================  ====================  ========================
-Die                 343 x 205 um           all                   1.67:1 aspect
-Context partition   68 x 125 um            4,590 um2             54%
-Gather partition    302 x 66 um            9,151 um2             46% (target 47%)
-West band           33 x 201 um            about 4,250 um2       64% (target about 50%)
-East band           8 x 201 um             about 2,040 um2       above 100%
-==================  =====================  ====================  ========================
-
-The partitions fit their targets, but by these counts the bands do not. If the first synthesis
-confirms the counts, the west band becomes 42 um (50%) and the east band 19 um (55%). The context
-partitions then take a 66 x 129-um outline (54%) to keep the aspect ratio, the gather becomes
-294 x 66 um (47%) and the die about 355 x 209 um (1.70:1). The same counts give the top about
-15,000 registers against a scan capacity of 12,000 in twelve chains, so the top's chain count is
-also settled by the first synthesis.
+==================  =====================  ==================================
+Region              Size                   Start utilization
+==================  =====================  ==================================
+Die                 441.18 x 259.47 um     1.70:1 aspect
+Context partition   79.38 x 129.06 um      53.45% (target 54%)
+Gather partition    347.54 x 70.20 um      46.9% (target 47%)
+West band           65.4 x 255.15 um       target 50%
+East band           23.9 x 255.15 um       target 30%
+==================  =====================  ==================================
 
 Placement
 ~~~~~~~~~
@@ -659,8 +712,8 @@ Routing over the context row
 
 The context partitions route on M1 to M5 so that the top can cross them on M6 (horizontal) and M7
 (vertical). The crossbar outputs, the pull-return lanes and the completion lanes run east and west
-over the row on M6 and turn down to the partitions' pins on M7. M6 has a 64-nm pitch, so a 125-um
-row has 1,953 tracks, and 1,464 remain after the router's 25% adjustment.
+over the row on M6 and turn down to the partitions' pins on M7. M6 has a 64-nm pitch, so the
+129.06-um row has 2,016 tracks, and 1,512 remain after the router's 25% adjustment.
 
 .. list-table::
    :header-rows: 1
@@ -686,10 +739,11 @@ row has 1,953 tracks, and 1,464 remain after the router's 25% adjustment.
      - 747
 
 A request lane is 109 wires, a pull-return lane 58 and a completion lane with its credit 130. The
-21 wires are the timeout, the time tick and the resets. Each partition's own lanes turn down at
-the west end of its south edge, so the full count at the west edge of ``u_context_0`` (93% of the
-tracks) holds only for the few microns before they turn. Beyond that the worst cut uses 1,159 of
-1,464 tracks (79%) before the power vias. The top reaches the partitions' grids through M6 and M7
+21 wires are the timeout, the time tick and the resets. Each partition's own lanes turn down to
+its south edge, sub-bank 0's in the west part and sub-bank 1's in the east part, so the full count
+at the west edge of ``u_context_0`` (90% of the tracks) holds only for part of that partition's
+width. At the partition edges the worst cut uses 1,159 of 1,512 tracks (77%) before the power
+vias. The top reaches the partitions' grids through M6 and M7
 only where its straps cross them.
 
 Clock tree
@@ -735,10 +789,11 @@ AXI4-Lite block. The register map is in the interface specification.
 Size parameter
 --------------
 
-``CQ_DEPTH`` is the completion-queue depth of each context partition. It is planned at 16 and may
-be set from 8 to 24. Each entry is 128 registers (47 um2), so the range moves a context partition
-by about 1,000 registers either way. It is set once the first synthesis has been counted, to bring
-the context partition nearest 18,000 cells.
+``CQ_DEPTH`` is the completion-queue depth of each context partition, legal from 8 to 24. Each
+entry holds 113 flops, because the reserved fields of a completion are not stored. The setting
+that brings ``frx_context`` nearest its estimate of 18,000 cells is the smallest, so ``CQ_DEPTH``
+is 8, two banks of four entries. At that depth the partition has 29,132 synthesized cells, and the
+estimate is replaced by that figure under Levels and instances.
 
 ECO provision
 -------------

@@ -84,15 +84,19 @@ $(BUILD)/$(1)/$(1)_slow.lib: $(BUILD)/$(1)/abstract.inputs
 	$(call openroad_stage,$(1),abstract,CORNER=slow VIEW=lib,_slow)
 $(BUILD)/$(1)/$(1)_fast.lib: $(BUILD)/$(1)/abstract.inputs
 	$(call openroad_stage,$(1),abstract,CORNER=fast VIEW=lib,_fast)
+$(BUILD)/$(1)/$(1)_typical.lib: $(BUILD)/$(1)/abstract.inputs
+	$(call openroad_stage,$(1),abstract,CORNER=typical VIEW=lib,_typical)
 
-abstract-$(1): $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_slow.lib $(BUILD)/$(1)/$(1)_fast.lib
+abstract-$(1): $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_slow.lib $(BUILD)/$(1)/$(1)_fast.lib \
+	$(BUILD)/$(1)/$(1)_typical.lib
 endef
 
 $(foreach level,$(PARTITIONS),$(eval $(call abstract_rules,$(level))))
 
 # placed levels held to the floorplan and scan targets
-check-floorplan: $(foreach level,$(PLACE_LEVELS),$(BUILD)/$(level)/3_place.odb)
-	for level in $(PLACE_LEVELS); do \
+FLOORPLAN_LEVELS ?= $(PLACE_LEVELS)
+check-floorplan: $(foreach level,$(FLOORPLAN_LEVELS),$(BUILD)/$(level)/3_place.odb)
+	for level in $(FLOORPLAN_LEVELS); do \
 		LEVEL=$$level LEVEL_DIR=$(BUILD)/$$level FLOW_DIR=flow DB=$(BUILD)/$$level/3_place.odb \
 		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl || exit 1; \
 	done
