@@ -1,0 +1,90 @@
+# Visaginas-FRX
+
+Visaginas-FRX is the fragment reassembly crossbar of a 400G DPU. It takes up to eight 96-bit IP fragment
+descriptors per cycle from the parser, finds each datagram's context, pulls the fragment payload into its own
+page SRAM and, once every byte of a datagram has arrived, streams the datagram to the DMA block and posts a
+completion. It is built in ASAP7 at 1.125 GHz (888.89 ps at SS, 0.63 V, 100 C) as a top level `frx_top`
+with four context partitions `frx_context` (256 contexts each, four SRAMs) and one gather partition
+`frx_gather` (16 KB of page SRAM in sixteen macros).
+
+![placed context partition](runs/context-place-2.png)
+
+The block is **not signed off**. The RTL, the testbench and placement of every level are in place; clock
+trees, routing, GDS and the full sign-off run have not been run yet.
+
+## Targets and results
+
+Figures come from commit `FIGURES_COMMIT` unless the row names another run.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| peak descriptors per cycle | 8.0 | 8.0 | testbench `test=workload` |
+| sustained descriptors per cycle | 4.0 | 5.248 | testbench `test=workload` |
+| ingress beats per cycle | 1.0 | 1.0 | testbench `test=workload` |
+| egress beats per cycle | 1.0 | 1.0 | testbench `test=workload` |
+| descriptor to context write, uncontended | 12 cycles | 10 cycles (pull on `pull_` in 13) | testbench `test=windows` |
+| context partition cells | 18,000 (estimate) | 29,132 synthesized, 28,517 placed, CQ_DEPTH 8 | runs/context-place-2 |
+| gather partition cells | 20,000 (estimate) | 45,787 synthesized, 45,275 placed | runs/gather-place-2 |
+| top cells of its own | 16,000 (estimate); sign-off bar 48,000 logic cells | 61,015 synthesized, 55,894 logic cells | runs/top-place-1 |
+| context start utilization | 54% | 53.45% | runs/context-place-2 |
+| gather start utilization | 47% | 46.9% | runs/gather-place-2 |
+| placed worst setup slack, context | 888.89 ps period, -44 ps allowed at placement | -6.1 ps | runs/context-place-2 |
+| placed worst setup slack, gather | same | -6.8 ps | runs/gather-place-2 |
+| placed worst setup slack, top | same | TOP_WNS | TOP_RUN |
+| top aspect ratio | near 1.7:1 | 441.18 x 259.47 um, 1.70:1 | runs/top-place-1 |
+| SLVT share | at most 28% | 0% (synthesis offers LVT and RVT only) | synthesis of each level |
+| clock insertion and skew | 595 ps (714 ps divided), 100 ps | not run | |
+| static IR drop | 3% (2.0% top, 1.0% per partition) | not run | |
+| routing, DRC, LVS | clean | not run | |
+
+Cell counts are far over the requirements' estimates because the design is register-bound and every
+flip-flop maps to a QN-only cell and an inverter: the kit's only scan-capable flip-flops have QN alone. The
+specification gives the measured sizes and the reason.
+
+## What is closed and what is open
+
+Closed: the specification and interface documents, the design review table (R1 to R14), the RTL at full
+size, the reference model and the twelve-run self-checking testbench (all runs pass), the SRAM abstract
+generator and its QA, constraints for both modes at every level, synthesis and placement of every level.
+
+Open, each listed in `signoff/pending` or `tb/pending` where the sign-off command judges it:
+
+- the top's size check (55,894 logic cells against 48,000);
+- scan insertion and the scan shift simulation;
+- clock trees, routing, GDS, hand-off views of the top, parasitic timing, IR drop, DRC and LVS;
+- the four-state simulation and flat timing across the hierarchy;
+- coverage, which joins CI at RTL freeze;
+- the ECO revision.
+
+## Building
+
+The flow needs the tools installed on this machine: `signoff` (the project's sign-off command), OpenROAD
+and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with read_slang, Verilator and KLayout, and the ASAP7 kit.
+
+| command | what it does |
+|---|---|
+| `make test` | the testbench's twelve runs through `signoff run signoff/frx_top.toml --only lock,design,bench` |
+| `make mutants` | the same with the mutant runs |
+| `make views` | the `ram_1r1w_128x64` LEF and Liberty, generated into build/views |
+| `make check-views` | the views' QA, and its rejection of a damaged copy |
+| `make place-frx_context` | synthesis, floorplan, macros, pins, power grid, global and detailed placement of a level; also `frx_gather`, `frx_top` |
+| `make abstract-frx_context` | a placed partition's LEF and Liberty per corner, for the top |
+| `make check-floorplan` | placed levels against the floorplan and scan targets |
+| `make ci` | what CI runs on every landing (`.ci/run`) |
+
+The test command is `make ci`. Each stage saves a database under build/ and reruns only when the content
+of its inputs changes. build/ may be a link to a folder outside the checkout.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| rtl/ | SystemVerilog, one module per file: common/ (package, wrappers), top/, context/, gather/ |
+| macros/ | the SRAM's behavioural model and the generator of its abstract views |
+| tb/ | reference model and testbench |
+| constraints/ | SDC by level and mode |
+| flow/ | synthesis settings and the placement stages, per level and shared |
+| designs/, signoff/ | sign-off configurations; the `*.limits.toml` files are the specification's and locked |
+| doc/ | specification, interface, design review, integration notes |
+| runs/ | the runs table and a record of each run that decided something |
+| scripts/, tests/ | the project's own checks and their bad-input cases |
