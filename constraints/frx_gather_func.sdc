@@ -53,6 +53,8 @@ set_input_delay {*}$core -max 222 [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
 
 # test enable and chains, not registered at the top
+# scan_en is held low in functional operation and high in shift, so here it is a constant
+set_case_analysis 0 [get_ports scan_en]
 # 888.89 ps = 267 outside the top + 178 on the top's wires + 444 inside
 set_input_delay {*}$core -max 445 [get_ports {scan_en scan_in*}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in*}]

@@ -54,11 +54,26 @@ set_output_delay {*}$axil -max 890 $axil_outputs
 set_output_delay {*}$axil -min 0 $axil_outputs
 
 # test controls and chains, at 30% of the cycle as in shift
-# they stay timed here because shift holds scan_en
+# scan_en and test_mode are held low in functional operation and high in shift, so here they are constants
+# rather than a die-wide net timed in one core cycle
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -max 267 [get_ports {test_mode scan_en scan_in*}]
 set_input_delay {*}$core -min 0 [get_ports {test_mode scan_en scan_in*}]
 set_output_delay {*}$core -max 267 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
+
+# context partitions
+# the reserved completion bits are tied low inside each partition, so its timing model has no arc for
+# them, and the completion buffers that carry them would be unclocked endpoints without the constant
+set reserved_bits 15
+for {set bit 114} {$bit < 128} {incr bit} {
+  lappend reserved_bits $bit
+}
+set_case_analysis 0 [get_pins [lmap bit $reserved_bits {string cat "u_context_*/cpl_data\[" $bit "\]"}]]
+
+# gather partition
+# every egress beat keeps its first byte, so that keep bit is tied high inside the partition and has no arc
+set_case_analysis 1 [get_pins {u_gather/out_keep[0]}]
 
 # resets
 # both resets are asynchronous at the pins and reach only the reset synchronizers, so their wires

@@ -36,6 +36,19 @@ set_input_delay {*}$core -min 0 $inputs
 set_output_delay {*}$core -max 3000 $outputs
 set_output_delay {*}$core -min 0 $outputs
 
+# context partitions
+# the reserved completion bits are tied low inside each partition, so its timing model has no arc for
+# them, and the completion buffers that carry them would be unclocked endpoints without the constant
+set reserved_bits 15
+for {set bit 114} {$bit < 128} {incr bit} {
+  lappend reserved_bits $bit
+}
+set_case_analysis 0 [get_pins [lmap bit $reserved_bits {string cat "u_context_*/cpl_data\[" $bit "\]"}]]
+
+# gather partition
+# every egress beat keeps its first byte, so that keep bit is tied high inside the partition and has no arc
+set_case_analysis 1 [get_pins {u_gather/out_keep[0]}]
+
 # resets
 # both resets are asynchronous at the pins and reach only the reset synchronizers, so their wires
 # are bounded to one core cycle instead of being timed against a clock

@@ -34,3 +34,21 @@ Overflow and DRC count wait for the first global and detailed route.
      - not routed
      - not routed
      - 347.54 x 70.20
+   * - top-place-1
+     - frx_top
+     - detailed placement
+     - -5,291
+     - -6,204
+     - -5,259
+     - not routed
+     - not routed
+     - 441.18 x 259.47
+   * - top-place-2
+     - frx_top
+     - detailed placement
+     - -267.1
+     - -75.9
+     - +14.9
+     - not routed
+     - not routed
+     - 441.18 x 259.47

@@ -24,13 +24,13 @@ model = ["macros/ram_1r1w_128x64/ram_1r1w_128x64.sv"]
 name = "frx_context"
 lef = "build/frx_context/frx_context.lef"
 gds = "build/frx_context/final.gds"
-lib = { slow = "build/frx_context/frx_context_slow.lib", fast = "build/frx_context/frx_context_fast.lib" }
+lib = { slow = "build/frx_context/frx_context_slow.lib", typical = "build/frx_context/frx_context_typical.lib", fast = "build/frx_context/frx_context_fast.lib" }
 
 [[macro]]
 name = "frx_gather"
 lef = "build/frx_gather/frx_gather.lef"
 gds = "build/frx_gather/final.gds"
-lib = { slow = "build/frx_gather/frx_gather_slow.lib", fast = "build/frx_gather/frx_gather_fast.lib" }
+lib = { slow = "build/frx_gather/frx_gather_slow.lib", typical = "build/frx_gather/frx_gather_typical.lib", fast = "build/frx_gather/frx_gather_fast.lib" }
 
 # test controls and chains in functional mode, at 30% of the cycle as in shift
 [[timing.port]]

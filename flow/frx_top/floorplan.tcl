@@ -1,9 +1,16 @@
 # floorplan
 # context row on the north, u_context_0 at the west; gather on the south between the bands
+# the top's own cells are mostly flops (10,165 um2 at the first synthesis, 1,828 of it in the east band), so
+# the bands are sized from that area, west at 50% and east at 30% over the full core height. At the height of
+# the partitions alone (129.06 + 10 + 71.55 um) the bands come to 79 and 29 um and the die to 2.1:1, so the
+# core is raised until the die is 1.7:1 (255.15 um, bands 65.4 and 23.9 um). The extra height lies between the
+# row and the gather as a middle band of 54.5 um, which holds the crossbar outputs and pull returns beside the
+# partitions' south pins, so it is a logic band and not a plain channel.
 set partition_row u_context_*
 set south_partition u_gather
 set channel 10.0
 set core_margin 2.16
+set aspect_ratio 1.7
 set west_band_min 33.0
 set west_band_utilization 0.50
 set east_band_min 8.0
@@ -17,6 +24,8 @@ set macro_groups {
   {cells u_gather corner sw direction east inset west_band_um gap 0 orient R0}
 }
 set macro_halo {1.08 1.08}
+# the gather has pins on m4 and m6, whose tracks coincide every 0.192 um
+set macro_track_y 0.192
 set pin_keepout_masters {}
 set pin_keepout_width 0
 set pin_keepout_density 0
@@ -58,4 +67,6 @@ set max_routing_layer M7
 set routing_adjustment 0.25
 set place_density 0.60
 set place_repair_timing 1
+# sign-off asks for a buffer at every port that switches
+set place_buffer_ports 1
 set eco_merge_stages {}

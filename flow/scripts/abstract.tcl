@@ -18,5 +18,20 @@ if {$::env(VIEW) eq "lef"} {
   }
   set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
   estimate_parasitics -placement
-  write_timing_model -library_name ${level}_$corner -cell_name $level $build/${level}_$corner.lib
+  set view $build/${level}_$corner.lib
+  write_timing_model -library_name ${level}_$corner -cell_name $level $view
+
+  # the placed partition has no clock tree yet, and its unbuffered clock nets come out as several
+  # nanoseconds of insertion, so the clock tree paths are zeroed until the tree is built
+  set file [open $view]
+  set model [read $file]
+  close $file
+  set count [regsub -all {(_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")[^"]*("\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")[^"]*"} \
+    $model {\10.0\20.0"} model]
+  if {$count != 2} {
+    error "expected a min and a max clock tree path in $view, found $count"
+  }
+  set file [open $view w]
+  puts -nonewline $file $model
+  close $file
 }

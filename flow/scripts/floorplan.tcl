@@ -43,13 +43,25 @@ if {[info exists partition_row]} {
   }
   set row_width [expr {$row_width - $channel}]
   set south [[$block findInst $south_partition] getMaster]
-  set core_height [expr {$row_depth + $channel + [ord::dbu_to_microns [$south getHeight]]}]
+  set south_depth [ord::dbu_to_microns [$south getHeight]]
+  set partition_width [expr {max($row_width, [ord::dbu_to_microns [$south getWidth]])}]
+
+  # height that gives the aspect ratio with both bands at their utilization over the full height:
+  # aspect * H^2 + (2 margin (aspect - 1) - partition width) * H - band area = 0
+  set band_area [expr {$west_area / $west_band_utilization + $east_area / $east_band_utilization}]
+  set linear [expr {$partition_width + 2 * $core_margin * (1 - $aspect_ratio)}]
+  set core_height [expr {($linear + sqrt($linear * $linear + 4 * $aspect_ratio * $band_area)) / (2 * $aspect_ratio)}]
+  set core_height [expr {max($core_height, $row_depth + $channel + $south_depth)}]
+  set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+  set middle_band [expr {$core_height - $row_depth - $south_depth}]
+
   set west_band [expr {max($west_band_min, $west_area / ($west_band_utilization * $core_height))}]
   set east_band [expr {max($east_band_min, $east_area / ($east_band_utilization * $core_height))}]
   set west_band [expr {ceil($west_band / $site_width) * $site_width}]
   set east_band [expr {ceil($east_band / $site_width) * $site_width}]
-  set core_width [expr {$west_band + max($row_width, [ord::dbu_to_microns [$south getWidth]]) + $east_band}]
-  puts [format "bands: west %.2f um for %.1f um2, east %.2f um for %.1f um2" $west_band $west_area $east_band $east_area]
+  set core_width [expr {$west_band + $partition_width + $east_band}]
+  puts [format "bands: west %.2f um for %.1f um2, east %.2f um for %.1f um2, middle %.2f um" \
+    $west_band $west_area $east_band $east_area $middle_band]
 } else {
   # partition: width from the row above or below, height from area
   set core_height [expr {($cell_area + $macro_area) / $utilization / $core_width}]
@@ -80,10 +92,13 @@ if {[info exists partition_row]} {
   set east_utilization [expr {100 * $east_area / ($east_band * $core_height)}]
   puts $report [format "west_band_um %.3f" $west_band]
   puts $report [format "east_band_um %.3f" $east_band]
+  puts $report [format "middle_band_um %.3f" $middle_band]
+  puts $report [format "aspect_ratio %.3f" [expr {$die_width / $die_height}]]
   puts $report [format "west_band_utilization_pct %.2f" $west_utilization]
   puts $report [format "east_band_utilization_pct %.2f" $east_utilization]
   odb::dbDoubleProperty_create $block west_band_um $west_band
   odb::dbDoubleProperty_create $block east_band_um $east_band
+  odb::dbDoubleProperty_create $block middle_band_um $middle_band
   odb::dbDoubleProperty_create $block west_band_utilization_pct $west_utilization
   odb::dbDoubleProperty_create $block east_band_utilization_pct $east_utilization
 }

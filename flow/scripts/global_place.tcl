@@ -32,6 +32,9 @@ foreach stage $eco_merge_stages {
 }
 
 estimate_parasitics -placement
+if {[info exists place_buffer_ports] && $place_buffer_ports} {
+  buffer_ports
+}
 repair_design
 if {$place_repair_timing} {
   repair_timing -setup -skip_last_gasp

@@ -9,7 +9,7 @@ set core_x1 [ord::dbu_to_microns [$core xMax]]
 set core_y1 [ord::dbu_to_microns [$core yMax]]
 
 # macro rows and stacks, flush with the core edge at their corner
-set track_y 0.048
+set track_y [expr {[info exists macro_track_y] ? $macro_track_y : 0.048}]
 foreach group $macro_groups {
   set macros {}
   foreach inst [$block getInsts] {
@@ -46,7 +46,7 @@ foreach group $macro_groups {
     up   { set y [expr {$y + $inset}]; set dx 0; set dy [expr {$height + $gap}] }
   }
   foreach macro $macros {
-    # keep the m4 pins on m4 tracks: round toward the core
+    # keep the macro's pins on their tracks: round toward the core
     set snapped_y [expr {$dy > 0 || [string index $corner 0] eq "s" ? ceil($y / $track_y) : floor($y / $track_y)}]
     set snapped_y [format %.3f [expr {$snapped_y * $track_y}]]
     place_macro -macro_name [$macro getName] -location [list [format %.3f $x] $snapped_y] \

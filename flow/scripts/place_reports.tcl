@@ -39,6 +39,64 @@ puts $summary [format "setup_tns_ps %.1f" [sta::total_negative_slack -max]]
 puts $summary [format "hold_wns_ps %.1f" [sta::worst_slack -min]]
 close $summary
 
+# top: placed utilization of each band, cells counted where their centre lies
+if {[info exists partition_row]} {
+  set row_x0 1e9
+  set row_x1 0.0
+  set row_y0 1e9
+  foreach inst [$block getInsts] {
+    if {[string match $partition_row [$inst getName]]} {
+      set box [$inst getBBox]
+      set row_x0 [expr {min($row_x0, [ord::dbu_to_microns [$box xMin]])}]
+      set row_x1 [expr {max($row_x1, [ord::dbu_to_microns [$box xMax]])}]
+      set row_y0 [expr {min($row_y0, [ord::dbu_to_microns [$box yMin]])}]
+    }
+  }
+  set south_box [[$block findInst $south_partition] getBBox]
+  set core_x0 [ord::dbu_to_microns [$core xMin]]
+  set core_y0 [ord::dbu_to_microns [$core yMin]]
+  set core_x1 [ord::dbu_to_microns [$core xMax]]
+  set core_y1 [ord::dbu_to_microns [$core yMax]]
+  set south_y1 [ord::dbu_to_microns [$south_box yMax]]
+  set bands [dict create \
+    west [list $core_x0 $core_y0 [expr {min($row_x0, [ord::dbu_to_microns [$south_box xMin]])}] $core_y1] \
+    east [list [expr {max($row_x1, [ord::dbu_to_microns [$south_box xMax]])}] $core_y0 $core_x1 $core_y1] \
+    middle [list $row_x0 $south_y1 $row_x1 $row_y0] \
+    channels [list $row_x0 $row_y0 $row_x1 $core_y1]]
+  set band_report [open $reports/bands.rpt w]
+  puts $band_report [format "%-9s %-32s %10s %10s %10s %6s" band box_um free_um2 cells cell_um2 util]
+  dict for {band box} $bands {
+    lassign $box x0 y0 x1 y1
+    set free [expr {($x1 - $x0) * ($y1 - $y0)}]
+    set count 0
+    set used 0.0
+    foreach inst [$block getInsts] {
+      set inst_box [$inst getBBox]
+      set ix0 [ord::dbu_to_microns [$inst_box xMin]]
+      set iy0 [ord::dbu_to_microns [$inst_box yMin]]
+      set ix1 [ord::dbu_to_microns [$inst_box xMax]]
+      set iy1 [ord::dbu_to_microns [$inst_box yMax]]
+      if {[[$inst getMaster] isBlock]} {
+        set overlap_x [expr {min($x1, $ix1) - max($x0, $ix0)}]
+        set overlap_y [expr {min($y1, $iy1) - max($y0, $iy0)}]
+        if {$overlap_x > 0 && $overlap_y > 0} {
+          set free [expr {$free - $overlap_x * $overlap_y}]
+        }
+        continue
+      }
+      set x [expr {($ix0 + $ix1) / 2}]
+      set y [expr {($iy0 + $iy1) / 2}]
+      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+        incr count
+        set used [expr {$used + ($ix1 - $ix0) * ($iy1 - $iy0)}]
+      }
+    }
+    puts $band_report [format "%-9s %-32s %10.1f %10d %10.1f %5.1f%%" $band \
+      [format "%.1f %.1f %.1f %.1f" $x0 $y0 $x1 $y1] $free $count $used [expr {100 * $used / $free}]]
+  }
+  close $band_report
+}
+
 # worst paths, one per endpoint, with their depth in cells
 set paths [open $reports/worst_paths.rpt w]
 puts $paths [format "%-8s %-5s %-60s %s" slack depth startpoint endpoint]
