@@ -1,54 +1,20 @@
 Runs
 ====
 
-Placed runs of each level, at the slow corner with ideal clocks, 5% derates and 27 ps setup uncertainty.
-Overflow and DRC count wait for the first global and detailed route.
+Placed runs of each level at the slow corner with ideal clocks, 5% derates and 27 ps setup uncertainty.
+No run has been routed yet, so overflow and DRC counts are not available. Area is the placed cell area
+without macros; each run's record gives its netlist and settings.
 
-.. list-table::
-   :header-rows: 1
+==================  ===========  ==========  ========  ========  =========  ========  =====  ===========  ===================
+run                 level        stage       WNS (ps)  TNS (ns)  hold (ps)  overflow  DRC    area (um2)   die (um)
+==================  ===========  ==========  ========  ========  =========  ========  =====  ===========  ===================
+context-place-1     frx_context  placement   -163.4    -27.6     -12.2      not run   n/a    4,682        79.38 x 146.07
+gather-place-1      frx_gather   placement   +7.5      0         -12.2      not run   n/a    5,457        347.54 x 70.20
+context-place-2     frx_context  placement   -6.1      -0.019    -12.2      not run   n/a    3,912        79.38 x 129.06
+gather-place-2      frx_gather   placement   -6.8      -0.014    -12.2      not run   n/a    5,675        347.54 x 71.55
+top-place-1         frx_top      placement   -5,291    -6,204    -5,259     not run   n/a    10,493       441.18 x 259.47
+top-place-2         frx_top      placement   -267.1    -75.9     +14.9      not run   n/a    10,544       441.18 x 259.47
+==================  ===========  ==========  ========  ========  =========  ========  =====  ===========  ===================
 
-   * - run
-     - level
-     - stage reached
-     - WNS (ps)
-     - TNS (ns)
-     - hold (ps)
-     - overflow
-     - DRC
-     - die (um)
-   * - context-place-1
-     - frx_context
-     - detailed placement
-     - -163.4
-     - -27.6
-     - -12.2
-     - not routed
-     - not routed
-     - 79.38 x 146.07
-   * - gather-place-1
-     - frx_gather
-     - detailed placement
-     - +7.5
-     - 0
-     - -12.2
-     - not routed
-     - not routed
-     - 347.54 x 70.20
-   * - top-place-1
-     - frx_top
-     - detailed placement
-     - -5,291
-     - -6,204
-     - -5,259
-     - not routed
-     - not routed
-     - 441.18 x 259.47
-   * - top-place-2
-     - frx_top
-     - detailed placement
-     - -267.1
-     - -75.9
-     - +14.9
-     - not routed
-     - not routed
-     - 441.18 x 259.47
+top-place-1 timed the partitions by views that carried their unbuffered clock nets as insertion delay.
+top-place-2 timed scan_en as a functional signal; its register-to-register worst slack was -119.5 ps.
