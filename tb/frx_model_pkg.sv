@@ -267,6 +267,7 @@ package frx_model_pkg;
     longint            count_ok;
     longint            count_timeouts;
     longint            count_status [16];
+    longint            count_subbank [PARTITIONS][SUBBANKS];
 
     function new();
       error_limit = 30;
@@ -316,6 +317,7 @@ package frx_model_pkg;
       count_merged_known = 0;
       count_merged_possible = 0;
       for (int s = 0; s < 16; s++) count_status[s] = 0;
+      for (int q = 0; q < PARTITIONS; q++) for (int s = 0; s < SUBBANKS; s++) count_subbank[q][s] = 0;
       count_ok = 0;
       count_timeouts = 0;
       count_egress_packets = 0;
@@ -1197,6 +1199,7 @@ package frx_model_pkg;
       count_completions++;
       if (value.status != STATUS_OK) count_exceptions++;
       count_status[value.status]++;
+      count_subbank[lane][value.subbank]++;
       if (value.status == STATUS_OK) count_ok++;
       if (!try_completion(lane, value)) begin
         unmatched.push_back(value);

@@ -154,6 +154,7 @@ module frx_tb;
   longint         axil_cycle;
   longint         axil_reset_cycle;
   int             axil_edges_in_core_reset;
+  int             axil_rises;
 
   bit             axil_ready_high;
   int             quiet_cycles;
@@ -392,6 +393,8 @@ module frx_tb;
   endtask
 
   // AXI4-Lite reset and clock checks
+  always @(posedge axil_clk_out) axil_rises++;
+
   always @(negedge axil_clk_out) begin
     axil_cycle++;
     if (core_in_reset) axil_edges_in_core_reset++;
@@ -595,6 +598,43 @@ module frx_tb;
     core_release_next = 0;
     if (axil_edges_in_core_reset < length / 2 - 1)
       model.fail($sformatf("axil_clk_out gave %0d edges in %0d core cycles of core reset", axil_edges_in_core_reset, length + 1));
+  endtask
+
+  // both resets together: axil_clk_out has no edges while both synchronized resets are asserted
+  task automatic joint_reset(int length);
+    int rises;
+    @(negedge clk);
+    rst_n = 1'b0;
+    s_axil_aresetn = 1'b0;
+    core_in_reset = 1;
+    core_release_next = 0;
+    core_reset_cycle = cycle;
+    axil_in_reset = 1;
+    axil_reset_cycle = axil_cycle;
+    model.reset();
+    model.set_timing(16'h0100, 16'h00FF);
+    for (int i = 0; i < LANES; i++) begin
+      lane_queue[i].delete();
+      lane_latency[i].delete();
+    end
+    payload_queue.delete();
+    payload_current = null;
+
+    // the synchronizers assert at once and the divider's phase is cleared on the next edge
+    @(posedge clk);
+    @(negedge clk);
+    rises = axil_rises;
+    wait_cycles(length);
+    core_release_next = 1;
+    @(posedge clk);
+    @(negedge clk);
+    if (axil_rises != rises)
+      model.fail($sformatf("axil_clk_out gave %0d rising edges in %0d core cycles with both resets asserted", axil_rises - rises, length + 1));
+    rst_n = 1'b1;
+    s_axil_aresetn = 1'b1;
+    core_in_reset = 0;
+    axil_in_reset = 0;
+    core_release_next = 0;
   endtask
 
   task automatic finish_run();
@@ -1348,6 +1388,51 @@ module frx_tb;
     check_counters();
   endtask
 
+  // Hold pages so that the free ones are not the lowest or highest in a row, then send a fragment that needs every
+  // free page. Whatever the ranking, it must take exactly the free pages.
+  task automatic exact_pages(int subbank);
+    frx_plan holders [PARTITIONS];
+    frx_plan fillers [PARTITIONS];
+    frx_plan spacers [PARTITIONS];
+    frx_plan takers [PARTITIONS];
+    longint no_pages;
+    longint ok;
+    no_pages = model.count_status[STATUS_NO_PAGES];
+    ok = model.count_ok;
+
+    // three pages for each sub-bank, then one more for the taker's sub-bank
+    for (int q = 0; q < PARTITIONS; q++) begin
+      holders[q] = plan_of(2 * q + 1 - subbank, 110, 900 + 10 * q + subbank, 1536, 0);
+      fillers[q] = plan_of(2 * q + subbank, 111, 940 + 10 * q + subbank, 1536, 0);
+      spacers[q] = plan_of(2 * q + subbank, 112, 980 + 10 * q + subbank, 128, 0);
+      takers[q] = plan_of(2 * q + subbank, 113, 1020 + 10 * q + subbank, 2048, 0);
+      void'(send(2 * q, holders[q].key, fragment(0, 1528, 1, 0), 0));
+      void'(send(2 * q + 1, fillers[q].key, fragment(0, 1528, 1, 0), 0));
+    end
+    settle(3000, "page holders");
+    for (int q = 0; q < PARTITIONS; q++) void'(send(2 * q, spacers[q].key, fragment(0, 64, 1, 0), 0));
+    settle(3000, "page spacers");
+
+    // free the fillers' pages and take all four free pages at once
+    for (int q = 0; q < PARTITIONS; q++) void'(send(2 * q + 1, fillers[q].key, fragment(1528, 8, 0, 0), 0));
+    settle(3000, "page fillers");
+    wait_cycles(20);
+    for (int q = 0; q < PARTITIONS; q++) void'(send(2 * q, takers[q].key, fragment(0, 2040, 1, 0), 0));
+    settle(3000, "page takers");
+    for (int q = 0; q < PARTITIONS; q++) void'(send(2 * q + 1, takers[q].key, fragment(2040, 8, 0, 0), 0));
+    settle(3000, "page takers done");
+    expect_status_count(STATUS_NO_PAGES, no_pages, 0, "exact pages");
+    if (model.count_ok != ok + 2 * PARTITIONS)
+      model.fail($sformatf("exact pages: %0d datagrams delivered, expected %0d", model.count_ok - ok, 2 * PARTITIONS));
+
+    for (int q = 0; q < PARTITIONS; q++) begin
+      void'(send(2 * q, holders[q].key, fragment(1528, 8, 0, 0), 0));
+      void'(send(2 * q + 1, spacers[q].key, fragment(64, 64, 0, 0), 0));
+    end
+    settle(3000, "page release");
+    for (int q = 0; q < PARTITIONS; q++) if (model.pages_held(q) != 0) model.fail($sformatf("model holds %0d pages in partition %0d", model.pages_held(q), q));
+  endtask
+
   // nine 1,024-byte datagrams in one partition, first fragments first
   task automatic test_exhaustion();
     frx_plan plans [9];
@@ -1357,6 +1442,8 @@ module frx_tb;
     logic [31:0] occupancy;
     watchdog_cycles = 30000;
     wait_cycles(300);
+    exact_pages(0);
+    exact_pages(1);
 
     no_pages = model.count_status[STATUS_NO_PAGES];
     for (int i = 0; i < 9; i++) begin
@@ -1492,6 +1579,23 @@ module frx_tb;
     run_random(800, 24, 8, 128, 4, 2, 10);
     settle(6000, "after second core reset");
     check_counters();
+
+    // both resets together in mid-traffic, then a read and descriptors in the first cycle after
+    check_write(ADDRESS_TIMEOUT, 32'h0000_0777, 4'hF, 0, RESPONSE_OKAY);
+    model.set_timing(16'h0777, 16'h00FF);
+    run_random(400, 24, 8, 128, 4, 2, 10);
+    joint_reset(24);
+    for (int lane = 0; lane < LANES; lane++) begin
+      frx_plan extra;
+      extra = plan_of(lane, 7, 520 + lane, 100 + lane, 1);
+      void'(send(lane, extra.key, fragment(0, 100 + lane, 0, 1), 0));
+    end
+    axil_read_now(ADDRESS_TIMEOUT, data, response);
+    if (data[15:0] != 16'h0100 || response != RESPONSE_OKAY)
+      model.fail($sformatf("TIMEOUT read %08h after both resets, expected 0x100", data));
+    settle(4000, "after both resets");
+    if (model.count_ok != 8) model.fail($sformatf("after both resets: %0d datagrams delivered, expected 8", model.count_ok));
+    check_counters();
   endtask
 
   // strips of 0 to 63 bytes over lengths around the row boundaries
@@ -1523,9 +1627,42 @@ module frx_tb;
     check_counters();
   endtask
 
+  // Every lane feeds its own sub-bank port with zero-length fragments, each of which is refused with one completion,
+  // so both sub-banks of a partition post faster than the completion lane drains. The two sub-banks take turns on the
+  // lane, so each must get at least a third of it while both are posting.
+  task automatic completion_turns(int count);
+    longint opening [PARTITIONS][SUBBANKS];
+    longint closing [PARTITIONS][SUBBANKS];
+    bit busy;
+    for (int lane = 0; lane < LANES; lane++) begin
+      frx_plan plan;
+      plan = plan_of(lane, 120, 1100 + lane, 64, 0);
+      for (int k = 0; k < count; k++) void'(send(lane, plan.key, fragment(8 * (k % 8), 0, 1, 0), 0));
+    end
+    wait_cycles(64);
+    opening = model.count_subbank;
+    busy = 1;
+    while (busy) begin
+      @(posedge clk);
+      for (int lane = 0; lane < LANES; lane++) if (lane_queue[lane].size() < 32) busy = 0;
+    end
+    closing = model.count_subbank;
+    for (int q = 0; q < PARTITIONS; q++) begin
+      longint first;
+      longint second;
+      first = closing[q][0] - opening[q][0];
+      second = closing[q][1] - opening[q][1];
+      $display("completion lane %0d: %0d from sub-bank 0 and %0d from sub-bank 1 while both posted", q, first, second);
+      if (first + second < 64 || 3 * first < first + second || 3 * second < first + second)
+        model.fail($sformatf("completion lane %0d: %0d from sub-bank 0 and %0d from sub-bank 1 while both posted", q, first, second));
+    end
+    settle(6000, "completion turns");
+  endtask
+
   task automatic test_backpressure();
     watchdog_cycles = 40000;
     wait_cycles(300);
+    completion_turns(300);
     pull_ready_percent = 55;
     egr_ready_percent = 45;
     cpl_ready_percent = 35;
@@ -1547,6 +1684,9 @@ module frx_tb;
     longint prior;
     frx_plan plan;
     frx_plan other;
+    frx_plan swept [PORTS];
+    longint first_timeout;
+    longint last_timeout;
     watchdog_cycles = 30000;
     wait_cycles(300);
 
@@ -1621,14 +1761,43 @@ module frx_tb;
     settle(6000, "register traffic");
     check_counters();
 
-    // the sweep ends an open datagram with TIMEOUT
+    // the sweep ends an open datagram with TIMEOUT in every sub-bank
     write_timing(30, 3);
+    wait_cycles(600);
+    settle(2000, "stale datagrams");
     prior = model.count_timeouts;
-    plan = plan_of(6, 20, 800, 256, 0);
-    single(0, plan, fragment(0, 64, 1, 0));
-    wait_cycles(1200);
+    for (int port = 0; port < PORTS; port++) begin
+      swept[port] = plan_of(port, 20, 800 + port, 256, 0);
+      swept[port].handles.push_back(send(port, swept[port].key, fragment(0, 64, 1, 0), 0));
+    end
+    settle(2000, "open for the sweep");
+    first_timeout = 0;
+    last_timeout = 0;
+    for (int waited = 0; waited < 3000 && last_timeout == 0; waited++) begin
+      int ended;
+      @(posedge clk);
+      ended = 0;
+      for (int port = 0; port < PORTS; port++) begin
+        frx_datagram opened;
+        opened = model.descriptors[swept[port].handles[0]].datagram;
+        if (opened != null && opened.state == DATAGRAM_DEAD) ended++;
+      end
+      if (first_timeout == 0 && ended > 0) first_timeout = cycle;
+      if (ended == PORTS) last_timeout = cycle;
+    end
     settle(2000, "sweep");
-    if (model.count_timeouts == prior) model.fail("no TIMEOUT completion for an open datagram past the timeout");
+    for (int port = 0; port < PORTS; port++) begin
+      frx_datagram opened;
+      opened = model.descriptors[swept[port].handles[0]].datagram;
+      if (opened == null || opened.state != DATAGRAM_DEAD)
+        model.fail($sformatf("sweep: the open datagram of sub-bank port %0d got no TIMEOUT", port));
+    end
+    if (model.count_timeouts < prior + PORTS)
+      model.fail($sformatf("sweep: %0d TIMEOUT completions, expected at least %0d", model.count_timeouts - prior, PORTS));
+
+    // the eight arrivals are at most one tick apart and an idle sub-bank checks every entry in 128 cycles
+    if (last_timeout != 0 && last_timeout - first_timeout > 4 + 128 + 64)
+      model.fail($sformatf("sweep: TIMEOUT completions spread over %0d cycles", last_timeout - first_timeout));
     for (int q = 0; q < PARTITIONS; q++) if (model.pages_held(q) != 0) model.fail($sformatf("pages still held in partition %0d after the sweep", q));
     check_counters();
 
