@@ -158,7 +158,18 @@ views have no arc for them, and both modes' constraints now hold them by case an
 
 .. image:: top-place-2.png
 
-What was not checked: routing (no global route), the power grid's drop, the fast corner and the shift mode
+A trial global route of this database on M2 to M7, with the partitions' views as obstructions up to their
+top layers, did not converge: after 45 minutes it was at the 20th of 50 overflow-removal iterations, and it
+was stopped. The partitions leave the top only M6 and M7 over the context row and M7 over the gather, and the
+top's 64,000 cells sit in the west and middle bands, so the first routing run must start from a floorplan
+that spreads the top's logic and from the congestion map of that run.
+
+.. code-block:: text
+
+   [INFO GRT-0101] Running extra iterations to remove overflow.
+   [INFO GRT-0102] Start extra iteration 20/50
+
+What was not checked: a completed global route, the power grid's drop, the fast corner and the shift mode
 in the flow, and the partitions' own paths, which the views leave out. The target of -44 ps is missed by
 223 ps, or by 76 ps on register paths. The views carry no clock insertion, so every figure here rests on
 ideal clocks at both levels, and the SRAM paths inside the partitions rest on a typical-only model.
