@@ -91,7 +91,8 @@ module frx_top
   logic [LANES-1:0]              push;
   lane_request_t [LANES-1:0]     push_request;
   logic [LANES-1:0]              push_merged;
-  logic [LANES-1:0]              head_valid;
+  logic [LANES-1:0]              pending;
+  logic [LANES-1:0][PORTS-1:0]   head_request;
   lane_request_t [LANES-1:0]     head;
   logic [LANES-1:0]              granted;
   logic [LANES-1:0]              granted_merged;
@@ -183,7 +184,7 @@ module frx_top
       .push_request (push_request[l]),
       .full         (queue_full[l]),
       .empty        (queue_empty[l]),
-      .head_valid   (head_valid[l]),
+      .head_request (head_request[l]),
       .head         (head[l]),
       .pop          (granted[l])
     );
@@ -209,6 +210,7 @@ module frx_top
     .push            (push),
     .push_request    (push_request),
     .push_merged     (push_merged),
+    .pending         (pending),
     .granted         (granted),
     .granted_merged  (granted_merged),
     .granted_partner (granted_partner)
@@ -217,8 +219,9 @@ module frx_top
   frx_top_crossbar u_crossbar (
     .clk                (clk),
     .rst_n              (core_rst_n),
-    .head_valid         (head_valid),
+    .head_request       (head_request),
     .head               (head),
+    .head_held          (pending),
     .granted            (granted),
     .handle_room        (handle_room),
     .req_credit         (req_credit),

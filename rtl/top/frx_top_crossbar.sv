@@ -5,8 +5,9 @@ module frx_top_crossbar
   input  logic                          clk,
   input  logic                          rst_n,
 
-  input  logic [LANES-1:0]              head_valid,
+  input  logic [LANES-1:0][PORTS-1:0]   head_request,
   input  lane_request_t [LANES-1:0]     head,
+  input  logic [LANES-1:0]              head_held,
   output logic [LANES-1:0]              granted,
 
   input  logic [PORTS-1:0]              handle_room,
@@ -24,6 +25,7 @@ module frx_top_crossbar
   logic [PORTS-1:0][LANES-1:0] grant;
   logic [PORTS-1:0]            credit_return;
   logic [PORTS-1:0][3:0]       credits;
+  logic [PORTS-1:0]            credit_ready;
 
   for (genvar p = 0; p < PORTS; p++) begin : g_port
     logic [LANES-1:0] request;
@@ -32,9 +34,10 @@ module frx_top_crossbar
     logic [21:0]      selected_first;
     logic [21:0]      selected_second;
 
+    // a held lane waits for the grant of its merged fragment
     always_comb begin
       for (int l = 0; l < LANES; l++) begin
-        request[l] = head_valid[l] && head[l].port[p];
+        request[l] = head_request[l][p] && !head_held[l];
       end
     end
 
@@ -42,7 +45,7 @@ module frx_top_crossbar
       .clk     (clk),
       .rst_n   (rst_n),
       .request (request),
-      .allow   (credits[p] != 4'd0 && handle_room[p]),
+      .allow   (credit_ready[p] && handle_room[p]),
       .grant   (grant[p])
     );
 
@@ -78,14 +81,16 @@ module frx_top_crossbar
       handle_second[p] <= selected_second;
     end
 
-    // credits for the partition input queue
+    // credits for the partition input queue, nonzero kept as a flag
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         credit_return[p] <= 1'b0;
         credits[p] <= 4'(REQ_CREDITS);
+        credit_ready[p] <= 1'b1;
       end else begin
         credit_return[p] <= req_credit[p];
         credits[p] <= credits[p] - 4'(any_grant) + 4'(credit_return[p]);
+        credit_ready[p] <= credits[p] + 4'(credit_return[p]) != 4'(any_grant);
       end
     end
   end

@@ -18,6 +18,7 @@ module frx_top_merge
   output logic [LANES-1:0]           push,
   output lane_request_t [LANES-1:0]  push_request,
   output logic [LANES-1:0]           push_merged,
+  output logic [LANES-1:0]           pending,
 
   input  logic [LANES-1:0]           granted,
   input  logic [LANES-1:0]           granted_merged,
@@ -29,8 +30,7 @@ module frx_top_merge
   logic [LANES*LANES-1:0] second_select;
   logic [LANES*LANES-1:0] join_pair;
   logic [LANES-1:0]       head;
-  logic [LANES-1:0]       pending;
-  logic [LANES-1:0]       pending_clear;
+  logic [LANES-1:0]       pair_granted;
   logic [LANES-1:0]       own_ready;
   logic [LANES-1:0]       absorbed;
 
@@ -56,7 +56,7 @@ module frx_top_merge
   end
 
   // lanes free to move on their own
-  assign own_ready = stage2_valid & ~queue_full & ~pending;
+  assign own_ready = stage2_valid & ~queue_full;
   assign stage2_advance = own_ready;
 
   // first two lanes of one key pair up, the lower lane leads
@@ -82,11 +82,11 @@ module frx_top_merge
     end
   end
 
-  // a pair joins only when the second lane has nothing queued, which keeps its order
+  // a pair joins only when the second lane has nothing queued or waiting, which keeps its order
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
       for (int j = 0; j < LANES; j++) begin
-        join_pair[i*LANES+j] = second_select[i*LANES+j] && own_ready[i] && own_ready[j] && queue_empty[j];
+        join_pair[i*LANES+j] = second_select[i*LANES+j] && own_ready[i] && own_ready[j] && queue_empty[j] && !pending[j];
       end
     end
     for (int i = 0; i < LANES; i++) begin
@@ -133,11 +133,13 @@ module frx_top_merge
   end
 
   // a lane whose fragment rides in another lane's request waits for that grant
+  // Its later descriptors move on into its own queue, which the crossbar
+  // holds back, so the grant reaches only this register.
   always_comb begin
-    pending_clear = '0;
+    pair_granted = '0;
     for (int i = 0; i < LANES; i++) begin
       if (granted[i] && granted_merged[i]) begin
-        pending_clear[granted_partner[i]] = 1'b1;
+        pair_granted[granted_partner[i]] = 1'b1;
       end
     end
   end
@@ -146,7 +148,7 @@ module frx_top_merge
     if (!rst_n) begin
       pending <= '0;
     end else begin
-      pending <= absorbed | (pending & ~pending_clear);
+      pending <= absorbed | (pending & ~pair_granted);
     end
   end
 

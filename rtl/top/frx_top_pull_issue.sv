@@ -129,10 +129,19 @@ module frx_top_pull_issue
     end
   end
 
-  // room for both fragments of the next grant behind the one being written
+  // room check one cycle early
+  // The flag is registered to keep the pointers out of the grant path. It
+  // leaves room for two more entries, which a grant made meanwhile can take.
   assign occupied = write_pointer - read_pointer;
-  assign handle_room = 6'(occupied) + (handle_push ? 6'd1 + 6'(handle_push_merged) : 6'd0)
-                       <= 6'(HANDLE_DEPTH - 2);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      handle_room <= 1'b1;
+    end else begin
+      handle_room <= 6'(occupied) + (handle_push ? 6'd1 + 6'(handle_push_merged) : 6'd0)
+                     <= 6'(HANDLE_DEPTH - 4);
+    end
+  end
 
   // pull register next to the pins
   assign head_ready = read_pointer != join_pointer;

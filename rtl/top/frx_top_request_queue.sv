@@ -11,12 +11,13 @@ module frx_top_request_queue
   output logic          full,
   output logic          empty,
 
-  output logic          head_valid,
+  output logic [PORTS-1:0] head_request,
   output lane_request_t head,
   input  logic          pop
 );
 
   logic [1:0]    count;
+  logic [1:0]    count_next;
   lane_request_t tail;
   logic          head_load;
   logic          head_clock;
@@ -24,18 +25,28 @@ module frx_top_request_queue
 
   assign full = count == 2'd2;
   assign empty = count == 2'd0;
-  assign head_valid = !empty;
 
   // push never meets a full queue, pop comes late from the crossbar
+  assign count_next = count + 2'(push) - 2'(pop);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= 2'd0;
     end else begin
-      count <= count + 2'(push) - 2'(pop);
+      count <= count_next;
     end
   end
 
   assign head_load = pop || (empty && push);
+
+  // port requests of the head, kept apart for the arbiters
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_request <= '0;
+    end else if (head_load) begin
+      head_request <= (count_next == 2'd0) ? '0 : (full ? tail.port : push_request.port);
+    end
+  end
 
   frx_clock_gate u_head_gate (
     .clk         (clk),
