@@ -474,6 +474,7 @@ module frx_top
     .completions_sent (completions_sent),
     .exceptions_sent  (exceptions_sent),
     .pages_used       (pages_used),
+    .settings_rst_n   (axil_rst_n),
     .control_enable   (control_enable),
     .control_timeout  (control_timeout),
     .control_prescale (control_prescale),

@@ -1,4 +1,6 @@
-module frx_top_axil (
+module frx_top_axil
+  import frx_top_pkg::*;
+(
   input  logic        axil_clk,
   input  logic        rst_n,
 
@@ -96,9 +98,9 @@ module frx_top_axil (
   // writable registers
   always_ff @(posedge axil_clk) begin
     if (!rst_n) begin
-      control_enable <= 1'b1;
-      timeout <= 16'h0100;
-      prescale <= 16'h00ff;
+      control_enable <= ENABLE_RESET;
+      timeout <= TIMEOUT_RESET;
+      prescale <= PRESCALE_RESET;
     end else if (write_apply) begin
       case (write_address)
         CONTROL: begin

@@ -1,5 +1,6 @@
 module frx_top_counters
   import frx_pkg::*;
+  import frx_top_pkg::*;
 (
   input  logic                       clk,
   input  logic                       rst_n,
@@ -11,6 +12,7 @@ module frx_top_counters
   input  logic [PARTITIONS-1:0]      exceptions_sent,
   input  logic [PARTITIONS-1:0][3:0] pages_used,
 
+  input  logic                       settings_rst_n,
   input  logic                       control_enable,
   input  logic [15:0]                control_timeout,
   input  logic [15:0]                control_prescale,
@@ -47,17 +49,26 @@ module frx_top_counters
   endfunction
 
   // settings from the AXI4-Lite block
+  // while that block is in reset its registers are taken at their reset values: after a joint reset
+  // they see their reset only on the first axil_clk edge, which comes after the core has left reset
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       enable <= 1'b0;
+    end else if (!settings_rst_n) begin
+      enable <= ENABLE_RESET;
     end else begin
       enable <= control_enable;
     end
   end
 
   always_ff @(posedge clk) begin
-    cfg_timeout <= control_timeout;
-    prescale <= control_prescale;
+    if (!settings_rst_n) begin
+      cfg_timeout <= TIMEOUT_RESET;
+      prescale <= PRESCALE_RESET;
+    end else begin
+      cfg_timeout <= control_timeout;
+      prescale <= control_prescale;
+    end
   end
 
   // event counts, summed one cycle before they are added

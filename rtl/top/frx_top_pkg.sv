@@ -8,6 +8,11 @@ package frx_top_pkg;
 
   localparam int HANDLE_DEPTH = 16;
 
+  // register reset values
+  localparam logic        ENABLE_RESET = 1'b1;
+  localparam logic [15:0] TIMEOUT_RESET = 16'h0100;
+  localparam logic [15:0] PRESCALE_RESET = 16'h00ff;
+
   // request waiting in a lane for its grant
   typedef struct packed {
     logic [2:0]  partner;
