@@ -480,7 +480,9 @@ accepts a transfer while the logic behind it is in reset.
    * - both
      - as for ``rst_n`` alone
      - as for ``s_axil_aresetn`` alone. While both synchronized resets are asserted,
-       ``axil_clk_out`` has no edges.
+       ``axil_clk_out`` has no edges, so the AXI4-Lite registers take their reset on the first
+       ``axil_clk_out`` edge after the release, and their outputs are not defined at that edge. The
+       core uses the registers' reset values until then.
 
 When ``rst_n`` falls, ``desc_ready``, ``pay_tready``, ``pull_valid``, ``egr_tvalid`` and
 ``cpl_valid`` are low at the third ``clk`` edge and every edge after it. The synchronizer asserts

@@ -253,7 +253,9 @@ Crossbar and credits
 Each lane holds its request until it is granted, so the crossbar is input-queued with head-of-line
 blocking. Each sub-bank port grants round robin among the lanes that request it. A merge joins at
 most two lanes of one key into the request of the lower lane, and any further lane of that key
-waits for a later request.
+waits for a later request. The merge stage never looks at the same cycle's grant: a lane whose
+descriptor was joined to another lane's request waits, with its later descriptors held in its own
+request queue, until a registered copy of that grant releases it.
 
 No ready signal crosses a partition boundary. A port is granted only when it holds a credit. A
 credit spent by a grant in cycle ``g`` comes back to the grant logic about six cycles later: one
@@ -266,8 +268,9 @@ The two extra entries cover cycles in which the FIFO head waits for the init wal
 operation or room in the completion queue.
 
 The top keeps the handles of each port in a queue of 16, pushed at grant (first fragment, then
-second) and popped when the pull return is joined to them. A port is granted only when its handle
-queue has room for two more. Keeping the handle in the top saves 44 wires per sub-bank over the
+second) and popped when the pull return is joined to them. The room check is a register computed a
+cycle ahead, so a port is granted only while its handle queue holds at most 12 entries, counting the
+push in flight: two for a grant made meanwhile and two for the next one. Keeping the handle in the top saves 44 wires per sub-bank over the
 context row.
 
 The completion lanes and the egress lane are also credit based, with ``CPL_CREDITS = 4`` per
