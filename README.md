@@ -7,35 +7,40 @@ completion. It is built in ASAP7 at 1.125 GHz (888.89 ps at SS, 0.63 V, 100 C) a
 with four context partitions `frx_context` (256 contexts each, four SRAMs) and one gather partition
 `frx_gather` (16 KB of page SRAM in sixteen macros).
 
-![placed context partition](runs/context-place-2.png)
+![placed top level: the four context partitions along the north, the gather along the south, the top's own logic in the west, middle and east bands](runs/top-place-3.png)
 
-The block is **not signed off**. The RTL, the testbench and placement of every level are in place; clock
-trees, routing, GDS and the full sign-off run have not been run yet.
+The block is **not signed off**. The RTL, the testbench and placement of every level are in place, and every
+level meets timing at placement; scan insertion, clock trees, routing, GDS and the full sign-off run have not
+been run yet.
 
 ## Targets and results
 
-Figures come from commit `FIGURES_COMMIT` unless the row names another run.
+Figures come from the RTL of commit 4003574, measured by the run that each row names (records under
+runs/). Placement figures are at the slow corner with ideal clocks, 5% derates and 27 ps uncertainty.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| peak descriptors per cycle | 8.0 | 8.0 | testbench `test=workload` |
-| sustained descriptors per cycle | 4.0 | 5.248 | testbench `test=workload` |
-| ingress beats per cycle | 1.0 | 1.0 | testbench `test=workload` |
-| egress beats per cycle | 1.0 | 1.0 | testbench `test=workload` |
-| descriptor to context write, uncontended | 12 cycles | 10 cycles (pull on `pull_` in 13) | testbench `test=windows` |
-| context partition cells | 18,000 (estimate) | 29,132 synthesized, 28,517 placed, CQ_DEPTH 8 | runs/context-place-2 |
-| gather partition cells | 20,000 (estimate) | 45,787 synthesized, 45,275 placed | runs/gather-place-2 |
-| top cells of its own | 16,000 (estimate); sign-off bar 48,000 logic cells | 61,015 synthesized, 55,894 logic cells | runs/top-place-1 |
-| context start utilization | 54% | 53.45% | runs/context-place-2 |
-| gather start utilization | 47% | 46.9% | runs/gather-place-2 |
-| placed worst setup slack, context | 888.89 ps period, -44 ps allowed at placement | -6.1 ps | runs/context-place-2 |
-| placed worst setup slack, gather | same | -6.8 ps | runs/gather-place-2 |
-| placed worst setup slack, top | same | TOP_WNS | TOP_RUN |
-| top aspect ratio | near 1.7:1 | 441.18 x 259.47 um, 1.70:1 | runs/top-place-1 |
-| SLVT share | at most 28% | 0% (synthesis offers LVT and RVT only) | synthesis of each level |
+| peak descriptors per cycle | 8.0 | 8.0 | `signoff run signoff/frx_top.toml --only lock,design,bench`, `test=workload` |
+| sustained descriptors per cycle | 4.0 | 5.248 | same |
+| ingress beats per cycle | 1.0 | 1.0 | same |
+| egress beats per cycle | 1.0 | 1.0 | same |
+| descriptor to context write, uncontended | 12 cycles | 10 cycles by the pipeline; pull on `pull_` checked within 14 | same, `test=windows` |
+| mutants caught | 85% of 30, 70% of 20 in control | 50 of 50 (47 caught, 3 hung) | `--only lock,design,bench,mutants` |
+| context partition cells | 18,000 (estimate) | 29,132 synthesized, 28,514 placed, CQ_DEPTH 8 | context-place-3 |
+| gather partition cells | 20,000 (estimate) | 45,787 synthesized, 45,474 placed | gather-place-3 |
+| top cells of its own | 16,000 (estimate); sign-off bar 48,000 logic cells | 61,806 synthesized (55,894 logic cells at top-place-1) | top-place-3 |
+| context start utilization | 54% | 53.4% | context-place-3 |
+| gather start utilization | 47% | 47.0% | gather-place-3 |
+| placed worst setup slack, context | -44 ps at placement (888.89 ps period) | -8.5 ps | context-place-3 |
+| placed worst setup slack, gather | same | +2.9 ps | gather-place-3 |
+| placed worst setup slack, top | same | +0.4 ps | top-place-3 |
+| top aspect ratio | near 1.7:1 | 441.61 x 260.01 um, 1.70:1 | top-place-3 |
+| plain channels | at most 12 um | 10 um | top-place-3 |
+| SLVT share | at most 28% | 0% (synthesis offers LVT and RVT only) | every level |
+| four-state run after reset | no unknown control output | 5 of 3,590 checks fail (AXI4-Lite outputs at the first axil_clk edge) | `make fourstate` |
 | clock insertion and skew | 595 ps (714 ps divided), 100 ps | not run | |
 | static IR drop | 3% (2.0% top, 1.0% per partition) | not run | |
-| routing, DRC, LVS | clean | not run | |
+| routing, DRC, LVS | clean | not run; a trial global route of the top did not converge | top-place-2 |
 
 Cell counts are far over the requirements' estimates because the design is register-bound and every
 flip-flop maps to a QN-only cell and an inverter: the kit's only scan-capable flip-flops have QN alone. The
@@ -44,12 +49,15 @@ specification gives the measured sizes and the reason.
 ## What is closed and what is open
 
 Closed: the specification and interface documents, the design review table (R1 to R14), the RTL at full
-size, the reference model and the twelve-run self-checking testbench (all runs pass), the SRAM abstract
-generator and its QA, constraints for both modes at every level, synthesis and placement of every level.
+size, the reference model and the twelve-run self-checking testbench (all runs pass, every drawn mutant is
+caught), the SRAM abstract generator and its QA, constraints for both modes at every level, synthesis and
+placement of every level within the placement timing target, and the landing gates in CI.
 
 Open, each listed in `signoff/pending` or `tb/pending` where the sign-off command judges it:
 
 - the top's size check (55,894 logic cells against 48,000);
+- the four-state run: the AXI4-Lite outputs are unknown at the first axil_clk edge after a joint reset;
+- routing congestion at the top: global placement ends with 22% of its tiles overflowed;
 - scan insertion and the scan shift simulation;
 - clock trees, routing, GDS, hand-off views of the top, parasitic timing, IR drop, DRC and LVS;
 - the four-state simulation and flat timing across the hierarchy;
@@ -70,9 +78,11 @@ and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with read_slang, Verilator and K
 | `make place-frx_context` | synthesis, floorplan, macros, pins, power grid, global and detailed placement of a level; also `frx_gather`, `frx_top` |
 | `make abstract-frx_context` | a placed partition's LEF and Liberty per corner, for the top |
 | `make check-floorplan` | placed levels against the floorplan and scan targets |
+| `make fourstate` | the four-state simulation of the synthesized netlists in Icarus |
 | `make ci` | what CI runs on every landing (`.ci/run`) |
 
-The test command is `make ci`. Each stage saves a database under build/ and reruns only when the content
+The test command is `make ci`. The sign-off command `signoff` is a tool this project needs: only its
+SIGNOFF PASS at every level signs the design off. Each stage saves a database under build/ and reruns only when the content
 of its inputs changes. build/ may be a link to a folder outside the checkout.
 
 ## Layout of the repository
