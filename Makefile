@@ -1,10 +1,9 @@
 SHELL := /bin/bash
-LEVELS := frx_context frx_gather frx_top
 BUILD := build
 THREADS ?= 4
 export TMPDIR := /tmp
 
-.PHONY: all test bench early check-floorplan ci signoff handoff clean
+.PHONY: all test bench mutants early ci clean
 
 all: place-frx_top
 
@@ -18,9 +17,9 @@ mutants:
 	signoff run signoff/frx_top.toml --only lock,design,bench,mutants
 
 # constraints and taps before routing, every level
-early: place-frx_context synth-frx_gather synth-frx_top
+early: place-frx_context place-frx_gather abstract-frx_context abstract-frx_gather synth-frx_top
 	signoff run signoff/frx_context.toml --early $(BUILD)/frx_context/3_place.odb
-	signoff run signoff/frx_gather.toml --early $(BUILD)/frx_gather/synth.v
+	signoff run signoff/frx_gather.toml --early $(BUILD)/frx_gather/3_place.odb
 	signoff run signoff/frx_top.toml --early $(BUILD)/frx_top/synth.v
 
 ci:
