@@ -33,7 +33,8 @@ level_inputs = flow/$(1)/floorplan.tcl flow/$(1)/config.mk $(PLACE_SCRIPTS) $(RA
 	$(wildcard $(SDC_DIR)/$(1)_func.sdc)
 
 define level_rules
-$(BUILD)/$(1)/synth.v:
+# synthesis decides by content whether it runs again; the stages below follow the netlist's checksum
+$(BUILD)/$(1)/synth.v: FORCE
 	$(MAKE) synth-$(1)
 
 $(BUILD)/$(1)/2_1_floorplan.inputs: FORCE $(BUILD)/$(1)/synth.v flow/scripts/floorplan.tcl $(call level_inputs,$(1)) \

@@ -8,7 +8,8 @@ RAM_VIEW_FILES := build/views/ram_1r1w_128x64.lef build/views/ram_1r1w_128x64.li
 COMMON_RTL := $(wildcard rtl/common/*.sv)
 yosys_netlist = build/$(1)/results/asap7/$(1)/base/1_2_yosys.v
 
-# the flow does not see a changed config.mk or sdc, so its synthesis results are cleared first
+# the flow does not see a changed config.mk or sdc, so its synthesis results are cleared first; a level is
+# synthesized again only when the content of its inputs changes
 define orfs_synth
 $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1) clean_synth
 $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1) \
@@ -26,16 +27,22 @@ synth-frx_gather: $(call yosys_netlist,frx_gather)
 synth-frx_top: $(call yosys_netlist,frx_top)
 	cp $< build/frx_top/synth.v
 
-$(call yosys_netlist,frx_context): flow/frx_context/config.mk constraints/frx_context_func.sdc $(RAM_VIEW_FILES) \
+build/frx_context/synth.inputs: FORCE flow/frx_context/config.mk constraints/frx_context_func.sdc $(RAM_VIEW_FILES) \
 	$(COMMON_RTL) $(wildcard rtl/context/*.sv)
+	$(checksum)
+$(call yosys_netlist,frx_context): build/frx_context/synth.inputs
 	$(call orfs_synth,frx_context)
 
-$(call yosys_netlist,frx_gather): flow/frx_gather/config.mk constraints/frx_gather_func.sdc $(RAM_VIEW_FILES) \
+build/frx_gather/synth.inputs: FORCE flow/frx_gather/config.mk constraints/frx_gather_func.sdc $(RAM_VIEW_FILES) \
 	$(COMMON_RTL) $(wildcard rtl/gather/*.sv)
+	$(checksum)
+$(call yosys_netlist,frx_gather): build/frx_gather/synth.inputs
 	$(call orfs_synth,frx_gather)
 
-$(call yosys_netlist,frx_top): flow/frx_top/config.mk constraints/frx_top_func.sdc $(RAM_VIEW_FILES) \
+build/frx_top/synth.inputs: FORCE flow/frx_top/config.mk constraints/frx_top_func.sdc $(RAM_VIEW_FILES) \
 	$(COMMON_RTL) $(wildcard rtl/top/*.sv) \
 	build/frx_context/frx_context.lef build/frx_context/frx_context_slow.lib \
 	build/frx_gather/frx_gather.lef build/frx_gather/frx_gather_slow.lib
+	$(checksum)
+$(call yosys_netlist,frx_top): build/frx_top/synth.inputs
 	$(call orfs_synth,frx_top)
