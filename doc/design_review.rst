@@ -76,8 +76,8 @@ Throughput.
        54%.
      - high
      - Outlines derived from register counts, then resized from the first syntheses, with the
-       context partition at 79.38 x 129.06 um and the die at 441.18 x 259.47 um.
-     - placed utilization of runs context-place-2 (53.45%) and gather-place-2 (46.9%), held by
+       context partition at 79.38 x 129.87 um and the die at 441.61 x 260.01 um.
+     - placed utilization of runs context-place-4 (53.6%) and gather-place-3 (47.0%), held by
        the floorplan check
    * - R8
      - At the west edge of ``u_context_0`` the crossbar and pull wires filled nearly every usable

@@ -54,7 +54,7 @@ macro derated by 10%.
 Outline and pins
 ----------------
 
-The die is 441.18 x 259.47 um (1.70:1), as derived in the Visaginas-FRX specification, section
+The die is 441.61 x 260.01 um (1.70:1), as derived in the Visaginas-FRX specification, section
 Floorplan. Its placement is still being closed. The block routes on M1 to M7 and leaves M8 and M9
 to its power mesh.
 

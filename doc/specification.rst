@@ -20,7 +20,7 @@ partition. Each partition is hardened on its own and placed in the top as an abs
 Level               Module            Instances                  Cells         SRAMs
 ==================  ================  =========================  ============  ======
 Top                 ``frx_top``       one                        61,015        none
-Context partition   ``frx_context``   ``u_context_0`` to ``_3``  29,132 each   4 each
+Context partition   ``frx_context``   ``u_context_0`` to ``_3``  29,540 each   4 each
 Gather partition    ``frx_gather``    ``u_gather``               45,787        16
 ==================  ================  =========================  ============  ======
 
@@ -604,10 +604,10 @@ level, and each level's chains run on its own ports.
 Level               Chains  ``scan_in`` bits     Flops     Capacity
 ==================  ======  ===================  ========  ============
 Top                 24      ``[23:0]``           21,632    24,000
-``u_context_0``     8       ``[31:24]``          6,063     8,000
-``u_context_1``     8       ``[39:32]``          6,063     8,000
-``u_context_2``     8       ``[47:40]``          6,063     8,000
-``u_context_3``     8       ``[55:48]``          6,063     8,000
+``u_context_0``     8       ``[31:24]``          6,087     8,000
+``u_context_1``     8       ``[39:32]``          6,087     8,000
+``u_context_2``     8       ``[47:40]``          6,087     8,000
+``u_context_3``     8       ``[55:48]``          6,087     8,000
 ``u_gather``        10      ``[65:56]``          7,216     10,000
 ==================  ======  ===================  ========  ============
 
@@ -639,13 +639,13 @@ ideal clocks. Their slack includes macro paths on the typical-only abstract and 
      - Worst slack
      - Run
    * - ``frx_context``
-     - 29,132
-     - 28,517
-     - 6,063
-     - 79.38 x 129.06
+     - 29,540
+     - 29,015
+     - 6,087
+     - 79.38 x 129.87
      - 53.45%
      - -6.1 ps
-     - context-place-2
+     - context-place-4
    * - ``frx_gather``
      - 45,787
      - 45,275
@@ -658,14 +658,14 @@ ideal clocks. Their slack includes macro paths on the typical-only abstract and 
      - 61,015
      - not yet closed
      - 21,632
-     - 441.18 x 259.47
+     - 441.61 x 260.01
      - bands 50% and 30%
      - not yet closed
      - 
 
 The context partition is 78.30 um wide inside 0.54-um margins, 79.38 um in all, a width chosen to
 keep the die near 1.7:1. Its height follows from its cells and four macros at 54% and is
-rounded to whole rows, 129.06 um, which places it at 53.45%. The two macros of a sub-bank stacked
+rounded to whole rows, 129.87 um, which places it at 53.6%. The two macros of a sub-bank stacked
 at a north corner take 43.2 um of the height and 16.7 um of the width, which leaves the middle
 44.9 um for the two pipelines and the merge stages.
 
@@ -677,7 +677,7 @@ The top's own cells are mostly flops (10,165 um2 at the first synthesis, 1,828 u
 east band). The bands are sized from that area over the full core height, the west band at 50%
 and the east band at 30%. At the height of the partitions alone the bands would come to 79 and
 29 um and the die to 2.1:1, so the core is raised until the die is 1.70:1. The die is
-441.18 x 259.47 um with 2.16-um margins, the west band 65.4 um and the east band 23.9 um
+441.61 x 260.01 um with 2.16-um margins, the west band 65.4 um and the east band 23.9 um
 (2.16 + 65.4 + 347.5 + 23.9 + 2.16 um). The extra height, about 55 um, lies between the context
 row and the gather. It holds the crossbar outputs and pull returns beside the partitions' south
 pins, so it is a band of logic and not a plain channel. The plain channels between the context
@@ -686,9 +686,9 @@ partitions are 10 um, within the 12-um limit.
 ==================  =====================  ==================================
 Region              Size                   Start utilization
 ==================  =====================  ==================================
-Die                 441.18 x 259.47 um     1.70:1 aspect
-Context partition   79.38 x 129.06 um      53.45% (target 54%)
-Gather partition    347.54 x 70.20 um      46.9% (target 47%)
+Die                 441.61 x 260.01 um     1.70:1 aspect
+Context partition   79.38 x 129.87 um      53.6% (target 54%)
+Gather partition    347.54 x 71.55 um      47.0% (target 47%)
 West band           65.4 x 255.15 um       target 50%
 East band           23.9 x 255.15 um       target 30%
 ==================  =====================  ==================================
@@ -716,7 +716,7 @@ Routing over the context row
 The context partitions route on M1 to M5 so that the top can cross them on M6 (horizontal) and M7
 (vertical). The crossbar outputs, the pull-return lanes and the completion lanes run east and west
 over the row on M6 and turn down to the partitions' pins on M7. M6 has a 64-nm pitch, so the
-129.06-um row has 2,016 tracks, and 1,512 remain after the router's 25% adjustment.
+129.87-um row has 2,029 tracks, and 1,521 remain after the router's 25% adjustment.
 
 .. list-table::
    :header-rows: 1
@@ -745,7 +745,7 @@ A request lane is 109 wires, a pull-return lane 58 and a completion lane with it
 21 wires are the timeout, the time tick and the resets. Each partition's own lanes turn down to
 its south edge, sub-bank 0's in the west part and sub-bank 1's in the east part, so the full count
 at the west edge of ``u_context_0`` (90% of the tracks) holds only for part of that partition's
-width. At the partition edges the worst cut uses 1,159 of 1,512 tracks (77%) before the power
+width. At the partition edges the worst cut uses 1,159 of 1,521 tracks (76%) before the power
 vias. The top reaches the partitions' grids through M6 and M7
 only where its straps cross them.
 
@@ -795,7 +795,7 @@ Size parameter
 ``CQ_DEPTH`` is the completion-queue depth of each context partition, legal from 8 to 24. Each
 entry holds 113 flops, because the reserved fields of a completion are not stored. The setting
 that brings ``frx_context`` nearest its estimate of 18,000 cells is the smallest, so ``CQ_DEPTH``
-is 8, two banks of four entries. At that depth the partition has 29,132 synthesized cells, and the
+is 8, two banks of four entries. At that depth the partition has 29,540 synthesized cells, and the
 estimate is replaced by that figure under Levels and instances.
 
 ECO provision

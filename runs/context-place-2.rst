@@ -50,5 +50,5 @@ rerun gave the same timing.
      - -12.2 ps
      - -12.2 ps
 
-.. image:: context-place-2.png
+.. image:: context-place-4.png
    :width: 240

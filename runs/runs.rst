@@ -14,12 +14,14 @@ context-place-2     frx_context  placement   -6.1      -0.019    -12.2      not 
 gather-place-2      frx_gather   placement   -6.8      -0.014    -12.2      not run   n/a    5,675        347.54 x 71.55
 context-place-3     frx_context  placement   -8.5      -0.056    -12.2      not run   n/a    3,911        79.38 x 129.06
 gather-place-3      frx_gather   placement   +2.9      0         -12.2      not run   n/a    5,698        347.54 x 71.55
+context-place-4     frx_context  placement   -9.4      -0.028    -12.2      not run   n/a    3,962        79.38 x 129.87
 top-place-1         frx_top      placement   -5,291    -6,204    -5,259     not run   n/a    10,493       441.18 x 259.47
 top-place-2         frx_top      placement   -267.1    -75.9     +14.9      not run   n/a    10,544       441.18 x 259.47
 top-place-3         frx_top      placement   +0.4      0         +15.0      not run   n/a    10,607       441.61 x 260.01
 ==================  ===========  ==========  ========  ========  =========  ========  =====  ===========  ===================
 
 context-place-3 and gather-place-3 repeat the second runs with repair buffers joined to the supplies and
-scan_en held low by case analysis in functional mode; their netlists are unchanged. top-place-1 timed the
+scan_en held low by case analysis in functional mode; their netlists are unchanged. The context netlist of
+runs 2 and 3 predates the highest-end rule; context-place-4 places the current one. top-place-1 timed the
 partitions by views that carried their unbuffered clock nets as insertion delay.
 top-place-2 timed scan_en as a functional signal; its register-to-register worst slack was -119.5 ps.

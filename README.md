@@ -26,12 +26,12 @@ runs/). Placement figures are at the slow corner with ideal clocks, 5% derates a
 | egress beats per cycle | 1.0 | 1.0 | same |
 | descriptor to context write, uncontended | 12 cycles | 10 cycles by the pipeline; pull on `pull_` checked within 14 | same, `test=windows` |
 | mutants caught | 85% of 30, 70% of 20 in control | 50 of 50 (47 caught, 3 hung) | `--only lock,design,bench,mutants` |
-| context partition cells | 18,000 (estimate) | 29,132 synthesized, 28,514 placed, CQ_DEPTH 8 | context-place-3 |
+| context partition cells | 18,000 (estimate) | 29,540 synthesized, 29,015 placed, CQ_DEPTH 8 | context-place-4 |
 | gather partition cells | 20,000 (estimate) | 45,787 synthesized, 45,474 placed | gather-place-3 |
 | top cells of its own | 16,000 (estimate); sign-off bar 48,000 logic cells | 61,806 synthesized (55,894 logic cells at top-place-1) | top-place-3 |
-| context start utilization | 54% | 53.4% | context-place-3 |
+| context start utilization | 54% | 53.6% | context-place-4 |
 | gather start utilization | 47% | 47.0% | gather-place-3 |
-| placed worst setup slack, context | -44 ps at placement (888.89 ps period) | -8.5 ps | context-place-3 |
+| placed worst setup slack, context | -44 ps at placement (888.89 ps period) | -9.4 ps | context-place-4 |
 | placed worst setup slack, gather | same | +2.9 ps | gather-place-3 |
 | placed worst setup slack, top | same | +0.4 ps | top-place-3 |
 | top aspect ratio | near 1.7:1 | 441.61 x 260.01 um, 1.70:1 | top-place-3 |
