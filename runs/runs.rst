@@ -18,6 +18,7 @@ context-place-4     frx_context  placement   -9.4      -0.028    -12.2      not 
 top-place-1         frx_top      placement   -5,291    -6,204    -5,259     not run   n/a    10,493       441.18 x 259.47
 top-place-2         frx_top      placement   -267.1    -75.9     +14.9      not run   n/a    10,544       441.18 x 259.47
 top-place-3         frx_top      placement   +0.4      0         +15.0      not run   n/a    10,607       441.61 x 260.01
+top-place-4         frx_top      placement   +3.5      0         +15.0      not run   n/a    10,587       441.61 x 260.01
 ==================  ===========  ==========  ========  ========  =========  ========  =====  ===========  ===================
 
 context-place-3 and gather-place-3 repeat the second runs with repair buffers joined to the supplies and

@@ -57,5 +57,5 @@ top-place-1 and top-place-2, so the congestion that the trial global route of to
 there; the next run must be a global route of this database with its congestion map before clock tree
 synthesis. Timing rests on ideal clocks at both levels and on partition views without clock insertion.
 
-.. image:: top-place-3.png
+.. image:: top-place-4.png
    :width: 500

@@ -7,7 +7,7 @@ completion. It is built in ASAP7 at 1.125 GHz (888.89 ps at SS, 0.63 V, 100 C) a
 with four context partitions `frx_context` (256 contexts each, four SRAMs) and one gather partition
 `frx_gather` (16 KB of page SRAM in sixteen macros).
 
-![placed top level: the four context partitions along the north, the gather along the south, the top's own logic in the west, middle and east bands](runs/top-place-3.png)
+![placed top level: the four context partitions along the north, the gather along the south, the top's own logic in the west, middle and east bands](runs/top-place-4.png)
 
 The block is **not signed off**. The RTL, the testbench and placement of every level are in place, and every
 level meets timing at placement; scan insertion, clock trees, routing, GDS and the full sign-off run have not
@@ -28,14 +28,14 @@ runs/). Placement figures are at the slow corner with ideal clocks, 5% derates a
 | mutants caught | 85% of 30, 70% of 20 in control | 50 of 50 (47 caught, 3 hung) | `--only lock,design,bench,mutants` |
 | context partition cells | 18,000 (estimate) | 29,540 synthesized, 29,015 placed, CQ_DEPTH 8 | context-place-4 |
 | gather partition cells | 20,000 (estimate) | 45,787 synthesized, 45,474 placed | gather-place-3 |
-| top cells of its own | 16,000 (estimate); sign-off bar 48,000 logic cells | 61,806 synthesized (55,894 logic cells at top-place-1) | top-place-3 |
+| top cells of its own | 16,000 (estimate); sign-off bar 48,000 logic cells | 61,806 synthesized (55,894 logic cells at top-place-1) | top-place-4 |
 | context start utilization | 54% | 53.6% | context-place-4 |
 | gather start utilization | 47% | 47.0% | gather-place-3 |
 | placed worst setup slack, context | -44 ps at placement (888.89 ps period) | -9.4 ps | context-place-4 |
 | placed worst setup slack, gather | same | +2.9 ps | gather-place-3 |
-| placed worst setup slack, top | same | +0.4 ps | top-place-3 |
-| top aspect ratio | near 1.7:1 | 441.61 x 260.01 um, 1.70:1 | top-place-3 |
-| plain channels | at most 12 um | 10 um | top-place-3 |
+| placed worst setup slack, top | same | +3.5 ps | top-place-4 |
+| top aspect ratio | near 1.7:1 | 441.61 x 260.01 um, 1.70:1 | top-place-4 |
+| plain channels | at most 12 um | 10 um | top-place-4 |
 | SLVT share | at most 28% | 0% (synthesis offers LVT and RVT only) | every level |
 | four-state run after reset | no unknown control output | 5 of 3,590 checks fail (AXI4-Lite outputs at the first axil_clk edge) | `make fourstate` |
 | clock insertion and skew | 595 ps (714 ps divided), 100 ps | not run | |
