@@ -19,7 +19,7 @@ partition. Each partition is hardened on its own and placed in the top as an abs
 ==================  ================  =========================  ============  ======
 Level               Module            Instances                  Cells         SRAMs
 ==================  ================  =========================  ============  ======
-Top                 ``frx_top``       one                        61,015        none
+Top                 ``frx_top``       one                        61,806        none
 Context partition   ``frx_context``   ``u_context_0`` to ``_3``  29,540 each   4 each
 Gather partition    ``frx_gather``    ``u_gather``               45,787        16
 ==================  ================  =========================  ============  ======
@@ -643,25 +643,25 @@ ideal clocks. Their slack includes macro paths on the typical-only abstract and 
      - 29,015
      - 6,087
      - 79.38 x 129.87
-     - 53.45%
-     - -6.1 ps
+     - 53.6%
+     - -9.4 ps
      - context-place-4
    * - ``frx_gather``
      - 45,787
-     - 45,275
-     - 7,216
-     - 347.54 x 70.20
-     - 46.9%
-     - -6.8 ps
-     - gather-place-2
+     - 45,474
+     - 7,192
+     - 347.54 x 71.55
+     - 47.0%
+     - +2.9 ps
+     - gather-place-3
    * - ``frx_top``
-     - 61,015
-     - not yet closed
-     - 21,632
+     - 61,806
+     - 64,677
+     - 21,712
      - 441.61 x 260.01
      - bands 50% and 30%
-     - not yet closed
-     - 
+     - +3.5 ps
+     - top-place-4
 
 The context partition is 78.30 um wide inside 0.54-um margins, 79.38 um in all, a width chosen to
 keep the die near 1.7:1. Its height follows from its cells and four macros at 54% and is
@@ -670,7 +670,7 @@ at a north corner take 43.2 um of the height and 16.7 um of the width, which lea
 44.9 um for the two pipelines and the merge stages.
 
 The gather is as wide as the context row, four partitions of 79.38 um and three 10-um channels,
-347.5 um. Its height follows from 47% and is 70.20 um, which places it at 46.9%. It holds two macro
+347.5 um. Its height follows from 47% and is 71.55 um, which places it at 47.0%. It holds two macro
 rows of 21.6 um and a middle band for the column registers.
 
 The top's own cells are mostly flops (10,165 um2 at the first synthesis, 1,828 um2 of it in the
