@@ -3,9 +3,11 @@ Visaginas-FRX design review
 
 The architecture was reviewed against the requirements before design work began, and R1 to R11
 are the findings of that review. R12 to R14 were found after it, R14 during the implementation of
-the context partition. Every finding was shown with a concrete failing case and was fixed in the
-Visaginas-FRX specification. The last column names the test or run that holds the fix. Tests are
-runs of the top-level testbench (``test=NAME``), and the throughput figures are those of
+the context partition, and R15 to R19 in a second review of the plan. Every finding was shown with
+a concrete failing case and was fixed in the Visaginas-FRX specification. The last column names the
+test or run that holds the fix. Tests are cases of the top-level testbench (``test=NAME``), several
+of which share one run of the bench (for example ``test=coverage,hole,posted_duplicate,partial_word``).
+The throughput figures are those of
 ``test=workload`` at commit a33c636, listed in the Visaginas-FRX specification, section
 Throughput.
 
@@ -97,10 +99,11 @@ Throughput.
      - The divider's phase register was cleared by the core reset, so during a core reset alone
        ``axil_clk`` stopped, leaving an AXI4-Lite read unanswered, or passed every core edge.
      - medium
-     - The phase register is cleared only while both synchronized resets are asserted. The event
-       counters count in the core domain.
+     - The phase register has no reset and toggles from power-up, so ``axil_clk`` runs through
+       every reset. The event counters count in the core domain.
      - ``test=resets``: a core reset alone with an AXI4-Lite read in flight and an AXI4-Lite reset
-       alone, each in traffic and each with an access in the first cycle after
+       alone, each in traffic and each with an access in the first cycle after. ``test=reset_order``:
+       joint resets with a read or a write response waiting
    * - R11
      - A 1,480-byte datagram with a 20-byte strip needs 24 row reads for 23 beats, so
        back-to-back datagrams leave at 0.96 beats per cycle.
@@ -131,3 +134,55 @@ Throughput.
      - the reference model, which applies the same rule in every run that compares the block
        with it (``test=coverage``, ``test=random +seed=1`` and ``+seed=2`` among them). The
        testbench has no directed case for this sequence.
+   * - R15
+     - A datagram is POSTED and part way out on ``egr_`` when a duplicate of one of its fragments
+       pushes the received count past the total. Aborting it would free its pages at once, a new
+       datagram would overwrite the unsent bytes, and the later egress-done would release the pages
+       a second time.
+     - high
+     - A fragment that hits a POSTED entry is rejected (PAST_TOTAL with aborted 0, or its own
+       exception) and leaves the entry and its pages alone. Only egress-done releases a POSTED
+       entry. The RTL already kept to this rule.
+     - ``test=posted_duplicate``
+   * - R16
+     - Word 2 (last) and word 0 of a 24-byte datagram arrive, then a duplicate of word 0, so the
+       received count reaches the total with word 1 missing. The overlap would abort the datagram
+       and free its page while the gather still holds its egress request. In a second variant an
+       8-byte fragment at word 10 brings the count to the total without an overlap, and the
+       request would wait for ever.
+     - high
+     - An overlap on a POSTED datagram does not abort it: the gather drops the request without
+       waiting for the missing word and reports egress-done with the overlap flag, which alone
+       releases the pages (one OVERLAP completion). A fragment ending beyond the known total, or
+       beyond the highest end when the total arrives later (R14), is rejected as PAST_TOTAL. Every
+       posted datagram therefore either fills completely or has an overlap. The RTL already kept to
+       these rules.
+     - ``test=hole`` (six variants, including the sweep of a hole that never fills)
+   * - R17
+     - A fragment that misses on an occupied entry gets no pull return, so the top joins the next
+       fragment's return to the excepted fragment's handle, and the excepted fragment's parser
+       buffer is never freed.
+     - high
+     - The partition returns one record for every request, in request order per sub-bank, with
+       a discard flag on rejected fragments. The top pops the handle and sends a pull marked
+       discard. The RTL already kept to this rule.
+     - ``test=excepted_handle``
+   * - R18
+     - Both sub-banks of one partition receive a miss on an occupied entry every cycle while
+       ``cpl_ready`` is low. Two completions enter the queue per cycle against one leaving, and C1
+       to C3 already hold requests when the queue fills, so a completion is lost.
+     - high
+     - A sub-bank admits a request from its input FIFO only while the free completion-queue
+       entries exceed the operations in C1 to C3, and every operation posts at most one
+       completion. Otherwise the request waits in the FIFO and the lanes back up. The RTL
+       already kept to this rule.
+     - ``test=completion_storm`` (240 misses with ``cpl_ready`` held low for 200 cycles) and the
+       queue's overflow assertion
+   * - R19
+     - With both resets asserted the divider's phase register was held clear, so ``axil_clk`` had
+       no edges. The AXI4-Lite registers never saw the joint reset, their outputs were unknown
+       after power-up, and an ``rvalid`` could stay high through a joint reset.
+     - high
+     - The phase register has no reset and toggles from power-up, so ``axil_clk`` runs through
+       every reset. The four-state simulation deposits its starting value.
+     - ``test=reset_order`` and ``test=resets``, and the four-state simulation (``make fourstate``)

@@ -93,8 +93,8 @@ Resets
 asynchronous at the pin, and each is synchronized inside. A core reset alone drops every open
 datagram, every queued pull and any egress packet in progress, which is cut short without
 ``egr_tlast``. The parser's pull engine and the DMA's egress port must therefore be reset with
-``rst_n``. The AXI4-Lite master must be reset with ``s_axil_aresetn``. While both resets are
-asserted ``axil_clk_out`` has no edges.
+``rst_n``. The AXI4-Lite master must be reset with ``s_axil_aresetn``. ``axil_clk_out`` runs
+whenever ``clk`` runs, through either reset and through both together.
 
 Duties of the neighbours
 ------------------------

@@ -468,21 +468,22 @@ accepts a transfer while the logic behind it is in reset.
      - Every core register returns to reset. Open datagrams and queued pulls, egress requests
        and completions are dropped. A partly sent egress packet is cut short without
        ``egr_tlast``. ``desc_ready``, ``pay_tready``, ``pull_valid``, ``egr_tvalid`` and
-       ``cpl_valid`` are low while the reset lasts.
+       ``cpl_valid`` are low from the third ``clk`` edge after the pin falls until the reset
+       ends (see below).
      - ``axil_clk_out`` keeps running. Accesses complete normally. CONTROL, TIMEOUT and PRESCALE
        keep their values. The counters and OCCUPANCY read zero.
    * - ``s_axil_aresetn`` alone
      - The core keeps running with the reset values of the registers (enable 1, TIMEOUT 0x100,
        PRESCALE 0xFF). The counters keep counting.
      - CONTROL, TIMEOUT and PRESCALE return to reset. ``awready``, ``wready``, ``arready``,
-       ``bvalid`` and ``rvalid`` are low while the reset lasts. An access in flight is dropped
-       and the master must be reset with the slave.
+       ``bvalid`` and ``rvalid`` are low from the second ``axil_clk`` edge after the pin falls
+       until the reset ends (see below). An access in flight is dropped and the master must be
+       reset with the slave.
    * - both
      - as for ``rst_n`` alone
-     - as for ``s_axil_aresetn`` alone. While both synchronized resets are asserted,
-       ``axil_clk_out`` has no edges, so the AXI4-Lite registers take their reset on the first
-       ``axil_clk_out`` edge after the release, and their outputs are not defined at that edge. The
-       core uses the registers' reset values until then.
+     - as for ``s_axil_aresetn`` alone. ``axil_clk_out`` keeps running, so the AXI4-Lite
+       registers take their reset while both resets are asserted, in whichever order they fall and
+       rise.
 
 When ``rst_n`` falls, ``desc_ready``, ``pay_tready``, ``pull_valid``, ``egr_tvalid`` and
 ``cpl_valid`` are low at the third ``clk`` edge and every edge after it. The synchronizer asserts
@@ -503,8 +504,10 @@ returns zero.
 After ``s_axil_aresetn`` rises, ``awready``, ``wready`` and ``arready`` rise within eight
 ``axil_clk`` cycles. An access presented in the first ``axil_clk`` cycle after the pin rises is
 held by the master until it is taken and then completes normally with the reset values. When the
-two resets rise in either order or together, each side follows its own rule above. The divider
-restarts when the first of the two synchronized resets is released.
+two resets rise in either order or together, each side follows its own rule above. While
+``s_axil_aresetn`` is low, ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` are low
+from the second ``axil_clk`` edge after it falls, whatever the state of ``rst_n``, because
+``axil_clk`` keeps running through both resets.
 
 Where requests meet
 -------------------

@@ -405,8 +405,10 @@ an overlap abort. A sweep read takes a slot only when neither is waiting.
 
 The completion queue is built as two banks of ``CQ_DEPTH``/2 entries, one per sub-bank, so each
 bank takes at most one write per cycle. A sub-bank admits a new operation into C1 only when its bank
-has room for every operation already in its C1 to C3. The two banks take turns on the partition's
-``cpl_`` lane when both hold completions.
+has room for every operation already in its C1 to C3, and every operation posts at most one
+completion, so no completion is ever dropped. While the bank is full, requests wait in the input
+FIFO, the crossbar's credits for the port run out and the descriptor lanes back up. The two banks
+take turns on the partition's ``cpl_`` lane when both hold completions.
 
 Gather write path and written bits
 ----------------------------------
@@ -431,9 +433,12 @@ with the page map, total, strip and tag. The gather queues up to eight requests 
 serves the partitions round robin. A partition never has more than eight datagrams POSTED (each
 holds a page), so the request lane needs no back-pressure.
 
-A request starts when every word below ``ceil(total/8)`` is written and each of its pages is
-drained. If an overlap flag of one of its pages is set by then, the request finishes at once with
-``egr_done_overlap`` and no beats. Otherwise the gather reads eight words per cycle through the
+A request whose pages are all drained and one of whose pages has its overlap flag set finishes at
+once with ``egr_done_overlap`` and no beats, whether or not every word is written. Otherwise it
+starts when every word below ``ceil(total/8)`` is written and each of its pages is drained. Accepted
+fragments end at or below the total (R14 in the Visaginas-FRX design review), and the received
+count equals the total, so a posted datagram either has every word written or has an overlap, and
+no request waits for ever. The gather reads eight words per cycle through the
 per-column read addresses, starting at word ``floor(strip/8)``. The words come back in column
 order, so a word rotate by ``floor(strip/8)`` puts them in datagram order. The byte rotate then
 shifts by ``strip mod 8`` bytes and carries one word of the next row into the beat.
@@ -578,16 +583,18 @@ AXI4-Lite        ``s_axil_aresetn``, active low  AXI4-Lite registers and interfa
 Each reset is asynchronous at its pin and enters a two-stage synchronizer (``frx_reset_sync``)
 that asserts at once and releases on the second edge. Beyond it every register is reset
 synchronously, because ASAP7 has no scan flop with an asynchronous reset. Both synchronizers are
-clocked by ``clk``, because ``axil_clk`` stops while both resets are held. The synchronized core
+clocked by ``clk``, since the core also takes the AXI4-Lite settings at their reset values from the
+synchronized AXI4-Lite reset. The synchronized core
 reset reaches each partition and the top's own core logic through one pipeline register per
 destination. A port register therefore sees an asserting core reset on the second edge after
 ``rst_n`` falls. What that allows at the ports is given in the Visaginas-FRX interface
 specification, section Resets.
 
-The divider's phase register is cleared only while both synchronized resets are asserted, so
-``axil_clk`` runs through either reset alone. While both are asserted ``axil_clk`` has no edges.
-The AXI4-Lite block's reset is therefore held until the first ``axil_clk`` edge after the divider
-restarts, so that its registers see the reset on a clock edge.
+The divider's phase register has no reset and toggles on every core edge from power-up, so
+``axil_clk`` runs through every reset, either alone or both together. The synchronized AXI4-Lite
+reset is registered once more on ``clk`` and is therefore low for at least two core edges, which
+always include an ``axil_clk`` edge, so the AXI4-Lite registers see every reset. A four-state
+simulation must deposit the phase register's starting value, since nothing else defines it.
 
 A core reset alone returns every core register to its reset value, drops every open datagram and
 cuts an egress packet short. The parser's pull engine and the DMA's egress port must be reset with

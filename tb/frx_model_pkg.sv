@@ -139,6 +139,7 @@ package frx_model_pkg;
     int              total;
     int              strip;
     bit              strip_known;
+    int              highest_end;
     int              generation;
     bit [3:0]        window_valid;
     int              page [WINDOWS];
@@ -431,6 +432,7 @@ package frx_model_pkg;
       view.strip = 0;
       view.strip_known = 0;
       view.windows = '0;
+      view.highest_end = 0;
       view.generation = 0;
       if (datagram == null) return view;
       view.live = 1;
@@ -441,6 +443,7 @@ package frx_model_pkg;
       view.strip = datagram.strip;
       view.strip_known = datagram.strip_known;
       view.windows = datagram.window_valid;
+      view.highest_end = datagram.highest_end;
       view.generation = datagram.generation;
       return view;
     endfunction
@@ -491,8 +494,14 @@ package frx_model_pkg;
         work.live = 1;
         work.key = desc.key;
       end
-      result.aborted = existed ? 1 : -1;
-      result.after = empty_view(view);
+      // a posted datagram goes on whatever the fragment
+      if (view.posted) begin
+        result.aborted = 0;
+        result.after = view;
+      end else begin
+        result.aborted = existed ? 1 : 0;
+        result.after = empty_view(view);
+      end
 
       if ((desc.length == 0 && desc.more) || (!desc.more && finish == 0)) begin
         result.status = STATUS_BAD_LENGTH;
@@ -509,14 +518,11 @@ package frx_model_pkg;
       if (work.total != 0) begin
         if (work.received + int'(desc.length) > work.total || (!desc.more && finish != work.total) || finish > work.total) begin
           result.status = STATUS_PAST_TOTAL;
-          if (work.posted) begin
-            result.aborted = 0;
-            result.after = view;
-          end
           results.push_back(result);
           return;
         end
-      end else if (!desc.more && (work.received + int'(desc.length) > finish || work.highest_end > finish)) begin
+      end else if (work.received + int'(desc.length) > DATAGRAM_BYTES ||
+                   (!desc.more && (work.received + int'(desc.length) > finish || work.highest_end > finish))) begin
         result.status = STATUS_PAST_TOTAL;
         results.push_back(result);
         return;
@@ -538,11 +544,11 @@ package frx_model_pkg;
         outcome_t short_of_pages;
         short_of_pages = result;
         short_of_pages.status = STATUS_NO_PAGES;
-        short_of_pages.aborted = existed ? 1 : 0;
+        short_of_pages.aborted = existed && !view.posted ? 1 : 0;
         results.push_back(short_of_pages);
       end
 
-      if (work.total != 0 && work.received == work.total) begin
+      if (work.total != 0 && work.received == work.total && !view.posted) begin
         work.posted = 1;
         if (work.strip >= work.total) begin
           result.status = STATUS_BAD_LENGTH;
@@ -640,7 +646,6 @@ package frx_model_pkg;
                 c.completions = 1;
                 c.failure[0] = two;
                 c.failure[0].need = two.need + one.need;
-                if (!view.live) c.failure[0].aborted = -1;
                 c.failure_fragment[0] = 1;
                 c.after = two.aborted == 0 ? view : empty_view(view);
               end else begin
@@ -675,7 +680,6 @@ package frx_model_pkg;
       e.mask.occupant_older = '0;
       e.value.status = status_t'(outcome.status);
       e.value.aborted = outcome.aborted == 1;
-      if (outcome.aborted < 0) e.mask.aborted = 0;
       e.value.merged = merged;
       e.value.subbank = 1'(d.subbank);
       e.value.entry = 7'(d.entry);
@@ -973,6 +977,7 @@ package frx_model_pkg;
       datagram.total = chosen.after.total;
       datagram.strip = chosen.after.strip;
       datagram.strip_known = chosen.after.strip_known;
+      datagram.highest_end = chosen.after.highest_end;
 
       if (chosen.discard_first) begin
         first.datagram = datagram;

@@ -121,9 +121,12 @@ module frx_tb;
   frx_model       model;
   frx_random      random;
   string          test_name;
+  string          test_list [$];
   int             seed;
   real            period_ns;
+  int             period_ps;
   longint         cycle;
+  longint         test_start;
   longint         watchdog_cycles;
 
   // descriptor lanes
@@ -145,16 +148,20 @@ module frx_tb;
   int             egr_ready_percent;
   int             cpl_ready_percent;
   bit             egr_hold;
+  logic [PARTITIONS-1:0] cpl_hold;
 
   // resets
   bit             core_in_reset;
   bit             core_release_next;
   longint         core_reset_cycle;
   bit             axil_in_reset;
-  longint         axil_cycle;
+  bit             axil_released_first;
   longint         axil_reset_cycle;
+  int             axil_reset_rises;
+  bit             axil_reset_reported;
   int             axil_edges_in_core_reset;
   int             axil_rises;
+  longint         axil_rise_time;
 
   bit             axil_ready_high;
   int             quiet_cycles;
@@ -180,7 +187,6 @@ module frx_tb;
 
   // clock, in whole picoseconds
   initial begin
-    int period_ps;
     int high_ps;
     period_ns = 0.88889;
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -202,10 +208,24 @@ module frx_tb;
     pay_taken = 0;
     for (int i = 0; i < LANES; i++) taken[i] = 0;
 
-    if (started && cycle > watchdog_cycles) begin
+    if (started && cycle - test_start > watchdog_cycles) begin
       $display("ERROR cycle %0d: watchdog expired in test %s", cycle, test_name);
       $display("BENCH FAIL");
       $finish(0);
+    end
+
+    // The AXI4-Lite reset reaches its registers by the second axil_clk edge after the pin falls. The fourth core
+    // edge stands in for that edge so that a stopped axil_clk cannot hide a handshake left high. Each reset is
+    // reported once.
+    if (axil_in_reset && axil_reset_cycle >= 0 && !axil_reset_reported &&
+        (axil_rises_before() - axil_reset_rises >= 2 || cycle - axil_reset_cycle > 4)) begin
+      if ({s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid} !== 5'b0) begin
+        model.now = cycle;
+        model.fail($sformatf("AXI4-Lite handshake high %0d core cycles and %0d axil_clk edges into its reset (aw %0b w %0b ar %0b b %0b r %0b)",
+                             cycle - axil_reset_cycle - 1, axil_rises_before() - axil_reset_rises, s_axil_awready,
+                             s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid));
+        axil_reset_reported = 1;
+      end
     end
 
     // the reset takes the synchronizer, the pipeline register and the port register, so outputs drop on the third edge
@@ -389,21 +409,28 @@ module frx_tb;
 
     for (int p = 0; p < PORTS; p++) pull_ready[p] <= random.chance(pull_ready_percent);
     egr_tready <= !egr_hold && random.chance(egr_ready_percent);
-    for (int q = 0; q < PARTITIONS; q++) cpl_ready[q] <= random.chance(cpl_ready_percent);
+    for (int q = 0; q < PARTITIONS; q++) cpl_ready[q] <= !cpl_hold[q] && random.chance(cpl_ready_percent);
   endtask
 
-  // AXI4-Lite reset and clock checks
-  always @(posedge axil_clk_out) axil_rises++;
+  // axil_clk_out is clk divided by two, in every reset
+  always @(posedge axil_clk_out) begin
+    if (axil_rise_time >= 0 && $time - axil_rise_time != 2 * period_ps) begin
+      model.now = cycle;
+      model.fail($sformatf("axil_clk_out rose %0d ps after its previous rising edge, expected %0d ps",
+                           $time - axil_rise_time, 2 * period_ps));
+    end
+    axil_rises++;
+    axil_rise_time = $time;
+  end
 
   always @(negedge axil_clk_out) begin
-    axil_cycle++;
     if (core_in_reset) axil_edges_in_core_reset++;
-    if (axil_in_reset && axil_cycle - axil_reset_cycle >= 3) begin
-      if ({s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid} !== 5'b0)
-        model.fail($sformatf("AXI4-Lite handshake high during its reset (aw %0b w %0b ar %0b b %0b r %0b)",
-                             s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid));
-    end
   end
+
+  // rising edges of axil_clk_out before the present time step, whichever order the clock events of this step take
+  function automatic int axil_rises_before();
+    return axil_rise_time == $time ? axil_rises - 1 : axil_rises;
+  endfunction
 
   // The master drives and samples on the falling edge of axil_clk_out, where every AXI4-Lite output is settled; a
   // handshake seen there takes place on the next rising edge. Order 1 raises AW before W and order 2 W before AW,
@@ -575,8 +602,8 @@ module frx_tb;
     model.report_outstanding();
   endtask
 
-  task automatic core_reset(int length);
-    @(negedge clk);
+  // called on a falling clk edge
+  task automatic core_reset_start();
     rst_n = 1'b0;
     core_in_reset = 1;
     core_release_next = 0;
@@ -589,52 +616,249 @@ module frx_tb;
     end
     payload_queue.delete();
     payload_current = null;
-    wait_cycles(length);
+  endtask
+
+  // the lanes stop driving garbage one edge before the pin rises
+  task automatic core_reset_end();
     core_release_next = 1;
     @(posedge clk);
     @(negedge clk);
     rst_n = 1'b1;
     core_in_reset = 0;
     core_release_next = 0;
+  endtask
+
+  task automatic axil_reset_start();
+    s_axil_aresetn = 1'b0;
+    axil_in_reset = 1;
+    axil_reset_cycle = cycle;
+    axil_reset_rises = axil_rises;
+    axil_reset_reported = 0;
+    model.set_timing(16'h0100, 16'h00FF);
+  endtask
+
+  task automatic axil_reset_end();
+    s_axil_aresetn = 1'b1;
+    axil_in_reset = 0;
+  endtask
+
+  task automatic core_reset(int length);
+    @(negedge clk);
+    core_reset_start();
+    wait_cycles(length);
+    core_reset_end();
     if (axil_edges_in_core_reset < length / 2 - 1)
       model.fail($sformatf("axil_clk_out gave %0d edges in %0d core cycles of core reset", axil_edges_in_core_reset, length + 1));
   endtask
 
-  // both resets together: axil_clk_out has no edges while both synchronized resets are asserted
-  task automatic joint_reset(int length);
+  // both resets asserted together and held, while axil_clk_out keeps one rising edge in two core cycles
+  task automatic joint_reset_hold(int length);
     int rises;
     @(negedge clk);
-    rst_n = 1'b0;
-    s_axil_aresetn = 1'b0;
-    core_in_reset = 1;
-    core_release_next = 0;
-    core_reset_cycle = cycle;
-    axil_in_reset = 1;
-    axil_reset_cycle = axil_cycle;
-    model.reset();
-    model.set_timing(16'h0100, 16'h00FF);
-    for (int i = 0; i < LANES; i++) begin
-      lane_queue[i].delete();
-      lane_latency[i].delete();
-    end
-    payload_queue.delete();
-    payload_current = null;
-
-    // the synchronizers assert at once and the divider's phase is cleared on the next edge
-    @(posedge clk);
-    @(negedge clk);
     rises = axil_rises;
+    core_reset_start();
+    axil_reset_start();
     wait_cycles(length);
+    @(negedge clk);
+    rises = axil_rises - rises;
+    model.now = cycle;
+    if (rises < length / 2 || rises > (length + 1) / 2)
+      model.fail($sformatf("axil_clk_out gave %0d rising edges in %0d core cycles with both resets asserted, expected %0d",
+                           rises, length, length / 2));
+  endtask
+
+  task automatic joint_reset(int length);
+    joint_reset_hold(length);
     core_release_next = 1;
     @(posedge clk);
     @(negedge clk);
-    if (axil_rises != rises)
-      model.fail($sformatf("axil_clk_out gave %0d rising edges in %0d core cycles with both resets asserted", axil_rises - rises, length + 1));
     rst_n = 1'b1;
-    s_axil_aresetn = 1'b1;
+    axil_reset_end();
     core_in_reset = 0;
-    axil_in_reset = 0;
     core_release_next = 0;
+  endtask
+
+  // Release the core reset alone with a descriptor waiting on every lane, and check that all eight are offered in
+  // the first cycle after it.
+  task automatic release_core(int salt);
+    lane_offer_percent = 100;
+    for (int lane = 0; lane < LANES; lane++) begin
+      frx_plan extra;
+      extra = plan_of(lane, 12, salt + lane, 72 + 8 * lane, 3);
+      void'(send(lane, extra.key, fragment(0, 72 + 8 * lane, 0, 3), 0));
+    end
+    core_reset_end();
+    @(posedge clk);
+    if (desc_valid != 8'hFF) model.fail("descriptors were not offered in the first cycle after the core reset");
+  endtask
+
+  task automatic axil_clock_runs(output bit running);
+    int start;
+    start = axil_rises;
+    for (int waited = 0; waited < 16 && axil_rises == start; waited++) @(posedge clk);
+    running = axil_rises != start;
+    if (!running) model.fail("axil_clk_out has no edge 16 core cycles after a reset release");
+  endtask
+
+  // An access raised at once on a falling clk edge and held until it is taken. It returns in edges the number of
+  // axil_clk_out rising edges from the call to the one at which ready was first seen high.
+  task automatic axil_first_write(input logic [7:0] address, input logic [31:0] data, output logic [1:0] response,
+                                  output int edges);
+    bit running;
+    bit address_done;
+    bit data_done;
+    int wait_count;
+    int start;
+    start = axil_rises;
+    edges = -1;
+    address_done = 0;
+    data_done = 0;
+    wait_count = 0;
+    s_axil_awaddr = address;
+    s_axil_wdata = data;
+    s_axil_wstrb = 4'hF;
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid = 1'b1;
+    axil_clock_runs(running);
+    if (!running) begin
+      s_axil_awvalid = 1'b0;
+      s_axil_wvalid = 1'b0;
+      response = 2'b11;
+      return;
+    end
+    @(negedge axil_clk_out);
+    while (!(address_done && data_done) && wait_count < 200) begin
+      bit address_fires;
+      bit data_fires;
+      address_fires = s_axil_awvalid && s_axil_awready;
+      data_fires = s_axil_wvalid && s_axil_wready;
+      if ((address_fires || data_fires) && edges < 0) edges = axil_rises - start;
+      @(negedge axil_clk_out);
+      wait_count++;
+      if (address_fires) begin
+        address_done = 1;
+        s_axil_awvalid = 1'b0;
+      end
+      if (data_fires) begin
+        data_done = 1;
+        s_axil_wvalid = 1'b0;
+      end
+    end
+    if (!(address_done && data_done)) begin
+      model.fail($sformatf("AXI4-Lite write to %02h raised with the reset release was not accepted", address));
+      s_axil_awvalid = 1'b0;
+      s_axil_wvalid = 1'b0;
+      response = 2'b11;
+      return;
+    end
+    s_axil_bready = 1'b1;
+    while (!(s_axil_bvalid && s_axil_bready) && wait_count < 400) begin
+      @(negedge axil_clk_out);
+      wait_count++;
+    end
+    if (!(s_axil_bvalid && s_axil_bready)) model.fail($sformatf("AXI4-Lite write to %02h got no response", address));
+    response = s_axil_bresp;
+    @(negedge axil_clk_out);
+    s_axil_bready = axil_ready_high;
+  endtask
+
+  task automatic axil_first_read(input logic [7:0] address, output logic [31:0] data, output logic [1:0] response,
+                                 output int edges);
+    bit running;
+    int wait_count;
+    int start;
+    start = axil_rises;
+    edges = -1;
+    wait_count = 0;
+    s_axil_araddr = address;
+    s_axil_arvalid = 1'b1;
+    axil_clock_runs(running);
+    if (!running) begin
+      s_axil_arvalid = 1'b0;
+      data = '0;
+      response = 2'b11;
+      return;
+    end
+    @(negedge axil_clk_out);
+    while (!s_axil_arready && wait_count < 200) begin
+      @(negedge axil_clk_out);
+      wait_count++;
+    end
+    if (!s_axil_arready) begin
+      model.fail($sformatf("AXI4-Lite read of %02h raised with the reset release was not accepted", address));
+      s_axil_arvalid = 1'b0;
+      data = '0;
+      response = 2'b11;
+      return;
+    end
+    edges = axil_rises - start;
+    @(negedge axil_clk_out);
+    s_axil_arvalid = 1'b0;
+    s_axil_rready = 1'b1;
+    while (!(s_axil_rvalid && s_axil_rready) && wait_count < 400) begin
+      @(negedge axil_clk_out);
+      wait_count++;
+    end
+    if (!(s_axil_rvalid && s_axil_rready)) model.fail($sformatf("AXI4-Lite read of %02h got no data", address));
+    data = s_axil_rdata;
+    response = s_axil_rresp;
+    @(negedge axil_clk_out);
+    s_axil_rready = axil_ready_high;
+  endtask
+
+  // a read taken while rready is low, so that rvalid stays high
+  task automatic read_waiting(logic [7:0] address);
+    int waited;
+    @(negedge axil_clk_out);
+    s_axil_rready = 1'b0;
+    s_axil_araddr = address;
+    s_axil_arvalid = 1'b1;
+    waited = 0;
+    while (!s_axil_arready && waited < 200) begin
+      @(negedge axil_clk_out);
+      waited++;
+    end
+    @(negedge axil_clk_out);
+    s_axil_arvalid = 1'b0;
+    repeat (4) @(negedge axil_clk_out);
+    if (!s_axil_rvalid) model.fail($sformatf("read of %02h left no rvalid waiting for rready", address));
+  endtask
+
+  // a write taken while bready is low, so that bvalid stays high
+  task automatic write_waiting(logic [7:0] address, logic [31:0] data);
+    int waited;
+    @(negedge axil_clk_out);
+    s_axil_bready = 1'b0;
+    s_axil_awaddr = address;
+    s_axil_wdata = data;
+    s_axil_wstrb = 4'hF;
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid = 1'b1;
+    waited = 0;
+    while (!(s_axil_awready && s_axil_wready) && waited < 200) begin
+      @(negedge axil_clk_out);
+      waited++;
+    end
+    @(negedge axil_clk_out);
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    repeat (4) @(negedge axil_clk_out);
+    if (!s_axil_bvalid) model.fail($sformatf("write to %02h left no bvalid waiting for bready", address));
+  endtask
+
+  // the access in flight was dropped by the reset, so no response may follow it
+  task automatic expect_no_response(string label);
+    bit seen;
+    seen = 0;
+    repeat (16) begin
+      @(negedge axil_clk_out);
+      if (!seen && (s_axil_bvalid || s_axil_rvalid)) begin
+        model.fail($sformatf("%s: response after the reset (b %0b r %0b)", label, s_axil_bvalid, s_axil_rvalid));
+        seen = 1;
+      end
+    end
+    s_axil_bready = axil_ready_high;
+    s_axil_rready = axil_ready_high;
   endtask
 
   task automatic finish_run();
@@ -866,23 +1090,47 @@ module frx_tb;
     if (target > 0.0 && value < target) model.fail($sformatf("%s is %0.3f, below its target %0.1f", name, value, target));
   endtask
 
-  task automatic run_test();
-    case (test_name)
-      "workload": test_workload();
-      "windows": test_windows();
-      "forwarding": test_forwarding();
-      "reuse": test_reuse();
-      "coverage": test_coverage();
-      "exhaustion": test_exhaustion();
-      "resets": test_resets();
-      "strips": test_strips();
-      "backpressure": test_backpressure();
-      "registers": test_registers();
-      "random": test_random();
-      default: begin
-        model.fail($sformatf("unknown test %s", test_name));
+  // +test takes one name or several joined by commas, run in that order
+  function automatic void split_tests(string text);
+    int first;
+    first = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text.getc(i) == 8'h2C) begin
+        if (i > first) test_list.push_back(text.substr(first, i - 1));
+        first = i + 1;
       end
-    endcase
+    end
+    if (test_list.size() == 0) test_list.push_back("random");
+  endfunction
+
+  task automatic run_test();
+    foreach (test_list[i]) begin
+      test_start = cycle;
+      watchdog_cycles = 60000;
+      if (i > 0) random = new(longint'(seed) * 1000003 + test_list[i].len());
+      case (test_list[i])
+        "workload": test_workload();
+        "windows": test_windows();
+        "forwarding": test_forwarding();
+        "reuse": test_reuse();
+        "coverage": test_coverage();
+        "exhaustion": test_exhaustion();
+        "resets": test_resets();
+        "strips": test_strips();
+        "backpressure": test_backpressure();
+        "registers": test_registers();
+        "random": test_random();
+        "posted_duplicate": test_posted_duplicate();
+        "hole": test_hole();
+        "excepted_handle": test_excepted_handle();
+        "completion_storm": test_completion_storm();
+        "reset_order": test_reset_order();
+        "partial_word": test_partial_word();
+        default: begin
+          model.fail($sformatf("unknown test %s", test_list[i]));
+        end
+      endcase
+    end
   endtask
 
   // throughput figures and power activity
@@ -1500,17 +1748,7 @@ module frx_tb;
         @(negedge axil_clk_out);
         while (!s_axil_arvalid) @(negedge axil_clk_out);
         @(negedge clk);
-        rst_n = 1'b0;
-        core_in_reset = 1;
-        core_reset_cycle = cycle;
-        model.reset();
-        for (int i = 0; i < LANES; i++) begin
-          lane_queue[i].delete();
-          lane_latency[i].delete();
-        end
-        payload_queue.delete();
-        payload_current = null;
-        axil_edges_in_core_reset = 0;
+        core_reset_start();
       end
     join
     wait_cycles(12);
@@ -1529,12 +1767,7 @@ module frx_tb;
       extra = plan_of(lane, 6, 500 + lane, 100, 1);
       void'(send(lane, extra.key, fragment(0, 100, 0, 1), 0));
     end
-    core_release_next = 1;
-    @(posedge clk);
-    @(negedge clk);
-    rst_n = 1'b1;
-    core_in_reset = 0;
-    core_release_next = 0;
+    core_reset_end();
     @(posedge clk);
     if (desc_valid != 8'hFF) model.fail("descriptors were not offered in the first cycle after the core reset");
     settle(4000, "after core reset");
@@ -1550,16 +1783,12 @@ module frx_tb;
       begin
         wait_cycles(300);
         @(negedge axil_clk_out);
-        s_axil_aresetn = 1'b0;
-        axil_in_reset = 1;
-        axil_reset_cycle = axil_cycle;
-        model.set_timing(16'h0100, 16'h00FF);
+        axil_reset_start();
         accepted_before = model.count_accepted;
         repeat (20) @(negedge axil_clk_out);
         if (model.count_accepted == accepted_before) model.fail("the core took no descriptor during the AXI4-Lite reset");
         @(negedge axil_clk_out);
-        s_axil_aresetn = 1'b1;
-        axil_in_reset = 0;
+        axil_reset_end();
         axil_read_now(ADDRESS_TIMEOUT, data, response);
         if (data[15:0] != 16'h0100 || response != RESPONSE_OKAY)
           model.fail($sformatf("TIMEOUT read %08h after the AXI4-Lite reset, expected 0x100", data));
@@ -1840,13 +2069,490 @@ module frx_tb;
     check_counters();
   endtask
 
+  // A directed test starts after the init walk, with no datagram left open by the traffic of an earlier test, so
+  // that its entries and pages are free. A short timeout lets the sweep end what is open.
+  task automatic wait_ready();
+    if (cycle < 300) begin
+      wait_cycles(300 - int'(cycle));
+    end else begin
+      write_timing(20, 3);
+      wait_cycles(600);
+      settle(2000, "open datagrams swept");
+      write_timing(16'h0100, 16'h00FF);
+    end
+  endtask
+
+  function automatic frx_datagram datagram_of(int handle);
+    if (!model.descriptors.exists(handle)) return null;
+    return model.descriptors[handle].datagram;
+  endfunction
+
+  task automatic expect_discard(int handle, bit discard, string label);
+    if (!model.descriptors.exists(handle) || !model.descriptors[handle].pulled)
+      model.fail($sformatf("%s: handle %0d has no pull", label, handle));
+    else if (model.descriptors[handle].pull.discard != discard)
+      model.fail($sformatf("%s: pull of handle %0d has discard %0d, expected %0d", label, handle,
+                           model.descriptors[handle].pull.discard, discard));
+  endtask
+
+  task automatic test_posted_duplicate();
+    watchdog_cycles = 20000;
+    wait_ready();
+    posted_duplicate_round(80, 1300, 0);
+    posted_duplicate_round(90, 1310, 1);
+  endtask
+
+  // Fragments for a posted datagram arrive while its egress is held part way: duplicates of its own fragments, or
+  // malformed ones that fail the length and end checks. They are refused with aborted 0 and the datagram leaves
+  // intact, while new datagrams of both sub-banks take the other four pages of the partition.
+  task automatic posted_duplicate_round(int entry, int salt, bit malformed);
+    frx_plan posted;
+    frx_plan fillers [SUBBANKS];
+    frx_datagram sent;
+    int duplicates [$];
+    longint counts [16];
+    longint ok;
+    longint packets;
+    int waited;
+    string label;
+    label = malformed ? "posted malformed" : "posted duplicate";
+    counts = model.count_status;
+    ok = model.count_ok;
+    packets = model.count_egress_packets;
+
+    egr_hold = 1;
+    posted = plan_of(0, entry, salt, 1600, 5);
+    posted.handles.push_back(send(0, posted.key, fragment(0, 1024, 1, 5), 0));
+    posted.handles.push_back(send(0, posted.key, fragment(1024, 576, 0, 0), 0));
+    wait_handle(posted.handles[1], 500);
+    sent = datagram_of(posted.handles[0]);
+    waited = 0;
+    while (sent != null && !sent.resolved && waited < 1000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (sent == null || !sent.resolved || sent.state != DATAGRAM_POSTED) begin
+      model.fail($sformatf("%s: the datagram did not complete", label));
+      egr_hold = 0;
+      settle(3000, label);
+      return;
+    end
+    wait_cycles(30);
+
+    // a few beats out, then the egress stalls
+    egr_hold = 0;
+    waited = 0;
+    while (sent.egress_seen < 3 && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    egr_hold = 1;
+    wait_cycles(10);
+    if (sent.egress_seen == 0 || sent.egress_seen + EGRESS_SLACK >= sent.egress_beats)
+      model.fail($sformatf("%s: egress stopped after %0d of %0d beats, not part way", label, sent.egress_seen, sent.egress_beats));
+
+    // one lane, so that no two of them merge
+    if (malformed) begin
+      duplicates.push_back(send(1, posted.key, fragment(0, 0, 1, 5), 0));
+      duplicates.push_back(send(1, posted.key, fragment(0, 0, 0, 5), 0));
+      duplicates.push_back(send(1, posted.key, fragment(2040, 16, 1, 0), 0));
+      duplicates.push_back(send(1, posted.key, fragment(1600, 500, 0, 0), 0));
+    end else begin
+      duplicates.push_back(send(1, posted.key, fragment(0, 1024, 1, 5), 0));
+      duplicates.push_back(send(1, posted.key, fragment(1024, 576, 0, 0), 0));
+      duplicates.push_back(send(1, posted.key, fragment(512, 8, 1, 0), 0));
+    end
+    foreach (duplicates[i]) wait_handle(duplicates[i], 500);
+
+    for (int s = 0; s < SUBBANKS; s++) begin
+      fillers[s] = plan_of(s, entry + 1 + s, salt + 1 + s, 1024, 3 + s);
+      fillers[s].handles.push_back(send(4 + s, fillers[s].key, fragment(0, 1024, 0, 3 + s), 0));
+    end
+    for (int s = 0; s < SUBBANKS; s++) wait_handle(fillers[s].handles[0], 500);
+    wait_cycles(100);
+    if (sent.state != DATAGRAM_POSTED || sent.egress_seen + EGRESS_SLACK >= sent.egress_beats)
+      model.fail($sformatf("%s: the egress moved on while it was held", label));
+    egr_hold = 0;
+    settle(4000, label);
+
+    foreach (duplicates[i]) expect_discard(duplicates[i], 1, label);
+    expect_status_count(STATUS_PAST_TOTAL, counts[STATUS_PAST_TOTAL], malformed ? 0 : 3, label);
+    expect_status_count(STATUS_BAD_LENGTH, counts[STATUS_BAD_LENGTH], malformed ? 2 : 0, label);
+    expect_status_count(STATUS_PAST_END, counts[STATUS_PAST_END], malformed ? 2 : 0, label);
+    if (sent.state != DATAGRAM_DONE || sent.egress_seen != sent.egress_beats)
+      model.fail($sformatf("%s: datagram left %0d of %0d beats and was not completed once", label, sent.egress_seen, sent.egress_beats));
+    if (model.count_ok != ok + 3) model.fail($sformatf("%s: %0d datagrams delivered, expected 3", label, model.count_ok - ok));
+    if (model.count_egress_packets != packets + 3)
+      model.fail($sformatf("%s: %0d egress packets, expected 3", label, model.count_egress_packets - packets));
+    check_counters();
+  endtask
+
+  // Datagrams whose byte count reaches the total while a word is missing. None may leave on egress, each ends
+  // with one completion, and their pages serve the next datagram.
+  task automatic test_hole();
+    frx_plan plan;
+    frx_datagram holed [$];
+    longint overlap;
+    longint past_total;
+    longint ok;
+    longint packets;
+    logic [31:0] occupancy;
+    watchdog_cycles = 20000;
+    wait_ready();
+    overlap = model.count_status[STATUS_OVERLAP];
+    past_total = model.count_status[STATUS_PAST_TOTAL];
+    ok = model.count_ok;
+    packets = model.count_egress_packets;
+
+    // word 2 last, word 0, word 0 again: word 1 never comes
+    plan = plan_of(2, 84, 1400, 24, 0);
+    single(0, plan, fragment(16, 8, 0, 0));
+    single(1, plan, fragment(0, 8, 1, 0));
+    single(2, plan, fragment(0, 8, 1, 0));
+    holed.push_back(datagram_of(plan.handles[0]));
+
+    // the same, with the payload held until all three are counted
+    plan = plan_of(2, 85, 1401, 24, 0);
+    payload_hold.push_back(plan.key);
+    plan.handles.push_back(send(3, plan.key, fragment(16, 8, 0, 0), 0));
+    plan.handles.push_back(send(3, plan.key, fragment(0, 8, 1, 0), 0));
+    plan.handles.push_back(send(3, plan.key, fragment(0, 8, 1, 0), 0));
+    wait_handle(plan.handles[2], 500);
+    wait_cycles(20);
+    payload_hold.delete();
+    settle(3000, "hole with payload held");
+    holed.push_back(datagram_of(plan.handles[0]));
+    expect_status_count(STATUS_OVERLAP, overlap, 2, "hole");
+
+    // the third fragment at word 10, after and before the last one
+    plan = plan_of(2, 86, 1402, 24, 0);
+    single(4, plan, fragment(16, 8, 0, 0));
+    single(4, plan, fragment(0, 8, 1, 0));
+    single(4, plan, fragment(80, 8, 1, 0));
+    holed.push_back(datagram_of(plan.handles[0]));
+    plan = plan_of(2, 87, 1403, 24, 0);
+    single(5, plan, fragment(80, 8, 1, 0));
+    single(5, plan, fragment(0, 8, 1, 0));
+    single(5, plan, fragment(16, 8, 0, 0));
+    holed.push_back(datagram_of(plan.handles[0]));
+    expect_status_count(STATUS_PAST_TOTAL, past_total, 2, "hole beyond the total");
+
+    // with the total unknown, a duplicate counts the first kilobyte twice and the next fragment passes 2,048
+    past_total = model.count_status[STATUS_PAST_TOTAL];
+    plan = plan_of(2, 90, 1406, 2048, 0);
+    payload_hold.push_back(plan.key);
+    plan.handles.push_back(send(7, plan.key, fragment(0, 1024, 1, 0), 0));
+    plan.handles.push_back(send(7, plan.key, fragment(0, 1024, 1, 0), 0));
+    plan.handles.push_back(send(7, plan.key, fragment(1024, 8, 1, 0), 0));
+    wait_handle(plan.handles[2], 500);
+    wait_cycles(20);
+    payload_hold.delete();
+    settle(3000, "hole past 2,048 bytes");
+    holed.push_back(datagram_of(plan.handles[0]));
+    expect_status_count(STATUS_PAST_TOTAL, past_total, 1, "hole past 2,048 bytes");
+
+    // a hole that never fills is ended by the sweep
+    plan = plan_of(2, 88, 1404, 24, 0);
+    single(6, plan, fragment(16, 8, 0, 0));
+    single(6, plan, fragment(0, 8, 1, 0));
+    holed.push_back(datagram_of(plan.handles[0]));
+    write_timing(20, 3);
+    wait_cycles(600);
+    settle(2000, "hole for the sweep");
+    write_timing(16'h0100, 16'h00FF);
+
+    foreach (holed[i]) begin
+      if (holed[i] == null) model.fail($sformatf("hole: datagram %0d was never opened", i));
+      else if (holed[i].egress_seen != 0 || (holed[i].state != DATAGRAM_DEAD && holed[i].state != DATAGRAM_DONE))
+        model.fail($sformatf("hole: datagram %0d (key %012h) sent %0d egress beats, state %s", i, holed[i].key, holed[i].egress_seen, holed[i].state.name()));
+    end
+    if (model.count_ok != ok) model.fail($sformatf("hole: %0d good completions, expected none", model.count_ok - ok));
+    if (model.count_egress_packets != packets) model.fail($sformatf("hole: %0d egress packets, expected none", model.count_egress_packets - packets));
+    read_value(ADDRESS_OCCUPANCY, occupancy);
+    if (occupancy[11:8] != 0) model.fail($sformatf("hole: partition 1 holds %0d pages after every hole ended", occupancy[11:8]));
+
+    // all four pages of the sub-bank again, with other payload
+    plan = plan_of(2, 89, 1405, 2048, 7);
+    void'(send(0, plan.key, fragment(0, 1024, 1, 7), 0));
+    void'(send(1, plan.key, fragment(1024, 1024, 0, 0), 0));
+    settle(3000, "after the holes");
+    if (model.count_ok != ok + 1) model.fail("hole: the datagram after the holes was not delivered");
+    check_counters();
+  endtask
+
+  // Refused fragments between hits on one sub-bank. Every descriptor gets exactly one pull with its own handle, a
+  // discard for each refused one, and the payload of each hit lands in its own datagram.
+  task automatic test_excepted_handle();
+    frx_plan occupant;
+    frx_plan hit;
+    frx_plan paired;
+    frx_plan single_hit;
+    int refused [$];
+    int taken [$];
+    longint missed;
+    longint ok;
+    watchdog_cycles = 20000;
+    wait_ready();
+    missed = model.count_status[STATUS_MISS_OCCUPIED];
+    ok = model.count_ok;
+
+    occupant = plan_of(3, 90, 1500, 128, 0);
+    single(0, occupant, fragment(0, 64, 1, 0));
+
+    // one lane: a miss on the occupied entry, then a hit with the same offset and length
+    hit = plan_of(3, 91, 1501, 128, 6);
+    for (int k = 0; k < 16; k++) begin
+      frx_plan stranger;
+      stranger = plan_of(3, 90, 1510 + k, 128, 0);
+      refused.push_back(send(2, stranger.key, fragment(8 * k, 8, 1, 0), 0));
+      taken.push_back(send(2, hit.key, fragment(8 * k, 8, k != 15, k == 0 ? 6 : 0), 0));
+    end
+    settle(3000, "misses between hits");
+    expect_status_count(STATUS_MISS_OCCUPIED, missed, 16, "misses between hits");
+
+    // two lanes with one missing key side by side, then two lanes of a hit
+    paired = plan_of(3, 92, 1530, 64, 2);
+    for (int k = 0; k < 4; k++) begin
+      frx_plan stranger;
+      stranger = plan_of(3, 90, 1540 + k, 128, 0);
+      refused.push_back(send(4, stranger.key, fragment(0, 8, 1, 0), 0));
+      refused.push_back(send(5, stranger.key, fragment(8, 8, 1, 0), 0));
+      taken.push_back(send(4, paired.key, fragment(16 * k, 8, 1, k == 0 ? 2 : 0), 0));
+      taken.push_back(send(5, paired.key, fragment(16 * k + 8, 8, k != 3, 0), 0));
+    end
+    settle(3000, "paired misses");
+
+    // refusals on a free entry, then a hit
+    single_hit = plan_of(3, 94, 1560, 200, 1);
+    for (int k = 0; k < 4; k++) begin
+      frx_plan stranger;
+      stranger = plan_of(3, 93, 1550 + k, 64, 0);
+      refused.push_back(send(6, stranger.key, k % 2 == 0 ? fragment(8 * k, 0, 1, 0) : fragment(8 * 255, 16, 1, 0), 0));
+      taken.push_back(send(6, single_hit.key, fragment(48 * k, k == 3 ? 56 : 48, k != 3, k == 0 ? 1 : 0), 0));
+    end
+    settle(3000, "refusals on a free entry");
+
+    single(0, occupant, fragment(64, 64, 0, 0));
+    foreach (refused[i]) expect_discard(refused[i], 1, "excepted handle");
+    foreach (taken[i]) expect_discard(taken[i], 0, "excepted handle");
+    if (model.count_ok != ok + 4) model.fail($sformatf("excepted handle: %0d datagrams delivered, expected 4", model.count_ok - ok));
+    check_counters();
+  endtask
+
+  // Both sub-banks of partition 0 refuse one descriptor per cycle while its completion lane is held, and egress
+  // releases post among the refusals. Every refusal and every release must come out once.
+  task automatic test_completion_storm();
+    frx_plan occupants [SUBBANKS];
+    frx_plan finished [4];
+    longint missed;
+    longint ok;
+    int refusals;
+    int waiting;
+    watchdog_cycles = 20000;
+    wait_ready();
+    missed = model.count_status[STATUS_MISS_OCCUPIED];
+    ok = model.count_ok;
+
+    for (int s = 0; s < SUBBANKS; s++) begin
+      occupants[s] = plan_of(s, 100, 1600 + s, 128, 0);
+      single(s, occupants[s], fragment(0, 64, 1, 0));
+    end
+
+    egr_hold = 1;
+    for (int i = 0; i < 4; i++) begin
+      finished[i] = plan_of(i % 2, 101 + i, 1610 + i, 64, 1);
+      finished[i].handles.push_back(send(i, finished[i].key, fragment(0, 64, 0, 1), 0));
+    end
+    for (int i = 0; i < 4; i++) wait_handle(finished[i].handles[0], 500);
+    wait_cycles(60);
+
+    // lanes 0 to 3 feed sub-bank 0 and lanes 4 to 7 sub-bank 1, every key another than the occupant's
+    cpl_hold[0] = 1'b1;
+    refusals = 0;
+    for (int k = 0; k < 30; k++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        frx_plan stranger;
+        stranger = plan_of(lane / 4, 100, 2000 + 1000 * (lane / 4) + 4 * k + lane % 4, 64, 0);
+        void'(send(lane, stranger.key, fragment(8 * (k % 8), 8, 1, 0), 0));
+        refusals++;
+      end
+    end
+    wait_cycles(20);
+    egr_hold = 0;
+    wait_cycles(180);
+    waiting = 0;
+    for (int lane = 0; lane < LANES; lane++) waiting += lane_queue[lane].size();
+    $display("completion storm: %0d descriptors still in the lanes after 200 cycles with the completion lane held", waiting);
+    if (waiting == 0) model.fail("completion storm: the descriptor lanes never backed up, so the completion queue was not filled");
+    cpl_hold[0] = 1'b0;
+    cpl_ready_percent = 30;
+    wait_cycles(300);
+    cpl_ready_percent = 100;
+    settle(4000, "completion storm");
+
+    expect_status_count(STATUS_MISS_OCCUPIED, missed, refusals, "completion storm");
+    if (model.count_ok != ok + 4) model.fail($sformatf("completion storm: %0d releases completed, expected 4", model.count_ok - ok));
+    for (int s = 0; s < SUBBANKS; s++) single(s, occupants[s], fragment(64, 64, 0, 0));
+    check_counters();
+  endtask
+
+  // Reset order: the AXI4-Lite reset is released while the core reset is still asserted. Accesses raised with the
+  // release must complete and read back before the core leaves reset.
+  task automatic test_reset_order();
+    logic [31:0] data;
+    logic [1:0] response;
+    int edges;
+    watchdog_cycles = 20000;
+
+    if (axil_released_first) begin
+      axil_first_write(ADDRESS_TIMEOUT, 32'h0000_2345, response, edges);
+      $display("reset order at power-up: write ready after %0d axil_clk_out edges", edges);
+      if (response !== RESPONSE_OKAY || edges < 0 || edges > 8)
+        model.fail($sformatf("reset order at power-up: write answered %02b with ready after %0d axil_clk_out edges", response, edges));
+      check_read(ADDRESS_TIMEOUT, 32'h2345, 32'hFFFF, RESPONSE_OKAY);
+      check_read(ADDRESS_CONTROL, 32'h1, 32'h1, RESPONSE_OKAY);
+      check_read(ADDRESS_PRESCALE, 32'h00FF, 32'hFFFF, RESPONSE_OKAY);
+      check_read(ADDRESS_ID, ID_VALUE, '1, RESPONSE_OKAY);
+      check_read(ADDRESS_ACCEPTED, 0, '1, RESPONSE_OKAY);
+      if (!core_in_reset) model.fail("reset order at power-up: the core left reset before the accesses ended");
+      model.set_timing(16'h2345, 16'h00FF);
+      release_core(1800);
+      settle(3000, "reset order at power-up");
+      if (model.count_ok != 8) model.fail($sformatf("reset order at power-up: %0d datagrams delivered, expected 8", model.count_ok));
+      check_read(ADDRESS_TIMEOUT, 32'h2345, 32'hFFFF, RESPONSE_OKAY);
+      check_counters();
+    end else begin
+      wait_ready();
+    end
+
+    // both resets together on a read whose data waits for rready
+    read_waiting(ADDRESS_ID);
+    joint_reset(24);
+    expect_no_response("read across both resets");
+    check_read(ADDRESS_TIMEOUT, 32'h0100, 32'hFFFF, RESPONSE_OKAY);
+    check_read(ADDRESS_ID, ID_VALUE, '1, RESPONSE_OKAY);
+    settle(3000, "read across both resets");
+    check_counters();
+
+    // the core reset first, then the AXI4-Lite reset on a write whose response waits for bready, released in the
+    // same order
+    write_waiting(ADDRESS_PRESCALE, 32'h0000_0055);
+    @(negedge clk);
+    core_reset_start();
+    wait_cycles(6);
+    @(negedge clk);
+    axil_reset_start();
+    wait_cycles(20);
+    core_reset_end();
+    wait_cycles(12);
+    @(negedge clk);
+    axil_reset_end();
+    expect_no_response("write across both resets");
+    check_read(ADDRESS_PRESCALE, 32'h00FF, 32'hFFFF, RESPONSE_OKAY);
+    settle(3000, "write across both resets");
+    check_counters();
+
+    // both resets, then the AXI4-Lite reset alone released with a read raised at once
+    joint_reset_hold(24);
+    axil_reset_end();
+    axil_first_read(ADDRESS_TIMEOUT, data, response, edges);
+    $display("AXI4-Lite released first: read ready after %0d axil_clk_out edges", edges);
+    if (response !== RESPONSE_OKAY || data[15:0] != 16'h0100 || edges < 0 || edges > 8)
+      model.fail($sformatf("AXI4-Lite released first: TIMEOUT read %08h answered %02b with ready after %0d axil_clk_out edges", data, response, edges));
+    check_write(ADDRESS_PRESCALE, 32'h0000_0033, 4'hF, 0, RESPONSE_OKAY);
+    check_read(ADDRESS_PRESCALE, 32'h0033, 32'hFFFF, RESPONSE_OKAY);
+    check_read(ADDRESS_COMPLETIONS, 0, '1, RESPONSE_OKAY);
+    if (!core_in_reset) model.fail("AXI4-Lite released first: the core left reset before the accesses ended");
+    model.set_timing(16'h0100, 16'h0033);
+    release_core(1810);
+    settle(3000, "AXI4-Lite released first");
+    if (model.count_ok != 8) model.fail($sformatf("AXI4-Lite released first: %0d datagrams delivered, expected 8", model.count_ok));
+    check_counters();
+
+    // both resets, then the core alone released and run, then the AXI4-Lite reset with a write raised at once
+    joint_reset_hold(24);
+    release_core(1820);
+    wait_cycles(60);
+    @(negedge clk);
+    axil_reset_end();
+    axil_first_write(ADDRESS_TIMEOUT, 32'h0000_0456, response, edges);
+    $display("core released first: write ready after %0d axil_clk_out edges", edges);
+    if (response !== RESPONSE_OKAY || edges < 0 || edges > 8)
+      model.fail($sformatf("core released first: write answered %02b with ready after %0d axil_clk_out edges", response, edges));
+    check_read(ADDRESS_TIMEOUT, 32'h0456, 32'hFFFF, RESPONSE_OKAY);
+    model.set_timing(16'h0456, 16'h00FF);
+    settle(3000, "core released first");
+    if (model.count_ok != 8) model.fail($sformatf("core released first: %0d datagrams delivered, expected 8", model.count_ok));
+    check_counters();
+    write_timing(16'h0100, 16'h00FF);
+  endtask
+
+  // A fragment with more set and a length that is not a multiple of 8 leaves bytes of its last word that never
+  // arrive. Received bytes can still reach the total, and no such datagram may complete or leave on egress.
+  task automatic test_partial_word();
+    frx_plan plan;
+    longint ok;
+    longint packets;
+    longint past_total;
+    longint overlap;
+    watchdog_cycles = 20000;
+    wait_ready();
+    ok = model.count_ok;
+    packets = model.count_egress_packets;
+    past_total = model.count_status[STATUS_PAST_TOTAL];
+    overlap = model.count_status[STATUS_OVERLAP];
+
+    // offset 2 length 8 last, offset 0 length 12, offset 10 length 4: 24 bytes and bytes 12 to 15 missing
+    plan = plan_of(4, 95, 1700, 24, 0);
+    single(0, plan, fragment(16, 8, 0, 0));
+    single(1, plan, fragment(0, 12, 1, 0));
+    single(2, plan, fragment(80, 4, 1, 0));
+
+    // the last fragment at the end
+    plan = plan_of(4, 96, 1701, 24, 0);
+    single(0, plan, fragment(0, 12, 1, 0));
+    single(1, plan, fragment(80, 4, 1, 0));
+    single(2, plan, fragment(16, 8, 0, 0));
+    expect_status_count(STATUS_PAST_TOTAL, past_total, 2, "partial word");
+
+    // all three in one cycle, with the payload held until they are counted
+    plan = plan_of(4, 97, 1702, 24, 0);
+    payload_hold.push_back(plan.key);
+    plan.handles.push_back(send(3, plan.key, fragment(16, 8, 0, 0), 0));
+    plan.handles.push_back(send(4, plan.key, fragment(0, 12, 1, 0), 0));
+    plan.handles.push_back(send(5, plan.key, fragment(80, 4, 1, 0), 0));
+    foreach (plan.handles[i]) wait_handle(plan.handles[i], 500);
+    wait_cycles(20);
+    payload_hold.delete();
+    settle(3000, "partial word at once");
+
+    // the missing bytes counted by a second piece of word 1, inside the total
+    plan = plan_of(4, 98, 1703, 24, 0);
+    single(6, plan, fragment(0, 12, 1, 0));
+    single(6, plan, fragment(16, 8, 0, 0));
+    single(6, plan, fragment(8, 4, 1, 0));
+    expect_status_count(STATUS_OVERLAP, overlap, 1, "partial word inside the total");
+
+    if (model.count_ok != ok) model.fail($sformatf("partial word: %0d good completions, expected none", model.count_ok - ok));
+    if (model.count_egress_packets != packets) model.fail($sformatf("partial word: %0d egress packets, expected none", model.count_egress_packets - packets));
+
+    // the partition's pages serve a whole datagram again
+    plan = plan_of(4, 99, 1704, 24, 0);
+    single(7, plan, fragment(16, 8, 0, 0));
+    single(7, plan, fragment(0, 16, 1, 0));
+    if (model.count_ok != ok + 1) model.fail("partial word: the whole datagram after them was not delivered");
+    check_counters();
+  endtask
+
   initial begin
     model = new();
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     if (!$value$plusargs("test=%s", test_name)) test_name = "random";
-    random = new(longint'(seed) * 1000003 + test_name.len());
+    split_tests(test_name);
+    random = new(longint'(seed) * 1000003 + test_list[0].len());
     cycle = 0;
+    test_start = 0;
     watchdog_cycles = 60000;
     next_handle = 1;
     lane_offer_percent = 100;
@@ -1856,11 +2562,13 @@ module frx_tb;
     egr_ready_percent = 100;
     cpl_ready_percent = 100;
     egr_hold = 0;
+    cpl_hold = '0;
     core_in_reset = 1;
     core_release_next = 0;
     core_reset_cycle = 0;
     axil_in_reset = 1;
-    axil_reset_cycle = 0;
+    axil_reset_cycle = -1;
+    axil_rise_time = -1;
     started = 0;
     rst_n = 1'b0;
     s_axil_aresetn = 1'b0;
@@ -1882,18 +2590,21 @@ module frx_tb;
     s_axil_wvalid = 1'b0;
     s_axil_wdata = '0;
     s_axil_wstrb = '0;
-    axil_ready_high = test_name != "registers";
+    axil_ready_high = test_list[0] != "registers";
     s_axil_bready = axil_ready_high;
     s_axil_arvalid = 1'b0;
     s_axil_araddr = '0;
     s_axil_rready = axil_ready_high;
 
-    // both resets for some cycles
+    // both resets for some cycles; a run that opens with reset_order releases the AXI4-Lite reset alone
     repeat (12) @(posedge clk);
     @(negedge clk);
-    rst_n = 1'b1;
+    axil_released_first = test_list[0] == "reset_order";
+    if (!axil_released_first) begin
+      rst_n = 1'b1;
+      core_in_reset = 0;
+    end
     s_axil_aresetn = 1'b1;
-    core_in_reset = 0;
     axil_in_reset = 0;
     started = 1;
     run_test();

@@ -49,8 +49,8 @@ module frx_top_counters
   endfunction
 
   // settings from the AXI4-Lite block
-  // while that block is in reset its registers are taken at their reset values: after a joint reset
-  // they see their reset only on the first axil_clk edge, which comes after the core has left reset
+  // while that block is in reset its registers are taken at their reset values, which they reach
+  // only on the next axil_clk edge
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       enable <= 1'b0;

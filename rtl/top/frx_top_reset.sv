@@ -15,8 +15,6 @@ module frx_top_reset
 
   logic core_sync_n;
   logic axil_sync_n;
-  logic divider_clear;
-  logic divider_cleared;
 
   frx_reset_sync u_core_sync (
     .clk           (clk),
@@ -24,18 +22,15 @@ module frx_top_reset
     .sync_reset_n  (core_sync_n)
   );
 
-  // on clk, since axil_clk stops while both resets are asserted
+  // on clk, since the core also takes the settings at their reset values from it
   frx_reset_sync u_axil_sync (
     .clk           (clk),
     .async_reset_n (s_axil_aresetn),
     .sync_reset_n  (axil_sync_n)
   );
 
-  assign divider_clear = !core_sync_n && !axil_sync_n;
-
   frx_clock_divider u_divider (
     .clk         (clk),
-    .clear       (divider_clear),
     .test_enable (test_mode),
     .divided_clk (axil_clk)
   );
@@ -55,10 +50,9 @@ module frx_top_reset
   assign gather_rst_n = gather_reset_q;
   assign core_rst_n = core_reset_q;
 
-  // the first axil_clk edge after a divider clear comes two core cycles later, so the reset is held one cycle more to be seen there
+  // low for at least two core edges, so every reset reaches an axil_clk edge
   always_ff @(posedge clk) begin
-    divider_cleared <= divider_clear;
-    axil_rst_n <= axil_sync_n && !divider_cleared;
+    axil_rst_n <= axil_sync_n;
   end
 
 endmodule

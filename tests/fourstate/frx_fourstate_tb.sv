@@ -58,6 +58,14 @@ module frx_fourstate_tb;
 
   frx_top dut (.*);
 
+  // the divider's phase register has no reset, so its power-up value is deposited for the first edge
+  initial begin
+    force dut.\u_reset.u_divider.phase$_DFF_P_ .D = 1'b0;
+    @(posedge clk);
+    #1;
+    release dut.\u_reset.u_divider.phase$_DFF_P_ .D;
+  end
+
   always #(HALF_PERIOD) clk = !clk;
 
   // checks
