@@ -37,7 +37,7 @@ define level_rules
 $(BUILD)/$(1)/synth.v: FORCE
 	$(MAKE) synth-$(1)
 
-$(BUILD)/$(1)/2_1_floorplan.inputs: FORCE $(BUILD)/$(1)/synth.v flow/scripts/floorplan.tcl $(call level_inputs,$(1)) \
+$(BUILD)/$(1)/2_1_floorplan.inputs: FORCE $(BUILD)/$(1)/synth.v flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl $(call level_inputs,$(1)) \
 		$(if $(filter frx_top,$(1)),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p).lef $(BUILD)/$(p)/$(p)_slow.lib))
 	$$(checksum)
 $(BUILD)/$(1)/2_1_floorplan.odb: $(BUILD)/$(1)/2_1_floorplan.inputs
@@ -58,7 +58,7 @@ $(BUILD)/$(1)/2_4_pdn.inputs: FORCE $(BUILD)/$(1)/2_3_pins.odb flow/scripts/pdn.
 $(BUILD)/$(1)/2_4_pdn.odb: $(BUILD)/$(1)/2_4_pdn.inputs
 	$(call openroad_stage,$(1),pdn)
 
-$(BUILD)/$(1)/3_1_global_place.inputs: FORCE $(BUILD)/$(1)/2_4_pdn.odb flow/scripts/global_place.tcl $(call level_inputs,$(1))
+$(BUILD)/$(1)/3_1_global_place.inputs: FORCE $(BUILD)/$(1)/2_4_pdn.odb flow/scripts/global_place.tcl flow/scripts/scan_stitch.tcl $(call level_inputs,$(1))
 	$$(checksum)
 $(BUILD)/$(1)/3_1_global_place.odb: $(BUILD)/$(1)/3_1_global_place.inputs
 	$(call openroad_stage,$(1),global_place)

@@ -16,12 +16,13 @@ set pin_keepout_width 3.24
 set pin_keepout_density 50
 
 # pins
-# sub-bank lanes under their own pipeline, shared traffic between them
+# sub-bank lanes under their own pipeline, shared traffic between them, the gather's lanes east of the middle
 set clock_pin {clk bottom M5}
 set pin_groups {
   {edge bottom span {0.02 0.30} pins {req_valid[0] req_credit[0] pull_ret_valid[0] req_data[0:107] pull_ret_data[0:56]}}
   {edge bottom span {0.70 0.98} pins {req_valid[1] req_credit[1] pull_ret_valid[1] req_data[108:215] pull_ret_data[57:113]}}
-  {edge bottom span {0.30 0.70} pins {rst_n scan_* cfg_* time_tick cpl_* egr_* landed_* page_* pages_used*}}
+  {edge bottom span {0.30 0.50} pins {rst_n scan_* cfg_* time_tick cpl_* pages_used*}}
+  {edge bottom span {0.50 0.70} pins {egr_* landed_* page_*}}
 }
 set pin_layers_horizontal M4
 set pin_layers_vertical M5

@@ -17,11 +17,19 @@ set pin_keepout_density 50
 
 # pins
 # payload in at the west end, egress out at the east end, partition traffic on the north edge
+# each partition's lanes lie under the gather-facing pins of its context partition (0.50 to 0.70 of the
+# context's width, at a pitch of 89.376 um on the gather's 347.544 um), so that the top joins them by
+# straight m5 wires: with every north pin packed over the gather's own logic, the top's m6 overflowed by
+# 5,777 along the gather's north edge (top-grt-2)
 set clock_pin {clk top M5}
 set pin_groups {
   {edge left span {0.02 0.98} pins {in_*}}
   {edge right span {0.02 0.98} pins {out_*}}
-  {edge top span {0.02 0.98} pins {rst_n scan_* egr_* landed_* page_*}}
+  {edge top span {0.1142 0.1599} pins {egr_req_valid[0] egr_req_data[0:41] egr_done_valid[0] egr_done_overlap[0] egr_done_tag[0:7] landed_valid[0] landed_data[0:14] page_clear[0:7] page_drained[0:7]}}
+  {edge top span {0.3714 0.4171} pins {egr_req_valid[1] egr_req_data[42:83] egr_done_valid[1] egr_done_overlap[1] egr_done_tag[8:15] landed_valid[1] landed_data[15:29] page_clear[8:15] page_drained[8:15]}}
+  {edge top span {0.6286 0.6743} pins {egr_req_valid[2] egr_req_data[84:125] egr_done_valid[2] egr_done_overlap[2] egr_done_tag[16:23] landed_valid[2] landed_data[30:44] page_clear[16:23] page_drained[16:23]}}
+  {edge top span {0.8858 0.9315} pins {egr_req_valid[3] egr_req_data[126:167] egr_done_valid[3] egr_done_overlap[3] egr_done_tag[24:31] landed_valid[3] landed_data[45:59] page_clear[24:31] page_drained[24:31]}}
+  {edge top span {0.45 0.55} pins {rst_n scan_*}}
 }
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical M5

@@ -31,12 +31,14 @@ set pin_keepout_width 0
 set pin_keepout_density 0
 
 # pins
-set clock_pin {clk bottom M5}
+# every south pin lies under the west band, because global routing finds no vertical track over the gather
+# (top-grt-1): scan and reset nets from pins under the gather overflowed 6,125 gcells there
+set clock_pin {clk bottom M5 0.095}
 set pin_groups {
   {edge left span {0.02 0.98} pins {desc_* pay_* pull_*}}
   {edge right span {0.02 0.98} pins {egr_* cpl_*}}
-  {edge bottom span {0.01 0.10} pins {s_axil_* axil_clk_out}}
-  {edge bottom span {0.30 0.70} pins {rst_n test_mode scan_*}}
+  {edge bottom span {0.01 0.09} pins {s_axil_* axil_clk_out}}
+  {edge bottom span {0.10 0.145} pins {rst_n test_mode scan_*}}
 }
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical M5
@@ -65,7 +67,7 @@ set pdn_macro_grids {
 # placement
 set max_routing_layer M7
 set routing_adjustment 0.25
-set place_density 0.60
+set place_density 0.50
 set place_repair_timing 1
 # sign-off asks for a buffer at every port that switches
 set place_buffer_ports 1

@@ -1,5 +1,8 @@
 source $::env(FLOW_DIR)/scripts/open.tcl
 
+# scan flops in place of the plain ones, before the core is sized from their area
+source $::env(FLOW_DIR)/scripts/scan_swap.tcl
+
 # areas from the synthesized netlist
 set block [ord::get_db_block]
 set cell_area 0.0

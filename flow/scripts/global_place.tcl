@@ -6,6 +6,9 @@ set_global_routing_layer_adjustment M2-$max_routing_layer $routing_adjustment
 
 global_placement -timing_driven -routability_driven -density $place_density
 
+# chains by location, once the flops have their places
+source $::env(FLOW_DIR)/scripts/scan_stitch.tcl
+
 # eco provision: free sites kept beside each merge stage
 set block [ord::get_db_block]
 foreach stage $eco_merge_stages {

@@ -17,16 +17,20 @@ foreach tag $vt_tags {
 }
 lappend lef_files {*}$::env(MACRO_LEFS)
 
-# libraries of one corner
-set corner_letters [dict get {slow SS fast FF typical TT} $corner]
+# libraries of one corner, or of each corner named in CORNERS for repair across corners
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : $corner}]
 set lib_files {}
-foreach tag $vt_tags {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    lappend lib_files [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${tag}VT_${corner_letters}_nldm_*.lib*]] 0]
+foreach lib_corner $corners {
+  set corner_letters [dict get {slow SS fast FF typical TT} $lib_corner]
+  foreach tag $vt_tags {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      dict lappend lib_files $lib_corner \
+        [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${tag}VT_${corner_letters}_nldm_*.lib*]] 0]
+    }
   }
-}
-foreach lib $::env(MACRO_LIBS) {
-  lappend lib_files [string map [list %CORNER% $corner] $lib]
+  foreach lib $::env(MACRO_LIBS) {
+    dict lappend lib_files $lib_corner [string map [list %CORNER% $lib_corner] $lib]
+  }
 }
 
 if {[info exists input_db]} {
@@ -37,8 +41,17 @@ if {[info exists input_db]} {
   }
 }
 source $platform/liberty_suppressions.tcl
-foreach lib $lib_files {
-  read_liberty $lib
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+  dict for {lib_corner libs} $lib_files {
+    foreach lib $libs {
+      read_liberty -corner $lib_corner $lib
+    }
+  }
+} else {
+  foreach lib [dict get $lib_files $corners] {
+    read_liberty $lib
+  }
 }
 if {![info exists input_db]} {
   read_verilog $::env(NETLIST)

@@ -23,17 +23,18 @@ proc expand_pins {patterns} {
   return $names
 }
 
-# clock pin at the middle of its edge
+# clock pin at the middle of its edge, or at the fraction of the edge given
 set clock_edge [lindex $clock_pin 1]
 set clock_layer [lindex $clock_pin 2]
+set clock_fraction [expr {[llength $clock_pin] > 3 ? [lindex $clock_pin 3] : 0.5}]
 set clock_width [expr {[[[ord::get_db_tech] findLayer $clock_layer] getWidth] / double([$block getDbUnitsPerMicron])}]
 if {$clock_edge in {bottom top}} {
-  set clock_x [expr {round($die_width / 2 / 0.048) * 0.048 + 0.012}]
+  set clock_x [expr {round($die_width * $clock_fraction / 0.048) * 0.048 + 0.012}]
   set clock_y [expr {$clock_edge eq "bottom" ? 0.0 : $die_height}]
   set clock_size [list $clock_width 0.2]
 } else {
   set clock_x [expr {$clock_edge eq "left" ? 0.0 : $die_width}]
-  set clock_y [expr {round($die_height / 2 / 0.064) * 0.064 + 0.016}]
+  set clock_y [expr {round($die_height * $clock_fraction / 0.064) * 0.064 + 0.016}]
   set clock_size [list 0.2 $clock_width]
 }
 place_pin -pin_name [lindex $clock_pin 0] -layer $clock_layer -location [list $clock_x $clock_y] \

@@ -1,0 +1,66 @@
+set input_db $::env(LEVEL_DIR)/4_cts.odb
+set skip_sdc 1
+source $::env(FLOW_DIR)/scripts/open.tcl
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# layers keep the share of tracks that the placer's routability model assumed
+set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
+set_global_routing_layer_adjustment M2-$max_routing_layer $routing_adjustment
+
+set congestion $::env(LEVEL_DIR)/reports/5_1_congestion.rpt
+file delete $congestion
+# overflow that is left is counted in the report and judged by the detailed router
+global_route -congestion_report_file $congestion -congestion_iterations 30 -allow_congestion -verbose
+
+# repair on global route parasitics
+# repair_design leaves nets under case analysis alone, so the test enable, which fans out to every
+# clock gate, is freed while it runs and held at its functional value again after
+estimate_parasitics -global_routing
+set test_enable [get_ports -quiet scan_en]
+unset_case_analysis $test_enable
+repair_design
+set_case_analysis 0 $test_enable
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion -allow_congestion
+
+set hold_margin 5
+estimate_parasitics -global_routing
+repair_timing -setup -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin
+
+# scan shift
+# a chain hop between neighbouring flops is the shortest path there is, so hold is repaired with the
+# shift constraints as well, and the functional ones are read again after
+read_sdc [string map {_func.sdc _shift.sdc} $::env(SDC)]
+repair_timing -hold -hold_margin $hold_margin
+read_sdc $::env(SDC)
+
+repair_timing -setup -skip_last_gasp -skip_buffer_removal
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion -allow_congestion
+
+# the kit's technology file has no antenna rules, so this finds nothing unless the rules change
+if {[check_antennas -report_file $::env(LEVEL_DIR)/reports/5_1_antennas.rpt] > 0} {
+  repair_antennas -jumper_only -iterations 5
+  check_antennas -report_file $::env(LEVEL_DIR)/reports/5_1_antennas.rpt
+}
+
+check_placement -verbose
+global_connect
+write_db $::env(LEVEL_DIR)/5_1_grt.odb
+
+# overflowed gcells, one marker each in the congestion report
+set overflow 0
+if {[file exists $congestion]} {
+  set file [open $congestion]
+  set overflow [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+}
+estimate_parasitics -global_routing
+set stage 5_1_grt
+source $::env(FLOW_DIR)/scripts/route_reports.tcl

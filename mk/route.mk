@@ -1,0 +1,82 @@
+ROUTE_LEVELS := frx_context frx_gather frx_top
+ROUTE_CORNERS := slow fast
+ROUTE_THREADS ?= $(THREADS)
+ROUTE_SCRIPTS := flow/scripts/open.tcl flow/scripts/route_reports.tcl
+VIEW_CORNERS := slow fast typical
+ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
+
+# macros with no layout, left as empty cells in the stream
+GDS_BLACK_BOXES := ram_1r1w_128x64
+
+.PHONY: $(foreach level,$(ROUTE_LEVELS),cts-$(level) route-$(level) final-$(level) gds-$(level) views-$(level))
+
+vt_tags = $(patsubst %VT,%,$(call vt_list,$(1)))
+cell_lefs = $(foreach tag,$(call vt_tags,$(1)),$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+cell_gds = $(foreach tag,$(call vt_tags,$(1)),$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+block_gds = $(if $(filter frx_top,$(1)),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/final.gds))
+route_inputs = $(ROUTE_SCRIPTS) $(call level_inputs,$(1))
+
+define route_rules
+$(BUILD)/$(1)/4_cts.inputs: FORCE $(BUILD)/$(1)/3_place.odb flow/scripts/cts.tcl $(call route_inputs,$(1))
+	$$(checksum)
+$(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/4_cts.inputs
+	$(call openroad_stage,$(1),cts,CORNERS="$(ROUTE_CORNERS)")
+
+$(BUILD)/$(1)/5_1_grt.inputs: FORCE $(BUILD)/$(1)/4_cts.odb flow/scripts/global_route.tcl $(call route_inputs,$(1))
+	$$(checksum)
+$(BUILD)/$(1)/5_1_grt.odb: $(BUILD)/$(1)/5_1_grt.inputs
+	$(call openroad_stage,$(1),global_route,CORNERS="$(ROUTE_CORNERS)")
+
+$(BUILD)/$(1)/5_2_route.inputs: FORCE $(BUILD)/$(1)/5_1_grt.odb flow/scripts/detail_route.tcl $(call route_inputs,$(1))
+	$$(checksum)
+$(BUILD)/$(1)/5_2_route.odb: $(BUILD)/$(1)/5_2_route.inputs
+	$(call openroad_stage,$(1),detail_route,CORNERS="$(ROUTE_CORNERS)" THREADS=$(ROUTE_THREADS))
+
+$(BUILD)/$(1)/6_final.inputs: FORCE $(BUILD)/$(1)/5_2_route.odb flow/scripts/final.tcl $(call route_inputs,$(1))
+	$$(checksum)
+$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef &: $(BUILD)/$(1)/6_final.inputs
+	$(call openroad_stage,$(1),final,CORNERS="$(ROUTE_CORNERS)")
+
+# the technology file's lef paths count from the def's folder, or the stream loses its vias
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def $(call cell_gds,$(1)) $(call block_gds,$(1))
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7_DIR)/KLayout/asap7.lyt \
+		--output $(BUILD)/$(1)/final.lyt --reference-dir $(BUILD)/$(1) \
+		--lef-files $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(call cell_lefs,$(1)) $(call macro_lefs,$(1))
+	GDS_ALLOW_EMPTY="$(GDS_BLACK_BOXES)" QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=$(1) \
+		-rd in_def=$(BUILD)/$(1)/final.def -rd in_files="$(call cell_gds,$(1)) $(call block_gds,$(1))" \
+		-rd seal_file= -rd layer_map= -rd tech_file=$(BUILD)/$(1)/final.lyt -rd out_file=$$@ \
+		-r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/$(1)/gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/gds.log; exit 1; }
+
+cts-$(1): $(BUILD)/$(1)/4_cts.odb
+route-$(1): $(BUILD)/$(1)/5_2_route.odb
+final-$(1): $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.gds
+gds-$(1): $(BUILD)/$(1)/final.gds
+endef
+
+$(foreach level,$(ROUTE_LEVELS),$(eval $(call route_rules,$(level))))
+
+# routed partition views for the top, one openroad session a corner. The driving cell is taken out of the
+# constraints because write_timing_model would count it into every arc.
+view_env = ABSTRACT_DB=$(BUILD)/$(1)/final.odb ABSTRACT_SPEF=$(BUILD)/$(1)/final.spef VIEW_DIR=$(BUILD)/$(1)/views
+
+define routed_view_rules
+$(BUILD)/$(1)/views/$(1).sdc: $(SDC_DIR)/$(1)_func.sdc
+	@mkdir -p $$(dir $$@)
+	grep -v '^set_driving_cell' $$< > $$@
+
+$(BUILD)/$(1)/views.inputs: FORCE $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef $(BUILD)/$(1)/views/$(1).sdc \
+		flow/scripts/abstract.tcl $(call level_inputs,$(1))
+	$$(checksum)
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views.inputs
+	$(call openroad_stage,$(1),abstract,$(call view_env,$(1)) CORNER=slow VIEW=lef,_routed_lef)
+
+views-$(1): $(BUILD)/$(1)/views/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib)
+endef
+
+define routed_view_lib
+$(BUILD)/$(1)/views/$(1)_$(2).lib: $(BUILD)/$(1)/views.inputs
+	$(call openroad_stage,$(1),abstract,$(call view_env,$(1)) SDC=$(BUILD)/$(1)/views/$(1).sdc CORNER=$(2) VIEW=lib,_routed_$(2))
+endef
+
+$(foreach level,$(PARTITIONS),$(eval $(call routed_view_rules,$(level))))
+$(foreach level,$(PARTITIONS),$(foreach corner,$(VIEW_CORNERS),$(eval $(call routed_view_lib,$(level),$(corner)))))
