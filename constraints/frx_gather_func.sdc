@@ -24,15 +24,18 @@ set_load 5 [all_outputs]
 # 888.89 ps = 222 inside the sender + 444 on the top's wires + 222 inside the receiver
 set core [at_mean_arrival clk]
 set boundary 667
+# the payload and egress port registers stand in the bands beside the gather's ends, so the top needs
+# only a short wire there and the gather keeps half the cycle for its hold buffers and first stage
+set ends 445
 
 # payload beats from the west band
-set_input_delay {*}$core -max $boundary [get_ports in_*]
+set_input_delay {*}$core -max $ends [get_ports in_*]
 set_input_delay {*}$core -min 0 [get_ports in_*]
 
 # egress beats to the east band and their credits
-set_output_delay {*}$core -max $boundary [get_ports {out_valid out_last out_data* out_keep* out_user*}]
+set_output_delay {*}$core -max $ends [get_ports {out_valid out_last out_data* out_keep* out_user*}]
 set_output_delay {*}$core -min 0 [get_ports {out_valid out_last out_data* out_keep* out_user*}]
-set_input_delay {*}$core -max $boundary [get_ports out_credit]
+set_input_delay {*}$core -max $ends [get_ports out_credit]
 set_input_delay {*}$core -min 0 [get_ports out_credit]
 
 # egress requests and notices to the context partitions

@@ -708,14 +708,24 @@ runs along the south between the two bands, so payload enters its west end and e
 east end. The west band holds the descriptor lanes, hash, merge, crossbar and pull issue in its
 north part and the payload port registers, the AXI4-Lite block, the clock divider and the reset
 synchronizers in its south part. The east band holds the ``egr_`` and ``cpl_`` port registers and
-their buffers. The AXI4-Lite pins are on the south edge under the west band.
+their buffers. Every south pin lies under the west band: the AXI4-Lite pins, the clock, the resets,
+``test_mode``, ``scan_en`` and the scan ports, except the ports of the five easternmost top chains,
+which lie under the east band. No top net crosses the gather, because a trial global route of the
+top found no vertical capacity over it (top-grt-1).
 
 In each context partition the two macros of sub-bank 0 are stacked at the north-west corner and
 those of sub-bank 1 at the north-east corner, with their pins facing the centre. The partition's
 signal pins are on its south edge. In the gather the eight columns are placed west to east. Each
 column has its group 0 macro at the north edge and its group 1 macro at the south edge, with their
-pin edges on one gap that holds the column's write and read registers. The word rotate is at the
-west end, the byte rotate at the east end, and the 512-bit buses run over the macros on M5 and M6.
+pin edges on one gap that holds the column's write and read registers. Nine equal gaps of about
+23.6 um are left, one west of each column and one at the east end. The word rotate is at the west
+end, the byte rotate and the egress registers in the east gap, and the 512-bit buses run over the
+macros on M5 and M6.
+
+The context partition keeps its gather-facing pins (``egr_``, ``landed_``, ``page_``) between
+0.50 and 0.70 of its south edge, and the gather places the lanes of each partition in the span of
+its north edge directly below them, so the top joins the two with straight M5 wires across the
+middle band (top-grt-2).
 
 Routing over the context row
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -759,14 +769,31 @@ only where its straps cross them.
 Clock tree
 ~~~~~~~~~~
 
-The clock enters at the middle of the south edge, crosses the gather on M7 and is split by the
-top's trunk to each partition's clock pin (the middle of its south or north edge) and to the top's
-own leaves. Insertion delay must be at most 595 ps to every flop and SRAM clock pin, and 714 ps
+The clock enters on the south edge under the west band and is split by the top's tree to each
+partition's clock pin (the middle of its south or north edge) and to the top's own leaves. Insertion delay must be at most 595 ps to every flop and SRAM clock pin, and 714 ps
 through the divider, with skew within 100 ps. The top is given up to 280 ps to each partition's
 clock pin and each partition 250 to 300 ps inside, 580 ps at most in all. The partitions' own
 spread of 50 ps leaves 50 ps for the spread of the top's arrivals at the four clock pins. The
 top's own leaves are padded to the partitions' total. The divider adds up to 119 ps for the gate
 and the AXI4-Lite block's leaves.
+
+Inside a partition the tree is built of BUFx12 cells and estimated on M5 while it is built. The
+SRAM clock pins are taken off the clock net while the tree is built and each is then fed by a
+buffer of its own beside it, from the branch that drives the leaf of its nearest flop, so that the
+macros are clocked with the registers rather than by a tree of their own.
+
+Scan
+~~~~
+
+Every flop but the two stages of each reset synchronizer is replaced by the SDFH scan flop of its
+Vt before the core is sized, which adds about 11% to the cell area of a partition. After global
+placement the flops are split by location into one region per chain, balanced by count, and
+stitched in stripes through each region, from ``scan_in`` through SI and QN to ``scan_out``. The
+context partition has 8 chains of 756 or 757 flops, the gather 10 of about 714 and the top 24 of
+about 900, within the 1,000-flop limit. Chains invert at every stage, since SDFH has QN only. Clock
+gates take ``scan_en`` as their test enable, and the divider takes ``test_mode``. The shift
+simulation (``make scan-shift-LEVEL``) loads a pseudo-random stream through every chain of a
+level and checks each chain's length and order against the stitch's listing.
 
 Power
 ~~~~~

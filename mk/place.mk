@@ -27,8 +27,11 @@ endef
 vt_config = $(shell sed -n 's/^export ASAP7_USE_VT *= *//p' flow/$(1)/config.mk)
 vt_netlist = $(patsubst _ASAP7_75t_%,%VT,$(shell grep -ohE '_ASAP7_75t_(SL|L|R)\b' $(BUILD)/$(1)/synth.v 2>/dev/null | sort -u))
 vt_list = $(vt_config) $(filter-out $(vt_config),$(vt_netlist))
-macro_lefs = $(RAM_VIEW_LEF) $(if $(filter frx_top,$(1)),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p).lef))
-macro_libs = $(RAM_VIEW_LIB) $(if $(filter frx_top,$(1)),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p)_%CORNER%.lib))
+# the top is built on the routed partitions' views; PARTITION_VIEWS=placed starts it from the placed ones
+PARTITION_VIEWS ?= routed
+view_dir = $(BUILD)/$(1)$(if $(filter routed,$(PARTITION_VIEWS)),/views)
+macro_lefs = $(RAM_VIEW_LEF) $(if $(filter frx_top,$(1)),$(foreach p,$(PARTITIONS),$(call view_dir,$(p))/$(p).lef))
+macro_libs = $(RAM_VIEW_LIB) $(if $(filter frx_top,$(1)),$(foreach p,$(PARTITIONS),$(call view_dir,$(p))/$(p)_%CORNER%.lib))
 level_inputs = flow/$(1)/floorplan.tcl flow/$(1)/config.mk $(PLACE_SCRIPTS) $(RAM_VIEW_LEF) $(RAM_VIEW_LIB) \
 	$(wildcard $(SDC_DIR)/$(1)_func.sdc)
 
@@ -38,7 +41,7 @@ $(BUILD)/$(1)/synth.v: FORCE
 	$(MAKE) synth-$(1)
 
 $(BUILD)/$(1)/2_1_floorplan.inputs: FORCE $(BUILD)/$(1)/synth.v flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl $(call level_inputs,$(1)) \
-		$(if $(filter frx_top,$(1)),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p).lef $(BUILD)/$(p)/$(p)_slow.lib))
+		$(if $(filter frx_top,$(1)),$(foreach p,$(PARTITIONS),$(call view_dir,$(p))/$(p).lef $(call view_dir,$(p))/$(p)_slow.lib))
 	$$(checksum)
 $(BUILD)/$(1)/2_1_floorplan.odb: $(BUILD)/$(1)/2_1_floorplan.inputs
 	$(call openroad_stage,$(1),floorplan)

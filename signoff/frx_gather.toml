@@ -39,6 +39,13 @@ modes = ["func"]
 input_ns = [0.0, 0.445]
 output_ns = [0.0, 0.445]
 
+# payload in and egress out, from and to the top's port registers beside the gather's ends
+[[timing.port]]
+name = ["in_*", "out_*"]
+modes = ["func"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+
 # partition boundary, registered on both sides
 [[timing.port]]
 name = ["*"]

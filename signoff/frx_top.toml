@@ -1,6 +1,10 @@
 include = "signoff/frx_top.limits.toml"
 design = "designs/frx_top.json"
 
+# partition views: routed for sign-off; the early check on the synthesized top gives -D views=. for the placed ones
+[vars]
+views = "views"
+
 [files]
 synth = "build/frx_top/synth.v"
 odb = "build/frx_top/final.odb"
@@ -22,15 +26,15 @@ model = ["macros/ram_1r1w_128x64/ram_1r1w_128x64.sv"]
 
 [[macro]]
 name = "frx_context"
-lef = "build/frx_context/frx_context.lef"
+lef = "build/frx_context/$views/frx_context.lef"
 gds = "build/frx_context/final.gds"
-lib = { slow = "build/frx_context/frx_context_slow.lib", typical = "build/frx_context/frx_context_typical.lib", fast = "build/frx_context/frx_context_fast.lib" }
+lib = { slow = "build/frx_context/$views/frx_context_slow.lib", typical = "build/frx_context/$views/frx_context_typical.lib", fast = "build/frx_context/$views/frx_context_fast.lib" }
 
 [[macro]]
 name = "frx_gather"
-lef = "build/frx_gather/frx_gather.lef"
+lef = "build/frx_gather/$views/frx_gather.lef"
 gds = "build/frx_gather/final.gds"
-lib = { slow = "build/frx_gather/frx_gather_slow.lib", typical = "build/frx_gather/frx_gather_typical.lib", fast = "build/frx_gather/frx_gather_fast.lib" }
+lib = { slow = "build/frx_gather/$views/frx_gather_slow.lib", typical = "build/frx_gather/$views/frx_gather_typical.lib", fast = "build/frx_gather/$views/frx_gather_fast.lib" }
 
 # test controls and chains in functional mode, at 30% of the cycle as in shift
 [[timing.port]]

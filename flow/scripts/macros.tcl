@@ -31,10 +31,12 @@ foreach group $macro_groups {
   set width [ord::dbu_to_microns [$master getWidth]]
   set height [ord::dbu_to_microns [$master getHeight]]
   set gap [dict get $group gap]
-  if {$gap eq "even"} {
+  # even: a gap before every macro; spread: one more gap after the last
+  if {$gap in {even spread}} {
     set span [expr {$direction in {east west} ? $core_x1 - $core_x0 : $core_y1 - $core_y0}]
     set size [expr {$direction in {east west} ? $width : $height}]
-    set gap [expr {($span - [llength $macros] * $size) / [llength $macros]}]
+    set gaps [expr {[llength $macros] + ($gap eq "spread")}]
+    set gap [expr {($span - [llength $macros] * $size) / $gaps}]
     set inset $gap
   }
   set x [expr {[string index $corner 1] eq "w" ? $core_x0 : $core_x1 - $width}]
