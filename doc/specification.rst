@@ -647,37 +647,38 @@ ideal clocks. Their slack includes macro paths on the typical-only abstract and 
      - Run
    * - ``frx_context``
      - 29,540
-     - 29,015
+     - 29,175
      - 6,087
-     - 79.38 x 129.87
-     - 53.6%
-     - -9.4 ps
-     - context-place-4
+     - 79.38 x 140.40
+     - 53.8%
+     - -15.8 ps
+     - context-place-5
    * - ``frx_gather``
      - 45,787
-     - 45,474
+     - 45,686
      - 7,192
-     - 347.54 x 71.55
+     - 347.54 x 74.79
      - 47.0%
-     - +2.9 ps
-     - gather-place-3
+     - -30.6 ps
+     - gather-place-4
    * - ``frx_top``
      - 61,806
-     - 64,677
-     - 21,712
-     - 441.61 x 260.01
+     - 65,993
+     - 21,711
+     - 452.90 x 266.49
      - bands 50% and 30%
-     - +3.5 ps
-     - top-place-4
+     - -33.5 ps
+     - top-place-6
 
 The context partition is 78.30 um wide inside 0.54-um margins, 79.38 um in all, a width chosen to
-keep the die near 1.7:1. Its height follows from its cells and four macros at 54% and is
-rounded to whole rows, 129.87 um, which places it at 53.6%. The two macros of a sub-bank stacked
+keep the die near 1.7:1. Its height follows from its cells, counted with their scan flops, and four
+macros at 54% and is rounded to whole rows, 140.40 um, which places it at 53.8%. The two macros of a sub-bank stacked
 at a north corner take 43.2 um of the height and 16.7 um of the width, which leaves the middle
 44.9 um for the two pipelines and the merge stages.
 
 The gather is as wide as the context row, four partitions of 79.38 um and three 10-um channels,
-347.5 um. Its height follows from 47% and is 71.55 um, which places it at 47.0%. It holds two macro
+347.5 um. Its height follows from 47%, with the scan flops, and is 74.79 um, which places it at
+47.0%. It holds two macro
 rows of 21.6 um and a middle band for the column registers.
 
 The top's own cells are mostly flops (10,165 um2 at the first synthesis, 1,828 um2 of it in the
@@ -687,17 +688,18 @@ and the east band at 30%. At the height of the partitions alone the bands would 
 441.61 x 260.01 um with 2.16-um margins, the west band 65.4 um and the east band 23.9 um
 (2.16 + 65.4 + 347.5 + 23.9 + 2.16 um). The extra height, about 55 um, lies between the context
 row and the gather. It holds the crossbar outputs and pull returns beside the partitions' south
-pins, so it is a band of logic and not a plain channel. The plain channels between the context
+pins, so it is a band of logic and not a plain channel. With the scanned partitions of
+top-place-6 the die is 452.90 x 266.49 um, still 1.70:1. The plain channels between the context
 partitions are 10 um, within the 12-um limit.
 
 ==================  =====================  ==================================
 Region              Size                   Start utilization
 ==================  =====================  ==================================
-Die                 441.61 x 260.01 um     1.70:1 aspect
-Context partition   79.38 x 129.87 um      53.6% (target 54%)
-Gather partition    347.54 x 71.55 um      47.0% (target 47%)
-West band           65.4 x 255.15 um       target 50%
-East band           23.9 x 255.15 um       target 30%
+Die                 452.90 x 266.49 um     1.70:1 aspect
+Context partition   79.38 x 140.40 um      53.8% (target 54%)
+Gather partition    347.54 x 74.79 um      47.0% (target 47%)
+West band           73.6 x 262.17 um       30.2% placed (target 50%)
+East band           27.3 x 262.17 um       21.0% placed (target 30%)
 ==================  =====================  ==================================
 
 Placement
@@ -733,7 +735,7 @@ Routing over the context row
 The context partitions route on M1 to M5 so that the top can cross them on M6 (horizontal) and M7
 (vertical). The crossbar outputs, the pull-return lanes and the completion lanes run east and west
 over the row on M6 and turn down to the partitions' pins on M7. M6 has a 64-nm pitch, so the
-129.87-um row has 2,029 tracks, and 1,521 remain after the router's 25% adjustment.
+140.40-um row has 2,193 tracks, and 1,645 remain after the router's 25% adjustment.
 
 .. list-table::
    :header-rows: 1
@@ -761,8 +763,8 @@ over the row on M6 and turn down to the partitions' pins on M7. M6 has a 64-nm p
 A request lane is 109 wires, a pull-return lane 58 and a completion lane with its credit 130. The
 21 wires are the timeout, the time tick and the resets. Each partition's own lanes turn down to
 its south edge, sub-bank 0's in the west part and sub-bank 1's in the east part, so the full count
-at the west edge of ``u_context_0`` (90% of the tracks) holds only for part of that partition's
-width. At the partition edges the worst cut uses 1,159 of 1,521 tracks (76%) before the power
+at the west edge of ``u_context_0`` (83% of the tracks) holds only for part of that partition's
+width. At the partition edges the worst cut uses 1,159 of 1,645 tracks (70%) before the power
 vias. The top reaches the partitions' grids through M6 and M7
 only where its straps cross them.
 

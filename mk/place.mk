@@ -8,11 +8,12 @@ PLACE_SCRIPTS := flow/scripts/open.tcl
 .PHONY: FORCE $(foreach level,$(PLACE_LEVELS),floorplan-$(level) place-$(level) abstract-$(level)) \
 	check-floorplan check-floorplan-bad
 
-# a stage reruns when the checksum of its inputs changes, whatever the file dates say
+# a stage reruns when the checksum of its inputs changes, whatever the file dates say. The scratch file is
+# named by the shell's process, so that two makes checking the same stage do not race.
 define checksum
 	@mkdir -p $(dir $@)
-	@md5sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@md5sum $(filter-out FORCE,$^) > $@.new.$$$$ && \
+		if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
 define openroad_stage

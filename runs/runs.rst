@@ -1,8 +1,9 @@
 Runs
 ====
 
-Placed runs of each level at the slow corner with ideal clocks, 5% derates and 27 ps setup uncertainty.
-No run has been routed yet, so overflow and DRC counts are not available. Area is the placed cell area
+Runs of each level at the slow corner for setup and the fast corner for hold, with 5% derates and 27 ps
+setup uncertainty. Placement runs use ideal clocks, and later stages the built tree. Overflow is the
+global router's total after layer assignment, and DRC the detailed router's count. Area is the cell area
 without macros; each run's record gives its netlist and settings.
 
 ==================  ===========  ==========  ========  ========  =========  ========  =====  ===========  ===================
@@ -19,6 +20,13 @@ top-place-1         frx_top      placement   -5,291    -6,204    -5,259     not 
 top-place-2         frx_top      placement   -267.1    -75.9     +14.9      not run   n/a    10,544       441.18 x 259.47
 top-place-3         frx_top      placement   +0.4      0         +15.0      not run   n/a    10,607       441.61 x 260.01
 top-place-4         frx_top      placement   +3.5      0         +15.0      not run   n/a    10,587       441.61 x 260.01
+top-grt-1           frx_top      global rt.  n/a       n/a       n/a        12,478    n/a    10,587       441.61 x 260.01
+top-grt-2           frx_top      global rt.  +5.9      0         +14.2      5,832     n/a    10,654       441.61 x 260.01
+context-place-5     frx_context  placement   -15.8     -0.035    -7.7       not run   n/a    4,420        79.38 x 140.40
+gather-place-4      frx_gather   placement   -30.6     -0.059    -7.5       not run   n/a    6,234        347.54 x 74.79
+context-route-1     frx_context  global rt.  -2.6      -0.005    +2.2       2 gcells  n/a    4,955        79.38 x 140.40
+gather-route-1      frx_gather   global rt.  -19.7     -0.347    +4.5       594       n/a    6,931        347.54 x 74.79
+top-grt-3           frx_top      global rt.  -33.5     -0.096    +18.7      4,498     n/a    12,252       452.90 x 266.49
 ==================  ===========  ==========  ========  ========  =========  ========  =====  ===========  ===================
 
 context-place-3 and gather-place-3 repeat the second runs with repair buffers joined to the supplies and
@@ -26,3 +34,7 @@ scan_en held low by case analysis in functional mode; their netlists are unchang
 runs 2 and 3 predates the highest-end rule; context-place-4 places the current one. top-place-1 timed the
 partitions by views that carried their unbuffered clock nets as insertion delay.
 top-place-2 timed scan_en as a functional signal; its register-to-register worst slack was -119.5 ps.
+top-grt-2 is the global route of top-place-5 and top-grt-3 that of top-place-6; their slack columns are
+the placement's. gather-route-1 gives the clock tree stage's slack, since its global route did not
+converge, and context-route-1 the global route's; its detailed route had 995 violations left after
+three passes when this table was written (see its record).

@@ -7,10 +7,12 @@ set core_width [expr {4 * 79.38 + 3 * 10.0 - 2 * $core_margin}]
 # macros
 # eight columns, group 0 on the north edge and group 1 on the south edge, pins west into the column's gap.
 # A ninth gap at the east end holds the byte rotate and the egress registers, because with the last column
-# flush against the east edge the egress pins crowded into the 28 um between its two macros.
+# flush against the east edge the egress pins crowded into the 28 um between its two macros. The west gap
+# is 1.6 times the others, since it holds the word rotate, the payload registers with their hold buffers
+# and the first column's registers, and global routing overflowed there when it was no wider (gather-route-1).
 set macro_groups {
-  {cells *u_group0/u_macro corner nw direction east inset 0 gap spread orient R0}
-  {cells *u_group1/u_macro corner sw direction east inset 0 gap spread orient R0}
+  {cells *u_group0/u_macro corner nw direction east inset 0 gap {spread 1.6} orient R0}
+  {cells *u_group1/u_macro corner sw direction east inset 0 gap {spread 1.6} orient R0}
 }
 set macro_halo {1.08 0.54}
 set pin_keepout_masters ram_1r1w_128x64

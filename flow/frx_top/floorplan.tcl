@@ -34,14 +34,16 @@ set pin_keepout_density 0
 # every south pin lies under the west band, because global routing finds no vertical track over the gather
 # (top-grt-1): scan and reset nets from pins under the gather overflowed 6,125 gcells there. The stitch
 # pairs chains with ports from west to east, so the five easternmost chains, which hold the east band's port
-# buffers, get ports under the east band.
+# buffers, get ports under the east band, as do the chains of u_context_2 and u_context_3, whose scan
+# outputs missed by up to 33.5 ps from the west band (top-place-6).
 set clock_pin {clk bottom M5 0.095}
 set pin_groups {
   {edge left span {0.02 0.98} pins {desc_* pay_* pull_*}}
   {edge right span {0.02 0.98} pins {egr_* cpl_*}}
   {edge bottom span {0.01 0.09} pins {s_axil_* axil_clk_out}}
-  {edge bottom span {0.10 0.145} pins {rst_n test_mode scan_en scan_in[0:18] scan_out[0:18] scan_in[24:65] scan_out[24:65]}}
-  {edge bottom span {0.945 0.99} pins {scan_in[19:23] scan_out[19:23]}}
+  {edge bottom span {0.10 0.145} pins {rst_n test_mode scan_en scan_in[0:18] scan_out[0:18] scan_in[24:39] scan_out[24:39]
+    scan_in[56:65] scan_out[56:65]}}
+  {edge bottom span {0.94 0.99} pins {scan_in[19:23] scan_out[19:23] scan_in[40:55] scan_out[40:55]}}
 }
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical M5

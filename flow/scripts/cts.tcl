@@ -1,6 +1,9 @@
 set input_db $::env(LEVEL_DIR)/3_place.odb
 source $::env(FLOW_DIR)/scripts/open.tcl
 
+# the scan flops are barred from synthesis, but once swapped in they may be resized
+unset_dont_use [get_lib_cells SDFH*]
+
 set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
 # clock nets are estimated as m5 wire, which has about 19 ohm/um against the platform's 51 for clocks
 set_wire_rc -clock -layer M5
@@ -40,7 +43,9 @@ puts "macro clock pins off the tree: [llength $macro_clocks]"
 set buffer BUFx12_ASAP7_75t_[lindex $vt_tags 0]
 repair_clock_inverters
 # dummy loads are left out: with two corners loaded the builder finds no layout master for them (CTS-0118)
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -root_buf $buffer -buf_list $buffer
+# levels are balanced so that registers behind clock gates arrive with the free-running ones
+clock_tree_synthesis -sink_clustering_enable -balance_levels -repair_clock_nets -dont_use_dummy_load -root_buf $buffer \
+  -buf_list $buffer
 
 # each sram clock pin gets a buffer of its own beside it, fed from the net that drives the leaf
 # buffer of the nearest flop that shared its clock, so it arrives with the flops without loading that leaf

@@ -5,6 +5,7 @@ source $::env(FLOW_DIR)/scripts/open.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+unset_dont_use [get_lib_cells SDFH*]
 
 # layers keep the share of tracks that the placer's routability model assumed
 set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer

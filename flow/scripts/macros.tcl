@@ -31,13 +31,15 @@ foreach group $macro_groups {
   set width [ord::dbu_to_microns [$master getWidth]]
   set height [ord::dbu_to_microns [$master getHeight]]
   set gap [dict get $group gap]
-  # even: a gap before every macro; spread: one more gap after the last
-  if {$gap in {even spread}} {
+  # even: a gap before every macro; spread: one more gap after the last. A weight after either widens
+  # the first gap by that factor.
+  if {[lindex $gap 0] in {even spread}} {
+    set first [expr {[llength $gap] > 1 ? [lindex $gap 1] : 1.0}]
     set span [expr {$direction in {east west} ? $core_x1 - $core_x0 : $core_y1 - $core_y0}]
     set size [expr {$direction in {east west} ? $width : $height}]
-    set gaps [expr {[llength $macros] + ($gap eq "spread")}]
+    set gaps [expr {[llength $macros] - 1 + $first + ([lindex $gap 0] eq "spread")}]
     set gap [expr {($span - [llength $macros] * $size) / $gaps}]
-    set inset $gap
+    set inset [expr {$first * $gap}]
   }
   set x [expr {[string index $corner 1] eq "w" ? $core_x0 : $core_x1 - $width}]
   set y [expr {[string index $corner 0] eq "s" ? $core_y0 : $core_y1 - $height}]

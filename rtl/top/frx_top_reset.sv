@@ -36,13 +36,23 @@ module frx_top_reset
   );
 
   // one register per destination
+  // Each is kept, because synthesis would otherwise merge the equal registers into one, which then has
+  // to reach every partition's reset pin from the west band within a cycle.
   logic [PARTITIONS-1:0] context_reset_q;
   logic                  gather_reset_q;
   logic                  core_reset_q;
 
-  always_ff @(posedge clk) begin
-    context_reset_q <= {PARTITIONS{core_sync_n}};
+  for (genvar partition = 0; partition < PARTITIONS; partition++) begin : g_context_reset
+    (* keep *) always_ff @(posedge clk) begin
+      context_reset_q[partition] <= core_sync_n;
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
     gather_reset_q <= core_sync_n;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
     core_reset_q <= core_sync_n;
   end
 
