@@ -36,5 +36,5 @@ Detailed route (6 threads) was slow to converge. The first pass left 6,914 viola
 
 M3 carries half the wire (94 of 187 mm) and M4 an eighth. The grid joins its M2 rails to the M5
 straps every 4.32 um through stacked vias, which take M3 and M4 tracks in every row; a sparser
-join or straps on M3 is the first thing to try. The run was still going when this record was
-written, so no GDS, routed views or sign-off report exist for it yet.
+join or straps on M3 is the first thing to try. The run was stopped during its fourth pass to free
+the machine, so no GDS, routed views or sign-off report exist for it yet.

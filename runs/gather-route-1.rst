@@ -36,3 +36,30 @@ hold buffers between them. The east end, which overflowed before the ninth gap w
 The west gap holds the word rotate, the payload registers with their hold buffers and the first
 column's write and read registers, so the next placement widens it to 1.6 times the other gaps.
 Detailed routing was not started.
+
+Second run, with the west gap 1.6 times the others
+--------------------------------------------------
+
+Placement of the widened floorplan met timing at -0.3 ps with ideal clocks. The clock tree stage
+then ended at -41.7 ps (TNS -1.44 ns), now on the north-edge inputs from the context partitions
+(``egr_req_data`` into ``u_scheduler/request``, ``page_drained`` into ``u_scheduler/drained``): their
+pins moved to the spans under each context partition (top-grt-2), and the capture registers stayed
+with the scheduler. The report gives 291 to 388 ps of insertion. With the pins lined up the top's
+wire between the two partitions is a straight run across the middle band, so the next constraints
+can give those lanes more of the cycle inside each partition.
+
+The first global route left 129 tracks of overflow (594 before), none of it concentrated at the
+west end. ``repair_design`` on the global-route parasitics then stopped in the router's incremental
+update with an internal error, so the stage wrote no database:
+
+.. code-block:: text
+
+   [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (32, 124) usage=65535 limit=3300
+
+.. code-block:: text
+
+   Layer   Resource   Demand   Usage (%)   Max H / Max V / Total Overflow
+   M2       515502   229112      44.44%       2 /  0 /   31
+   M4       534848   227562      42.55%       3 /  0 /   56
+   M6       422560   195996      46.38%       2 /  0 /   32
+   Total   2719724  1003803      36.91%       7 /  3 /  129

@@ -27,6 +27,7 @@ gather-place-4      frx_gather   placement   -30.6     -0.059    -7.5       not 
 context-route-1     frx_context  global rt.  -2.6      -0.005    +2.2       2 gcells  n/a    4,955        79.38 x 140.40
 gather-route-1      frx_gather   global rt.  -19.7     -0.347    +4.5       594       n/a    6,931        347.54 x 74.79
 top-grt-3           frx_top      global rt.  -33.5     -0.096    +18.7      4,498     n/a    12,252       452.90 x 266.49
+gather-route-1b     frx_gather   global rt.  -41.7     -1.438    +0.8       129       n/a    6,943        347.54 x 74.79
 ==================  ===========  ==========  ========  ========  =========  ========  =====  ===========  ===================
 
 context-place-3 and gather-place-3 repeat the second runs with repair buffers joined to the supplies and
@@ -36,5 +37,6 @@ partitions by views that carried their unbuffered clock nets as insertion delay.
 top-place-2 timed scan_en as a functional signal; its register-to-register worst slack was -119.5 ps.
 top-grt-2 is the global route of top-place-5 and top-grt-3 that of top-place-6; their slack columns are
 the placement's. gather-route-1 gives the clock tree stage's slack, since its global route did not
-converge, and context-route-1 the global route's; its detailed route had 995 violations left after
-three passes when this table was written (see its record).
+converge; gather-route-1b is its second run, on the wider west gap, whose repair after global route
+stopped on an internal error of the router (GRT-0228). context-route-1 gives the global route's slack;
+its detailed route was stopped with 995 violations left after three passes (see its record).

@@ -11,10 +11,11 @@ with four context partitions `frx_context` (256 contexts each, four SRAMs) and o
 
 The block is **not signed off**. The RTL, the testbench, scan and placement of every level are in place.
 The context partition has been taken through its clock tree and global route, and its first detailed
-route still had 995 violations after three passes; the gather through its clock tree and a global route
-that did not converge; the top through placement and a trial global route on the placed partitions'
-views. The full sign-off runs, the top's clock tree and routing, and the flat checks on routed data are
-still to come.
+route, stopped in its fourth pass, still had 995 violations after three. The gather has been taken
+through its clock tree and a global route that did not converge; a second run on a wider west gap
+reached 129 tracks of overflow before the router stopped on an internal error. The top has been placed
+and globally routed on the placed partitions' views. The full sign-off runs, the top's clock tree and
+routing, and the flat checks on routed data are still to come.
 
 ## Targets and results
 
