@@ -24,6 +24,9 @@ set_load 5 [all_outputs]
 # 888.89 ps = 222 inside the sender + 444 on the top's wires + 222 inside the receiver
 set core [at_mean_arrival clk]
 set boundary 667
+# the lanes to and from the gather cross the middle band straight, since the gather's pins lie under this
+# partition's: 888.89 ps = 334 inside the sender + 221 on the top's wires + 334 inside the receiver
+set lane 555
 
 # crossbar requests and credits
 set_input_delay {*}$core -max $boundary [get_ports {req_valid* req_data*}]
@@ -42,16 +45,18 @@ set_input_delay {*}$core -max $boundary [get_ports cpl_credit]
 set_input_delay {*}$core -min 0 [get_ports cpl_credit]
 
 # egress requests and notices from the gather
-set_output_delay {*}$core -max $boundary [get_ports egr_req_*]
+set_output_delay {*}$core -max $lane [get_ports egr_req_*]
 set_output_delay {*}$core -min 0 [get_ports egr_req_*]
-set_input_delay {*}$core -max $boundary [get_ports egr_done_*]
+set_input_delay {*}$core -max $lane [get_ports egr_done_*]
 set_input_delay {*}$core -min 0 [get_ports egr_done_*]
 
 # landed payload and pages
-set_input_delay {*}$core -max $boundary [get_ports landed_*]
+set_input_delay {*}$core -max $lane [get_ports landed_*]
 set_input_delay {*}$core -min 0 [get_ports landed_*]
-set_output_delay {*}$core -max $boundary [get_ports {page_clear* page_drained* pages_used*}]
-set_output_delay {*}$core -min 0 [get_ports {page_clear* page_drained* pages_used*}]
+set_output_delay {*}$core -max $lane [get_ports {page_clear* page_drained*}]
+set_output_delay {*}$core -min 0 [get_ports {page_clear* page_drained*}]
+set_output_delay {*}$core -max $boundary [get_ports pages_used*]
+set_output_delay {*}$core -min 0 [get_ports pages_used*]
 
 # timeout and time base
 set_input_delay {*}$core -max $boundary [get_ports {cfg_timeout* time_tick}]

@@ -24,6 +24,10 @@ set_load 5 [all_outputs]
 # 888.89 ps = 222 inside the sender + 444 on the top's wires + 222 inside the receiver
 set core [at_mean_arrival clk]
 set boundary 667
+# the lanes to and from the context partitions cross the middle band straight, since each partition's
+# pins lie over its span of this edge: 888.89 ps = 334 inside the sender + 221 on the top's wires + 334
+# inside the receiver
+set lane 555
 # the payload and egress port registers stand in the bands beside the gather's ends, so the top needs
 # only a short wire there and the gather keeps half the cycle for its hold buffers and first stage
 set ends 445
@@ -39,15 +43,15 @@ set_input_delay {*}$core -max $ends [get_ports out_credit]
 set_input_delay {*}$core -min 0 [get_ports out_credit]
 
 # egress requests and notices to the context partitions
-set_input_delay {*}$core -max $boundary [get_ports egr_req_*]
+set_input_delay {*}$core -max $lane [get_ports egr_req_*]
 set_input_delay {*}$core -min 0 [get_ports egr_req_*]
-set_output_delay {*}$core -max $boundary [get_ports egr_done_*]
+set_output_delay {*}$core -max $lane [get_ports egr_done_*]
 set_output_delay {*}$core -min 0 [get_ports egr_done_*]
 
 # landed payload and pages
-set_output_delay {*}$core -max $boundary [get_ports landed_*]
+set_output_delay {*}$core -max $lane [get_ports landed_*]
 set_output_delay {*}$core -min 0 [get_ports landed_*]
-set_input_delay {*}$core -max $boundary [get_ports {page_clear* page_drained*}]
+set_input_delay {*}$core -max $lane [get_ports {page_clear* page_drained*}]
 set_input_delay {*}$core -min 0 [get_ports {page_clear* page_drained*}]
 
 # reset, registered at the top beside the partition but fanned out to every register here

@@ -39,6 +39,13 @@ modes = ["func"]
 input_ns = [0.0, 0.445]
 output_ns = [0.0, 0.445]
 
+# lanes to and from the gather, whose pins face this partition's across the middle band
+[[timing.port]]
+name = ["egr_req_*", "egr_done_*", "landed_*", "page_clear*", "page_drained*"]
+modes = ["func"]
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+
 # partition boundary, registered on both sides
 [[timing.port]]
 name = ["*"]

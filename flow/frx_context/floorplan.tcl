@@ -31,9 +31,12 @@ set pin_corner_avoidance 1.0
 
 # power grid
 # pins on the m5 straps; the top lands on them from m8
+# the straps stand at the platform's 10.8 um pitch: at 4.32 um the m2-to-m5 via stacks on every rail took
+# m3 and m4 tracks every 4.32 um, and the detailed router was left with 995 violations, mostly m2
+# end-of-line keep-outs and m3 spacing beside those stacks (context-route-1)
 set pdn_pin_layers M5
 set pdn_straps {
-  {M5 0.12 0.072 4.32 0.3}
+  {M5 0.12 0.072 10.8 0.3}
 }
 set pdn_connects {
   {M1 M2}

@@ -25,6 +25,8 @@ set pin_keepout_density 50
 # context's width, at a pitch of 89.376 um on the gather's 347.544 um), so that the top joins them by
 # straight m5 wires: with every north pin packed over the gather's own logic, the top's m6 overflowed by
 # 5,777 along the gather's north edge (top-grt-2)
+# reset and scan ports at the west end of the north edge, next to the top's west band that drives them: from
+# the middle of the edge the top routed them straight across the gather and overflowed (top-grt-3)
 set clock_pin {clk top M5}
 set pin_groups {
   {edge left span {0.02 0.98} pins {in_*}}
@@ -33,7 +35,7 @@ set pin_groups {
   {edge top span {0.3714 0.4171} pins {egr_req_valid[1] egr_req_data[42:83] egr_done_valid[1] egr_done_overlap[1] egr_done_tag[8:15] landed_valid[1] landed_data[15:29] page_clear[8:15] page_drained[8:15]}}
   {edge top span {0.6286 0.6743} pins {egr_req_valid[2] egr_req_data[84:125] egr_done_valid[2] egr_done_overlap[2] egr_done_tag[16:23] landed_valid[2] landed_data[30:44] page_clear[16:23] page_drained[16:23]}}
   {edge top span {0.8858 0.9315} pins {egr_req_valid[3] egr_req_data[126:167] egr_done_valid[3] egr_done_overlap[3] egr_done_tag[24:31] landed_valid[3] landed_data[45:59] page_clear[24:31] page_drained[24:31]}}
-  {edge top span {0.45 0.55} pins {rst_n scan_*}}
+  {edge top span {0.01 0.10} pins {rst_n scan_*}}
 }
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical M5
@@ -41,10 +43,12 @@ set pin_min_distance 0.048
 set pin_corner_avoidance 1.0
 
 # power grid
+# straps at the platform's 10.8 um pitch, for the same reason as in the context partition: the m2-to-m5
+# via stacks of a 4.32 um pitch crowd m3 and m4
 set pdn_pin_layers M6
 set pdn_straps {
-  {M5 0.12 0.072 4.32 0.3}
-  {M6 0.288 0.096 5.4 0.513}
+  {M5 0.12 0.072 10.8 0.3}
+  {M6 0.288 0.096 10.8 0.513}
 }
 set pdn_connects {
   {M1 M2}
@@ -54,6 +58,10 @@ set pdn_connects {
 set pdn_macro_grids {
   {name sram masters ram_1r1w_128x64 halo {0.54 0.54 0.54 0.54} straps {} connects {{M4 M5}}}
 }
+
+# clock tree
+# registers behind a clock gate may arrive at most this many ps ahead of the free-running ones
+set clock_gate_lead 15
 
 # placement
 set max_routing_layer M6

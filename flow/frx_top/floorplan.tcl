@@ -52,9 +52,11 @@ set pin_corner_avoidance 2.0
 
 # power grid
 # m8 and m9 mesh fed at bumps on a 40 um pitch; m6 and m7 only carry vias into the partitions
+# m5 straps in the bands at the platform's 10.8 um pitch, as in the partitions, to keep the m2-to-m5 via
+# stacks off the bands' m3 and m4
 set pdn_pin_layers M9
 set pdn_straps {
-  {M5 0.12 0.072 5.4 0.3}
+  {M5 0.12 0.072 10.8 0.3}
   {M8 1.6 18.4 40.0 10.0}
   {M9 1.6 18.4 40.0 10.0}
 }

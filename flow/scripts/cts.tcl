@@ -47,8 +47,10 @@ repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -balance_levels -repair_clock_nets -dont_use_dummy_load -root_buf $buffer \
   -buf_list $buffer
 
-# each sram clock pin gets a buffer of its own beside it, fed from the net that drives the leaf
-# buffer of the nearest flop that shared its clock, so it arrives with the flops without loading that leaf
+# each sram clock pin gets a buffer of its own, fed from the net ahead of the leaf buffer nearest to the pin
+# among the leaves of the flops that shared its clock, and placed beside that leaf, so that it arrives with
+# those flops. Fed from the leaf of the nearest flop instead, and placed at the macro, two gather macros
+# hung on a 95 um branch and arrived 60 ps after every flop (gather-route-2).
 set index 0
 foreach entry $macro_clocks {
   lassign $entry iterm flops
@@ -56,23 +58,89 @@ foreach entry $macro_clocks {
   set best ""
   set best_distance 1e18
   foreach flop $flops {
-    lassign [$flop getAvgXY] found flop_x flop_y
-    set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+    set leaf [[[$flop getNet] getFirstOutput] getInst]
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$distance < $best_distance} {
-      set best $flop
+      set best $leaf
       set best_distance $distance
     }
   }
-  set leaf_driver [[[$best getNet] getFirstOutput] getInst]
-  set branch [[$leaf_driver findITerm A] getNet]
+  set branch [[$best findITerm A] getNet]
+  lassign [$best getLocation] leaf_x leaf_y
   $iterm connect $branch
   set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   insert_buffer -buffer_cell $buffer -net [$branch getName] -load_pins $pin \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -location [list [ord::dbu_to_microns $leaf_x] [ord::dbu_to_microns $leaf_y]] \
     -buffer_name clkbuf_macro_$index -net_name clknet_macro_$index
   puts [format "%s/%s fed from %s beside %s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-    [$branch getName] [$leaf_driver getName]]
+    [$branch getName] [$best getName]]
   incr index
+}
+
+# early clock gates
+# the builder balances gated branches coarsely, and on the gather some gates' registers arrived 50 ps
+# ahead of the free-running ones (gather-route-2). Each gate whose registers arrive more than
+# clock_gate_lead ps early on average gets buffers ahead of its clock pin, one at a time, until it is within
+# that lead.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set gate_sinks {}
+set free_arrivals {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival]} {
+    continue
+  }
+  set gate ""
+  set upstream $pin
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $upstream] -filter "direction==output"]
+    if {$driver eq ""} {
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    if {[string match ICG* [get_property $cell ref_name]]} {
+      set gate [get_full_name $cell]
+      break
+    }
+    set upstream [lindex [get_pins -of_objects $cell -filter "direction==input"] 0]
+  }
+  if {$gate eq ""} {
+    lappend free_arrivals $arrival
+  } else {
+    dict lappend gate_sinks $gate $pin
+  }
+}
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+if {[llength $free_arrivals] > 0 && [info exists clock_gate_lead]} {
+  set target [expr {[tcl::mathop::+ {*}$free_arrivals] / [llength $free_arrivals]}]
+  set delay_cell BUFx4_ASAP7_75t_[lindex $vt_tags 0]
+  set added 0
+  dict for {gate pins} $gate_sinks {
+    for {set step 0} {$step < 6} {incr step} {
+      set lead [expr {$target - [mean_arrival $pins]}]
+      if {$lead <= $clock_gate_lead} {
+        break
+      }
+      set clock_pin [get_pins $gate/CLK]
+      set db_gate [sta::sta_to_db_inst [get_cells $gate]]
+      lassign [$db_gate getLocation] gate_x gate_y
+      insert_buffer -buffer_cell $delay_cell -net [get_full_name [get_nets -of_objects $clock_pin]] \
+        -load_pins $clock_pin -location [list [ord::dbu_to_microns $gate_x] [ord::dbu_to_microns $gate_y]] \
+        -buffer_name clkbuf_gate_delay_$added -net_name clknet_gate_delay_$added
+      incr added
+      estimate_parasitics -placement
+    }
+    puts [format "%s: registers %.1f ps after the free-running mean" $gate [expr {[mean_arrival $pins] - $target}]]
+  }
+  puts "delay buffers ahead of clock gates: $added"
 }
 
 set_propagated_clock [all_clocks]

@@ -22,11 +22,23 @@ global_route -congestion_report_file $congestion -congestion_iterations 30 -allo
 estimate_parasitics -global_routing
 set test_enable [get_ports -quiet scan_en]
 unset_case_analysis $test_enable
-repair_design
-set_case_analysis 0 $test_enable
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $congestion -allow_congestion
+# on the gather this repair once stopped in the router's incremental update (GRT-0228, an edge's usage read
+# as 65535) and the stage wrote nothing (gather-route-1b); on that error the repair is made again on
+# placement parasitics and the design routed again from the start
+if {[catch {repair_design} message]} {
+  puts "repair_design on global-route parasitics stopped: $message"
+  puts "repair_design again on placement parasitics, then a new global route"
+  estimate_parasitics -placement
+  repair_design
+  set_case_analysis 0 $test_enable
+  detailed_placement
+  global_route -congestion_report_file $congestion -congestion_iterations 30 -allow_congestion -verbose
+} else {
+  set_case_analysis 0 $test_enable
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $congestion -allow_congestion
+}
 
 set hold_margin 5
 estimate_parasitics -global_routing
