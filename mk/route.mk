@@ -8,7 +8,7 @@ ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
 # macros with no layout, left as empty cells in the stream
 GDS_BLACK_BOXES := ram_1r1w_128x64
 
-.PHONY: $(foreach level,$(ROUTE_LEVELS),cts-$(level) route-$(level) final-$(level) gds-$(level) views-$(level))
+.PHONY: $(foreach level,$(ROUTE_LEVELS),cts-$(level) route-$(level) eco-$(level) final-$(level) gds-$(level) views-$(level))
 
 vt_tags = $(patsubst %VT,%,$(call vt_list,$(1)))
 cell_lefs = $(foreach tag,$(call vt_tags,$(1)),$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
@@ -32,7 +32,13 @@ $(BUILD)/$(1)/5_2_route.inputs: FORCE $(BUILD)/$(1)/5_1_grt.odb flow/scripts/det
 $(BUILD)/$(1)/5_2_route.odb: $(BUILD)/$(1)/5_2_route.inputs
 	$(call openroad_stage,$(1),detail_route,CORNERS="$(ROUTE_CORNERS)" THREADS=$(ROUTE_THREADS))
 
-$(BUILD)/$(1)/6_final.inputs: FORCE $(BUILD)/$(1)/5_2_route.odb flow/scripts/final.tcl $(call route_inputs,$(1))
+# last violations: port buffers, setup and hold repair on extracted wires, and the router's markers
+$(BUILD)/$(1)/5_3_eco.inputs: FORCE $(BUILD)/$(1)/5_2_route.odb flow/scripts/eco.tcl $(call route_inputs,$(1))
+	$$(checksum)
+$(BUILD)/$(1)/5_3_eco.odb: $(BUILD)/$(1)/5_3_eco.inputs
+	$(call openroad_stage,$(1),eco,CORNERS="$(ROUTE_CORNERS)" THREADS=$(ROUTE_THREADS))
+
+$(BUILD)/$(1)/6_final.inputs: FORCE $(BUILD)/$(1)/5_3_eco.odb flow/scripts/final.tcl $(call route_inputs,$(1))
 	$$(checksum)
 $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef &: $(BUILD)/$(1)/6_final.inputs
 	$(call openroad_stage,$(1),final,CORNERS="$(ROUTE_CORNERS)")
@@ -49,6 +55,7 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def $(call cell_gds,$(1)) $(call bl
 
 cts-$(1): $(BUILD)/$(1)/4_cts.odb
 route-$(1): $(BUILD)/$(1)/5_2_route.odb
+eco-$(1): $(BUILD)/$(1)/5_3_eco.odb
 final-$(1): $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.gds
 gds-$(1): $(BUILD)/$(1)/final.gds
 endef

@@ -28,6 +28,15 @@ context-route-1     frx_context  global rt.  -2.6      -0.005    +2.2       2 gc
 gather-route-1      frx_gather   global rt.  -19.7     -0.347    +4.5       594       n/a    6,931        347.54 x 74.79
 top-grt-3           frx_top      global rt.  -33.5     -0.096    +18.7      4,498     n/a    12,252       452.90 x 266.49
 gather-route-1b     frx_gather   global rt.  -41.7     -1.438    +0.8       129       n/a    6,943        347.54 x 74.79
+context-place-6     frx_context  placement   -26.3     -0.105    -7.7       not run   n/a    4,416        79.38 x 140.40
+gather-place-5      frx_gather   placement   -1.8      -0.005    -7.8       not run   n/a    6,204        347.54 x 74.79
+top-place-7         frx_top      placement   -5.0      -0.008    +17.6      not run   n/a    12,255       452.90 x 266.49
+top-grt-4           frx_top      global rt.  n/a       n/a       n/a        2,178     n/a    12,255       452.90 x 266.49
+top-grt-4b          frx_top      global rt.  n/a       n/a       n/a        527       n/a    12,255       452.90 x 266.49
+context-route-2     frx_context  global rt.  -6.8      -0.016    +2.7       0         n/a    4,956        79.38 x 140.40
+context-route-2     frx_context  det. route  -3.9      -0.012    +0.7       0         4      4,956        79.38 x 140.40
+gather-route-2      frx_gather   global rt.  -20.9     -0.026    +5.0       30        n/a    7,009        347.54 x 74.79
+gather-route-2      frx_gather   det. route  -36.3     -0.072    -7.6       30        0      7,009        347.54 x 74.79
 ==================  ===========  ==========  ========  ========  =========  ========  =====  ===========  ===================
 
 context-place-3 and gather-place-3 repeat the second runs with repair buffers joined to the supplies and
@@ -40,3 +49,9 @@ the placement's. gather-route-1 gives the clock tree stage's slack, since its gl
 converge; gather-route-1b is its second run, on the wider west gap, whose repair after global route
 stopped on an internal error of the router (GRT-0228). context-route-1 gives the global route's slack;
 its detailed route was stopped with 995 violations left after three passes (see its record).
+
+context-place-6, gather-place-5 and top-place-7 are the runs of commit d6b59c2: straps at 10.8 um, lanes
+between the partitions at 555 ps, the gather's reset and scan ports at its west end. top-place-7 used
+the placed views of the other two; top-grt-4 and top-grt-4b are trial global routes of it with the
+stock 0.25 adjustment and with 0.10 on M6 and M7. The route rows give the slack of each stage's own
+report on its parasitics; the sign-off figures are in each record.

@@ -20,6 +20,11 @@ lef = "build/views/ram_1r1w_128x64.lef"
 lib = { typical = "build/views/ram_1r1w_128x64.lib" }
 model = ["macros/ram_1r1w_128x64/ram_1r1w_128x64.sv"]
 
+[[allow]]
+what = "constant_output"
+names = ["cpl_data[15]", "cpl_data[114]", "cpl_data[115]", "cpl_data[116]", "cpl_data[117]", "cpl_data[118]", "cpl_data[119]", "cpl_data[120]", "cpl_data[121]", "cpl_data[122]", "cpl_data[123]", "cpl_data[124]", "cpl_data[125]", "cpl_data[126]", "cpl_data[127]"]
+reason = "reserved fields of the completion record, which the record format sets to zero"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

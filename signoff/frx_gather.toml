@@ -20,6 +20,21 @@ lef = "build/views/ram_1r1w_128x64.lef"
 lib = { typical = "build/views/ram_1r1w_128x64.lib" }
 model = ["macros/ram_1r1w_128x64/ram_1r1w_128x64.sv"]
 
+[[allow]]
+what = "constant_output"
+names = ["out_keep[0]"]
+reason = "every egress beat carries at least its first byte"
+
+[[allow]]
+what = "unread_input"
+names = ["egr_req_data[35]", "egr_req_data[77]", "egr_req_data[119]", "egr_req_data[161]"]
+reason = "the top bit of each request's total length; the gather keeps the last byte, total less one, which fits 11 bits for datagrams of 1 to 2,048 bytes"
+
+[[allow]]
+what = "unread_input"
+names = ["in_user[11]", "in_user[15]", "in_user[19]", "in_user[23]"]
+reason = "the page slots' valid bits of the payload beat; the gather takes each window's page by number"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

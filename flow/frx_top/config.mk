@@ -26,5 +26,8 @@ export SYNTH_BLACKBOXES = frx_context frx_gather
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT
 export SYNTH_HIERARCHICAL = 1
+# constants and unread registers across the kept module boundaries go too: 104 flops of lane 7's queue,
+# which can never lead a pair, are always zero
+export SYNTH_OPT_HIER = 1
 export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =

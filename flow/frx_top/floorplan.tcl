@@ -71,9 +71,17 @@ set pdn_macro_grids {
   {name gather masters frx_gather halo {0 0 0 0} straps {} connects {{M6 M9 0.114}}}
 }
 
+# clock tree
+# latency of each partition's own tree, midway through its registers' arrivals at the slow corner
+# (context-route-2 and gather-route-2), so that the top's tree clocks each partition pin that much early
+set partition_clock_latency {frx_context 250 frx_gather 340}
+
 # placement
 set max_routing_layer M7
 set routing_adjustment 0.25
+# over the partitions m6 and m7 carry only the top's lanes and the vias to their grids, so they keep more of
+# their tracks; at 0.25 the crossbar's lanes over u_context_0 overflowed by 1,161 tracks of m6 (top-grt-4)
+set layer_adjustments {M6-M7 0.10}
 set place_density 0.50
 set place_repair_timing 1
 # sign-off asks for a buffer at every port that switches

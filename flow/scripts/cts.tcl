@@ -143,6 +143,66 @@ if {[llength $free_arrivals] > 0 && [info exists clock_gate_lead]} {
   puts "delay buffers ahead of clock gates: $added"
 }
 
+# partition clock pins
+# a partition's registers arrive its own tree's latency after its clock pin, so the partition pins and the
+# top's register tree get buffers ahead of them until every partition's registers and the top's arrive
+# together, at the latest of them
+if {[info exists partition_clock_latency]} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set delay_cell BUFx12_ASAP7_75t_[lindex $vt_tags 0]
+  set partition_pins {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[dict exists $partition_clock_latency $master]} {
+      dict set partition_pins [$inst getName] [list [get_pins [$inst getName]/clk] [dict get $partition_clock_latency $master]]
+    }
+  }
+  set register_root [get_cells -quiet clkbuf_regs_0_*]
+  if {[dict size $partition_pins] == 0 || [llength $register_root] != 1} {
+    error "no partition clock pin or no single register tree root"
+  }
+  set register_pins {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {![dict exists $partition_clock_latency [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend register_pins $pin
+    }
+  }
+  proc partition_arrival {pin latency} {
+    return [expr {[get_property $pin arrival_max_rise] + $latency}]
+  }
+  set target [mean_arrival $register_pins]
+  dict for {name entry} $partition_pins {
+    lassign $entry pin latency
+    set target [expr {max($target, [partition_arrival $pin $latency])}]
+  }
+  set added 0
+  set tolerance 10
+  dict for {name entry} $partition_pins {
+    lassign $entry pin latency
+    while {[partition_arrival $pin $latency] < $target - $tolerance && $added < 200} {
+      lassign [[[sta::sta_to_db_inst [get_cells $name]] findITerm clk] getAvgXY] found pin_x pin_y
+      insert_buffer -buffer_cell $delay_cell -net [get_full_name [get_nets -of_objects $pin]] -load_pins $pin \
+        -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
+        -buffer_name clkbuf_partition_delay_$added -net_name clknet_partition_delay_$added
+      incr added
+      estimate_parasitics -placement
+    }
+    puts [format "%s: registers at %.1f ps" $name [partition_arrival $pin $latency]]
+  }
+  set root_pin [get_pins [get_full_name $register_root]/A]
+  lassign [[sta::sta_to_db_inst $register_root] getLocation] root_x root_y
+  while {[mean_arrival $register_pins] < $target - $tolerance && $added < 200} {
+    insert_buffer -buffer_cell $delay_cell -net [get_full_name [get_nets -of_objects $root_pin]] -load_pins $root_pin \
+      -location [list [ord::dbu_to_microns $root_x] [ord::dbu_to_microns $root_y]] \
+      -buffer_name clkbuf_partition_delay_$added -net_name clknet_partition_delay_$added
+    incr added
+    estimate_parasitics -placement
+  }
+  puts [format "top registers at %.1f ps on average, target %.1f ps, %d delay buffers" \
+    [mean_arrival $register_pins] $target $added]
+}
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 detailed_placement

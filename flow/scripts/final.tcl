@@ -1,4 +1,4 @@
-set input_db $::env(LEVEL_DIR)/5_2_route.odb
+set input_db $::env(LEVEL_DIR)/5_3_eco.odb
 set skip_sdc 1
 source $::env(FLOW_DIR)/scripts/open.tcl
 

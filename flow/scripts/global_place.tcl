@@ -3,6 +3,11 @@ source $::env(FLOW_DIR)/scripts/open.tcl
 
 set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
 set_global_routing_layer_adjustment M2-$max_routing_layer $routing_adjustment
+if {[info exists layer_adjustments]} {
+  foreach {layers adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+  }
+}
 
 global_placement -timing_driven -routability_driven -density $place_density
 

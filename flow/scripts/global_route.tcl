@@ -10,6 +10,11 @@ unset_dont_use [get_lib_cells SDFH*]
 # layers keep the share of tracks that the placer's routability model assumed
 set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
 set_global_routing_layer_adjustment M2-$max_routing_layer $routing_adjustment
+if {[info exists layer_adjustments]} {
+  foreach {layers adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+  }
+}
 
 set congestion $::env(LEVEL_DIR)/reports/5_1_congestion.rpt
 file delete $congestion

@@ -105,6 +105,18 @@ module frx_context_queue #(
   end
 
   // the producers reserve room before they write
-  assert property (@(posedge clk) disable iff (!rst_n) (int'(count) + write_count <= DEPTH));
+  // checked from the first reset on, because the count starts arbitrary at power-up and the reset reaches
+  // the partition a few edges after the pin
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) (int'(count) + write_count <= DEPTH));
+`endif
 
 endmodule

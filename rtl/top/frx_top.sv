@@ -90,6 +90,7 @@ module frx_top
   logic [LANES-1:0]              queue_empty;
   logic [LANES-1:0]              push;
   lane_request_t [LANES-1:0]     push_request;
+  logic [LANES-1:0][PORTS-1:0]   push_port;
   logic [LANES-1:0]              push_merged;
   logic [LANES-1:0]              pending;
   logic [LANES-1:0][PORTS-1:0]   head_request;
@@ -182,6 +183,7 @@ module frx_top
       .scan_en      (scan_en),
       .push         (push[l]),
       .push_request (push_request[l]),
+      .push_port    (push_port[l]),
       .full         (queue_full[l]),
       .empty        (queue_empty[l]),
       .head_request (head_request[l]),
@@ -209,6 +211,7 @@ module frx_top
     .queue_empty     (queue_empty),
     .push            (push),
     .push_request    (push_request),
+    .push_port       (push_port),
     .push_merged     (push_merged),
     .pending         (pending),
     .granted         (granted),

@@ -17,6 +17,7 @@ module frx_top_merge
   input  logic [LANES-1:0]           queue_empty,
   output logic [LANES-1:0]           push,
   output lane_request_t [LANES-1:0]  push_request,
+  output logic [LANES-1:0][PORTS-1:0] push_port,
   output logic [LANES-1:0]           push_merged,
   output logic [LANES-1:0]           pending,
 
@@ -127,7 +128,7 @@ module frx_top_merge
       push_request[i].request.second = push_merged[i] ? second_fragment : '0;
       push_request[i].first_handle = stage2_desc[i].handle;
       push_request[i].second_handle = second_handle;
-      push_request[i].port = 8'(1) << port_index;
+      push_port[i] = PORTS'(1) << port_index;
       push_request[i].partner = partner;
     end
   end

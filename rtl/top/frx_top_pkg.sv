@@ -13,10 +13,9 @@ package frx_top_pkg;
   localparam logic [15:0] TIMEOUT_RESET = 16'h0100;
   localparam logic [15:0] PRESCALE_RESET = 16'h00ff;
 
-  // request waiting in a lane for its grant
+  // request waiting in a lane for its grant, its one-hot port kept apart
   typedef struct packed {
     logic [2:0]  partner;
-    logic [7:0]  port;
     logic [21:0] second_handle;
     logic [21:0] first_handle;
     req_t        request;

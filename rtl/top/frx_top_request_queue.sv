@@ -8,6 +8,7 @@ module frx_top_request_queue
 
   input  logic          push,
   input  lane_request_t push_request,
+  input  logic [PORTS-1:0] push_port,
   output logic          full,
   output logic          empty,
 
@@ -19,6 +20,7 @@ module frx_top_request_queue
   logic [1:0]    count;
   logic [1:0]    count_next;
   lane_request_t tail;
+  logic [PORTS-1:0] tail_port;
   logic          head_load;
   logic          head_clock;
   logic          tail_clock;
@@ -44,7 +46,7 @@ module frx_top_request_queue
     if (!rst_n) begin
       head_request <= '0;
     end else if (head_load) begin
-      head_request <= (count_next == 2'd0) ? '0 : (full ? tail.port : push_request.port);
+      head_request <= (count_next == 2'd0) ? '0 : (full ? tail_port : push_port);
     end
   end
 
@@ -69,6 +71,7 @@ module frx_top_request_queue
 
   always_ff @(posedge tail_clock) begin
     tail <= push_request;
+    tail_port <= push_port;
   end
 
 endmodule

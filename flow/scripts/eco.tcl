@@ -1,0 +1,108 @@
+set input_db $::env(LEVEL_DIR)/5_2_route.odb
+set skip_sdc 1
+source $::env(FLOW_DIR)/scripts/open.tcl
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+unset_dont_use [get_lib_cells SDFH*]
+set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
+set_global_routing_layer_adjustment M2-$max_routing_layer $routing_adjustment
+if {[info exists layer_adjustments]} {
+  foreach {layers adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+  }
+}
+# extracted wires for the nets as routed, placement estimates for the nets that repair changes
+estimate_parasitics -placement
+foreach spef_corner {slow fast} {
+  read_spef -corner $spef_corner $::env(LEVEL_DIR)/5_2_route.spef
+}
+
+# starting point
+set block [ord::get_db_block]
+set start {}
+foreach inst [$block getInsts] {
+  dict set start [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set violations {}
+set drc_report $::env(LEVEL_DIR)/reports/5_2_route_drc.rpt
+if {[file exists $drc_report]} {
+  set file [open $drc_report]
+  foreach {match name} [regexp -all -inline {net:(\S+)} [read $file]] {
+    lappend violations [string map {\\ ""} $name]
+  }
+  close $file
+}
+set violations [lsort -unique $violations]
+puts "nets in router violations: [llength $violations]"
+
+global_route -start_incremental
+
+# last setup and hold misses on extracted wires
+set hold_margin 2
+repair_timing -setup -skip_last_gasp -skip_buffer_removal
+repair_timing -hold -hold_margin $hold_margin
+read_sdc [string map {_func.sdc _shift.sdc} $::env(SDC)]
+repair_timing -hold -hold_margin $hold_margin
+read_sdc $::env(SDC)
+repair_timing -setup -skip_last_gasp -skip_buffer_removal
+
+# only new and resized cells move
+set kept {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start $name] && [lindex [dict get $start $name] 0] eq [[$inst getMaster] getName] &&
+      [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend kept $inst
+  }
+}
+detailed_placement
+foreach inst $kept {
+  $inst setPlacementStatus PLACED
+}
+
+# wires of every net whose pins were touched are routed again, with the nets of the router's violations
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start $name] && [dict get $start $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach name $violations {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set touched $name $net
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "nets routed again: [dict size $touched]"
+global_route -end_incremental -allow_congestion
+
+# markers that survive this many passes sit at macro pin edges, which more passes did not clear (context-route-2)
+detailed_route -output_drc $::env(LEVEL_DIR)/reports/5_3_eco_drc.rpt -droute_end_iter 12 -verbose 1
+set drc_count [drt::detailed_route_num_drvs]
+check_placement -verbose
+global_connect
+write_db $::env(LEVEL_DIR)/5_3_eco.odb
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(LEVEL_DIR)/5_3_eco.spef
+foreach spef_corner {slow fast} {
+  read_spef -corner $spef_corner $::env(LEVEL_DIR)/5_3_eco.spef
+}
+set stage 5_3_eco
+source $::env(FLOW_DIR)/scripts/route_reports.tcl
