@@ -19,6 +19,16 @@ package frx_model_pkg;
   // beats that can sit between the last row read and the egress port
   localparam int EGRESS_SLACK = 8;
 
+  // TIMEOUT and PRESCALE, as the core sees them
+  localparam int SETTING_TIMEOUT = 0;
+  localparam int SETTING_PRESCALE = 1;
+  localparam int SETTINGS = 2;
+  localparam int SETTING_DELAY = 4;
+  localparam longint SETTING_OPEN = 64'h7FFF_FFFF_FFFF_FFFF;
+
+  // the first tick after a PRESCALE write may come this many cycles after it
+  localparam longint FIRST_TICK_LIMIT = 65536;
+
   typedef enum int {
     DATAGRAM_OPEN,
     DATAGRAM_POSTED,
@@ -223,13 +233,23 @@ package frx_model_pkg;
     int     handle;
   } page_check_t;
 
+  // A value that the core may use from the cycle its write is raised until the cycle after which a later value is
+  // certain. A PRESCALE value also keeps the latest cycle by which its first tick has come.
+  typedef struct {
+    int     value;
+    longint first_use;
+    longint last_use;
+    longint settled;
+    longint first_tick;
+  } setting_span_t;
+
   class frx_model;
     int                errors;
     int                error_limit;
     longint            now;
 
-    int                timeout;
-    int                prescale;
+    int                setting_register [SETTINGS];
+    setting_span_t     setting_spans [SETTINGS][$];
 
     frx_descriptor     descriptors [int];
     frx_descriptor     waiting [PORTS][$];
@@ -273,8 +293,17 @@ package frx_model_pkg;
     function new();
       error_limit = 30;
       errors = 0;
-      timeout = 16'h0100;
-      prescale = 16'h00FF;
+      setting_register[SETTING_TIMEOUT] = 16'h0100;
+      setting_register[SETTING_PRESCALE] = 16'h00FF;
+      for (int k = 0; k < SETTINGS; k++) begin
+        setting_span_t span;
+        span.value = setting_register[k];
+        span.first_use = 0;
+        span.last_use = SETTING_OPEN;
+        span.settled = 0;
+        span.first_tick = 0;
+        setting_spans[k].push_back(span);
+      end
       reset();
     endfunction
 
@@ -324,9 +353,149 @@ package frx_model_pkg;
       count_egress_packets = 0;
     endfunction
 
-    function void set_timing(int timeout_ticks, int prescale_value);
-      timeout = timeout_ticks;
-      prescale = prescale_value;
+    // A write to TIMEOUT or PRESCALE, from the cycle it is raised. Until it settles the core may use the old value
+    // or the new one.
+    function void setting_write(int setting, logic [31:0] data, logic [3:0] strobe, longint cycle);
+      logic [15:0] value;
+      value = 16'(setting_register[setting]);
+      if (strobe[0]) value[7:0] = data[7:0];
+      if (strobe[1]) value[15:8] = data[15:8];
+      setting_register[setting] = int'(value);
+      setting_open(setting, cycle);
+    endfunction
+
+    function void setting_open(int setting, longint cycle);
+      setting_span_t span;
+      span.value = setting_register[setting];
+      span.first_use = cycle;
+      span.last_use = SETTING_OPEN;
+      span.settled = SETTING_OPEN;
+      span.first_tick = SETTING_OPEN;
+      setting_spans[setting].push_back(span);
+    endfunction
+
+    // bvalid seen, or the AXI4-Lite reset ended: from four cycles later only the last value written applies
+    function void setting_settle(int setting, longint cycle);
+      int last;
+      last = setting_spans[setting].size() - 1;
+      for (int i = 0; i < last; i++) begin
+        if (setting_spans[setting][i].last_use == SETTING_OPEN) setting_spans[setting][i].last_use = cycle + SETTING_DELAY;
+      end
+      if (setting_spans[setting][last].settled == SETTING_OPEN) begin
+        setting_spans[setting][last].settled = cycle + SETTING_DELAY;
+        setting_spans[setting][last].first_tick = cycle + SETTING_DELAY + FIRST_TICK_LIMIT;
+      end
+    endfunction
+
+    // the AXI4-Lite reset returns both settings to their reset values
+    function void settings_reset(longint cycle);
+      setting_register[SETTING_TIMEOUT] = 16'h0100;
+      setting_register[SETTING_PRESCALE] = 16'h00FF;
+      for (int k = 0; k < SETTINGS; k++) setting_open(k, cycle);
+    endfunction
+
+    function void settings_reset_end(longint cycle);
+      for (int k = 0; k < SETTINGS; k++) setting_settle(k, cycle);
+    endfunction
+
+    function int setting_least(int setting, longint first, longint last);
+      int least;
+      least = -1;
+      foreach (setting_spans[setting][i]) begin
+        setting_span_t span;
+        span = setting_spans[setting][i];
+        if (span.first_use <= last && span.last_use >= first && (least < 0 || span.value < least)) least = span.value;
+      end
+      return least;
+    endfunction
+
+    function int setting_most(int setting, longint first, longint last);
+      int most;
+      most = -1;
+      foreach (setting_spans[setting][i]) begin
+        setting_span_t span;
+        span = setting_spans[setting][i];
+        if (span.first_use <= last && span.last_use >= first && span.value > most) most = span.value;
+      end
+      return most;
+    endfunction
+
+    // cycles in (first, last] cut where the PRESCALE values that may apply change
+    function void tick_pieces(longint first, longint last, bit with_first_ticks, ref longint cuts [$]);
+      cuts.delete();
+      cuts.push_back(first + 1);
+      foreach (setting_spans[SETTING_PRESCALE][i]) begin
+        setting_span_t span;
+        span = setting_spans[SETTING_PRESCALE][i];
+        if (span.first_use > first + 1 && span.first_use <= last) cuts.push_back(span.first_use);
+        if (span.last_use != SETTING_OPEN && span.last_use + 1 > first + 1 && span.last_use + 1 <= last) cuts.push_back(span.last_use + 1);
+        if (with_first_ticks && span.first_tick != SETTING_OPEN && span.first_tick + 1 > first + 1 && span.first_tick + 1 <= last)
+          cuts.push_back(span.first_tick + 1);
+      end
+      cuts.push_back(last + 1);
+      cuts.sort();
+    endfunction
+
+    // Ticks in (first, last] at most. In each piece the ticks are at least the smallest period apart, except the
+    // first tick after each PRESCALE write, which may come at any time.
+    function longint ticks_most(longint first, longint last);
+      longint cuts [$];
+      longint total;
+      total = 0;
+      if (last <= first) return 0;
+      tick_pieces(first, last, 0, cuts);
+      for (int c = 0; c + 1 < cuts.size(); c++) begin
+        longint length;
+        longint step;
+        length = cuts[c + 1] - cuts[c];
+        if (length <= 0) continue;
+        step = 0;
+        foreach (setting_spans[SETTING_PRESCALE][i]) begin
+          setting_span_t span;
+          span = setting_spans[SETTING_PRESCALE][i];
+          if (span.first_use <= cuts[c] && span.last_use >= cuts[c] && (step == 0 || span.value + 1 < step)) step = span.value + 1;
+        end
+        if (step == 0) step = 1;
+        total += (length - 1) / step + 1;
+      end
+      foreach (setting_spans[SETTING_PRESCALE][i]) begin
+        if (i > 0 && setting_spans[SETTING_PRESCALE][i].first_use <= last && setting_spans[SETTING_PRESCALE][i].settled > first) total++;
+      end
+      return total;
+    endfunction
+
+    // Ticks in (first, last] at least. No tick is counted from a PRESCALE write until its first tick has come.
+    function longint ticks_least(longint first, longint last);
+      longint cuts [$];
+      longint total;
+      total = 0;
+      if (last <= first) return 0;
+      tick_pieces(first, last, 1, cuts);
+      for (int c = 0; c + 1 < cuts.size(); c++) begin
+        longint length;
+        longint step;
+        bit waiting;
+        length = cuts[c + 1] - cuts[c];
+        if (length <= 0) continue;
+        step = 0;
+        waiting = 0;
+        foreach (setting_spans[SETTING_PRESCALE][i]) begin
+          setting_span_t span;
+          span = setting_spans[SETTING_PRESCALE][i];
+          if (span.first_use <= cuts[c] && span.last_use >= cuts[c] && span.value + 1 > step) step = span.value + 1;
+          if (i > 0 && span.first_use <= cuts[c] && span.first_tick >= cuts[c]) waiting = 1;
+        end
+        if (!waiting && step > 0) total += length / step;
+      end
+      return total;
+    endfunction
+
+    // A datagram opened after a PRESCALE write settled has aged, so the first tick after that write has come.
+    function void tick_seen(longint opened);
+      foreach (setting_spans[SETTING_PRESCALE][i]) begin
+        if (i > 0 && setting_spans[SETTING_PRESCALE][i].settled <= opened && setting_spans[SETTING_PRESCALE][i].first_tick > now)
+          setting_spans[SETTING_PRESCALE][i].first_tick = now;
+      end
     endfunction
 
     // descriptor taken on a lane
@@ -692,14 +861,12 @@ package frx_model_pkg;
       if (outcome.status == STATUS_MISS_OCCUPIED && occupant != null) begin
         longint low;
         longint high;
-        longint step;
-        step = longint'(prescale) + 1;
-        low = (d.accepted - occupant.arrival_max) / step;
-        high = (now - occupant.arrival_min) / step + 1;
-        if (low > timeout) begin
+        low = ticks_least(occupant.arrival_max, d.accepted);
+        high = ticks_most(occupant.arrival_min, now);
+        if (low > setting_most(SETTING_TIMEOUT, d.accepted, now) && high < 65536) begin
           e.value.occupant_older = 1;
           e.mask.occupant_older = 1;
-        end else if (high <= timeout) begin
+        end else if (high <= setting_least(SETTING_TIMEOUT, d.accepted, now)) begin
           e.value.occupant_older = 0;
           e.mask.occupant_older = 1;
         end
@@ -1162,12 +1329,13 @@ package frx_model_pkg;
         frx_datagram datagram;
         datagram = contexts[lane][value.subbank][value.entry];
         if (datagram != null && datagram.state == DATAGRAM_OPEN && datagram.key == value.key) begin
-          longint step;
           longint oldest;
-          step = longint'(prescale) + 1;
-          oldest = (now - datagram.arrival_min) / step + 1;
-          if (oldest <= timeout)
-            fail($sformatf("TIMEOUT for key %012h after at most %0d ticks, timeout %0d", value.key, oldest, timeout));
+          int limit;
+          oldest = ticks_most(datagram.arrival_min, now);
+          limit = setting_least(SETTING_TIMEOUT, datagram.arrival_min, now);
+          if (oldest <= limit)
+            fail($sformatf("TIMEOUT for key %012h after at most %0d ticks, timeout at least %0d", value.key, oldest, limit));
+          tick_seen(datagram.arrival_min);
           if (value.aborted != 1 || value.received != 12'(datagram.received) || value.total != 12'(datagram.total) ||
               value.offset != 0 || value.length != 0 || value.more != 0 || (datagram.strip_known && value.strip != 6'(datagram.strip)))
             fail($sformatf("TIMEOUT completion %s, datagram rx %0d total %0d strip %0d", cpl_text(value), datagram.received, datagram.total, datagram.strip));

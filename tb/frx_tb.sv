@@ -432,6 +432,17 @@ module frx_tb;
     return axil_rise_time == $time ? axil_rises - 1 : axil_rises;
   endfunction
 
+  // the model follows TIMEOUT and PRESCALE from the raised write to its response
+  function automatic void setting_raised(logic [7:0] address, logic [31:0] data, logic [3:0] strobe);
+    if (address == ADDRESS_TIMEOUT) model.setting_write(SETTING_TIMEOUT, data, strobe, cycle);
+    if (address == ADDRESS_PRESCALE) model.setting_write(SETTING_PRESCALE, data, strobe, cycle);
+  endfunction
+
+  function automatic void setting_answered(logic [7:0] address);
+    if (address == ADDRESS_TIMEOUT) model.setting_settle(SETTING_TIMEOUT, cycle);
+    if (address == ADDRESS_PRESCALE) model.setting_settle(SETTING_PRESCALE, cycle);
+  endfunction
+
   // The master drives and samples on the falling edge of axil_clk_out, where every AXI4-Lite output is settled; a
   // handshake seen there takes place on the next rising edge. Order 1 raises AW before W and order 2 W before AW,
   // neither waiting for a ready.
@@ -451,6 +462,7 @@ module frx_tb;
     s_axil_wstrb = strobe;
     s_axil_awvalid = order != 2;
     s_axil_wvalid = order != 1;
+    setting_raised(address, data, strobe);
     while (!(address_done && data_done)) begin
       address_fires = s_axil_awvalid && s_axil_awready;
       data_fires = s_axil_wvalid && s_axil_wready;
@@ -483,6 +495,7 @@ module frx_tb;
       wait_count++;
     end
     if (!(s_axil_bvalid && s_axil_bready)) model.fail($sformatf("AXI4-Lite write to %02h got no response", address));
+    else setting_answered(address);
     response = s_axil_bresp;
     @(negedge axil_clk_out);
     if (!axil_ready_high) s_axil_bready = 1'b0;
@@ -538,7 +551,6 @@ module frx_tb;
   task automatic write_timing(int timeout_ticks, int prescale_value);
     check_write(ADDRESS_TIMEOUT, 32'(timeout_ticks), 4'hF, 0, RESPONSE_OKAY);
     check_write(ADDRESS_PRESCALE, 32'(prescale_value), 4'hF, 0, RESPONSE_OKAY);
-    model.set_timing(timeout_ticks, prescale_value);
   endtask
 
   // counters against the model, at rest
@@ -634,12 +646,13 @@ module frx_tb;
     axil_reset_cycle = cycle;
     axil_reset_rises = axil_rises;
     axil_reset_reported = 0;
-    model.set_timing(16'h0100, 16'h00FF);
+    model.settings_reset(cycle);
   endtask
 
   task automatic axil_reset_end();
     s_axil_aresetn = 1'b1;
     axil_in_reset = 0;
+    model.settings_reset_end(cycle);
   endtask
 
   task automatic core_reset(int length);
@@ -719,6 +732,7 @@ module frx_tb;
     s_axil_wstrb = 4'hF;
     s_axil_awvalid = 1'b1;
     s_axil_wvalid = 1'b1;
+    setting_raised(address, data, 4'hF);
     axil_clock_runs(running);
     if (!running) begin
       s_axil_awvalid = 1'b0;
@@ -757,6 +771,7 @@ module frx_tb;
       wait_count++;
     end
     if (!(s_axil_bvalid && s_axil_bready)) model.fail($sformatf("AXI4-Lite write to %02h got no response", address));
+    else setting_answered(address);
     response = s_axil_bresp;
     @(negedge axil_clk_out);
     s_axil_bready = axil_ready_high;
@@ -834,6 +849,7 @@ module frx_tb;
     s_axil_wstrb = 4'hF;
     s_axil_awvalid = 1'b1;
     s_axil_wvalid = 1'b1;
+    setting_raised(address, data, 4'hF);
     waited = 0;
     while (!(s_axil_awready && s_axil_wready) && waited < 200) begin
       @(negedge axil_clk_out);
@@ -1777,7 +1793,6 @@ module frx_tb;
     // AXI4-Lite reset alone in mid-traffic
     check_write(ADDRESS_TIMEOUT, 32'h0000_1234, 4'hF, 0, RESPONSE_OKAY);
     check_write(ADDRESS_PRESCALE, 32'h0000_0077, 4'hF, 0, RESPONSE_OKAY);
-    model.set_timing(16'h1234, 16'h0077);
     fork
       run_random(700, 24, 8, 128, 4, 2, 10);
       begin
@@ -1811,7 +1826,6 @@ module frx_tb;
 
     // both resets together in mid-traffic, then a read and descriptors in the first cycle after
     check_write(ADDRESS_TIMEOUT, 32'h0000_0777, 4'hF, 0, RESPONSE_OKAY);
-    model.set_timing(16'h0777, 16'h00FF);
     run_random(400, 24, 8, 128, 4, 2, 10);
     joint_reset(24);
     for (int lane = 0; lane < LANES; lane++) begin
@@ -1914,8 +1928,10 @@ module frx_tb;
     frx_plan plan;
     frx_plan other;
     frx_plan swept [PORTS];
+    frx_plan aged [PORTS];
     longint first_timeout;
     longint last_timeout;
+    longint written;
     watchdog_cycles = 30000;
     wait_cycles(300);
 
@@ -2051,6 +2067,35 @@ module frx_tb;
     egr_hold = 0;
     wait_cycles(1500);
     settle(3000, "occupant age");
+
+    // A lower TIMEOUT applies to contexts opened under the old one while PRESCALE is still being written, and the
+    // slower ticks that follow keep the ages already reached.
+    check_write(ADDRESS_TIMEOUT, 32'h0000_FFFF, 4'hF, 0, RESPONSE_OKAY);
+    for (int port = 0; port < PORTS; port++) begin
+      aged[port] = plan_of(port, 23, 810 + port, 256, 0);
+      aged[port].handles.push_back(send(port, aged[port].key, fragment(0, 64, 1, 0), 0));
+    end
+    settle(2000, "open under a long timeout");
+    wait_cycles(400);
+    prior = model.count_timeouts;
+    written = cycle;
+    write_timing(60, 16'h00FF);
+    last_timeout = 0;
+    for (int waited = 0; waited < 4 + 128 + 64 && last_timeout == 0; waited++) begin
+      int ended;
+      @(posedge clk);
+      ended = 0;
+      for (int port = 0; port < PORTS; port++) begin
+        frx_datagram opened;
+        opened = model.descriptors[aged[port].handles[0]].datagram;
+        if (opened != null && opened.state == DATAGRAM_DEAD) ended++;
+      end
+      if (ended == PORTS) last_timeout = cycle;
+    end
+    if (last_timeout == 0)
+      model.fail($sformatf("timeout write: %0d of %0d aged datagrams ended within %0d cycles of the writes",
+                           model.count_timeouts - prior, PORTS, cycle - written));
+    settle(2000, "timeout write");
     write_timing(16'h0100, 16'h00FF);
     check_counters();
   endtask
@@ -2415,7 +2460,6 @@ module frx_tb;
       check_read(ADDRESS_ID, ID_VALUE, '1, RESPONSE_OKAY);
       check_read(ADDRESS_ACCEPTED, 0, '1, RESPONSE_OKAY);
       if (!core_in_reset) model.fail("reset order at power-up: the core left reset before the accesses ended");
-      model.set_timing(16'h2345, 16'h00FF);
       release_core(1800);
       settle(3000, "reset order at power-up");
       if (model.count_ok != 8) model.fail($sformatf("reset order at power-up: %0d datagrams delivered, expected 8", model.count_ok));
@@ -2463,7 +2507,6 @@ module frx_tb;
     check_read(ADDRESS_PRESCALE, 32'h0033, 32'hFFFF, RESPONSE_OKAY);
     check_read(ADDRESS_COMPLETIONS, 0, '1, RESPONSE_OKAY);
     if (!core_in_reset) model.fail("AXI4-Lite released first: the core left reset before the accesses ended");
-    model.set_timing(16'h0100, 16'h0033);
     release_core(1810);
     settle(3000, "AXI4-Lite released first");
     if (model.count_ok != 8) model.fail($sformatf("AXI4-Lite released first: %0d datagrams delivered, expected 8", model.count_ok));
@@ -2480,7 +2523,6 @@ module frx_tb;
     if (response !== RESPONSE_OKAY || edges < 0 || edges > 8)
       model.fail($sformatf("core released first: write answered %02b with ready after %0d axil_clk_out edges", response, edges));
     check_read(ADDRESS_TIMEOUT, 32'h0456, 32'hFFFF, RESPONSE_OKAY);
-    model.set_timing(16'h0456, 16'h00FF);
     settle(3000, "core released first");
     if (model.count_ok != 8) model.fail($sformatf("core released first: %0d datagrams delivered, expected 8", model.count_ok));
     check_counters();
@@ -2565,7 +2607,9 @@ module frx_tb;
     cpl_hold = '0;
     core_in_reset = 1;
     core_release_next = 0;
-    core_reset_cycle = 0;
+    // the pin is low before the first edge, so the synchronizer's clear sees no falling edge and the reset
+    // acts on that edge instead of at once
+    core_reset_cycle = 1;
     axil_in_reset = 1;
     axil_reset_cycle = -1;
     axil_rise_time = -1;
