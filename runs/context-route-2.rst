@@ -46,5 +46,26 @@ skew, crossings, power 31.5 mW) and failed these:
 The reserved fields are now listed under [[allow]]. The gate-level runs failed on the bench's own
 power-up timing: the reset pin is low before the first edge, so the synchronizer's asynchronous
 clear sees no falling edge and the reset acts on the first edge, one edge later than the bench
-allowed; the bench now counts the power-up reset from that edge. Port buffers and the last setup
-misses are taken by a new ECO stage on the routed database (5_3_eco).
+allowed; the bench now counts the power-up reset from that edge.
+
+ECO stage and second sign-off
+-----------------------------
+
+A new stage (5_3_eco) repairs the last misses on the routed database: placement estimates for the
+nets that repair changes and the extracted wires for the rest, setup, then hold in both modes, then
+setup again, with unchanged cells locked in legalization, and the router run again on the touched nets
+and those of its markers. A first version also put a BUFx2 beside every port that meets logic; those
+buffers, driving the whole wire from the pin, took the ``cfg_timeout`` inputs to -64.5 ps, so they were
+taken out again and port buffers are left to placement. The second version resized 6 cells, added 8
+hold buffers and rerouted 107 nets:
+
+.. code-block:: text
+
+   stage      setup WNS  TNS     hold WNS  router markers
+   5_2_route  -3.9 ps    -11.6   +0.7 ps   4
+   5_3_eco    +0.7 ps     0      +1.9 ps   4
+
+The router spent 64 passes on the four markers in 5_2_route and 8 in 5_3_eco without clearing them;
+the stage stops after at most 12. The sign-off run of the final database (``signoff run
+signoff/frx_context.toml --record``) fails on port buffers (22 ports), setup -1.8 ps at SS on 10 of
+12,438 endpoints (``req_data[113]`` into the arrival FIFO, behind hold buffers) and the four markers.

@@ -29,3 +29,37 @@ The worst setup paths are payload inputs at the west end, ``in_data[3]`` into
 its capture register is clocked 46 ps ahead of the mean arrival that the port budget counts from.
 The latest registers are the scheduler's ``u_first_gate`` group (45 ps after the mean), which the
 stage does not move, and the east-end SRAMs.
+
+ECO stage and sign-off
+----------------------
+
+The ECO stage (5_3_eco, as in context-route-2) swapped 6 cells to a faster threshold, added 16 hold
+buffers and rerouted 79 nets; the router ended with no markers.
+
+.. code-block:: text
+
+   stage      setup WNS  TNS      hold WNS  router markers
+   5_2_route  -36.3 ps   -71.6    -7.6 ps   0
+   5_3_eco     +1.1 ps    0       -6.0 ps   0
+
+The sign-off run of the final database (``signoff run signoff/frx_gather.toml --record``) passed 21
+checks, among them equiv, rtl, lvs, drc, routing, setup at every corner, crossings, the bench and its
+24 gate-level runs, and failed these:
+
+.. code-block:: text
+
+   ir          VDD 2.46%, VSS 2.52% (at most 1%), 17.6 mV at gen_column[2].u_column/u_group0/u_macro
+   clocks      clock-pin slew 121.7 ps at TT (at most 60) on 30 of 7,138 pins, column 2's read registers
+   electrical  51 pins over the 320 ps slew limit at SS (u_ingress, worst 345 ps); 21 ports with no buffer
+   slack       hold -6.0 ps at FF on 2 endpoints, u_scheduler/request[0][38] to column 3's write data
+   structure   out_keep[0] constant, and 8 unread inputs, not listed
+   mutants     20 of 30 caught (66.7%)
+
+The drop is the grid's: with the M6 straps at 10.8 um each rail has seven pin shapes, and the sixteen
+SRAMs at 2.5 mW each draw through M5 straps at the same pitch. The next floorplan puts the M6 straps back
+at 5.4 um (M6 is 39% used by signals) and keeps M5 at 10.8 um, where the via stacks down to M2 cost the
+lower layers. The constant and unread ports are by design (every beat keeps its first byte, the top bit
+of a 2,048-byte total is never needed, the page slots' valid bits are not read) and are now listed with
+their reasons. The mutant run used a reference model that was being changed at the time; its survivors
+are being given directed tests. The ECO stage does not run repair_design, so the slew on the ingress's
+high-fanout nets stayed as routed.

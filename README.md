@@ -9,13 +9,14 @@ with four context partitions `frx_context` (256 contexts each, four SRAMs) and o
 
 ![placed top level: the four context partitions along the north, the gather along the south, the top's own logic in the west, middle and east bands](runs/top-place-6.png)
 
-The block is **not signed off**. The RTL, the testbench, scan and placement of every level are in place.
-The context partition has been taken through its clock tree and global route, and its first detailed
-route, stopped in its fourth pass, still had 995 violations after three. The gather has been taken
-through its clock tree and a global route that did not converge; a second run on a wider west gap
-reached 129 tracks of overflow before the router stopped on an internal error. The top has been placed
-and globally routed on the placed partitions' views. The full sign-off runs, the top's clock tree and
-routing, and the flat checks on routed data are still to come.
+The block is **not signed off**. Both partitions now reach a routed database, a GDS and routed views,
+and each has a full sign-off report. The context partition fails only on port buffers, 1.8 ps of setup
+on ten crossbar inputs and four router markers at SRAM pin edges. The gather fails on IR drop (2.5%
+against 1.0%), clock-pin slew at one column, signal slew and port buffers, 6 ps of hold on two
+endpoints, and on mutants that its directed tests do not yet catch. The top is being placed on the
+routed partition views; its clock tree, routing and sign-off are still to come. Figures below come from
+the runs named in each row, on the RTL of commit 60270c3 and the flow of the commit that carries this
+README.
 
 ## Targets and results
 
@@ -35,19 +36,20 @@ corner for hold, with 5% derates and 27/8 ps uncertainty; placement figures use 
 | mutants caught | 85% of 30, 70% of 20 in control | passed | `make mutants` |
 | four-state run after reset | no unknown control output | 3,589 of 3,589 checks pass | `make fourstate` |
 | scan chains | at most 1,000 flops, every chain shifts | context 8 x 757, gather 10 x 714; both shift clean | `make scan-shift-frx_context scan-shift-frx_gather` |
-| context partition cells | 18,000 (estimate) | 29,540 synthesized, 29,175 placed with scan | context-place-5 |
-| gather partition cells | 20,000 (estimate) | 45,787 synthesized, 45,686 placed with scan | gather-place-4 |
-| top cells of its own | 16,000 (estimate); sign-off bar 48,000 logic cells | 55,894 logic cells (open) | top-place-1 |
-| context start utilization | 54% | 53.8% | context-place-5 |
-| gather start utilization | 47% | 47.0% | gather-place-4 |
-| context clock insertion and skew | 250 to 300 ps inside, 100 ps die-wide | 261 to 291 ps, 30 ps | context-route-1 (global route) |
-| gather clock insertion and skew | same | 302 to 451 ps by register group (open) | gather-route-1 (clock tree) |
-| context slack after global route | 0 | setup -2.6 ps, hold +2.2 ps, 2 overflowed gcells | context-route-1 |
+| context partition cells | 18,000 (estimate) | 29,536 synthesized, 33,787 routed | context-route-2 |
+| gather partition cells | 20,000 (estimate) | 45,361 placed with scan, 53,088 routed | gather-route-2 |
+| top cells of its own | 16,000 (estimate); sign-off bar 48,000 logic cells | 56,146 logic cells; best of three attempts 49,836 (open) | top-size-1 |
+| context start utilization | 54% | 53.7% | context-place-6 |
+| gather start utilization | 47% | 46.9% | gather-place-5 |
+| context clock insertion and skew | 250 to 300 ps inside, 100 ps die-wide | 237 to 263 ps, 26 ps (sign-off: 246 ps, 26 ps) | context-route-2 |
+| gather clock insertion and skew | same | 299 to 379 ps, 80 ps (open) | gather-route-2 |
+| context slack, sign-off | 0 | setup -1.8 ps (10 endpoints), hold +0.7 ps | context-route-2 |
+| gather slack, sign-off | 0 | setup met, hold -6.0 ps (2 endpoints) | gather-route-2 |
 | SLVT share | at most 28% | 0% at every level | `make vt-share STAGE=place` |
-| top aspect ratio | near 1.7:1 | 452.90 x 266.49 um, 1.70:1 | top-place-6 (top-grt-3) |
-| plain channels | at most 12 um | 10 um | top-place-6 |
-| static IR drop | 3% (2.0% top, 1.0% per partition) | not run | |
-| routing, DRC, LVS | clean | top global route 4,498 tracks over, gather 594, context 2 gcells; no level through detailed route | top-grt-3, gather-route-1, context-route-1 |
+| top aspect ratio | near 1.7:1 | 452.90 x 266.49 um, 1.70:1 | top-place-7 |
+| plain channels | at most 12 um | 10 um | top-place-7 |
+| static IR drop | 3% (2.0% top, 1.0% per partition) | context 0.68%; gather 2.52% (open); top not run | context-route-2, gather-route-2 |
+| routing, DRC, LVS | clean | context 4 router markers, DRC and LVS pass; gather 0 markers, DRC and LVS pass; top global route 527 tracks over on placed views | context-route-2, gather-route-2, top-grt-4 |
 
 Cell counts are far over the requirements' estimates because the design is register-bound and every
 flip-flop maps to a QN-only cell and an inverter: the kit's only scan-capable flip-flops have QN alone. The
@@ -56,24 +58,26 @@ specification gives the measured sizes and the reason.
 ## What is closed and what is open
 
 Closed: the specification and interface documents, the design review table (R1 to R19), the RTL at full
-size, the reference model and the self-checking testbench (twelve runs, all passing, with directed cases for
-every design review finding), coverage in CI, the four-state run, scan insertion and the shift simulation,
-the SRAM abstract generator and its QA, constraints for both modes at every level, synthesis and placement
-of every level, and the landing gates in CI.
+size, the reference model and the self-checking testbench (fifteen runs, all passing, with directed cases
+for every design review finding), coverage and mutants at the top level, the four-state run, scan
+insertion and the shift simulation, the SRAM abstract generator and its QA, constraints for both modes at
+every level, and the landing gates in CI. Both partitions are routed to GDS with routed views, and each
+has passed equivalence with its RTL and synthesized netlist, LVS, DRC, clock-domain crossings, the clock and
+exception checks, the bench and its gate-level runs in their latest sign-off run.
 
-Open, each listed in `signoff/pending` where the sign-off command judges it:
+Open, each listed in `signoff/pending` with its figure:
 
-- the top's size check (55,894 logic cells against 48,000);
-- the gather's clock tree, whose register groups arrive between 302 and 451 ps, beyond the 100-ps skew
-  budget;
-- routing congestion: the gather's west end, and at the top the crossbar's lanes west of ``u_context_0``
-  and nets that the router takes across the gather, where it finds no vertical capacity;
-- the context's detailed route, whose violations are mostly end-of-line keep-outs on M2 and spacing on M3;
-- detailed routing, GDS and the routed views of the gather, and clock tree and routing of the top;
-- the full `signoff run` of every level in both modes, IR drop, DRC and LVS, and the flat clock and timing
-  checks on routed data;
-- the RTL freeze, which waits for these runs;
-- the ECO revision.
+- the top's size check (56,146 logic cells against 48,000; three attempts in top-size-1);
+- the context's port buffers, 1.8 ps of setup on ten crossbar inputs, and four router markers where the
+  SRAM abstract's M4 obstruction meets its edge pins;
+- the gather's IR drop, whose M6 straps at 10.8 um are too sparse for its sixteen SRAMs; its clock-pin slew
+  at one column, its signal slew and port buffers, 6 ps of hold, and mutants that its tests miss;
+- the gather's clock skew (80 ps inside the partition), which leaves little of the 100-ps die-wide budget;
+- the top's clock tree (partition pins clocked ahead of its own registers), routing and sign-off, and the
+  flat clock and timing checks across the hierarchy;
+- the bench's `reset_order,resets` run fails with seeds 2, 3 and 5 (NO_PAGES with at most 7 pages in use),
+  which the sign-off set does not run; it is not yet diagnosed;
+- the RTL freeze, which waits for the top's runs, and the ECO revision.
 
 ## Building
 
@@ -83,12 +87,12 @@ the ASAP7 kit.
 
 | command | what it does |
 |---|---|
-| `make test` | the testbench's twelve runs through `signoff run signoff/frx_top.toml --only lock,design,bench` |
+| `make test` | the testbench's fifteen runs through `signoff run signoff/frx_top.toml --only lock,design,bench` |
 | `make mutants`, `make coverage` | the same with the mutant runs, or with coverage |
 | `make views` | the `ram_1r1w_128x64` LEF and Liberty, generated into build/views |
 | `make check-views` | the views' QA, and its rejection of a damaged copy |
 | `make place-frx_context` | synthesis, floorplan with scan flops, macros, pins, power grid, global placement with the chains stitched, detailed placement; also `frx_gather`, `frx_top` |
-| `make final-frx_context` | clock tree, global and detailed routing, fill, netlist, SPEF and GDS of a level |
+| `make final-frx_context` | clock tree, global and detailed routing, the ECO stage on the routed database, fill, netlist, SPEF and GDS of a level |
 | `make views-frx_context` | a routed partition's LEF and Liberty per corner, for the top |
 | `make scan-shift` | the shift simulation through every chain of every placed level |
 | `make check-floorplan` | placed levels against the floorplan and scan targets |
