@@ -69,3 +69,5 @@ The router spent 64 passes on the four markers in 5_2_route and 8 in 5_3_eco wit
 the stage stops after at most 12. The sign-off run of the final database (``signoff run
 signoff/frx_context.toml --record``) fails on port buffers (22 ports), setup -1.8 ps at SS on 10 of
 12,438 endpoints (``req_data[113]`` into the arrival FIFO, behind hold buffers) and the four markers.
+It passes the other 24 checks, among them the bench and its 24 gate-level runs, mutants (86.7%), IR
+drop (0.68%), power (31.5 mW), clocks (246 ps latency, 26 ps skew, 8.7 ps port skew) and hold (+0.6 ps).

@@ -37,6 +37,9 @@ context-route-2     frx_context  global rt.  -6.8      -0.016    +2.7       0   
 context-route-2     frx_context  det. route  -3.9      -0.012    +0.7       0         4      4,956        79.38 x 140.40
 gather-route-2      frx_gather   global rt.  -20.9     -0.026    +5.0       30        n/a    7,009        347.54 x 74.79
 gather-route-2      frx_gather   det. route  -36.3     -0.072    -7.6       30        0      7,009        347.54 x 74.79
+context-route-2     frx_context  ECO         +0.7      0         +1.9       0         4      4,957        79.38 x 140.40
+gather-route-2      frx_gather   ECO         +1.1      0         -6.0       30        0      7,012        347.54 x 74.79
+top-place-8         frx_top      placement   +6.4      0         +18.6      not run   n/a    12,138       452.30 x 266.49
 ==================  ===========  ==========  ========  ========  =========  ========  =====  ===========  ===================
 
 context-place-3 and gather-place-3 repeat the second runs with repair buffers joined to the supplies and
@@ -54,4 +57,5 @@ context-place-6, gather-place-5 and top-place-7 are the runs of commit d6b59c2: 
 between the partitions at 555 ps, the gather's reset and scan ports at its west end. top-place-7 used
 the placed views of the other two; top-grt-4 and top-grt-4b are trial global routes of it with the
 stock 0.25 adjustment and with 0.10 on M6 and M7. The route rows give the slack of each stage's own
-report on its parasitics; the sign-off figures are in each record.
+report on its parasitics; the sign-off figures are in each record. top-place-8 places the top on the
+routed views; its tree stage (top-cts-1) was stopped.

@@ -7,14 +7,16 @@ completion. It is built in ASAP7 at 1.125 GHz (888.89 ps at SS, 0.63 V, 100 C) a
 with four context partitions `frx_context` (256 contexts each, four SRAMs) and one gather partition
 `frx_gather` (16 KB of page SRAM in sixteen macros).
 
-![placed top level: the four context partitions along the north, the gather along the south, the top's own logic in the west, middle and east bands](runs/top-place-6.png)
+![placed top level: the four context partitions along the north, the gather along the south, the top's own logic in the west, middle and east bands](runs/top-place-8.png)
 
 The block is **not signed off**. Both partitions now reach a routed database, a GDS and routed views,
 and each has a full sign-off report. The context partition fails only on port buffers, 1.8 ps of setup
 on ten crossbar inputs and four router markers at SRAM pin edges. The gather fails on IR drop (2.5%
 against 1.0%), clock-pin slew at one column, signal slew and port buffers, 6 ps of hold on two
-endpoints, and on mutants that its directed tests do not yet catch. The top is being placed on the
-routed partition views; its clock tree, routing and sign-off are still to come. Figures below come from
+endpoints, and on mutants that its directed tests do not yet catch. The top is placed on the routed
+partition views (+6.4 ps with ideal clocks); its first clock tree put the partition pins on one tree
+with its 328 clock gates and came out far over the insertion limit (top-cts-1), so its routing and
+sign-off are still to come. Figures below come from
 the runs named in each row, on the RTL of commit 60270c3 and the flow of the commit that carries this
 README.
 
@@ -43,11 +45,11 @@ corner for hold, with 5% derates and 27/8 ps uncertainty; placement figures use 
 | gather start utilization | 47% | 46.9% | gather-place-5 |
 | context clock insertion and skew | 250 to 300 ps inside, 100 ps die-wide | 237 to 263 ps, 26 ps (sign-off: 246 ps, 26 ps) | context-route-2 |
 | gather clock insertion and skew | same | 299 to 379 ps, 80 ps (open) | gather-route-2 |
-| context slack, sign-off | 0 | setup -1.8 ps (10 endpoints), hold +0.7 ps | context-route-2 |
+| context slack, sign-off | 0 | setup -1.8 ps (10 endpoints), hold +0.6 ps | context-route-2 |
 | gather slack, sign-off | 0 | setup met, hold -6.0 ps (2 endpoints) | gather-route-2 |
 | SLVT share | at most 28% | 0% at every level | `make vt-share STAGE=place` |
-| top aspect ratio | near 1.7:1 | 452.90 x 266.49 um, 1.70:1 | top-place-7 |
-| plain channels | at most 12 um | 10 um | top-place-7 |
+| top aspect ratio | near 1.7:1 | 452.30 x 266.49 um, 1.70:1 | top-place-8 |
+| plain channels | at most 12 um | 10 um | top-place-8 |
 | static IR drop | 3% (2.0% top, 1.0% per partition) | context 0.68%; gather 2.52% (open); top not run | context-route-2, gather-route-2 |
 | routing, DRC, LVS | clean | context 4 router markers, DRC and LVS pass; gather 0 markers, DRC and LVS pass; top global route 527 tracks over on placed views | context-route-2, gather-route-2, top-grt-4 |
 
@@ -73,8 +75,8 @@ Open, each listed in `signoff/pending` with its figure:
 - the gather's IR drop, whose M6 straps at 10.8 um are too sparse for its sixteen SRAMs; its clock-pin slew
   at one column, its signal slew and port buffers, 6 ps of hold, and mutants that its tests miss;
 - the gather's clock skew (80 ps inside the partition), which leaves little of the 100-ps die-wide budget;
-- the top's clock tree (partition pins clocked ahead of its own registers), routing and sign-off, and the
-  flat clock and timing checks across the hierarchy;
+- the top's clock tree, whose first run balanced the partition pins with the clock gates at about 700 ps
+  (top-cts-1), its routing and sign-off, and the flat clock and timing checks across the hierarchy;
 - the bench's `reset_order,resets` run fails with seeds 2, 3 and 5 (NO_PAGES with at most 7 pages in use),
   which the sign-off set does not run; it is not yet diagnosed;
 - the RTL freeze, which waits for the top's runs, and the ECO revision.
