@@ -25,7 +25,22 @@ about 700 ps, so the padding step aimed every level's registers at 1,040 ps (the
 own 340 ps), against the specification's 595 ps. The step re-estimates the whole design after each
 buffer, about 30 s at this size, and the run was stopped after 49 buffers.
 
-The next tree stage at the top takes the partition pins off the net while the builder runs, as it does
+A second trial, outside the flow, took the partition pins off the net before the builder ran. The split
+was the same (333 sinks on the macro tree, 117 delay buffers), so it comes from the clock gates and not
+from the partitions, and the top's own registers then arrived between 611 and 1,351 ps, 676 ps on
+average, before any padding:
+
+.. code-block:: text
+
+   after tree: registers mean 676.3 ps over 21215 pins
+   after tree: min 611.5 max 1351.0
+
+The builder also reports that ``-balance_levels`` is obsolete (CTS-0132), so the gated branches are no
+longer balanced by level. The top needs a tree of its own design before any padding can work: a trunk
+from the south pin to the bands, the clock gates of the completion, egress and pull entries placed at
+the trunk's taps, and the builder run on the tap nets only.
+
+The next tree stage at the top also takes the partition pins off the net while the builder runs, as it does
 for SRAM clock pins, so that the builder sees the clock gates and registers alone; hooks each partition
 pin to the root through its own buffers; and pads the register tree with one chain sized from the
 measured difference, not one buffer at a time. With the top's register tree near 300 ps, the

@@ -43,8 +43,7 @@ puts "macro clock pins off the tree: [llength $macro_clocks]"
 set buffer BUFx12_ASAP7_75t_[lindex $vt_tags 0]
 repair_clock_inverters
 # dummy loads are left out: with two corners loaded the builder finds no layout master for them (CTS-0118)
-# levels are balanced so that registers behind clock gates arrive with the free-running ones
-clock_tree_synthesis -sink_clustering_enable -balance_levels -repair_clock_nets -dont_use_dummy_load -root_buf $buffer \
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -root_buf $buffer \
   -buf_list $buffer
 
 # each sram clock pin gets a buffer of its own, fed from the net ahead of the leaf buffer nearest to the pin
