@@ -781,8 +781,10 @@ and the AXI4-Lite block's leaves.
 
 Inside a partition the tree is built of BUFx12 cells and estimated on M5 while it is built. The
 SRAM clock pins are taken off the clock net while the tree is built and each is then fed by a
-buffer of its own beside it, from the branch that drives the leaf of its nearest flop, so that the
-macros are clocked with the registers rather than by a tree of their own.
+buffer of its own, placed beside the register leaf nearest to the pin and fed from the branch that
+drives that leaf, so that the macros are clocked with the registers rather than by a tree of their
+own. In the gather, a clock gate whose registers arrive more than 15 ps ahead of the free-running
+registers on average gets buffers ahead of its clock pin until it is within that lead.
 
 Scan
 ~~~~
@@ -800,9 +802,11 @@ level and checks each chain's length and order against the stitch's listing.
 Power
 ~~~~~
 
-The supplies are VDD and VSS. The top's mesh is on M8 and M9, fed at bump positions on a 40-um
-pitch, about 40 positions over the die. The context partitions bring their grid pins up to M5 and
-the gather up to M6.
+The supplies are VDD and VSS. The top's mesh is on M8 and M9, fed by bumps at the crossings of each
+rail's own M8 and M9 straps, on a 40-um grid, 56 points a rail over the die. The standard cell rails on
+M1 and M2 join M5 straps at a 10.8-um pitch at every level, since at 4.32 um their via stacks took the
+M3 and M4 tracks of every row. The context partitions bring their grid pins up to M5 and the gather up
+to M6.
 
 ================  ================  =====================================  ====================
 Level             Signal layers     Pin layers                             IR drop share
