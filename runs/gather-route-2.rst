@@ -60,6 +60,10 @@ SRAMs at 2.5 mW each draw through M5 straps at the same pitch. The next floorpla
 at 5.4 um (M6 is 39% used by signals) and keeps M5 at 10.8 um, where the via stacks down to M2 cost the
 lower layers. The constant and unread ports are by design (every beat keeps its first byte, the top bit
 of a 2,048-byte total is never needed, the page slots' valid bits are not read) and are now listed with
-their reasons. The mutant run used a reference model that was being changed at the time; its survivors
-are being given directed tests. The ECO stage does not run repair_design, so the slew on the ingress's
+their reasons. The mutant run used a reference model that was being changed at the time. Directed tests
+added since (overlaps queued and spread over pages, datagrams sent one window at a time, egress
+restarts and turns) catch 27 of 30 and 19 of 20 in control (``signoff run signoff/frx_gather.toml
+--only lock,design,bench,mutants``); the three survivors and the control one change nothing at the
+ports under the interface's rules (contiguous keep, a page's owner already flagged, a tag read only
+with its valid). The ECO stage does not run repair_design, so the slew on the ingress's
 high-fanout nets stayed as routed.

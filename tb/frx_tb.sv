@@ -1409,7 +1409,29 @@ module frx_tb;
     void'(send(3, plan.key, fragment(1024, 1024, 0, 0), 1));
     settle(3000, "merged pages");
     expect_merged(merged, 1, "merged pages");
+    window_pages();
     check_counters();
+  endtask
+
+  // Four-window datagrams whose fragments arrive one window at a time, starting from each window in turn, so that
+  // every page of a sub-bank serves every window. All four partitions run side by side.
+  task automatic window_pages();
+    longint ok;
+    ok = model.count_ok;
+    for (int subbank = 0; subbank < SUBBANKS; subbank++) begin
+      for (int first = 0; first < WINDOWS; first++) begin
+        frx_plan plans [PARTITIONS];
+        for (int q = 0; q < PARTITIONS; q++) plans[q] = plan_of(2 * q + subbank, 24 + first, 700 + 10 * q + 4 * subbank + first, 2048, 0);
+        for (int step = 0; step < WINDOWS; step++) begin
+          int window;
+          window = (first + step) % WINDOWS;
+          for (int q = 0; q < PARTITIONS; q++) void'(send(2 * q, plans[q].key, fragment(512 * window, 512, window != WINDOWS - 1, 0), 0));
+          settle(3000, $sformatf("window %0d of the datagrams from window %0d", window, first));
+        end
+      end
+    end
+    if (model.count_ok != ok + 2 * WINDOWS * PARTITIONS)
+      model.fail($sformatf("window pages: %0d datagrams delivered, expected %0d", model.count_ok - ok, 2 * WINDOWS * PARTITIONS));
   endtask
 
   task automatic spaced_datagram(int gap);
@@ -1539,6 +1561,8 @@ module frx_tb;
     longint ok;
     watchdog_cycles = 40000;
     wait_cycles(300);
+    for (int q = 0; q < PARTITIONS; q++) overlap_queued(q);
+    overlap_pages();
 
     // a duplicate first fragment lands on an open datagram
     prior = model.count_status[STATUS_OVERLAP];
@@ -1650,6 +1674,90 @@ module frx_tb;
     run_random(2000, 16, 8, 128, 10, 0, 0);
     settle(6000, "coverage traffic");
     check_counters();
+  endtask
+
+  // Datagrams of three words whose byte count is complete while word 1 is missing and word 0 is written twice, one
+  // page each, so that every page of a partition has an overlap of its own. Each ends with one OVERLAP completion
+  // and no egress. The partitions take turns, so each starts where the round robin stands after the one before.
+  task automatic overlap_pages();
+    for (int q = 0; q < PARTITIONS; q++) begin
+      frx_plan plans [PAGES];
+      longint overlap;
+      longint packets;
+      overlap = model.count_status[STATUS_OVERLAP];
+      packets = model.count_egress_packets;
+      for (int i = 0; i < PAGES; i++) begin
+        frx_plan plan;
+        plan = plan_of(2 * q + i % 2, 44 + i / 2, 1200 + 10 * q + i, 24, 0);
+        payload_hold.push_back(plan.key);
+        plan.handles.push_back(send(i, plan.key, fragment(16, 8, 0, 0), 0));
+        plan.handles.push_back(send(i, plan.key, fragment(0, 8, 1, 0), 0));
+        plan.handles.push_back(send(i, plan.key, fragment(0, 8, 1, 0), 0));
+        plans[i] = plan;
+      end
+      for (int i = 0; i < PAGES; i++) wait_handle(plans[i].handles[2], 500);
+      wait_cycles(20);
+      payload_hold.delete();
+      settle(3000, $sformatf("overlap on every page of partition %0d", q));
+      expect_status_count(STATUS_OVERLAP, overlap, PAGES, $sformatf("overlap on every page of partition %0d", q));
+      if (model.count_egress_packets != packets) model.fail($sformatf("overlap on every page of partition %0d: a datagram was sent on egress", q));
+    end
+  endtask
+
+  // While the egress is held, three long datagrams of another partition are taken up for egress, which is as far
+  // ahead as the gather reads, so a short one of partition q then waits at the head of its queue. Seven datagrams
+  // of partition q complete behind it, each with its payload in window 2 alone and counted three times, so the
+  // whole queue fills. Each of the seven must end with one OVERLAP completion and no egress once the head leaves.
+  task automatic overlap_queued(int q);
+    frx_plan readers [3];
+    frx_plan head;
+    frx_plan queued [PAGES - 1];
+    int other;
+    longint overlap;
+    longint ok;
+    longint packets;
+    string label;
+    label = $sformatf("overlaps queued in partition %0d", q);
+    overlap = model.count_status[STATUS_OVERLAP];
+    ok = model.count_ok;
+    packets = model.count_egress_packets;
+    other = (q + 2) % PARTITIONS;
+    egr_hold = 1;
+
+    for (int i = 0; i < 3; i++) begin
+      frx_plan plan;
+      plan = plan_of(2 * other + i % 2, 32 + i, 1100 + 10 * q + i, 1024, 0);
+      plan.handles.push_back(send(i, plan.key, fragment(0, 1024, 0, 0), 0));
+      readers[i] = plan;
+    end
+    for (int i = 0; i < 3; i++) wait_resolved(readers[i], 1000, label);
+    wait_cycles(40);
+    head = plan_of(2 * q, 35, 1103 + 10 * q, 64, 1);
+    head.handles.push_back(send(3, head.key, fragment(0, 64, 0, 1), 0));
+    wait_resolved(head, 1000, label);
+    wait_cycles(40);
+
+    for (int i = 0; i < PAGES - 1; i++) begin
+      frx_plan plan;
+      plan = plan_of(2 * q + i % 2, 36 + i, 1104 + 10 * q + i, 1536, 0);
+      payload_hold.push_back(plan.key);
+      plan.handles.push_back(send(i, plan.key, fragment(1024, 512, 0, 0), 0));
+      plan.handles.push_back(send(i, plan.key, fragment(1024, 512, 1, 0), 0));
+      plan.handles.push_back(send(i, plan.key, fragment(1024, 512, 1, 0), 0));
+      queued[i] = plan;
+    end
+    for (int i = 0; i < PAGES - 1; i++) wait_handle(queued[i].handles[2], 500);
+    wait_cycles(20);
+    payload_hold.delete();
+    for (int i = 0; i < PAGES - 1; i++) wait_resolved(queued[i], 1000, label);
+    wait_cycles(40);
+    if (model.count_egress_packets != packets) model.fail($sformatf("%s: egress moved while it was held", label));
+    egr_hold = 0;
+    settle(3000, label);
+    expect_status_count(STATUS_OVERLAP, overlap, PAGES - 1, label);
+    if (model.count_ok != ok + 4) model.fail($sformatf("%s: %0d datagrams delivered, expected 4", label, model.count_ok - ok));
+    if (model.count_egress_packets != packets + 4)
+      model.fail($sformatf("%s: %0d egress packets, expected 4", label, model.count_egress_packets - packets));
   endtask
 
   // Hold pages so that the free ones are not the lowest or highest in a row, then send a fragment that needs every
@@ -1867,7 +1975,118 @@ module frx_tb;
       settle(4000, $sformatf("strip batch %0d", batch));
     end
     if (model.count_ok != count) model.fail($sformatf("strips: %0d datagrams delivered, expected %0d", model.count_ok, count));
+    egress_restart();
+    egress_turns();
     check_counters();
+  endtask
+
+  // A four-beat datagram leaves into the held egress, which fills the output buffer and spends every credit with
+  // nothing behind it. A datagram that completes after that must be read up to the output meanwhile, so that once
+  // the egress opens both leave at one beat per cycle.
+  task automatic egress_restart();
+    frx_plan first;
+    frx_plan second;
+    int expected;
+    int cycles;
+    int beats;
+    int gaps;
+    egr_ready_percent = 100;
+    egr_hold = 1;
+    first = plan_of(1, 26, 1300, 256, 0);
+    first.handles.push_back(send(0, first.key, fragment(0, first.total, 0, first.strip), 0));
+    wait_resolved(first, 1000, "egress restart");
+    wait_cycles(60);
+    second = plan_of(6, 27, 1301, 1000, 9);
+    second.handles.push_back(send(1, second.key, fragment(0, second.total, 0, second.strip), 0));
+    wait_resolved(second, 1000, "egress restart");
+    wait_cycles(60);
+    expected = (first.total - first.strip + 63) / 64 + (second.total - second.strip + 63) / 64;
+
+    egr_hold = 0;
+    cycles = 0;
+    beats = 0;
+    gaps = 0;
+    while (beats < expected && cycles < 200) begin
+      @(posedge clk);
+      if (egr_tready) begin
+        cycles++;
+        if (egr_tvalid) beats++;
+        else gaps++;
+      end
+    end
+    $display("egress restart: %0d beats in %0d cycles", beats, cycles);
+    if (beats != expected || gaps != 0)
+      model.fail($sformatf("egress restart: %0d beats in %0d cycles with egr_tready high and complete datagrams waiting", beats, cycles));
+    settle(3000, "egress restart");
+  endtask
+
+  // With the egress held, partitions 1 and 3 complete eight datagrams each and then partitions 0 and 2 one each.
+  // The gather serves the partitions round robin, so once the egress opens, partitions 0 and 2 must leave before
+  // either of the others sends a sixth packet. That allows for the datagrams chosen while the egress was held.
+  task automatic egress_turns();
+    frx_plan plans [$];
+    int sent [PARTITIONS];
+    int packets;
+    int waited;
+    bit in_packet;
+    bit starved;
+    egr_hold = 1;
+    for (int i = 0; i < 2 * PAGES; i++) begin
+      frx_plan plan;
+      int port;
+      port = 2 + 4 * (i % 2) + (i / 2) % 2;
+      plan = plan_of(port, 28 + i / 4, 1310 + i, 512, 0);
+      plan.handles.push_back(send(i % LANES, plan.key, fragment(0, 512, 0, 0), 0));
+      plans.push_back(plan);
+    end
+    foreach (plans[i]) wait_resolved(plans[i], 2000, "egress turns");
+    wait_cycles(100);
+    for (int q = 0; q < PARTITIONS; q += 2) begin
+      frx_plan plan;
+      plan = plan_of(2 * q, 28, 1330 + q, 512, 0);
+      plan.handles.push_back(send(q, plan.key, fragment(0, 512, 0, 0), 0));
+      plans.push_back(plan);
+    end
+    foreach (plans[i]) wait_resolved(plans[i], 1000, "egress turns");
+    wait_cycles(100);
+
+    egr_hold = 0;
+    for (int q = 0; q < PARTITIONS; q++) sent[q] = 0;
+    packets = 0;
+    waited = 0;
+    in_packet = 0;
+    starved = 0;
+    while (packets < plans.size() && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+      if (egr_tvalid && egr_tready) begin
+        if (!in_packet) begin
+          int q;
+          q = int'(egr_tuser[9:8]);
+          sent[q]++;
+          packets++;
+          if (sent[q] == 6 && (sent[0] == 0 || sent[2] == 0)) starved = 1;
+        end
+        in_packet = !egr_tlast;
+      end
+    end
+    $display("egress turns: packets by partition %0d %0d %0d %0d", sent[0], sent[1], sent[2], sent[3]);
+    if (starved) model.fail("egress turns: a partition sent six packets while partition 0 or 2 had a datagram waiting");
+    settle(3000, "egress turns");
+  endtask
+
+  task automatic wait_resolved(frx_plan plan, int limit, string label);
+    frx_datagram datagram;
+    int waited;
+    waited = 0;
+    datagram = null;
+    while (waited < limit) begin
+      datagram = plan.handles.size() > 0 ? datagram_of(plan.handles[0]) : null;
+      if (datagram != null && datagram.resolved) return;
+      @(posedge clk);
+      waited++;
+    end
+    model.fail($sformatf("%s: key %012h did not complete within %0d cycles", label, plan.key, limit));
   endtask
 
   // Every lane feeds its own sub-bank port with zero-length fragments, each of which is refused with one completion,

@@ -13,7 +13,7 @@ The block is **not signed off**. Both partitions now reach a routed database, a 
 and each has a full sign-off report. The context partition fails only on port buffers, 1.8 ps of setup
 on ten crossbar inputs and four router markers at SRAM pin edges. The gather fails on IR drop (2.5%
 against 1.0%), clock-pin slew at one column, signal slew and port buffers, 6 ps of hold on two
-endpoints, and on mutants that its directed tests do not yet catch. The top is placed on the routed
+endpoints. The top is placed on the routed
 partition views (+6.4 ps with ideal clocks); its first clock tree put the partition pins on one tree
 with its 328 clock gates and came out far over the insertion limit (top-cts-1), so its routing and
 sign-off are still to come. Figures below come from
@@ -73,12 +73,17 @@ Open, each listed in `signoff/pending` with its figure:
 - the context's port buffers, 1.8 ps of setup on ten crossbar inputs, and four router markers where the
   SRAM abstract's M4 obstruction meets its edge pins;
 - the gather's IR drop, whose M6 straps at 10.8 um are too sparse for its sixteen SRAMs; its clock-pin slew
-  at one column, its signal slew and port buffers, 6 ps of hold, and mutants that its tests miss;
+  at one column, its signal slew and port buffers, and 6 ps of hold;
 - the gather's clock skew (80 ps inside the partition), which leaves little of the 100-ps die-wide budget;
 - the top's clock tree, whose first run balanced the partition pins with the clock gates at about 700 ps
   (top-cts-1), its routing and sign-off, and the flat clock and timing checks across the hierarchy;
 - the bench's `reset_order,resets` run fails with seeds 2, 3 and 5 (NO_PAGES with at most 7 pages in use),
   which the sign-off set does not run; it is not yet diagnosed;
+- under Verilator 5.046, `push_back` on the handle list of an element of a local array of plans records
+  the wrong handles, so some waits in the older directed tests wait on another handle than intended;
+  the new tests avoid the pattern and the older ones are still to be rewritten;
+- the partitions' own test lists do not yet include the top's directed tests for the plan's second
+  review;
 - the RTL freeze, which waits for the top's runs, and the ECO revision.
 
 ## Building
