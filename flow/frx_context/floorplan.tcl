@@ -5,10 +5,11 @@ set core_width 78.30
 set core_margin 0.54
 
 # macros
-# each sub-bank's pair is stacked in a north corner with its pins toward the centre
+# each sub-bank's pair is stacked in a north corner with its pins toward the centre, 1.08 um apart: abutted,
+# their m4 obstructions met and the router left two spacing markers at the seam (context-route-2)
 set macro_groups {
-  {cells g_subbank*0*u_pipeline/u_ram_* corner nw direction down inset 0 gap 0 orient MY}
-  {cells g_subbank*1*u_pipeline/u_ram_* corner ne direction down inset 0 gap 0 orient R0}
+  {cells g_subbank*0*u_pipeline/u_ram_* corner nw direction down inset 0 gap 1.08 orient MY}
+  {cells g_subbank*1*u_pipeline/u_ram_* corner ne direction down inset 0 gap 1.08 orient R0}
 }
 set macro_halo {1.08 0.54}
 set pin_keepout_masters ram_1r1w_128x64
@@ -51,6 +52,9 @@ set max_routing_layer M5
 set routing_adjustment 0.25
 set place_density 0.68
 set place_repair_timing 1
+# sign-off asks for a buffer at every port that switches; put in at placement, where repair can still
+# move them and their loads (a buffer put at the pin by the ECO stage cost cfg_timeout 64.5 ps)
+set place_buffer_ports 1
 # c3 merge stage of each sub-bank, and room left beside it for the timeout reclaim
 set eco_merge_stages {g_subbank*0*u_pipeline/u_loop/* g_subbank*1*u_pipeline/u_loop/*}
 set eco_reserve {5.4 4.32}

@@ -43,12 +43,13 @@ set pin_min_distance 0.048
 set pin_corner_avoidance 1.0
 
 # power grid
-# straps at the platform's 10.8 um pitch, for the same reason as in the context partition: the m2-to-m5
-# via stacks of a 4.32 um pitch crowd m3 and m4
+# m5 straps at the platform's 10.8 um pitch, for the same reason as in the context partition: the m2-to-m5
+# via stacks of a 4.32 um pitch crowd m3 and m4. The m6 straps stay at 5.4 um: at 10.8 um they fed each
+# column-2 SRAM over 7 pins a rail and the drop came to 2.52% against 1.0% (gather-route-2).
 set pdn_pin_layers M6
 set pdn_straps {
   {M5 0.12 0.072 10.8 0.3}
-  {M6 0.288 0.096 10.8 0.513}
+  {M6 0.288 0.096 5.4 0.513}
 }
 set pdn_connects {
   {M1 M2}
@@ -68,4 +69,7 @@ set max_routing_layer M6
 set routing_adjustment 0.25
 set place_density 0.60
 set place_repair_timing 1
+# sign-off asks for a buffer at every port that switches; put in at placement, where repair can still
+# move them and their loads (a buffer put at the pin by the ECO stage cost cfg_timeout 64.5 ps)
+set place_buffer_ports 1
 set eco_merge_stages {}

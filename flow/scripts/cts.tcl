@@ -46,10 +46,110 @@ repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -root_buf $buffer \
   -buf_list $buffer
 
+# far sinks
+# the builder's h-tree behind a clock gate can leave a sink on a leaf buffer far from it: on the gather,
+# 6 of column 2's 64 read registers stood 100 um west of the rest, their leaves spanned 140 um, and 30
+# register clock pins saw 121.7 ps of slew at TT (gather-route-2). Every sink farther than sink_reach_um
+# from its leaf buffer moves to the nearest leaf buffer of the same tree, all of which stand at the same
+# depth, while that leaf has room. Sinks that no leaf reaches are grouped by distance, and each group gets a
+# leaf buffer of its own among them, fed from the net ahead of the nearest leaf.
+set sink_reach_um 25.0
+set leaf_room 24
+set leaves_by_tree {}
+foreach net [$block getNets] {
+  if {![regexp {^clknet_(?:\d+_\d+__leaf|leaf_\d+)_(.+)$} [$net getName] -> tree]} {
+    continue
+  }
+  if {[$net getFirstOutput] ne "NULL"} {
+    dict lappend leaves_by_tree $tree $net
+  }
+}
+set moved 0
+set stray_groups 0
+set reach [ord::microns_to_dbu $sink_reach_um]
+dict for {tree nets} $leaves_by_tree {
+  set places {}
+  set loads {}
+  foreach net $nets {
+    lassign [[[$net getFirstOutput] getInst] getLocation] x y
+    dict set places $net [list $x $y]
+    dict set loads $net [expr {[llength [$net getITerms]] - 1}]
+  }
+  set strays {}
+  foreach net $nets {
+    lassign [dict get $places $net] own_x own_y
+    foreach sink [$net getITerms] {
+      if {[$sink isOutputSignal]} {
+        continue
+      }
+      lassign [$sink getAvgXY] found x y
+      set own [expr {abs($x - $own_x) + abs($y - $own_y)}]
+      if {$own <= $reach} {
+        continue
+      }
+      set best $net
+      set best_distance $own
+      foreach other $nets {
+        lassign [dict get $places $other] other_x other_y
+        set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+        if {$distance < $best_distance && [dict get $loads $other] < $leaf_room} {
+          set best $other
+          set best_distance $distance
+        }
+      }
+      if {$best_distance > $reach} {
+        lappend strays [list $sink $x $y $best]
+        continue
+      }
+      $sink disconnect
+      $sink connect $best
+      dict incr loads $best
+      dict incr loads $net -1
+      incr moved
+    }
+  }
+  while {[llength $strays] > 0} {
+    lassign [lindex $strays 0] first_sink first_x first_y feed_leaf
+    set group {}
+    set rest {}
+    foreach stray $strays {
+      lassign $stray sink x y
+      if {abs($x - $first_x) + abs($y - $first_y) <= $reach && [llength $group] < $leaf_room} {
+        lappend group $stray
+      } else {
+        lappend rest $stray
+      }
+    }
+    set strays $rest
+    set feed [[[$feed_leaf getFirstOutput] getInst] findITerm A]
+    set feed_net [$feed getNet]
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach stray $group {
+      lassign $stray sink x y
+      $sink disconnect
+      $sink connect $feed_net
+      lappend pins [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]]
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set centre_x [ord::dbu_to_microns [expr {$sum_x / [llength $group]}]]
+    set centre_y [ord::dbu_to_microns [expr {$sum_y / [llength $group]}]]
+    insert_buffer -buffer_cell $buffer -net [$feed_net getName] -load_pins $pins \
+      -location [list $centre_x $centre_y] -buffer_name clkbuf_stray_$stray_groups -net_name clknet_stray_$stray_groups
+    puts [format "%d sinks of %s on a leaf of their own at (%.1f, %.1f)" [llength $group] $tree $centre_x $centre_y]
+    incr stray_groups
+  }
+}
+puts "sinks moved to a nearer leaf of their tree: $moved; groups out of every leaf's reach: $stray_groups"
+
 # each sram clock pin gets a buffer of its own, fed from the net ahead of the leaf buffer nearest to the pin
-# among the leaves of the flops that shared its clock, and placed beside that leaf, so that it arrives with
-# those flops. Fed from the leaf of the nearest flop instead, and placed at the macro, two gather macros
-# hung on a 95 um branch and arrived 60 ps after every flop (gather-route-2).
+# among the leaves of the flops that shared its clock, and placed halfway between that leaf and the pin, so
+# that it arrives with those flops. Fed from the leaf of the nearest flop instead, and placed at the macro,
+# two gather macros hung on a 95 um branch and came last, 65 ps after the mean (first tree of
+# gather-route-2). Placed beside the leaf, three gather macros at the end of a long wire saw up to 86.6 ps
+# of clock slew at TT.
 set index 0
 foreach entry $macro_clocks {
   lassign $entry iterm flops
@@ -70,7 +170,7 @@ foreach entry $macro_clocks {
   $iterm connect $branch
   set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   insert_buffer -buffer_cell $buffer -net [$branch getName] -load_pins $pin \
-    -location [list [ord::dbu_to_microns $leaf_x] [ord::dbu_to_microns $leaf_y]] \
+    -location [list [ord::dbu_to_microns [expr {($leaf_x + $x) / 2}]] [ord::dbu_to_microns [expr {($leaf_y + $y) / 2}]]] \
     -buffer_name clkbuf_macro_$index -net_name clknet_macro_$index
   puts [format "%s/%s fed from %s beside %s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
     [$branch getName] [$best getName]]

@@ -39,6 +39,10 @@ puts "nets in router violations: [llength $violations]"
 
 global_route -start_incremental
 
+# slew and load limits on extracted wires first: detours in the detailed route left 51 pins of the
+# gather's ingress over the 320 ps slew limit at SS, which repair at placement had met (gather-route-2)
+repair_design
+
 # last setup and hold misses on extracted wires
 set hold_margin 2
 repair_timing -setup -skip_last_gasp -skip_buffer_removal
