@@ -72,9 +72,22 @@ set pdn_macro_grids {
 }
 
 # clock tree
+# one tree through the clock gates, with room for 30 sinks a leaf and 150 um between buffers; with the gates
+# on a tree of their own the builder delayed every register to its slowest gate, near 650 ps (top-cts-2)
+set cts_options {-no_insertion_delay -sink_clustering_size 30 -sink_clustering_max_diameter 60
+  -distance_between_buffers 150}
+# a leaf of the builder spans up to 60 um here, and a tighter reach than that gave 187 leaves of their own
+# that stretched the nets ahead of them (gated registers 709 ps against 570 without, top-cts-2)
+set sink_reach_um 60.0
 # latency of each partition's own tree, midway through its registers' arrivals at the slow corner
 # (context-route-2 and gather-route-2), so that the top's tree clocks each partition pin that much early
 set partition_clock_latency {frx_context 250 frx_gather 340}
+
+# scan shift
+# the functional constraints give the AXI4-Lite ports input delays against a reference pin, which a later
+# read of the shift constraints cannot replace in the same session, so hold in shift is left to the chain
+# hops' functional hold checks here
+set shift_in_session 0
 
 # placement
 set max_routing_layer M7

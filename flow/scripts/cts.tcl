@@ -12,9 +12,19 @@ set_wire_rc -clock -layer M5
 # they are taken off the clock net while the tree is built and hung on the register tree after it,
 # because the tree builder would give them a macro tree of their own that arrives apart from the flops
 set block [ord::get_db_block]
+if {![info exists partition_clock_latency]} {
+  set partition_clock_latency {}
+}
+set partition_pins {}
 set macro_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  if {[dict exists $partition_clock_latency [[$inst getMaster] getName]]} {
+    set iterm [$inst findITerm clk]
+    dict set partition_pins [$inst getName] [list $iterm [$iterm getNet]]
+    $iterm disconnect
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -37,14 +47,17 @@ foreach inst [$block getInsts] {
     $iterm disconnect
   }
 }
-puts "macro clock pins off the tree: [llength $macro_clocks]"
+puts "macro clock pins off the tree: [llength $macro_clocks]; partition clock pins: [dict size $partition_pins]"
 
 # clock tree
 set buffer BUFx12_ASAP7_75t_[lindex $vt_tags 0]
 repair_clock_inverters
 # dummy loads are left out: with two corners loaded the builder finds no layout master for them (CTS-0118)
+if {![info exists cts_options]} {
+  set cts_options {}
+}
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -root_buf $buffer \
-  -buf_list $buffer
+  -buf_list $buffer {*}$cts_options
 
 # far sinks
 # the builder's h-tree behind a clock gate can leave a sink on a leaf buffer far from it: on the gather,
@@ -53,14 +66,24 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_
 # from its leaf buffer moves to the nearest leaf buffer of the same tree, all of which stand at the same
 # depth, while that leaf has room. Sinks that no leaf reaches are grouped by distance, and each group gets a
 # leaf buffer of its own among them, fed from the net ahead of the nearest leaf.
-set sink_reach_um 25.0
+if {![info exists sink_reach_um]} {
+  set sink_reach_um 25.0
+}
 set leaf_room 24
 set leaves_by_tree {}
 foreach net [$block getNets] {
   if {![regexp {^clknet_(?:\d+_\d+__leaf|leaf_\d+)_(.+)$} [$net getName] -> tree]} {
     continue
   }
-  if {[$net getFirstOutput] ne "NULL"} {
+  # a leaf drives sinks only: h-tree nets that drive the builder's own leaf buffers keep their loads
+  set sinks_only [expr {[$net getFirstOutput] ne "NULL"}]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getType] eq "CORE" &&
+        [string match {BUF*} [[[$iterm getInst] getMaster] getName]]} {
+      set sinks_only 0
+    }
+  }
+  if {$sinks_only} {
     dict lappend leaves_by_tree $tree $net
   }
 }
@@ -143,6 +166,13 @@ dict for {tree nets} $leaves_by_tree {
   }
 }
 puts "sinks moved to a nearer leaf of their tree: $moved; groups out of every leaf's reach: $stray_groups"
+foreach inst [$block getInsts] {
+  set input [$inst findITerm A]
+  set output [$inst findITerm Y]
+  if {$input ne "NULL" && $output ne "NULL" && [$input getNet] ne "NULL" && [$input getNet] eq [$output getNet]} {
+    error "[$inst getName] drives its own input"
+  }
+}
 
 # each sram clock pin gets a buffer of its own, fed from the net ahead of the leaf buffer nearest to the pin
 # among the leaves of the flops that shared its clock, and placed halfway between that leaf and the pin, so
@@ -177,11 +207,69 @@ foreach entry $macro_clocks {
   incr index
 }
 
+# partition clock pins
+# each pin is fed from the net ahead of the tree's root by a line of buffers at most 90 um apart, from the
+# root to the pin, so that the root's own net carries no long wire. They are joined before any estimate,
+# since parasitics go stale on a database edit.
+proc db_location {inst} {
+  lassign [$inst getLocation] x y
+  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+proc chain_ahead {pins cell count location name} {
+  set count [expr {min($count, 12)}]
+  for {set step 0} {$step < $count} {incr step} {
+    insert_buffer -buffer_cell $cell -net [get_full_name [get_nets -of_objects [lindex $pins 0]]] -load_pins $pins \
+      -location $location -buffer_name ${name}_$step -net_name clknet_${name}_$step
+  }
+}
+if {[dict size $partition_pins] > 0} {
+  set root [get_cells clkbuf_0_clk]
+  set trunk [sta::sta_to_db_net [get_nets -of_objects [get_pins [get_full_name $root]/A]]]
+  lassign [db_location [sta::sta_to_db_inst $root]] root_x root_y
+  set index 0
+  dict for {name entry} $partition_pins {
+    lassign $entry iterm net
+    $iterm connect $trunk
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set pin_x [ord::dbu_to_microns $pin_x]
+    set pin_y [ord::dbu_to_microns $pin_y]
+    set count [expr {max(1, int(ceil((abs($pin_x - $root_x) + abs($pin_y - $root_y)) / 90.0)))}]
+    set load [get_pins $name/clk]
+    for {set step $count} {$step >= 0} {incr step -1} {
+      set fraction [expr {double($step) / $count}]
+      set x [expr {$root_x + ($pin_x - $root_x) * $fraction}]
+      set y [expr {$root_y + ($pin_y - $root_y) * $fraction}]
+      insert_buffer -buffer_cell $buffer -net [$trunk getName] -load_pins $load -location [list $x $y] \
+        -buffer_name clkbuf_partition_${index}_$step -net_name clknet_partition_${index}_$step
+      set driver [get_pins -of_objects [get_nets -of_objects $load] -filter "direction==output"]
+      set load [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction==input"]
+    }
+    puts "$name fed over $count buffers"
+    incr index
+  }
+}
+
 # early clock gates
 # the builder balances gated branches coarsely, and on the gather some gates' registers arrived 50 ps
 # ahead of the free-running ones (gather-route-2). Each gate whose registers arrive more than
 # clock_gate_lead ps early on average gets buffers ahead of its clock pin, one at a time, until it is within
 # that lead.
+proc clock_gate_of {pin} {
+  set upstream $pin
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $upstream] -filter "direction==output"]
+    if {$driver eq ""} {
+      return ""
+    }
+    set cell [get_cells -of_objects $driver]
+    if {[string match ICG* [get_property $cell ref_name]]} {
+      return $cell
+    }
+    set upstream [lindex [get_pins -of_objects $cell -filter "direction==input"] 0]
+  }
+  return ""
+}
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set gate_sinks {}
@@ -191,25 +279,20 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   if {![string is double -strict $arrival]} {
     continue
   }
-  set gate ""
-  set upstream $pin
-  for {set depth 0} {$depth < 40} {incr depth} {
-    set driver [get_pins -quiet -of_objects [get_nets -of_objects $upstream] -filter "direction==output"]
-    if {$driver eq ""} {
-      break
-    }
-    set cell [get_cells -of_objects $driver]
-    if {[string match ICG* [get_property $cell ref_name]]} {
-      set gate [get_full_name $cell]
-      break
-    }
-    set upstream [lindex [get_pins -of_objects $cell -filter "direction==input"] 0]
-  }
+  set gate [clock_gate_of $pin]
   if {$gate eq ""} {
     lappend free_arrivals $arrival
   } else {
     dict lappend gate_sinks $gate $pin
   }
+}
+proc clock_pin_of {cell} {
+  foreach pin [get_pins -of_objects $cell] {
+    if {[string match */CLK [get_full_name $pin]]} {
+      return $pin
+    }
+  }
+  error "no clock pin on [get_full_name $cell]"
 }
 proc mean_arrival {pins} {
   set total 0.0
@@ -228,8 +311,8 @@ if {[llength $free_arrivals] > 0 && [info exists clock_gate_lead]} {
       if {$lead <= $clock_gate_lead} {
         break
       }
-      set clock_pin [get_pins $gate/CLK]
-      set db_gate [sta::sta_to_db_inst [get_cells $gate]]
+      set clock_pin [clock_pin_of $gate]
+      set db_gate [sta::sta_to_db_inst $gate]
       lassign [$db_gate getLocation] gate_x gate_y
       insert_buffer -buffer_cell $delay_cell -net [get_full_name [get_nets -of_objects $clock_pin]] \
         -load_pins $clock_pin -location [list [ord::dbu_to_microns $gate_x] [ord::dbu_to_microns $gate_y]] \
@@ -237,69 +320,115 @@ if {[llength $free_arrivals] > 0 && [info exists clock_gate_lead]} {
       incr added
       estimate_parasitics -placement
     }
-    puts [format "%s: registers %.1f ps after the free-running mean" $gate [expr {[mean_arrival $pins] - $target}]]
+    puts [format "%s: registers %.1f ps after the free-running mean" [get_full_name $gate] [expr {[mean_arrival $pins] - $target}]]
   }
   puts "delay buffers ahead of clock gates: $added"
 }
 
-# partition clock pins
-# a partition's registers arrive its own tree's latency after its clock pin, so the partition pins and the
-# top's register tree get buffers ahead of them until every partition's registers and the top's arrive
-# together, at the latest of them
-if {[info exists partition_clock_latency]} {
+# register groups
+# the top's registers sit mostly behind clock gates, whose gate and subtree put them about 150 ps after the
+# free-running ones (top-cts-2). Each group that arrives early, a gate's registers or the free registers of
+# one leaf buffer, gets a chain of delay buffers sized in one step from the measured gap, ahead of the gate
+# or of the registers split off the leaf, up to the mean of the gated registers.
+if {[dict size $partition_pins] > 0} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
-  set delay_cell BUFx12_ASAP7_75t_[lindex $vt_tags 0]
-  set partition_pins {}
-  foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[dict exists $partition_clock_latency $master]} {
-      dict set partition_pins [$inst getName] [list [get_pins [$inst getName]/clk] [dict get $partition_clock_latency $master]]
-    }
-  }
-  set register_root [get_cells -quiet clkbuf_regs_0_*]
-  if {[dict size $partition_pins] == 0 || [llength $register_root] != 1} {
-    error "no partition clock pin or no single register tree root"
-  }
-  set register_pins {}
+  set delay_cell BUFx4_ASAP7_75t_[lindex $vt_tags 0]
+  # a BUFx4 in a chain adds about 25.5 ps at the slow corner
+  set step_delay 25.5
+  set gated {}
+  set free {}
   foreach pin [all_registers -edge_triggered -clock_pins] {
-    if {![dict exists $partition_clock_latency [get_property [get_cells -of_objects $pin] ref_name]]} {
-      lappend register_pins $pin
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || $arrival < 1.0 ||
+        [dict exists $partition_clock_latency [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set gate [clock_gate_of $pin]
+    if {$gate eq ""} {
+      dict lappend free [get_nets -of_objects $pin] $pin
+    } else {
+      dict lappend gated $gate $pin
     }
   }
-  proc partition_arrival {pin latency} {
-    return [expr {[get_property $pin arrival_max_rise] + $latency}]
+  set gated_pins {}
+  dict for {gate pins} $gated {
+    if {[get_full_name [get_property [lindex $pins 0] clocks]] eq "clk"} {
+      lappend gated_pins {*}$pins
+    }
   }
-  set target [mean_arrival $register_pins]
-  dict for {name entry} $partition_pins {
-    lassign $entry pin latency
-    set target [expr {max($target, [partition_arrival $pin $latency])}]
+  set target [mean_arrival $gated_pins]
+  puts [format "gated registers %.1f ps on average, free registers %.1f ps" $target \
+    [mean_arrival [concat {*}[dict values $free]]]]
+
+  # behind the divider's gate the late latency of axil_clk is traced through the gate's enable register, so
+  # that group is placed by its early arrival against the early arrival of the rest
+  set early_target 0.0
+  set early_count 0
+  dict for {gate pins} $gated {
+    if {[get_full_name [get_property [lindex $pins 0] clocks]] eq "clk"} {
+      foreach pin $pins {
+        set early_target [expr {$early_target + [get_property $pin arrival_min_rise]}]
+        incr early_count
+      }
+    }
   }
+  set early_target [expr {$early_target / $early_count}]
   set added 0
-  set tolerance 10
-  dict for {name entry} $partition_pins {
-    lassign $entry pin latency
-    while {[partition_arrival $pin $latency] < $target - $tolerance && $added < 200} {
-      lassign [[[sta::sta_to_db_inst [get_cells $name]] findITerm clk] getAvgXY] found pin_x pin_y
-      insert_buffer -buffer_cell $delay_cell -net [get_full_name [get_nets -of_objects $pin]] -load_pins $pin \
-        -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
-        -buffer_name clkbuf_partition_delay_$added -net_name clknet_partition_delay_$added
-      incr added
-      estimate_parasitics -placement
+  dict for {gate pins} $gated {
+    if {[get_full_name [get_property [lindex $pins 0] clocks]] eq "clk"} {
+      set gap [expr {$target - [mean_arrival $pins]}]
+    } else {
+      set early 0.0
+      foreach pin $pins {
+        set early [expr {$early + [get_property $pin arrival_min_rise]}]
+      }
+      set gap [expr {$early_target - $early / [llength $pins]}]
+      puts [format "%s: %s registers %.1f ps early" [get_full_name $gate] \
+        [get_full_name [get_property [lindex $pins 0] clocks]] $gap]
     }
-    puts [format "%s: registers at %.1f ps" $name [partition_arrival $pin $latency]]
+    set count [expr {int(round($gap / $step_delay))}]
+    if {$count > 0} {
+      chain_ahead [clock_pin_of $gate] $delay_cell $count [db_location [sta::sta_to_db_inst $gate]] \
+        clkbuf_gate_pad_$added
+      incr added
+    }
   }
-  set root_pin [get_pins [get_full_name $register_root]/A]
-  lassign [[sta::sta_to_db_inst $register_root] getLocation] root_x root_y
-  while {[mean_arrival $register_pins] < $target - $tolerance && $added < 200} {
-    insert_buffer -buffer_cell $delay_cell -net [get_full_name [get_nets -of_objects $root_pin]] -load_pins $root_pin \
-      -location [list [ord::dbu_to_microns $root_x] [ord::dbu_to_microns $root_y]] \
-      -buffer_name clkbuf_partition_delay_$added -net_name clknet_partition_delay_$added
-    incr added
-    estimate_parasitics -placement
+  dict for {net pins} $free {
+    set count [expr {int(round(($target - [mean_arrival $pins]) / $step_delay))}]
+    if {$count > 0} {
+      set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction==output"]]
+      chain_ahead $pins $delay_cell $count [db_location [sta::sta_to_db_inst $driver]] clkbuf_free_pad_$added
+      incr added
+    }
   }
-  puts [format "top registers at %.1f ps on average, target %.1f ps, %d delay buffers" \
-    [mean_arrival $register_pins] $target $added]
+  estimate_parasitics -placement
+  set all_pins [concat $gated_pins [concat {*}[dict values $free]]]
+  puts [format "register groups padded: %d; registers %.1f ps on average" $added [mean_arrival $all_pins]]
+
+  # partition clock pins
+  # a chain at each pin makes the partition's registers, its own latency after the pin, arrive at the mean
+  # of the top's registers
+  set target [mean_arrival $all_pins]
+  set index 0
+  dict for {name entry} $partition_pins {
+    set pin [get_pins $name/clk]
+    set latency [dict get $partition_clock_latency [get_property [get_cells $name] ref_name]]
+    set count [expr {int(round(($target - $latency - [get_property $pin arrival_max_rise]) / $step_delay))}]
+    lassign [[[sta::sta_to_db_inst [get_cells $name]] findITerm clk] getAvgXY] found pin_x pin_y
+    if {$count > 0} {
+      chain_ahead $pin $delay_cell $count [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
+        clkbuf_partition_pad_$index
+    }
+    incr index
+  }
+  estimate_parasitics -placement
+  dict for {name entry} $partition_pins {
+    set pin [get_pins $name/clk]
+    set latency [dict get $partition_clock_latency [get_property [get_cells $name] ref_name]]
+    puts [format "%s: pin at %.1f ps, registers near %.1f ps against %.1f ps" $name \
+      [get_property $pin arrival_max_rise] [expr {[get_property $pin arrival_max_rise] + $latency}] $target]
+  }
 }
 
 set_propagated_clock [all_clocks]
@@ -322,9 +451,11 @@ repair_timing -hold -hold_margin $hold_margin
 # scan shift
 # a chain hop between neighbouring flops is the shortest path there is, so hold is repaired with the
 # shift constraints as well, and the functional ones are read again after
-read_sdc [string map {_func.sdc _shift.sdc} $::env(SDC)]
-repair_timing -hold -hold_margin $hold_margin
-read_sdc $::env(SDC)
+if {![info exists shift_in_session] || $shift_in_session} {
+  read_sdc [string map {_func.sdc _shift.sdc} $::env(SDC)]
+  repair_timing -hold -hold_margin $hold_margin
+  read_sdc $::env(SDC)
+}
 
 repair_timing -setup -skip_last_gasp -skip_buffer_removal
 detailed_placement

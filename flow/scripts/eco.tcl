@@ -47,9 +47,11 @@ repair_design
 set hold_margin 2
 repair_timing -setup -skip_last_gasp -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
-read_sdc [string map {_func.sdc _shift.sdc} $::env(SDC)]
-repair_timing -hold -hold_margin $hold_margin
-read_sdc $::env(SDC)
+if {![info exists shift_in_session] || $shift_in_session} {
+  read_sdc [string map {_func.sdc _shift.sdc} $::env(SDC)]
+  repair_timing -hold -hold_margin $hold_margin
+  read_sdc $::env(SDC)
+}
 repair_timing -setup -skip_last_gasp -skip_buffer_removal
 
 # only new and resized cells move

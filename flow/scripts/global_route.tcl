@@ -53,9 +53,11 @@ repair_timing -hold -hold_margin $hold_margin
 # scan shift
 # a chain hop between neighbouring flops is the shortest path there is, so hold is repaired with the
 # shift constraints as well, and the functional ones are read again after
-read_sdc [string map {_func.sdc _shift.sdc} $::env(SDC)]
-repair_timing -hold -hold_margin $hold_margin
-read_sdc $::env(SDC)
+if {![info exists shift_in_session] || $shift_in_session} {
+  read_sdc [string map {_func.sdc _shift.sdc} $::env(SDC)]
+  repair_timing -hold -hold_margin $hold_margin
+  read_sdc $::env(SDC)
+}
 
 repair_timing -setup -skip_last_gasp -skip_buffer_removal
 global_route -start_incremental
