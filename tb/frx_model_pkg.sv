@@ -223,6 +223,8 @@ package frx_model_pkg;
     int          completions;
     outcome_t    failure [2];
     int          failure_fragment [2];
+    bit          split;
+    context_view_t middle;
     context_view_t after;
   } combination_t;
 
@@ -578,8 +580,11 @@ package frx_model_pkg;
           if (partner_of(first, waiting[port][i])) candidate = 1;
         end
         if (candidate) begin
+          // A pair that no reading explains went as two requests, and the later one may have joined a third
+          // descriptor, so the first is taken alone.
           if (pulls[port].size() >= 2) begin
-            if (partner_of(first, pulls[port][1])) second = pulls[port][1];
+            if (partner_of(first, pulls[port][1]) && (explained(first, pulls[port][1]) || !explained(first, null)))
+              second = pulls[port][1];
           end else if (!flush && now - first.pull_cycle < DEFER_LIMIT) begin
             return;
           end
@@ -753,6 +758,7 @@ package frx_model_pkg;
           c.discard_first = one.discard;
           c.discard_second = 0;
           c.merged = 0;
+          c.split = 0;
           c.free_view = free_view;
           c.completions = 0;
           if (one.failed) begin
@@ -774,6 +780,8 @@ package frx_model_pkg;
             c.discard_first = one.discard;
             c.discard_second = two.discard;
             c.merged = 0;
+            c.split = 1;
+            c.middle = one.after;
             c.free_view = free_view;
             c.completions = 0;
             if (one.failed) begin
@@ -796,6 +804,7 @@ package frx_model_pkg;
             c.discard_first = 1;
             c.discard_second = 1;
             c.merged = 1;
+            c.split = 0;
             c.free_view = free_view;
             c.completions = 1;
             c.failure[0] = one;
@@ -808,6 +817,7 @@ package frx_model_pkg;
               outcome_t two;
               two = second_results[j];
               c.merged = 1;
+              c.split = 0;
               c.free_view = free_view;
               if (two.failed) begin
                 c.discard_first = 1;
@@ -993,10 +1003,34 @@ package frx_model_pkg;
       payload_ready.push_back(d);
     endfunction
 
-    function void process_request(frx_descriptor first, frx_descriptor second);
+    // every reading of a request that agrees with the discard bits of its pulls
+    function void readings(frx_descriptor first, frx_descriptor second, ref combination_t kept[$]);
       frx_datagram occupant;
       context_view_t view;
       combination_t combinations[$];
+      occupant = contexts[first.partition][first.subbank][first.entry];
+      view = view_of(occupant);
+      enumerate(view, 0, first, second, combinations);
+
+      // a posted occupant may already be released in the design
+      if (near_done(occupant)) enumerate(empty_view(view), 1, first, second, combinations);
+
+      foreach (combinations[i]) begin
+        if (combinations[i].discard_first != first.pull.discard) continue;
+        if (second != null && combinations[i].discard_second != second.pull.discard) continue;
+        kept.push_back(combinations[i]);
+      end
+    endfunction
+
+    function bit explained(frx_descriptor first, frx_descriptor second);
+      combination_t kept[$];
+      readings(first, second, kept);
+      return kept.size() > 0;
+    endfunction
+
+    function void process_request(frx_descriptor first, frx_descriptor second);
+      frx_datagram occupant;
+      context_view_t view;
       combination_t kept[$];
       combination_t chosen;
       frx_datagram datagram;
@@ -1021,16 +1055,7 @@ package frx_model_pkg;
 
       occupant = contexts[first.partition][first.subbank][first.entry];
       view = view_of(occupant);
-      enumerate(view, 0, first, second, combinations);
-
-      // a posted occupant may already be released in the design
-      if (near_done(occupant)) enumerate(empty_view(view), 1, first, second, combinations);
-
-      foreach (combinations[i]) begin
-        if (combinations[i].discard_first != first.pull.discard) continue;
-        if (second != null && combinations[i].discard_second != second.pull.discard) continue;
-        kept.push_back(combinations[i]);
-      end
+      readings(first, second, kept);
 
       if (kept.size() == 0) begin
         fail($sformatf("pull handle %0d%s key %012h off %0d len %0d more %0d: discard %0d%s not allowed (context live %0d rx %0d total %0d)",
@@ -1051,7 +1076,8 @@ package frx_model_pkg;
         if (!kept[i].free_view && chosen.free_view) chosen = kept[i];
       end
       foreach (kept[i]) begin
-        if (kept[i].free_view == chosen.free_view && !same_view(kept[i].after, chosen.after))
+        if (kept[i].free_view == chosen.free_view && (!same_view(kept[i].after, chosen.after) ||
+            (kept[i].split && chosen.split && !same_view(kept[i].middle, chosen.middle))))
           fail($sformatf("bench cannot tell the state of key %012h after handle %0d", first.desc.key, first.handle));
       end
 
@@ -1116,41 +1142,6 @@ package frx_model_pkg;
         view = empty_view(view);
       end
 
-      if (!chosen.after.live) begin
-        if (occupant != null) kill(occupant);
-        return;
-      end
-
-      datagram = occupant;
-      if (datagram == null || chosen.after.generation != view.generation || datagram.key != chosen.after.key) begin
-        if (occupant != null) kill(occupant);
-        datagram = new();
-        next_datagram++;
-        datagrams_started++;
-        datagram.id = next_datagram;
-        datagram.key = chosen.after.key;
-        datagram.partition = first.partition;
-        datagram.subbank = first.subbank;
-        datagram.entry = first.entry;
-        datagram.state = DATAGRAM_OPEN;
-        datagram.arrival_min = first.accepted;
-        datagram.arrival_max = now;
-        datagram.written = '0;
-        datagram.window_valid = '0;
-        contexts[first.partition][first.subbank][first.entry] = datagram;
-      end
-      datagram.generation = chosen.after.generation;
-      datagram.received = chosen.after.received;
-      datagram.total = chosen.after.total;
-      datagram.strip = chosen.after.strip;
-      datagram.strip_known = chosen.after.strip_known;
-      datagram.highest_end = chosen.after.highest_end;
-
-      if (chosen.discard_first) begin
-        first.datagram = datagram;
-        return;
-      end
-
       // a request may have been joined with any same-key descriptor still waiting
       allowed = windows_touched(int'(first.desc.offset) * 8, int'(first.desc.length));
       if (second != null) allowed = allowed | windows_touched(int'(second.desc.offset) * 8, int'(second.desc.length));
@@ -1159,17 +1150,69 @@ package frx_model_pkg;
         other = waiting[first.port][i];
         if (other.desc.key == first.desc.key) allowed = allowed | windows_touched(int'(other.desc.offset) * 8, int'(other.desc.length));
       end
-      check_pages(first, datagram, allowed);
-      start_payload(first, datagram);
-      if (second != null && !chosen.discard_second) begin
-        check_pages(second, datagram, allowed);
-        start_payload(second, datagram);
+
+      // Two requests change the entry one after the other. A fragment accepted by the first keeps its pull and
+      // its pages even when the second aborts the datagram, and its payload must still be sent.
+      if (chosen.split) begin
+        datagram = enter_view(occupant, view, chosen.middle, first);
+        if (!chosen.discard_first) join_fragment(first, datagram, allowed);
+        post_if_complete(datagram, chosen.middle);
+        datagram = enter_view(datagram, chosen.middle, chosen.after, second);
+        if (!chosen.discard_second) join_fragment(second, datagram, allowed);
+        post_if_complete(datagram, chosen.after);
+      end else begin
+        datagram = enter_view(occupant, view, chosen.after, first);
+        if (!chosen.discard_first) join_fragment(first, datagram, allowed);
+        if (second != null && !chosen.discard_second) join_fragment(second, datagram, allowed);
+        post_if_complete(datagram, chosen.after);
+      end
+      if (chosen.discard_first) first.datagram = datagram;
+    endfunction
+
+    // the datagram that holds the entry after a step from one view to the next, or null when the entry is left free
+    function frx_datagram enter_view(frx_datagram occupant, context_view_t prior, context_view_t reached, frx_descriptor d);
+      frx_datagram datagram;
+      if (!reached.live) begin
+        if (occupant != null) kill(occupant);
+        return null;
       end
 
-      if (chosen.after.posted && datagram.state == DATAGRAM_OPEN) begin
-        datagram.state = DATAGRAM_POSTED;
-        expect_posted_outcome(datagram);
+      datagram = occupant;
+      if (datagram == null || reached.generation != prior.generation || datagram.key != reached.key) begin
+        if (occupant != null) kill(occupant);
+        datagram = new();
+        next_datagram++;
+        datagrams_started++;
+        datagram.id = next_datagram;
+        datagram.key = reached.key;
+        datagram.partition = d.partition;
+        datagram.subbank = d.subbank;
+        datagram.entry = d.entry;
+        datagram.state = DATAGRAM_OPEN;
+        datagram.arrival_min = d.accepted;
+        datagram.arrival_max = now;
+        datagram.written = '0;
+        datagram.window_valid = '0;
+        contexts[d.partition][d.subbank][d.entry] = datagram;
       end
+      datagram.generation = reached.generation;
+      datagram.received = reached.received;
+      datagram.total = reached.total;
+      datagram.strip = reached.strip;
+      datagram.strip_known = reached.strip_known;
+      datagram.highest_end = reached.highest_end;
+      return datagram;
+    endfunction
+
+    function void join_fragment(frx_descriptor d, frx_datagram datagram, bit [3:0] allowed);
+      check_pages(d, datagram, allowed);
+      start_payload(d, datagram);
+    endfunction
+
+    function void post_if_complete(frx_datagram datagram, context_view_t reached);
+      if (datagram == null || !reached.posted || datagram.state != DATAGRAM_OPEN) return;
+      datagram.state = DATAGRAM_POSTED;
+      expect_posted_outcome(datagram);
     endfunction
 
     function frx_descriptor take_payload();

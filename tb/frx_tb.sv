@@ -1171,8 +1171,10 @@ module frx_tb;
   task automatic phase_peak();
     frx_plan plans [PORTS];
     for (int port = 0; port < PORTS; port++) begin
-      plans[port] = plan_of(port, 10 + port, 100 + port, 512, port + 1);
-      for (int k = 0; k < 64; k++) plans[port].fragments.push_back(fragment(8 * k, 8, k != 63, k == 0 ? port + 1 : 0));
+      frx_plan plan;
+      plan = plan_of(port, 10 + port, 100 + port, 512, port + 1);
+      for (int k = 0; k < 64; k++) plan.fragments.push_back(fragment(8 * k, 8, k != 63, k == 0 ? port + 1 : 0));
+      plans[port] = plan;
     end
     for (int k = 0; k < 64; k++) begin
       for (int lane = 0; lane < LANES; lane++) begin
@@ -1492,7 +1494,9 @@ module frx_tb;
   task automatic test_reuse();
     frx_plan victim;
     frx_plan holders [6];
-    frx_plan late [2];
+    int holder_handles [6];
+    frx_plan late;
+    int late_handles [2];
     frx_plan big [2];
     longint no_pages;
     longint ok;
@@ -1509,19 +1513,20 @@ module frx_tb;
     wait_handle(victim.handles[2], 500);
     wait_cycles(20);
 
-    // six open datagrams take every page that is not draining
+    // Six open datagrams take every page that is not draining. Handles of plans kept in an array are held in
+    // plain arrays, because Verilator 5.046 records wrong values when push_back reaches a plan through an array.
     for (int i = 0; i < 6; i++) begin
       holders[i] = plan_of(i % 2, 41 + i, 50 + i, 512, i + 1);
-      holders[i].handles.push_back(send(i, holders[i].key, fragment(0, 256, 1, i + 1), 0));
+      holder_handles[i] = send(i, holders[i].key, fragment(0, 256, 1, i + 1), 0);
     end
-    for (int i = 0; i < 6; i++) wait_handle(holders[i].handles[0], 500);
+    for (int i = 0; i < 6; i++) wait_handle(holder_handles[i], 500);
     wait_cycles(60);
     no_pages = model.count_status[STATUS_NO_PAGES];
     for (int i = 0; i < 2; i++) begin
-      late[i] = plan_of(i, 50 + i, 60 + i, 512, 0);
-      late[i].handles.push_back(send(6 + i, late[i].key, fragment(0, 256, 1, 0), 0));
+      late = plan_of(i, 50 + i, 60 + i, 512, 0);
+      late_handles[i] = send(6 + i, late.key, fragment(0, 256, 1, 0), 0);
     end
-    for (int i = 0; i < 2; i++) wait_handle(late[i].handles[0], 500);
+    for (int i = 0; i < 2; i++) wait_handle(late_handles[i], 500);
     wait_cycles(100);
     expect_status_count(STATUS_NO_PAGES, no_pages, 2, "pages held by a draining datagram");
 
@@ -1820,11 +1825,11 @@ module frx_tb;
     no_pages = model.count_status[STATUS_NO_PAGES];
     for (int i = 0; i < 9; i++) begin
       plans[i] = plan_of(2 + i % 2, 70 + i, 300 + i, 1024, i);
-      plans[i].handles.push_back(send(i % LANES, plans[i].key, fragment(0, 512, 1, i), 0));
+      void'(send(i % LANES, plans[i].key, fragment(0, 512, 1, i), 0));
     end
     settle(3000, "first fragments");
     expect_status_count(STATUS_NO_PAGES, no_pages, 1, "first fragments");
-    for (int i = 0; i < 9; i++) plans[i].handles.push_back(send((i + 3) % LANES, plans[i].key, fragment(512, 512, 0, 0), 0));
+    for (int i = 0; i < 9; i++) void'(send((i + 3) % LANES, plans[i].key, fragment(512, 512, 0, 0), 0));
     settle(3000, "second fragments");
 
     // the block still takes and delivers work
@@ -2146,8 +2151,8 @@ module frx_tb;
     longint prior;
     frx_plan plan;
     frx_plan other;
-    frx_plan swept [PORTS];
-    frx_plan aged [PORTS];
+    int swept_handles [PORTS];
+    int aged_handles [PORTS];
     longint first_timeout;
     longint last_timeout;
     longint written;
@@ -2231,8 +2236,8 @@ module frx_tb;
     settle(2000, "stale datagrams");
     prior = model.count_timeouts;
     for (int port = 0; port < PORTS; port++) begin
-      swept[port] = plan_of(port, 20, 800 + port, 256, 0);
-      swept[port].handles.push_back(send(port, swept[port].key, fragment(0, 64, 1, 0), 0));
+      plan = plan_of(port, 20, 800 + port, 256, 0);
+      swept_handles[port] = send(port, plan.key, fragment(0, 64, 1, 0), 0);
     end
     settle(2000, "open for the sweep");
     first_timeout = 0;
@@ -2243,7 +2248,7 @@ module frx_tb;
       ended = 0;
       for (int port = 0; port < PORTS; port++) begin
         frx_datagram opened;
-        opened = model.descriptors[swept[port].handles[0]].datagram;
+        opened = model.descriptors[swept_handles[port]].datagram;
         if (opened != null && opened.state == DATAGRAM_DEAD) ended++;
       end
       if (first_timeout == 0 && ended > 0) first_timeout = cycle;
@@ -2252,7 +2257,7 @@ module frx_tb;
     settle(2000, "sweep");
     for (int port = 0; port < PORTS; port++) begin
       frx_datagram opened;
-      opened = model.descriptors[swept[port].handles[0]].datagram;
+      opened = model.descriptors[swept_handles[port]].datagram;
       if (opened == null || opened.state != DATAGRAM_DEAD)
         model.fail($sformatf("sweep: the open datagram of sub-bank port %0d got no TIMEOUT", port));
     end
@@ -2291,8 +2296,8 @@ module frx_tb;
     // slower ticks that follow keep the ages already reached.
     check_write(ADDRESS_TIMEOUT, 32'h0000_FFFF, 4'hF, 0, RESPONSE_OKAY);
     for (int port = 0; port < PORTS; port++) begin
-      aged[port] = plan_of(port, 23, 810 + port, 256, 0);
-      aged[port].handles.push_back(send(port, aged[port].key, fragment(0, 64, 1, 0), 0));
+      plan = plan_of(port, 23, 810 + port, 256, 0);
+      aged_handles[port] = send(port, plan.key, fragment(0, 64, 1, 0), 0);
     end
     settle(2000, "open under a long timeout");
     wait_cycles(400);
@@ -2306,7 +2311,7 @@ module frx_tb;
       ended = 0;
       for (int port = 0; port < PORTS; port++) begin
         frx_datagram opened;
-        opened = model.descriptors[aged[port].handles[0]].datagram;
+        opened = model.descriptors[aged_handles[port]].datagram;
         if (opened != null && opened.state == DATAGRAM_DEAD) ended++;
       end
       if (ended == PORTS) last_timeout = cycle;
@@ -2371,7 +2376,8 @@ module frx_tb;
   // intact, while new datagrams of both sub-banks take the other four pages of the partition.
   task automatic posted_duplicate_round(int entry, int salt, bit malformed);
     frx_plan posted;
-    frx_plan fillers [SUBBANKS];
+    frx_plan filler;
+    int filler_handles [SUBBANKS];
     frx_datagram sent;
     int duplicates [$];
     longint counts [16];
@@ -2429,10 +2435,10 @@ module frx_tb;
     foreach (duplicates[i]) wait_handle(duplicates[i], 500);
 
     for (int s = 0; s < SUBBANKS; s++) begin
-      fillers[s] = plan_of(s, entry + 1 + s, salt + 1 + s, 1024, 3 + s);
-      fillers[s].handles.push_back(send(4 + s, fillers[s].key, fragment(0, 1024, 0, 3 + s), 0));
+      filler = plan_of(s, entry + 1 + s, salt + 1 + s, 1024, 3 + s);
+      filler_handles[s] = send(4 + s, filler.key, fragment(0, 1024, 0, 3 + s), 0);
     end
-    for (int s = 0; s < SUBBANKS; s++) wait_handle(fillers[s].handles[0], 500);
+    for (int s = 0; s < SUBBANKS; s++) wait_handle(filler_handles[s], 500);
     wait_cycles(100);
     if (sent.state != DATAGRAM_POSTED || sent.egress_seen + EGRESS_SLACK >= sent.egress_beats)
       model.fail($sformatf("%s: the egress moved on while it was held", label));
@@ -2607,7 +2613,8 @@ module frx_tb;
   // releases post among the refusals. Every refusal and every release must come out once.
   task automatic test_completion_storm();
     frx_plan occupants [SUBBANKS];
-    frx_plan finished [4];
+    frx_plan finished;
+    int finished_handles [4];
     longint missed;
     longint ok;
     int refusals;
@@ -2624,10 +2631,10 @@ module frx_tb;
 
     egr_hold = 1;
     for (int i = 0; i < 4; i++) begin
-      finished[i] = plan_of(i % 2, 101 + i, 1610 + i, 64, 1);
-      finished[i].handles.push_back(send(i, finished[i].key, fragment(0, 64, 0, 1), 0));
+      finished = plan_of(i % 2, 101 + i, 1610 + i, 64, 1);
+      finished_handles[i] = send(i, finished.key, fragment(0, 64, 0, 1), 0);
     end
-    for (int i = 0; i < 4; i++) wait_handle(finished[i].handles[0], 500);
+    for (int i = 0; i < 4; i++) wait_handle(finished_handles[i], 500);
     wait_cycles(60);
 
     // lanes 0 to 3 feed sub-bank 0 and lanes 4 to 7 sub-bank 1, every key another than the occupant's
