@@ -784,7 +784,21 @@ SRAM clock pins are taken off the clock net while the tree is built and each is 
 buffer of its own, placed beside the register leaf nearest to the pin and fed from the branch that
 drives that leaf, so that the macros are clocked with the registers rather than by a tree of their
 own. In the gather, a clock gate whose registers arrive more than 15 ps ahead of the free-running
-registers on average gets buffers ahead of its clock pin until it is within that lead.
+registers on average gets buffers ahead of its clock pin until it is within that lead. A sink that
+stands more than 25 um from its leaf buffer moves to the nearest leaf of the same tree, and sinks
+that no leaf reaches get a leaf buffer of their own.
+
+At the top most registers sit behind the 333 clock gates of the RTL, which the builder would
+otherwise put on a tree of their own and balance against the free-running registers with delay
+buffers, near 650 ps. The top's tree is built in one piece through the gates instead (x3 gates,
+30 sinks a leaf, 150 um between buffers). The free-running registers then arrive about 145 ps ahead
+of the gated ones, so each early group, a gate's registers or the free registers of one leaf, gets
+a chain of BUFx4 cells sized in one step from the measured gap, and a gate whose registers arrive
+more than 30 ps after the mean is hooked one level up the tree. The partition clock pins are taken
+off the net while the tree is built and fed from the net ahead of its root by lines of BUFx12 cells
+at most 90 um apart, with a chain at each pin that makes the partition's registers, at its own
+latency after the pin (250 ps for a context partition, 340 ps for the gather), arrive with the
+top's.
 
 Scan
 ~~~~

@@ -79,6 +79,11 @@ set cts_options {-no_insertion_delay -sink_clustering_size 30 -sink_clustering_m
 # a leaf of the builder spans up to 60 um here, and a tighter reach than that gave 187 leaves of their own
 # that stretched the nets ahead of them (gated registers 709 ps against 570 without, top-cts-2)
 set sink_reach_um 60.0
+# gates of x3 drive their subtrees' roots; an x1 took 88 ps and left 110 ps of slew on the wire to them
+set clock_gate_cell ICGx3_ASAP7_75t_R
+# registers of a gate that arrive 30 ps after the mean take it one level up the tree; such gates reached
+# 711 ps against a mean of 587 ps, and 15,957 hold misses took the resizer to its buffer limit (top-cts-2)
+set gate_lag_ps 30
 # latency of each partition's own tree, midway through its registers' arrivals at the slow corner
 # (context-route-2 and gather-route-2), so that the top's tree clocks each partition pin that much early
 set partition_clock_latency {frx_context 250 frx_gather 340}
@@ -88,6 +93,11 @@ set partition_clock_latency {frx_context 250 frx_gather 340}
 # read of the shift constraints cannot replace in the same session, so hold in shift is left to the chain
 # hops' functional hold checks here
 set shift_in_session 0
+
+# hold between the core clock and the divided one is left to sign-off, one corner at a time: with both
+# corners loaded, axil_clk took the fast corner's latency at the slow one, hold read -246.9 ps on the
+# chain hops between the two domains, and repair resized 15,572 cells without mending it (top-cts-2)
+set repair_hold_exclusions {clk axil_clk axil_clk clk}
 
 # placement
 set max_routing_layer M7

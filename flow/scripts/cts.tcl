@@ -49,6 +49,16 @@ foreach inst [$block getInsts] {
 }
 puts "macro clock pins off the tree: [llength $macro_clocks]; partition clock pins: [dict size $partition_pins]"
 
+# clock gates
+if {[info exists clock_gate_cell]} {
+  set gate_master [[ord::get_db] findMaster $clock_gate_cell]
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      $inst swapMaster $gate_master
+    }
+  }
+}
+
 # clock tree
 set buffer BUFx12_ASAP7_75t_[lindex $vt_tags 0]
 repair_clock_inverters
@@ -358,6 +368,29 @@ if {[dict size $partition_pins] > 0} {
     }
   }
   set target [mean_arrival $gated_pins]
+
+  # late gates
+  # a gate whose registers arrive more than gate_lag_ps after the mean is hooked one level up the tree
+  set hoisted 0
+  dict for {gate pins} $gated {
+    if {[get_full_name [get_property [lindex $pins 0] clocks]] ne "clk" ||
+        [mean_arrival $pins] - $target <= $gate_lag_ps} {
+      continue
+    }
+    set clock_pin [clock_pin_of $gate]
+    set net [get_nets -of_objects $clock_pin]
+    set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction==output"]]
+    if {![string match BUF* [get_property $driver ref_name]] || [get_full_name $driver] eq "clkbuf_0_clk"} {
+      continue
+    }
+    set upper [get_nets -of_objects [get_pins -of_objects $driver -filter "direction==input"]]
+    disconnect_pin [get_full_name $net] $clock_pin
+    connect_pin [get_full_name $upper] $clock_pin
+    incr hoisted
+  }
+  estimate_parasitics -placement
+  set target [mean_arrival $gated_pins]
+  puts [format "gates hooked one level up: %d; gated registers %.1f ps on average" $hoisted $target]
   puts [format "gated registers %.1f ps on average, free registers %.1f ps" $target \
     [mean_arrival [concat {*}[dict values $free]]]]
 
@@ -438,6 +471,7 @@ detailed_placement
 # port budgets count from the mean arrival of the built tree, so the constraints are read again
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+repair_exceptions
 estimate_parasitics -placement
 
 # repair with both corners loaded: setup binds at slow, hold at fast
@@ -446,15 +480,16 @@ estimate_parasitics -placement
 set hold_margin 5
 repair_design
 repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin
+hold_repair $hold_margin
 
 # scan shift
 # a chain hop between neighbouring flops is the shortest path there is, so hold is repaired with the
 # shift constraints as well, and the functional ones are read again after
 if {![info exists shift_in_session] || $shift_in_session} {
   read_sdc [string map {_func.sdc _shift.sdc} $::env(SDC)]
-  repair_timing -hold -hold_margin $hold_margin
+  hold_repair $hold_margin
   read_sdc $::env(SDC)
+  repair_exceptions
 }
 
 repair_timing -setup -skip_last_gasp -skip_buffer_removal

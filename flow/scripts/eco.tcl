@@ -4,6 +4,7 @@ source $::env(FLOW_DIR)/scripts/open.tcl
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+repair_exceptions
 set_propagated_clock [all_clocks]
 unset_dont_use [get_lib_cells SDFH*]
 set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
@@ -46,11 +47,12 @@ repair_design
 # last setup and hold misses on extracted wires
 set hold_margin 2
 repair_timing -setup -skip_last_gasp -skip_buffer_removal
-repair_timing -hold -hold_margin $hold_margin
+hold_repair $hold_margin
 if {![info exists shift_in_session] || $shift_in_session} {
   read_sdc [string map {_func.sdc _shift.sdc} $::env(SDC)]
-  repair_timing -hold -hold_margin $hold_margin
+  hold_repair $hold_margin
   read_sdc $::env(SDC)
+  repair_exceptions
 }
 repair_timing -setup -skip_last_gasp -skip_buffer_removal
 

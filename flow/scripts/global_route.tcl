@@ -4,6 +4,7 @@ source $::env(FLOW_DIR)/scripts/open.tcl
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+repair_exceptions
 set_propagated_clock [all_clocks]
 unset_dont_use [get_lib_cells SDFH*]
 
@@ -48,15 +49,16 @@ if {[catch {repair_design} message]} {
 set hold_margin 5
 estimate_parasitics -global_routing
 repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin
+hold_repair $hold_margin
 
 # scan shift
 # a chain hop between neighbouring flops is the shortest path there is, so hold is repaired with the
 # shift constraints as well, and the functional ones are read again after
 if {![info exists shift_in_session] || $shift_in_session} {
   read_sdc [string map {_func.sdc _shift.sdc} $::env(SDC)]
-  repair_timing -hold -hold_margin $hold_margin
+  hold_repair $hold_margin
   read_sdc $::env(SDC)
+  repair_exceptions
 }
 
 repair_timing -setup -skip_last_gasp -skip_buffer_removal

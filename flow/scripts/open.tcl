@@ -59,6 +59,23 @@ if {![info exists input_db]} {
 }
 
 source $::env(FLOW_DIR)/$level/floorplan.tcl
+if {![info exists repair_hold_exclusions]} {
+  set repair_hold_exclusions {}
+}
+# hold repair that stops at the resizer's buffer limit (RSZ-0060) leaves the rest to the next stage
+proc hold_repair {margin} {
+  if {[catch {repair_timing -hold -hold_margin $margin} message]} {
+    if {![string match *RSZ-0060* $message]} {
+      error $message
+    }
+    puts "hold repair stopped at the buffer limit: $message"
+  }
+}
+proc repair_exceptions {} {
+  foreach {from to} $::repair_hold_exclusions {
+    set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
+  }
+}
 source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 if {![info exists skip_sdc]} {
