@@ -5,18 +5,18 @@ frx_context,bench_ingress_beats_per_cycle,1
 frx_context,bench_peak_descriptors_per_cycle,8
 frx_context,bench_steady_descriptors_per_cycle,0.836
 frx_context,bench_sustained_descriptors_per_cycle,5.307
-frx_context,cell_area_um2,4957.32
+frx_context,cell_area_um2,4938.3
 frx_context,core_area_um2,10908.8
 frx_context,die_area_um2,11145
 frx_context,excepted_endpoints,0
 frx_context,exceptions,2
-frx_context,hold_slack_ns,0.000567
+frx_context,hold_slack_ns,0.000883
 frx_context,period_ns,0.88889
-frx_context,power_mw,31.5146
-frx_context,setup_slack_ns,-0.00178
+frx_context,power_mw,31.493
+frx_context,setup_slack_ns,0.000719
 frx_context,synth_cells,29536
 frx_context,timed_endpoints,25482
-frx_context,wire_length_um,184797
+frx_context,wire_length_um,186625
 frx_gather,bench_cycles,8218
 frx_gather,bench_egress_beats_per_cycle,1
 frx_gather,bench_ingress_beats_per_cycle,1
