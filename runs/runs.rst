@@ -40,6 +40,12 @@ gather-route-2      frx_gather   det. route  -36.3     -0.072    -7.6       30  
 context-route-2     frx_context  ECO         +0.7      0         +1.9       0         4      4,957        79.38 x 140.40
 gather-route-2      frx_gather   ECO         +1.1      0         -6.0       30        0      7,012        347.54 x 74.79
 top-place-8         frx_top      placement   +6.4      0         +18.6      not run   n/a    12,138       452.30 x 266.49
+context-place-7     frx_context  placement   -12.0     -0.088    +17.8      not run   n/a    4,458        79.38 x 140.40
+context-route-3     frx_context  tree        -3.5      -0.009    +4.9       not run   n/a    4,798        79.38 x 140.40
+context-route-3     frx_context  global rt.  -1.2      -0.002    +1.7       0         n/a    4,938        79.38 x 140.40
+context-route-3     frx_context  det. route  -5.9      -0.009    +1.3       0         2      4,938        79.38 x 140.40
+context-route-3     frx_context  ECO         +0.3      0         +2.1       0         2      4,938        79.38 x 140.40
+top-cts-2           frx_top      tree        -108.0    -0.428    -57.0      not run   n/a    13,895       452.30 x 266.49
 ==================  ===========  ==========  ========  ========  =========  ========  =====  ===========  ===================
 
 context-place-3 and gather-place-3 repeat the second runs with repair buffers joined to the supplies and
@@ -59,3 +65,8 @@ the placed views of the other two; top-grt-4 and top-grt-4b are trial global rou
 stock 0.25 adjustment and with 0.10 on M6 and M7. The route rows give the slack of each stage's own
 report on its parasitics; the sign-off figures are in each record. top-place-8 places the top on the
 routed views; its tree stage (top-cts-1) was stopped.
+
+context-place-7 and context-route-3 are the context runs with port buffers at placement and 1.08 um between
+the stacked SRAMs; the stages from the tree on are those of commit ec28b8f. top-cts-2 is the top's tree of
+its own, on top-place-8; its area counts 15,569 hold buffers, and its hold figure is that of a repair
+stopped at the resizer's buffer limit.

@@ -9,28 +9,29 @@ with four context partitions `frx_context` (256 contexts each, four SRAMs) and o
 
 ![placed top level: the four context partitions along the north, the gather along the south, the top's own logic in the west, middle and east bands](runs/top-place-8.png)
 
-The block is **not signed off**. Both partitions now reach a routed database, a GDS and routed views,
-and each has a full sign-off report. The context partition fails only on port buffers, 1.8 ps of setup
-on ten crossbar inputs and four router markers at SRAM pin edges. The gather fails on IR drop (2.5%
-against 1.0%), clock-pin slew at one column, signal slew and port buffers, 6 ps of hold on two
-endpoints. The top is placed on the routed
-partition views (+6.4 ps with ideal clocks); its first clock tree put the partition pins on one tree
-with its 328 clock gates and came out far over the insertion limit (top-cts-1), so its routing and
-sign-off are still to come. Figures below come from
-the runs named in each row, on the RTL of commit 60270c3 and the flow of the commit that carries this
-README.
+The block is **not signed off**. The context partition now passes every sign-off check but routing, which
+stays open on two router markers at SRAM pin edges (context-route-3). The gather's second routed run,
+with its M6 straps back at 5.4 um, port buffers and the revised tree stage, was in detailed route when
+these figures were taken, so its row still gives gather-route-2, which fails on IR drop, clock-pin and
+signal slew, port buffers and 6 ps of hold. The top has a clock tree of its own (top-cts-2): one tree
+through its 333 clock gates, early groups padded and the partition pins fed from the root, so that every
+level's registers arrive near 584 ps. That is over the 595-ps insertion limit once the partitions' own
+trees are counted, its clock-gate enables miss setup by up to 108 ps, and hold repair stops at the
+resizer's buffer limit, so the top is not routed. Figures below come from the runs named in each row, on
+the RTL of commit c31364b and the flow of the commit that carries this README.
 
 ## Targets and results
 
-Figures come from the RTL of commit f4fc6a9 and the flow of the commit that carries this README, measured
-by the run that each row names (records under runs/). The bench figures were measured again after the
-top's reset registers were kept apart in the next commit, with the same results. Timing is at the slow corner for setup and the fast
-corner for hold, with 5% derates and 27/8 ps uncertainty; placement figures use ideal clocks.
+Figures come from the RTL of commit c31364b and the flow of the commit that carries this README, measured
+by the run that each row names (records under runs/). The bench figures come from
+`signoff run signoff/frx_top.toml --only lock,design,bench,mutants,coverage` on commit 2e93124, which
+carries the current bench. Timing is at the slow corner for setup and the fast corner for hold, with 5%
+derates and 27/8 ps uncertainty; placement figures use ideal clocks.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | peak descriptors per cycle | 8.0 | 8.0 | `make coverage` (`test=workload`) |
-| sustained descriptors per cycle | 4.0 | 5.248 | same |
+| sustained descriptors per cycle | 4.0 | 5.307 | same |
 | ingress beats per cycle | 1.0 | 1.0 | same |
 | egress beats per cycle | 1.0 | 1.0 | same |
 | descriptor to context write, uncontended | 12 cycles | 10 cycles by the pipeline; pull on `pull_` checked within 14 | same, `test=windows` |
@@ -38,20 +39,21 @@ corner for hold, with 5% derates and 27/8 ps uncertainty; placement figures use 
 | mutants caught | 85% of 30, 70% of 20 in control | passed | `make mutants` |
 | four-state run after reset | no unknown control output | 3,589 of 3,589 checks pass | `make fourstate` |
 | scan chains | at most 1,000 flops, every chain shifts | context 8 x 757, gather 10 x 714; both shift clean | `make scan-shift-frx_context scan-shift-frx_gather` |
-| context partition cells | 18,000 (estimate) | 29,536 synthesized, 33,787 routed | context-route-2 |
+| context partition cells | 18,000 (estimate) | 29,536 synthesized, 33,558 routed | context-route-3 |
 | gather partition cells | 20,000 (estimate) | 45,361 placed with scan, 53,088 routed | gather-route-2 |
 | top cells of its own | 16,000 (estimate); sign-off bar 48,000 logic cells | 56,146 logic cells; best of three attempts 49,836 (open) | top-size-1 |
-| context start utilization | 54% | 53.7% | context-place-6 |
+| context start utilization | 54% | 53.9% | context-place-7 |
 | gather start utilization | 47% | 46.9% | gather-place-5 |
-| context clock insertion and skew | 250 to 300 ps inside, 100 ps die-wide | 237 to 263 ps, 26 ps (sign-off: 246 ps, 26 ps) | context-route-2 |
+| context clock insertion and skew | 250 to 300 ps inside, 100 ps die-wide | 228 to 263 ps, 34 ps | context-route-3 |
 | gather clock insertion and skew | same | 299 to 379 ps, 80 ps (open) | gather-route-2 |
-| context slack, sign-off | 0 | setup -1.8 ps (10 endpoints), hold +0.6 ps | context-route-2 |
+| context slack, sign-off | 0 | setup +0.7 ps, hold +0.9 ps | context-route-3 |
 | gather slack, sign-off | 0 | setup met, hold -6.0 ps (2 endpoints) | gather-route-2 |
+| top clock insertion | 595 ps to every flop and SRAM pin, 100 ps skew die-wide | top registers 584 ps on average, partition pins 257 to 351 ps; with the partitions' trees over 595 ps (open) | top-cts-2 |
 | SLVT share | at most 28% | 0% at every level | `make vt-share STAGE=place` |
 | top aspect ratio | near 1.7:1 | 452.30 x 266.49 um, 1.70:1 | top-place-8 |
 | plain channels | at most 12 um | 10 um | top-place-8 |
-| static IR drop | 3% (2.0% top, 1.0% per partition) | context 0.68%; gather 2.52% (open); top not run | context-route-2, gather-route-2 |
-| routing, DRC, LVS | clean | context 4 router markers, DRC and LVS pass; gather 0 markers, DRC and LVS pass; top global route 527 tracks over on placed views | context-route-2, gather-route-2, top-grt-4 |
+| static IR drop | 3% (2.0% top, 1.0% per partition) | context passes; gather 2.52% (open); top not run | context-route-3, gather-route-2 |
+| routing, DRC, LVS | clean | context 2 router markers, DRC and LVS pass; gather 0 markers, DRC and LVS pass; top not routed | context-route-3, gather-route-2 |
 
 Cell counts are far over the requirements' estimates because the design is register-bound and every
 flip-flop maps to a QN-only cell and an inverter: the kit's only scan-capable flip-flops have QN alone. The
@@ -63,28 +65,34 @@ Closed: the specification and interface documents, the design review table (R1 t
 size, the reference model and the self-checking testbench (fifteen runs, all passing, with directed cases
 for every design review finding), coverage and mutants at the top level, the four-state run, scan
 insertion and the shift simulation, the SRAM abstract generator and its QA, constraints for both modes at
-every level, and the landing gates in CI. Both partitions are routed to GDS with routed views, and each
-has passed equivalence with its RTL and synthesized netlist, LVS, DRC, clock-domain crossings, the clock and
-exception checks, the bench and its gate-level runs in their latest sign-off run.
+every level, and the landing gates in CI. Both partitions are routed to GDS with routed views. The context
+partition passes every sign-off check but routing (context-route-3); the gather passed equivalence, LVS,
+DRC, crossings, setup, the bench and its gate-level runs in gather-route-2. The bench's model now keeps an
+accepted fragment's pull, pages and payload when the next request aborts its datagram, which was the cause
+of the `reset_order,resets` failures at other seeds (they pass at seeds 1 to 12), and the older directed
+tests keep their handles in plain arrays, away from Verilator's `push_back` fault.
 
-Open, each listed in `signoff/pending` with its figure:
+Open, each listed in `signoff/pending` with its figure where a sign-off check fails:
 
 - the top's size check (56,146 logic cells against 48,000; three attempts in top-size-1);
-- the context's port buffers, 1.8 ps of setup on ten crossbar inputs, and four router markers where the
-  SRAM abstract's M4 obstruction meets its edge pins;
-- the gather's IR drop, whose M6 straps at 10.8 um are too sparse for its sixteen SRAMs; its clock-pin slew
-  at one column, its signal slew and port buffers, and 6 ps of hold;
-- the gather's clock skew (80 ps inside the partition), which leaves little of the 100-ps die-wide budget;
-- the top's clock tree, whose first run balanced the partition pins with the clock gates at about 700 ps
-  (top-cts-1), its routing and sign-off, and the flat clock and timing checks across the hierarchy;
-- the bench's `reset_order,resets` run fails with seeds 2, 3 and 5 (NO_PAGES with at most 7 pages in use),
-  which the sign-off set does not run; it is not yet diagnosed;
-- under Verilator 5.046, `push_back` on the handle list of an element of a local array of plans records
-  the wrong handles, so some waits in the older directed tests wait on another handle than intended;
-  the new tests avoid the pattern and the older ones are still to be rewritten;
+- the context's two router markers where the SRAM abstract's M4 obstruction meets its edge pins;
+- the gather's IR drop, clock-pin slew at column 2, signal slew, port buffers and 6 ps of hold in
+  gather-route-2; the rerun that addresses them (M6 straps at 5.4 um, port buffers at placement, far
+  sinks given a nearer leaf, slew repair in the ECO stage) was in detailed route at this commit;
+- the top's tree (top-cts-2): the registers arrive at 584 ps on average, so the die-wide insertion is
+  over 595 ps once the partitions' trees are counted;
+  clock-gate enables fed from input ports miss setup by up to 108 ps, because a gate is clocked about
+  180 ps ahead of its registers and `pull_ready` reaches `g_pull[6]`'s gate through logic across the
+  middle band; hold repair stops at the resizer's buffer limit with -57 ps left, mostly scan hops between
+  registers of different groups;
+- an RTL change called for by top-cts-2: the ready inputs (`pull_ready` first) reach logic before any
+  register, where the plan registers every top port next to its pin;
+- the top's routing and sign-off, which wait for the two items above and for the top to be placed again on
+  the new partition views (the context's pins moved in context-route-3), and the flat clock and timing
+  checks across the hierarchy;
 - the partitions' own test lists do not yet include the top's directed tests for the plan's second
   review;
-- the RTL freeze, which waits for the top's runs, and the ECO revision.
+- the RTL freeze, not declared, since top-cts-2 calls for the change above, and the ECO revision.
 
 ## Building
 
