@@ -72,6 +72,9 @@ accepted fragment's pull, pages and payload when the next request aborts its dat
 of the `reset_order,resets` failures at other seeds (they pass at seeds 1 to 12), and the older directed
 tests keep their handles in plain arrays, away from Verilator's `push_back` fault.
 
+**RTL freeze** is declared at commit c31364b, whose RTL every later run used. After it, an RTL change
+needs a reason from a report, a review or a failing test, named in its commit.
+
 Open, each listed in `signoff/pending` with its figure where a sign-off check fails:
 
 - the top's size check (56,146 logic cells against 48,000; three attempts in top-size-1);
@@ -85,14 +88,17 @@ Open, each listed in `signoff/pending` with its figure where a sign-off check fa
   180 ps ahead of its registers and `pull_ready` reaches `g_pull[6]`'s gate through logic across the
   middle band; hold repair stops at the resizer's buffer limit with -57 ps left, mostly scan hops between
   registers of different groups;
-- an RTL change called for by top-cts-2: the ready inputs (`pull_ready` first) reach logic before any
-  register, where the plan registers every top port next to its pin;
-- the top's routing and sign-off, which wait for the two items above and for the top to be placed again on
+- the clock-gate enables of the pin registers: `g_pull[6]`'s `pull_valid` register, which drives its pin
+  at the west edge, was placed 274 um east beside the handle queue that feeds it, so `pull_ready` runs
+  east to the ready logic and back west to the gate of the pull register at x = 54 um, and a gate is
+  clocked about 180 ps ahead of its registers. The next top placement needs a region that keeps the pin
+  registers beside their pins;
+- the top's routing and sign-off, which wait for the items above and for the top to be placed again on
   the new partition views (the context's pins moved in context-route-3), and the flat clock and timing
   checks across the hierarchy;
 - the partitions' own test lists do not yet include the top's directed tests for the plan's second
   review;
-- the RTL freeze, not declared, since top-cts-2 calls for the change above, and the ECO revision.
+- the ECO revision.
 
 ## Building
 
