@@ -65,8 +65,10 @@ take the die-wide insertion past the specification's 595 ps: the target is misse
 
 Setup misses are clock-gate enables: ``pull_ready[6]`` enters at the west edge with 355 ps of external
 delay counted from the registers' mean arrival, crosses to ``g_pull[6]``'s gate in the middle band, and
-meets the gate's clock, which arrives about 180 ps before the registers behind it. The input is not
-registered next to its pin, as the plan asks of every top port.
+meets the gate's clock, which arrives about 180 ps before the registers behind it. The gate of the pull
+register stands at x = 54 um, next to the pins, but ``pull_valid``, which drives its own pin at the west
+edge, was placed at x = 274 um beside the handle queue that feeds it, and the ready logic
+(``pull_valid`` or ``pull_ready``) with it, so the path runs east and back west through 10 buffers.
 
 Hold repair stopped at the resizer's buffer limit (RSZ-0060) with 15,559 endpoints failing at first,
 nearly all of them scan hops (SI pins) between registers of different groups. With 5% early and late
