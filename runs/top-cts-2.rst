@@ -68,7 +68,8 @@ delay counted from the registers' mean arrival, crosses to ``g_pull[6]``'s gate 
 meets the gate's clock, which arrives about 180 ps before the registers behind it. The gate of the pull
 register stands at x = 54 um, next to the pins, but ``pull_valid``, which drives its own pin at the west
 edge, was placed at x = 274 um beside the handle queue that feeds it, and the ready logic
-(``pull_valid`` or ``pull_ready``) with it, so the path runs east and back west through four buffers and two gates (an earlier trial of the stage).
+(``pull_valid`` or ``pull_ready``) with it, so the path runs east and back west through four buffers and
+two gates (an earlier trial of the stage).
 
 Hold repair stopped at the resizer's buffer limit (RSZ-0060) with 15,559 endpoints failing at first,
 nearly all of them scan hops (SI pins) between registers of different groups. With 5% early and late
