@@ -63,13 +63,13 @@ The last run (flow of commit f355720, 5 threads, CORNERS slow and fast):
 The registers arrive at 584 ps on average, so the partitions' own trees (up to 379 ps in the gather)
 take the die-wide insertion past the specification's 595 ps: the target is missed by this tree.
 
-Setup misses are clock-gate enables: ``pull_ready[6]`` enters at the west edge with 355 ps of external
-delay counted from the registers' mean arrival, crosses to ``g_pull[6]``'s gate in the middle band, and
-meets the gate's clock, which arrives about 180 ps before the registers behind it. The gate of the pull
-register stands at x = 54 um, next to the pins, but ``pull_valid``, which drives its own pin at the west
-edge, was placed at x = 274 um beside the handle queue that feeds it, and the ready logic
-(``pull_valid`` or ``pull_ready``) with it, so the path runs east and back west through four buffers and
-two gates (an earlier trial of the stage).
+Setup misses are clock-gate enables. ``pull_ready[6]`` enters at the west edge with 355 ps of external
+delay counted from the registers' mean arrival and ends at the enable of the gate above ``g_pull[6]``'s
+pull register, whose clock arrives about 180 ps before the registers behind it. The gate stands at x =
+54 um, next to the pins, but ``pull_valid``, which drives its own pin at the west edge, was placed at x
+= 274 um beside the handle queue that feeds it, and the ready logic (``pull_valid`` or ``pull_ready``)
+with it, so the path runs east and back west through four buffers and two gates (seen in an earlier
+trial of the stage).
 
 Hold repair stopped at the resizer's buffer limit (RSZ-0060) with 15,559 endpoints failing at first,
 nearly all of them scan hops (SI pins) between registers of different groups. With 5% early and late
