@@ -47,14 +47,14 @@
     "instance": "dut.u_gather",
     "plusargs": [
       "+test=workload",
-      "+test=windows",
+      "+test=windows,excepted_handle",
       "+test=forwarding",
       "+test=reuse",
-      "+test=coverage",
+      "+test=coverage,hole,posted_duplicate,partial_word",
       "+test=exhaustion",
-      "+test=resets",
+      "+test=reset_order,resets",
       "+test=strips",
-      "+test=backpressure",
+      "+test=backpressure,completion_storm",
       "+test=registers",
       "+test=random +seed=1",
       "+test=random +seed=2"

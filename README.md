@@ -70,7 +70,8 @@ partition passes every sign-off check but routing (context-route-3); the gather 
 DRC, crossings, setup, the bench and its gate-level runs in gather-route-2. The bench's model now keeps an
 accepted fragment's pull, pages and payload when the next request aborts its datagram, which was the cause
 of the `reset_order,resets` failures at other seeds (they pass at seeds 1 to 12), and the older directed
-tests keep their handles in plain arrays, away from Verilator's `push_back` fault.
+tests keep their handles in plain arrays, away from Verilator's `push_back` fault. The partitions run
+the top's twelve bench runs, second-review tests included, at RTL and gate level.
 
 **RTL freeze** is declared at commit c31364b, whose RTL every later run used. After it, an RTL change
 needs a reason from a report, a review or a failing test, named in its commit.
@@ -96,8 +97,6 @@ Open, each listed in `signoff/pending` with its figure where a sign-off check fa
 - the top's routing and sign-off, which wait for the items above and for the top to be placed again on
   the new partition views (the context's pins moved in context-route-3), and the flat clock and timing
   checks across the hierarchy;
-- the partitions' own test lists do not yet include the top's directed tests for the plan's second
-  review;
 - the ECO revision.
 
 ## Building
