@@ -18,11 +18,11 @@ through its 333 clock gates, early groups padded and the partition pins fed from
 level's registers arrive near 584 ps. That is over the 595-ps insertion limit once the partitions' own
 trees are counted, its clock-gate enables miss setup by up to 108 ps, and hold repair stops at the
 resizer's buffer limit, so the top is not routed. Figures below come from the runs named in each row, on
-the RTL of commit c31364b and the flow of the commit that carries this README.
+the RTL of commit c31364b and the flow commit that each run's record names.
 
 ## Targets and results
 
-Figures come from the RTL of commit c31364b and the flow of the commit that carries this README, measured
+Figures come from the RTL of commit c31364b and the flow commit that each run's record names, measured
 by the run that each row names (records under runs/). The bench figures come from
 `signoff run signoff/frx_top.toml --only lock,design,bench,mutants,coverage` on commit 2e93124, which
 carries the current bench. Timing is at the slow corner for setup and the fast corner for hold, with 5%
