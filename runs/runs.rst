@@ -46,6 +46,11 @@ context-route-3     frx_context  global rt.  -1.2      -0.002    +1.7       0   
 context-route-3     frx_context  det. route  -5.9      -0.009    +1.3       0         2      4,938        79.38 x 140.40
 context-route-3     frx_context  ECO         +0.3      0         +2.1       0         2      4,938        79.38 x 140.40
 top-cts-2           frx_top      tree        -108.0    -0.428    -57.0      not run   n/a    13,895       452.30 x 266.49
+gather-place-6      frx_gather   placement   +0.3      0         +17.4      not run   n/a    6,324        347.54 x 74.79
+gather-route-3      frx_gather   tree        +0.6      0         +4.9       not run   n/a    6,914        347.54 x 74.79
+gather-route-3      frx_gather   global rt.  -24.8     -0.028    +5.0       4 gcells  n/a    7,096        347.54 x 74.79
+gather-route-3      frx_gather   det. route  -51.5     -0.097    -7.3       4 gcells  0      7,096        347.54 x 74.79
+gather-route-3      frx_gather   ECO         -25.5     -0.051    +1.6       4 gcells  0      7,102        347.54 x 74.79
 ==================  ===========  ==========  ========  ========  =========  ========  =====  ===========  ===================
 
 context-place-3 and gather-place-3 repeat the second runs with repair buffers joined to the supplies and
@@ -70,3 +75,6 @@ context-place-7 and context-route-3 are the context runs with port buffers at pl
 the stacked SRAMs; the stages from the tree on are those of commit ec28b8f. top-cts-2 is the top's tree of
 its own, on top-place-8; its area counts 15,569 hold buffers, and its hold figure is that of a repair
 stopped at the resizer's buffer limit.
+gather-place-6 and gather-route-3 are the gather runs with the M6 straps at 5.4 um and port buffers at
+placement, on the same stages as context-route-3; their overflow column gives gcells, as the stage's
+report counts them.

@@ -23,15 +23,15 @@ frx_gather,bench_ingress_beats_per_cycle,1
 frx_gather,bench_peak_descriptors_per_cycle,8
 frx_gather,bench_steady_descriptors_per_cycle,0.836
 frx_gather,bench_sustained_descriptors_per_cycle,5.307
-frx_gather,cell_area_um2,7011.68
+frx_gather,cell_area_um2,7101.66
 frx_gather,core_area_um2,25537.9
 frx_gather,die_area_um2,25992.8
 frx_gather,excepted_endpoints,0
 frx_gather,exceptions,2
-frx_gather,hold_slack_ns,-0.006034
+frx_gather,hold_slack_ns,0.001565
 frx_gather,period_ns,0.88889
-frx_gather,power_mw,110.099
-frx_gather,setup_slack_ns,0.001094
+frx_gather,power_mw,110.432
+frx_gather,setup_slack_ns,-0.02683
 frx_gather,synth_cells,45771
 frx_gather,timed_endpoints,32618
-frx_gather,wire_length_um,559225
+frx_gather,wire_length_um,578932
