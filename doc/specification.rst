@@ -716,7 +716,8 @@ which lie under the east band. No top net crosses the gather, because a trial gl
 top found no vertical capacity over it (top-grt-1).
 
 In each context partition the two macros of sub-bank 0 are stacked at the north-west corner and
-those of sub-bank 1 at the north-east corner, with their pins facing the centre. The partition's
+those of sub-bank 1 at the north-east corner, 1.08 um apart, with their pins facing the centre. Each
+partition has a buffer at every port, put in after global placement. The partition's
 signal pins are on its south edge. In the gather the eight columns are placed west to east. Each
 column has its group 0 macro at the north edge and its group 1 macro at the south edge, with their
 pin edges on one gap that holds the column's write and read registers. Nine equal gaps of about
@@ -819,8 +820,8 @@ Power
 The supplies are VDD and VSS. The top's mesh is on M8 and M9, fed by bumps at the crossings of each
 rail's own M8 and M9 straps, on a 40-um grid, 56 points a rail over the die. The standard cell rails on
 M1 and M2 join M5 straps at a 10.8-um pitch at every level, since at 4.32 um their via stacks took the
-M3 and M4 tracks of every row. The context partitions bring their grid pins up to M5 and the gather up
-to M6.
+M3 and M4 tracks of every row. The gather's M6 straps stand at 5.4 um, since at 10.8 um its column-2
+SRAMs dropped 2.5%. The context partitions bring their grid pins up to M5 and the gather up to M6.
 
 ================  ================  =====================================  ====================
 Level             Signal layers     Pin layers                             IR drop share
