@@ -710,7 +710,10 @@ runs along the south between the two bands, so payload enters its west end and e
 east end. The west band holds the descriptor lanes, hash, merge, crossbar and pull issue in its
 north part and the payload port registers, the AXI4-Lite block, the clock divider and the reset
 synchronizers in its south part. The east band holds the ``egr_`` and ``cpl_`` port registers and
-their buffers. Every south pin lies under the west band: the AXI4-Lite pins, the clock, the resets,
+their buffers. The registers on the data ports (``desc_``, ``pay_``, ``pull_``, ``egr_``, ``cpl_``),
+1,844 on the west edge and 1,104 on the east edge, are set beside their pins in eight columns before
+global placement and held there while it runs, so that the logic around them is drawn to the edge.
+Every south pin lies under the west band: the AXI4-Lite pins, the clock, the resets,
 ``test_mode``, ``scan_en`` and the scan ports, except the ports of the five easternmost top chains,
 which lie under the east band. No top net crosses the gather, because a trial global route of the
 top found no vertical capacity over it (top-grt-1).
@@ -798,8 +801,8 @@ a chain of BUFx4 cells sized in one step from the measured gap, and a gate whose
 more than 30 ps after the mean is hooked one level up the tree. The partition clock pins are taken
 off the net while the tree is built and fed from the net ahead of its root by lines of BUFx12 cells
 at most 90 um apart, with a chain at each pin that makes the partition's registers, at its own
-latency after the pin (250 ps for a context partition, 340 ps for the gather), arrive with the
-top's.
+latency after the pin (245 ps for a context partition, 361 ps for the gather), arrive with the
+top's. The top's clock nets get no non-default rule.
 
 Scan
 ~~~~
@@ -811,6 +814,9 @@ stitched in stripes through each region, from ``scan_in`` through SI and QN to `
 context partition has 8 chains of 756 or 757 flops, the gather 10 of about 714 and the top 24 of
 about 900, within the 1,000-flop limit. Chains invert at every stage, since SDFH has QN only. Clock
 gates take ``scan_en`` as their test enable, and the divider takes ``test_mode``. The shift
+At the top, once the tree is built, each chain is ordered again within its own flops so that it
+visits the registers of one clock leaf, nearest first, before it moves to the next leaf; a hop
+between two leaves is then the exception rather than the rule. The shift
 simulation (``make scan-shift-LEVEL``) loads a pseudo-random stream through every chain of a
 level and checks each chain's length and order against the stitch's listing.
 

@@ -1,4 +1,4 @@
-# scan shift simulation of each placed level's own chains in Icarus
+# scan shift simulation of each level's own chains in Icarus
 SCAN_LEVELS := frx_context frx_gather frx_top
 SCAN_BUILD ?= $(BUILD)
 SCAN_DIR := $(SCAN_BUILD)/scan_shift
@@ -41,10 +41,15 @@ define scan_shift
 	grep -E '^(FAIL|frx_|scan shift)' $(4)/simulation.log
 endef
 
+# the top's chains are ordered again along the clock leaves in the tree stage, so it shifts on the routed
+# database with that listing
+scan_db = $(if $(filter frx_top,$(1)),final.odb,3_place.odb)
+scan_listing = $(if $(filter frx_top,$(1)),scan_chains_tree.txt,scan_chains.txt)
+
 define scan_shift_rules
 scan-shift-$(1): $(SCAN_DIR)/cells.v
-	test -s $(SCAN_BUILD)/$(1)/3_place.odb -a -s $(SCAN_BUILD)/$(1)/scan_chains.txt
-	$$(call scan_shift,$(1),$(SCAN_BUILD)/$(1)/3_place.odb,$(SCAN_BUILD)/$(1)/scan_chains.txt,$(SCAN_DIR)/$(1))
+	test -s $(SCAN_BUILD)/$(1)/$(call scan_db,$(1)) -a -s $(SCAN_BUILD)/$(1)/$(call scan_listing,$(1))
+	$$(call scan_shift,$(1),$(SCAN_BUILD)/$(1)/$(call scan_db,$(1)),$(SCAN_BUILD)/$(1)/$(call scan_listing,$(1)),$(SCAN_DIR)/$(1))
 	grep -Eqx "$(SCAN_PASSED)" $(SCAN_DIR)/$(1)/simulation.log
 endef
 

@@ -74,8 +74,10 @@ set pdn_macro_grids {
 # clock tree
 # one tree through the clock gates, with room for 30 sinks a leaf and 150 um between buffers; with the gates
 # on a tree of their own the builder delayed every register to its slowest gate, near 650 ps (top-cts-2)
+# clock nets get no non-default rule: global routing of top-cts-2 could not clear its overflow, took the
+# rule off one net after each 30 iterations of 2.5 minutes, and was stopped
 set cts_options {-no_insertion_delay -sink_clustering_size 30 -sink_clustering_max_diameter 60
-  -distance_between_buffers 150}
+  -distance_between_buffers 150 -apply_ndr none}
 # a leaf of the builder spans up to 60 um here, and a tighter reach than that gave 187 leaves of their own
 # that stretched the nets ahead of them (gated registers 709 ps against 570 without, top-cts-2)
 set sink_reach_um 60.0
@@ -85,8 +87,11 @@ set clock_gate_cell ICGx3_ASAP7_75t_R
 # 711 ps against a mean of 587 ps, and 15,957 hold misses took the resizer to its buffer limit (top-cts-2)
 set gate_lag_ps 30
 # latency of each partition's own tree, midway through its registers' arrivals at the slow corner
-# (context-route-2 and gather-route-2), so that the top's tree clocks each partition pin that much early
-set partition_clock_latency {frx_context 250 frx_gather 340}
+# (context-route-3 and gather-route-3), so that the top's tree clocks each partition pin that much early
+set partition_clock_latency {frx_context 245 frx_gather 361}
+
+# scan chains follow the clock leaves once the tree is built
+set scan_reorder 1
 
 # scan shift
 # the functional constraints give the AXI4-Lite ports input delays against a reference pin, which a later
@@ -106,7 +111,14 @@ set routing_adjustment 0.25
 # their tracks; at 0.25 the crossbar's lanes over u_context_0 overflowed by 1,161 tracks of m6 (top-grt-4)
 set layer_adjustments {M6-M7 0.10}
 set place_density 0.50
+# registers on the data ports start beside their pins and hold there through global placement
+set pin_register_ports {desc_* pay_* pull_* egr_* cpl_*}
+set pin_register_columns 8
 set place_repair_timing 1
 # sign-off asks for a buffer at every port that switches
 set place_buffer_ports 1
 set eco_merge_stages {}
+
+# routing
+# the context partition was down to its last two markers by pass 16, and passes 17 to 64 cleared none (context-route-3)
+set detail_route_iterations 20

@@ -464,6 +464,10 @@ if {[dict size $partition_pins] > 0} {
   }
 }
 
+if {[info exists scan_reorder] && $scan_reorder} {
+  source $::env(FLOW_DIR)/scripts/scan_reorder.tcl
+}
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 detailed_placement

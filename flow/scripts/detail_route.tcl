@@ -7,7 +7,11 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
 set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
-detailed_route -output_drc $::env(LEVEL_DIR)/reports/5_2_route_drc.rpt -drc_report_iter_step 10 -verbose 1
+set route_options {}
+if {[info exists detail_route_iterations]} {
+  set route_options [list -droute_end_iter $detail_route_iterations]
+}
+detailed_route -output_drc $::env(LEVEL_DIR)/reports/5_2_route_drc.rpt -drc_report_iter_step 10 -verbose 1 {*}$route_options
 set drc_count [drt::detailed_route_num_drvs]
 
 check_antennas -report_file $::env(LEVEL_DIR)/reports/5_2_antennas.rpt

@@ -1,0 +1,181 @@
+set block [ord::get_db_block]
+
+# chains as stitched at placement
+set listing_file $::env(LEVEL_DIR)/scan_chains.txt
+set file [open $listing_file]
+set chains {}
+foreach line [split [string trim [read $file]] "\n"] {
+  lassign [split $line " "] bit index name
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "scan reorder: $name of chain $bit is not in the design"
+  }
+  dict lappend chains $bit $inst
+}
+close $file
+
+proc scan_reorder_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc scan_reorder_leaf {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return [$net getName]
+}
+
+# new order
+# each chain visits the registers of one clock leaf before it moves on, nearest first, so that a hop
+# crosses leaves only where a leaf is done. Stitched by location alone, 15,559 of the top's hops missed
+# hold across branches of its 585-ps tree, and hold repair stopped at the resizer's buffer limit (top-cts-2).
+set hops 0
+set crossings_before 0
+set crossings_after 0
+set orders {}
+dict for {bit members} $chains {
+  set groups {}
+  set leaf_of {}
+  set previous_leaf ""
+  foreach inst $members {
+    set leaf [scan_reorder_leaf $inst]
+    dict set leaf_of $inst $leaf
+    dict lappend groups $leaf $inst
+    if {$previous_leaf ne "" && $leaf ne $previous_leaf} {
+      incr crossings_before
+    }
+    set previous_leaf $leaf
+  }
+  set position {}
+  foreach inst $members {
+    dict set position $inst [scan_reorder_centre $inst]
+  }
+  lassign [dict get $position [lindex $members 0]] x y
+  set order [list [lindex $members 0]]
+  set leaf [dict get $leaf_of [lindex $members 0]]
+  dict set groups $leaf [lsearch -all -inline -not -exact [dict get $groups $leaf] [lindex $members 0]]
+  set left [expr {[llength $members] - 1}]
+  while {$left > 0} {
+    set candidates [dict get $groups $leaf]
+    if {[llength $candidates] == 0} {
+      set candidates {}
+      dict for {other rest} $groups {
+        lappend candidates {*}$rest
+      }
+    }
+    set best ""
+    set best_distance 0
+    foreach inst $candidates {
+      lassign [dict get $position $inst] cx cy
+      set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $inst
+        set best_distance $distance
+      }
+    }
+    set next_leaf [dict get $leaf_of $best]
+    if {$next_leaf ne $leaf} {
+      incr crossings_after
+    }
+    set leaf $next_leaf
+    dict set groups $leaf [lsearch -all -inline -not -exact [dict get $groups $leaf] $best]
+    lappend order $best
+    lassign [dict get $position $best] x y
+    incr left -1
+  }
+  dict set orders $bit [list $members $order]
+  incr hops [expr {[llength $members] - 1}]
+}
+
+# restitch
+# the first register keeps the chain's input net and the last one takes over the chain's output, be it
+# the port or its buffer; buffers that served the old hops and now drive nothing are removed
+set buffers_removed 0
+dict for {bit entry} $orders {
+  lassign $entry members order
+  set old_last [lindex $members end]
+  set old_tail [[$old_last findITerm QN] getNet]
+  set head [[[lindex $members 0] findITerm SI] getNet]
+  set output [$block findBTerm "scan_out\[$bit\]"]
+  if {$output eq "NULL"} {
+    error "scan reorder: chain $bit has no scan_out\[$bit\]"
+  }
+
+  # the sink on the old last register's output that leads to the scan output
+  set tail_sink ""
+  set net [$output getNet]
+  while {$tail_sink eq ""} {
+    if {$net eq $old_tail} {
+      set tail_sink $output
+      break
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      error "scan reorder: scan_out\[$bit\] is not reached from [$old_last getName] through buffers"
+    }
+    set input [[$driver getInst] findITerm A]
+    if {[$input getNet] eq $old_tail} {
+      set tail_sink $input
+    }
+    set net [$input getNet]
+  }
+
+  foreach inst $order {
+    [$inst findITerm SI] disconnect
+  }
+  set previous $head
+  foreach inst $order {
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "[$inst getName]_scan_qn"]
+      [$inst findITerm QN] connect $previous
+    }
+  }
+  if {$previous ne $old_tail} {
+    $tail_sink disconnect
+    $tail_sink connect $previous
+  }
+}
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]] || [$inst isFixed]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+      continue
+    }
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    incr buffers_removed
+    set removed 1
+  }
+}
+
+# new listing
+set file [open $::env(LEVEL_DIR)/scan_chains_tree.txt w]
+dict for {bit entry} $orders {
+  lassign $entry members order
+  set index 0
+  foreach inst $order {
+    puts $file "$bit $index [$inst getName]"
+    incr index
+  }
+}
+close $file
+puts [format "scan reorder: %d hops, %d across clock leaves before and %d after, %d hop buffers removed" \
+  $hops $crossings_before $crossings_after $buffers_removed]
