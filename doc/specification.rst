@@ -710,10 +710,7 @@ runs along the south between the two bands, so payload enters its west end and e
 east end. The west band holds the descriptor lanes, hash, merge, crossbar and pull issue in its
 north part and the payload port registers, the AXI4-Lite block, the clock divider and the reset
 synchronizers in its south part. The east band holds the ``egr_`` and ``cpl_`` port registers and
-their buffers. The registers on the data ports (``desc_``, ``pay_``, ``pull_``, ``egr_``, ``cpl_``),
-1,844 on the west edge and 1,104 on the east edge, are set beside their pins in eight columns before
-global placement and held there while it runs, so that the logic around them is drawn to the edge.
-Every south pin lies under the west band: the AXI4-Lite pins, the clock, the resets,
+their buffers. Every south pin lies under the west band: the AXI4-Lite pins, the clock, the resets,
 ``test_mode``, ``scan_en`` and the scan ports, except the ports of the five easternmost top chains,
 which lie under the east band. No top net crosses the gather, because a trial global route of the
 top found no vertical capacity over it (top-grt-1).

@@ -51,6 +51,9 @@ gather-route-3      frx_gather   tree        +0.6      0         +4.9       not 
 gather-route-3      frx_gather   global rt.  -24.8     -0.028    +5.0       4 gcells  n/a    7,096        347.54 x 74.79
 gather-route-3      frx_gather   det. route  -51.5     -0.097    -7.3       4 gcells  0      7,096        347.54 x 74.79
 gather-route-3      frx_gather   ECO         -25.5     -0.051    +1.6       4 gcells  0      7,102        347.54 x 74.79
+top-place-9         frx_top      placement   -16.7     -0.037    -56.7      not run   n/a    12,055       452.30 x 266.49
+top-cts-3           frx_top      tree        -210.0    -0.576    -4.8       not run   n/a    13,623       452.30 x 266.49
+top-grt-5           frx_top      global rt.  n/a       n/a       n/a        24,056    n/a    13,623       452.30 x 266.49
 ==================  ===========  ==========  ========  ========  =========  ========  =====  ===========  ===================
 
 context-place-3 and gather-place-3 repeat the second runs with repair buffers joined to the supplies and
@@ -78,3 +81,7 @@ stopped at the resizer's buffer limit.
 gather-place-6 and gather-route-3 are the gather runs with the M6 straps at 5.4 um and port buffers at
 placement, on the same stages as context-route-3; their overflow column gives gcells, as the stage's
 report counts them.
+top-place-9 and top-cts-3 are the top on the routed views of context-route-3 and gather-route-3, with the
+data ports' registers seeded beside their pins and the chains reordered along the clock leaves (commit
+252ca5d); top-grt-5 is their global route with five passes against overflow, stopped after the first
+report. Its overflow lay at the seeded west edge, and the seeding was taken out again.

@@ -111,14 +111,17 @@ set routing_adjustment 0.25
 # their tracks; at 0.25 the crossbar's lanes over u_context_0 overflowed by 1,161 tracks of m6 (top-grt-4)
 set layer_adjustments {M6-M7 0.10}
 set place_density 0.50
-# registers on the data ports start beside their pins and hold there through global placement
-set pin_register_ports {desc_* pay_* pull_* egr_* cpl_*}
-set pin_register_columns 8
 set place_repair_timing 1
 # sign-off asks for a buffer at every port that switches
 set place_buffer_ports 1
 set eco_merge_stages {}
 
+# a clock gate whose enable comes back from an inverter farther than this gets an inverter of its own
+set gate_enable_reach_um 40.0
+
 # routing
+# the global router's passes against overflow took 1.3 minutes each at first and 7 by the seventeenth,
+# and the run was stopped there (top-cts-3); what five passes leave goes to the detailed router
+set congestion_iterations 5
 # the context partition was down to its last two markers by pass 16, and passes 17 to 64 cleared none (context-route-3)
 set detail_route_iterations 20

@@ -40,6 +40,10 @@ puts "nets in router violations: [llength $violations]"
 
 global_route -start_incremental
 
+if {[info exists gate_enable_reach_um]} {
+  source $::env(FLOW_DIR)/scripts/gate_enables.tcl
+}
+
 # slew and load limits on extracted wires first: detours in the detailed route left 51 pins of the
 # gather's ingress over the 320 ps slew limit at SS, which repair at placement had met (gather-route-2)
 repair_design
@@ -83,6 +87,11 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && ![$net isSpecial]} {
       dict set touched [$net getName] $net
     }
+  }
+}
+if {[info exists gate_enable_old_nets]} {
+  foreach net $gate_enable_old_nets {
+    dict set touched [$net getName] $net
   }
 }
 foreach name $violations {

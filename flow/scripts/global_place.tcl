@@ -9,15 +9,7 @@ if {[info exists layer_adjustments]} {
   }
 }
 
-if {[info exists pin_register_ports]} {
-  source $::env(FLOW_DIR)/scripts/pin_registers.tcl
-}
 global_placement -timing_driven -routability_driven -density $place_density
-if {[info exists pin_register_ports]} {
-  foreach seed $pin_register_seeds {
-    [lindex $seed 0] setPlacementStatus PLACED
-  }
-}
 
 # chains by location, once the flops have their places
 source $::env(FLOW_DIR)/scripts/scan_stitch.tcl

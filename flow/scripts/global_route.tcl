@@ -20,7 +20,10 @@ if {[info exists layer_adjustments]} {
 set congestion $::env(LEVEL_DIR)/reports/5_1_congestion.rpt
 file delete $congestion
 # overflow that is left is counted in the report and judged by the detailed router
-global_route -congestion_report_file $congestion -congestion_iterations 30 -allow_congestion -verbose
+if {![info exists congestion_iterations]} {
+  set congestion_iterations 30
+}
+global_route -congestion_report_file $congestion -congestion_iterations $congestion_iterations -allow_congestion -verbose
 
 # repair on global route parasitics
 # repair_design leaves nets under case analysis alone, so the test enable, which fans out to every
@@ -38,7 +41,7 @@ if {[catch {repair_design} message]} {
   repair_design
   set_case_analysis 0 $test_enable
   detailed_placement
-  global_route -congestion_report_file $congestion -congestion_iterations 30 -allow_congestion -verbose
+  global_route -congestion_report_file $congestion -congestion_iterations $congestion_iterations -allow_congestion -verbose
 } else {
   set_case_analysis 0 $test_enable
   global_route -start_incremental
