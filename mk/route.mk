@@ -8,13 +8,16 @@ ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
 # macros with no layout, left as empty cells in the stream
 GDS_BLACK_BOXES := ram_1r1w_128x64
 
-.PHONY: $(foreach level,$(ROUTE_LEVELS),cts-$(level) route-$(level) eco-$(level) final-$(level) gds-$(level) views-$(level))
+.PHONY: $(foreach level,$(ROUTE_LEVELS),cts-$(level) route-$(level) eco-$(level) fix-$(level) final-$(level) gds-$(level) views-$(level))
 
 vt_tags = $(patsubst %VT,%,$(call vt_list,$(1)))
 cell_lefs = $(foreach tag,$(call vt_tags,$(1)),$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
 cell_gds = $(foreach tag,$(call vt_tags,$(1)),$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 block_gds = $(if $(filter frx_top,$(1)),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/final.gds))
 route_inputs = $(ROUTE_SCRIPTS) $(call level_inputs,$(1))
+# partitions whose last sign-off misses are mended on the routed database before the final stage
+FIX_LEVELS := frx_context frx_gather
+final_source = $(if $(filter $(1),$(FIX_LEVELS)),5_4_fix,5_3_eco)
 
 define route_rules
 $(BUILD)/$(1)/4_cts.inputs: FORCE $(BUILD)/$(1)/3_place.odb flow/scripts/cts.tcl $(call route_inputs,$(1))
@@ -38,10 +41,17 @@ $(BUILD)/$(1)/5_3_eco.inputs: FORCE $(BUILD)/$(1)/5_2_route.odb flow/scripts/eco
 $(BUILD)/$(1)/5_3_eco.odb: $(BUILD)/$(1)/5_3_eco.inputs
 	$(call openroad_stage,$(1),eco,CORNERS="$(ROUTE_CORNERS)" THREADS=$(ROUTE_THREADS))
 
-$(BUILD)/$(1)/6_final.inputs: FORCE $(BUILD)/$(1)/5_3_eco.odb flow/scripts/final.tcl $(call route_inputs,$(1))
+# clock-pin slew at the typical corner, setup misses behind surplus hold buffers, and the router's markers
+# at macro pins
+$(BUILD)/$(1)/5_4_fix.inputs: FORCE $(BUILD)/$(1)/5_3_eco.odb flow/scripts/eco_fix.tcl $(call route_inputs,$(1))
+	$$(checksum)
+$(BUILD)/$(1)/5_4_fix.odb: $(BUILD)/$(1)/5_4_fix.inputs
+	$(call openroad_stage,$(1),eco_fix,CORNERS="$(ROUTE_CORNERS) typical" THREADS=$(ROUTE_THREADS))
+
+$(BUILD)/$(1)/6_final.inputs: FORCE $(BUILD)/$(1)/$(call final_source,$(1)).odb flow/scripts/final.tcl $(call route_inputs,$(1))
 	$$(checksum)
 $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef &: $(BUILD)/$(1)/6_final.inputs
-	$(call openroad_stage,$(1),final,CORNERS="$(ROUTE_CORNERS)")
+	$(call openroad_stage,$(1),final,CORNERS="$(ROUTE_CORNERS)" FINAL_SOURCE=$(call final_source,$(1)))
 
 # the technology file's lef paths count from the def's folder, or the stream loses its vias
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def $(call cell_gds,$(1)) $(call block_gds,$(1))
@@ -56,6 +66,7 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def $(call cell_gds,$(1)) $(call bl
 cts-$(1): $(BUILD)/$(1)/4_cts.odb
 route-$(1): $(BUILD)/$(1)/5_2_route.odb
 eco-$(1): $(BUILD)/$(1)/5_3_eco.odb
+fix-$(1): $(BUILD)/$(1)/5_4_fix.odb
 final-$(1): $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.gds
 gds-$(1): $(BUILD)/$(1)/final.gds
 endef

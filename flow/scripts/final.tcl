@@ -1,4 +1,4 @@
-set input_db $::env(LEVEL_DIR)/5_3_eco.odb
+set input_db $::env(LEVEL_DIR)/[expr {[info exists ::env(FINAL_SOURCE)] ? $::env(FINAL_SOURCE) : "5_3_eco"}].odb
 set skip_sdc 1
 source $::env(FLOW_DIR)/scripts/open.tcl
 
