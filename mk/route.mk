@@ -17,7 +17,7 @@ block_gds = $(if $(filter frx_top,$(1)),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/
 route_inputs = $(ROUTE_SCRIPTS) $(call level_inputs,$(1))
 # partitions whose last sign-off misses are mended on the routed database before the final stage
 FIX_LEVELS := frx_context frx_gather
-final_source = $(if $(filter $(1),$(FIX_LEVELS)),5_4_fix,5_3_eco)
+final_source = $(if $(filter $(1),$(FIX_LEVELS)),5_5_swap,5_3_eco)
 
 define route_rules
 $(BUILD)/$(1)/4_cts.inputs: FORCE $(BUILD)/$(1)/3_place.odb flow/scripts/cts.tcl $(call route_inputs,$(1))
@@ -48,6 +48,12 @@ $(BUILD)/$(1)/5_4_fix.inputs: FORCE $(BUILD)/$(1)/5_3_eco.odb flow/scripts/eco_f
 $(BUILD)/$(1)/5_4_fix.odb: $(BUILD)/$(1)/5_4_fix.inputs
 	$(call openroad_stage,$(1),eco_fix,CORNERS="$(ROUTE_CORNERS) typical" THREADS=$(ROUTE_THREADS))
 
+# hold misses left by the fix stage, by threshold-voltage swaps that keep every wire
+$(BUILD)/$(1)/5_5_swap.inputs: FORCE $(BUILD)/$(1)/5_4_fix.odb flow/scripts/eco_swap.tcl $(call route_inputs,$(1))
+	$$(checksum)
+$(BUILD)/$(1)/5_5_swap.odb: $(BUILD)/$(1)/5_5_swap.inputs
+	$(call openroad_stage,$(1),eco_swap,CORNERS="$(ROUTE_CORNERS) typical")
+
 $(BUILD)/$(1)/6_final.inputs: FORCE $(BUILD)/$(1)/$(call final_source,$(1)).odb flow/scripts/final.tcl $(call route_inputs,$(1))
 	$$(checksum)
 $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef &: $(BUILD)/$(1)/6_final.inputs
@@ -66,7 +72,7 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def $(call cell_gds,$(1)) $(call bl
 cts-$(1): $(BUILD)/$(1)/4_cts.odb
 route-$(1): $(BUILD)/$(1)/5_2_route.odb
 eco-$(1): $(BUILD)/$(1)/5_3_eco.odb
-fix-$(1): $(BUILD)/$(1)/5_4_fix.odb
+fix-$(1): $(BUILD)/$(1)/5_5_swap.odb
 final-$(1): $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.gds
 gds-$(1): $(BUILD)/$(1)/final.gds
 endef
