@@ -51,6 +51,9 @@ gather-route-3      frx_gather   tree        +0.6      0         +4.9       not 
 gather-route-3      frx_gather   global rt.  -24.8     -0.028    +5.0       4 gcells  n/a    7,096        347.54 x 74.79
 gather-route-3      frx_gather   det. route  -51.5     -0.097    -7.3       4 gcells  0      7,096        347.54 x 74.79
 gather-route-3      frx_gather   ECO         -25.5     -0.051    +1.6       4 gcells  0      7,102        347.54 x 74.79
+context-eco-1       frx_context  ECO fix     +0.2      0         +2.1       not run   0      4,938        79.38 x 140.40
+gather-eco-1        frx_gather   ECO fix     +2.4      0         -2.3       not run   0      7,103        347.54 x 74.79
+gather-eco-1        frx_gather   VT swap     +1.1      0         +2.0       not run   n/a    7,103        347.54 x 74.79
 ==================  ===========  ==========  ========  ========  =========  ========  =====  ===========  ===================
 
 context-place-3 and gather-place-3 repeat the second runs with repair buffers joined to the supplies and
@@ -78,3 +81,6 @@ stopped at the resizer's buffer limit.
 gather-place-6 and gather-route-3 are the gather runs with the M6 straps at 5.4 um and port buffers at
 placement, on the same stages as context-route-3; their overflow column gives gcells, as the stage's
 report counts them.
+context-eco-1 and gather-eco-1 continue the databases of context-route-3 and gather-route-3 through the fix
+stage and, in the gather, the threshold-voltage swap stage; their slack columns are those of each stage's
+own report, with the constraints read after the extracted wires.

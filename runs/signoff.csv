@@ -5,33 +5,33 @@ frx_context,bench_ingress_beats_per_cycle,1
 frx_context,bench_peak_descriptors_per_cycle,8
 frx_context,bench_steady_descriptors_per_cycle,0.836
 frx_context,bench_sustained_descriptors_per_cycle,5.307
-frx_context,cell_area_um2,4938.3
+frx_context,cell_area_um2,4938.74
 frx_context,core_area_um2,10908.8
 frx_context,die_area_um2,11145
 frx_context,excepted_endpoints,0
 frx_context,exceptions,2
-frx_context,hold_slack_ns,0.000883
+frx_context,hold_slack_ns,0.002107
 frx_context,period_ns,0.88889
-frx_context,power_mw,31.493
-frx_context,setup_slack_ns,0.000719
+frx_context,power_mw,31.4929
+frx_context,setup_slack_ns,0.000816
 frx_context,synth_cells,29536
 frx_context,timed_endpoints,25482
-frx_context,wire_length_um,186625
+frx_context,wire_length_um,186629
 frx_gather,bench_cycles,8218
 frx_gather,bench_egress_beats_per_cycle,1
 frx_gather,bench_ingress_beats_per_cycle,1
 frx_gather,bench_peak_descriptors_per_cycle,8
 frx_gather,bench_steady_descriptors_per_cycle,0.836
 frx_gather,bench_sustained_descriptors_per_cycle,5.307
-frx_gather,cell_area_um2,7101.66
+frx_gather,cell_area_um2,7102.88
 frx_gather,core_area_um2,25537.9
 frx_gather,die_area_um2,25992.8
 frx_gather,excepted_endpoints,0
 frx_gather,exceptions,2
-frx_gather,hold_slack_ns,0.001565
+frx_gather,hold_slack_ns,0.002002
 frx_gather,period_ns,0.88889
-frx_gather,power_mw,110.432
-frx_gather,setup_slack_ns,-0.02683
+frx_gather,power_mw,110.451
+frx_gather,setup_slack_ns,0.00019
 frx_gather,synth_cells,45771
 frx_gather,timed_endpoints,32618
-frx_gather,wire_length_um,578932
+frx_gather,wire_length_um,578767
