@@ -54,6 +54,9 @@ gather-route-3      frx_gather   ECO         -25.5     -0.051    +1.6       4 gc
 top-place-9         frx_top      placement   -16.7     -0.037    -56.7      not run   n/a    12,055       452.30 x 266.49
 top-cts-3           frx_top      tree        -210.0    -0.576    -4.8       not run   n/a    13,623       452.30 x 266.49
 top-grt-5           frx_top      global rt.  n/a       n/a       n/a        24,056    n/a    13,623       452.30 x 266.49
+context-eco-1       frx_context  ECO fix     +0.2      0         +2.1       not run   0      4,938        79.38 x 140.40
+gather-eco-1        frx_gather   ECO fix     +2.4      0         -2.3       not run   0      7,103        347.54 x 74.79
+gather-eco-1        frx_gather   VT swap     +1.1      0         +2.0       not run   n/a    7,103        347.54 x 74.79
 ==================  ===========  ==========  ========  ========  =========  ========  =====  ===========  ===================
 
 context-place-3 and gather-place-3 repeat the second runs with repair buffers joined to the supplies and
@@ -85,3 +88,6 @@ top-place-9 and top-cts-3 are the top on the routed views of context-route-3 and
 data ports' registers seeded beside their pins and the chains reordered along the clock leaves (commit
 252ca5d); top-grt-5 is their global route with five passes against overflow, stopped after the first
 report. Its overflow lay at the seeded west edge, and the seeding was taken out again.
+context-eco-1 and gather-eco-1 continue the databases of context-route-3 and gather-route-3 through the fix
+stage and, in the gather, the threshold-voltage swap stage; their slack columns are those of each stage's
+own report, with the constraints read after the extracted wires.
