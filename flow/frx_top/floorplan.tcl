@@ -45,6 +45,8 @@ set pin_groups {
     scan_in[56:65] scan_out[56:65]}}
   {edge bottom span {0.94 0.99} pins {scan_in[19:23] scan_out[19:23] scan_in[40:55] scan_out[40:55]}}
 }
+# the west pins are spread evenly over their edge, in the order that placement gave them
+set pin_spread_edges left
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical M5
 set pin_min_distance 0.048
@@ -123,5 +125,9 @@ set gate_enable_reach_um 40.0
 # the global router's passes against overflow took 1.3 minutes each at first and 7 by the seventeenth,
 # and the run was stopped there (top-cts-3); what five passes leave goes to the detailed router
 set congestion_iterations 5
+set global_route_repair 0
+# the flow's antenna check ran 38 minutes on the top's global route without an end; the kit has no antenna
+# rules, and sign-off checks the layout
+set antenna_check 0
 # the context partition was down to its last two markers by pass 16, and passes 17 to 64 cleared none (context-route-3)
 set detail_route_iterations 20

@@ -14,7 +14,9 @@ if {[info exists detail_route_iterations]} {
 detailed_route -output_drc $::env(LEVEL_DIR)/reports/5_2_route_drc.rpt -drc_report_iter_step 10 -verbose 1 {*}$route_options
 set drc_count [drt::detailed_route_num_drvs]
 
-check_antennas -report_file $::env(LEVEL_DIR)/reports/5_2_antennas.rpt
+if {![info exists antenna_check] || $antenna_check} {
+  check_antennas -report_file $::env(LEVEL_DIR)/reports/5_2_antennas.rpt
+}
 write_db $::env(LEVEL_DIR)/5_2_route.odb
 
 # timing on extracted wires; the database is written first because extraction drops the router's patches

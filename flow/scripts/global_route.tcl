@@ -26,53 +26,62 @@ if {![info exists congestion_iterations]} {
 global_route -congestion_report_file $congestion -congestion_iterations $congestion_iterations -allow_congestion -verbose
 
 # repair on global route parasitics
-# repair_design leaves nets under case analysis alone, so the test enable, which fans out to every
-# clock gate, is freed while it runs and held at its functional value again after
-estimate_parasitics -global_routing
-set test_enable [get_ports -quiet scan_en]
-unset_case_analysis $test_enable
-# on the gather this repair once stopped in the router's incremental update (GRT-0228, an edge's usage read
-# as 65535) and the stage wrote nothing (gather-route-1b); on that error the repair is made again on
-# placement parasitics and the design routed again from the start
-if {[catch {repair_design} message]} {
-  puts "repair_design on global-route parasitics stopped: $message"
-  puts "repair_design again on placement parasitics, then a new global route"
-  estimate_parasitics -placement
-  repair_design
-  set_case_analysis 0 $test_enable
-  detailed_placement
-  global_route -congestion_report_file $congestion -congestion_iterations $congestion_iterations -allow_congestion -verbose
-} else {
-  set_case_analysis 0 $test_enable
+# at the top, repair_design on global-route parasitics ran 25 minutes without finishing its first pass
+# (top-grt-6), so a level can leave its repair to the ECO stage on extracted wires
+if {![info exists global_route_repair]} {
+  set global_route_repair 1
+}
+if {$global_route_repair} {
+  # repair_design leaves nets under case analysis alone, so the test enable, which fans out to every
+  # clock gate, is freed while it runs and held at its functional value again after
+  estimate_parasitics -global_routing
+  set test_enable [get_ports -quiet scan_en]
+  unset_case_analysis $test_enable
+  # on the gather this repair once stopped in the router's incremental update (GRT-0228, an edge's usage read
+  # as 65535) and the stage wrote nothing (gather-route-1b); on that error the repair is made again on
+  # placement parasitics and the design routed again from the start
+  if {[catch {repair_design} message]} {
+    puts "repair_design on global-route parasitics stopped: $message"
+    puts "repair_design again on placement parasitics, then a new global route"
+    estimate_parasitics -placement
+    repair_design
+    set_case_analysis 0 $test_enable
+    detailed_placement
+    global_route -congestion_report_file $congestion -congestion_iterations $congestion_iterations -allow_congestion -verbose
+  } else {
+    set_case_analysis 0 $test_enable
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $congestion -allow_congestion
+  }
+
+  set hold_margin 5
+  estimate_parasitics -global_routing
+  repair_timing -setup -skip_last_gasp
+  hold_repair $hold_margin
+
+  # scan shift
+  # a chain hop between neighbouring flops is the shortest path there is, so hold is repaired with the
+  # shift constraints as well, and the functional ones are read again after
+  if {![info exists shift_in_session] || $shift_in_session} {
+    read_sdc [string map {_func.sdc _shift.sdc} $::env(SDC)]
+    hold_repair $hold_margin
+    read_sdc $::env(SDC)
+    repair_exceptions
+  }
+
+  repair_timing -setup -skip_last_gasp -skip_buffer_removal
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $congestion -allow_congestion
 }
 
-set hold_margin 5
-estimate_parasitics -global_routing
-repair_timing -setup -skip_last_gasp
-hold_repair $hold_margin
-
-# scan shift
-# a chain hop between neighbouring flops is the shortest path there is, so hold is repaired with the
-# shift constraints as well, and the functional ones are read again after
-if {![info exists shift_in_session] || $shift_in_session} {
-  read_sdc [string map {_func.sdc _shift.sdc} $::env(SDC)]
-  hold_repair $hold_margin
-  read_sdc $::env(SDC)
-  repair_exceptions
-}
-
-repair_timing -setup -skip_last_gasp -skip_buffer_removal
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $congestion -allow_congestion
-
 # the kit's technology file has no antenna rules, so this finds nothing unless the rules change
-if {[check_antennas -report_file $::env(LEVEL_DIR)/reports/5_1_antennas.rpt] > 0} {
-  repair_antennas -jumper_only -iterations 5
-  check_antennas -report_file $::env(LEVEL_DIR)/reports/5_1_antennas.rpt
+if {![info exists antenna_check] || $antenna_check} {
+  if {[check_antennas -report_file $::env(LEVEL_DIR)/reports/5_1_antennas.rpt] > 0} {
+    repair_antennas -jumper_only -iterations 5
+    check_antennas -report_file $::env(LEVEL_DIR)/reports/5_1_antennas.rpt
+  }
 }
 
 check_placement -verbose

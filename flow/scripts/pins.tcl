@@ -58,6 +58,49 @@ global_placement -skip_io -density $place_density
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
   -min_distance $pin_min_distance -corner_avoidance $pin_corner_avoidance
 
+# even spread
+# pins placed beside their logic crowd the part of an edge next to it: the top's 1,800 west pins sat
+# between y = 20 and 95 um, and their wires overflowed 5,400 horizontal tracks within 12 um of the edge
+# (top-grt-6). On the edges named, the pins keep their order and layer and are spread evenly over the
+# group's span.
+if {[info exists pin_spread_edges]} {
+  set dbu [$block getDbUnitsPerMicron]
+  foreach group $pin_groups {
+    set edge [dict get $group edge]
+    if {$edge ni $pin_spread_edges} {
+      continue
+    }
+    set upright [expr {$edge in {left right}}]
+    set span [expr {$upright ? $die_height : $die_width}]
+    lassign [dict get $group span] low high
+    set pins {}
+    foreach name [expand_pins [dict get $group pins]] {
+      set bterm [$block findBTerm $name]
+      set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+      set along [expr {$upright ? ([$box yMin] + [$box yMax]) / 2 : ([$box xMin] + [$box xMax]) / 2}]
+      lappend pins [list $name $along [[$box getTechLayer] getName] \
+        [expr {double([$box getDX]) / $dbu}] [expr {double([$box getDY]) / $dbu}] \
+        [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]]
+    }
+    set pins [lsort -integer -index 1 $pins]
+    set step [expr {($high - $low) * $span / [llength $pins]}]
+    set index 0
+    foreach pin $pins {
+      lassign $pin name along layer width height x y
+      set position [expr {$low * $span + ($index + 0.5) * $step}]
+      if {$upright} {
+        set y $position
+      } else {
+        set x $position
+      }
+      place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] \
+        -force_to_die_boundary
+      incr index
+    }
+    puts [format "pins spread on the %s edge: %d, %.3f um apart" $edge [llength $pins] $step]
+  }
+}
+
 # the rough placement served the pins only
 foreach inst [[ord::get_db_block] getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {

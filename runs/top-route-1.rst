@@ -1,0 +1,51 @@
+top-route-1: the top routed on the partitions' routed views
+============================================================
+
+Two placements of the top led here, both from its floorplan on the routed views of context-route-3 and
+gather-route-3, with the tree stage of top-cts-3 (chains reordered along the clock leaves).
+
+top-place-10, top-cts-4 and top-grt-6 (commit a19ae17) placed the top as in top-place-8, without
+seeded port registers:
+
+.. code-block:: text
+
+   3_place   64,800 cells, 70.39%; setup 0.0 ps with ideal clocks, hold -57.1 ps
+   4_cts     gates hooked one level up: 5; register groups padded: 243; registers 582.7 ps on average
+             u_context_0 to 3: pins at 331.5, 355.3, 354.4, 350.9 ps; u_gather: pin at 259.4 ps
+             scan reorder: 17,251 hops across clock leaves before and 2,890 after
+             hold: 4,731 endpoints at first, 12,910 buffers, -8.8 ps left
+             setup -70.0 ps (5 endpoints, TNS -342.6 ps), worst g_pull[3].u_pull_issue/u_pull_gate ENA
+             80,824 cells (3,155 clock buffers), 71.72%
+   5_1_grt   5 passes, 3 minutes 52 seconds; overflow M2 1,802, M3 330, M4 1,723, M5 133, M6 1,978,
+             M7 208, total 6,174
+
+About 5,400 of that overflow lay within 12.5 um of the west edge, between y = 20 and 95 um, almost all
+of it horizontal. The pin stage places pins beside the logic of a rough placement, and the 1,885 west
+pins (descriptors, payload and pulls) had all gathered in that 75-um stretch of the 255-um edge. The
+repair that follows the global route (repair_design on its parasitics) then ran 25 minutes without
+finishing its first pass, and the stage was stopped. The pin stage now spreads the west pins evenly
+over their span in the order it gave them (0.136 um apart), and the top leaves its repair after global
+route to the ECO stage.
+
+top-place-11 and the stages after it (flow of the commit that carries this record) start from the pin
+stage with the west pins spread, 1,885 of them 0.136 um apart:
+
+.. code-block:: text
+
+   3_place   65,428 cells, 70.45%; setup -7.6 ps (TNS -13.8 ps) with ideal clocks, hold -55.3 ps
+   4_cts     gates hooked one level up: 30; gated registers 618.7 ps, free registers 476.6 ps
+             register groups padded: 318; registers 624.6 ps on average
+             u_context_0 to 3: pins at 398.4, 397.6, 398.6, 376.6 ps; u_gather: pin at 283.7 ps
+             scan reorder: 17,032 hops across clock leaves before and 3,074 after
+             setup: 612 endpoints at first (-318.5 ps), 8 left after repair
+             hold: 6,211 endpoints at first, 15,605 buffers, -175.4 ps left (TNS -33.2 ns), worst at
+                   g_lane[0].u_queue.head[128] SI
+             setup -204.4 ps (TNS -367.9 ps), worst g_pull[3].u_pull_issue/u_pull_gate ENA
+             84,275 cells (3,284 clock buffers), 71.97%; slow insertion 266.2 (partition pins) to 754.0 ps
+   5_1_grt   5 passes, 3 minutes 7 seconds; overflow M2 55, M3 1, M4 66, M5 62, M6 749, M7 1, total 934
+
+With the west band used to its north end (runs/top-place-11.png), the top's own tree is longer than in
+top-cts-4: its registers arrive 42 ps later on average and 30 gates were hooked one level up. The
+remaining overflow is on M6 in the middle band, where the lanes to the partitions beyond u_context_0
+pass. The flow's antenna check, which finds nothing in this kit, then ran 38 minutes on the global
+route without an end and was stopped; the top now skips it, and the stage was run again.

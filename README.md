@@ -7,18 +7,17 @@ completion. It is built in ASAP7 at 1.125 GHz (888.89 ps at SS, 0.63 V, 100 C) a
 with four context partitions `frx_context` (256 contexts each, four SRAMs) and one gather partition
 `frx_gather` (16 KB of page SRAM in sixteen macros).
 
-![placed top level: the four context partitions along the north, the gather along the south, the top's own logic in the west, middle and east bands](runs/top-place-8.png)
+![placed top level: the four context partitions along the north, the gather along the south, the top's own logic in the west, middle and east bands](runs/top-place-11.png)
 
-The block is **not signed off**. The context partition now passes every sign-off check but routing, which
-stays open on two router markers at SRAM pin edges (context-route-3). The gather's second routed run
-(gather-route-3), with its M6 straps back at 5.4 um, port buffers and the revised tree stage, passes 23
-checks with 0 router markers; it stays open on IR drop (1.40% against 1.0%), clock-pin slew on 8 pins and
-26.8 ps of setup on two payload inputs. The top has a clock tree of its own (top-cts-2): one tree
-through its 333 clock gates, early groups padded and the partition pins fed from the root, so that every
-level's registers arrive near 584 ps. That is over the 595-ps insertion limit once the partitions' own
-trees are counted, its clock-gate enables miss setup by up to 108 ps, and hold repair stops at the
-resizer's buffer limit, so the top is not routed. Figures below come from the runs named in each row, on
-the RTL of commit c31364b and the flow commit that each run's record names.
+The block is **not signed off**. The context partition signs off (SIGNOFF PASS, context-eco-1): a fix
+stage on its routed database cleared the two router markers at its SRAM pins. The gather (gather-eco-1)
+passes every sign-off check but IR drop (1.40% against 1.0%): the fix stage cleared its clock-pin slew and
+setup misses and a threshold-voltage swap its last hold misses, with no wire moved. The top is placed
+again on the partitions' routed views with its west pins spread along the edge, its tree reorders the
+scan chains along the clock leaves, and its global route leaves 934 tracks of overflow (top-route-1);
+the top's detailed route, GDS and sign-off are described in that record once run. Figures below come
+from the runs named in each row, on the RTL of commit c31364b and the flow commit that each run's record
+names.
 
 ## Targets and results
 
@@ -39,21 +38,21 @@ derates and 27/8 ps uncertainty; placement figures use ideal clocks.
 | mutants caught | 85% of 30, 70% of 20 in control | passed | `make mutants` |
 | four-state run after reset | no unknown control output | 3,589 of 3,589 checks pass | `make fourstate` |
 | scan chains | at most 1,000 flops, every chain shifts | context 8 x 757, gather 10 x 714; both shift clean | `make scan-shift-frx_context scan-shift-frx_gather` |
-| context partition cells | 18,000 (estimate) | 29,536 synthesized, 33,558 routed | context-route-3 |
-| gather partition cells | 20,000 (estimate) | 47,010 placed with scan and port buffers, 54,238 routed | gather-route-3 |
+| context partition cells | 18,000 (estimate) | 29,536 synthesized, 33,564 routed | context-eco-1 |
+| gather partition cells | 20,000 (estimate) | 47,010 placed with scan and port buffers, 54,246 routed | gather-eco-1 |
 | top cells of its own | 16,000 (estimate); sign-off bar 48,000 logic cells | 56,146 logic cells; best of three attempts 49,836 (open) | top-size-1 |
 | context start utilization | 54% | 53.9% | context-place-7 |
 | gather start utilization | 47% | 46.9% | gather-place-6 |
-| context clock insertion and skew | 250 to 300 ps inside, 100 ps die-wide | 228 to 263 ps, 34 ps | context-route-3 |
-| gather clock insertion and skew | same | 317 to 405 ps, 88 ps (open) | gather-route-3 |
-| context slack, sign-off | 0 | setup +0.7 ps, hold +0.9 ps | context-route-3 |
-| gather slack, sign-off | 0 | setup -26.8 ps (2 endpoints), hold met | gather-route-3 |
+| context clock insertion and skew | 250 to 300 ps inside, 100 ps die-wide | 228 to 263 ps, 34 ps | context-eco-1 |
+| gather clock insertion and skew | same | 317 to 405 ps, 89 ps (over the partitions' 250 to 300 ps) | gather-eco-1 |
+| context slack, sign-off | 0 | setup +0.8 ps, hold +2.1 ps | context-eco-1 |
+| gather slack, sign-off | 0 | setup +0.2 ps, hold +2.0 ps | gather-eco-1 |
 | top clock insertion | 595 ps to every flop and SRAM pin, 100 ps skew die-wide | top registers 584 ps on average, partition pins 257 to 351 ps; with the partitions' trees over 595 ps (open) | top-cts-2 |
 | SLVT share | at most 28% | 0% at every level | `make vt-share STAGE=place` |
 | top aspect ratio | near 1.7:1 | 452.30 x 266.49 um, 1.70:1 | top-place-8 |
 | plain channels | at most 12 um | 10 um | top-place-8 |
-| static IR drop | 3% (2.0% top, 1.0% per partition) | context 0.68%; gather 1.40% (open); top not run | context-route-3, gather-route-3 |
-| routing, DRC, LVS | clean | context 2 router markers, DRC and LVS pass; gather 0 markers, DRC and LVS pass; top not routed | context-route-3, gather-route-3 |
+| static IR drop | 3% (2.0% top, 1.0% per partition) | context 0.68%; gather 1.40% (open); top not run | context-eco-1, gather-eco-1 |
+| routing, DRC, LVS | clean | context and gather 0 router markers, DRC and LVS pass; top not routed | context-eco-1, gather-eco-1 |
 
 Cell counts are far over the requirements' estimates because the design is register-bound and every
 flip-flop maps to a QN-only cell and an inverter: the kit's only scan-capable flip-flops have QN alone. The
@@ -66,8 +65,8 @@ size, the reference model and the self-checking testbench (fifteen runs, all pas
 for every design review finding), coverage and mutants at the top level, the four-state run, scan
 insertion and the shift simulation, the SRAM abstract generator and its QA, constraints for both modes at
 every level, and the landing gates in CI. Both partitions are routed to GDS with routed views. The context
-partition passes every sign-off check but routing (context-route-3); the gather passes equivalence, LVS,
-DRC, routing, crossings, electrical, hold, the bench and its gate-level runs (gather-route-3). The bench's model now keeps an
+partition signs off (context-eco-1), and the gather passes every sign-off check but IR drop (gather-eco-1).
+The bench's model now keeps an
 accepted fragment's pull, pages and payload when the next request aborts its datagram, which was the cause
 of the `reset_order,resets` failures at other seeds (they pass at seeds 1 to 12), and the older directed
 tests keep their handles in plain arrays, away from Verilator's `push_back` fault. The partitions run
@@ -79,23 +78,17 @@ needs a reason from a report, a review or a failing test, named in its commit.
 Open, each listed in `signoff/pending` with its figure where a sign-off check fails:
 
 - the top's size check (56,146 logic cells against 48,000; three attempts in top-size-1);
-- the context's two router markers where the SRAM abstract's M4 obstruction meets its edge pins;
-- the gather's IR drop (1.36% on VDD, 1.40% on VSS at column 2's group-1 SRAM), clock-pin slew of 120 ps
-  on 8 pins, and 26.8 ps of setup on two payload inputs behind their port buffers (gather-route-3);
-- the top's tree (top-cts-2): the registers arrive at 584 ps on average, so the die-wide insertion is
-  over 595 ps once the partitions' trees are counted;
-  clock-gate enables fed from input ports miss setup by up to 108 ps, because a gate is clocked about
-  180 ps ahead of its registers and `pull_ready` reaches `g_pull[6]`'s gate through logic across the
-  middle band; hold repair stops at the resizer's buffer limit with -57 ps left, mostly scan hops between
-  registers of different groups;
-- the clock-gate enables of the pin registers: `g_pull[6]`'s `pull_valid` register, which drives its pin
-  at the west edge, was placed 274 um east beside the handle queue that feeds it, so `pull_ready` runs
-  east to the ready logic and back west to the gate of the pull register at x = 54 um, and a gate is
-  clocked about 180 ps ahead of its registers. The next top placement needs a region that keeps the pin
-  registers beside their pins;
-- the top's routing and sign-off, which wait for the items above and for the top to be placed again on
-  the new partition views (the context's pins moved in context-route-3), and the flat clock and timing
-  checks across the hierarchy;
+- the gather's IR drop (1.36% on VDD, 1.40% on VSS at column 2's group-1 SRAM, gather-eco-1);
+- the top's clock insertion: its registers arrive near 583 to 625 ps on average (top-cts-4, top-route-1),
+  so the die-wide insertion is over 595 ps once the partitions' trees are counted, and the gather's pin
+  cannot be fed early enough for its 361-ps tree;
+- setup at the enables of the top's pull clock gates: `pull_ready` reaches the gates of `g_pull[3]` and
+  `g_pull[6]` through logic beside the handle queues, up to 250 um east, and a gate is clocked about
+  185 ps ahead of its registers (top-cts-3, top-route-1);
+- hold repair at the top: with the chains reordered along the clock leaves it no longer stops at the
+  buffer limit, but 12,900 to 15,600 hold buffers go in, most of them on the payload inputs;
+- the top's routing, ECO and sign-off, and the flat clock and timing checks across the hierarchy, as
+  far as top-route-1 got them;
 - the ECO revision.
 
 ## Building
