@@ -710,7 +710,9 @@ runs along the south between the two bands, so payload enters its west end and e
 east end. The west band holds the descriptor lanes, hash, merge, crossbar and pull issue in its
 north part and the payload port registers, the AXI4-Lite block, the clock divider and the reset
 synchronizers in its south part. The east band holds the ``egr_`` and ``cpl_`` port registers and
-their buffers. Every south pin lies under the west band: the AXI4-Lite pins, the clock, the resets,
+their buffers. The west pins are spread evenly over their edge, in the order that a rough placement
+gives them: left beside their logic, 1,885 pins crowded 75 um of the 255-um edge and their wires
+overflowed the tracks next to it (top-grt-6). Every south pin lies under the west band: the AXI4-Lite pins, the clock, the resets,
 ``test_mode``, ``scan_en`` and the scan ports, except the ports of the five easternmost top chains,
 which lie under the east band. No top net crosses the gather, because a trial global route of the
 top found no vertical capacity over it (top-grt-1).

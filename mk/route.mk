@@ -17,7 +17,10 @@ block_gds = $(if $(filter frx_top,$(1)),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/
 route_inputs = $(ROUTE_SCRIPTS) $(call level_inputs,$(1))
 # partitions whose last sign-off misses are mended on the routed database before the final stage
 FIX_LEVELS := frx_context frx_gather
-final_source = $(if $(filter $(1),$(FIX_LEVELS)),5_5_swap,5_3_eco)
+# the top goes from its detailed route straight to its final stage, without the ECO stage, in its first
+# routed pass (top-route-1)
+DIRECT_FINAL_LEVELS := frx_top
+final_source = $(if $(filter $(1),$(FIX_LEVELS)),5_5_swap,$(if $(filter $(1),$(DIRECT_FINAL_LEVELS)),5_2_route,5_3_eco))
 
 define route_rules
 $(BUILD)/$(1)/4_cts.inputs: FORCE $(BUILD)/$(1)/3_place.odb flow/scripts/cts.tcl $(call route_inputs,$(1))

@@ -57,6 +57,12 @@ top-grt-5           frx_top      global rt.  n/a       n/a       n/a        24,0
 context-eco-1       frx_context  ECO fix     +0.2      0         +2.1       not run   0      4,938        79.38 x 140.40
 gather-eco-1        frx_gather   ECO fix     +2.4      0         -2.3       not run   0      7,103        347.54 x 74.79
 gather-eco-1        frx_gather   VT swap     +1.1      0         +2.0       not run   n/a    7,103        347.54 x 74.79
+top-place-10        frx_top      placement   0.0       0         -57.1      not run   n/a    12,097       452.30 x 266.49
+top-cts-4           frx_top      tree        -70.0     -0.343    -8.8       not run   n/a    13,658       452.30 x 266.49
+top-grt-6           frx_top      global rt.  n/a       n/a       n/a        6,174     n/a    13,658       452.30 x 266.49
+top-place-11        frx_top      placement   -7.6      -0.014    -55.3      not run   n/a    12,169       452.30 x 266.49
+top-route-1         frx_top      tree        -204.4    -0.368    -175.4     not run   n/a    13,950       452.30 x 266.49
+top-route-1         frx_top      global rt.  n/a       n/a       n/a        934       n/a    13,950       452.30 x 266.49
 ==================  ===========  ==========  ========  ========  =========  ========  =====  ===========  ===================
 
 context-place-3 and gather-place-3 repeat the second runs with repair buffers joined to the supplies and
@@ -91,3 +97,7 @@ report. Its overflow lay at the seeded west edge, and the seeding was taken out 
 context-eco-1 and gather-eco-1 continue the databases of context-route-3 and gather-route-3 through the fix
 stage and, in the gather, the threshold-voltage swap stage; their slack columns are those of each stage's
 own report, with the constraints read after the extracted wires.
+top-place-10, top-cts-4 and top-grt-6 place the top without the seeding (commit a19ae17); their global
+route, stopped in the repair after it, left the overflow at the west pins. top-place-11 and top-route-1
+start from the pin stage with the west pins spread along the edge; the global-route rows of top-grt-6
+and top-route-1 come before any repair, so they give no slack.
