@@ -49,3 +49,20 @@ top-cts-4: its registers arrive 42 ps later on average and 30 gates were hooked 
 remaining overflow is on M6 in the middle band, where the lanes to the partitions beyond u_context_0
 pass. The flow's antenna check, which finds nothing in this kit, then ran 38 minutes on the global
 route without an end and was stopped; the top now skips it, and the stage was run again.
+
+Detailed route (13 threads, at most 20 passes) went 51,412, 10,383, 9,151, 914, 249, 138, 97, 41, 16,
+16, 10, 10, 6 and 0 violations in 14 passes, 1 hour 17 minutes of routing and 91 minutes for the stage,
+with 1,161,646 vias. The stage's own report, on its extracted wires:
+
+.. code-block:: text
+
+   5_2_route  84,275 cells, 71.97%; router markers 0
+              setup -337.9 ps (TNS -161.4 ns), hold -254.9 ps (TNS -166.8 ns), both corners loaded
+              slow insertion 271.9 (partition pins) to 901.7 ps, fast 173.1 to 660.8 ps
+
+No repair ran after the tree stage: the global-route repair is left out at the top, and the ECO stage
+was not run in this pass, so the top goes from its detailed route to its final stage. The tree, which
+the tree stage estimated as M5 wire, came out up to 148 ps slower on its routed wires. The stage's
+report reads the port budgets and both corners in one session, where the divided clock takes mixed
+latencies (its worst hold is the divider's phase register into the AXI4-Lite prescaler); the
+sign-off figures, one corner at a time, follow.

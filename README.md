@@ -14,8 +14,9 @@ stage on its routed database cleared the two router markers at its SRAM pins. Th
 passes every sign-off check but IR drop (1.40% against 1.0%): the fix stage cleared its clock-pin slew and
 setup misses and a threshold-voltage swap its last hold misses, with no wire moved. The top is placed
 again on the partitions' routed views with its west pins spread along the edge, its tree reorders the
-scan chains along the clock leaves, and its global route leaves 934 tracks of overflow (top-route-1);
-the top's detailed route, GDS and sign-off are described in that record once run. Figures below come
+scan chains along the clock leaves, and it is routed with 0 router markers and streamed to GDS
+(top-route-1), with no repair after its tree stage: setup, hold and the tree's insertion are far from
+met there, and the top's sign-off and the flat checks are in that record. Figures below come
 from the runs named in each row, on the RTL of commit c31364b and the flow commit that each run's record
 names.
 
@@ -47,12 +48,12 @@ derates and 27/8 ps uncertainty; placement figures use ideal clocks.
 | gather clock insertion and skew | same | 317 to 405 ps, 89 ps (over the partitions' 250 to 300 ps) | gather-eco-1 |
 | context slack, sign-off | 0 | setup +0.8 ps, hold +2.1 ps | context-eco-1 |
 | gather slack, sign-off | 0 | setup +0.2 ps, hold +2.0 ps | gather-eco-1 |
-| top clock insertion | 595 ps to every flop and SRAM pin, 100 ps skew die-wide | top registers 584 ps on average, partition pins 257 to 351 ps; with the partitions' trees over 595 ps (open) | top-cts-2 |
-| SLVT share | at most 28% | 0% at every level | `make vt-share STAGE=place` |
-| top aspect ratio | near 1.7:1 | 452.30 x 266.49 um, 1.70:1 | top-place-8 |
-| plain channels | at most 12 um | 10 um | top-place-8 |
+| top clock insertion | 595 ps to every flop and SRAM pin, 100 ps skew die-wide | tree stage: top registers 625 ps on average, up to 754 ps; routed: up to 901.7 ps (open) | top-route-1 |
+| SLVT share | at most 28% | 0% at every level, routed | `make vt-share STAGE=final` on top-route-1, context-eco-1, gather-eco-1 |
+| top aspect ratio | near 1.7:1 | 452.30 x 266.49 um, 1.70:1 | top-route-1 |
+| plain channels | at most 12 um | 10 um | top-route-1 |
 | static IR drop | 3% (2.0% top, 1.0% per partition) | context 0.68%; gather 1.40% (open); top not run | context-eco-1, gather-eco-1 |
-| routing, DRC, LVS | clean | context and gather 0 router markers, DRC and LVS pass; top not routed | context-eco-1, gather-eco-1 |
+| routing, DRC, LVS | clean | context and gather 0 router markers, DRC and LVS pass; top 0 router markers | context-eco-1, gather-eco-1, top-route-1 |
 
 Cell counts are far over the requirements' estimates because the design is register-bound and every
 flip-flop maps to a QN-only cell and an inverter: the kit's only scan-capable flip-flops have QN alone. The
@@ -87,8 +88,9 @@ Open, each listed in `signoff/pending` with its figure where a sign-off check fa
   185 ps ahead of its registers (top-cts-3, top-route-1);
 - hold repair at the top: with the chains reordered along the clock leaves it no longer stops at the
   buffer limit, but 12,900 to 15,600 hold buffers go in, most of them on the payload inputs;
-- the top's routing, ECO and sign-off, and the flat clock and timing checks across the hierarchy, as
-  far as top-route-1 got them;
+- the top's timing after routing (top-route-1): no repair ran after its tree stage, its ECO stage was
+  not run in this pass, and the flow's own report reads setup -337.9 ps and hold -254.9 ps with both
+  corners loaded; the top's sign-off and the flat checks across the hierarchy are in top-route-1;
 - the ECO revision.
 
 ## Building
