@@ -66,3 +66,26 @@ the tree stage estimated as M5 wire, came out up to 148 ps slower on its routed 
 report reads the port budgets and both corners in one session, where the divided clock takes mixed
 latencies (its worst hold is the divider's phase register into the AXI4-Lite prescaler); the
 sign-off figures, one corner at a time, follow.
+
+The project's own checks on the routed levels (top-route-1 with context-eco-1 and gather-eco-1):
+
+.. code-block:: text
+
+   make scan-shift-frx_top   24 chains of 883 to 884 flops, 1,012 shift cycles, 0 failed (routed database,
+                             listing of the tree stage)
+   make vt-share STAGE=final slvt 0.0% at every level (limit 28%): frx_top 84,291 cells, frx_context 33,571,
+                             frx_gather 54,248, die 272,823
+   make clock-report         insertion at SS, ps      flops  srams    min     max   skew
+                             frx_context alone         6,055      4  235.0   269.7   34.7   PASS
+                             frx_gather alone          7,138     16  323.0   412.4   89.4   PASS
+                             frx_top axil_clk            107      0  589.2   595.5    6.3   PASS (714)
+                             frx_top clk              21,108      0  553.9   924.4  370.5   FAIL
+                             flat, u_context_0 to 3                  592.0   681.8          FAIL
+                             flat, u_gather                          567.4   656.8          FAIL
+                             flat, die clk            52,466     32  553.9   924.4  370.5   FAIL
+   make flat-timing          setup at SS -337.9 ps, TNS -163.2 ns, 1,949 endpoints   FAIL
+
+Each partition's tree passes alone, and the top's pins reach them at 275.8 (gather) and 385.2 to 440.4 ps
+(contexts), so every partition register lands between 567 and 682 ps. The top's own registers spread
+from 553.9 to 924.4 ps: the tree as routed is slower than its M5 estimate and the padding chains that
+aligned it at the tree stage were not revisited.
