@@ -84,6 +84,7 @@ The project's own checks on the routed levels (top-route-1 with context-eco-1 an
                              flat, u_gather                          567.4   656.8          FAIL
                              flat, die clk            52,466     32  553.9   924.4  370.5   FAIL
    make flat-timing          setup at SS -337.9 ps, TNS -163.2 ns, 1,949 endpoints   FAIL
+                             hold at FF -254.9 ps, TNS -197.3 ns, 6,326 endpoints    FAIL
 
 Each partition's tree passes alone, and the top's pins reach them at 275.8 (gather) and 385.2 to 440.4 ps
 (contexts), so every partition register lands between 567 and 682 ps. The top's own registers spread
