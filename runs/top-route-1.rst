@@ -27,8 +27,10 @@ finishing its first pass, and the stage was stopped. The pin stage now spreads t
 over their span in the order it gave them (0.136 um apart), and the top leaves its repair after global
 route to the ECO stage.
 
-top-place-11 and the stages after it (flow of the commit that carries this record) start from the pin
-stage with the west pins spread, 1,885 of them 0.136 um apart:
+top-place-11 and the stages after it (flow of commit b7c5a27, 7 to 13 threads) start from the pin
+stage with the west pins spread, 1,885 of them 0.136 um apart. The top's stages ran one at a time with
+make's environment, since make would first have rebuilt both partitions, whose stage checksums the
+later flow commits change:
 
 .. code-block:: text
 

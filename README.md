@@ -15,8 +15,9 @@ passes every sign-off check but IR drop (1.40% against 1.0%): the fix stage clea
 setup misses and a threshold-voltage swap its last hold misses, with no wire moved. The top is placed
 again on the partitions' routed views with its west pins spread along the edge, its tree reorders the
 scan chains along the clock leaves, and it is routed with 0 router markers and streamed to GDS
-(top-route-1), with no repair after its tree stage: setup, hold and the tree's insertion are far from
-met there, and the top's sign-off and the flat checks are in that record. Figures below come
+(top-route-1). No repair ran on it after its tree stage, and its ECO stage was not run in this pass, so
+its timing and its tree are far from met: flat setup at SS -337.9 ps and hold at FF -254.9 ps, die-wide
+insertion 553.9 to 924.4 ps with 370.5 ps of skew. The top's sign-off results are in top-route-1. Figures below come
 from the runs named in each row, on the RTL of commit c31364b and the flow commit that each run's record
 names.
 
@@ -48,7 +49,9 @@ derates and 27/8 ps uncertainty; placement figures use ideal clocks.
 | gather clock insertion and skew | same | 317 to 405 ps, 89 ps (over the partitions' 250 to 300 ps) | gather-eco-1 |
 | context slack, sign-off | 0 | setup +0.8 ps, hold +2.1 ps | context-eco-1 |
 | gather slack, sign-off | 0 | setup +0.2 ps, hold +2.0 ps | gather-eco-1 |
-| top clock insertion | 595 ps to every flop and SRAM pin, 100 ps skew die-wide | tree stage: top registers 625 ps on average, up to 754 ps; routed: up to 901.7 ps (open) | top-route-1 |
+| top clock insertion | 595 ps to every flop and SRAM pin, 100 ps skew die-wide | die-wide 553.9 to 924.4 ps, skew 370.5 ps; each partition alone passes (open) | `make clock-report` on top-route-1 |
+| flat timing | 0 | setup at SS -337.9 ps (1,949 endpoints), hold at FF -254.9 ps (6,326 endpoints) (open) | `make flat-timing` on top-route-1 |
+| scan shift, routed top | every chain shifts | 24 chains of 883 to 884 flops pass | `make scan-shift-frx_top` on top-route-1 |
 | SLVT share | at most 28% | 0% at every level, routed | `make vt-share STAGE=final` on top-route-1, context-eco-1, gather-eco-1 |
 | top aspect ratio | near 1.7:1 | 452.30 x 266.49 um, 1.70:1 | top-route-1 |
 | plain channels | at most 12 um | 10 um | top-route-1 |
@@ -88,9 +91,11 @@ Open, each listed in `signoff/pending` with its figure where a sign-off check fa
   185 ps ahead of its registers (top-cts-3, top-route-1);
 - hold repair at the top: with the chains reordered along the clock leaves it no longer stops at the
   buffer limit, but 12,900 to 15,600 hold buffers go in, most of them on the payload inputs;
-- the top's timing after routing (top-route-1): no repair ran after its tree stage, its ECO stage was
-  not run in this pass, and the flow's own report reads setup -337.9 ps and hold -254.9 ps with both
-  corners loaded; the top's sign-off and the flat checks across the hierarchy are in top-route-1;
+- the top's timing after routing (top-route-1): no repair ran after its tree stage and its ECO stage was
+  not run in this pass; flat setup at SS -337.9 ps on 1,949 endpoints and hold at FF -254.9 ps on 6,326
+  endpoints (`make flat-timing`), and the top's own sign-off in top-route-1;
+- the flat clock check (`make clock-report`): die-wide insertion 553.9 to 924.4 ps and 370.5 ps of skew,
+  against 595 and 100 ps;
 - the ECO revision.
 
 ## Building
