@@ -92,3 +92,24 @@ Each partition's tree passes alone, and the top's pins reach them at 275.8 (gath
 (contexts), so every partition register lands between 567 and 682 ps. The top's own registers spread
 from 553.9 to 924.4 ps: the tree as routed is slower than its M5 estimate and the padding chains that
 aligned it at the tree stage were not revisited.
+
+Sign-off (``signoff run signoff/frx_top.toml --record``, lock compared, on the final database and GDS).
+Structure failed in this run on 18 constant outputs and 18 unread inputs, all properties of the RTL
+(the pull ports' partition fields, the AXI4-Lite responses' low bit, the upper half of the 32-bit write
+data); they are now listed under [[allow]], and structure passes 7 of 7 on its own
+(``--only lock,structure``). The rest, as far as the run had come when this record was written:
+
+.. code-block:: text
+
+   pass    lock, design, coverage, equiv, bench (15 of 15), crossings, rtl, gatesim (24 of 24), mutants,
+           grid, placement, parasitics, corners
+   open    size (56,146 logic cells against 48,000, under its pending row)
+   fail    electrical: slew over 320 ps on 22,657 pins at SS, worst 1,814 ns at the scan flops' SE pins
+           slack: setup SS -337.9 ps on 1,805 of 44,501 endpoints, TT -130.9 ps on 28 (pull_ready[3] to
+                  g_pull[3]'s pull gate), FF -41.9 ps on 1; hold FF -254.9 ps on 4,480, worst a scan hop
+                  into g_lane[0].u_queue.head[128] SI; output hold FF -11.3 ps on 432 egress outputs
+           drc: 124 markers of M6.W.2 and 5 of M7.W.2 (width over 640 nm) in the top's own layout
+   n/a     antenna (no rules in the kit), frozen, rebuilt
+
+The test enable is held by case analysis when the tree stage repairs, and only the repair after global
+route frees it; with that repair left out at the top, scan_en drives its 21,549 pins unbuffered.
