@@ -102,7 +102,7 @@ data); they are now listed under [[allow]], and structure passes 7 of 7 on its o
 .. code-block:: text
 
    pass    lock, design, coverage, equiv, bench (15 of 15), crossings, rtl, gatesim (24 of 24), mutants,
-           grid, placement, parasitics, corners
+           grid, placement, parasitics, corners, lvs
    open    size (56,146 logic cells against 48,000, under its pending row)
    fail    electrical: slew over 320 ps on 22,657 pins at SS, worst 1,814 ns at the scan flops' SE pins
            slack: setup SS -337.9 ps on 1,805 of 44,501 endpoints, TT -130.9 ps on 28 (pull_ready[3] to

@@ -18,7 +18,7 @@ scan chains along the clock leaves, and it is routed with 0 router markers and s
 (top-route-1). No repair ran on it after its tree stage, and its ECO stage was not run in this pass, so
 its timing and its tree are far from met: flat setup at SS -337.9 ps and hold at FF -254.9 ps, die-wide
 insertion 553.9 to 924.4 ps with 370.5 ps of skew. Its sign-off passes the bench, equivalence, gate-level
-runs, mutants, crossings, grid, placement and parasitics, and fails slack, electrical (the scan enable
+runs, mutants, crossings, grid, placement, parasitics and LVS, and fails slack, electrical (the scan enable
 is left unbuffered) and DRC (129 width markers on M6 and M7 in its grid); top-route-1 gives the whole
 run. Figures below come
 from the runs named in each row, on the RTL of commit c31364b and the flow commit that each run's record
@@ -59,7 +59,7 @@ derates and 27/8 ps uncertainty; placement figures use ideal clocks.
 | top aspect ratio | near 1.7:1 | 452.30 x 266.49 um, 1.70:1 | top-route-1 |
 | plain channels | at most 12 um | 10 um | top-route-1 |
 | static IR drop | 3% (2.0% top, 1.0% per partition) | context 0.68%; gather 1.40% (open); top not run | context-eco-1, gather-eco-1 |
-| routing, DRC, LVS | clean | context and gather 0 router markers, DRC and LVS pass; top 0 router markers, 129 DRC markers on M6 and M7 (open) | context-eco-1, gather-eco-1, top-route-1 |
+| routing, DRC, LVS | clean | context and gather 0 router markers, DRC and LVS pass; top 0 router markers, LVS passes, 129 DRC markers on M6 and M7 (open) | context-eco-1, gather-eco-1, top-route-1 |
 
 Cell counts are far over the requirements' estimates because the design is register-bound and every
 flip-flop maps to a QN-only cell and an inverter: the kit's only scan-capable flip-flops have QN alone. The
