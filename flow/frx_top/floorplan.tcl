@@ -36,7 +36,11 @@ set pin_keepout_density 0
 # pairs chains with ports from west to east, so the five easternmost chains, which hold the east band's port
 # buffers, get ports under the east band, as do the chains of u_context_2 and u_context_3, whose scan
 # outputs missed by up to 33.5 ps from the west band (top-place-6).
-set clock_pin {clk bottom M5 0.095}
+# the clock pin faces the gather's clock pin on m7, which the gather leaves free, so that the clock crosses
+# the gather to the middle of the die as the plan has it. At the west end of the south edge its path to the
+# tree's root at the die's centre took 193 ps at SS, and the top's registers arrived at up to 970 ps
+# (top-route-1).
+set clock_pin {clk bottom M7 u_gather}
 set pin_groups {
   {edge left span {0.02 0.98} pins {desc_* pay_* pull_*}}
   {edge right span {0.02 0.98} pins {egr_* cpl_*}}
@@ -62,24 +66,32 @@ set pdn_straps {
   {M8 1.6 18.4 40.0 10.0}
   {M9 1.6 18.4 40.0 10.0}
 }
+# a via stack is as wide as the crossing of its straps, and the deck allows m6 pads 640 nm tall and m7 pads
+# 640 nm wide: stacks from m5 under a 1.6-um m8 strap had m6 pads of 1.536 um (M6.W.2) and stacks from the
+# gather's m6 pins under a 1.6-um m9 strap m7 pads of 1.542 um (M7.W.2) (top-route-1). Seven rows of cuts
+# make the m6 pad 0.522 um tall and four columns the m7 pad 0.630 um wide.
 set pdn_connects {
   {M1 M2}
   {M2 M5}
-  {M5 M8 0.078}
+  {M5 M8 0.078 {-max_rows 7}}
   {M8 M9 0.114}
 }
 set pdn_macro_grids {
-  {name context masters frx_context halo {0 0 0 0} straps {} connects {{M5 M8 0.078}}}
-  {name gather masters frx_gather halo {0 0 0 0} straps {} connects {{M6 M9 0.114}}}
+  {name context masters frx_context halo {0 0 0 0} straps {} connects {{M5 M8 0.078 {-max_rows 7}}}}
+  {name gather masters frx_gather halo {0 0 0 0} straps {} connects {{M6 M9 0.114 {-max_columns 4}}}}
 }
 
 # clock tree
-# one tree through the clock gates, with room for 30 sinks a leaf and 150 um between buffers; with the gates
-# on a tree of their own the builder delayed every register to its slowest gate, near 650 ps (top-cts-2)
+# one tree through the clock gates, with room for 30 sinks a leaf; with the gates on a tree of their own the
+# builder delayed every register to its slowest gate, near 650 ps (top-cts-2)
 # clock nets get no non-default rule: global routing of top-cts-2 could not clear its overflow, took the
 # rule off one net after each 30 iterations of 2.5 minutes, and was stopped
+# buffers stand at most 80 um apart on the tree and on any clock wire: at 150 um the tree's root net spanned
+# about 250 um unbuffered and took 87 ps of wire delay to its branches at SS, a branch to a leaf between
+# the contexts took 188 ps, and the routed tree came out up to 148 ps slower than its estimate (top-route-1)
 set cts_options {-no_insertion_delay -sink_clustering_size 30 -sink_clustering_max_diameter 60
-  -distance_between_buffers 150 -apply_ndr none}
+  -distance_between_buffers 80 -apply_ndr none}
+set clock_wire_um 80.0
 # a leaf of the builder spans up to 60 um here, and a tighter reach than that gave 187 leaves of their own
 # that stretched the nets ahead of them (gated registers 709 ps against 570 without, top-cts-2)
 set sink_reach_um 60.0
@@ -89,8 +101,9 @@ set clock_gate_cell ICGx3_ASAP7_75t_R
 # 711 ps against a mean of 587 ps, and 15,957 hold misses took the resizer to its buffer limit (top-cts-2)
 set gate_lag_ps 30
 # latency of each partition's own tree, midway through its registers' arrivals at the slow corner
-# (context-route-3 and gather-route-3), so that the top's tree clocks each partition pin that much early
-set partition_clock_latency {frx_context 245 frx_gather 361}
+# (context-eco-1: 235.0 to 269.7 ps, gather-eco-1: 323.0 to 412.4 ps), so that the top's tree clocks each
+# partition pin that much early
+set partition_clock_latency {frx_context 252 frx_gather 368}
 
 # scan chains follow the clock leaves once the tree is built
 set scan_reorder 1

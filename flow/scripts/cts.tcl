@@ -66,8 +66,14 @@ repair_clock_inverters
 if {![info exists cts_options]} {
   set cts_options {}
 }
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -root_buf $buffer \
-  -buf_list $buffer {*}$cts_options
+# long clock wires get repeaters after the tree is built, at most clock_wire_um apart where a level gives it
+if {[info exists clock_wire_um]} {
+  clock_tree_synthesis -sink_clustering_enable -dont_use_dummy_load -root_buf $buffer -buf_list $buffer {*}$cts_options
+  repair_clock_nets -max_wire_length $clock_wire_um
+} else {
+  clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -root_buf $buffer \
+    -buf_list $buffer {*}$cts_options
+}
 
 # far sinks
 # the builder's h-tree behind a clock gate can leave a sink on a leaf buffer far from it: on the gather,
@@ -482,7 +488,21 @@ estimate_parasitics -placement
 # hold buffers on the partition inputs cost about twice their fast delay at slow, so setup is
 # repaired again after hold with the buffers kept
 set hold_margin 5
+# repair_design leaves nets under case analysis alone, so the test enable, which fans out to every scan
+# flop and clock gate, is freed while it runs and held at its functional value again after. The repair
+# after global route does so too; a level that leaves that repair out buffers the test enable here, since
+# left alone it reached the top's 21,549 scan flops unbuffered, with 1,814 ns of slew at SS (top-route-1)
+set test_enable {}
+if {[info exists global_route_repair] && !$global_route_repair} {
+  set test_enable [get_ports -quiet scan_en]
+}
+if {[llength $test_enable] > 0} {
+  unset_case_analysis $test_enable
+}
 repair_design
+if {[llength $test_enable] > 0} {
+  set_case_analysis 0 $test_enable
+}
 repair_timing -setup -skip_last_gasp
 hold_repair $hold_margin
 

@@ -46,7 +46,19 @@ if {[info exists gate_enable_reach_um]} {
 
 # slew and load limits on extracted wires first: detours in the detailed route left 51 pins of the
 # gather's ingress over the 320 ps slew limit at SS, which repair at placement had met (gather-route-2)
+# a level without repair after global route frees its test enable here as in its tree stage, so that the
+# test enable's buffers are sized on their routed wires
+set test_enable {}
+if {[info exists global_route_repair] && !$global_route_repair} {
+  set test_enable [get_ports -quiet scan_en]
+}
+if {[llength $test_enable] > 0} {
+  unset_case_analysis $test_enable
+}
 repair_design
+if {[llength $test_enable] > 0} {
+  set_case_analysis 0 $test_enable
+}
 
 # last setup and hold misses on extracted wires
 set hold_margin 2

@@ -15,13 +15,17 @@ foreach strap $pdn_straps {
   lassign $strap layer width spacing pitch offset
   add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
 }
-foreach connect $pdn_connects {
-  lassign $connect lower upper cut_pitch
-  if {$cut_pitch eq ""} {
-    add_pdn_connect -grid core -layers [list $lower $upper]
-  } else {
-    add_pdn_connect -grid core -layers [list $lower $upper] -cut_pitch $cut_pitch
+# a connect is {lower upper}, with a cut pitch and further options of add_pdn_connect if given
+proc pdn_connect {grid connect} {
+  lassign $connect lower upper cut_pitch options
+  set args [list -grid $grid -layers [list $lower $upper]]
+  if {$cut_pitch ne ""} {
+    lappend args -cut_pitch $cut_pitch
   }
+  add_pdn_connect {*}$args {*}$options
+}
+foreach connect $pdn_connects {
+  pdn_connect core $connect
 }
 
 # macros: straps over them where needed, and vias to their rails or pins
@@ -44,12 +48,7 @@ foreach grid $pdn_macro_grids {
     add_pdn_stripe -grid $name -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
   }
   foreach connect [dict get $grid connects] {
-    lassign $connect lower upper cut_pitch
-    if {$cut_pitch eq ""} {
-      add_pdn_connect -grid $name -layers [list $lower $upper]
-    } else {
-      add_pdn_connect -grid $name -layers [list $lower $upper] -cut_pitch $cut_pitch
-    }
+    pdn_connect $name $connect
   }
 }
 

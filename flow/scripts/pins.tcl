@@ -23,20 +23,41 @@ proc expand_pins {patterns} {
   return $names
 }
 
-# clock pin at the middle of its edge, or at the fraction of the edge given
+# clock pin at the middle of its edge, at the fraction of the edge given, or facing the clock pin of the
+# macro named, on a track of its layer
 set clock_edge [lindex $clock_pin 1]
 set clock_layer [lindex $clock_pin 2]
-set clock_fraction [expr {[llength $clock_pin] > 3 ? [lindex $clock_pin 3] : 0.5}]
-set clock_width [expr {[[[ord::get_db_tech] findLayer $clock_layer] getWidth] / double([$block getDbUnitsPerMicron])}]
+set clock_place [expr {[llength $clock_pin] > 3 ? [lindex $clock_pin 3] : 0.5}]
+set clock_layer_db [[ord::get_db_tech] findLayer $clock_layer]
+set clock_width [expr {[$clock_layer_db getWidth] / double([$block getDbUnitsPerMicron])}]
+set clock_grid [$block findTrackGrid $clock_layer_db]
+proc on_track {value pattern} {
+  lassign $pattern origin count step
+  set origin [ord::dbu_to_microns $origin]
+  set step [ord::dbu_to_microns $step]
+  return [expr {round(($value - $origin) / $step) * $step + $origin}]
+}
+if {[string is double -strict $clock_place]} {
+  set clock_at [expr {$clock_place * ($clock_edge in {bottom top} ? $die_width : $die_height)}]
+} else {
+  set facing [$block findInst $clock_place]
+  if {$facing eq "NULL" || [$facing findITerm clk] eq "NULL"} {
+    error "no macro $clock_place with a clk pin to face"
+  }
+  set facing_box [[$facing findITerm clk] getBBox]
+  set clock_at [ord::dbu_to_microns [expr {$clock_edge in {bottom top} ? \
+    ([$facing_box xMin] + [$facing_box xMax]) / 2 : ([$facing_box yMin] + [$facing_box yMax]) / 2}]]
+}
 if {$clock_edge in {bottom top}} {
-  set clock_x [expr {round($die_width * $clock_fraction / 0.048) * 0.048 + 0.012}]
+  set clock_x [on_track $clock_at [$clock_grid getGridPatternX 0]]
   set clock_y [expr {$clock_edge eq "bottom" ? 0.0 : $die_height}]
   set clock_size [list $clock_width 0.2]
 } else {
   set clock_x [expr {$clock_edge eq "left" ? 0.0 : $die_width}]
-  set clock_y [expr {round($die_height * $clock_fraction / 0.064) * 0.064 + 0.016}]
+  set clock_y [on_track $clock_at [$clock_grid getGridPatternY 0]]
   set clock_size [list 0.2 $clock_width]
 }
+puts [format "clock pin %s on %s at (%.3f, %.3f)" [lindex $clock_pin 0] $clock_layer $clock_x $clock_y]
 place_pin -pin_name [lindex $clock_pin 0] -layer $clock_layer -location [list $clock_x $clock_y] \
   -pin_size $clock_size -force_to_die_boundary
 
