@@ -113,3 +113,28 @@ data); they are now listed under [[allow]], and structure passes 7 of 7 on its o
 
 The test enable is held by case analysis when the tree stage repairs, and only the repair after global
 route frees it; with that repair left out at the top, scan_en drives its 21,549 pins unbuffered.
+
+The first sign-off run was stopped by the end of its session after LVS. The checks it had not reached ran
+on the same database and GDS at commit ab17dc2, whose sign-off configuration and constraints are those
+of d4e6a02 (``signoff run signoff/frx_top.toml --only`` with frozen, macros, routing, antenna, power, ir,
+clocks, sdc, constrained, exceptions, rebuilt, levels, goals, faults and record), and ``levels``,
+``bench`` and ``goals`` again once the partitions' own sign-off reports stood where the command looks
+for them:
+
+.. code-block:: text
+
+   pass    macros (11 of 11), routing (5 of 5), sdc (20 of 20), constrained (19 of 19), exceptions (3 of 3),
+           power (17.5 mW, the partitions as their Liberty states), bench (15 of 15), goals (4 of 4)
+   open    levels: frx_context's run says PASS on this GDS, frx_gather's says OPEN (its IR row)
+   fail    clocks: port skew at SS 173.3 ps against 44.4 ps (1,130 of 4,001 port registers over; worst
+                   g_pull[7]'s entry 6 at 824 ps against a mean of 651 ps), clock slew at TT 130.4 ps
+                   against 60 ps on 936 of 21,215 clock pins (worst g_pull[5]'s first_info[16])
+           ir:     3.74% on VDD and 3.73% on VSS against 2.0%, at clkbuf_leaf_107_clk (64.0, 11.1) and at
+                   the tree's root clkbuf_0_clk (214.4, 115.6), fed at the 50 and 62 bump points
+   error   record: runs/signoff.csv has no row for frx_top, since the run with --record did not end
+   n/a     antenna (no rules in the kit), frozen, rebuilt, faults
+
+With both parts every check of the top has run on top-route-1. The top's port registers are clocked as
+far apart as its tree's leaves are, and the tree's far leaves see slow edges at TT where the routed wires
+are longest. Its drop comes through the thin m5 straps (0.12 um at 10.8 um) between the m8 straps 40 um
+apart, and is worst under the clock buffers.

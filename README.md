@@ -17,10 +17,11 @@ again on the partitions' routed views with its west pins spread along the edge, 
 scan chains along the clock leaves, and it is routed with 0 router markers and streamed to GDS
 (top-route-1). No repair ran on it after its tree stage, and its ECO stage was not run in this pass, so
 its timing and its tree are far from met: flat setup at SS -337.9 ps and hold at FF -254.9 ps, die-wide
-insertion 553.9 to 924.4 ps with 370.5 ps of skew. Its sign-off passes the bench, equivalence, gate-level
-runs, mutants, crossings, grid, placement, parasitics and LVS, and fails slack, electrical (the scan enable
-is left unbuffered) and DRC (129 width markers on M6 and M7 in its grid); top-route-1 gives the whole
-run. Figures below come
+insertion 553.9 to 924.4 ps with 370.5 ps of skew. Every sign-off check has run on it: it passes the bench,
+equivalence, gate-level runs, mutants, crossings, grid, placement, macros, routing, parasitics, corners,
+power, the constraint checks and LVS, and fails slack, electrical (the scan enable is left unbuffered),
+clocks (port skew and clock slew), IR drop (3.74% against 2.0%) and DRC (129 width markers on M6 and M7
+in its grid); top-route-1 gives the whole run. Figures below come
 from the runs named in each row, on the RTL of commit c31364b and the flow commit that each run's record
 names.
 
@@ -58,7 +59,7 @@ derates and 27/8 ps uncertainty; placement figures use ideal clocks.
 | SLVT share | at most 28% | 0% at every level, routed | `make vt-share STAGE=final` on top-route-1, context-eco-1, gather-eco-1 |
 | top aspect ratio | near 1.7:1 | 452.30 x 266.49 um, 1.70:1 | top-route-1 |
 | plain channels | at most 12 um | 10 um | top-route-1 |
-| static IR drop | 3% (2.0% top, 1.0% per partition) | context 0.68%; gather 1.40% (open); top not run | context-eco-1, gather-eco-1 |
+| static IR drop | 3% (2.0% top, 1.0% per partition) | context 0.68%; gather 1.40% (open); top 3.74% (open) | context-eco-1, gather-eco-1, top-route-1 |
 | routing, DRC, LVS | clean | context and gather 0 router markers, DRC and LVS pass; top 0 router markers, LVS passes, 129 DRC markers on M6 and M7 (open) | context-eco-1, gather-eco-1, top-route-1 |
 
 Cell counts are far over the requirements' estimates because the design is register-bound and every
@@ -99,6 +100,8 @@ Open, each listed in `signoff/pending` with its figure where a sign-off check fa
   endpoints (`make flat-timing`), and the top's own sign-off in top-route-1;
 - the top's slew (22,657 pins over 320 ps at SS, the scan enable unbuffered because the repair that frees
   it from case analysis is left out at the top) and its 129 DRC markers of M6 and M7 width in its grid;
+- the top's clock checks (port skew at SS 173.3 ps against 44.4 ps, clock slew at TT 130.4 ps against
+  60 ps on 936 pins) and its IR drop (3.74% on VDD, 3.73% on VSS, against 2.0%) (top-route-1);
 - the flat clock check (`make clock-report`): die-wide insertion 553.9 to 924.4 ps and 370.5 ps of skew,
   against 595 and 100 ps;
 - the ECO revision.
