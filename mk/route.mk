@@ -8,7 +8,7 @@ ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
 # macros with no layout, left as empty cells in the stream
 GDS_BLACK_BOXES := ram_1r1w_128x64
 
-.PHONY: $(foreach level,$(ROUTE_LEVELS),cts-$(level) route-$(level) eco-$(level) fix-$(level) final-$(level) gds-$(level) views-$(level))
+.PHONY: $(foreach level,$(ROUTE_LEVELS),cts-$(level) picture-$(level) route-$(level) eco-$(level) fix-$(level) final-$(level) gds-$(level) views-$(level))
 
 vt_tags = $(patsubst %VT,%,$(call vt_list,$(1)))
 cell_lefs = $(foreach tag,$(call vt_tags,$(1)),$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
@@ -72,7 +72,12 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def $(call cell_gds,$(1)) $(call bl
 		-rd seal_file= -rd layer_map= -rd tech_file=$(BUILD)/$(1)/final.lyt -rd out_file=$$@ \
 		-r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/$(1)/gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/gds.log; exit 1; }
 
+# picture of the routed level, for its run record
+$(BUILD)/$(1)/reports/routed.png: $(BUILD)/$(1)/final.odb flow/scripts/route_picture.tcl flow/scripts/picture.tcl
+	$(call openroad_stage,$(1),route_picture,CORNERS=slow)
+
 cts-$(1): $(BUILD)/$(1)/4_cts.odb
+picture-$(1): $(BUILD)/$(1)/reports/routed.png
 route-$(1): $(BUILD)/$(1)/5_2_route.odb
 eco-$(1): $(BUILD)/$(1)/5_3_eco.odb
 fix-$(1): $(BUILD)/$(1)/5_5_swap.odb

@@ -14,11 +14,6 @@ if {[info exists layer_adjustments]} {
     set_global_routing_layer_adjustment $layers $adjustment
   }
 }
-# extracted wires for the nets as routed, placement estimates for the nets that repair changes
-estimate_parasitics -placement
-foreach spef_corner {slow fast} {
-  read_spef -corner $spef_corner $::env(LEVEL_DIR)/5_2_route.spef
-}
 
 # starting point
 set block [ord::get_db_block]
@@ -42,6 +37,14 @@ global_route -start_incremental
 
 if {[info exists gate_enable_reach_um]} {
   source $::env(FLOW_DIR)/scripts/gate_enables.tcl
+}
+
+# extracted wires for the nets as routed, placement estimates for the nets that repair changes; read after
+# the enable inverters go in, since an edit of the netlist with parasitics loaded stopped repair_design
+# with EST-0104 (top-eco-1)
+estimate_parasitics -placement
+foreach spef_corner {slow fast} {
+  read_spef -corner $spef_corner $::env(LEVEL_DIR)/5_2_route.spef
 }
 
 # slew and load limits on extracted wires first: detours in the detailed route left 51 pins of the
@@ -119,7 +122,13 @@ dict for {name net} $touched {
   }
 }
 puts "nets routed again: [dict size $touched]"
-global_route -end_incremental -allow_congestion
+# a level that caps the global router's passes against overflow caps them here too: on the top, 29,268
+# nets routed again ran 35 minutes in the incremental global route without an end (top-eco-1)
+if {[info exists congestion_iterations]} {
+  global_route -end_incremental -allow_congestion -congestion_iterations $congestion_iterations
+} else {
+  global_route -end_incremental -allow_congestion
+}
 
 # markers that survive this many passes sit at macro pin edges, which more passes did not clear (context-route-2)
 detailed_route -output_drc $::env(LEVEL_DIR)/reports/5_3_eco_drc.rpt -droute_end_iter 12 -verbose 1

@@ -49,6 +49,7 @@ foreach inst [$block getInsts] {
 set cloned 0
 set kept 0
 set divider_gates {}
+set gate_tree_nets {}
 foreach gate $gates {
   set output [[$gate findITerm GCLK] getNet]
   if {$output eq "NULL"} {
@@ -72,6 +73,7 @@ foreach gate $gates {
   }
   if {!$plain} {
     lappend divider_gates [$gate getName]
+    lappend gate_tree_nets [$output getName]
     continue
   }
   if {[llength $sinks] <= $clock_gate_fanout} {
@@ -108,6 +110,13 @@ foreach gate $gates {
     $clone setPlacementStatus PLACED
     incr cloned
     incr index
+  }
+}
+# the builder makes trees for the clock port's net and the nets of the gates left alone only: a clone
+# drives its group directly, as a leaf buffer would
+foreach bterm [$block getBTerms] {
+  if {[$bterm getName] eq "clk"} {
+    lappend gate_tree_nets [[$bterm getNet] getName]
   }
 }
 global_connect
