@@ -90,10 +90,35 @@ dict for {bit members} $chains {
   incr hops [expr {[llength $members] - 1}]
 }
 
+# loads that a register's output reaches through buffers, scan inputs and ports left out
+proc scan_reorder_reach {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend loads {*}[scan_reorder_reach $output]
+      }
+    } elseif {[[$iterm getMTerm] getName] ne "SI"} {
+      lappend loads "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return [lsort -unique $loads]
+}
+
 # restitch
 # the first register keeps the chain's input net and the last one takes over the chain's output, be it
 # the port or its buffer; buffers that served the old hops and now drive nothing are removed
 set buffers_removed 0
+set tail_loads {}
+dict for {bit entry} $orders {
+  set old_last [lindex [lindex $entry 0] end]
+  dict set tail_loads $bit [list $old_last [scan_reorder_reach [[$old_last findITerm QN] getNet]]]
+}
 dict for {bit entry} $orders {
   lassign $entry members order
   set old_last [lindex $members end]
@@ -104,28 +129,32 @@ dict for {bit entry} $orders {
     error "scan reorder: chain $bit has no scan_out\[$bit\]"
   }
 
-  # the sink on the old last register's output that leads to the scan output
-  set tail_sink ""
+  # the pin that the new last register takes over on the way to the scan output: walking back from the
+  # port through buffers, the first net that is the old last register's output, or that also feeds other
+  # loads, keeps its driver, and the pin on it that leads to the port moves to the new last register. A
+  # buffer that also fed the old last register's functional loads had its input moved as well, and the
+  # join pointer of g_pull[6] fed its entry 15's enable from u_payload_port's in_data[46] (top-route-2:
+  # equiv, 118 registers' next states)
+  set tail_sink $output
   set net [$output getNet]
-  while {$tail_sink eq ""} {
-    if {$net eq $old_tail} {
-      set tail_sink $output
-      break
-    }
+  while {1} {
+    set loads [llength [$net getBTerms]]
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver $iterm
+      } else {
+        incr loads
       }
+    }
+    if {$net eq $old_tail || $loads > 1} {
+      break
     }
     if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
       error "scan reorder: scan_out\[$bit\] is not reached from [$old_last getName] through buffers"
     }
-    set input [[$driver getInst] findITerm A]
-    if {[$input getNet] eq $old_tail} {
-      set tail_sink $input
-    }
-    set net [$input getNet]
+    set tail_sink [[$driver getInst] findITerm A]
+    set net [$tail_sink getNet]
   }
 
   foreach inst $order {
@@ -163,6 +192,21 @@ while {$removed} {
     }
     incr buffers_removed
     set removed 1
+  }
+}
+
+# each chain's old last register still reaches the functional loads that it reached before
+dict for {bit entry} $tail_loads {
+  lassign $entry old_last loads
+  set now [scan_reorder_reach [[$old_last findITerm QN] getNet]]
+  set lost {}
+  foreach load $loads {
+    if {[lsearch -exact -sorted $now $load] < 0} {
+      lappend lost $load
+    }
+  }
+  if {[llength $lost] > 0} {
+    error "scan reorder: chain $bit's old last register [$old_last getName] no longer reaches [join $lost {, }]"
   }
 }
 
