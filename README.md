@@ -21,7 +21,11 @@ insertion 553.9 to 924.4 ps with 370.5 ps of skew. Every sign-off check has run 
 equivalence, gate-level runs, mutants, crossings, grid, placement, macros, routing, parasitics, corners,
 power, the constraint checks and LVS, and fails slack, electrical (the scan enable is left unbuffered),
 clocks (port skew and clock slew), IR drop (3.74% against 2.0%) and DRC (129 width markers on M6 and M7
-in its grid); top-route-1 gives the whole run. Figures below come
+in its grid); top-route-1 gives the whole run. A second pass (top-route-2) moved the clock pin over the
+gather, repeated the tree every 80 um and fixed the grid's via stacks: every partition register then
+lands within 595 ps (die-wide 457.1 to 739.1 ps), but its scan reorder had broken one functional net,
+which the sign-off's equivalence check found; the reorder is fixed and checked, and the pass is being
+run again from the tree stage (top-route-3). Figures below come
 from the runs named in each row, on the RTL of commit c31364b and the flow commit that each run's record
 names.
 
