@@ -12,20 +12,18 @@ with four context partitions `frx_context` (256 contexts each, four SRAMs) and o
 The block is **not signed off**. The context partition signs off (SIGNOFF PASS, context-eco-1): a fix
 stage on its routed database cleared the two router markers at its SRAM pins. The gather (gather-eco-1)
 passes every sign-off check but IR drop (1.40% against 1.0%): the fix stage cleared its clock-pin slew and
-setup misses and a threshold-voltage swap its last hold misses, with no wire moved. The top is placed
-again on the partitions' routed views with its west pins spread along the edge, its tree reorders the
-scan chains along the clock leaves, and it is routed with 0 router markers and streamed to GDS
-(top-route-1). No repair ran on it after its tree stage, and its ECO stage was not run in this pass, so
-its timing and its tree are far from met: flat setup at SS -337.9 ps and hold at FF -254.9 ps, die-wide
-insertion 553.9 to 924.4 ps with 370.5 ps of skew. Every sign-off check has run on it: it passes the bench,
-equivalence, gate-level runs, mutants, crossings, grid, placement, macros, routing, parasitics, corners,
-power, the constraint checks and LVS, and fails slack, electrical (the scan enable is left unbuffered),
-clocks (port skew and clock slew), IR drop (3.74% against 2.0%) and DRC (129 width markers on M6 and M7
-in its grid); top-route-1 gives the whole run. A second pass (top-route-2) moved the clock pin over the
-gather, repeated the tree every 80 um and fixed the grid's via stacks: every partition register then
-lands within 595 ps (die-wide 457.1 to 739.1 ps), but its scan reorder had broken one functional net,
-which the sign-off's equivalence check found; the reorder is fixed and checked, and the pass is being
-run again from the tree stage (top-route-3). Figures below come
+setup misses and a threshold-voltage swap its last hold misses, with no wire moved. The top's latest pass is
+top-route-3: its clock pin now faces the gather's clock pin on M7 and crosses the gather as the plan has
+it, its tree has a buffer at least every 80 um, its test enable is buffered, and its grid's via stacks
+keep within the deck's M6 and M7 width rules. Every partition register lands within 595 ps, the top's own
+registers do not yet (flat, die-wide 457 to 739 ps at SS in top-route-2), and no repair runs on the top
+after its tree stage, so its routed timing is far from met: flat setup at SS -318.7 ps and hold at FF
+-121.0 ps. Its sign-off passes function (bench, equivalence, RTL proof, gate-level runs, mutants,
+coverage), crossings, structure, grid, placement, parasitics and corners, and fails slack, electrical
+(808 pins over the slew limit at SS) and LVS (one short where the clock net crosses the gather); the
+records top-route-1 to top-route-3 give every run. A first run of this pass (top-route-2) had a
+functional net broken by the scan reorder, which the sign-off's equivalence check found; the reorder is
+fixed and now checks itself. Figures below come
 from the runs named in each row, on the RTL of commit c31364b and the flow commit that each run's record
 names.
 
@@ -57,11 +55,11 @@ derates and 27/8 ps uncertainty; placement figures use ideal clocks.
 | gather clock insertion and skew | same | 317 to 405 ps, 89 ps (over the partitions' 250 to 300 ps) | gather-eco-1 |
 | context slack, sign-off | 0 | setup +0.8 ps, hold +2.1 ps | context-eco-1 |
 | gather slack, sign-off | 0 | setup +0.2 ps, hold +2.0 ps | gather-eco-1 |
-| top clock insertion | 595 ps to every flop and SRAM pin, 100 ps skew die-wide | die-wide 553.9 to 924.4 ps, skew 370.5 ps; each partition alone passes (open) | `make clock-report` on top-route-1 |
-| flat timing | 0 | setup at SS -337.9 ps (1,949 endpoints), hold at FF -254.9 ps (6,326 endpoints) (open) | `make flat-timing` on top-route-1 |
-| scan shift, routed top | every chain shifts | 24 chains of 883 to 884 flops pass | `make scan-shift-frx_top` on top-route-1 |
-| SLVT share | at most 28% | 0% at every level, routed | `make vt-share STAGE=final` on top-route-1, context-eco-1, gather-eco-1 |
-| top aspect ratio | near 1.7:1 | 452.30 x 266.49 um, 1.70:1 | top-route-1 |
+| top clock insertion | 595 ps to every flop and SRAM pin, 100 ps skew die-wide | die-wide 459.0 to 744.8 ps, skew 285.7 ps; every partition register within 595 ps, the top's own 489.7 to 744.8 ps (open) | `make clock-report` on top-route-3 |
+| flat timing | 0 | setup at SS -318.7 ps (2,382 endpoints), hold at FF -121.0 ps (6,576 endpoints) (open) | `make flat-timing` on top-route-3 |
+| scan shift, routed top | every chain shifts | 24 chains of 883 to 884 flops pass | `make scan-shift-frx_top` on top-route-3 |
+| SLVT share | at most 28% | 0% at every level, routed | `make vt-share STAGE=final` on top-route-3, context-eco-1, gather-eco-1 |
+| top aspect ratio | near 1.7:1 | 452.30 x 266.49 um, 1.70:1 | top-route-3 |
 | plain channels | at most 12 um | 10 um | top-route-1 |
 | static IR drop | 3% (2.0% top, 1.0% per partition) | context 0.68%; gather 1.40% (open); top 3.74% (open) | context-eco-1, gather-eco-1, top-route-1 |
 | routing, DRC, LVS | clean | context and gather 0 router markers, DRC and LVS pass; top 0 router markers, LVS passes, 129 DRC markers on M6 and M7 (open) | context-eco-1, gather-eco-1, top-route-1 |
