@@ -76,6 +76,9 @@ Sign-off of this pass and the defect it found
    fail    equiv: 118 of 21,216 registers' next states differ from the synthesized netlist, all of
            g_pull[6]'s entry 15 info_value; gatesim 12 of 24; rtl; power and IR (the workload fails on
            the final netlist); lvs: one short of VDD, VSS and clk (the router markers above)
+   drc     no marker in the judged rules in the 249 of the die's 1,242 windows that the deck drew, so the
+           M6.W.2 and M7.W.2 markers of top-route-1 are gone there; the command then failed drc only on the
+           pending row frx_top:drc, which matched nothing, and the row is removed
 
 The scan reorder in the tree stage had broken one functional net. The chain's old last register,
 g_pull[6]'s join_pointer[3], fed both the scan output and the enable logic of entry 15 through one
@@ -86,8 +89,8 @@ reorder now hands the new last register only the part of the scan-out path below
 and checks that every old last register still reaches each functional load that it reached before; on
 the old logic that check stops the stage (chain 3 loses _3131_/B and _2164_/B), on the new one it
 passes. The tree stage and the stages after it were run again as top-route-3. The run with --record was
-stopped once this pass was known to be wrong, before its drc, clocks and constraint checks; it wrote no
-row.
+stopped once this pass was known to be wrong and top-route-3 was ready, before its clocks, routing,
+macros and constraint checks; it wrote no row.
 
 The project's own checks on this pass (make clock-report, flat-timing, scan-shift-frx_top, vt-share):
 
