@@ -56,3 +56,9 @@ The project's own checks on top-route-3 with context-eco-1 and gather-eco-1:
                        hold at FF -121.0 ps, TNS -222.5 ns, 6,576 endpoints    FAIL
    make scan-shift-frx_top   24 chains, 0 failed (routed database, listing of the tree stage)
    make vt-share STAGE=final slvt 0.0% at every level: frx_top 82,421 cells, die 270,953
+
+drc (its own run): passes 3 of 3 on the 249 of the die's 1,242 windows that the deck drew; the M6.W.2 and
+M7.W.2 markers of top-route-1 are gone.
+
+The layout picture (top-route-3.png, ``make picture-frx_top`` on the final database) shades the cells'
+density: the west band fullest, the middle band thin under the gather's east half.

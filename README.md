@@ -7,7 +7,7 @@ completion. It is built in ASAP7 at 1.125 GHz (888.89 ps at SS, 0.63 V, 100 C) a
 with four context partitions `frx_context` (256 contexts each, four SRAMs) and one gather partition
 `frx_gather` (16 KB of page SRAM in sixteen macros).
 
-![placed top level: the four context partitions along the north, the gather along the south, the top's own logic in the west, middle and east bands](runs/top-place-11.png)
+![routed top level (top-route-3), shaded by cell density: the four context partitions along the north, the gather along the south, the top's own logic in the west, middle and east bands](runs/top-route-3.png)
 
 The block is **not signed off**. The context partition signs off (SIGNOFF PASS, context-eco-1): a fix
 stage on its routed database cleared the two router markers at its SRAM pins. The gather (gather-eco-1)
@@ -62,7 +62,7 @@ derates and 27/8 ps uncertainty; placement figures use ideal clocks.
 | top aspect ratio | near 1.7:1 | 452.30 x 266.49 um, 1.70:1 | top-route-3 |
 | plain channels | at most 12 um | 10 um | top-route-1 |
 | static IR drop | 3% (2.0% top, 1.0% per partition) | context 0.68%; gather 1.40% (open); top 3.74% (open) | context-eco-1, gather-eco-1, top-route-1 |
-| routing, DRC, LVS | clean | context and gather 0 router markers, DRC and LVS pass; top 0 router markers, LVS passes, 129 DRC markers on M6 and M7 (open) | context-eco-1, gather-eco-1, top-route-1 |
+| routing, DRC, LVS | clean | context and gather 0 router markers, DRC and LVS pass; top DRC passes, 16 router markers and one LVS short where the clock net crosses the gather (open) | context-eco-1, gather-eco-1, top-route-3 |
 
 Cell counts are far over the requirements' estimates because the design is register-bound and every
 flip-flop maps to a QN-only cell and an inverter: the kit's only scan-capable flip-flops have QN alone. The
@@ -89,23 +89,24 @@ Open, each listed in `signoff/pending` with its figure where a sign-off check fa
 
 - the top's size check (56,146 logic cells against 48,000; three attempts in top-size-1);
 - the gather's IR drop (1.36% on VDD, 1.40% on VSS at column 2's group-1 SRAM, gather-eco-1);
-- the top's clock insertion: its registers arrive near 583 to 625 ps on average (top-cts-4, top-route-1),
-  so the die-wide insertion is over 595 ps once the partitions' trees are counted, and the gather's pin
-  cannot be fed early enough for its 361-ps tree;
-- setup at the enables of the top's pull clock gates: `pull_ready` reaches the gates of `g_pull[3]` and
-  `g_pull[6]` through logic beside the handle queues, up to 250 um east, and a gate is clocked about
-  185 ps ahead of its registers (top-cts-3, top-route-1);
-- hold repair at the top: with the chains reordered along the clock leaves it no longer stops at the
-  buffer limit, but 12,900 to 15,600 hold buffers go in, most of them on the payload inputs;
-- the top's timing after routing (top-route-1): no repair ran after its tree stage and its ECO stage was
-  not run in this pass; flat setup at SS -337.9 ps on 1,949 endpoints and hold at FF -254.9 ps on 6,326
-  endpoints (`make flat-timing`), and the top's own sign-off in top-route-1;
-- the top's slew (22,657 pins over 320 ps at SS, the scan enable unbuffered because the repair that frees
-  it from case analysis is left out at the top) and its 129 DRC markers of M6 and M7 width in its grid;
-- the top's clock checks (port skew at SS 173.3 ps against 44.4 ps, clock slew at TT 130.4 ps against
-  60 ps on 936 pins) and its IR drop (3.74% on VDD, 3.73% on VSS, against 2.0%) (top-route-1);
-- the flat clock check (`make clock-report`): die-wide insertion 553.9 to 924.4 ps and 370.5 ps of skew,
-  against 595 and 100 ps;
+- the top's clock insertion: with the clock pin over the gather and repeaters every 80 um the top's own
+  registers arrive 489.7 to 744.8 ps at SS and every partition register within 595 ps (top-route-3), but
+  the top's main tree is deep (its root output about 180 ps after the port, some 270 ps more to the
+  leaves), the gather's pin is fed from the root's location, and clock gate clones did not shorten it
+  (top-cts-6 in top-route-2);
+- setup at the enables of the top's clock gates and from the lanes' queues into the crossbar (top-route-3:
+  setup at SS -318.7 ps on 1,505 endpoints before any repair on routed wires);
+- hold at the top: 11,783 hold buffers go in at the tree stage, most of them on the payload inputs, and the
+  routed tree leaves hold at FF -106.3 ps on 5,598 endpoints (top-route-3);
+- the top's ECO stage: its repair on extracted wires met setup to -29.8 ps and hold to +2.0 ps with 7,440
+  hold buffers, but the incremental global route of the 29,268 touched nets did not end in 63 minutes
+  (top-eco-1 in top-route-2);
+- the top's slew (808 pins over 320 ps at SS, nets as routed that no repair has seen), and the clock net's
+  16 router markers and LVS short where it crosses the gather on M7 (top-route-3);
+- the top's clock checks and IR drop (top-route-1: port skew at SS 173.3 ps against 44.4 ps, clock slew
+  at TT 130.4 ps against 60 ps, IR 3.74% against 2.0%; top-route-3 figures in its record);
+- the flat checks: `make clock-report` die-wide 459.0 to 744.8 ps and 285.7 ps of skew against 595 and
+  100 ps, `make flat-timing` setup at SS -318.7 ps and hold at FF -121.0 ps (top-route-3);
 - the ECO revision.
 
 ## Building
