@@ -27,20 +27,32 @@ gather's north edge, or the global route can keep a band of M7 free for it.
 Sign-off
 --------
 
-``signoff run signoff/frx_top.toml --record`` on the final database (from 5_2_route) and GDS, in three
-runs side by side to fit the session: every check but drc and lvs (with --record), drc alone and lvs
-alone, each with its own --out; lock compared.
+``signoff run signoff/frx_top.toml`` on the final database (from 5_2_route) and GDS, in three runs side
+by side to fit the session, each with its own --out and the lock compared: every check but drc and lvs
+(with --record, which wrote the top's 19 figures to runs/signoff.csv), drc alone and lvs alone.
 
 .. code-block:: text
 
    pass    lock, design, structure (7 of 7), crossings, coverage, equiv (6 of 6), bench (15 of 15),
-           placement, gatesim (24 of 24), rtl (6 of 6), mutants, grid (7 of 7), parasitics, corners
-   open    size; electrical: slew over 320 ps on 808 pins at SS, 279 at TT, 226 at FF, worst 739.6 ps at
-           wire1513's input; slack: setup SS -318.7 ps on 1,505 endpoints, TT -27.3 ps on 4; output
-           setup SS -56.3 ps at pull_valid[3]; hold SS -92.5 ps on 808, TT -101.7 ps on 3,680, FF -106.3 ps
-           on 5,598 (worst a scan hop from u_crossbar's handle_first[122] into g_lane[7]'s queue head[123]);
+           placement, gatesim (24 of 24), rtl (6 of 6), mutants, grid (7 of 7), parasitics, corners,
+           exceptions, constrained (19 of 19), sdc (20 of 20), macros (11 of 11), goals (4 of 4),
+           drc (3 of 3, on the 249 of the die's 1,242 windows that the deck drew: the M6.W.2 and M7.W.2
+           markers of top-route-1 are gone)
+   open    size; levels (the gather's own run is open on its IR)
+           electrical: slew over 320 ps on 808 pins at SS, 279 at TT, 226 at FF, worst 739.6 ps at
+           wire1513's input
+           slack: setup SS -318.7 ps on 1,505 endpoints, TT -27.3 ps on 4, FF met; output setup SS
+           -56.3 ps at pull_valid[3]; hold SS -92.5 ps on 808, TT -101.7 ps on 3,680, FF -106.3 ps on
+           5,598 (worst a scan hop from u_crossbar's handle_first[122] into g_lane[7]'s queue head[123]);
            shift output hold at axil_clk_out -1.0, -12.7 and -17.2 ps
-   fail    lvs: one short of VDD, VSS and clk (the router markers above)
+           clocks: port skew at SS 136.8 ps against 44.4 ps on 828 of 4,001 port registers (173.3 ps on
+           1,130 in top-route-1), clock slew at TT 159.2 ps against 60 ps on 961 pins
+           ir: 86.4% on VDD and 58.3% on VSS at u_gather (248.94, 38.8), the clock net's crossing, where
+           the short below joins the supplies; the figure measures the short, not the grid
+   fail    routing: 16 shorts on M6 and 2 on V6 between clk and u_gather's VDD and VSS pins
+           lvs: one short of VDD, VSS and clk (the same)
+   n/a     frozen, antenna (no rules in the kit), rebuilt, faults
+   power   253.9 mW on the workload (17.5 mW in top-route-1's run; the difference is not traced)
 
 The project's own checks on top-route-3 with context-eco-1 and gather-eco-1:
 
@@ -57,8 +69,5 @@ The project's own checks on top-route-3 with context-eco-1 and gather-eco-1:
    make scan-shift-frx_top   24 chains, 0 failed (routed database, listing of the tree stage)
    make vt-share STAGE=final slvt 0.0% at every level: frx_top 82,421 cells, die 270,953
 
-drc (its own run): passes 3 of 3 on the 249 of the die's 1,242 windows that the deck drew; the M6.W.2 and
-M7.W.2 markers of top-route-1 are gone.
-
 The layout picture (top-route-3.png, ``make picture-frx_top`` on the final database) shades the cells'
-density: the west band fullest, the middle band thin under the gather's east half.
+density: the west band fullest, the middle band thinnest over its east half.

@@ -18,10 +18,12 @@ it, its tree has a buffer at least every 80 um, its test enable is buffered, and
 keep within the deck's M6 and M7 width rules. Every partition register lands within 595 ps, the top's own
 registers do not yet (flat, die-wide 457 to 739 ps at SS in top-route-2), and no repair runs on the top
 after its tree stage, so its routed timing is far from met: flat setup at SS -318.7 ps and hold at FF
--121.0 ps. Its sign-off passes function (bench, equivalence, RTL proof, gate-level runs, mutants,
-coverage), crossings, structure, grid, placement, parasitics and corners, and fails slack, electrical
-(808 pins over the slew limit at SS) and LVS (one short where the clock net crosses the gather); the
-records top-route-1 to top-route-3 give every run. A first run of this pass (top-route-2) had a
+-121.0 ps. Every sign-off check has run on it: it passes function (bench, equivalence, RTL proof,
+gate-level runs, mutants, coverage), crossings, structure, grid, placement, macros, parasitics, corners,
+the constraint checks and DRC (the M6 and M7 width markers are gone), is open on slack, electrical (808
+pins over the slew limit at SS), clocks (port skew 136.8 ps) and IR, and fails routing and LVS on one
+short where the clock net crosses the gather, which also spoils its IR figure; the records top-route-1
+to top-route-3 give every run. A first run of this pass (top-route-2) had a
 functional net broken by the scan reorder, which the sign-off's equivalence check found; the reorder is
 fixed and now checks itself. Figures below come
 from the runs named in each row, on the RTL of commit c31364b and the flow commit that each run's record
@@ -61,7 +63,7 @@ derates and 27/8 ps uncertainty; placement figures use ideal clocks.
 | SLVT share | at most 28% | 0% at every level, routed | `make vt-share STAGE=final` on top-route-3, context-eco-1, gather-eco-1 |
 | top aspect ratio | near 1.7:1 | 452.30 x 266.49 um, 1.70:1 | top-route-3 |
 | plain channels | at most 12 um | 10 um | top-route-1 |
-| static IR drop | 3% (2.0% top, 1.0% per partition) | context 0.68%; gather 1.40% (open); top 3.74% (open) | context-eco-1, gather-eco-1, top-route-1 |
+| static IR drop | 3% (2.0% top, 1.0% per partition) | context 0.68%; gather 1.40% (open); top 3.74% (open; top-route-3 reads the clock net's short) | context-eco-1, gather-eco-1, top-route-1 |
 | routing, DRC, LVS | clean | context and gather 0 router markers, DRC and LVS pass; top DRC passes, 16 router markers and one LVS short where the clock net crosses the gather (open) | context-eco-1, gather-eco-1, top-route-3 |
 
 Cell counts are far over the requirements' estimates because the design is register-bound and every
@@ -103,8 +105,10 @@ Open, each listed in `signoff/pending` with its figure where a sign-off check fa
   (top-eco-1 in top-route-2);
 - the top's slew (808 pins over 320 ps at SS, nets as routed that no repair has seen), and the clock net's
   16 router markers and LVS short where it crosses the gather on M7 (top-route-3);
-- the top's clock checks and IR drop (top-route-1: port skew at SS 173.3 ps against 44.4 ps, clock slew
-  at TT 130.4 ps against 60 ps, IR 3.74% against 2.0%; top-route-3 figures in its record);
+- the top's clock checks (top-route-3: port skew at SS 136.8 ps against 44.4 ps, clock slew at TT
+  159.2 ps against 60 ps) and IR drop (3.74% against 2.0% in top-route-1; top-route-3's 86.4% measures the
+  clock net's short to the supplies);
+- the top's routing and LVS: the clock net's 18 shorts with the gather's supply pins (top-route-3);
 - the flat checks: `make clock-report` die-wide 459.0 to 744.8 ps and 285.7 ps of skew against 595 and
   100 ps, `make flat-timing` setup at SS -318.7 ps and hold at FF -121.0 ps (top-route-3);
 - the ECO revision.
