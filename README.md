@@ -16,7 +16,7 @@ setup misses and a threshold-voltage swap its last hold misses, with no wire mov
 top-route-3: its clock pin now faces the gather's clock pin on M7 and crosses the gather as the plan has
 it, its tree has a buffer at least every 80 um, its test enable is buffered, and its grid's via stacks
 keep within the deck's M6 and M7 width rules. Every partition register lands within 595 ps, the top's own
-registers do not yet (flat, die-wide 457 to 739 ps at SS in top-route-2), and no repair runs on the top
+registers do not yet (flat, die-wide 459.0 to 744.8 ps at SS), and no repair runs on the top
 after its tree stage, so its routed timing is far from met: flat setup at SS -318.7 ps and hold at FF
 -121.0 ps. Every sign-off check has run on it: it passes function (bench, equivalence, RTL proof,
 gate-level runs, mutants, coverage), crossings, structure, grid, placement, macros, parasitics, corners,
