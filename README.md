@@ -14,13 +14,13 @@ stage on its routed database cleared the two router markers at its SRAM pins. Th
 passes every sign-off check but IR drop (1.40% against 1.0%): the fix stage cleared its clock-pin slew and
 setup misses and a threshold-voltage swap its last hold misses, with no wire moved. The top's latest pass is
 top-route-3: its clock pin now faces the gather's clock pin on M7 and crosses the gather as the plan has
-it, its tree has a buffer at least every 80 um, its test enable is buffered, and its grid's via stacks
+it, its tree has buffers at most 80 um apart, its test enable is buffered, and its grid's via stacks
 keep within the deck's M6 and M7 width rules. Every partition register lands within 595 ps, the top's own
 registers do not yet (flat, die-wide 459.0 to 744.8 ps at SS), and no repair runs on the top
 after its tree stage, so its routed timing is far from met: flat setup at SS -318.7 ps and hold at FF
 -121.0 ps. Every sign-off check has run on it: it passes function (bench, equivalence, RTL proof,
 gate-level runs, mutants, coverage), crossings, structure, grid, placement, macros, parasitics, corners,
-the constraint checks and DRC (the M6 and M7 width markers are gone), is open on slack, electrical (808
+the constraint checks and DRC (no M6 or M7 width marker in the windows it drew), is open on slack, electrical (808
 pins over the slew limit at SS), clocks (port skew 136.8 ps) and IR, and fails routing and LVS on one
 short where the clock net crosses the gather, which also spoils its IR figure; the records top-route-1
 to top-route-3 give every run. A first run of this pass (top-route-2) had a
