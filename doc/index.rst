@@ -6,5 +6,6 @@ Visaginas-FRX
 
    specification
    interface
+   eco
    integration
    design_review

@@ -345,6 +345,8 @@ A miss on a FREE entry opens a context and is then checked like a hit. Fragments
 datagram that arrive later find the entry FREE and open a new context, which ends with TIMEOUT
 unless its bytes complete.
 
+The ECO revision replaces the first check, as the Visaginas-FRX ECO revision specifies.
+
 Aborts
 ~~~~~~
 

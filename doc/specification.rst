@@ -865,7 +865,8 @@ The next stepping reclaims an entry whose occupant is older than TIMEOUT when a 
 on it. It posts a RECLAIMED completion for the occupant (``aborted`` = 1, the occupant's context
 fields), releases its pages and installs the new descriptor. An occupant in the POSTED state is
 never reclaimed, because its data may already be leaving. The change is about 90 gates and three
-flops in C3 and only ``frx_context`` changes, by at most 150 cells added or moved.
+flops in C3 and only ``frx_context`` changes, by at most 150 cells added or moved. Its behaviour
+is specified in the Visaginas-FRX ECO revision.
 
 The base revision prepares for it. C3 already has the timeout value, the arrival-time compare and
 the entry state, and it already has the abort, page-release and completion-enqueue paths, which
