@@ -82,6 +82,9 @@ set pdn_macro_grids {
 }
 
 # clock tree
+# the clock pin is drawn across the gather as the tree's trunk: routed over it, the clock net stepped
+# through m6 onto the gather's supply pins 18 times (top-route-3)
+set clock_trunk {clk u_gather}
 # one tree through the clock gates, with room for 30 sinks a leaf; with the gates on a tree of their own the
 # builder delayed every register to its slowest gate, near 650 ps (top-cts-2)
 # clock nets get no non-default rule: global routing of top-cts-2 could not clear its overflow, took the
@@ -138,7 +141,12 @@ set gate_enable_reach_um 40.0
 # the global router's passes against overflow took 1.3 minutes each at first and 7 by the seventeenth,
 # and the run was stopped there (top-cts-3); what five passes leave goes to the detailed router
 set congestion_iterations 5
-set global_route_repair 0
+# the tree stage buffers the test enable, and the repair on global-route parasitics then routes the whole
+# design again: with the test enable unbuffered that repair ran 25 minutes without finishing its first pass
+# (top-grt-6), and no repair ran on the top between its tree stage and sign-off (top-route-1 to -3)
+set tree_test_enable 1
+set global_route_repair 1
+set global_route_again 1
 # the flow's antenna check ran 38 minutes on the top's global route without an end; the kit has no antenna
 # rules, and sign-off checks the layout
 set antenna_check 0

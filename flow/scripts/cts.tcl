@@ -8,10 +8,34 @@ set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
 # clock nets are estimated as m5 wire, which has about 19 ohm/um against the platform's 51 for clocks
 set_wire_rc -clock -layer M5
 
+# clock trunk
+# a clock pin that faces a macro is drawn on its layer across the macro to the far edge, on the track
+# nearest the macro's own clock pin, so that no other net and no step of its own lies over the macro
+set block [ord::get_db_block]
+if {[info exists clock_trunk]} {
+  lassign $clock_trunk port_name macro_name
+  set macro [$block findInst $macro_name]
+  set bpin [lindex [[$block findBTerm $port_name] getBPins] 0]
+  set pin_box [lindex [$bpin getBoxes] 0]
+  set trunk_layer [$pin_box getTechLayer]
+  set macro_box [[$macro findITerm clk] getBBox]
+  set pattern [[$block findTrackGrid $trunk_layer] getGridPatternX 0]
+  lassign $pattern origin count step
+  set centre [expr {([$macro_box xMin] + [$macro_box xMax]) / 2}]
+  set trunk_x [expr {$origin + round(double($centre - $origin) / $step) * $step}]
+  set half_width [expr {[$trunk_layer getWidth] / 2}]
+  set trunk_end [expr {[[$macro getBBox] yMax] + [$trunk_layer getWidth]}]
+  odb::dbBPin_destroy $bpin
+  set bpin [odb::dbBPin_create [$block findBTerm $port_name]]
+  odb::dbBox_create $bpin $trunk_layer [expr {$trunk_x - $half_width}] 0 [expr {$trunk_x + $half_width}] $trunk_end
+  $bpin setPlacementStatus FIRM
+  puts [format "clock trunk: %s on %s at x %.3f from the edge to y %.3f" $port_name [$trunk_layer getName] \
+    [ord::dbu_to_microns $trunk_x] [ord::dbu_to_microns $trunk_end]]
+}
+
 # sram clock pins
 # they are taken off the clock net while the tree is built and hung on the register tree after it,
 # because the tree builder would give them a macro tree of their own that arrives apart from the flops
-set block [ord::get_db_block]
 if {![info exists partition_clock_latency]} {
   set partition_clock_latency {}
 }
@@ -233,8 +257,9 @@ foreach entry $macro_clocks {
 
 # partition clock pins
 # each pin is fed from the net ahead of the tree's root by a line of buffers at most 90 um apart, from the
-# root to the pin, so that the root's own net carries no long wire. They are joined before any estimate,
-# since parasitics go stale on a database edit.
+# end of that net nearer to the pin, so that the root's own net carries no long wire. Fed from the root's
+# place, the gather's pin, which the trunk passes, hung on 77 um of wire back from the root (top-route-3).
+# They are joined before any estimate, since parasitics go stale on a database edit.
 proc db_location {inst} {
   lassign [$inst getLocation] x y
   return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
@@ -250,6 +275,14 @@ if {[dict size $partition_pins] > 0} {
   set root [get_cells clkbuf_0_clk]
   set trunk [sta::sta_to_db_net [get_nets -of_objects [get_pins [get_full_name $root]/A]]]
   lassign [db_location [sta::sta_to_db_inst $root]] root_x root_y
+  set trunk_driver [$trunk getFirstOutput]
+  if {$trunk_driver ne "NULL"} {
+    lassign [db_location [$trunk_driver getInst]] feed_x feed_y
+  } else {
+    set feed_box [[lindex [[lindex [$trunk getBTerms] 0] getBPins] 0] getBBox]
+    set feed_x [ord::dbu_to_microns [expr {([$feed_box xMin] + [$feed_box xMax]) / 2}]]
+    set feed_y [ord::dbu_to_microns [$feed_box yMax]]
+  }
   set index 0
   dict for {name entry} $partition_pins {
     lassign $entry iterm net
@@ -257,12 +290,18 @@ if {[dict size $partition_pins] > 0} {
     lassign [$iterm getAvgXY] found pin_x pin_y
     set pin_x [ord::dbu_to_microns $pin_x]
     set pin_y [ord::dbu_to_microns $pin_y]
-    set count [expr {max(1, int(ceil((abs($pin_x - $root_x) + abs($pin_y - $root_y)) / 90.0)))}]
+    set start_x $root_x
+    set start_y $root_y
+    if {abs($pin_x - $feed_x) + abs($pin_y - $feed_y) < abs($pin_x - $root_x) + abs($pin_y - $root_y)} {
+      set start_x $feed_x
+      set start_y $feed_y
+    }
+    set count [expr {max(1, int(ceil((abs($pin_x - $start_x) + abs($pin_y - $start_y)) / 90.0)))}]
     set load [get_pins $name/clk]
     for {set step $count} {$step >= 0} {incr step -1} {
       set fraction [expr {double($step) / $count}]
-      set x [expr {$root_x + ($pin_x - $root_x) * $fraction}]
-      set y [expr {$root_y + ($pin_y - $root_y) * $fraction}]
+      set x [expr {$start_x + ($pin_x - $start_x) * $fraction}]
+      set y [expr {$start_y + ($pin_y - $start_y) * $fraction}]
       insert_buffer -buffer_cell $buffer -net [$trunk getName] -load_pins $load -location [list $x $y] \
         -buffer_name clkbuf_partition_${index}_$step -net_name clknet_partition_${index}_$step
       set driver [get_pins -of_objects [get_nets -of_objects $load] -filter "direction==output"]
@@ -385,12 +424,15 @@ if {[dict size $partition_pins] > 0} {
 
   # late gates
   # a gate whose registers arrive more than gate_lag_ps after the mean is hooked one level up the tree
-  set hoisted 0
+  set late_gates {}
   dict for {gate pins} $gated {
-    if {[get_full_name [get_property [lindex $pins 0] clocks]] ne "clk" ||
-        [mean_arrival $pins] - $target <= $gate_lag_ps} {
-      continue
+    if {[get_full_name [get_property [lindex $pins 0] clocks]] eq "clk" &&
+        [mean_arrival $pins] - $target > $gate_lag_ps} {
+      lappend late_gates $gate
     }
+  }
+  set hoisted 0
+  foreach gate $late_gates {
     set clock_pin [clock_pin_of $gate]
     set net [get_nets -of_objects $clock_pin]
     set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction==output"]]
@@ -421,7 +463,9 @@ if {[dict size $partition_pins] > 0} {
     }
   }
   set early_target [expr {$early_target / $early_count}]
-  set added 0
+  # every gap is measured on one timing state before any chain goes in, since each insertion would
+  # otherwise time the design again for the next group
+  set gate_counts {}
   dict for {gate pins} $gated {
     if {[get_full_name [get_property [lindex $pins 0] clocks]] eq "clk"} {
       set gap [expr {$target - [mean_arrival $pins]}]
@@ -434,16 +478,23 @@ if {[dict size $partition_pins] > 0} {
       puts [format "%s: %s registers %.1f ps early" [get_full_name $gate] \
         [get_full_name [get_property [lindex $pins 0] clocks]] $gap]
     }
-    set count [expr {int(round($gap / $step_delay))}]
+    lappend gate_counts $gate [expr {int(round($gap / $step_delay))}]
+  }
+  set free_counts {}
+  dict for {net pins} $free {
+    lappend free_counts $net [expr {int(round(($target - [mean_arrival $pins]) / $step_delay))}]
+  }
+  set added 0
+  foreach {gate count} $gate_counts {
     if {$count > 0} {
       chain_ahead [clock_pin_of $gate] $delay_cell $count [db_location [sta::sta_to_db_inst $gate]] \
         clkbuf_gate_pad_$added
       incr added
     }
   }
-  dict for {net pins} $free {
-    set count [expr {int(round(($target - [mean_arrival $pins]) / $step_delay))}]
+  foreach {net count} $free_counts {
     if {$count > 0} {
+      set pins [dict get $free $net]
       set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction==output"]]
       chain_ahead $pins $delay_cell $count [db_location [sta::sta_to_db_inst $driver]] clkbuf_free_pad_$added
       incr added
@@ -498,10 +549,11 @@ estimate_parasitics -placement
 set hold_margin 5
 # repair_design leaves nets under case analysis alone, so the test enable, which fans out to every scan
 # flop and clock gate, is freed while it runs and held at its functional value again after. The repair
-# after global route does so too; a level that leaves that repair out buffers the test enable here, since
-# left alone it reached the top's 21,549 scan flops unbuffered, with 1,814 ns of slew at SS (top-route-1)
+# after global route does so too. A level that leaves that repair out, or sets tree_test_enable, buffers
+# the test enable here, since left alone it reached the top's 21,549 scan flops unbuffered, with 1,814 ns
+# of slew at SS (top-route-1), and the repair after global route then only sizes its tree
 set test_enable {}
-if {[info exists global_route_repair] && !$global_route_repair} {
+if {([info exists global_route_repair] && !$global_route_repair) || [info exists tree_test_enable]} {
   set test_enable [get_ports -quiet scan_en]
 }
 if {[llength $test_enable] > 0} {

@@ -71,9 +71,17 @@ if {$global_route_repair} {
   }
 
   repair_timing -setup -skip_last_gasp -skip_buffer_removal
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $congestion -allow_congestion
+  # a level whose repair touches most of its nets routes them again from the start: on the top, an
+  # incremental route of 29,268 touched nets ran 63 minutes without an end (top-eco-1), where a whole
+  # global route takes four
+  if {[info exists global_route_again] && $global_route_again} {
+    detailed_placement
+    global_route -congestion_report_file $congestion -congestion_iterations $congestion_iterations -allow_congestion -verbose
+  } else {
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $congestion -allow_congestion
+  }
 }
 
 # the kit's technology file has no antenna rules, so this finds nothing unless the rules change
