@@ -83,15 +83,7 @@ if {[info exists clock_gate_cell]} {
   }
 }
 
-# clock gates with many registers are cloned beside their register groups, where a level gives the size
-if {[info exists clock_gate_fanout]} {
-  source $::env(FLOW_DIR)/scripts/gate_clone.tcl
-}
-
 # clock tree
-if {[info exists gate_tree_nets]} {
-  lappend cts_options -clk_nets $gate_tree_nets
-}
 set buffer BUFx12_ASAP7_75t_[lindex $vt_tags 0]
 repair_clock_inverters
 # dummy loads are left out: with two corners loaded the builder finds no layout master for them (CTS-0118)
