@@ -39,7 +39,9 @@ gather-route-2      frx_gather   global rt.  -20.9     -0.026    +5.0       30  
 gather-route-2      frx_gather   det. route  -36.3     -0.072    -7.6       30        0      7,009        347.54 x 74.79
 context-route-2     frx_context  ECO         +0.7      0         +1.9       0         4      4,957        79.38 x 140.40
 gather-route-2      frx_gather   ECO         +1.1      0         -6.0       30        0      7,012        347.54 x 74.79
+top-size-1          frx_top      synthesis   n/a       n/a       n/a        not run   n/a    n/a          n/a
 top-place-8         frx_top      placement   +6.4      0         +18.6      not run   n/a    12,138       452.30 x 266.49
+top-cts-1           frx_top      tree        n/a       n/a       n/a        not run   n/a    n/a          452.30 x 266.49
 context-place-7     frx_context  placement   -12.0     -0.088    +17.8      not run   n/a    4,458        79.38 x 140.40
 context-route-3     frx_context  tree        -3.5      -0.009    +4.9       not run   n/a    4,798        79.38 x 140.40
 context-route-3     frx_context  global rt.  -1.2      -0.002    +1.7       0         n/a    4,938        79.38 x 140.40
@@ -63,6 +65,20 @@ top-grt-6           frx_top      global rt.  n/a       n/a       n/a        6,17
 top-place-11        frx_top      placement   -7.6      -0.014    -55.3      not run   n/a    12,169       452.30 x 266.49
 top-route-1         frx_top      tree        -204.4    -0.368    -175.4     not run   n/a    13,950       452.30 x 266.49
 top-route-1         frx_top      global rt.  n/a       n/a       n/a        934       n/a    13,950       452.30 x 266.49
+top-route-1         frx_top      det. route  -337.9    -161.4    -254.9     934       0      13,950       452.30 x 266.49
+top-route-1         frx_top      final       -337.9    n/a       -254.9     934       0      n/a          452.30 x 266.49
+top-place-12        frx_top      placement   -8.2      n/a       -54.5      not run   n/a    n/a          452.30 x 266.49
+top-route-2         frx_top      tree        -158.0    -0.231    -3.7       not run   n/a    n/a          452.30 x 266.49
+top-route-2         frx_top      global rt.  n/a       n/a       n/a        610       n/a    n/a          452.30 x 266.49
+top-route-2         frx_top      det. route  -332.5    n/a       -200.7     610       20     n/a          452.30 x 266.49
+top-route-2         frx_top      final       -332.5    n/a       -100.3     610       20     n/a          452.30 x 266.49
+top-eco-1           frx_top      ECO         -29.8     n/a       +2.0       n/a       n/a    n/a          452.30 x 266.49
+top-cts-6           frx_top      tree        -172.2    n/a       -9.3       not run   n/a    n/a          452.30 x 266.49
+top-route-3         frx_top      tree        -158.0    -0.231    -3.7       not run   n/a    n/a          452.30 x 266.49
+top-route-3         frx_top      global rt.  -221.6    n/a       -125.5     654       n/a    n/a          452.30 x 266.49
+top-route-3         frx_top      det. route  n/a       n/a       n/a        654       16     n/a          452.30 x 266.49
+top-route-3         frx_top      final       -318.7    n/a       -106.3     654       16     14,094       452.30 x 266.49
+top-cts-7           frx_top      tree        n/a       n/a       n/a        not run   n/a    n/a          452.30 x 266.49
 ==================  ===========  ==========  ========  ========  =========  ========  =====  ===========  ===================
 
 context-place-3 and gather-place-3 repeat the second runs with repair buffers joined to the supplies and
@@ -80,8 +96,12 @@ context-place-6, gather-place-5 and top-place-7 are the runs of commit d6b59c2: 
 between the partitions at 555 ps, the gather's reset and scan ports at its west end. top-place-7 used
 the placed views of the other two; top-grt-4 and top-grt-4b are trial global routes of it with the
 stock 0.25 adjustment and with 0.10 on M6 and M7. The route rows give the slack of each stage's own
-report on its parasitics; the sign-off figures are in each record. top-place-8 places the top on the
-routed views; its tree stage (top-cts-1) was stopped.
+report on its parasitics; the sign-off figures are in each record. top-size-1 counts the cells of the
+top's synthesized netlist in three variants and places nothing. Its record gives synthesis slack only as
+a bound (66.5 ps or better in every variant). The netlist it settled on, without the dead queue field and
+with SYNTH_OPT_HIER (commit c31364b), is the one that top-place-8 places on the routed views. The tree
+stage on it, top-cts-1, was stopped in its padding step after 49 buffers and before any repair, and its
+record gives insertion delays alone.
 
 context-place-7 and context-route-3 are the context runs with port buffers at placement and 1.08 um between
 the stacked SRAMs; the stages from the tree on are those of commit ec28b8f. top-cts-2 is the top's tree of
@@ -101,3 +121,30 @@ top-place-10, top-cts-4 and top-grt-6 place the top without the seeding (commit 
 route, stopped in the repair after it, left the overflow at the west pins. top-place-11 and top-route-1
 start from the pin stage with the west pins spread along the edge; the global-route rows of top-grt-6
 and top-route-1 come before any repair, so they give no slack.
+
+top-route-1's detailed-route row (flow of commit b7c5a27) is the stage's own report on its extracted
+wires, with both corners loaded in one session. Its area is that of the tree stage, since no repair ran
+after it (84,275 cells at both). The final rows give the sign-off's slack on the final database, setup at
+SS and hold at FF, and the sign-off reports no TNS. Their DRC column stays the router's count. The
+sign-off's deck found 124 M6.W.2 and 5 M7.W.2 markers in top-route-1, and none in top-route-2 and
+top-route-3 on the 249 of the die's 1,242 windows that it drew. The later top runs keep the die of the
+top-place-10 floorplan.
+top-place-12 and the top-route-2 rows are the top at flow commit ab17dc2 from the pin stage on, with the
+clock pin facing the gather's on M7, tree repeaters at most 80 um apart and scan_en freed while the tree
+stage repairs. The placement's record gives no TNS. The scan reorder of this pass broke one functional
+net, which the sign-off found (equiv, gatesim and rtl fail), and the sign-off run was stopped before its
+clocks, routing, macros and constraint checks without writing its figures. top-eco-1 is the ECO stage on
+top-route-2's routed database. Its row gives the repair's figures on the extracted wires. The incremental
+global route of 29,268 nets that followed never ended, so the row has no overflow or DRC. top-cts-6 is the
+clock gate clone trial on top-place-12, in the form where the clones drive their groups, and its step left
+the flow at commit 204294a. The form with subtrees behind the clones was stopped, and neither form was
+taken.
+top-route-3 runs top-route-2 again from the tree stage at flow commit 13e6c5f, with the scan reorder
+fixed. Its tree row repeats top-route-2's, which its record gives as the same figure for figure. Its
+global route reports slack and its detailed route none. Its final stage's own report, with both corners
+loaded, read -318.7 ps setup and -197.9 ps hold, and its final area is the cell area that its sign-off
+recorded. The 20 and 16 router markers of top-route-2 and top-route-3 lie on the clock port's net where it
+crosses the gather on M7.
+top-cts-7 is four tree-stage trials (A to D) on top-place-12, each stopped after the partition feeds and
+the register padding and before repair. Their record gives clock arrivals alone, so the four share one
+row. Trial A, the clock pin drawn across the gather as a trunk, went into the flow at commit db01d1a.
