@@ -147,6 +147,12 @@ set congestion_iterations 5
 set tree_test_enable 1
 set global_route_repair 1
 set global_route_again 1
+# setup and hold are repaired at the tree stage and after detailed routing only: repair_timing on global
+# route parasitics did not finish a pass in 23 minutes (top-route-4)
+set global_route_timing_repair 0
+# the routed clock nets put register groups up to 175 ps from their placement estimate (top-route-3), so
+# the pad chains are balanced again on the first global route
+set clock_rebalance 1
 # the flow's antenna check ran 38 minutes on the top's global route without an end; the kit has no antenna
 # rules, and sign-off checks the layout
 set antenna_check 0

@@ -25,6 +25,15 @@ if {![info exists congestion_iterations]} {
 }
 global_route -congestion_report_file $congestion -congestion_iterations $congestion_iterations -allow_congestion -verbose
 
+if {[info exists clock_rebalance] && $clock_rebalance} {
+  # the placer's grid is set up first: insert_buffer legalizes through it and stopped on SIGFPE in a
+  # session that had not placed
+  detailed_placement
+  source $::env(FLOW_DIR)/scripts/clock_balance.tcl
+  detailed_placement
+  global_route -congestion_report_file $congestion -congestion_iterations $congestion_iterations -allow_congestion -verbose
+}
+
 # repair on global route parasitics
 # at the top, repair_design on global-route parasitics ran 25 minutes without finishing its first pass
 # (top-grt-6), so a level can leave its repair to the ECO stage on extracted wires
@@ -48,6 +57,8 @@ if {$global_route_repair} {
     set_case_analysis 0 $test_enable
     detailed_placement
     global_route -congestion_report_file $congestion -congestion_iterations $congestion_iterations -allow_congestion -verbose
+  } elseif {[info exists global_route_again] && $global_route_again} {
+    set_case_analysis 0 $test_enable
   } else {
     set_case_analysis 0 $test_enable
     global_route -start_incremental
@@ -55,10 +66,17 @@ if {$global_route_repair} {
     global_route -end_incremental -congestion_report_file $congestion -allow_congestion
   }
 
+  # on the top, repair_timing on global-route parasitics had not finished its first pass over 1,280
+  # endpoints after 23 minutes (top-route-4), so a level can leave setup and hold to later stages
+  if {![info exists global_route_timing_repair]} {
+    set global_route_timing_repair 1
+  }
   set hold_margin 5
   estimate_parasitics -global_routing
-  repair_timing -setup -skip_last_gasp
-  hold_repair $hold_margin
+  if {$global_route_timing_repair} {
+    repair_timing -setup -skip_last_gasp
+    hold_repair $hold_margin
+  }
 
   # scan shift
   # a chain hop between neighbouring flops is the shortest path there is, so hold is repaired with the
@@ -70,7 +88,9 @@ if {$global_route_repair} {
     repair_exceptions
   }
 
-  repair_timing -setup -skip_last_gasp -skip_buffer_removal
+  if {$global_route_timing_repair} {
+    repair_timing -setup -skip_last_gasp -skip_buffer_removal
+  }
   # a level whose repair touches most of its nets routes them again from the start: on the top, an
   # incremental route of 29,268 touched nets ran 63 minutes without an end (top-eco-1), where a whole
   # global route takes four
