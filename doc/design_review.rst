@@ -3,7 +3,9 @@ Visaginas-FRX design review
 
 The architecture was reviewed against the requirements before design work began, and R1 to R11
 are the findings of that review. R12 to R14 were found after it, R14 during the implementation of
-the context partition, and R15 to R19 in a second review of the plan. Every finding was shown with
+the context partition, and R15 to R19 in a second review of the plan. R20 to R29 are the findings
+of a review of the Visaginas-FRX ECO revision, whose tests are cases of the ECO revision's
+testbench. Every finding was shown with
 a concrete failing case and was fixed in the Visaginas-FRX specification. The last column names the
 test or run that holds the fix. Tests are cases of the top-level testbench (``test=NAME``), several
 of which share one run of the bench (for example ``test=coverage,hole,posted_duplicate,partial_word``).
@@ -186,3 +188,93 @@ Throughput.
      - The phase register has no reset and toggles from power-up, so ``axil_clk`` runs through
        every reset. The four-state simulation deposits its starting value.
      - ``test=reset_order`` and ``test=resets``, and the four-state simulation (``make fourstate``)
+   * - R20
+     - The ECO revision built the new context beside the loop and selected it at the C3 registers,
+       one select for every stored bit that differs from the loop's result (byte count, total,
+       strip, highest end and page map, 58 bits), with page placement into an empty map and zeroed
+       fragment fields in RECLAIMED. That is at least 94 cells per sub-bank and 188 for the two
+       copies, against the specification's limit of 150.
+     - high
+     - The ECO revision derives its count part by part for both copies. Total, highest end and
+       arrival take their empty values through the selects the loop already has, the page map and
+       the strip are masked by the key compare, and only the byte count gets a select after its
+       adder. The reclaim flag shares the register of the hit on an open entry, so no flop is
+       added. RECLAIMED leaves the fragment fields free (R25).
+     - cell count of the ECO netlist against the base, both pipeline copies included, in the ECO
+       revision's sign-off
+   * - R21
+     - Y reclaims X and is POSTED while ``cpl_ready`` is low. A late fragment of X then misses on Y
+       and gets MISS_OCCUPIED with Y's tag and ``aborted`` = 0, so a DMA that pairs a packet with a
+       completion of its tag with ``aborted`` = 0 pairs Y's packet with that MISS_OCCUPIED.
+     - medium
+     - A packet is paired with the next completion of its partition and tag whose status is OK or
+       OVERLAP with ``aborted`` = 0, in the order of the sub-bank's completions. The base case of an
+       OVERLAP with ``aborted`` = 0 and no packet is stated.
+     - ``test=eco_dma_pairing_late_fragment``
+   * - R22
+     - Eight OPEN occupants older than TIMEOUT hold all eight pages of a partition, and every lane
+       offers new keys that map to their entries. Each request fails NO_PAGES against an empty
+       context and does not reclaim, the port has no idle cycle for the sweep, and no page is
+       released while the traffic lasts.
+     - medium
+     - A request that fails only NO_PAGES still reclaims the occupant. The occupant's pages are
+       released, the entry is written FREE, the request gets discard pulls, and the one RECLAIMED
+       completion carries ``occupant_older`` = 1 and the request's first fragment.
+     - ``test=eco_reclaim_pool_dry``
+   * - R23
+     - Telling a miss on an OPEN occupant (claims every touched window) from a hit (claims the
+       windows the map lacks) and from a miss on a POSTED occupant (claims nothing) put sub-bank
+       0's 48-bit key compare and entry state into sub-bank 1's page offer, NO_PAGES and reclaim
+       flag in the same cycle.
+     - medium
+     - Every request of sub-bank 0 claims every window it touches, counted from the C2 fragment
+       terms. The extra NO_PAGES in sub-bank 1 is stated in the interface specification, and the
+       ECO revision gives the slack of the C3 paths.
+     - ``test=eco_offer_claim_two_subbanks``, and timing of the C3 result registers, base against
+       ECO
+   * - R24
+     - Y reclaims X one cycle ahead of an overlap abort for X's page 3. The specification aborted an
+       owner that is still OPEN in C3, which would abort Y, while the ECO revision said that the
+       abort posts nothing.
+     - medium
+     - An overlap abort aborts the entry only when it is OPEN and its page map holds the page (valid
+       bit and page number), otherwise it posts nothing. The RTL already kept to this rule.
+     - ``test=eco_overlap_behind_reclaim``
+   * - R25
+     - RECLAIMED set offset, length and more to 0, although a status leaves the fields it does not
+       name without meaning, at 20 gates in each copy.
+     - low
+     - They carry no meaning when the request took the entry, and give the rejected fragment when it
+       did not (R22). ``merged`` and ``occupant_older`` are 0 when the request took the entry.
+     - ``test=eco_reclaimed_fields``
+   * - R26
+     - A reclaiming request that completes its datagram needs an egress request in the reclaim's
+       C4, which the list of what a reclaim counts as left out, so Y would stay POSTED for ever. The
+       release and the owner clear were not tied to the occupant's page map.
+     - low
+     - The egress request is in that list and in the cases where requests meet. The release mask
+       comes from the page map of the unchanged word, and owners are cleared by that map, never by
+       tag. The RTL already kept to this rule.
+     - ``test=eco_reclaim_completes_single``
+   * - R27
+     - The width of ``age_limit_high`` was not given. With ``now`` = 0x0100, TIMEOUT = 0x10 and
+       ``arrival`` = 0xFF00 the age is 0x200, but a 16-bit limit of 0x00EF reads the occupant as not
+       older.
+     - low
+     - The limit is stated as 17 bits, as the RTL has it.
+     - ``test=eco_age_compare_wrap``
+   * - R28
+     - An AXI4-Lite reset alone returns TIMEOUT to 0x100 without a write response, so a reclaim that
+       software turned off with 0xFFFF starts again at a cycle that was not stated.
+     - low
+     - Compares from the fifth core edge after ``s_axil_aresetn`` falls use 0x100, earlier ones the
+       old value or 0x100.
+     - ``test=eco_axil_reset_timeout``
+   * - R29
+     - No register setting gives the base behaviour, since TIMEOUT = 0xFFFF also turns off the sweep
+       and the page claim differs, and the outcome row for a key that hits in any state overlapped
+       the row for a FREE entry.
+     - low
+     - The ECO revision states that only a collision probe tells the revisions apart, and the row
+       reads OPEN or POSTED.
+     - ``test=eco_timeout_ffff_equivalence`` and ``test=eco_stale_key_free_entry``

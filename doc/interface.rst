@@ -546,7 +546,10 @@ order is free with the guarantees stated.
      - Both allocate in that cycle, and the pages they take are distinct. Each page belongs to
        one datagram. Sub-bank 1 is offered only the pages that remain after sub-bank 0's need,
        counted whether or not sub-bank 0's request is accepted, so sub-bank 1 can get NO_PAGES
-       in a cycle in which sub-bank 0's request is rejected for another reason.
+       in a cycle in which sub-bank 0's request is rejected for another reason. In the ECO revision
+       sub-bank 0's need is a page for every window its request touches, also those its entry
+       already holds, so sub-bank 1 can get NO_PAGES also when sub-bank 0's request hits or misses
+       (the Visaginas-FRX ECO revision, section Page offer between the sub-banks).
    * - A read and a write to one SRAM row in one cycle
      - The macro returns the old word. The context pipeline forwards the new one, so the outcome
        is as if the write came first. Egress never reads a row that can still be written.

@@ -396,8 +396,10 @@ byte, so a count never exceeds 2,048 and is 12 bits wide.
 A partition also keeps a page owner table (the tag of each page's datagram). An abort clears the
 owner of each of its pages, because the entry can be allocated again before those pages drain. An
 overlap in a landed notice looks up the owner and takes a pipeline slot as an overlap abort. If the
-owner is still OPEN in C3 it is aborted with status OVERLAP. If it is POSTED it is left to the
-gather, which finishes it with an overlap at egress.
+entry is OPEN in C3 and its page map still holds the page (valid bit and page number), it is
+aborted with status OVERLAP. If it is POSTED it is left to the gather, which finishes it with an
+overlap at egress. Otherwise the abort posts nothing, because the page's datagram has already been
+aborted and the entry may hold a new datagram (a sweep, then a new context, then the abort).
 
 Egress-done releases and overlap aborts are internal operations. Each takes a pipeline slot of
 the sub-bank that holds its entry, ahead of new requests, and an egress-done release goes ahead of
@@ -864,9 +866,9 @@ ECO provision
 The next stepping reclaims an entry whose occupant is older than TIMEOUT when a descriptor misses
 on it. It posts a RECLAIMED completion for the occupant (``aborted`` = 1, the occupant's context
 fields), releases its pages and installs the new descriptor. An occupant in the POSTED state is
-never reclaimed, because its data may already be leaving. The change is about 90 gates and three
-flops in C3 and only ``frx_context`` changes, by at most 150 cells added or moved. Its behaviour
-is specified in the Visaginas-FRX ECO revision.
+never reclaimed, because its data may already be leaving. The change was estimated at about 90
+gates and three flops in C3, and only ``frx_context`` changes, by at most 150 cells added or moved.
+Its behaviour and its cell count are given in the Visaginas-FRX ECO revision.
 
 The base revision prepares for it. C3 already has the timeout value, the arrival-time compare and
 the entry state, and it already has the abort, page-release and completion-enqueue paths, which
