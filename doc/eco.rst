@@ -268,8 +268,9 @@ module, port or register changes, and no flop is added.
 In C3 the key compare keeps the occupant out of the new context at the points where the loop
 already selects, so that a miss is applied against an empty context:
 
-* the page map is masked before the count of the windows it lacks, so the request's page check and
-  its page selection see an empty map, and the new map holds only the pages taken for it,
+* the page map is masked before the count of the windows that the request lacks, so the request's
+  page check and its page selection see an empty map, and the new map holds only the pages taken
+  for it (the first fragment's own page check decides nothing on a miss and keeps the entry's map),
 * the occupant's strip is masked at the select between the request's strip and the entry's,
 * the total and the highest end take the request's values through the selects that the loop
   already has, and the arrival time takes ``now`` as on a FREE entry.
@@ -338,6 +339,16 @@ The count takes one AO22 per bit for the byte count select and four-input gates 
 A synthesis of the same logic without that mapping gives about 165. Buffers that the ECO needs on
 the nets whose loads grow, the key compare above all, come on top of the total and are counted by
 the ECO run against the limit.
+
+In the routed base at SS, with times from the clock edge at the clock port, the key compare of the
+macro source arrives at 882 ps in sub-bank 0 and 930 ps in sub-bank 1, with 123 to 140 ps of slack,
+because nothing needed it earlier. The page map bits arrive at 640 to 750 ps, and the page check and
+page selection behind them have 44 to 49 ps of slack. The page mask therefore closes only when the
+ECO speeds the key compare up to about the arrival of the page map, by sizing its 48-bit tree. The
+byte count select follows an adder whose paths have 56 to 71 ps, and the posting select follows the
+completion compare, whose worst path has 24 ps in sub-bank 0, so both add one gate to paths with
+room for about one gate. The reclaim flag joins the register of the hit flag, whose path has 123 to
+140 ps. The slack of the ECO database is recorded by the ECO run.
 
 Differences between the revisions
 ---------------------------------

@@ -30,17 +30,18 @@
    logic state_open;
    logic state_posted;
  
-@@ -163,7 +165,8 @@
+@@ -163,7 +165,9 @@
    assign second_past_total = merged && (total_known ? (second_over_known || second_conflict_known) : second_over_open);
  
    // page allocation. sub-bank 1 is offered what sub-bank 0 leaves, so both outcomes of sub-bank 0's claim are
 -  // compared in parallel and the claim only selects between them.
 +  // compared in parallel and the claim only selects between them. the claim is every window that sub-bank 0's
 +  // request touches, which keeps sub-bank 0's entry and key compare out of sub-bank 1's loop.
++  logic [3:0] map_held;
    logic [3:0] map_valid;
    logic [3:0] need_first;
    logic [3:0] need_all;
-@@ -174,9 +177,12 @@
+@@ -174,13 +178,18 @@
    logic       all_short_alone;
    logic       all_short_shared;
  
@@ -49,12 +50,19 @@
    always_comb begin
      for (int w = 0; w < WINDOWS; w++) begin
 -      map_valid[w] = context_old.pages[w].valid;
++      map_held[w] = context_old.pages[w].valid;
 +      map_kept[w] = key_match ? context_old.pages[w] : '0;
 +      map_valid[w] = map_kept[w].valid;
      end
    end
  
-@@ -192,13 +198,13 @@
+-  assign need_first = first_windows & ~map_valid;
++  // the first fragment's own page check decides nothing on a miss, so it keeps the key compare off its path
++  assign need_first = first_windows & ~map_held;
+   assign need_all = all_windows & ~map_valid;
+   assign count_first = count_ones(need_first);
+   assign count_all = count_ones(need_all);
+@@ -192,13 +201,13 @@
    assign first_no_pages = other_claims ? first_short_shared : first_short_alone;
    assign all_no_pages = other_claims ? all_short_shared : all_short_alone;
  
@@ -71,7 +79,7 @@
      pages_taken = 8'd0;
      for (int w = 0; w < WINDOWS; w++) begin
        if (need_all[w]) begin
-@@ -215,22 +221,35 @@
+@@ -215,22 +224,35 @@
    logic       old_strip_over_total;
    logic       old_strip_over_open;
  
@@ -111,7 +119,7 @@
  
    // internal operations
    logic overlap_owner;
-@@ -244,21 +263,25 @@
+@@ -244,21 +266,25 @@
      end
    end
  
