@@ -1,4 +1,4 @@
-# picture of a routed level, its wires over the cells and macros, from its final database
+# picture of a routed level from its final database
 set input_db $::env(LEVEL_DIR)/final.odb
 set skip_sdc 1
 source $::env(FLOW_DIR)/scripts/open.tcl
