@@ -23,7 +23,7 @@ coverage:
 early: place-frx_context place-frx_gather abstract-frx_context abstract-frx_gather synth-frx_top
 	signoff run signoff/frx_context.toml --early $(BUILD)/frx_context/3_place.odb
 	signoff run signoff/frx_gather.toml --early $(BUILD)/frx_gather/3_place.odb
-	signoff run signoff/frx_top.toml --early $(BUILD)/frx_top/synth.v -D views=.
+	signoff run signoff/frx_top.toml --early $(BUILD)/frx_top/synth.v -D context_views=. -D gather_views=.
 
 # every level to gds and its views, then the sign-off command on each level and the project's own checks.
 # Each step runs whatever the ones before it gave, and the target fails at the end if any of them failed.

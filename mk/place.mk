@@ -98,6 +98,29 @@ endef
 
 $(foreach level,$(PARTITIONS),$(eval $(call abstract_rules,$(level))))
 
+# views from the floorplan, for a partition that CI does not place: the top is synthesized and checked
+# against its pins and arcs. Its chains are not stitched yet, so its scan ports have no arcs.
+floorplan_view_env = ABSTRACT_DB=$(BUILD)/$(1)/2_4_pdn.odb VIEW_DIR=$(BUILD)/$(1)/floorplan_views
+
+define floorplan_view_rules
+$(BUILD)/$(1)/floorplan_views/abstract.inputs: FORCE $(BUILD)/$(1)/2_4_pdn.odb flow/scripts/abstract.tcl $(call level_inputs,$(1))
+	$$(checksum)
+$(BUILD)/$(1)/floorplan_views/$(1).lef: $(BUILD)/$(1)/floorplan_views/abstract.inputs
+	$(call openroad_stage,$(1),abstract,$(call floorplan_view_env,$(1)) CORNER=slow VIEW=lef,_floorplan_lef)
+$(BUILD)/$(1)/floorplan_views/$(1)_slow.lib: $(BUILD)/$(1)/floorplan_views/abstract.inputs
+	$(call openroad_stage,$(1),abstract,$(call floorplan_view_env,$(1)) CORNER=slow VIEW=lib,_floorplan_slow)
+$(BUILD)/$(1)/floorplan_views/$(1)_fast.lib: $(BUILD)/$(1)/floorplan_views/abstract.inputs
+	$(call openroad_stage,$(1),abstract,$(call floorplan_view_env,$(1)) CORNER=fast VIEW=lib,_floorplan_fast)
+$(BUILD)/$(1)/floorplan_views/$(1)_typical.lib: $(BUILD)/$(1)/floorplan_views/abstract.inputs
+	$(call openroad_stage,$(1),abstract,$(call floorplan_view_env,$(1)) CORNER=typical VIEW=lib,_floorplan_typical)
+
+floorplan-views-$(1): $(BUILD)/$(1)/floorplan_views/$(1).lef $(BUILD)/$(1)/floorplan_views/$(1)_slow.lib \
+	$(BUILD)/$(1)/floorplan_views/$(1)_fast.lib $(BUILD)/$(1)/floorplan_views/$(1)_typical.lib
+endef
+
+.PHONY: $(foreach level,$(PARTITIONS),floorplan-views-$(level))
+$(foreach level,$(PARTITIONS),$(eval $(call floorplan_view_rules,$(level))))
+
 # placed levels held to the floorplan and scan targets
 FLOORPLAN_LEVELS ?= $(PLACE_LEVELS)
 check-floorplan: $(foreach level,$(FLOORPLAN_LEVELS),$(BUILD)/$(level)/3_place.odb)

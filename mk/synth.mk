@@ -8,24 +8,30 @@ RAM_VIEW_FILES := build/views/ram_1r1w_128x64.lef build/views/ram_1r1w_128x64.li
 COMMON_RTL := $(wildcard rtl/common/*.sv)
 yosys_netlist = build/$(1)/results/asap7/$(1)/base/1_2_yosys.v
 
+# the top is synthesized against the partitions' placed views. A partition named in FLOORPLAN_VIEWS lends
+# the views of its floorplan instead, so that CI need not place it.
+FLOORPLAN_VIEWS ?=
+synth_view_dir = build/$(1)$(if $(filter $(1),$(FLOORPLAN_VIEWS)),/floorplan_views)
+
 # the flow does not see a changed config.mk or sdc, so its synthesis results are cleared first; a level is
 # synthesized again only when the content of its inputs changes
 define orfs_synth
 $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1) clean_synth
 $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1) \
-	NUM_CORES=$(SYNTH_CORES) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
+	NUM_CORES=$(SYNTH_CORES) DONT_USE_CELLS="$(SYNTH_DONT_USE)" FLOORPLAN_VIEWS="$(FLOORPLAN_VIEWS)" synth
 endef
 
 .PHONY: synth-frx_context synth-frx_gather synth-frx_top
 
+# an unchanged netlist is not copied again, so that checks running beside this make never read it half written
 synth-frx_context: $(call yosys_netlist,frx_context)
-	cp $< build/frx_context/synth.v
+	cmp -s $< build/frx_context/synth.v || cp $< build/frx_context/synth.v
 
 synth-frx_gather: $(call yosys_netlist,frx_gather)
-	cp $< build/frx_gather/synth.v
+	cmp -s $< build/frx_gather/synth.v || cp $< build/frx_gather/synth.v
 
 synth-frx_top: $(call yosys_netlist,frx_top)
-	cp $< build/frx_top/synth.v
+	cmp -s $< build/frx_top/synth.v || cp $< build/frx_top/synth.v
 
 build/frx_context/synth.inputs: FORCE flow/frx_context/config.mk constraints/frx_context_func.sdc $(RAM_VIEW_FILES) \
 	$(COMMON_RTL) $(wildcard rtl/context/*.sv)
@@ -41,8 +47,8 @@ $(call yosys_netlist,frx_gather): build/frx_gather/synth.inputs
 
 build/frx_top/synth.inputs: FORCE flow/frx_top/config.mk constraints/frx_top_func.sdc $(RAM_VIEW_FILES) \
 	$(COMMON_RTL) $(wildcard rtl/top/*.sv) \
-	build/frx_context/frx_context.lef build/frx_context/frx_context_slow.lib \
-	build/frx_gather/frx_gather.lef build/frx_gather/frx_gather_slow.lib
+	$(foreach partition,frx_context frx_gather,$(call synth_view_dir,$(partition))/$(partition).lef \
+		$(call synth_view_dir,$(partition))/$(partition)_slow.lib)
 	$(checksum)
 $(call yosys_netlist,frx_top): build/frx_top/synth.inputs
 	$(call orfs_synth,frx_top)

@@ -11,13 +11,15 @@ export VERILOG_FILES = $(FRX_ROOT)/rtl/common/frx_pkg.sv \
 	$(filter-out %/frx_top_pkg.sv,$(sort $(wildcard $(FRX_ROOT)/rtl/top/*.sv)))
 export SDC_FILE = $(FRX_ROOT)/constraints/frx_top_func.sdc
 
-# memories and the hardened partitions, taken at the slow corner
+# memories and the hardened partitions, taken at the slow corner; placed views, or floorplan ones for a
+# partition named in FLOORPLAN_VIEWS
+frx_view_dir = $(FRX_ROOT)/build/$(1)$(if $(filter $(1),$(FLOORPLAN_VIEWS)),/floorplan_views)
 export ADDITIONAL_LEFS = $(FRX_ROOT)/build/views/ram_1r1w_128x64.lef \
-	$(FRX_ROOT)/build/frx_context/frx_context.lef \
-	$(FRX_ROOT)/build/frx_gather/frx_gather.lef
+	$(call frx_view_dir,frx_context)/frx_context.lef \
+	$(call frx_view_dir,frx_gather)/frx_gather.lef
 export ADDITIONAL_LIBS = $(FRX_ROOT)/build/views/ram_1r1w_128x64.lib \
-	$(FRX_ROOT)/build/frx_context/frx_context_slow.lib \
-	$(FRX_ROOT)/build/frx_gather/frx_gather_slow.lib
+	$(call frx_view_dir,frx_context)/frx_context_slow.lib \
+	$(call frx_view_dir,frx_gather)/frx_gather_slow.lib
 export SYNTH_BLACKBOXES = frx_context frx_gather
 
 # synthesis

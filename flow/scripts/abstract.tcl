@@ -1,10 +1,9 @@
-# views come from the placed database, or from a routed one with its parasitics once the tree is built
-set routed [info exists ::env(ABSTRACT_DB)]
+# views come from the placed database, or from a routed one with its parasitics once the tree is built.
+# A floorplan database gives views before placement, with no parasitics at all.
+set routed [info exists ::env(ABSTRACT_SPEF)]
+set input_db [expr {[info exists ::env(ABSTRACT_DB)] ? $::env(ABSTRACT_DB) : "$::env(LEVEL_DIR)/3_place.odb"}]
 if {$routed} {
-  set input_db $::env(ABSTRACT_DB)
   set ::clock_tree_built 1
-} else {
-  set input_db $::env(LEVEL_DIR)/3_place.odb
 }
 if {$::env(VIEW) eq "lef"} {
   set skip_sdc 1
