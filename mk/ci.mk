@@ -1,5 +1,6 @@
-# landing gate on a placed database: the check script's own findings, then what the timer printed
-PLACED_FAULTS := FAIL|not found|no valid objects|unconstrained endpoints|no clock|combinational loop|ERROR
+# landing gate on a placed database: the check script's own findings, then what the timer printed. The timer
+# writes "There is 1 unconstrained endpoint" for one alone, and "unclocked register/latch pin" for a register.
+PLACED_FAULTS := FAIL|not found|no valid objects|unconstrained endpoint|no clock|unclocked|combinational loop|ERROR
 
 define check_placed
 	mkdir -p $(dir $(2))
@@ -19,7 +20,8 @@ check-placed-frx_context: $(BUILD)/frx_context/3_place.odb
 	! grep -E "$(PLACED_FAULTS)" $(BUILD)/checks/placed_frx_context.log
 	grep -q "^exit 0" $(BUILD)/checks/placed_frx_context.log
 
-# the gate must reject a database with a moved macro, a cut supply pin and a constraint that names nothing
+# the gate must reject a database with a moved macro, a cut supply pin and a register cut from its clock, and a
+# constraint that names nothing
 check-placed-bad: $(BUILD)/frx_context/3_place.odb
 	mkdir -p $(BUILD)/checks
 	DB=$< DAMAGED=$(BUILD)/checks/placed_damaged.odb \
@@ -30,4 +32,6 @@ check-placed-bad: $(BUILD)/frx_context/3_place.odb
 	grep -q "overlaps" $(BUILD)/checks/placed_bad.log
 	grep -q "supply pins unconnected" $(BUILD)/checks/placed_bad.log
 	grep -q "not found" $(BUILD)/checks/placed_bad.log
+	grep -q "unconstrained endpoint" $(BUILD)/checks/placed_bad.log
+	grep -q "unclocked register" $(BUILD)/checks/placed_bad.log
 	@echo "damaged placement rejected"

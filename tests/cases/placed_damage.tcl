@@ -24,4 +24,12 @@ foreach inst [$block getInsts] {
   }
 }
 
+# one register cut from its clock, so that its inputs are unconstrained
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    [$inst findITerm CLK] disconnect
+    break
+  }
+}
+
 write_db $::env(DAMAGED)
