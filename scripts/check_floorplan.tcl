@@ -2,7 +2,7 @@ set level $::env(LEVEL)
 set settings [expr {[info exists ::env(SETTINGS)] ? $::env(SETTINGS) : "flow/$level/floorplan.tcl"}]
 set limits [expr {[info exists ::env(LIMITS)] ? $::env(LIMITS) : "signoff/$level.limits.toml"}]
 
-# targets of the specification
+# targets of the specification; the clock enters the top on M7 at the south edge to cross the gather
 set targets {
   frx_context {utilization 54 top_layer M5 scan_ports 8 macros 4 pdn_pins M5
     sides {{* bottom M5}}}
@@ -10,7 +10,8 @@ set targets {
     sides {{in_* left {M4 M6}} {out_* right {M4 M6}} {* top M5}}}
   frx_top {top_layer M7 scan_ports 24 macros 5 west_band 33 east_band 8 channel_max 12
     band_utilization {west 50 east 30}
-    sides {{desc_* left {M4 M6}} {pay_* left {M4 M6}} {pull_* left {M4 M6}} {egr_* right {M4 M6}} {cpl_* right {M4 M6}} {* bottom M5}}}
+    sides {{desc_* left {M4 M6}} {pay_* left {M4 M6}} {pull_* left {M4 M6}} {egr_* right {M4 M6}} {cpl_* right {M4 M6}} {clk bottom M7}
+    {* bottom M5}}}
 }
 set target [dict get $targets $level]
 set max_chain 1000
