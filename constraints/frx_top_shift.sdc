@@ -3,6 +3,11 @@ source /opt/signoff/sdc.tcl
 # scan clock
 create_clock -name clk -period 10000 [get_ports clk]
 
+# test_mode opens the divider's gate, so the forwarded port carries the scan clock itself. It is a
+# generated clock here as in the functional mode, and not a data output held to the registers' mean
+# arrival, which it reached 17.2 ps early at FF through the tree (top-route-3).
+create_generated_clock -name axil_clk_out -source [get_ports clk] -divide_by 1 [get_ports axil_clk_out]
+
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
@@ -30,7 +35,7 @@ set_load 5 [all_outputs]
 # every port, 30% of the scan cycle
 set core [at_mean_arrival clk]
 set inputs [get_ports -filter "direction == input && name != clk && name != rst_n && name != s_axil_aresetn" *]
-set outputs [all_outputs]
+set outputs [get_ports -filter "direction == output && name != axil_clk_out" *]
 set_input_delay {*}$core -max 3000 $inputs
 set_input_delay {*}$core -min 0 $inputs
 set_output_delay {*}$core -max 3000 $outputs
