@@ -151,7 +151,7 @@ whether the middle band's M6 overflow (467 to 749 tracks from top-route-1 to top
 Placement trial
 ---------------
 
-The grid's settings (commit 6844e2f, not taken into the flow) were run from the pdn stage on
+The new grid above, not taken into the flow, was run from the pdn stage on
 top-place-12's pin database, with the flow of commit 94b1f91 otherwise, at four threads beside
 top-route-4's detailed route. Its global placement ran 38 routability passes in 62 minutes without
 converging (overflow still 0.57 at iteration 14,770) and was stopped; top-place-12, on the old grid,
