@@ -43,12 +43,20 @@ set pin_min_distance 0.048
 set pin_corner_avoidance 1.0
 
 # power grid
-# m5 straps at the platform's 10.8 um pitch, for the same reason as in the context partition: the m2-to-m5
-# via stacks of a 4.32 um pitch crowd m3 and m4. The m6 straps stay at 5.4 um: at 10.8 um they fed each
-# column-2 SRAM over 7 pins a rail and the drop came to 2.52% against 1.0% (gather-route-2).
+# The m6 straps stay at 5.4 um: at 10.8 um they fed each column-2 SRAM over 7 pins a rail and the drop
+# came to 2.52% against 1.0% (gather-route-2).
+# The m5 straps run at a quarter of the SRAM column pitch (38.877 um), so that every column sees the same
+# pattern: one pair 0.12 um outside each SRAM's west halo, one 0.13 um outside its east halo, and one in
+# the middle of the channel. At the platform's 10.8 um pitch the pattern drifted from column to column.
+# Column 2's group-1 SRAM got one pair 6 um from its west edge, so its 28 m4 rails fed 8.1 mA up one
+# strap and through its five m5-to-m6 vias (1.36% on VDD, 1.40% on VSS, gather-eco-1). Where a pair fell
+# inside a halo, which takes no via stack, the rails beside the SRAM were fed from 11 um away and a clock
+# buffer there read 1.12%.
+# Over each SRAM the core straps give way to four pairs of its own at 4.32 um, joined to its m4 pins and to
+# the m6 straps.
 set pdn_pin_layers M6
 set pdn_straps {
-  {M5 0.12 0.072 10.8 0.3}
+  {M5 0.12 0.072 9.719 4.842}
   {M6 0.288 0.096 5.4 0.513}
 }
 set pdn_connects {
@@ -57,7 +65,8 @@ set pdn_connects {
   {M5 M6}
 }
 set pdn_macro_grids {
-  {name sram masters ram_1r1w_128x64 halo {0.54 0.54 0.54 0.54} straps {} connects {{M4 M5}}}
+  {name sram masters ram_1r1w_128x64 halo {0.54 0.54 0.54 0.54} straps {{M5 0.12 0.072 4.32 1.7}}
+    connects {{M4 M5} {M5 M6}}}
 }
 
 # clock tree
