@@ -72,6 +72,10 @@ set pdn_macro_grids {
 # clock tree
 # registers behind a clock gate may arrive at most this many ps ahead of the free-running ones
 set clock_gate_lead 15
+# gates, sram clock pins and leaves are brought within this many ps of the mean arrival at SS, late ones
+# by one buffer less and early ones by delay buffers. The figure is a little under half of a BUFx4's
+# 25.5 ps in a delay chain, so a group padded by whole steps ends no farther from the mean than this.
+set clock_balance_ps 12
 
 # placement
 set max_routing_layer M6

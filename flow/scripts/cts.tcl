@@ -349,6 +349,108 @@ if {[llength $free_arrivals] > 0 && [info exists clock_gate_lead]} {
   puts "delay buffers ahead of clock gates: $added"
 }
 
+# late and early groups
+# the builder hangs a clock gate on a stray leaf or behind its own delay buffers, and pads gated branches
+# by its own estimate. On the gather a gate behind a stray leaf put column 5's write registers 36 ps after
+# the mean, scheduler gates behind delay buffers came 20 ps after it, and register leaves and sram clock
+# buffers stood up to 22 ps ahead (gather-route-3 tree stage, 335 to 407 ps). Where a level gives
+# clock_balance_ps, each gate and then each sram clock buffer whose sinks arrive that much after the mean
+# gets one buffer less ahead of it, and each gate, sram clock buffer and leaf that arrives that much ahead
+# gets delay buffers ahead of its input. The round runs twice, since every edit moves the mean.
+if {[info exists clock_balance_ps]} {
+  set delay_cell BUFx4_ASAP7_75t_[lindex $vt_tags 0]
+  set step_delay 25.5
+  # a hoisted pin takes a wire to the buffer ahead of its old driver, so it moves only where that buffer
+  # stands within this reach; a leaf moved onto a gate's own net slowed every register of that gate
+  set hoist_reach_um 40.0
+  proc driver_of {pin} {
+    return [get_cells -quiet -of_objects [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]
+  }
+  # a buffer that drives the pin alone is taken out, and a pin that shares its net moves to the net ahead
+  # of that net's buffer. Removals and moves go in separate passes, because the parasitics estimator
+  # stops on a net that one pass both edits and deletes (EST-0104).
+  proc shorten {pin action reach} {
+    set driver [driver_of $pin]
+    if {$driver eq "" || ![string match BUF* [get_property $driver ref_name]] || [get_full_name $driver] eq "clkbuf_0_clk"} {
+      return 0
+    }
+    set net [get_nets -of_objects $pin]
+    set alone [expr {[llength [get_pins -of_objects $net -filter "direction==input"]] == 1}]
+    if {$action eq "remove" && $alone} {
+      remove_buffers $driver
+      return 1
+    }
+    if {$action ne "hoist" || $alone} {
+      return 0
+    }
+    set upper [get_nets -of_objects [get_pins -of_objects $driver -filter "direction==input"]]
+    set feed [get_cells -quiet -of_objects [get_pins -quiet -of_objects $upper -filter "direction==output"]]
+    if {$feed eq "" || ![string match BUF* [get_property $feed ref_name]]} {
+      return 0
+    }
+    lassign [db_location [sta::sta_to_db_inst $feed]] feed_x feed_y
+    lassign [db_location [sta::sta_to_db_inst [get_cells -of_objects $pin]]] x y
+    if {abs($feed_x - $x) + abs($feed_y - $y) > $reach} {
+      return 0
+    }
+    disconnect_pin [get_full_name $net] $pin
+    connect_pin [get_full_name $upper] $pin
+    return 1
+  }
+  set macro_pins {}
+  foreach entry $macro_clocks {
+    set iterm [lindex $entry 0]
+    lappend macro_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+  set padded 0
+  set passes {gates remove gates hoist macros hoist gates pad macros pad leaves pad}
+  foreach {group action} [concat $passes $passes] {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set timed {}
+    foreach pin [concat [all_registers -edge_triggered -clock_pins] $macro_pins] {
+      if {[string is double -strict [get_property $pin arrival_max_rise]]} {
+        lappend timed $pin
+      }
+    }
+    set target [mean_arrival $timed]
+    set owners {}
+    foreach pin $timed {
+      set owner ""
+      if {$group eq "gates"} {
+        set owner [clock_gate_of $pin]
+      } elseif {($group eq "macros") == ($pin in $macro_pins)} {
+        set owner [driver_of $pin]
+        if {$owner ne "" && ![string match BUF* [get_property $owner ref_name]]} {
+          set owner ""
+        }
+      }
+      if {$owner ne ""} {
+        dict lappend owners [get_full_name $owner] $pin
+      }
+    }
+    set changed 0
+    dict for {owner pins} $owners {
+      set gap [expr {[mean_arrival $pins] - $target}]
+      set cell [get_cells $owner]
+      if {$group eq "gates"} {
+        set input [clock_pin_of $cell]
+      } else {
+        set input [get_pins -of_objects $cell -filter "direction==input"]
+      }
+      if {$action ne "pad" && $gap > $clock_balance_ps} {
+        incr changed [shorten $input $action $hoist_reach_um]
+      } elseif {$action eq "pad" && -$gap > $clock_balance_ps} {
+        set count [expr {max(1, int(round(-$gap / $step_delay)))}]
+        chain_ahead $input $delay_cell $count [db_location [sta::sta_to_db_inst $cell]] clkbuf_balance_$padded
+        incr padded
+        incr changed
+      }
+    }
+    puts [format "%s, %s: sinks %.1f ps on average before, %d changed" $group $action $target $changed]
+  }
+}
+
 # register groups
 # the top's registers sit mostly behind clock gates, whose gate and subtree put them about 150 ps after the
 # free-running ones (top-cts-2). Each group that arrives early, a gate's registers or the free registers of
