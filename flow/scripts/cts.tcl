@@ -352,11 +352,12 @@ if {[llength $free_arrivals] > 0 && [info exists clock_gate_lead]} {
 # late and early groups
 # the builder hangs a clock gate on a stray leaf or behind its own delay buffers, and pads gated branches
 # by its own estimate. On the gather a gate behind a stray leaf put column 5's write registers 36 ps after
-# the mean, scheduler gates behind delay buffers came 20 ps after it, and register leaves and sram clock
-# buffers stood up to 22 ps ahead (gather-route-3 tree stage, 335 to 407 ps). Where a level gives
+# the mean, scheduler gates behind delay buffers came 22 to 25 ps after it, and leaves of column 4's write
+# registers stood 21 ps ahead (gather-route-3 tree stage, 335 to 407 ps). Where a level gives
 # clock_balance_ps, each gate and then each sram clock buffer whose sinks arrive that much after the mean
 # gets one buffer less ahead of it, and each gate, sram clock buffer and leaf that arrives that much ahead
-# gets delay buffers ahead of its input. The round runs twice, since every edit moves the mean.
+# gets delay buffers ahead of its input. The round runs twice, since every edit moves the mean, and the
+# padding once more after it, for groups that the second round's moves left early.
 if {[info exists clock_balance_ps]} {
   set delay_cell BUFx4_ASAP7_75t_[lindex $vt_tags 0]
   set step_delay 25.5
@@ -397,6 +398,18 @@ if {[info exists clock_balance_ps]} {
     connect_pin [get_full_name $upper] $pin
     return 1
   }
+  # arrival midway between early and late at the slow corner, in ps, as the stage's reports give it
+  proc slow_arrivals {} {
+    set arrivals {}
+    dict for {clock pins} [::clock_arrival::latencies] {
+      dict for {pin corners} $pins {
+        if {[dict exists $corners slow]} {
+          dict set arrivals $pin [expr {[dict get $corners slow] * 1e12}]
+        }
+      }
+    }
+    return $arrivals
+  }
   set macro_pins {}
   foreach entry $macro_clocks {
     set iterm [lindex $entry 0]
@@ -404,18 +417,13 @@ if {[info exists clock_balance_ps]} {
   }
   set padded 0
   set passes {gates remove gates hoist macros hoist gates pad macros pad leaves pad}
-  foreach {group action} [concat $passes $passes] {
+  foreach {group action} [concat $passes $passes {gates pad macros pad leaves pad}] {
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
-    set timed {}
-    foreach pin [concat [all_registers -edge_triggered -clock_pins] $macro_pins] {
-      if {[string is double -strict [get_property $pin arrival_max_rise]]} {
-        lappend timed $pin
-      }
-    }
-    set target [mean_arrival $timed]
+    set arrivals [slow_arrivals]
+    set target [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
     set owners {}
-    foreach pin $timed {
+    dict for {pin arrival} $arrivals {
       set owner ""
       if {$group eq "gates"} {
         set owner [clock_gate_of $pin]
@@ -426,12 +434,12 @@ if {[info exists clock_balance_ps]} {
         }
       }
       if {$owner ne ""} {
-        dict lappend owners [get_full_name $owner] $pin
+        dict lappend owners [get_full_name $owner] $arrival
       }
     }
     set changed 0
-    dict for {owner pins} $owners {
-      set gap [expr {[mean_arrival $pins] - $target}]
+    dict for {owner times} $owners {
+      set gap [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $target}]
       set cell [get_cells $owner]
       if {$group eq "gates"} {
         set input [clock_pin_of $cell]
@@ -449,6 +457,15 @@ if {[info exists clock_balance_ps]} {
     }
     puts [format "%s, %s: sinks %.1f ps on average before, %d changed" $group $action $target $changed]
   }
+  # the padding is kept from the repair that follows
+  set padding [get_cells -quiet -hierarchical *clkbuf_balance_*]
+  if {[llength $padding] > 0} {
+    set_dont_touch $padding
+  }
+  estimate_parasitics -placement
+  set arrivals [dict values [slow_arrivals]]
+  puts [format "clock balance: sinks %.1f to %.1f ps at the slow corner" [tcl::mathfunc::min {*}$arrivals] \
+    [tcl::mathfunc::max {*}$arrivals]]
 }
 
 # register groups
