@@ -1,0 +1,81 @@
+gather-route-4: the gather's tree balanced by gate, SRAM buffer and leaf
+========================================================================
+
+gather-route-4 builds the tree of gather-place-7 and routes it. The tree of gather-route-3 spread over
+72.7 ps at its own stage (334.6 to 407.3 ps at SS, midway between early and late) and over 88.5 ps as
+routed. It leaves the rest of the die 11 ps of the 100 ps skew budget. Its tails were groups, not single
+registers:
+
+.. code-block:: text
+
+   group (gather-route-3 tree stage)               sinks  mean     range
+   column 5 write gate, behind a stray leaf          72   391.9    382.6 to 407.3
+   scheduler queue 2 gates, behind delay buffers   8x41   374-381
+   SRAM clock pins                                   16   372.9    361.7 to 397.3
+   column 4 write gate                               72   340.5    334.6 to 344.2
+   every sink                                      7154   355.8    334.6 to 407.3
+
+The builder treats each clock gate's clock pin as a sink of the register tree. Column 5's write gate
+stood more than 25 um from its leaf, so the far-sink step gave it a leaf of its own, one level deeper than
+the gate's neighbours. The builder pads gated branches with its own delay buffers by its own estimate,
+and the scheduler gates came out late behind them. The early-gate step pads only gates early against the
+free-running mean, so no step acted on late groups.
+
+Fix. A balance step in the tree stage (flow of commit adb8c32), enabled by ``clock_balance_ps = 12`` in the
+gather's settings, measures every register and SRAM clock pin as the stage's report does and compares each
+group with the mean. A late gate, or SRAM clock buffer, gets one buffer less ahead of it. A buffer that
+drives it alone is taken out, and otherwise its clock pin moves to the net ahead of its driver where that
+driver is a buffer within 40 um. Early gates, SRAM clock buffers and leaves get BUFx4 delay buffers ahead
+of their input. The passes run twice, and the padding a third time. Three trials on gather-route-3's saved
+tree showed what to leave out. Leaves moved up the tree took long wires to the buffers ahead of them, and a
+leaf moved onto a clock gate's own net slowed all that gate's registers (up to 518 ps). Removals and moves
+in one pass stopped the parasitics estimator (EST-0104), so they have separate passes.
+
+The flow's tree stage (THREADS=4) on gather-place-7, without and with the balance:
+
+.. code-block:: text
+
+   figure                          no balance       balance
+   insertion at SS                 313.0 to 371.1   313.1 to 366.4 ps
+   skew at SS                      58.1 ps          53.3 ps
+   1% to 99% of sinks              317.6 to 366.9   319.9 to 350.0 ps
+   mean at SS                      333.5 ps         332.6 ps
+   SRAM clock pins                 338.3 to 366.4   331.0 to 366.4 ps
+   insertion at FF                 178.7 to 222.5   178.7 to 222.5 ps
+   setup WNS / hold WNS            +0.2 / +4.9 ps   +0.8 / +5.0 ps
+   cells                           52,733           52,585
+
+The stage's log of its own passes:
+
+.. code-block:: text
+
+   gates, remove: sinks 334.5 ps on average before, 0 changed
+   gates, hoist: sinks 334.5 ps on average before, 10 changed
+   macros, hoist: sinks 333.3 ps on average before, 2 changed
+   leaves, pad: sinks 334.0 ps on average before, 10 changed
+   gates, remove: sinks 334.3 ps on average before, 6 changed
+   clock balance: sinks 321.1 to 367.2 ps at the slow corner
+
+The balance pulled in the late scheduler gates (queue 3's entries 2 and 4, 364 to 366 ps before) and the
+bulk of the sinks, but not the two ends, so the skew stays over the 50 ps aimed at. The late end is the
+group-1 SRAMs of columns 5 to 7 (358.9 to 366.4 ps) and one column-2 read register behind the early-gate
+step's delay buffer (365.0 ps). An SRAM's clock buffer is fed from the net ahead of the nearest leaf of the
+free-running tree, and for these SRAMs that leaf stands 28 to 66 um away:
+
+.. code-block:: text
+
+   gen_column[6].u_column/u_group1/u_macro pin (269.3,11.3) buf (262.2,24.6)
+     feed clkbuf_5_23_0_clk_regs (205.0,22.9) loads 9 above clkbuf_3_5_0_clk_regs (184.1,35.4)
+
+The buffer ahead of that leaf stands farther off than the 40 um reach, so no move was made. The early end is scheduler queue 0's entry-2 and entry-3 gates (82
+registers, 316.8 and 319.4 ps on average, 313.1 ps at least). Inside the stage the balance read them
+within 12 ps of the mean and left them. The stage's report, made after detailed placement and repair,
+reads them 16 ps early, with the same tree ahead of them as without the balance. A separate session on the
+saved database reads them as the report does. Why the balance read them otherwise was not found. Its 20
+pads are all still in the database, since the resizer may not touch them. Four runs of the stage, with the passes measured by late arrival, with
+a third padding pass, measured midway as the report does, and with the pads kept from the resizer, all
+ended at 53.3 ps.
+
+Grid. The power grid of gather-place-7 is in this database. With the instance powers of gather-eco-1's
+sign-off run (the new tree's buffers carry none), the tree-stage database reads 0.56% on VDD and 0.56% on
+VSS, against 1.36% and 1.40% for gather-eco-1 in sign-off.
