@@ -71,10 +71,12 @@ The buffer ahead of that leaf stands farther off than the 40 um reach, so no mov
 registers, 316.8 and 319.4 ps on average, 313.1 ps at least). Inside the stage the balance read them
 within 12 ps of the mean and left them. The stage's report, made after detailed placement and repair,
 reads them 16 ps early, with the same tree ahead of them as without the balance. A separate session on the
-saved database reads them as the report does. Why the balance read them otherwise was not found. Its 20
-pads are all still in the database, since the resizer may not touch them. Four runs of the stage, with the passes measured by late arrival, with
-a third padding pass, measured midway as the report does, and with the pads kept from the resizer, all
-ended at 53.3 ps.
+saved database reads them as the report does. Why the balance read them otherwise was not found. All 20
+of its pads are still in the database. Four runs of the stage, with the passes measured by late arrival,
+with a third padding pass, measured midway as the report does, and with the pads marked do-not-touch,
+all ended at 53.3 ps. The last variant was dropped, since the stage's global_connect skips do-not-touch
+instances (ODB-0383 on all 20 pads) and left their supply pins open. Its global route had been run and was
+thrown away.
 
 Grid. The power grid of gather-place-7 is in this database. With the instance powers of gather-eco-1's
 sign-off run (the new tree's buffers carry none), the tree-stage database reads 0.56% on VDD and 0.56% on

@@ -457,11 +457,6 @@ if {[info exists clock_balance_ps]} {
     }
     puts [format "%s, %s: sinks %.1f ps on average before, %d changed" $group $action $target $changed]
   }
-  # the padding is kept from the repair that follows
-  set padding [get_cells -quiet -hierarchical *clkbuf_balance_*]
-  if {[llength $padding] > 0} {
-    set_dont_touch $padding
-  }
   estimate_parasitics -placement
   set arrivals [dict values [slow_arrivals]]
   puts [format "clock balance: sinks %.1f to %.1f ps at the slow corner" [tcl::mathfunc::min {*}$arrivals] \
