@@ -81,3 +81,21 @@ thrown away.
 Grid. The power grid of gather-place-7 is in this database. With the instance powers of gather-eco-1's
 sign-off run (the new tree's buffers carry none), the tree-stage database reads 0.56% on VDD and 0.56% on
 VSS, against 1.36% and 1.40% for gather-eco-1 in sign-off.
+
+Routing. Global route (30 passes against overflow, then repair on its parasitics) left 3 overflowed
+gcells and read setup -114.6 ps at SS on one endpoint, the functional-mode output ``scan_out[0]``. Its
+chain ends at ``u_egress/row[396]`` at the east end, and the wire to the port at the west end of the north
+edge took 350 ps after the repair's buffers; in gather-route-3 that chain also ended in the egress
+registers but read no miss at this stage. On global-route parasitics the tree spread wider than its
+estimate, as in gather-route-3 (79 ps there):
+
+.. code-block:: text
+
+   stage      setup WNS   hold WNS  insertion (slow)   skew     overflow  cells
+   4_cts      +0.8 ps     +5.0 ps   313.1 to 366.4 ps  53.3 ps            52,585
+   5_1_grt    -114.6 ps   +4.9 ps   327.4 to 398.4 ps  71.0 ps  3 gcells  53,576
+
+Detailed route, the ECO, fix and swap stages, the final stage, the views and sign-off had not ended when
+this record was written, so the routed skew, timing, DRC, LVS and the sign-off IR figures of this grid
+are not yet known.
+

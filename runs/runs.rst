@@ -65,6 +65,7 @@ top-route-1         frx_top      tree        -204.4    -0.368    -175.4     not 
 top-route-1         frx_top      global rt.  n/a       n/a       n/a        934       n/a    13,950       452.30 x 266.49
 gather-place-7      frx_gather   placement   -2.1      -0.003    +16.3      not run   n/a    6,331        347.54 x 74.79
 gather-route-4      frx_gather   tree        +0.8      0         +5.0       not run   n/a    6,874        347.54 x 74.79
+gather-route-4      frx_gather   global rt.  -114.6    -0.115    +4.9       3 gcells  n/a    7,044        347.54 x 74.79
 ==================  ===========  ==========  ========  ========  =========  ========  =====  ===========  ===================
 
 context-place-3 and gather-place-3 repeat the second runs with repair buffers joined to the supplies and
