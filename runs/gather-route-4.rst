@@ -86,7 +86,7 @@ Routing. Global route (30 passes against overflow, then repair on its parasitics
 gcells and read setup -114.6 ps at SS on one endpoint, the functional-mode output ``scan_out[0]``. Its
 chain ends at ``u_egress/row[396]`` at the east end, and the wire to the port at the west end of the north
 edge took 350 ps after the repair's buffers; in gather-route-3 that chain also ended in the egress
-registers but read no miss at this stage. On global-route parasitics the tree spread wider than its
+registers but was not among the worst paths of that stage. On global-route parasitics the tree spread wider than its
 estimate, as in gather-route-3 (79 ps there):
 
 .. code-block:: text
