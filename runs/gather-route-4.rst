@@ -95,7 +95,11 @@ estimate, as in gather-route-3 (79 ps there):
    4_cts      +0.8 ps     +5.0 ps   313.1 to 366.4 ps  53.3 ps            52,585
    5_1_grt    -114.6 ps   +4.9 ps   327.4 to 398.4 ps  71.0 ps  3 gcells  53,576
 
-Detailed route, the ECO, fix and swap stages, the final stage, the views and sign-off had not ended when
-this record was written, so the routed skew, timing, DRC, LVS and the sign-off IR figures of this grid
-are not yet known.
+Detailed route (THREADS=4) was stopped by the kernel's out-of-memory killer 6 minutes into its first
+pass, with no violations at 20% and 11.1 GB in use, about what gather-route-3's router used at that
+point (11.3 GB). Other jobs on the machine held most of its 47 GB at the time. It was not run again, so
+the routed skew, timing, DRC, LVS and the sign-off IR figures of this grid are not known. The ECO, fix,
+swap and final stages, the views and sign-off did not run. The placed database passes the early sign-off
+run (``signoff run signoff/frx_gather.toml --early build/frx_gather/3_place.odb``: lock, placement
+taps on 47,065 cells, exceptions, constrained and sdc, SIGNOFF PARTIAL).
 

@@ -104,3 +104,8 @@ top-place-10, top-cts-4 and top-grt-6 place the top without the seeding (commit 
 route, stopped in the repair after it, left the overflow at the west pins. top-place-11 and top-route-1
 start from the pin stage with the west pins spread along the edge; the global-route rows of top-grt-6
 and top-route-1 come before any repair, so they give no slack.
+gather-place-7 places the gather on the m5 grid set by the SRAM column pitch (commit c43c610), and
+gather-route-4 builds and routes it with the tree balance of commit 36c63f5; its global-route row gives
+the slack of that stage's own report, and its detailed route was stopped by the machine running out of
+memory.
+
