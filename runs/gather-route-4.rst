@@ -21,13 +21,13 @@ the gate's neighbours. The builder pads gated branches with its own delay buffer
 and the scheduler gates came out late behind them. The early-gate step pads only gates early against the
 free-running mean, so no step acted on late groups.
 
-Fix. A balance step in the tree stage (flow of commit adb8c32), enabled by ``clock_balance_ps = 12`` in the
+Fix. A balance step in the tree stage (flow of commit 36c63f5), enabled by ``clock_balance_ps = 12`` in the
 gather's settings, measures every register and SRAM clock pin as the stage's report does and compares each
 group with the mean. A late gate, or SRAM clock buffer, gets one buffer less ahead of it. A buffer that
 drives it alone is taken out, and otherwise its clock pin moves to the net ahead of its driver where that
 driver is a buffer within 40 um. Early gates, SRAM clock buffers and leaves get BUFx4 delay buffers ahead
-of their input. The passes run twice, and the padding a third time. Three trials on gather-route-3's saved
-tree showed what to leave out. Leaves moved up the tree took long wires to the buffers ahead of them, and a
+of their input. The passes run twice, and the padding a third time. Trials on the saved trees of gather-route-3
+and of this placement showed what to leave out. Leaves moved up the tree took long wires to the buffers ahead of them, and a
 leaf moved onto a clock gate's own net slowed all that gate's registers (up to 518 ps). Removals and moves
 in one pass stopped the parasitics estimator (EST-0104), so they have separate passes.
 
@@ -67,8 +67,10 @@ free-running tree, and for these SRAMs that leaf stands 28 to 66 um away:
    gen_column[6].u_column/u_group1/u_macro pin (269.3,11.3) buf (262.2,24.6)
      feed clkbuf_5_23_0_clk_regs (205.0,22.9) loads 9 above clkbuf_3_5_0_clk_regs (184.1,35.4)
 
-The buffer ahead of that leaf stands farther off than the 40 um reach, so no move was made. The early end is scheduler queue 0's entry-2 and entry-3 gates (82
-registers, 316.8 and 319.4 ps on average, 313.1 ps at least). Inside the stage the balance read them
+The buffer ahead of that leaf stands farther off than the 40 um reach, so no move was made.
+
+The early end is scheduler queue 0's entry-2 and entry-3 gates (82 registers, 316.8 and 319.4 ps on
+average, 313.1 ps at least). Inside the stage the balance read them
 within 12 ps of the mean and left them. The stage's report, made after detailed placement and repair,
 reads them 16 ps early, with the same tree ahead of them as without the balance. A separate session on the
 saved database reads them as the report does. Why the balance read them otherwise was not found. All 20
@@ -79,15 +81,15 @@ instances (ODB-0383 on all 20 pads) and left their supply pins open. Its global 
 thrown away.
 
 Grid. The power grid of gather-place-7 is in this database. With the instance powers of gather-eco-1's
-sign-off run (the new tree's buffers carry none), the tree-stage database reads 0.56% on VDD and 0.56% on
+sign-off run (the new tree's buffers carry none), a tree-stage database of this run reads 0.56% on VDD and 0.56% on
 VSS, against 1.36% and 1.40% for gather-eco-1 in sign-off.
 
 Routing. Global route (30 passes against overflow, then repair on its parasitics) left 3 overflowed
 gcells and read setup -114.6 ps at SS on one endpoint, the functional-mode output ``scan_out[0]``. Its
 chain ends at ``u_egress/row[396]`` at the east end, and the wire to the port at the west end of the north
-edge took 350 ps after the repair's buffers; in gather-route-3 that chain also ended in the egress
-registers but was not among the worst paths of that stage. On global-route parasitics the tree spread wider than its
-estimate, as in gather-route-3 (79 ps there):
+edge took 350 ps after the repair's buffers. In gather-route-3 that chain also ended in the egress
+registers but was not among the worst paths of that stage. On global-route parasitics the tree spread
+wider than its estimate, as in gather-route-3 (79 ps there):
 
 .. code-block:: text
 
