@@ -79,6 +79,12 @@ top-route-3         frx_top      global rt.  -221.6    n/a       -125.5     654 
 top-route-3         frx_top      det. route  n/a       n/a       n/a        654       16     n/a          452.30 x 266.49
 top-route-3         frx_top      final       -318.7    n/a       -106.3     654       16     14,094       452.30 x 266.49
 top-cts-7           frx_top      tree        n/a       n/a       n/a        not run   n/a    n/a          452.30 x 266.49
+gather-place-7      frx_gather   placement   -2.1      -0.003    +16.3      not run   n/a    6,331        347.54 x 74.79
+gather-route-4      frx_gather   tree        +0.8      0         +5.0       not run   n/a    6,874        347.54 x 74.79
+gather-route-4      frx_gather   global rt.  -114.6    -0.115    +4.9       3 gcells  n/a    7,044        347.54 x 74.79
+top-route-4         frx_top      tree        -150.5    -0.267    +4.6       not run   n/a    14,048       452.30 x 266.49
+top-route-4         frx_top      global rt.  -104.1    -10.086   -80.0      659       n/a    14,084       452.30 x 266.49
+top-route-4         frx_top      det. route  -181.6    -43.490   -189.2     659       0      14,084       452.30 x 266.49
 ==================  ===========  ==========  ========  ========  =========  ========  =====  ===========  ===================
 
 context-place-3 and gather-place-3 repeat the second runs with repair buffers joined to the supplies and
@@ -148,3 +154,12 @@ crosses the gather on M7.
 top-cts-7 is four tree-stage trials (A to D) on top-place-12, each stopped after the partition feeds and
 the register padding and before repair. Their record gives clock arrivals alone, so the four share one
 row. Trial A, the clock pin drawn across the gather as a trunk, went into the flow at commit db01d1a.
+gather-place-7 places the gather on the m5 grid set by the SRAM column pitch (commit c43c610), and
+gather-route-4 builds and routes it with the tree balance of commit 36c63f5; its global-route row gives
+the slack of that stage's own report, and its detailed route was stopped by the machine running out of
+memory.
+
+top-route-4 runs top-place-12 again from the tree stage at flow commit 94b1f91, with the clock pin drawn
+across the gather as the trunk and the pad chains balanced on the first global route. Its detailed-route
+row is the stage's own report on its extracted wires with both corners loaded; the sign-off figures are
+in its record.
