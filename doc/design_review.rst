@@ -210,7 +210,7 @@ Throughput.
      - A packet is paired with the next completion of its partition and tag whose status is OK or
        OVERLAP with ``aborted`` = 0, in the order of the sub-bank's completions. The base case of an
        OVERLAP with ``aborted`` = 0 and no packet is stated.
-     - ``test=eco_dma_pairing_late_fragment``
+     - ``test=reclaim_order`` (ECO revision, in the run ``test=backpressure,completion_storm``)
    * - R22
      - Eight OPEN occupants older than TIMEOUT hold all eight pages of a partition, and every lane
        offers new keys that map to their entries. Each request fails NO_PAGES against an empty
@@ -220,7 +220,7 @@ Throughput.
      - A request that fails only NO_PAGES still reclaims the occupant. The occupant's pages are
        released, the entry is written FREE, the request gets discard pulls, and the one RECLAIMED
        completion carries ``occupant_older`` = 1 and the request's first fragment.
-     - ``test=eco_reclaim_pool_dry``
+     - ``test=reclaim_pages`` (ECO revision, in the run ``test=exhaustion``)
    * - R23
      - Telling a miss on an OPEN occupant (claims every touched window) from a hit (claims the
        windows the map lacks) and from a miss on a POSTED occupant (claims nothing) put sub-bank
@@ -230,7 +230,7 @@ Throughput.
      - Every request of sub-bank 0 claims every window it touches, counted from the C2 fragment
        terms. The extra NO_PAGES in sub-bank 1 is stated in the interface specification, and the
        ECO revision gives the slack of the C3 paths.
-     - ``test=eco_offer_claim_two_subbanks``, and timing of the C3 result registers, base against
+     - ``test=reclaim_pages`` (ECO revision, in the run ``test=exhaustion``), and timing of the C3 result registers, base against
        ECO
    * - R24
      - Y reclaims X one cycle ahead of an overlap abort for X's page 3. The specification aborted an
@@ -239,14 +239,14 @@ Throughput.
      - medium
      - An overlap abort aborts the entry only when it is OPEN and its page map holds the page (valid
        bit and page number), otherwise it posts nothing. The RTL already kept to this rule.
-     - ``test=eco_overlap_behind_reclaim``
+     - ``test=reclaim_overlap`` (ECO revision, in the run ``test=coverage,hole,posted_duplicate,partial_word``)
    * - R25
      - RECLAIMED set offset, length and more to 0, although a status leaves the fields it does not
        name without meaning, at 20 gates in each copy.
      - low
      - They carry no meaning when the request took the entry, and give the rejected fragment when it
        did not (R22). ``merged`` and ``occupant_older`` are 0 when the request took the entry.
-     - ``test=eco_reclaimed_fields``
+     - ``test=reclaim`` (ECO revision, in the run ``test=windows,excepted_handle``)
    * - R26
      - A reclaiming request that completes its datagram needs an egress request in the reclaim's
        C4, which the list of what a reclaim counts as left out, so Y would stay POSTED for ever. The
@@ -255,21 +255,21 @@ Throughput.
      - The egress request is in that list and in the cases where requests meet. The release mask
        comes from the page map of the unchanged word, and owners are cleared by that map, never by
        tag. The RTL already kept to this rule.
-     - ``test=eco_reclaim_completes_single``
+     - ``test=reclaim`` (ECO revision, in the run ``test=windows,excepted_handle``)
    * - R27
      - The width of ``age_limit_high`` was not given. With ``now`` = 0x0100, TIMEOUT = 0x10 and
        ``arrival`` = 0xFF00 the age is 0x200, but a 16-bit limit of 0x00EF reads the occupant as not
        older.
      - low
      - The limit is stated as 17 bits, as the RTL has it.
-     - ``test=eco_age_compare_wrap``
+     - ``test=reclaim_wrap`` (ECO revision, in the run ``test=strips``)
    * - R28
      - An AXI4-Lite reset alone returns TIMEOUT to 0x100 without a write response, so a reclaim that
        software turned off with 0xFFFF starts again at a cycle that was not stated.
      - low
      - Compares from the fifth core edge after ``s_axil_aresetn`` falls use 0x100, earlier ones the
        old value or 0x100.
-     - ``test=eco_axil_reset_timeout``
+     - ``test=reclaim_axil_reset`` (ECO revision, in the run ``test=reset_order,resets``)
    * - R29
      - No register setting gives the base behaviour, since TIMEOUT = 0xFFFF also turns off the sweep
        and the page claim differs, and the outcome row for a key that hits in any state overlapped
@@ -277,4 +277,4 @@ Throughput.
      - low
      - The ECO revision states that only a collision probe tells the revisions apart, and the row
        reads OPEN or POSTED.
-     - ``test=eco_timeout_ffff_equivalence`` and ``test=eco_stale_key_free_entry``
+     - ``test=reclaim_age`` (ECO revision, in the run ``test=registers``)
