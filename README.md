@@ -127,6 +127,8 @@ the ASAP7 kit.
 | `make place-frx_context` | synthesis, floorplan with scan flops, macros, pins, power grid, global placement with the chains stitched, detailed placement; also `frx_gather`, `frx_top` |
 | `make final-frx_context` | clock tree, global and detailed routing, the ECO stage on the routed database, fill, netlist, SPEF and GDS of a level |
 | `make views-frx_context` | a routed partition's LEF and Liberty per corner, for the top |
+| `make handoff` | the hand-off views of both revisions (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, self-contained SDC per mode) in build/handoff/; `make handoff-base` or `handoff-eco` for one revision |
+| `make check-handoff-sdc-bad` | the hand-off constraints' generator and check, each turning down bad inputs |
 | `make scan-shift` | the shift simulation through every chain of every placed level |
 | `make check-floorplan` | placed levels against the floorplan and scan targets |
 | `make fourstate` | the four-state simulation of the synthesized netlists in Icarus |
