@@ -362,16 +362,16 @@ The platform has one extraction rule set (``rcx_patterns.rules``), with no corne
 each level has one SPEF, written once by the flow's final stage, and the same file serves the SS, TT
 and FF corners.
 
-The committed constraints source the sign-off command's helpers (``/opt/signoff/sdc.tcl``) and take
-the port delays from ``at_mean_arrival``, which picks the register nearest the mean clock arrival on
-the database being timed. The DPU does not have those helpers, so the hand-off constraints must stand
-alone. ``flow/scripts/handoff_sdc.tcl`` reads the committed constraints command by command on the
-routed database and its SPEF at the three corners, as ``read_sdc`` does, and writes each
+The committed constraints source the sign-off command's SDC procedures (``/opt/signoff/sdc.tcl``) and
+take the port delays from ``at_mean_arrival``, which picks the register nearest the mean clock arrival
+on the database being timed. The DPU does not have those procedures, so the hand-off constraints must
+stand alone. ``flow/scripts/handoff_sdc.tcl`` reads the committed constraints command by command on
+the routed database and its SPEF at the three corners, as ``read_sdc`` does, and writes each
 ``at_mean_arrival`` out as the words it gave (``-clock`` with a ``-reference_pin``). It refuses any
-other use of the helpers and any other sourced file. ``flow/scripts/handoff_sdc_check.tcl`` then reads
-the copy on the hand-off netlist without the helpers and must find, line for line, the constraints
-that the writing session held. ``make check-handoff-sdc-bad`` shows both scripts turning down bad
-inputs. The constraints are in OpenSTA's Tcl (the top's constraints use ``get_fanin`` to find the divider's
+other use of those procedures and any other sourced file. ``flow/scripts/handoff_sdc_check.tcl`` then
+reads the copy on the hand-off netlist without them and must find, line for line, the constraints that
+the writing session held. ``make check-handoff-sdc-bad`` shows both scripts turning down bad inputs.
+The constraints are in OpenSTA's Tcl (the top's constraints use ``get_fanin`` to find the divider's
 clock gate).
 
 The top's Liberty model has no arcs on the AXI4-Lite ports. They are timed against ``axil_clk``,

@@ -103,7 +103,7 @@ $(HANDOFF_LOGS)/$(1)/$(2)/lib.inputs: FORCE $(call handoff_need,$(3)/final.odb $
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_lib_rule,$(1),$(2),$(3),$(corner))))
 endef
 
-# the sign-off helpers are resolved on the routed database and its parasitics at every corner, and the copy is
+# the sign-off procedures are resolved on the routed database and its parasitics at every corner, and the copy is
 # read back on the hand-off netlist, where it must give the same constraints
 define handoff_sdc_rules
 $(HANDOFF_LOGS)/$(1)/$(2)/sdc.inputs: FORCE $(call handoff_need,$(3)/final.odb $(3)/final.spef) \
@@ -177,8 +177,8 @@ $(HANDOFF_ABSTRACT_MATCH): $(HANDOFF_DIR)/base/frx_context/frx_context.lef $(HAN
 $(eval $(call handoff_manifest_rule,base))
 $(eval $(call handoff_manifest_rule,eco,$(HANDOFF_ABSTRACT_MATCH)))
 
-# the generator must refuse a helper that it cannot write out and a file that it does not carry, and the
-# check must refuse a copy that lost its reference pin and one that still loads the helpers
+# the generator must refuse a procedure that it cannot write out and a file that it does not carry, and the
+# check must refuse a copy that lost its reference pin and one that still loads the procedures
 HANDOFF_BAD := $(HANDOFF_LOGS)/bad
 HANDOFF_BAD_SOURCE := $(HANDOFF_LOGS)/base/frx_context/frx_context_func.sdc
 handoff_bad_generate = $(call handoff_env,base,frx_context) HANDOFF_DB=$(BUILD)/frx_context/final.odb \
@@ -199,10 +199,10 @@ check-handoff-sdc-bad: $(HANDOFF_DIR)/base/frx_context/frx_context_func.sdc
 	! cmp -s $(HANDOFF_BAD_SOURCE) $(HANDOFF_BAD)/unreferenced.sdc
 	! $(call handoff_bad_check,unreferenced)
 	grep -q "^FAIL .* lines differ from the constraints of the session that wrote it" $(HANDOFF_BAD)/unreferenced.log
-	{ echo "source /opt/signoff/sdc.tcl"; cat $(HANDOFF_BAD_SOURCE); } > $(HANDOFF_BAD)/helpers.sdc
-	! $(call handoff_bad_check,helpers)
-	grep -q "^FAIL .* loads the sign-off helpers" $(HANDOFF_BAD)/helpers.log
+	{ echo "source /opt/signoff/sdc.tcl"; cat $(HANDOFF_BAD_SOURCE); } > $(HANDOFF_BAD)/procedures.sdc
+	! $(call handoff_bad_check,procedures)
+	grep -q "^FAIL .* loads the sign-off procedures" $(HANDOFF_BAD)/procedures.log
 	@grep -h -E "^FAIL|^Error|cannot be resolved|does not carry" $(HANDOFF_BAD)/*.log
-	@echo "hand-off constraints: the unresolved helper, the extra file, the lost reference and the loaded helpers are all turned down"
+	@echo "hand-off constraints: the unresolved procedure, the extra file, the lost reference and the loaded procedures are all turned down"
 
 handoff: $(foreach revision,$(HANDOFF_REVISIONS),handoff-$(revision))

@@ -1,4 +1,4 @@
-# the hand-off copy is read on the hand-off netlist, without the sign-off helpers
+# the hand-off copy is read on the hand-off netlist, without the sign-off procedures
 set platform $::env(FLOW_HOME)/platforms/asap7
 sta::set_thread_count $::env(THREADS)
 suppress_msg 1212
@@ -21,7 +21,7 @@ link_design $::env(LEVEL)
 
 read_sdc $::env(SDC)
 if {[info commands at_mean_arrival] ne "" || [namespace exists ::clock_arrival]} {
-  puts "FAIL $::env(SDC) loads the sign-off helpers"
+  puts "FAIL $::env(SDC) loads the sign-off procedures"
   exit 1
 }
 set_propagated_clock [all_clocks]
@@ -49,4 +49,4 @@ if {$differences} {
   puts "FAIL $::env(SDC): $differences lines differ from the constraints of the session that wrote it"
   exit 1
 }
-puts "PASS $::env(SDC): [llength $expected] lines of constraints as read with the sign-off helpers"
+puts "PASS $::env(SDC): [llength $expected] lines of constraints as read with the sign-off procedures"
