@@ -7,27 +7,19 @@ completion. It is built in ASAP7 at 1.125 GHz (888.89 ps at SS, 0.63 V, 100 C) a
 with four context partitions `frx_context` (256 contexts each, four SRAMs) and one gather partition
 `frx_gather` (16 KB of page SRAM in sixteen macros).
 
-![routed top level (top-route-3), shaded by cell density: the four context partitions along the north, the gather along the south, the top's own logic in the west, middle and east bands](runs/top-route-3.png)
+![routed top level (top-route-4): the four context partitions along the north, the gather along the south, the top's cell rows in the west, middle and east bands, the M8 and M9 grid, the clock nets and the clock trunk crossing the gather on M7](runs/top-route-4.png)
 
-The block is **not signed off**. The context partition signs off (SIGNOFF PASS, context-eco-1): a fix
-stage on its routed database cleared the two router markers at its SRAM pins. The gather (gather-eco-1)
-passes every sign-off check but IR drop (1.40% against 1.0%): the fix stage cleared its clock-pin slew and
-setup misses and a threshold-voltage swap its last hold misses, with no wire moved. The top's latest pass is
-top-route-3: its clock pin now faces the gather's clock pin on M7 and crosses the gather as the plan has
-it, its tree has buffers at most 80 um apart, its test enable is buffered, and its grid's via stacks
-keep within the deck's M6 and M7 width rules. Every partition register lands within 595 ps, the top's own
-registers do not yet (flat, die-wide 459.0 to 744.8 ps at SS), and no repair runs on the top
-after its tree stage, so its routed timing is far from met: flat setup at SS -318.7 ps and hold at FF
--121.0 ps. Every sign-off check has run on it: it passes function (bench, equivalence, RTL proof,
-gate-level runs, mutants, coverage), crossings, structure, grid, placement, macros, parasitics, corners,
-the constraint checks and DRC (no M6 or M7 width marker in the windows it drew), is open on slack, electrical (808
-pins over the slew limit at SS), clocks (port skew 136.8 ps) and IR, and fails routing and LVS on one
-short where the clock net crosses the gather, which also spoils its IR figure; the records top-route-1
-to top-route-3 give every run. A first run of this pass (top-route-2) had a
-functional net broken by the scan reorder, which the sign-off's equivalence check found; the reorder is
-fixed and now checks itself. Figures below come
-from the runs named in each row, on the RTL of commit c31364b and the flow commit that each run's record
-names.
+The block is **not signed off**. The context partition signs off (SIGNOFF PASS, context-eco-1). The
+gather (gather-eco-1) passes every sign-off check but IR drop (1.40% against 1.0%); its grid is now set
+by the SRAM column pitch and its tree balanced (gather-place-7, gather-route-4: 0.56% and 0.58% by the
+project's own drop probe, 53.3 ps of skew at the tree stage), but that run was stopped in detailed
+routing and has no sign-off. The top's latest pass is top-route-4: its clock pin is drawn on M7 across
+the gather as the trunk, so the clock net no longer crosses the partition and the detailed route ends
+with no marker, and its pad chains are balanced on the first global route. Its timing is still far from
+met, because the top's own registers spread over 450.5 to 685.9 ps at SS and no repair runs between its
+tree stage and sign-off: flat setup at SS -181.6 ps and hold at FF -97.5 ps. The figures below come from
+the runs named in each row, on the RTL of commit c31364b and the flow commit that each run's record
+names; the sign-off of top-route-4 ran at flow commit 214c1a9.
 
 ## Targets and results
 
@@ -57,11 +49,11 @@ derates and 27/8 ps uncertainty; placement figures use ideal clocks.
 | gather clock insertion and skew | same | 317 to 405 ps, 89 ps (over the partitions' 250 to 300 ps) | gather-eco-1 |
 | context slack, sign-off | 0 | setup +0.8 ps, hold +2.1 ps | context-eco-1 |
 | gather slack, sign-off | 0 | setup +0.2 ps, hold +2.0 ps | gather-eco-1 |
-| top clock insertion | 595 ps to every flop and SRAM pin, 100 ps skew die-wide | die-wide 459.0 to 744.8 ps, skew 285.7 ps; every partition register within 595 ps, the top's own 489.7 to 744.8 ps (open) | `make clock-report` on top-route-3 |
-| flat timing | 0 | setup at SS -318.7 ps (2,382 endpoints), hold at FF -121.0 ps (6,576 endpoints) (open) | `make flat-timing` on top-route-3 |
-| scan shift, routed top | every chain shifts | 24 chains of 883 to 884 flops pass | `make scan-shift-frx_top` on top-route-3 |
-| SLVT share | at most 28% | 0% at every level, routed | `make vt-share STAGE=final` on top-route-3, context-eco-1, gather-eco-1 |
-| top aspect ratio | near 1.7:1 | 452.30 x 266.49 um, 1.70:1 | top-route-3 |
+| top clock insertion | 595 ps to every flop and SRAM pin, 100 ps skew die-wide | die-wide 429.3 to 685.9 ps, skew 256.6 ps; every partition register within 595 ps, the top's own 450.5 to 685.9 ps (open) | `make clock-report` on top-route-4 |
+| flat timing | 0 | setup at SS -181.6 ps (1,803 endpoints), hold at FF -97.5 ps (6,656 endpoints) (open) | `make flat-timing` on top-route-4 |
+| scan shift, routed top | every chain shifts | 24 chains of 883 to 884 flops pass | `make scan-shift-frx_top` on top-route-4 |
+| SLVT share | at most 28% | 0% at every level, routed | `make vt-share STAGE=final` on top-route-4, context-eco-1, gather-eco-1 |
+| top aspect ratio | near 1.7:1 | 452.30 x 266.49 um, 1.70:1 | top-route-4 |
 | plain channels | at most 12 um | 10 um | top-route-1 |
 | static IR drop | 3% (2.0% top, 1.0% per partition) | context 0.68%; gather 1.40% (open); top 3.74% (open; top-route-3 reads the clock net's short) | context-eco-1, gather-eco-1, top-route-1 |
 | routing, DRC, LVS | clean | context and gather 0 router markers, DRC and LVS pass; top DRC passes, 16 router markers and one LVS short where the clock net crosses the gather (open) | context-eco-1, gather-eco-1, top-route-3 |
@@ -72,45 +64,45 @@ specification gives the measured sizes and the reason.
 
 ## What is closed and what is open
 
-Closed: the specification and interface documents, the design review table (R1 to R19), the RTL at full
-size, the reference model and the self-checking testbench (fifteen runs, all passing, with directed cases
-for every design review finding), coverage and mutants at the top level, the four-state run, scan
-insertion and the shift simulation, the SRAM abstract generator and its QA, constraints for both modes at
-every level, and the landing gates in CI. Both partitions are routed to GDS with routed views. The context
-partition signs off (context-eco-1), and the gather passes every sign-off check but IR drop (gather-eco-1).
-The bench's model now keeps an
-accepted fragment's pull, pages and payload when the next request aborts its datagram, which was the cause
-of the `reset_order,resets` failures at other seeds (they pass at seeds 1 to 12), and the older directed
-tests keep their handles in plain arrays, away from Verilator's `push_back` fault. The partitions run
-the top's twelve bench runs, second-review tests included, at RTL and gate level.
+Closed: the specification and interface documents, the design review table (R1 to R29, R20 to R29 from
+the review of the ECO revision's specification), the RTL at full size, the reference model and the
+self-checking testbench (fifteen runs, all passing, with directed cases for every design review
+finding), coverage and mutants at the top level, the four-state run, scan insertion and the shift
+simulation, the SRAM abstract generator and its QA, constraints for both modes at every level, the
+landing gates in CI (17.1 minutes on four cores), and the hand-off views of the base revision
+(`make handoff-base`). Both partitions are routed to GDS with routed views, and the top is routed with
+no router marker (top-route-4). The context partition signs off (context-eco-1), and the gather passes
+every sign-off check but IR drop (gather-eco-1).
 
 **RTL freeze** is declared at commit c31364b, whose RTL every later run used. After it, an RTL change
-needs a reason from a report, a review or a failing test, named in its commit.
+needs a reason from a report, a review or a failing test, named in its commit. The ECO revision's RTL and
+bench changes stand as patches in eco/ (see the ECO revision's specification); the base revision's
+sources are unchanged.
 
 Open, each listed in `signoff/pending` with its figure where a sign-off check fails:
 
-- the gather's IR drop (1.36% on VDD, 1.40% on VSS at column 2's group-1 SRAM, gather-eco-1);
-- the top's clock insertion: with the clock pin over the gather and repeaters every 80 um the top's own
-  registers arrive 489.7 to 744.8 ps at SS and every partition register within 595 ps (top-route-3), but
-  the top's main tree is deep (its root output about 180 ps after the port, some 270 ps more to the
-  leaves), the gather's pin is fed from the root's location, and clock gate clones did not shorten it
-  (top-cts-6 in top-route-2);
-- setup at the enables of the top's clock gates and from the lanes' queues into the crossbar (top-route-3:
-  setup at SS -318.7 ps on 1,505 endpoints before any repair on routed wires);
-- hold at the top: 11,783 hold buffers go in at the tree stage, most of them on the payload inputs, and the
-  routed tree leaves hold at FF -106.3 ps on 5,598 endpoints (top-route-3);
-- the top's ECO stage: its repair on extracted wires met setup to -29.8 ps and hold to +2.0 ps with 7,440
-  hold buffers, but the incremental global route of the 29,268 touched nets did not end in 63 minutes
-  (top-eco-1 in top-route-2);
-- the top's slew (808 pins over 320 ps at SS, nets as routed that no repair has seen), and the clock net's
-  16 router markers and LVS short where it crosses the gather on M7 (top-route-3);
-- the top's clock checks (top-route-3: port skew at SS 136.8 ps against 44.4 ps, clock slew at TT
-  159.2 ps against 60 ps) and IR drop (3.74% against 2.0% in top-route-1; top-route-3's 86.4% measures the
-  clock net's short to the supplies);
-- the top's routing and LVS: the clock net's 18 shorts with the gather's supply pins (top-route-3);
-- the flat checks: `make clock-report` die-wide 459.0 to 744.8 ps and 285.7 ps of skew against 595 and
-  100 ps, `make flat-timing` setup at SS -318.7 ps and hold at FF -121.0 ps (top-route-3);
-- the ECO revision.
+- the gather's IR drop (1.36% on VDD, 1.40% on VSS at column 2's group-1 SRAM, gather-eco-1); the grid
+  by the SRAM column pitch reads 0.56% and 0.58% by the project's own probe (gather-place-7), but its
+  run (gather-route-4) was stopped in detailed routing by the machine's memory, so it has no sign-off;
+- the top's clock tree: the trunk over the gather and the balance on the first global route brought
+  the die-wide insertion at SS to 429.3 to 685.9 ps (skew 256.6 ps) from 459.0 to 744.8 ps, every
+  partition register lies within 595 ps, but the top's own registers spread over 450.5 to 685.9 ps
+  (top-route-4). The builder's tree takes five levels to its leaves and the gates' subtrees up to
+  185 ps more; gate clones and gated registers on one tree did not shorten it (top-cts-7);
+- the top's setup and hold: setup at SS -181.6 ps on 971 endpoints (lanes' queues into the crossbar),
+  hold at FF -81.9 ps on 5,699 endpoints (top-route-4), with 11,269 hold buffers from the tree stage.
+  repair_timing on global-route parasitics did not finish a pass in 23 minutes, and the routed ECO
+  stage's incremental route did not end in 63 minutes (top-eco-1), so no repair runs after the tree;
+- the top's slew (492 pins over 320 ps at SS, top-route-4);
+- the top's IR drop and grid (top-ir-1): the sign-off draws each partition's power at one node, which
+  puts 86.4% on the gather's, and the top's own cells read up to 28 mV (4.0%) at the west band's south
+  end through its 0.12-um M5 straps; a grid with M5 at 5.4 um read 0.66% by the project's probe but
+  did not converge in global placement;
+- the flat checks (`make clock-report`, `make flat-timing`, figures above);
+- the ECO revision: specified, reviewed (R20 to R29), its RTL and bench patches pass the bench (12 of
+  12), coverage (99.56% lines) and mutants on the patched sources, but its physical ECO stage added
+  3,561 cells against the limit of 150, because the resynthesized netlist does not keep the base's
+  structure, so it has no routed database and no sign-off.
 
 ## Building
 
