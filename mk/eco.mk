@@ -1,0 +1,104 @@
+# functional eco of the context partition, made on its routed base database
+ECO_LEVEL := frx_context
+ECO_DIR := $(BUILD)/frx_context_eco
+ECO_SRC := $(BUILD)/eco/src
+ECO_RTL_PATCH ?= eco/rtl.patch
+ECO_TB_PATCH ?= eco/tb.patch
+# the routed base revision; another folder can be named to start from a copy of it
+ECO_BASE ?= $(BUILD)/$(ECO_LEVEL)
+ECO_SOURCES := $(shell find rtl tb tests macros -type f | LC_ALL=C sort)
+ECO_CONFIG := flow/$(ECO_LEVEL)/config_eco.mk
+
+.PHONY: eco-src synth-frx_context_eco
+
+# sources with both patches applied to a copy; a patch that does not apply exactly stops the build
+$(ECO_SRC).inputs: FORCE $(ECO_RTL_PATCH) $(ECO_TB_PATCH) $(ECO_SOURCES)
+	$(checksum)
+$(ECO_SRC)/patched: $(ECO_SRC).inputs
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb tests macros $(ECO_SRC)/
+	patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) -i $(abspath $(ECO_RTL_PATCH))
+	patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) -i $(abspath $(ECO_TB_PATCH))
+	touch $@
+
+eco-src: $(ECO_SRC)/patched
+
+# synthesis of the patched partition with the base's settings
+$(ECO_DIR)/synth.inputs: FORCE $(ECO_SRC)/patched $(ECO_SRC).inputs $(ECO_CONFIG) flow/$(ECO_LEVEL)/config.mk \
+	constraints/$(ECO_LEVEL)_func.sdc $(RAM_VIEW_FILES)
+	$(checksum)
+$(ECO_DIR)/results/asap7/$(ECO_LEVEL)/base/1_2_yosys.v: $(ECO_DIR)/synth.inputs
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(ECO_CONFIG) WORK_HOME=$(CURDIR)/$(ECO_DIR) clean_synth
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(ECO_CONFIG) WORK_HOME=$(CURDIR)/$(ECO_DIR) \
+		NUM_CORES=$(SYNTH_CORES) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
+
+synth-frx_context_eco: $(ECO_DIR)/results/asap7/$(ECO_LEVEL)/base/1_2_yosys.v
+	cp $< $(ECO_DIR)/synth.v
+	cp $(ECO_DIR)/results/asap7/$(ECO_LEVEL)/base/1_synth.odb $(ECO_DIR)/synth.odb
+
+$(ECO_DIR)/synth.v: FORCE
+	$(MAKE) synth-frx_context_eco
+
+# one openroad session on the eco revision: script, extra variables, log suffix
+define eco_stage
+	cd $(CURDIR) && QT_QPA_PLATFORM=offscreen LEVEL=$(ECO_LEVEL) LEVEL_DIR=$(ECO_DIR) BASE_DIR=$(ECO_BASE) FLOW_DIR=flow \
+		THREADS=$(THREADS) VT_LIST="$(call vt_config,$(ECO_LEVEL))" MACRO_LEFS="$(call macro_lefs,$(ECO_LEVEL))" \
+		MACRO_LIBS="$(call macro_libs,$(ECO_LEVEL))" NETLIST=$(ECO_DIR)/synth.v SDC=$(SDC_DIR)/$(ECO_LEVEL)_func.sdc $(2) \
+		openroad -no_init -no_splash -exit flow/scripts/$(1).tcl > $(ECO_DIR)/$(1)$(3).log 2>&1 \
+		|| { tail -20 $(ECO_DIR)/$(1)$(3).log; exit 1; }
+endef
+
+.PHONY: eco-frx_context final-frx_context_eco gds-frx_context_eco views-frx_context_eco eco scan-shift-eco
+
+# the changed registers' cones copied into the routed base database, placed beside the merge stages,
+# hung on clock leaves and chains, repaired and routed incrementally
+$(ECO_DIR)/6_1_functional.inputs: FORCE $(ECO_BASE)/final.odb $(ECO_BASE)/final.spef $(ECO_BASE)/scan_chains.txt \
+	$(ECO_DIR)/synth.v flow/scripts/eco_functional.tcl $(call route_inputs,$(ECO_LEVEL))
+	$(checksum)
+$(ECO_DIR)/6_1_functional.odb $(ECO_DIR)/scan_chains.txt &: $(ECO_DIR)/6_1_functional.inputs
+	$(call eco_stage,eco_functional,CORNERS="$(ROUTE_CORNERS)" ECO_NETLIST=$(ECO_DIR)/synth.odb)
+
+$(ECO_DIR)/6_final.inputs: FORCE $(ECO_DIR)/6_1_functional.odb flow/scripts/final.tcl $(call route_inputs,$(ECO_LEVEL))
+	$(checksum)
+$(ECO_DIR)/final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/final.spef &: $(ECO_DIR)/6_final.inputs
+	$(call eco_stage,final,CORNERS="$(ROUTE_CORNERS)" FINAL_SOURCE=6_1_functional)
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.def $(call cell_gds,$(ECO_LEVEL))
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7_DIR)/KLayout/asap7.lyt \
+		--output $(ECO_DIR)/final.lyt --reference-dir $(ECO_DIR) \
+		--lef-files $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(call cell_lefs,$(ECO_LEVEL)) $(call macro_lefs,$(ECO_LEVEL))
+	GDS_ALLOW_EMPTY="$(GDS_BLACK_BOXES)" QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=$(ECO_LEVEL) \
+		-rd in_def=$(ECO_DIR)/final.def -rd in_files="$(call cell_gds,$(ECO_LEVEL))" \
+		-rd seal_file= -rd layer_map= -rd tech_file=$(ECO_DIR)/final.lyt -rd out_file=$@ \
+		-r $(FLOW_HOME)/util/def2stream.py > $(ECO_DIR)/gds.log 2>&1 || { tail -20 $(ECO_DIR)/gds.log; exit 1; }
+
+# partition views of the eco revision for the top, one session a corner as for the base
+$(ECO_DIR)/views/$(ECO_LEVEL).sdc: $(SDC_DIR)/$(ECO_LEVEL)_func.sdc
+	@mkdir -p $(dir $@)
+	grep -v '^set_driving_cell' $< > $@
+
+eco_view_env = ABSTRACT_DB=$(ECO_DIR)/final.odb ABSTRACT_SPEF=$(ECO_DIR)/final.spef VIEW_DIR=$(ECO_DIR)/views
+
+$(ECO_DIR)/views.inputs: FORCE $(ECO_DIR)/final.odb $(ECO_DIR)/final.spef $(ECO_DIR)/views/$(ECO_LEVEL).sdc \
+	flow/scripts/abstract.tcl $(call level_inputs,$(ECO_LEVEL))
+	$(checksum)
+$(ECO_DIR)/views/$(ECO_LEVEL).lef: $(ECO_DIR)/views.inputs
+	$(call eco_stage,abstract,$(eco_view_env) CORNER=slow VIEW=lef,_routed_lef)
+
+define eco_view_lib
+$(ECO_DIR)/views/$(ECO_LEVEL)_$(1).lib: $(ECO_DIR)/views.inputs
+	$$(call eco_stage,abstract,$$(eco_view_env) SDC=$(ECO_DIR)/views/$(ECO_LEVEL).sdc CORNER=$(1) VIEW=lib,_routed_$(1))
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call eco_view_lib,$(corner))))
+
+eco-frx_context: $(ECO_DIR)/6_1_functional.odb
+final-frx_context_eco: $(ECO_DIR)/final.odb $(ECO_DIR)/final.gds
+gds-frx_context_eco: $(ECO_DIR)/final.gds
+views-frx_context_eco: $(ECO_DIR)/views/$(ECO_LEVEL).lef $(foreach corner,$(VIEW_CORNERS),$(ECO_DIR)/views/$(ECO_LEVEL)_$(corner).lib)
+
+# scan shift through the eco revision's chains, on its routed database and its own listing
+scan-shift-eco: $(SCAN_DIR)/cells.v
+	test -s $(ECO_DIR)/final.odb -a -s $(ECO_DIR)/scan_chains.txt
+	$(call scan_shift,$(ECO_LEVEL),$(ECO_DIR)/final.odb,$(ECO_DIR)/scan_chains.txt,$(SCAN_DIR)/frx_context_eco)
+	grep -Eqx "$(SCAN_PASSED)" $(SCAN_DIR)/frx_context_eco/simulation.log
