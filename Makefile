@@ -28,9 +28,9 @@ early: place-frx_context place-frx_gather abstract-frx_context abstract-frx_gath
 # every level to gds and its views, then the sign-off command on each level and the project's own checks.
 # Each step runs whatever the ones before it gave, and the target fails at the end if any of them failed.
 SIGNOFF_STEPS := signoff-frx_context signoff-frx_gather signoff-frx_top scan-shift fourstate clock-report vt-share \
-	flat-timing
+	flat-timing signoff-frx_context-eco signoff-frx_top-eco scan-shift-eco
 
-signoff: final-frx_context final-frx_gather views-frx_context views-frx_gather final-frx_top
+signoff: final-frx_context final-frx_gather views-frx_context views-frx_gather final-frx_top eco
 	failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \

@@ -102,3 +102,40 @@ scan-shift-eco: $(SCAN_DIR)/cells.v
 	test -s $(ECO_DIR)/final.odb -a -s $(ECO_DIR)/scan_chains.txt
 	$(call scan_shift,$(ECO_LEVEL),$(ECO_DIR)/final.odb,$(ECO_DIR)/scan_chains.txt,$(SCAN_DIR)/frx_context_eco)
 	grep -Eqx "$(SCAN_PASSED)" $(SCAN_DIR)/frx_context_eco/simulation.log
+
+# the top on the ECO revision's context. The context keeps its pins and outline, so the top's placement
+# and routing stay; its stream takes the ECO revision's context and the sign-off its views.
+ECO_TOP_DIR := $(BUILD)/frx_top_eco
+ECO_TOP_BASE ?= $(BUILD)/frx_top
+ECO_GATHER ?= $(BUILD)/frx_gather
+eco_top_lefs = $(RAM_VIEW_LEF) $(ECO_DIR)/views/$(ECO_LEVEL).lef $(ECO_GATHER)/views/frx_gather.lef
+
+.PHONY: gds-frx_top_eco check-eco-views
+
+# the ECO revision's abstract must match the one that the top was routed on, pin for pin
+check-eco-views: $(ECO_DIR)/views/$(ECO_LEVEL).lef
+	diff $(ECO_BASE)/views/$(ECO_LEVEL).lef $(ECO_DIR)/views/$(ECO_LEVEL).lef
+
+$(ECO_TOP_DIR)/final.gds: $(ECO_TOP_BASE)/final.def $(ECO_DIR)/final.gds $(ECO_GATHER)/final.gds \
+	$(ECO_DIR)/views/$(ECO_LEVEL).lef $(call cell_gds,frx_top) | check-eco-views
+	mkdir -p $(ECO_TOP_DIR)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7_DIR)/KLayout/asap7.lyt \
+		--output $(ECO_TOP_DIR)/final.lyt --reference-dir $(ECO_TOP_BASE) \
+		--lef-files $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(call cell_lefs,frx_top) $(eco_top_lefs)
+	GDS_ALLOW_EMPTY="$(GDS_BLACK_BOXES)" QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=frx_top \
+		-rd in_def=$(ECO_TOP_BASE)/final.def -rd in_files="$(call cell_gds,frx_top) $(ECO_DIR)/final.gds $(ECO_GATHER)/final.gds" \
+		-rd seal_file= -rd layer_map= -rd tech_file=$(ECO_TOP_DIR)/final.lyt -rd out_file=$@ \
+		-r $(FLOW_HOME)/util/def2stream.py > $(ECO_TOP_DIR)/gds.log 2>&1 || { tail -20 $(ECO_TOP_DIR)/gds.log; exit 1; }
+
+gds-frx_top_eco: $(ECO_TOP_DIR)/final.gds
+
+# the whole ECO revision: the context to its views, then the top's stream on it
+eco: final-frx_context_eco views-frx_context_eco gds-frx_top_eco
+
+# sign-off of the ECO revision, the context before the top that holds it
+.PHONY: signoff-frx_context-eco signoff-frx_top-eco
+signoff-frx_context-eco:
+	signoff run signoff/frx_context.toml -D variant=eco
+
+signoff-frx_top-eco:
+	signoff run signoff/frx_top.toml -D variant=eco

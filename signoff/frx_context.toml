@@ -1,10 +1,8 @@
-include = "signoff/frx_context.limits.toml"
-design = "designs/frx_context.json"
+include = ["signoff/frx_context.limits.toml", "signoff/frx_context_$variant.toml"]
 
-[files]
-synth = "build/frx_context/synth.v"
-odb = "build/frx_context/final.odb"
-gds = "build/frx_context/final.gds"
+# the base revision, or -D variant=eco for its functional ECO; each has its design and files in its own file
+[vars]
+variant = "base"
 
 [[mode]]
 name = "func"

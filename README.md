@@ -132,6 +132,8 @@ the ASAP7 kit.
 | `make check-floorplan` | placed levels against the floorplan and scan targets |
 | `make fourstate` | the four-state simulation of the synthesized netlists in Icarus |
 | `make clock-report`, `make vt-share`, `make flat-timing` | clock insertion and skew per level and flat, SLVT share and utilization, flat timing across the hierarchy |
+| `make eco` | the ECO revision: eco/rtl.patch and eco/tb.patch applied to a copy of the sources in build/eco/src, the patched context synthesized with the base's settings, the functional ECO stage on the routed base database, fill, netlist, SPEF, GDS and views of `frx_context_eco`, and the top's stream on them |
+| `make scan-shift-eco` | the shift simulation through the ECO revision's chains, on its routed database |
 | `make signoff` | every level to GDS, then the sign-off command on each and the scripts above |
 | `make ci` | what CI runs on every landing (`.ci/run`) |
 
