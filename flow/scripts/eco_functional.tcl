@@ -25,8 +25,8 @@ foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   if {![$blockage isSoft] && abs([ord::dbu_to_microns [$box getDX]] - $reserve_width) < 0.01 &&
       abs([ord::dbu_to_microns [$box getDY]] - $reserve_height) < 0.01} {
-    odb::dbBlockage_destroy $blockage
     puts [format "eco reserve at (%.2f, %.2f) opened" [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+    odb::dbBlockage_destroy $blockage
   }
 }
 
@@ -44,28 +44,53 @@ odb::read_db $eco_db $::env(ECO_NETLIST)
 set eco_block [[$eco_db getChip] getBlock]
 puts "resynthesized netlist: [llength [$eco_block getInsts]] cells"
 
+# nets that keep an RTL name in both netlists (module ports and named signals) cut the cones, so that a
+# change is judged and mended at the signal where it happens and not at every register behind it
+set named {}
+foreach net [$eco_block getNets] {
+  set name [$net getName]
+  if {[regexp {(^|/)(_\d+_|net\d+|clknet\S*)$} $name] || [string first "\$" $name] >= 0 || [$net isSpecial]} {
+    continue
+  }
+  set db_net [$block findNet $name]
+  if {$db_net eq "NULL" || [$db_net isSpecial] || [$db_net getSigType] eq "CLOCK" || [llength [$net getBTerms]] > 0 ||
+      [llength [$db_net getBTerms]] > 0 ||
+      [$db_net getFirstOutput] eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set drivers {}
+  foreach candidate [list [$net getFirstOutput] [$db_net getFirstOutput]] {
+    set master [[$candidate getInst] getMaster]
+    if {[$master isBlock] || [$master isSequential]} {
+      set drivers register
+    }
+  }
+  if {$drivers eq ""} {
+    dict set named $name 1
+  }
+}
+puts "signals named in both netlists: [dict size $named]"
+
 # every net of both netlists gets a structural key and a signature from random simulation. Register
 # outputs, macro outputs and input ports are the leaves, with random words shared by name. Nets are
 # matched by equal keys, or by equal signatures where the signature is balanced enough that a rarely
-# active difference cannot pass for equality. A quarter of the patterns are uniform. In another quarter
-# every leaf follows one common word, exactly or with a bit in 32 flipped, so that wide compares and
-# decoders behind the registers switch too, and in the rest each leaf is 1 with a probability of 1/8,
-# 1/32, 7/8 or 31/32, so that long conjunctions and disjunctions switch.
+# active difference cannot pass for equality. A quarter of the patterns are uniform. In an eighth every
+# leaf follows one common word. In another quarter each bus of leaves (one register's bits) is all zeros,
+# all ones or random, so that compares against constants and between buses switch, and in the rest each
+# leaf is 1 with a probability of 1/8, 1/32, 7/8 or 31/32, so that long conjunctions and disjunctions switch.
 set patterns 4096
 set mask [expr {(1 << $patterns) - 1}]
-set quarter [expr {$patterns / 4}]
-set eighth [expr {$patterns / 8}]
 proc pattern_range {from count} {
   return [expr {((1 << $count) - 1) << $from}]
 }
 set regimes [list \
-  uniform [pattern_range 0 $quarter] \
-  common [pattern_range $quarter $eighth] \
-  near [pattern_range [expr {$quarter + $eighth}] $eighth] \
-  low8 [pattern_range [expr {2 * $quarter}] $eighth] \
-  low32 [pattern_range [expr {2 * $quarter + $eighth}] $eighth] \
-  high8 [pattern_range [expr {3 * $quarter}] $eighth] \
-  high32 [pattern_range [expr {3 * $quarter + $eighth}] $eighth]]
+  uniform [pattern_range 0 1024] \
+  common [pattern_range 1024 512] \
+  bus [pattern_range 1536 1024] \
+  low8 [pattern_range 2560 384] \
+  low32 [pattern_range 2944 384] \
+  high8 [pattern_range 3328 384] \
+  high32 [pattern_range 3712 384]]
 set balance 32
 
 # a multiplicative generator over the whole pattern word, folded so that every bit sees the high ones
@@ -100,9 +125,21 @@ foreach count {1 2 3 4 5 6 7 8} {
 }
 set common_word [random_word]
 
+proc bus_word {name} {
+  regsub {\\?\[\d+\\?\]((\$_[A-Z0-9_]+_)?(/[A-Za-z]+)?)$} $name {\1} bus
+  if {![dict exists $::buses $bus]} {
+    set first [random_word]
+    set second [random_word]
+    dict set ::buses $bus [list [expr {$first & ($::mask ^ $second)}] [expr {($::mask ^ $first) & $second}]]
+  }
+  lassign [dict get $::buses $bus] zeros ones
+  return [expr {$ones | ([random_word] & ($::mask ^ $zeros) & ($::mask ^ $ones))}]
+}
+set buses {}
+
 proc leaf {name} {
   if {![dict exists $::leaves $name]} {
-    set parts [dict create uniform [random_word] common $::common_word near [expr {$::common_word ^ [random_and 5]}] \
+    set parts [dict create uniform [random_word] common $::common_word bus [bus_word $name] \
       low8 [random_and 3] low32 [random_and 5] high8 [random_or 3] high32 [random_or 5]]
     set value 0
     dict for {regime range} $::regimes {
@@ -116,6 +153,8 @@ proc leaf {name} {
 set terms {}
 set inverse {}
 set info {}
+set cut 1
+set visiting {}
 set leaves {}
 set lambdas {}
 
@@ -168,10 +207,16 @@ proc net_info {net} {
   if {$net eq "NULL"} {
     return [list [intern open] 0]
   }
-  if {[dict exists $::info $net]} {
-    return [dict get $::info $net]
+  if {[dict exists $::info "$::cut $net"]} {
+    return [dict get $::info "$::cut $net"]
+  }
+  if {[dict exists $::visiting $net]} {
+    error "eco: combinational loop through [$net getName]: [lmap loop [dict keys $::visiting] {$loop getName}]"
   }
   set result ""
+  if {$::cut && [dict exists $::aliases $net]} {
+    set result [leaf [dict get $::aliases $net]]
+  }
   foreach bterm [$net getBTerms] {
     if {[$bterm getIoType] eq "INPUT"} {
       set result [leaf "port:[$bterm getName]"]
@@ -182,10 +227,12 @@ proc net_info {net} {
     if {$driver eq "NULL"} {
       set result [list [intern undriven] 0]
     } else {
+      dict set ::visiting $net 1
       set result [driver_info $driver]
+      dict unset ::visiting $net
     }
   }
-  dict set ::info $net $result
+  dict set ::info "$::cut $net" $result
   return $result
 }
 
@@ -246,6 +293,11 @@ proc driver_info {driver} {
   return [list [intern "$function:$pin|$canonical"] $value]
 }
 
+proc forget {net} {
+  dict unset ::info "0 $net"
+  dict unset ::info "1 $net"
+}
+
 proc balanced {value} {
   set ones [string length [string map {0 ""} [format %llb $value]]]
   return [expr {$ones >= $::balance && $::patterns - $ones >= $::balance}]
@@ -290,10 +342,245 @@ proc endpoints {block} {
   return $points
 }
 
-proc point_net {point} {
-  return [$point getNet]
+
+set stale {}
+proc fresh {candidates} {
+  foreach candidate $candidates {
+    if {![dict exists $::stale [lindex $candidate 1]]} {
+      return [lindex $candidate 1]
+    }
+  }
+  return ""
 }
 
+# nets are reused by equal structure alone, since a difference that the patterns miss would otherwise
+# pass into the patch; the signatures only guide the pairing and the judgement of changes
+set copy_exact 1
+set exact $copy_exact
+proc equal_net {key value} {
+  if {[dict exists $::by_key $key] && [set net [fresh [dict get $::by_key $key]]] ne ""} {
+    return $net
+  }
+  if {!$::exact && [balanced $value] && [dict exists $::by_value $value]} {
+    return [fresh [dict get $::by_value $value]]
+  }
+  return ""
+}
+
+# points whose nets differ in structure are proved by yosys, on both cones down to the leaves and the
+# named signals: equal signatures only point to equality, and an unbalanced one not even that
+proc leaf_net {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || $::cut && [dict exists $::aliases $net] || [llength [$net getBTerms]] > 0 &&
+      [[lindex [$net getBTerms] 0] getIoType] eq "INPUT"} {
+    return 1
+  }
+  set master [[$driver getInst] getMaster]
+  return [expr {[$master isBlock] || [$master isSequential]}]
+}
+
+proc cone_cells {roots} {
+  set cells {}
+  set leaves {}
+  set seen {}
+  set stack [lmap root $roots {list $root 1}]
+  while {[llength $stack] > 0} {
+    lassign [lindex $stack end] net root
+    set stack [lrange $stack 0 end-1]
+    if {$net eq "NULL" || [dict exists $seen "$net $root"]} {
+      continue
+    }
+    dict set seen "$net $root" 1
+    if {!$root && [leaf_net $net]} {
+      dict set leaves [lindex [net_info $net] 0] 1
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isSequential] || [[[$driver getInst] getMaster] isBlock]} {
+      dict set leaves [lindex [net_info $net] 0] 1
+      continue
+    }
+    dict set cells [$driver getInst] 1
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend stack [list [$iterm getNet] 0]
+      }
+    }
+  }
+  return [list [dict keys $cells] $leaves]
+}
+
+proc cone_module {file module prefix roots cells inputs} {
+  set names {}
+  set serial 0
+  set lines {}
+  foreach inst $cells {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || !([$iterm isInputSignal] || [$iterm isOutputSignal])} {
+        continue
+      }
+      if {[$iterm isInputSignal] && [leaf_net $net]} {
+        set signal "l[lindex [net_info $net] 0]"
+      } else {
+        if {![dict exists $names $net]} {
+          dict set names $net "${prefix}n[dict size $names]"
+        }
+        set signal [dict get $names $net]
+      }
+      lappend pins ".[[$iterm getMTerm] getName]($signal)"
+    }
+    lappend lines "  [[$inst getMaster] getName] ${prefix}c[incr serial] ([join $pins {, }]);"
+  }
+  set ports [lmap key [dict keys $inputs] {set key "l$key"}]
+  set outputs {}
+  for {set index 0} {$index < [llength $roots]} {incr index} {
+    lappend outputs o_$index
+  }
+  puts $file "module $module ([join [concat $ports $outputs] {, }]);"
+  foreach port $ports {
+    puts $file "  input $port;"
+  }
+  foreach output $outputs {
+    puts $file "  output $output;"
+  }
+  dict for {net name} $names {
+    puts $file "  wire $name;"
+  }
+  foreach root $roots output $outputs {
+    if {[dict exists $names $root]} {
+      puts $file "  assign $output = [dict get $names $root];"
+    } else {
+      puts $file "  assign $output = l[lindex [net_info $root] 0];"
+    }
+  }
+  puts $file [join $lines "\n"]
+  puts $file "endmodule"
+}
+
+# pairs of nets proved equal by yosys: returns the indices of the pairs left unproved
+proc prove {eco_nets db_nets name} {
+  lassign [cone_cells $eco_nets] eco_cells eco_leaves
+  lassign [cone_cells $db_nets] db_cells db_leaves
+  set inputs [dict merge $eco_leaves $db_leaves]
+  set miter [open $::reports/$name.v w]
+  cone_module $miter eco_side e $eco_nets $eco_cells $inputs
+  cone_module $miter db_side d $db_nets $db_cells $inputs
+  close $miter
+  set libraries {}
+  foreach lib [dict get $::lib_files [lindex $::corners 0]] {
+    if {[string match *asap7sc7p5t_* [file tail $lib]]} {
+      lappend libraries $lib
+    }
+  }
+  exec yosys -q -l $::reports/$name.log -p "read_liberty -ignore_miss_func $libraries; read_verilog $::reports/$name.v;\
+    hierarchy; flatten; equiv_make eco_side db_side proof; hierarchy -top proof; equiv_simple; tee -o $::reports/$name.txt equiv_status"
+  set file [open $::reports/$name.txt]
+  set status [read $file]
+  close $file
+  if {![regexp {Found (\d+) \$equiv cells} $status -> count] || $count != [llength $eco_nets]} {
+    error "eco: yosys did not report on every pair in $::reports/$name.txt"
+  }
+  set unproved {}
+  foreach {match index} [regexp -all -inline {Unproven \$equiv [^\n]*\mo_(\d+)} $status] {
+    dict set unproved $index 1
+  }
+  return [lsort -integer [dict keys $unproved]]
+}
+
+# points: data pins of registers and macros, output ports, and the named signals themselves
+proc point_net {point} {
+  return [expr {[string match *dbNet* $point] ? $point : [$point getNet]}]
+}
+
+# the function that a point computes from the leaves and named signals before it
+proc point_info {point} {
+  set net [point_net $point]
+  if {[string match *dbNet* $point] && [set driver [$net getFirstOutput]] ne "NULL"} {
+    return [driver_info $driver]
+  }
+  return [net_info $net]
+}
+
+set eco_points [endpoints $eco_block]
+set db_points [endpoints $block]
+dict for {name flag} $named {
+  dict set eco_points "net:$name" [$eco_block findNet $name]
+  dict set db_points "net:$name" [$block findNet $name]
+}
+# a point is mended where its function changed both on its whole cone down to the registers and on the
+# cone cut at the named signals: the first alone would mend every register behind a changed signal, the
+# second alone every place where the two netlists cut a function at different signals
+proc classify {} {
+  set changed {}
+  set to_prove {}
+  dict for {name point} $::eco_points {
+    if {![dict exists $::db_points $name]} {
+      continue
+    }
+    lassign [point_info $point] eco_key eco_value
+    lassign [point_info [dict get $::db_points $name]] db_key db_value
+    if {$eco_key == $db_key} {
+      continue
+    }
+    dict set [expr {$eco_value == $db_value ? "to_prove" : "changed"}] $name $point
+  }
+  set proved 0
+  if {[dict size $to_prove] > 0} {
+    set unproved [prove [lmap point [dict values $to_prove] {point_net $point}] \
+      [lmap name [dict keys $to_prove] {point_net [dict get $::db_points $name]}] eco_proof_unchanged_$::cut]
+    set index 0
+    dict for {name point} $to_prove {
+      if {$index in $unproved} {
+        dict set changed $name $point
+      } else {
+        incr proved
+      }
+      incr index
+    }
+  }
+  return [list $changed $proved]
+}
+set cutset {}
+set aliases {}
+set copies {}
+set cut 0
+lassign [classify] whole proved_whole
+# the cut is taken only at named signals whose whole function changed, since an unchanged one gains
+# nothing from the cut and may sit elsewhere in the other netlist
+dict for {name point} $whole {
+  if {[string match net:* $name]} {
+    dict set cutset [string range $name 4 end] 1
+  }
+}
+# a copy of a cut signal, as timing repair clones a gate, is the same cut
+foreach side [list $block $eco_block] {
+  set by_whole_key {}
+  foreach net [$side getNets] {
+    if {![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+      dict lappend by_whole_key [lindex [net_info $net] 0] $net
+    }
+  }
+  dict for {name flag} $cutset {
+    set net [$side findNet $name]
+    set feed {}
+    while {[set driver [$net getFirstOutput]] ne "NULL" && [cell_function [[$driver getInst] getMaster]] eq "BUF"} {
+      set net [[[$driver getInst] findITerm A] getNet]
+      dict set feed $net 1
+    }
+    foreach copy [dict get $by_whole_key [lindex [net_info [$side findNet $name]] 0]] {
+      if {![dict exists $feed $copy]} {
+        dict set aliases $copy "name:$name"
+        if {$side eq $block && [$copy getName] ne $name} {
+          dict lappend copies $name $copy
+        }
+      }
+    }
+  }
+}
+puts "named signals that cut the cones: [dict size $cutset], with their copies [dict size $aliases] nets"
+set cut 1
 # nets of the database by key and by signature, drivers that are cells first, then buffers, then ports
 set by_key {}
 set by_value {}
@@ -319,161 +606,16 @@ foreach index {by_key by_value} {
   }
 }
 puts "database nets keyed: [dict size $by_key] keys, [dict size $by_value] signatures"
-
-proc equal_net {key value} {
-  if {[dict exists $::by_key $key]} {
-    return [lindex [dict get $::by_key $key] 0 1]
-  }
-  if {[balanced $value] && [dict exists $::by_value $value]} {
-    return [lindex [dict get $::by_value $value] 0 1]
-  }
-  return ""
-}
-
-# endpoints whose nets differ in structure are proved by yosys, on both cones down to the leaves:
-# equal signatures only point to equality, and an unbalanced one not even that
-proc cone_module {file module prefix outputs inputs} {
-  set names {}
-  set cells {}
-  set stack {}
-  foreach net $outputs {
-    lappend stack $net
-  }
-  set seen {}
-  while {[llength $stack] > 0} {
-    set net [lindex $stack end]
-    set stack [lrange $stack 0 end-1]
-    if {[dict exists $seen $net]} {
-      continue
-    }
-    dict set seen $net 1
-    set key [lindex [net_info $net] 0]
-    if {[dict exists $inputs $key]} {
-      dict set names $net "l$key"
-      continue
-    }
-    dict set names $net "${prefix}n[dict size $names]"
-    set driver [$net getFirstOutput]
-    set inst [$driver getInst]
-    dict set cells $inst 1
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        lappend stack [$iterm getNet]
-      }
-    }
-  }
-  set ports [lmap key [dict keys $inputs] {set key "l$key"}]
-  puts $file "module $module ([join [concat $ports [lmap index [lsearch -all $outputs *] {set index o_$index}]] {, }]);"
-  foreach port $ports {
-    puts $file "  input $port;"
-  }
-  set index 0
-  foreach net $outputs {
-    puts $file "  output o_$index;"
-    puts $file "  assign o_$index = [dict get $names $net];"
-    incr index
-  }
-  dict for {net name} $names {
-    if {![string match l* $name]} {
-      puts $file "  wire $name;"
-    }
-  }
-  set serial 0
-  dict for {inst flag} $cells {
-    set pins {}
-    foreach iterm [$inst getITerms] {
-      if {([$iterm isInputSignal] || [$iterm isOutputSignal]) && [$iterm getNet] ne "NULL" &&
-          [dict exists $names [$iterm getNet]]} {
-        lappend pins ".[[$iterm getMTerm] getName]([dict get $names [$iterm getNet]])"
-      }
-    }
-    puts $file "  [[$inst getMaster] getName] ${prefix}c[incr serial] ([join $pins {, }]);"
-  }
-  puts $file "endmodule"
-}
-
-# leaves under a set of nets
-proc cone_leaves {nets} {
-  set leaves {}
-  set seen {}
-  set stack $nets
-  while {[llength $stack] > 0} {
-    set net [lindex $stack end]
-    set stack [lrange $stack 0 end-1]
-    if {[dict exists $seen $net]} {
-      continue
-    }
-    dict set seen $net 1
-    set driver [$net getFirstOutput]
-    set master [expr {$driver eq "NULL" ? "" : [[$driver getInst] getMaster]}]
-    if {$driver eq "NULL" || [$master isBlock] || [$master isSequential]} {
-      dict set leaves [lindex [net_info $net] 0] 1
-      continue
-    }
-    foreach iterm [[$driver getInst] getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        lappend stack [$iterm getNet]
-      }
-    }
-  }
-  return $leaves
-}
-
-# changed endpoints
-set eco_points [endpoints $eco_block]
-set db_points [endpoints $block]
+lassign [classify] local proved_local
 set changed {}
-set to_prove {}
-dict for {name point} $eco_points {
-  if {![dict exists $db_points $name]} {
-    continue
-  }
-  lassign [net_info [point_net $point]] eco_key eco_value
-  lassign [net_info [point_net [dict get $db_points $name]]] db_key db_value
-  if {$eco_key == $db_key} {
-    continue
-  }
-  if {$eco_value == $db_value} {
-    dict set to_prove $name $point
-  } else {
+dict for {name point} $local {
+  if {[dict exists $whole $name]} {
     dict set changed $name $point
   }
 }
-set proved 0
-if {[dict size $to_prove] > 0} {
-  set eco_nets [lmap point [dict values $to_prove] {point_net $point}]
-  set db_nets [lmap name [dict keys $to_prove] {point_net [dict get $db_points $name]}]
-  set inputs [dict merge [cone_leaves $eco_nets] [cone_leaves $db_nets]]
-  set miter [open $reports/eco_proof.v w]
-  cone_module $miter eco_side e $eco_nets $inputs
-  cone_module $miter db_side d $db_nets $inputs
-  close $miter
-  set libraries {}
-  foreach lib [dict get $lib_files [lindex $corners 0]] {
-    if {[string match *asap7sc7p5t_* [file tail $lib]]} {
-      lappend libraries $lib
-    }
-  }
-  exec yosys -q -l $reports/eco_proof.log -p "read_liberty -ignore_miss_func $libraries; read_verilog $reports/eco_proof.v;\
-    hierarchy; flatten; equiv_make eco_side db_side proof; hierarchy -top proof; equiv_simple; tee -o $reports/eco_proof.txt equiv_status"
-  set file [open $reports/eco_proof.txt]
-  set unproved {}
-  foreach {match index} [regexp -all -inline {Unproven \$equiv [^\n]*\mo_(\d+)} [read $file]] {
-    dict set unproved $index 1
-  }
-  close $file
-  set index 0
-  dict for {name point} $to_prove {
-    if {[dict exists $unproved $index]} {
-      dict set changed $name $point
-    } else {
-      incr proved
-    }
-    incr index
-  }
-}
-puts "endpoints: [dict size $eco_points] in the new netlist, [dict size $changed] changed, $proved proved\
-  equal though built apart"
+set proved [expr {$proved_whole + $proved_local}]
+puts "points changed on the whole cone: [dict size $whole], on the cut cone: [dict size $local]"
+puts "points: [dict size $eco_points] in the new netlist, [dict size $changed] changed"
 set eco_registers {}
 foreach inst [$eco_block getInsts] {
   if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
@@ -495,6 +637,8 @@ set orphans {}
 set added {}
 set new_flops {}
 set built {}
+set built_exact {}
+set reused {}
 set serial 0
 proc connect_pin {pin net} {
   if {[$pin getNet] ne "NULL"} {
@@ -516,13 +660,18 @@ proc new_name {eco_name kind} {
 
 proc new_net {eco_net} {
   set net [odb::dbNet_create $::block [new_name [$eco_net getName] net]]
+  dict set ::[expr {$::exact ? "built_exact" : "built"}] $eco_net $net
+  return $net
+}
+
+# a new net is offered for reuse only once its cone is complete, since a net of the cone with an equal
+# signature would otherwise close a loop
+proc publish {eco_net net} {
   lassign [net_info $eco_net] key value
-  dict set ::built $eco_net $net
   dict set ::by_key $key [concat [list [list 0 $net]] [expr {[dict exists $::by_key $key] ? [dict get $::by_key $key] : {}}]]
   if {![dict exists $::by_value $value]} {
     dict set ::by_value $value [list [list 0 $net]]
   }
-  return $net
 }
 
 # scan flop of the drive nearest the synthesized flop's, as the scan swap chooses it
@@ -581,14 +730,15 @@ proc factored {eco_inst eco_net operator} {
       set member_value [lindex [net_info $member] 1]
       set value [expr {$operator eq "AND" ? $value & $member_value : $value | $member_value}]
     }
-    if {[balanced $value] && [dict exists $::by_value $value]} {
+    if {[balanced $value] && [dict exists $::by_value $value] && [set candidate [fresh [dict get $::by_value $value]]] ne ""} {
       set best $members
-      set best_net [lindex [dict get $::by_value $value] 0 1]
+      set best_net $candidate
     }
   }
   if {$best_net eq ""} {
     return ""
   }
+  dict set ::reused $best_net 1
   set inputs [list $best_net]
   foreach net [concat $available [lmap net $missing {expr {$net in $best ? [continue] : $net}}]] {
     lappend inputs [build $net]
@@ -609,21 +759,29 @@ proc factored {eco_inst eco_net operator} {
       connect_pin [$inst findITerm $pin] $input
     }
   }
+  publish $eco_net $net
   return $net
 }
 
 # a database net with the function of a net of the new netlist, reusing what the database has
-proc build {eco_net} {
+# with root set, the net's own driver is copied even where the database has the net, as for a named
+# signal whose function changed
+proc build {eco_net {root 0}} {
   if {$eco_net eq "NULL"} {
     return "NULL"
   }
-  if {[dict exists $::built $eco_net]} {
-    return [dict get $::built $eco_net]
+  set memo [expr {$::exact ? "built_exact" : "built"}]
+  if {!$root && [dict exists [set ::$memo] $eco_net]} {
+    return [dict get [set ::$memo] $eco_net]
   }
   lassign [net_info $eco_net] key value
-  set net [equal_net $key $value]
+  if {$root} {
+    lassign [driver_info [$eco_net getFirstOutput]] key value
+  }
+  set net [expr {$root ? "" : [equal_net $key $value]}]
   if {$net ne ""} {
-    dict set ::built $eco_net $net
+    dict set ::$memo $eco_net $net
+    dict set ::reused $net 1
     return $net
   }
   if {$key == [intern undriven] || $key == [intern open]} {
@@ -640,30 +798,32 @@ proc build {eco_net} {
     error "eco: [$eco_inst getName] is a new macro"
   }
 
-  if {$function eq "BUF"} {
+  if {!$root && $function eq "BUF"} {
     foreach iterm [$eco_inst getITerms] {
       if {[$iterm isInputSignal]} {
         set net [build [$iterm getNet]]
       }
     }
-    dict set ::built $eco_net $net
+    dict set ::$memo $eco_net $net
     return $net
   }
 
   # an inverted equal costs one inverter
-  if {![$master isSequential] && [balanced $value] && [dict exists $::by_value [expr {$::mask ^ $value}]]} {
-    set source [lindex [dict get $::by_value [expr {$::mask ^ $value}]] 0 1]
+  if {!$root && !$::exact && ![$master isSequential] && [balanced $value] && [dict exists $::by_value [expr {$::mask ^ $value}]] &&
+      [set source [fresh [dict get $::by_value [expr {$::mask ^ $value}]]]] ne ""} {
+    dict set ::reused $source 1
     set inst [odb::dbInst_create $::block [[ord::get_db] findMaster INVx1_ASAP7_75t_[lindex $::vt_tags 0]] \
       [new_name [$eco_inst getName] cell]]
     lappend ::added $inst
     set net [new_net $eco_net]
     connect_pin [$inst findITerm Y] $net
     connect_pin [$inst findITerm A] $source
+    publish $eco_net $net
     return $net
   }
   # an and or or gate whose inputs without an equal combine to a net that the database has gets that
   # net in their place, since resynthesis often splits a function that the base netlist keeps whole
-  if {[regexp {^(AND|OR)[2-5]$} $function -> operator]} {
+  if {!$root && !$::exact && [regexp {^(AND|OR)[2-5]$} $function -> operator]} {
     set net [factored $eco_inst $eco_net $operator]
     if {$net ne ""} {
       return $net
@@ -678,19 +838,33 @@ proc build {eco_net} {
   }
   lappend ::added $inst
   set result "NULL"
+  set outputs {}
   foreach iterm [$eco_inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
       set net [new_net [$iterm getNet]]
       connect_pin [$inst findITerm [[$iterm getMTerm] getName]] $net
+      lappend outputs [$iterm getNet] $net
       if {[$iterm getNet] eq $eco_net} {
         set result $net
       }
+    }
+  }
+  if {[$master isSequential]} {
+    foreach {output net} $outputs {
+      publish $output $net
     }
   }
   foreach iterm [$eco_inst getITerms] {
     set mterm [$iterm getMTerm]
     if {[$iterm isInputSignal] && !([$master isSequential] && [$mterm getSigType] eq "CLOCK")} {
       connect_pin [$inst findITerm [$mterm getName]] [build [$iterm getNet]]
+    }
+  }
+  if {![$master isSequential]} {
+    foreach {output net} $outputs {
+      if {!($root && $output eq $eco_net)} {
+        publish $output $net
+      }
     }
   }
   return $result
@@ -711,6 +885,17 @@ proc rewire {point net} {
   set pin [driven_pin $point]
   if {[$pin getNet] eq $net} {
     return
+  }
+  # the private buffers between the pin and the endpoint now carry the new function
+  if {![string match *dbBTerm* $pin] && [cell_function [[$pin getInst] getMaster]] eq "BUF"} {
+    foreach output [[$pin getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        foreach buffered [lindex [forward [list [$output getNet]]] 0] {
+          dict set ::stale $buffered 1
+          forget $buffered
+        }
+      }
+    }
   }
   if {[string match *dbBTerm* $pin]} {
     set old [$pin getNet]
@@ -770,11 +955,255 @@ while {[gets $listing line] >= 0} {
 }
 close $listing
 
-# changed cones
-dict for {name point} $changed {
-  set db_point [dict get $db_points $name]
-  rewire $db_point [build [point_net $point]]
+# changed points. A point whose driving gate in the base database has the new netlist's function at that
+# place keeps the gate and gets new nets on the inputs that differ; this is safe for a named signal, whose
+# loads all want its new function, and for a net that only its endpoint reads. Any other point is driven
+# from a copy of the new netlist's cone: a named signal keeps its net and loads under a new driver, an
+# endpoint is moved onto the new net.
+proc net_value {net} {
+  return [lindex [net_info $net] 1]
 }
+
+proc through_buffers {net} {
+  while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL" &&
+         [cell_function [[$driver getInst] getMaster]] eq "BUF"} {
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
+}
+
+# nets whose function follows the given ones, up to registers, macros and ports, and the endpoints reached
+proc forward {nets} {
+  set seen {}
+  set points {}
+  set stack $nets
+  while {[llength $stack] > 0} {
+    set net [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    if {$net eq "NULL" || [dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT" && ![string match scan_out* [$bterm getName]]} {
+        dict set points "port:[$bterm getName]" 1
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master isSequential]} {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] ne "CLOCK" && [$mterm getName] ni {SE SI}} {
+          dict set points "[register_name [$inst getName]]/[$mterm getName]" 1
+        }
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend stack [$output getNet]
+        }
+      }
+    }
+  }
+  return [list [dict keys $seen] [dict keys $points]]
+}
+
+# input pins of two gates of one function, paired by name, or by equal values among pins that the
+# function treats alike
+proc pair_inputs {eco_inst db_inst} {
+  set eco_pins {}
+  set db_pins {}
+  foreach iterm [$eco_inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      dict set eco_pins [[$iterm getMTerm] getName] [$iterm getNet]
+    }
+  }
+  foreach iterm [$db_inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      dict set db_pins [[$iterm getMTerm] getName] [$iterm getNet]
+    }
+  }
+  if {[lsort [dict keys $eco_pins]] ne [lsort [dict keys $db_pins]]} {
+    return ""
+  }
+  set function [cell_function [$db_inst getMaster]]
+  set groups {}
+  dict for {pin net} $db_pins {
+    if {[regexp {^(NAND|NOR|AND|OR|XOR|XNOR)[2-5]$|^MAJI?$} $function]} {
+      dict lappend groups all $pin
+    } elseif {[regexp {^(AO|OA|AOI|OAI)[0-9]+$} $function]} {
+      dict lappend groups [string index $pin 0] $pin
+    } else {
+      dict lappend groups $pin $pin
+    }
+  }
+  set pairs {}
+  dict for {group pins} $groups {
+    set free $pins
+    set waiting {}
+    foreach pin $pins {
+      set eco_net [dict get $eco_pins $pin]
+      set match ""
+      foreach candidate $free {
+        if {[full_value $eco_net] == [full_value [dict get $db_pins $candidate]]} {
+          set match $candidate
+          break
+        }
+      }
+      if {$match eq ""} {
+        lappend waiting $eco_net
+      } else {
+        lappend pairs [list $match $eco_net [dict get $db_pins $match]]
+        set free [lsearch -all -inline -not -exact $free $match]
+      }
+    }
+    foreach eco_net $waiting db_pin $free {
+      lappend pairs [list $db_pin $eco_net [dict get $db_pins $db_pin]]
+    }
+  }
+  return $pairs
+}
+
+proc full_value {net} {
+  set ::cut 0
+  set value [net_value $net]
+  set ::cut 1
+  return $value
+}
+
+proc mend_in_place {eco_net db_net} {
+  set eco_driver [$eco_net getFirstOutput]
+  set db_driver [$db_net getFirstOutput]
+  if {$eco_driver eq "NULL" || $db_driver eq "NULL"} {
+    return 0
+  }
+  set eco_inst [$eco_driver getInst]
+  set db_inst [$db_driver getInst]
+  foreach inst [list $eco_inst $db_inst] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential] || [cell_function $master] in {TIEHI TIELO BUF}} {
+      return 0
+    }
+  }
+  if {[cell_function [$eco_inst getMaster]] ne [cell_function [$db_inst getMaster]] ||
+      [[$eco_driver getMTerm] getName] ne [[$db_driver getMTerm] getName]} {
+    return 0
+  }
+  foreach iterm [$db_inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $db_net} {
+      return 0
+    }
+  }
+  set pairs [pair_inputs $eco_inst $db_inst]
+  if {[llength $pairs] == 0} {
+    return 0
+  }
+  set rewired {}
+  foreach pair $pairs {
+    lassign $pair pin eco_input db_input
+    if {[lindex [net_info $eco_input] 0] == [lindex [net_info $db_input] 0]} {
+      continue
+    }
+    # an input whose change the patterns do not show is copied by structure alone
+    set saved $::exact
+    set ::exact [expr {$saved || [full_value $eco_input] == [full_value $db_input]}]
+    set net [build $eco_input]
+    set ::exact $saved
+    if {$net eq "NULL" || $net in [lindex [forward [list $db_net]] 0]} {
+      return 0
+    }
+    if {$net ne $db_input} {
+      lappend rewired $pin $net
+    }
+  }
+  foreach {pin net} $rewired {
+    connect_pin [$db_inst findITerm $pin] $net
+  }
+  return 1
+}
+
+# a named signal driven by the output of a new cone, keeping its net, wires and loads
+proc redrive {db_net new_net} {
+  set old_driver [$db_net getFirstOutput]
+  set new_driver [$new_net getFirstOutput]
+  if {$old_driver ne "NULL"} {
+    set old_inst [$old_driver getInst]
+    $old_driver disconnect
+    set inputs {}
+    set outputs 0
+    foreach iterm [$old_inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        incr outputs
+      }
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [[$iterm getNet] getName]
+      }
+    }
+    if {$outputs == 0} {
+      lappend ::swept [$old_inst getName]
+      odb::dbInst_destroy $old_inst
+      foreach input $inputs {
+        dict set ::touched $input 1
+        lappend ::orphans $input
+      }
+    }
+  }
+  $new_driver disconnect
+  $new_driver connect $db_net
+  dict set ::touched [$db_net getName] 1
+  odb::dbNet_destroy $new_net
+}
+
+set in_place 0
+set redriven 0
+set copied 0
+# named signals first, so that endpoints behind them read their new function
+foreach name [lsort -command {apply {{a b} {expr {[string match net:* $b] - [string match net:* $a]}}}} [dict keys $changed]] {
+  set point [dict get $changed $name]
+  set db_point [dict get $db_points $name]
+  set eco_net [point_net $point]
+  set db_net [point_net $db_point]
+  # a change that the patterns do not show is copied by structure alone
+  set cut 0
+  set exact [expr {$copy_exact || [lindex [point_info $point] 1] == [lindex [point_info $db_point] 1]}]
+  set cut 1
+  if {$exact} {
+    incr copied
+  }
+  set private [expr {[string match *dbNet* $db_point] || (![dict exists $named [$db_net getName]] && [load_count $db_net] == 1)}]
+  if {$private && [mend_in_place $eco_net $db_net]} {
+    incr in_place
+  } elseif {[string match *dbNet* $db_point]} {
+    redrive $db_net [build $eco_net 1]
+    dict set built $eco_net $db_net
+    dict set built_exact $eco_net $db_net
+    incr redriven
+  } else {
+    rewire $db_point [build $eco_net]
+  }
+  # copies of a mended signal read the signal itself from now on
+  set signal [string range $name 4 end]
+  if {[string match *dbNet* $db_point] && [dict exists $copies $signal]} {
+    foreach copy [dict get $copies $signal] {
+      foreach iterm [$copy getITerms] {
+        if {[$iterm isInputSignal]} {
+          connect_pin $iterm $db_net
+        }
+      }
+      lappend orphans [$copy getName]
+    }
+  }
+  foreach net [lindex [forward [list $db_net]] 0] {
+    forget $net
+  }
+  set exact $copy_exact
+}
+puts "changed points mended in place: $in_place, named signals given a new driver: $redriven,\
+  copied by structure where the patterns show no difference: $copied"
 
 # registers of the base revision that the new netlist lacks leave their chains first
 foreach inst $removed_registers {
@@ -810,6 +1239,35 @@ foreach name [lsort -unique $orphans] {
   sweep $name
 }
 puts "cells added: [llength $added], of them [llength $new_flops] flops; cells swept: [llength $swept]"
+
+# the patched database against the new netlist, at every endpoint whose function changed and every new flop
+set info {}
+set eco_nets {}
+set db_nets {}
+set names {}
+dict for {name point} [dict merge $whole $changed] {
+  if {![string match net:* $name]} {
+    lappend names $name
+    lappend eco_nets [point_net $point]
+    lappend db_nets [point_net [dict get $db_points $name]]
+  }
+}
+foreach pair $new_flops {
+  lassign $pair inst eco_inst
+  lappend names "[$inst getName]/D"
+  lappend eco_nets [[$eco_inst findITerm D] getNet]
+  lappend db_nets [[$inst findITerm D] getNet]
+}
+
+set cut 0
+if {[llength $eco_nets] > 0} {
+  set unproved [prove $eco_nets $db_nets eco_proof_patched]
+  if {[llength $unproved] > 0} {
+    error "eco: [llength $unproved] patched endpoints differ from the new netlist:\
+      [lmap index [lrange $unproved 0 9] {lindex $names $index}]"
+  }
+  puts "patched endpoints proved equal to the new netlist: [llength $eco_nets]"
+}
 
 # new cells beside the cells they connect to, new neighbours taken at their last estimate
 proc pin_centre {iterm} {
@@ -1014,8 +1472,20 @@ foreach inst [$block getInsts] {
     $inst setDoNotTouch 1
   }
 }
+# a net is held only where no cell open to repair has a pin on it, since repair stops on a held net of a
+# cell that it may change (ODB-0372)
 foreach net [$block getNets] {
-  if {![dict exists $touched [$net getName]] && ![$net isSpecial]} {
+  if {[$net isSpecial] || [dict exists $touched [$net getName]]} {
+    continue
+  }
+  set held 1
+  foreach iterm [$net getITerms] {
+    if {[dict exists $repairable [[$iterm getInst] getName]]} {
+      set held 0
+      break
+    }
+  }
+  if {$held} {
     $net setDoNotTouch 1
   }
 }
