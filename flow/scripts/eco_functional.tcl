@@ -911,6 +911,14 @@ proc rewire {point net} {
 
 # a net that nothing reads goes, with its driver and whatever only fed that driver
 set swept {}
+proc drop {inst} {
+  set index [lsearch -exact $::added $inst]
+  if {$index >= 0} {
+    set ::added [lreplace $::added $index $index]
+  }
+  lappend ::swept [$inst getName]
+  odb::dbInst_destroy $inst
+}
 proc sweep {name} {
   set net [$::block findNet $name]
   if {$net eq "NULL" || [$net isSpecial] || [load_count $net] > 0 || [llength [$net getBTerms]] > 0} {
@@ -933,8 +941,7 @@ proc sweep {name} {
         lappend inputs [[$iterm getNet] getName]
       }
     }
-    lappend ::swept [$inst getName]
-    odb::dbInst_destroy $inst
+    drop $inst
     foreach input $inputs {
       dict set ::touched $input 1
       sweep $input
@@ -1144,8 +1151,7 @@ proc redrive {db_net new_net} {
       }
     }
     if {$outputs == 0} {
-      lappend ::swept [$old_inst getName]
-      odb::dbInst_destroy $old_inst
+      drop $old_inst
       foreach input $inputs {
         dict set ::touched $input 1
         lappend ::orphans $input
