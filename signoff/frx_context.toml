@@ -1,8 +1,10 @@
 include = ["signoff/frx_context.limits.toml", "signoff/frx_context_$variant.toml"]
 
-# the base revision, or -D variant=eco for its functional ECO; each has its design and files in its own file
+# the base revision, or -D variant=eco for its functional ECO; each has its design and files in its own file.
+# The ECO revision is judged on its final database, or on another stage's with -D eco_stage=
 [vars]
 variant = "base"
+eco_stage = "final"
 
 [[mode]]
 name = "func"

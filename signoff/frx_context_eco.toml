@@ -5,7 +5,7 @@ design = "designs/frx_context_eco.json"
 
 [files]
 synth = "build/frx_context_eco/synth.v"
-odb = "build/frx_context_eco/final.odb"
+odb = "build/frx_context_eco/$eco_stage.odb"
 gds = "build/frx_context_eco/final.gds"
 
 [frozen]

@@ -73,11 +73,11 @@ puts "signals named in both netlists: [dict size $named]"
 
 # every net of both netlists gets a structural key and a signature from random simulation. Register
 # outputs, macro outputs and input ports are the leaves, with random words shared by name. Nets are
-# matched by equal keys, or by equal signatures where the signature is balanced enough that a rarely
-# active difference cannot pass for equality. A quarter of the patterns are uniform. In an eighth every
-# leaf follows one common word. In another quarter each bus of leaves (one register's bits) is all zeros,
-# all ones or random, so that compares against constants and between buses switch, and in the rest each
-# leaf is 1 with a probability of 1/8, 1/32, 7/8 or 31/32, so that long conjunctions and disjunctions switch.
+# reused by equal keys alone; the signatures tell changed functions from unchanged ones ahead of the
+# proof and pair the inputs of gates. A quarter of the patterns are uniform. In an eighth every leaf
+# follows one common word. In another quarter each bus of leaves (one register's bits) is all zeros, all
+# ones or random, so that compares against constants and between buses switch, and in the rest each leaf
+# is 1 with a probability of 1/8, 1/32, 7/8 or 31/32, so that long conjunctions and disjunctions switch.
 set patterns 4096
 set mask [expr {(1 << $patterns) - 1}]
 proc pattern_range {from count} {
@@ -91,7 +91,6 @@ set regimes [list \
   low32 [pattern_range 2944 384] \
   high8 [pattern_range 3328 384] \
   high32 [pattern_range 3712 384]]
-set balance 32
 
 # a multiplicative generator over the whole pattern word, folded so that every bit sees the high ones
 set state 0
@@ -298,11 +297,6 @@ proc forget {net} {
   dict unset ::info "1 $net"
 }
 
-proc balanced {value} {
-  set ones [string length [string map {0 ""} [format %llb $value]]]
-  return [expr {$ones >= $::balance && $::patterns - $ones >= $::balance}]
-}
-
 proc load_count {net} {
   set count [llength [$net getBTerms]]
   foreach iterm [$net getITerms] {
@@ -353,22 +347,15 @@ proc fresh {candidates} {
   return ""
 }
 
-# nets are reused by equal structure alone, since a difference that the patterns miss would otherwise
-# pass into the patch; the signatures only guide the pairing and the judgement of changes
-set copy_exact 1
-set exact $copy_exact
-proc equal_net {key value} {
+proc equal_net {key} {
   if {[dict exists $::by_key $key] && [set net [fresh [dict get $::by_key $key]]] ne ""} {
     return $net
-  }
-  if {!$::exact && [balanced $value] && [dict exists $::by_value $value]} {
-    return [fresh [dict get $::by_value $value]]
   }
   return ""
 }
 
-# points whose nets differ in structure are proved by yosys, on both cones down to the leaves and the
-# named signals: equal signatures only point to equality, and an unbalanced one not even that
+# points whose nets differ in structure but not in signature are proved by yosys, on both cones down
+# to the leaves and the cut signals, since equal signatures only point to equality
 proc leaf_net {net} {
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || $::cut && [dict exists $::aliases $net] || [llength [$net getBTerms]] > 0 &&
@@ -583,7 +570,6 @@ puts "named signals that cut the cones: [dict size $cutset], with their copies [
 set cut 1
 # nets of the database by key and by signature, drivers that are cells first, then buffers, then ports
 set by_key {}
-set by_value {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} {
     continue
@@ -598,14 +584,11 @@ foreach net [$block getNets] {
     set rank 0
   }
   dict lappend by_key $key [list $rank $net]
-  dict lappend by_value $value [list $rank $net]
 }
-foreach index {by_key by_value} {
-  dict for {name nets} [set $index] {
-    dict set $index $name [lsort -integer -index 0 $nets]
-  }
+dict for {key nets} $by_key {
+  dict set by_key $key [lsort -integer -index 0 $nets]
 }
-puts "database nets keyed: [dict size $by_key] keys, [dict size $by_value] signatures"
+puts "database nets keyed: [dict size $by_key] keys"
 lassign [classify] local proved_local
 set changed {}
 dict for {name point} $local {
@@ -637,7 +620,6 @@ set orphans {}
 set added {}
 set new_flops {}
 set built {}
-set built_exact {}
 set reused {}
 set serial 0
 proc connect_pin {pin net} {
@@ -660,18 +642,15 @@ proc new_name {eco_name kind} {
 
 proc new_net {eco_net} {
   set net [odb::dbNet_create $::block [new_name [$eco_net getName] net]]
-  dict set ::[expr {$::exact ? "built_exact" : "built"}] $eco_net $net
+  dict set ::built $eco_net $net
   return $net
 }
 
 # a new net is offered for reuse only once its cone is complete, since a net of the cone with an equal
 # signature would otherwise close a loop
 proc publish {eco_net net} {
-  lassign [net_info $eco_net] key value
+  set key [lindex [net_info $eco_net] 0]
   dict set ::by_key $key [concat [list [list 0 $net]] [expr {[dict exists $::by_key $key] ? [dict get $::by_key $key] : {}}]]
-  if {![dict exists $::by_value $value]} {
-    dict set ::by_value $value [list [list 0 $net]]
-  }
 }
 
 # scan flop of the drive nearest the synthesized flop's, as the scan swap chooses it
@@ -692,77 +671,6 @@ proc scan_master {master} {
   return $best
 }
 
-proc available {eco_net} {
-  if {[dict exists $::built $eco_net]} {
-    return 1
-  }
-  lassign [net_info $eco_net] key value
-  return [expr {[equal_net $key $value] ne ""}]
-}
-
-proc factored {eco_inst eco_net operator} {
-  set available {}
-  set missing {}
-  foreach iterm [$eco_inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      if {[available [$iterm getNet]]} {
-        lappend available [$iterm getNet]
-      } else {
-        lappend missing [$iterm getNet]
-      }
-    }
-  }
-  set best {}
-  set best_net ""
-  set count [llength $missing]
-  for {set subset 1} {$subset < (1 << $count)} {incr subset} {
-    set members {}
-    for {set bit 0} {$bit < $count} {incr bit} {
-      if {$subset & (1 << $bit)} {
-        lappend members [lindex $missing $bit]
-      }
-    }
-    if {[llength $members] < 2 || [llength $members] <= [llength $best]} {
-      continue
-    }
-    set value [expr {$operator eq "AND" ? $::mask : 0}]
-    foreach member $members {
-      set member_value [lindex [net_info $member] 1]
-      set value [expr {$operator eq "AND" ? $value & $member_value : $value | $member_value}]
-    }
-    if {[balanced $value] && [dict exists $::by_value $value] && [set candidate [fresh [dict get $::by_value $value]]] ne ""} {
-      set best $members
-      set best_net $candidate
-    }
-  }
-  if {$best_net eq ""} {
-    return ""
-  }
-  dict set ::reused $best_net 1
-  set inputs [list $best_net]
-  foreach net [concat $available [lmap net $missing {expr {$net in $best ? [continue] : $net}}]] {
-    lappend inputs [build $net]
-  }
-  if {[llength $inputs] == 1} {
-    dict set ::built $eco_net $best_net
-    return $best_net
-  }
-  set drive [dict get {2 x2 3 x1 4 x1 5 x1} [llength $inputs]]
-  set flavour [regsub {^.*_ASAP7_75t_} [[$eco_inst getMaster] getName] ""]
-  set master [[ord::get_db] findMaster $operator[llength $inputs]${drive}_ASAP7_75t_$flavour]
-  set inst [odb::dbInst_create $::block $master [new_name [$eco_inst getName] cell]]
-  lappend ::added $inst
-  set net [new_net $eco_net]
-  connect_pin [$inst findITerm Y] $net
-  foreach input $inputs pin {A B C D E} {
-    if {$input ne ""} {
-      connect_pin [$inst findITerm $pin] $input
-    }
-  }
-  publish $eco_net $net
-  return $net
-}
-
 # a database net with the function of a net of the new netlist, reusing what the database has
 # with root set, the net's own driver is copied even where the database has the net, as for a named
 # signal whose function changed
@@ -770,17 +678,16 @@ proc build {eco_net {root 0}} {
   if {$eco_net eq "NULL"} {
     return "NULL"
   }
-  set memo [expr {$::exact ? "built_exact" : "built"}]
-  if {!$root && [dict exists [set ::$memo] $eco_net]} {
-    return [dict get [set ::$memo] $eco_net]
+  if {!$root && [dict exists $::built $eco_net]} {
+    return [dict get $::built $eco_net]
   }
-  lassign [net_info $eco_net] key value
+  set key [lindex [net_info $eco_net] 0]
   if {$root} {
-    lassign [driver_info [$eco_net getFirstOutput]] key value
+    set key [lindex [driver_info [$eco_net getFirstOutput]] 0]
   }
-  set net [expr {$root ? "" : [equal_net $key $value]}]
+  set net [expr {$root ? "" : [equal_net $key]}]
   if {$net ne ""} {
-    dict set ::$memo $eco_net $net
+    dict set ::built $eco_net $net
     dict set ::reused $net 1
     return $net
   }
@@ -804,30 +711,8 @@ proc build {eco_net {root 0}} {
         set net [build [$iterm getNet]]
       }
     }
-    dict set ::$memo $eco_net $net
+    dict set ::built $eco_net $net
     return $net
-  }
-
-  # an inverted equal costs one inverter
-  if {!$root && !$::exact && ![$master isSequential] && [balanced $value] && [dict exists $::by_value [expr {$::mask ^ $value}]] &&
-      [set source [fresh [dict get $::by_value [expr {$::mask ^ $value}]]]] ne ""} {
-    dict set ::reused $source 1
-    set inst [odb::dbInst_create $::block [[ord::get_db] findMaster INVx1_ASAP7_75t_[lindex $::vt_tags 0]] \
-      [new_name [$eco_inst getName] cell]]
-    lappend ::added $inst
-    set net [new_net $eco_net]
-    connect_pin [$inst findITerm Y] $net
-    connect_pin [$inst findITerm A] $source
-    publish $eco_net $net
-    return $net
-  }
-  # an and or or gate whose inputs without an equal combine to a net that the database has gets that
-  # net in their place, since resynthesis often splits a function that the base netlist keeps whole
-  if {!$root && !$::exact && [regexp {^(AND|OR)[2-5]$} $function -> operator]} {
-    set net [factored $eco_inst $eco_net $operator]
-    if {$net ne ""} {
-      return $net
-    }
   }
 
   if {[$master isSequential]} {
@@ -971,14 +856,6 @@ proc net_value {net} {
   return [lindex [net_info $net] 1]
 }
 
-proc through_buffers {net} {
-  while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL" &&
-         [cell_function [[$driver getInst] getMaster]] eq "BUF"} {
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  return $net
-}
-
 # nets whose function follows the given ones, up to registers, macros and ports, and the endpoints reached
 proc forward {nets} {
   set seen {}
@@ -1115,11 +992,7 @@ proc mend_in_place {eco_net db_net} {
     if {[lindex [net_info $eco_input] 0] == [lindex [net_info $db_input] 0]} {
       continue
     }
-    # an input whose change the patterns do not show is copied by structure alone
-    set saved $::exact
-    set ::exact [expr {$saved || [full_value $eco_input] == [full_value $db_input]}]
     set net [build $eco_input]
-    set ::exact $saved
     if {$net eq "NULL" || $net in [lindex [forward [list $db_net]] 0]} {
       return 0
     }
@@ -1166,27 +1039,18 @@ proc redrive {db_net new_net} {
 
 set in_place 0
 set redriven 0
-set copied 0
 # named signals first, so that endpoints behind them read their new function
 foreach name [lsort -command {apply {{a b} {expr {[string match net:* $b] - [string match net:* $a]}}}} [dict keys $changed]] {
   set point [dict get $changed $name]
   set db_point [dict get $db_points $name]
   set eco_net [point_net $point]
   set db_net [point_net $db_point]
-  # a change that the patterns do not show is copied by structure alone
-  set cut 0
-  set exact [expr {$copy_exact || [lindex [point_info $point] 1] == [lindex [point_info $db_point] 1]}]
-  set cut 1
-  if {$exact} {
-    incr copied
-  }
   set private [expr {[string match *dbNet* $db_point] || (![dict exists $named [$db_net getName]] && [load_count $db_net] == 1)}]
   if {$private && [mend_in_place $eco_net $db_net]} {
     incr in_place
   } elseif {[string match *dbNet* $db_point]} {
     redrive $db_net [build $eco_net 1]
     dict set built $eco_net $db_net
-    dict set built_exact $eco_net $db_net
     incr redriven
   } else {
     rewire $db_point [build $eco_net]
@@ -1206,10 +1070,8 @@ foreach name [lsort -command {apply {{a b} {expr {[string match net:* $b] - [str
   foreach net [lindex [forward [list $db_net]] 0] {
     forget $net
   }
-  set exact $copy_exact
 }
-puts "changed points mended in place: $in_place, named signals given a new driver: $redriven,\
-  copied by structure where the patterns show no difference: $copied"
+puts "changed points mended in place: $in_place, named signals given a new driver: $redriven"
 
 # registers of the base revision that the new netlist lacks leave their chains first
 foreach inst $removed_registers {
@@ -1530,37 +1392,6 @@ foreach inst $kept {
   $inst setPlacementStatus PLACED
 }
 
-# wires of every touched net and of every net on a new, resized or moved cell are routed again
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $start $name] && [dict get $start $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
-      dict set touched [[$iterm getNet] getName] 1
-    }
-  }
-}
-set rerouted 0
-dict for {name flag} $touched {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  if {$net ne "NULL"} {
-    incr rerouted
-  }
-}
-puts "nets routed again: $rerouted"
-global_route -end_incremental -allow_congestion
-
-detailed_route -output_drc $reports/6_1_functional_drc.rpt -droute_end_iter 12 -verbose 1
-set drc_count [drt::detailed_route_num_drvs]
-check_placement -verbose
-global_connect
-write_db $::env(LEVEL_DIR)/6_1_functional.odb
-
 # cells against the base database
 set counts {added 0 removed 0 resized 0 moved 0}
 set lines {}
@@ -1598,15 +1429,50 @@ dict for {kind count} $counts {
   puts $report "cells_$kind $count"
 }
 puts $report "cells_added_and_moved [expr {[dict get $counts added] + [dict get $counts moved]}]"
-puts $report "endpoints_changed [dict size $changed]"
-puts $report "endpoints_proved_equal $proved"
-puts $report "nets_routed_again $rerouted"
-puts $report "drc_count $drc_count"
+puts $report "points_changed [dict size $changed]"
+puts $report "points_proved_equal $proved"
+puts $report [format "setup_wns_ps %.1f" [sta::worst_slack -max -corner slow]]
+puts $report [format "setup_tns_ps %.1f" [sta::total_negative_slack -max -corner slow]]
+puts $report [format "hold_wns_ps %.1f" [sta::worst_slack -min -corner fast]]
 foreach line $lines {
   puts $report $line
 }
 close $report
 puts "eco cells: $counts"
+
+# the placed patch, for the logic checks while it is routed
+write_db $::env(LEVEL_DIR)/6_1_functional_placed.odb
+
+# wires of every touched net and of every net on a new, resized or moved cell are routed again
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start $name] && [dict get $start $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+      dict set touched [[$iterm getNet] getName] 1
+    }
+  }
+}
+set rerouted 0
+dict for {name flag} $touched {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  if {$net ne "NULL"} {
+    incr rerouted
+  }
+}
+puts "nets routed again: $rerouted"
+global_route -end_incremental -allow_congestion
+
+detailed_route -output_drc $reports/6_1_functional_drc.rpt -droute_end_iter 12 -verbose 1
+set drc_count [drt::detailed_route_num_drvs]
+check_placement -verbose
+global_connect
+write_db $::env(LEVEL_DIR)/6_1_functional.odb
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(LEVEL_DIR)/6_1_functional.spef
