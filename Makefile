@@ -7,7 +7,9 @@ export TMPDIR := /tmp
 
 all: final-frx_top
 
-include $(wildcard mk/*.mk)
+# the ECO revision's rules take lists from the placement and routing rules, so they are read last
+include $(filter-out mk/eco.mk,$(wildcard mk/*.mk))
+include mk/eco.mk
 
 # testbench and mutants through the sign-off command
 test bench:
@@ -28,9 +30,9 @@ early: place-frx_context place-frx_gather abstract-frx_context abstract-frx_gath
 # every level to gds and its views, then the sign-off command on each level and the project's own checks.
 # Each step runs whatever the ones before it gave, and the target fails at the end if any of them failed.
 SIGNOFF_STEPS := signoff-frx_context signoff-frx_gather signoff-frx_top scan-shift check-floorplan fourstate clock-report \
-	vt-share flat-timing
+	vt-share flat-timing signoff-frx_context-eco signoff-frx_top-eco scan-shift-eco
 
-signoff: final-frx_context final-frx_gather views-frx_context views-frx_gather final-frx_top
+signoff: final-frx_context final-frx_gather views-frx_context views-frx_gather final-frx_top eco
 	failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
