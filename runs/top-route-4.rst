@@ -32,3 +32,63 @@ about 590 ps on the extracted wires after detailed routing, so that estimate rea
 slow. It still moved every chain toward the mean, and the spread of the gated registers fell from 267.8 to
 247.1 ps, but the tree's late tail behind gates of 41 to 170 registers is not reached by any chain and
 stays.
+
+Sign-off
+--------
+
+``signoff run signoff/frx_top.toml`` on the final database (from 5_2_route) and GDS at commit 214c1a9,
+in three runs side by side, each with its own --out and the lock compared: every check but drc and lvs
+(with --record, which wrote the top's 19 figures to runs/signoff.csv), drc alone and lvs alone.
+
+.. code-block:: text
+
+   pass    lock, size (61,339 cells against 84,000), design, structure, equiv (6 of 6), coverage,
+           bench (15 of 15), gatesim (24 of 24), grid, rtl, mutants, placement, power, parasitics,
+           corners, macros, constrained, sdc, crossings, goals (5 of 5, the die area among them),
+           routing (no open or short; its pending row goes), drc (3 of 3 on the deck's 249 of 1,242
+           windows)
+   open    slack: setup SS -181.6 ps on 971 endpoints, met at TT and FF; hold SS -85.0 ps on 743,
+           TT -76.0 ps on 1,817, FF -81.9 ps on 5,699; output setup and the shift output hold at
+           axil_clk_out pass (the port is a generated clock in shift now)
+           electrical: slew over 320 ps on 492 pins at SS (808 in top-route-3), worst 710.2 ps
+           clocks: port skew at SS 120.8 ps against 44.4 ps on 830 of 4,001 port registers (136.8 ps),
+           clock slew at TT 148.6 ps against 60 ps on 901 pins (159.2 ps on 961)
+           ir: 86.4% on VDD and 58.3% on VSS at u_gather (248.94, 38.8), as in top-route-3
+           levels: the gather's own run is open on its IR
+   n/a     frozen, antenna (no rules in the kit), rebuilt, faults
+   power   253.9 mW on the workload
+
+The power and IR figures are the same as top-route-3's, so neither came from the clock net's short. The
+sign-off counts each partition with the power of its own run (each frx_context 31.49 mW, frx_gather
+110.5 mW; with the top's 17.4 mW that is the 253.9 mW), where top-route-1's run, before the partitions
+had routed sign-off runs, counted the top's cells alone (17.5 mW). Its IR solution reports each partition
+at one node at its centre, so the gather's 110.5 mW reads 605 mV there. Among the top's own cells the
+same solution reads at most 28.0 mV (4.0%) on VDD at the west band's south end and 41.0 mV (5.9%) on
+VSS at (424.0, 31.9) in the east band, which lost its three VSS bumps off the 40-um lattice.
+
+The project's own checks on top-route-4 with context-eco-1 and gather-eco-1:
+
+.. code-block:: text
+
+   make clock-report   insertion at SS, ps      flops  srams    min     max   skew
+                       frx_top clk, flat       21,108      0  450.5   685.9  235.4   FAIL
+                       u_context_0 to 3, flat                 456.1   527.8   34.7   PASS
+                       u_gather, flat                         429.3   518.7   89.4   PASS
+                       die clk, flat           52,466     32  429.3   685.9  256.6   FAIL
+                       axil_clk, flat             107      0  519.1   524.3    5.1   PASS (714)
+   make flat-timing    setup at SS -181.6 ps, TNS -72.4 ns, 1,803 endpoints   FAIL
+                       hold at FF -97.5 ps, TNS -163.3 ns, 6,656 endpoints    FAIL
+   make scan-shift-frx_top   24 chains, 0 failed
+   make vt-share STAGE=final slvt 0.0% at every level
+
+.. code-block:: text
+
+                              top-route-3   top-route-4
+   router markers                      16             0
+   setup at SS, sign-off, ps       -318.7        -181.6
+   hold at FF, sign-off, ps        -106.3         -81.9
+   flat setup / hold, ps     -318.7 / -121.0   -181.6 / -97.5
+   die-wide insertion, ps     459.0 - 744.8   429.3 - 685.9
+   port skew at SS, ps              136.8         120.8
+   slew misses at SS                  808           492
+   hold buffers                    11,783        11,269

@@ -55,7 +55,7 @@ derates and 27/8 ps uncertainty; placement figures use ideal clocks.
 | SLVT share | at most 28% | 0% at every level, routed | `make vt-share STAGE=final` on top-route-4, context-eco-1, gather-eco-1 |
 | top aspect ratio | near 1.7:1 | 452.30 x 266.49 um, 1.70:1 | top-route-4 |
 | plain channels | at most 12 um | 10 um | top-route-1 |
-| static IR drop | 3% (2.0% top, 1.0% per partition) | context 0.68%; gather 1.40% (open); top 3.74% (open; top-route-3 reads the clock net's short) | context-eco-1, gather-eco-1, top-route-1 |
+| static IR drop | 3% (2.0% top, 1.0% per partition) | context 0.68%; gather 1.40% (open); top 86.4% on VDD and 58.3% on VSS at the gather's one-node load, its own cells up to 4.0% and 5.9% (open) | context-eco-1, gather-eco-1, top-route-4 |
 | routing, DRC, LVS | clean | context and gather 0 router markers, DRC and LVS pass; top DRC passes, 16 router markers and one LVS short where the clock net crosses the gather (open) | context-eco-1, gather-eco-1, top-route-3 |
 
 Cell counts are far over the requirements' estimates because the design is register-bound and every
@@ -94,10 +94,12 @@ Open, each listed in `signoff/pending` with its figure where a sign-off check fa
   repair_timing on global-route parasitics did not finish a pass in 23 minutes, and the routed ECO
   stage's incremental route did not end in 63 minutes (top-eco-1), so no repair runs after the tree;
 - the top's slew (492 pins over 320 ps at SS, top-route-4);
-- the top's IR drop and grid (top-ir-1): the sign-off draws each partition's power at one node, which
-  puts 86.4% on the gather's, and the top's own cells read up to 28 mV (4.0%) at the west band's south
-  end through its 0.12-um M5 straps; a grid with M5 at 5.4 um read 0.66% by the project's probe but
-  did not converge in global placement;
+- the top's IR drop and grid (top-ir-1): the sign-off counts each partition with the power of its own
+  run (253.9 mW in all, where top-route-1's 17.5 mW had the top's cells alone) and reports each
+  partition at one node at its centre, which reads 86.4% on VDD at the gather's; the top's own cells
+  read up to 4.0% on VDD at the west band's south end and 5.9% on VSS in the east band (top-route-4),
+  through its 0.12-um M5 straps. A grid with M5 at 5.4 um read 0.66% by the project's probe but did not
+  converge in global placement;
 - the flat checks (`make clock-report`, `make flat-timing`, figures above);
 - the ECO revision: specified, reviewed (R20 to R29), its RTL and bench patches pass the bench (12 of
   12), coverage (99.56% lines) and mutants on the patched sources, but its physical ECO stage added
