@@ -85,6 +85,7 @@ gather-route-4      frx_gather   global rt.  -114.6    -0.115    +4.9       3 gc
 top-route-4         frx_top      tree        -150.5    -0.267    +4.6       not run   n/a    14,048       452.30 x 266.49
 top-route-4         frx_top      global rt.  -104.1    -10.086   -80.0      659       n/a    14,084       452.30 x 266.49
 top-route-4         frx_top      det. route  -181.6    -43.490   -189.2     659       0      14,084       452.30 x 266.49
+top-route-4         frx_top      final       -181.6    n/a       -81.9      659       0      14,085       452.30 x 266.49
 ==================  ===========  ==========  ========  ========  =========  ========  =====  ===========  ===================
 
 context-place-3 and gather-place-3 repeat the second runs with repair buffers joined to the supplies and
@@ -161,5 +162,5 @@ memory.
 
 top-route-4 runs top-place-12 again from the tree stage at flow commit 94b1f91, with the clock pin drawn
 across the gather as the trunk and the pad chains balanced on the first global route. Its detailed-route
-row is the stage's own report on its extracted wires with both corners loaded; the sign-off figures are
-in its record.
+row is the stage's own report on its extracted wires with both corners loaded, and its final row the
+sign-off's slack (setup at SS, hold at FF) and the cell area that its sign-off recorded.
