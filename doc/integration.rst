@@ -139,9 +139,9 @@ Level             SS min, max    TT min, max    FF min, max    Run
 ================  =============  =============  =============  ===================
 
 The top's minimum is its partition clock pins and its maximum its own latest registers. Measured flat
-at SS in top-route-3, every partition register arrives within 595 ps, but the top's own registers
-arrive at 489.7 to 744.8 ps, and the die-wide skew is 285.7 ps (``make clock-report``), which is still
-open. top-route-4's flat figures come with its sign-off record.
+at SS in top-route-4, every partition register arrives within 595 ps, but the top's own registers
+arrive at 450.5 to 685.9 ps, and the die-wide skew is 256.6 ps (``make clock-report``), which is still
+open.
 
 Port timing
 -----------
@@ -206,13 +206,15 @@ Each SRAM is taken as 2.5 mW.
 ===============  ============  ==========  ===============================  ===================
 Level            Share         Limit       Measured, VDD and VSS            Run
 ===============  ============  ==========  ===============================  ===================
-``frx_top``      2.0%          12.6 mV     not measured on the grid         top-route-3
+``frx_top``      2.0%          12.6 mV     4.0%, 5.9% at its own cells      top-route-4
 ``frx_context``  1.0%          6.3 mV      0.68%, 0.68%                     context-eco-1
 ``frx_gather``   1.0%          6.3 mV      1.36%, 1.40% (open)              gather-eco-1
 ===============  ============  ==========  ===============================  ===================
 
-The top's own figure in top-route-3 (86.4% and 58.3%) measures the short between the clock net and
-the gather's supply pins rather than the grid. top-route-1 read 3.74% before the clock pin moved.
+The sign-off's figure for the top (86.4% on VDD and 58.3% on VSS in top-route-3 and top-route-4)
+counts each partition with the power of its own run and reports it at one node at the partition's
+centre, where the gather's 110.5 mW reads 605 mV. The top's own cells read at most 4.0% on VDD and
+5.9% on VSS in the same solution (top-route-4), which is still open.
 
 Scan and test
 -------------
@@ -402,7 +404,5 @@ Sign-off status
 ---------------
 
 The context partition signs off (context-eco-1). The gather passes every check but IR drop
-(gather-eco-1). The top's last recorded sign-off (top-route-3) is open on slack, slew, clock insertion
-and skew and IR drop, and fails routing and LVS on one short where the clock net crosses the gather,
-which the clock trunk of top-route-4 is drawn to remove. The README lists every open item with its
-figure.
+(gather-eco-1). The top's last sign-off (top-route-4) passes routing and DRC and is open on slack,
+slew, clock insertion and skew and IR drop. The README lists every open item with its figure.
