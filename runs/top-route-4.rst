@@ -38,7 +38,9 @@ Sign-off
 
 ``signoff run signoff/frx_top.toml`` on the final database (from 5_2_route) and GDS at commit 214c1a9,
 in three runs side by side, each with its own --out and the lock compared: every check but drc and lvs
-(with --record, which wrote the top's 19 figures to runs/signoff.csv), drc alone and lvs alone.
+(with --record, which wrote the top's 19 figures to runs/signoff.csv), drc alone and lvs alone. The
+first lvs run was killed by the machine's memory (exit 137) while the others ran, and lvs ran again alone
+after them (1,090 s).
 
 .. code-block:: text
 
@@ -46,7 +48,8 @@ in three runs side by side, each with its own --out and the lock compared: every
            bench (15 of 15), gatesim (24 of 24), grid, rtl, mutants, placement, power, parasitics,
            corners, macros, constrained, sdc, crossings, goals (5 of 5, the die area among them),
            routing (no open or short; its pending row goes), drc (3 of 3 on the deck's 249 of 1,242
-           windows)
+           windows), lvs (every pin and port on its net, traced through the GDS's metal and vias, the
+           partitions to their pins; its pending row goes)
    open    slack: setup SS -181.6 ps on 971 endpoints, met at TT and FF; hold SS -85.0 ps on 743,
            TT -76.0 ps on 1,817, FF -81.9 ps on 5,699; output setup and the shift output hold at
            axil_clk_out pass (the port is a generated clock in shift now)
@@ -85,6 +88,7 @@ The project's own checks on top-route-4 with context-eco-1 and gather-eco-1:
 
                               top-route-3   top-route-4
    router markers                      16             0
+   routing and lvs                   fail          pass
    setup at SS, sign-off, ps       -318.7        -181.6
    hold at FF, sign-off, ps        -106.3         -81.9
    flat setup / hold, ps     -318.7 / -121.0   -181.6 / -97.5

@@ -14,12 +14,14 @@ gather (gather-eco-1) passes every sign-off check but IR drop (1.40% against 1.0
 by the SRAM column pitch and its tree balanced (gather-place-7, gather-route-4: 0.56% and 0.58% by the
 project's own drop probe, 53.3 ps of skew at the tree stage), but that run was stopped in detailed
 routing and has no sign-off. The top's latest pass is top-route-4: its clock pin is drawn on M7 across
-the gather as the trunk, so the clock net no longer crosses the partition and the detailed route ends
-with no marker, and its pad chains are balanced on the first global route. Its timing is still far from
+the gather as the trunk, so the clock net no longer crosses the partition, the detailed route ends with
+no marker and routing, DRC and LVS pass, and its pad chains are balanced on the first global route. Its timing is still far from
 met, because the top's own registers spread over 450.5 to 685.9 ps at SS and no repair runs between its
 tree stage and sign-off: flat setup at SS -181.6 ps and hold at FF -97.5 ps. The figures below come from
 the runs named in each row, on the RTL of commit c31364b and the flow commit that each run's record
-names; the sign-off of top-route-4 ran at flow commit 214c1a9.
+names; the sign-off of top-route-4 ran at flow commit 214c1a9. The ECO revision passes its bench,
+coverage and mutants on the patched sources, but its ECO stage changes far more than the 150 cells
+allowed, so it has no signed-off layout.
 
 ## Targets and results
 
@@ -56,7 +58,7 @@ derates and 27/8 ps uncertainty; placement figures use ideal clocks.
 | top aspect ratio | near 1.7:1 | 452.30 x 266.49 um, 1.70:1 | top-route-4 |
 | plain channels | at most 12 um | 10 um | top-route-1 |
 | static IR drop | 3% (2.0% top, 1.0% per partition) | context 0.68%; gather 1.40% (open); top 86.4% on VDD and 58.3% on VSS at the gather's one-node load, its own cells up to 4.0% and 5.9% (open) | context-eco-1, gather-eco-1, top-route-4 |
-| routing, DRC, LVS | clean | context and gather 0 router markers, DRC and LVS pass; top DRC passes, 16 router markers and one LVS short where the clock net crosses the gather (open) | context-eco-1, gather-eco-1, top-route-3 |
+| routing, DRC, LVS | clean | context and gather 0 router markers, DRC and LVS pass; top 0 router markers, routing, DRC and LVS pass | context-eco-1, gather-eco-1, top-route-4 |
 
 Cell counts are far over the requirements' estimates because the design is register-bound and every
 flip-flop maps to a QN-only cell and an inverter: the kit's only scan-capable flip-flops have QN alone. The
@@ -102,9 +104,14 @@ Open, each listed in `signoff/pending` with its figure where a sign-off check fa
   converge in global placement;
 - the flat checks (`make clock-report`, `make flat-timing`, figures above);
 - the ECO revision: specified, reviewed (R20 to R29), its RTL and bench patches pass the bench (12 of
-  12), coverage (99.56% lines) and mutants on the patched sources, but its physical ECO stage added
-  3,561 cells against the limit of 150, because the resynthesized netlist does not keep the base's
-  structure, so it has no routed database and no sign-off.
+  12), coverage (99.56% lines) and mutants on the patched sources, but its physical ECO stage
+  (flow/scripts/eco_functional.tcl) carries the resynthesized cones into the routed context and so
+  changed 4,065 cells added, 76 moved, 322 resized and 4,431 removed against the limit of 150 added or
+  moved, since synthesis remaps the changed modules whole; the hand-counted change is 127 cells (the
+  ECO revision's specification, section Implementation). It has no signed-off database, and its
+  hand-off views are not built;
+- the release 1.0 run (`make signoff` from a clean checkout for both revisions, `signoff run
+  --release`), which waits on the items above.
 
 ## Building
 
