@@ -97,10 +97,11 @@ final-frx_context_eco: $(ECO_DIR)/final.odb $(ECO_DIR)/final.gds
 gds-frx_context_eco: $(ECO_DIR)/final.gds
 views-frx_context_eco: $(ECO_DIR)/views/$(ECO_LEVEL).lef $(foreach corner,$(VIEW_CORNERS),$(ECO_DIR)/views/$(ECO_LEVEL)_$(corner).lib)
 
-# scan shift through the eco revision's chains, on its routed database and its own listing
+# scan shift through the eco revision's chains, on its routed database (or another stage's) and its own listing
+ECO_SCAN_STAGE ?= final
 scan-shift-eco: $(SCAN_DIR)/cells.v
-	test -s $(ECO_DIR)/final.odb -a -s $(ECO_DIR)/scan_chains.txt
-	$(call scan_shift,$(ECO_LEVEL),$(ECO_DIR)/final.odb,$(ECO_DIR)/scan_chains.txt,$(SCAN_DIR)/frx_context_eco)
+	test -s $(ECO_DIR)/$(ECO_SCAN_STAGE).odb -a -s $(ECO_DIR)/scan_chains.txt
+	$(call scan_shift,$(ECO_LEVEL),$(ECO_DIR)/$(ECO_SCAN_STAGE).odb,$(ECO_DIR)/scan_chains.txt,$(SCAN_DIR)/frx_context_eco)
 	grep -Eqx "$(SCAN_PASSED)" $(SCAN_DIR)/frx_context_eco/simulation.log
 
 # the top on the ECO revision's context. The context keeps its pins and outline, so the top's placement

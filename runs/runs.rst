@@ -63,6 +63,7 @@ top-grt-6           frx_top      global rt.  n/a       n/a       n/a        6,17
 top-place-11        frx_top      placement   -7.6      -0.014    -55.3      not run   n/a    12,169       452.30 x 266.49
 top-route-1         frx_top      tree        -204.4    -0.368    -175.4     not run   n/a    13,950       452.30 x 266.49
 top-route-1         frx_top      global rt.  n/a       n/a       n/a        934       n/a    13,950       452.30 x 266.49
+context-reclaim-1   frx_context  func. ECO   -241.0    -7.159    +2.1       n/a       n/a    n/a          79.38 x 140.40
 ==================  ===========  ==========  ========  ========  =========  ========  =====  ===========  ===================
 
 context-place-3 and gather-place-3 repeat the second runs with repair buffers joined to the supplies and
@@ -101,3 +102,6 @@ top-place-10, top-cts-4 and top-grt-6 place the top without the seeding (commit 
 route, stopped in the repair after it, left the overflow at the west pins. top-place-11 and top-route-1
 start from the pin stage with the west pins spread along the edge; the global-route rows of top-grt-6
 and top-route-1 come before any repair, so they give no slack.
+context-reclaim-1 is the functional ECO of the ECO revision on the routed database of context-eco-1, with
+its figures from the stage's own report on the placed patch before routing; its detailed route was stopped
+(see its record).

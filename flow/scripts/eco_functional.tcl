@@ -150,6 +150,7 @@ proc leaf {name} {
 }
 
 set terms {}
+set term_names {}
 set inverse {}
 set info {}
 set cut 1
@@ -177,7 +178,9 @@ proc register_name {name} {
 
 proc intern {term} {
   if {![dict exists $::terms $term]} {
-    dict set ::terms $term [dict size $::terms]
+    set id [dict size $::terms]
+    dict set ::terms $term $id
+    dict set ::term_names $id $term
   }
   return [dict get $::terms $term]
 }
@@ -550,13 +553,18 @@ foreach side [list $block $eco_block] {
     }
   }
   dict for {name flag} $cutset {
+    # a constant or a leaf is no copy of anything: every constant net would otherwise follow the signal
+    set key [lindex [net_info [$side findNet $name]] 0]
+    if {[regexp {^(const|reg|port|name|undriven|open)} [dict get $term_names $key]]} {
+      continue
+    }
     set net [$side findNet $name]
     set feed {}
     while {[set driver [$net getFirstOutput]] ne "NULL" && [cell_function [[$driver getInst] getMaster]] eq "BUF"} {
       set net [[[$driver getInst] findITerm A] getNet]
       dict set feed $net 1
     }
-    foreach copy [dict get $by_whole_key [lindex [net_info [$side findNet $name]] 0]] {
+    foreach copy [dict get $by_whole_key $key] {
       if {![dict exists $feed $copy]} {
         dict set aliases $copy "name:$name"
         if {$side eq $block && [$copy getName] ne $name} {
@@ -1108,13 +1116,14 @@ foreach name [lsort -unique $orphans] {
 }
 puts "cells added: [llength $added], of them [llength $new_flops] flops; cells swept: [llength $swept]"
 
-# the patched database against the new netlist, at every endpoint whose function changed and every new flop
+# the patched database against the new netlist, at every endpoint and every new flop, since an edit can
+# reach endpoints that were not judged changed
 set info {}
 set eco_nets {}
 set db_nets {}
 set names {}
-dict for {name point} [dict merge $whole $changed] {
-  if {![string match net:* $name]} {
+dict for {name point} $eco_points {
+  if {![string match net:* $name] && [dict exists $db_points $name]} {
     lappend names $name
     lappend eco_nets [point_net $point]
     lappend db_nets [point_net [dict get $db_points $name]]
@@ -1441,6 +1450,7 @@ close $report
 puts "eco cells: $counts"
 
 # the placed patch, for the logic checks while it is routed
+global_connect
 write_db $::env(LEVEL_DIR)/6_1_functional_placed.odb
 
 # wires of every touched net and of every net on a new, resized or moved cell are routed again

@@ -1,0 +1,64 @@
+context-reclaim-1: the reclaim ECO on the routed context partition
+==================================================================
+
+The ECO revision of ``frx_context`` was built from the RTL patch of commit 7e4bc23 and the bench patch
+of commit 2553f75, applied by ``make eco`` to a copy of the sources. Synthesis with the base's settings
+gave 29,294 cells against the base's 29,536 and no new flop. The functional ECO stage
+(``flow/scripts/eco_functional.tcl``) then ran on the signed-off database of context-eco-1.
+
+The stage compares the resynthesized netlist with the database point by point: every register and
+macro input, every output port, and the 3,838 signals that both netlists name. Of the 10,555 points,
+2,975 changed on their whole cones down to the registers and 980 on the cones cut at the 1,040 named
+signals whose function changed. The other points that differ in structure were proved equal by
+yosys. Of the 980 changed points, 572 kept their gate with new nets on the inputs that differ, 122
+named signals were given a new driver, and the rest were moved onto copies of the new netlist's cones.
+Before placement, all 6,717 endpoints of the patched database were proved equal to the resynthesized
+netlist.
+
+.. code-block:: text
+
+   points: 10555 in the new netlist, 980 changed
+   changed points mended in place: 572, named signals given a new driver: 122
+   cells added: 3559, of them 0 flops; cells swept: 4434
+   patched endpoints proved equal to the new netlist: 6717
+   [INFO RSZ-0094] Found 987 endpoints with setup violations.
+       0* | ... | -825.884 | -67468.9 | -183987.7 | 987 | g_subbank\[1\].u_pipeline/s3_first_no_pages$_DFF_P_/D
+    final | ... | -241.045 |  -7030.5 |   -7159.0 | 122 | g_subbank\[1\].u_pipeline/s3_all_no_pages$_DFF_P_/D
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+
+Cause
+-----
+
+The patch is 27 times the specification's 150 cells. Resynthesis maps the two pipelines and their loops
+afresh, so most of the new netlist's gates have no structural twin in the base database, and the
+reviewed ECO specification already needs more than 150 cells for a minimal patch (its finding 1). The
+change to ``accept`` reaches ``s3_final``, which the base netlist merged into the forwarding logic of
+``context_old``; the loop behind it cannot be cut at a shared signal there and is copied from the new
+netlist. The copied gates come at the sizes synthesis gave them, and setup at SS fell to -825.9 ps
+before repair and -241.0 ps after it (122 endpoints), on the page checks of the loop
+(``s3_first_no_pages``, then ``s3_all_no_pages``). Repair was held to the cells that the edits touched.
+
+The detailed route did not end within the session. On the first version of the RTL patch (commit
+186ec41, 3,647 cells added) the router re-routed 6,695 nets and left 40,981 violations after its first
+pass and 30,775 at 40% of its second, at about 25 minutes a pass. It was stopped there, and the runs on
+the later patch were stopped once the placed database was written.
+
+Figures
+-------
+
+=========================  ===========  ===========================
+figure                     base         ECO revision (placed)
+=========================  ===========  ===========================
+cells added                             4,065
+cells removed                           4,431
+cells resized                           322
+cells moved                             76
+cells added and moved                   4,141 (specification: 150)
+setup at SS, flow          -0.4 ps      -241.0 ps, TNS -7.16 ns
+hold at FF, flow           +2.1 ps      +2.1 ps
+router markers             0            not routed
+=========================  ===========  ===========================
+
+The sign-off run on the placed database (``-D variant=eco -D eco_stage=6_1_functional_placed``) covers the
+checks that need no routed layout; its verdicts are in the table of runs. The routed checks, the top on
+the ECO revision's views and the scan shift on a routed database were not run.

@@ -111,7 +111,10 @@ Open, each listed in `signoff/pending` with its figure where a sign-off check fa
 - the top's routing and LVS: the clock net's 18 shorts with the gather's supply pins (top-route-3);
 - the flat checks: `make clock-report` die-wide 459.0 to 744.8 ps and 285.7 ps of skew against 595 and
   100 ps, `make flat-timing` setup at SS -318.7 ps and hold at FF -121.0 ps (top-route-3);
-- the ECO revision.
+- the ECO revision: the functional ECO stage on the routed context (context-reclaim-1) proves every
+  endpoint of the patch equal to the resynthesized netlist, but adds 4,065 cells and moves 76 against the
+  specification's 150, leaves setup at SS at -241.0 ps after repair, and its detailed route has not been
+  run to the end; the top on the ECO revision's views has not been built or signed off.
 
 ## Building
 
