@@ -1,4 +1,7 @@
 # functional eco of the context partition, made on its routed base database
+# this file is read before the stage files whose variables it names, so its prerequisites are expanded
+# a second time, once every file is read
+.SECONDEXPANSION:
 ECO_LEVEL := frx_context
 ECO_DIR := $(BUILD)/frx_context_eco
 ECO_SRC := $(BUILD)/eco/src
@@ -26,7 +29,7 @@ eco-src: $(ECO_SRC)/patched
 
 # synthesis of the patched partition with the base's settings
 $(ECO_DIR)/synth.inputs: FORCE $(ECO_SRC)/patched $(ECO_SRC).inputs $(ECO_CONFIG) flow/$(ECO_LEVEL)/config.mk \
-	constraints/$(ECO_LEVEL)_func.sdc $(RAM_VIEW_FILES)
+	constraints/$(ECO_LEVEL)_func.sdc $$(RAM_VIEW_FILES)
 	$(checksum)
 $(ECO_DIR)/results/asap7/$(ECO_LEVEL)/base/1_2_yosys.v: $(ECO_DIR)/synth.inputs
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(ECO_CONFIG) WORK_HOME=$(CURDIR)/$(ECO_DIR) clean_synth
@@ -54,17 +57,17 @@ endef
 # the changed registers' cones copied into the routed base database, placed beside the merge stages,
 # hung on clock leaves and chains, repaired and routed incrementally
 $(ECO_DIR)/6_1_functional.inputs: FORCE $(ECO_BASE)/final.odb $(ECO_BASE)/final.spef $(ECO_BASE)/scan_chains.txt \
-	$(ECO_DIR)/synth.v flow/scripts/eco_functional.tcl $(call route_inputs,$(ECO_LEVEL))
+	$(ECO_DIR)/synth.v flow/scripts/eco_functional.tcl $$(call route_inputs,$(ECO_LEVEL))
 	$(checksum)
 $(ECO_DIR)/6_1_functional.odb $(ECO_DIR)/scan_chains.txt &: $(ECO_DIR)/6_1_functional.inputs
 	$(call eco_stage,eco_functional,CORNERS="$(ROUTE_CORNERS)" ECO_NETLIST=$(ECO_DIR)/synth.odb)
 
-$(ECO_DIR)/6_final.inputs: FORCE $(ECO_DIR)/6_1_functional.odb flow/scripts/final.tcl $(call route_inputs,$(ECO_LEVEL))
+$(ECO_DIR)/6_final.inputs: FORCE $(ECO_DIR)/6_1_functional.odb flow/scripts/final.tcl $$(call route_inputs,$(ECO_LEVEL))
 	$(checksum)
 $(ECO_DIR)/final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/final.spef &: $(ECO_DIR)/6_final.inputs
 	$(call eco_stage,final,CORNERS="$(ROUTE_CORNERS)" FINAL_SOURCE=6_1_functional)
 
-$(ECO_DIR)/final.gds: $(ECO_DIR)/final.def $(call cell_gds,$(ECO_LEVEL))
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.def $$(call cell_gds,$(ECO_LEVEL))
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7_DIR)/KLayout/asap7.lyt \
 		--output $(ECO_DIR)/final.lyt --reference-dir $(ECO_DIR) \
 		--lef-files $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(call cell_lefs,$(ECO_LEVEL)) $(call macro_lefs,$(ECO_LEVEL))
@@ -74,14 +77,14 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/final.def $(call cell_gds,$(ECO_LEVEL))
 		-r $(FLOW_HOME)/util/def2stream.py > $(ECO_DIR)/gds.log 2>&1 || { tail -20 $(ECO_DIR)/gds.log; exit 1; }
 
 # partition views of the eco revision for the top, one session a corner as for the base
-$(ECO_DIR)/views/$(ECO_LEVEL).sdc: $(SDC_DIR)/$(ECO_LEVEL)_func.sdc
+$(ECO_DIR)/views/$(ECO_LEVEL).sdc: $$(SDC_DIR)/$(ECO_LEVEL)_func.sdc
 	@mkdir -p $(dir $@)
 	grep -v '^set_driving_cell' $< > $@
 
 eco_view_env = ABSTRACT_DB=$(ECO_DIR)/final.odb ABSTRACT_SPEF=$(ECO_DIR)/final.spef VIEW_DIR=$(ECO_DIR)/views
 
 $(ECO_DIR)/views.inputs: FORCE $(ECO_DIR)/final.odb $(ECO_DIR)/final.spef $(ECO_DIR)/views/$(ECO_LEVEL).sdc \
-	flow/scripts/abstract.tcl $(call level_inputs,$(ECO_LEVEL))
+	flow/scripts/abstract.tcl $$(call level_inputs,$(ECO_LEVEL))
 	$(checksum)
 $(ECO_DIR)/views/$(ECO_LEVEL).lef: $(ECO_DIR)/views.inputs
 	$(call eco_stage,abstract,$(eco_view_env) CORNER=slow VIEW=lef,_routed_lef)
@@ -90,16 +93,18 @@ define eco_view_lib
 $(ECO_DIR)/views/$(ECO_LEVEL)_$(1).lib: $(ECO_DIR)/views.inputs
 	$$(call eco_stage,abstract,$$(eco_view_env) SDC=$(ECO_DIR)/views/$(ECO_LEVEL).sdc CORNER=$(1) VIEW=lib,_routed_$(1))
 endef
-$(foreach corner,$(VIEW_CORNERS),$(eval $(call eco_view_lib,$(corner))))
+# the base's view corners
+ECO_VIEW_CORNERS := slow fast typical
+$(foreach corner,$(ECO_VIEW_CORNERS),$(eval $(call eco_view_lib,$(corner))))
 
 eco-frx_context: $(ECO_DIR)/6_1_functional.odb
 final-frx_context_eco: $(ECO_DIR)/final.odb $(ECO_DIR)/final.gds
 gds-frx_context_eco: $(ECO_DIR)/final.gds
-views-frx_context_eco: $(ECO_DIR)/views/$(ECO_LEVEL).lef $(foreach corner,$(VIEW_CORNERS),$(ECO_DIR)/views/$(ECO_LEVEL)_$(corner).lib)
+views-frx_context_eco: $(ECO_DIR)/views/$(ECO_LEVEL).lef $(foreach corner,$(ECO_VIEW_CORNERS),$(ECO_DIR)/views/$(ECO_LEVEL)_$(corner).lib)
 
 # scan shift through the eco revision's chains, on its routed database (or another stage's) and its own listing
 ECO_SCAN_STAGE ?= final
-scan-shift-eco: $(SCAN_DIR)/cells.v
+scan-shift-eco: $$(SCAN_DIR)/cells.v
 	test -s $(ECO_DIR)/$(ECO_SCAN_STAGE).odb -a -s $(ECO_DIR)/scan_chains.txt
 	$(call scan_shift,$(ECO_LEVEL),$(ECO_DIR)/$(ECO_SCAN_STAGE).odb,$(ECO_DIR)/scan_chains.txt,$(SCAN_DIR)/frx_context_eco)
 	grep -Eqx "$(SCAN_PASSED)" $(SCAN_DIR)/frx_context_eco/simulation.log
@@ -118,7 +123,7 @@ check-eco-views: $(ECO_DIR)/views/$(ECO_LEVEL).lef
 	diff $(ECO_BASE)/views/$(ECO_LEVEL).lef $(ECO_DIR)/views/$(ECO_LEVEL).lef
 
 $(ECO_TOP_DIR)/final.gds: $(ECO_TOP_BASE)/final.def $(ECO_DIR)/final.gds $(ECO_GATHER)/final.gds \
-	$(ECO_DIR)/views/$(ECO_LEVEL).lef $(call cell_gds,frx_top) | check-eco-views
+	$(ECO_DIR)/views/$(ECO_LEVEL).lef $$(call cell_gds,frx_top) | check-eco-views
 	mkdir -p $(ECO_TOP_DIR)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7_DIR)/KLayout/asap7.lyt \
 		--output $(ECO_TOP_DIR)/final.lyt --reference-dir $(ECO_TOP_BASE) \

@@ -59,6 +59,35 @@ hold at FF, flow           +2.1 ps      +2.1 ps
 router markers             0            not routed
 =========================  ===========  ===========================
 
-The sign-off run on the placed database (``-D variant=eco -D eco_stage=6_1_functional_placed``) covers the
-checks that need no routed layout; its verdicts are in the table of runs. The routed checks, the top on
-the ECO revision's views and the scan shift on a routed database were not run.
+Sign-off
+--------
+
+``signoff run signoff/frx_context.toml -D variant=eco -D eco_stage=6_1_functional_placed`` judged the
+placed patch on the checks that need no routed layout, in 26 minutes on 3 cores. It fails on the
+cell-count goal alone:
+
+=============  =======  ==========================================================================
+check          verdict  figure
+=============  =======  ==========================================================================
+lock           pass
+design         pass     the patched sources in build/eco/src
+bench          pass     12 runs on the ECO revision's RTL and bench; sustained 5.298 descriptors a cycle
+coverage       pass     lines 98.9%, branches 98.4%
+mutants        pass     93.3% of 30, 85% of 20 in control
+gatesim        pass     24 runs on the synthesized and the patched netlists
+size           pass     29,294 synthesized cells
+equiv          pass     6,055 registers, 324 macro inputs and every output against the new netlist
+rtl            pass     against the patched RTL
+structure      pass
+crossings      pass
+frozen         pass     ports, pins, pin order, outline and clock tree as in context-eco-1
+placement      pass     33,205 placed cells, 4,946.5 um2 of cells, 59.0% utilization
+macros         pass
+grid           pass
+goals          fail     4,141 cells added and moved against 150
+=============  =======  ==========================================================================
+
+Routing, antennas, power, IR drop, DRC, LVS and every timing check were not run, since there is no
+routed ECO database, nor were the views, the top on them, or the top's sign-off. ``make scan-shift-eco
+ECO_SCAN_STAGE=6_1_functional_placed`` shifts all 8 chains of 756 and 757 flops through the placed
+patch; the ECO revision adds no flop, so its listing is the base's.
