@@ -576,7 +576,7 @@ foreach side [list $block $eco_block] {
 }
 puts "named signals that cut the cones: [dict size $cutset], with their copies [dict size $aliases] nets"
 set cut 1
-# nets of the database by key and by signature, drivers that are cells first, then buffers, then ports
+# nets of the database by key, drivers that are cells first, then buffers, then ports
 set by_key {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} {
@@ -654,8 +654,8 @@ proc new_net {eco_net} {
   return $net
 }
 
-# a new net is offered for reuse only once its cone is complete, since a net of the cone with an equal
-# signature would otherwise close a loop
+# a new net is offered for reuse only once its cone is complete, since a buffered net of the cone has
+# the same key and would otherwise close a loop
 proc publish {eco_net net} {
   set key [lindex [net_info $eco_net] 0]
   dict set ::by_key $key [concat [list [list 0 $net]] [expr {[dict exists $::by_key $key] ? [dict get $::by_key $key] : {}}]]
