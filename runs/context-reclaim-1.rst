@@ -37,6 +37,18 @@ change to ``accept`` reaches ``s3_final``, which the base netlist merged into th
 netlist. The copied gates come at the sizes synthesis gave them, and setup at SS fell to -825.9 ps
 before repair and -241.0 ps after it (122 endpoints), on the page checks of the loop
 (``s3_first_no_pages``, then ``s3_all_no_pages``). Repair was held to the cells that the edits touched.
+Timed again on placement estimates, the worst path starts at the SRAM's read data of sub-bank 1, passes
+two base gates of the key compare and 17 copied gates of the page check, and ends at
+``s3_all_no_pages`` 253 ps late; 1,859 of the 3,365 cells that drive the 200 worst paths are new.
+
+.. code-block:: text
+
+   240.0  540.4 ^ g_subbank[1].u_pipeline/u_ram_low/u_macro/rd_out[2]
+    57.0  691.9 v g_subbank[1].u_pipeline/eco_cell_2935/Y
+    16.8 1001.6 v g_subbank[1].u_pipeline/u_loop/eco_cell_3087/Y
+    27.4 1365.6 v g_subbank[1].u_pipeline/u_loop/eco_cell_3071/Y
+         1367.0 v g_subbank[1].u_pipeline/s3_all_no_pages$_DFF_P_/D (SDFHx4_ASAP7_75t_L)
+  -253.0   slack (VIOLATED)
 
 The detailed route did not end within the session. On the first version of the RTL patch (commit
 186ec41, 3,647 cells added) the router re-routed 6,695 nets and left 40,981 violations after its first
