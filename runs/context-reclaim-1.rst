@@ -38,12 +38,12 @@ netlist. The copied gates come at the sizes synthesis gave them, and setup at SS
 before repair and -241.0 ps after it (122 endpoints), on the page checks of the loop
 (``s3_first_no_pages``, then ``s3_all_no_pages``). Repair was held to the cells that the edits touched.
 Timed again on placement estimates, the worst path starts at the SRAM's read data of sub-bank 1, passes
-two base gates of the key compare and 17 copied gates of the page check, and ends at
+two base gates and 17 copied gates of the key compare and page check, and ends at
 ``s3_all_no_pages`` 253 ps late; 1,859 of the 3,365 cells that drive the 200 worst paths are new.
 
 .. code-block:: text
 
-   240.0  540.4 ^ g_subbank[1].u_pipeline/u_ram_low/u_macro/rd_out[2]
+   239.8  540.4 ^ g_subbank[1].u_pipeline/u_ram_low/u_macro/rd_out[2]
     57.0  691.9 v g_subbank[1].u_pipeline/eco_cell_2935/Y
     16.8 1001.6 v g_subbank[1].u_pipeline/u_loop/eco_cell_3087/Y
     27.4 1365.6 v g_subbank[1].u_pipeline/u_loop/eco_cell_3071/Y
