@@ -39,7 +39,7 @@ before repair and -241.0 ps after it (122 endpoints), on the page checks of the 
 (``s3_first_no_pages``, then ``s3_all_no_pages``). Repair was held to the cells that the edits touched.
 Timed again on placement estimates, the worst path starts at the SRAM's read data of sub-bank 1, passes
 two base gates, 16 copied gates and two repair buffers, and ends at
-``s3_all_no_pages`` 253 ps late; 1,859 of the 3,365 cells that drive the 200 worst paths are new.
+``s3_all_no_pages`` 253 ps late; 1,859 of the 3,365 cell outputs along the 200 worst paths belong to new cells.
 
 .. code-block:: text
 
