@@ -86,6 +86,7 @@ top-route-4         frx_top      tree        -150.5    -0.267    +4.6       not 
 top-route-4         frx_top      global rt.  -104.1    -10.086   -80.0      659       n/a    14,084       452.30 x 266.49
 top-route-4         frx_top      det. route  -181.6    -43.490   -189.2     659       0      14,084       452.30 x 266.49
 top-route-4         frx_top      final       -181.6    n/a       -81.9      659       0      14,085       452.30 x 266.49
+context-reclaim-1   frx_context  func. ECO   -241.0    -7.159    +2.1       n/a       n/a    n/a          79.38 x 140.40
 ==================  ===========  ==========  ========  ========  =========  ========  =====  ===========  ===================
 
 context-place-3 and gather-place-3 repeat the second runs with repair buffers joined to the supplies and
@@ -164,3 +165,6 @@ top-route-4 runs top-place-12 again from the tree stage at flow commit 94b1f91, 
 across the gather as the trunk and the pad chains balanced on the first global route. Its detailed-route
 row is the stage's own report on its extracted wires with both corners loaded, and its final row the
 sign-off's slack (setup at SS, hold at FF) and the cell area that its sign-off recorded.
+context-reclaim-1 is the functional ECO of the ECO revision on the routed database of context-eco-1, with
+its figures from the stage's own report on the placed patch before routing; its detailed route was stopped
+(see its record).

@@ -107,9 +107,10 @@ Open, each listed in `signoff/pending` with its figure where a sign-off check fa
   12), coverage (99.56% lines) and mutants on the patched sources, but its physical ECO stage
   (flow/scripts/eco_functional.tcl) carries the resynthesized cones into the routed context and so
   changed 4,065 cells added, 76 moved, 322 resized and 4,431 removed against the limit of 150 added or
-  moved, since synthesis remaps the changed modules whole; the hand-counted change is 127 cells (the
-  ECO revision's specification, section Implementation). It has no signed-off database, and its
-  hand-off views are not built;
+  moved, since synthesis remaps the changed modules whole, and left setup at SS at -241.0 ps
+  (context-reclaim-1); the hand-counted change is 127 cells (the ECO revision's specification, section
+  Implementation). Its detailed route was not run to the end, so it has no signed-off database, and the
+  top on its views and its hand-off views are not built;
 - the release 1.0 run (`make signoff` from a clean checkout for both revisions, `signoff run
   --release`), which waits on the items above.
 
