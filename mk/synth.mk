@@ -14,10 +14,12 @@ FLOORPLAN_VIEWS ?=
 synth_view_dir = build/$(1)$(if $(filter $(1),$(FLOORPLAN_VIEWS)),/floorplan_views)
 
 # the flow does not see a changed config.mk or sdc, so its synthesis results are cleared first; a level is
-# synthesized again only when the content of its inputs changes
+# synthesized again only when the content of its inputs changes. The flow's make runs one job: under -j4
+# it ran its yosys step once for each of two outputs in one results folder, and the second run read the
+# first one's memory listing half written (CI, floorplan-views-frx_gather)
 define orfs_synth
 $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1) clean_synth
-$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1) \
+$(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1) \
 	NUM_CORES=$(SYNTH_CORES) DONT_USE_CELLS="$(SYNTH_DONT_USE)" FLOORPLAN_VIEWS="$(FLOORPLAN_VIEWS)" synth
 endef
 
