@@ -39,14 +39,14 @@ $(BUILD)/$(1)/5_2_route.odb: $(BUILD)/$(1)/5_2_route.inputs
 	$(call openroad_stage,$(1),detail_route,CORNERS="$(ROUTE_CORNERS)" THREADS=$(ROUTE_THREADS))
 
 # last violations: port buffers, setup and hold repair on extracted wires, and the router's markers
-$(BUILD)/$(1)/5_3_eco.inputs: FORCE $(BUILD)/$(1)/5_2_route.odb flow/scripts/eco.tcl $(call route_inputs,$(1))
+$(BUILD)/$(1)/5_3_eco.inputs: FORCE $(BUILD)/$(1)/5_2_route.odb flow/scripts/eco.tcl flow/scripts/eco_route.tcl $(call route_inputs,$(1))
 	$$(checksum)
 $(BUILD)/$(1)/5_3_eco.odb: $(BUILD)/$(1)/5_3_eco.inputs
 	$(call openroad_stage,$(1),eco,CORNERS="$(ROUTE_CORNERS)" THREADS=$(ROUTE_THREADS))
 
 # clock-pin slew at the typical corner, setup misses behind surplus hold buffers, and the router's markers
 # at macro pins
-$(BUILD)/$(1)/5_4_fix.inputs: FORCE $(BUILD)/$(1)/5_3_eco.odb flow/scripts/eco_fix.tcl $(call route_inputs,$(1))
+$(BUILD)/$(1)/5_4_fix.inputs: FORCE $(BUILD)/$(1)/5_3_eco.odb flow/scripts/eco_fix.tcl flow/scripts/eco_route.tcl $(call route_inputs,$(1))
 	$$(checksum)
 $(BUILD)/$(1)/5_4_fix.odb: $(BUILD)/$(1)/5_4_fix.inputs
 	$(call openroad_stage,$(1),eco_fix,CORNERS="$(ROUTE_CORNERS) typical" THREADS=$(ROUTE_THREADS))

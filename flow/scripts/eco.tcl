@@ -131,7 +131,8 @@ if {[info exists congestion_iterations]} {
 }
 
 # markers that survive this many passes sit at macro pin edges, which more passes did not clear (context-route-2)
-detailed_route -output_drc $::env(LEVEL_DIR)/reports/5_3_eco_drc.rpt -droute_end_iter 12 -verbose 1
+source $::env(FLOW_DIR)/scripts/eco_route.tcl
+eco_detailed_route $::env(LEVEL_DIR)/reports/5_3_eco_drc.rpt
 set drc_count [drt::detailed_route_num_drvs]
 check_placement -verbose
 global_connect

@@ -245,7 +245,8 @@ dict for {name flag} $touched {
 puts "nets routed again: [dict size $touched]"
 global_route -end_incremental -allow_congestion
 
-detailed_route -output_drc $::env(LEVEL_DIR)/reports/5_4_fix_drc.rpt -droute_end_iter 12 -verbose 1
+source $::env(FLOW_DIR)/scripts/eco_route.tcl
+eco_detailed_route $::env(LEVEL_DIR)/reports/5_4_fix_drc.rpt
 set drc_count [drt::detailed_route_num_drvs]
 foreach blockage $blockages {
   odb::dbObstruction_destroy $blockage
