@@ -23,7 +23,7 @@ DIRECT_FINAL_LEVELS := frx_top
 final_source = $(if $(filter $(1),$(FIX_LEVELS)),5_5_swap,$(if $(filter $(1),$(DIRECT_FINAL_LEVELS)),5_2_route,5_3_eco))
 
 define route_rules
-$(BUILD)/$(1)/4_cts.inputs: FORCE $(BUILD)/$(1)/3_place.odb flow/scripts/cts.tcl $(call route_inputs,$(1))
+$(BUILD)/$(1)/4_cts.inputs: FORCE $(BUILD)/$(1)/3_place.odb flow/scripts/cts.tcl flow/scripts/clock_tree.tcl flow/scripts/clock_builder.tcl $(call route_inputs,$(1))
 	$$(checksum)
 $(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/4_cts.inputs
 	$(call openroad_stage,$(1),cts,CORNERS="$(ROUTE_CORNERS)")

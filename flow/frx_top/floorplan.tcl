@@ -85,24 +85,20 @@ set pdn_macro_grids {
 # the clock pin is drawn across the gather as the tree's trunk: routed over it, the clock net stepped
 # through m6 onto the gather's supply pins 18 times (top-route-3)
 set clock_trunk {clk u_gather}
-# one tree through the clock gates, with room for 30 sinks a leaf; with the gates on a tree of their own the
-# builder delayed every register to its slowest gate, near 650 ps (top-cts-2)
-# clock nets get no non-default rule: global routing of top-cts-2 could not clear its overflow, took the
-# rule off one net after each 30 iterations of 2.5 minutes, and was stopped
-# buffers stand at most 80 um apart on the tree and on any clock wire: at 150 um the tree's root net spanned
-# about 250 um unbuffered and took 87 ps of wire delay to its branches at SS, a branch to a leaf between
-# the contexts took 188 ps, and the routed tree came out up to 148 ps slower than its estimate (top-route-1)
-set cts_options {-no_insertion_delay -sink_clustering_size 30 -sink_clustering_max_diameter 60
-  -distance_between_buffers 80 -apply_ndr none}
-set clock_wire_um 80.0
-# a leaf of the builder spans up to 60 um here, and a tighter reach than that gave 187 leaves of their own
-# that stretched the nets ahead of them (gated registers 709 ps against 570 without, top-cts-2)
-set sink_reach_um 60.0
-# gates of x3 drive their subtrees' roots; an x1 took 88 ps and left 110 ps of slew on the wire to them
-set clock_gate_cell ICGx3_ASAP7_75t_R
-# registers of a gate that arrive 30 ps after the mean take it one level up the tree; such gates reached
-# 711 ps against a mean of 587 ps, and 15,957 hold misses took the resizer to its buffer limit (top-cts-2)
-set gate_lag_ps 30
+# designed tree: the builder's tree took five levels to its leaves and a gate's own subtree up to 185 ps more,
+# so the top's registers spread over 235 ps (top-route-4). Every register is now one clock gate or leaf
+# buffer below a tap, one tap below a branch and one branch below a line from the root (top-cts-8).
+# gate clones of x5 drive at most 16 registers within 45 um: an x3 with 30 gave 116.6 ps of clock slew at
+# TT, and an x8 loaded its taps to 128.6 ps
+set clock_gate_cell ICGx5_ASAP7_75t_R
+set tree_leaf_gated {16 45.0}
+set tree_leaf_free {30 60.0}
+set tree_tap_gated {12 60.0}
+set tree_tap_free {16 60.0}
+set tree_branch {6 120.0}
+set tree_line_um 150.0
+# the root drives every line head beside it, 37 in all
+set tree_root_cell BUFx24_ASAP7_75t_L
 # latency of each partition's own tree, midway through its registers' arrivals at the slow corner
 # (context-eco-1: 235.0 to 269.7 ps, gather-eco-1: 323.0 to 412.4 ps), so that the top's tree clocks each
 # partition pin that much early
@@ -150,9 +146,9 @@ set global_route_again 1
 # setup and hold are repaired at the tree stage and after detailed routing only: repair_timing on global
 # route parasitics did not finish a pass in 23 minutes (top-route-4)
 set global_route_timing_repair 0
-# the routed clock nets put register groups up to 175 ps from their placement estimate (top-route-3), so
-# the pad chains are balanced again on the first global route
-set clock_rebalance 1
+# the designed tree pads at every level and has none of the builder's pad chains that the balance on the
+# first global route moves, so that balance is left out
+set clock_rebalance 0
 # the flow's antenna check ran 38 minutes on the top's global route without an end; the kit has no antenna
 # rules, and sign-off checks the layout
 set antenna_check 0
