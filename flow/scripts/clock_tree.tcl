@@ -220,8 +220,7 @@ puts "clock tree: [llength $drivers] drivers, [llength $taps] taps, [llength $br
 
 # root and lines
 # every branch, context pin and the divider's gate gets a line of its own from the root, up to the middle
-# band, along it and then along its own band or channel, with a buffer every tree_line_um. Lines of 80 um
-# stages took 54 ps each at SS, and of 150 um 90 ps, so the longer stage is kept.
+# band, along it and then along its own band or channel, with a buffer every tree_line_um.
 lassign $clock_trunk port_name macro_name
 set trunk_pin [[lindex [[$block findBTerm $port_name] getBPins] 0] getBBox]
 set root_x [expr {([$trunk_pin xMin] + [$trunk_pin xMax]) / 2}]
