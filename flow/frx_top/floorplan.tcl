@@ -96,8 +96,9 @@ set tree_leaf_free {30 60.0}
 set tree_tap_gated {12 60.0}
 set tree_tap_free {16 60.0}
 set tree_branch {6 120.0}
-# lines of 150 um stages read the same as 80 um at placement, but spread the registers over 124.7 ps on
-# global-route parasitics against 77.2 ps, because the router puts some long lines on m6 and m7
+# lines of 150 um stages read the same as 80 um at placement, but on global-route parasitics some of their
+# branches came out up to 75 ps later than placed and others not at all, which spread the registers over
+# 124.7 ps against 77.2 ps at 80 um
 set tree_line_um 80.0
 # the root drives every line head beside it, 37 in all
 set tree_root_cell BUFx24_ASAP7_75t_L
