@@ -777,8 +777,8 @@ only where its straps cross them.
 Clock tree
 ~~~~~~~~~~
 
-The clock enters on the south edge under the west band and is split by the top's tree to each
-partition's clock pin (the middle of its south or north edge) and to the top's own leaves. Insertion delay must be at most 595 ps to every flop and SRAM clock pin, and 714 ps
+The clock enters on the south edge, where its pin is drawn on M7 across the gather to the
+gather's north edge as the trunk, and is split by the top's tree to each partition's clock pin (the middle of its south or north edge) and to the top's own leaves. Insertion delay must be at most 595 ps to every flop and SRAM clock pin, and 714 ps
 through the divider, with skew within 100 ps. The top is given up to 280 ps to each partition's
 clock pin and each partition 250 to 300 ps inside, 580 ps at most in all. The partitions' own
 spread of 50 ps leaves 50 ps for the spread of the top's arrivals at the four clock pins. The
@@ -794,17 +794,21 @@ registers on average gets buffers ahead of its clock pin until it is within that
 stands more than 25 um from its leaf buffer moves to the nearest leaf of the same tree, and sinks
 that no leaf reaches get a leaf buffer of their own.
 
-At the top most registers sit behind the 333 clock gates of the RTL, which the builder would
-otherwise put on a tree of their own and balance against the free-running registers with delay
-buffers, near 650 ps. The top's tree is built in one piece through the gates instead (x3 gates,
-30 sinks a leaf, 150 um between buffers). The free-running registers then arrive about 145 ps ahead
-of the gated ones, so each early group, a gate's registers or the free registers of one leaf, gets
-a chain of BUFx4 cells sized in one step from the measured gap, and a gate whose registers arrive
-more than 30 ps after the mean is hooked one level up the tree. The partition clock pins are taken
-off the net while the tree is built and fed from the net ahead of its root by lines of BUFx12 cells
-at most 90 um apart, with a chain at each pin that makes the partition's registers, at its own
-latency after the pin (245 ps for a context partition, 361 ps for the gather), arrive with the
-top's. The top's clock nets get no non-default rule.
+At the top most registers sit behind the 333 clock gates of the RTL. The top's tree is not left to the
+builder but laid out level by level, so that every register lies the same number of stages from the
+root. Each gate's registers are split into groups of at most 16 within 45 um (width plus height), and
+the gate clocks the first group and a copy of it, on the same enable and test enable, each further one
+(x5 gates). The free-running registers get BUFx12 leaf buffers of at most 30 within 60 um. Taps of at
+most 12 gates or 16 leaf buffers of one kind, and branches of at most 6 taps, are formed within one band
+or one channel of the context row, so that no buffer lands on a partition. A BUFx24 root just north of
+the trunk's end drives the gather's clock pin and one line of BUFx12 cells, 80 um apart, to each branch,
+each context partition's clock pin and the divider's gate, up to the middle of the middle band, along it
+and then along the sink's own band or channel. The insertion target is the latest register's arrival
+before padding, or a partition pin's arrival plus that partition's own latency (252 ps for a context
+partition, 368 ps for the gather), whichever is later. Each branch, tap, gate or leaf buffer and
+partition pin then gets the chain of BUFx4 cells that puts its registers on the target, 26 ps a cell at
+SS. The partition clock pins are taken off the clock net while the tree is laid out. The top's clock
+nets get no non-default rule.
 
 Scan
 ~~~~

@@ -1,7 +1,3 @@
-# designed clock tree
-# every sink is one clock gate or leaf buffer below a tap, every tap one branch below a line, and every line
-# starts at a root buffer on the trunk's end. Each register group, branch, tap and partition pin is then
-# padded from the measured arrivals to one insertion target.
 if {[llength $macro_clocks] > 0} {
   error "the designed tree has no feed for sram clock pins"
 }

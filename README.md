@@ -90,7 +90,10 @@ Open, each listed in `signoff/pending` with its figure where a sign-off check fa
   the die-wide insertion at SS to 429.3 to 685.9 ps (skew 256.6 ps) from 459.0 to 744.8 ps, every
   partition register lies within 595 ps, but the top's own registers spread over 450.5 to 685.9 ps
   (top-route-4). The builder's tree takes five levels to its leaves and the gates' subtrees up to
-  185 ps more; gate clones and gated registers on one tree did not shorten it (top-cts-7);
+  185 ps more; gate clones and gated registers on one tree did not shorten it (top-cts-7). The tree
+  stage now lays the top's tree out level by level with one insertion target (top-cts-8): at that stage
+  the top's registers read 499.0 to 545.3 ps and the die-wide span 46.3 ps, but on the first global
+  route's parasitics 551.7 to 641.6 ps, and the tree has not been routed in detail;
 - the top's setup and hold: setup at SS -181.6 ps on 971 endpoints (lanes' queues into the crossbar),
   hold at FF -81.9 ps on 5,699 endpoints (top-route-4), with 11,269 hold buffers from the tree stage.
   repair_timing on global-route parasitics did not finish a pass in 23 minutes, and the routed ECO
