@@ -5,7 +5,8 @@ The builder's tree reached the top's leaves in five levels, and a clock gate's o
 185 ps more, so that the top's registers spread from 450.5 to 685.9 ps at SS in top-route-4. This run
 replaces that tree at the top by one that is built level by level in the tree stage, with one insertion
 target for every sink. The partitions keep the builder's tree, whose steps moved unchanged into
-``clock_builder.tcl``.
+``clock_builder.tcl``. On the context partition's placement the stage's steps up to the scan reorder gave
+the same 6,059 register arrivals (266.3 to 303.1 ps at SS) and 675 clock buffers before and after the move.
 
 Every register is exactly one driver below a tap. A driver is a clock gate or a clone of it, on the
 gate's own enable and test enable, that clocks at most 16 of the gate's registers within 45 um (width plus
