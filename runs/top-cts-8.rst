@@ -138,6 +138,7 @@ targets:
    at SS unless noted                  limit    4_cts
    insertion, top's registers, ps      595      545.3
    insertion, partitions, ps           595      570.1 (the gather's latest over its own range)
+   insertion, divided clock, ps        714      528.6
    skew, die-wide, ps                  100      46.3 (88.0 over the partitions' own ranges)
    port registers from their mean, ps  44.4     27.1
    clock-pin slew at TT, ps            60       47.0
