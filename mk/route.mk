@@ -41,15 +41,22 @@ $(BUILD)/$(1)/5_2_route.odb: $(BUILD)/$(1)/5_2_route.inputs
 # last violations: port buffers, setup and hold repair on extracted wires, and the router's markers
 $(BUILD)/$(1)/5_3_eco.inputs: FORCE $(BUILD)/$(1)/5_2_route.odb flow/scripts/eco.tcl flow/scripts/eco_route.tcl $(call route_inputs,$(1))
 	$$(checksum)
+# a stage that stops on a pin without access lists its cell, and runs once more with that cell's nets released
 $(BUILD)/$(1)/5_3_eco.odb: $(BUILD)/$(1)/5_3_eco.inputs
-	$(call openroad_stage,$(1),eco,CORNERS="$(ROUTE_CORNERS)" THREADS=$(ROUTE_THREADS))
+	rm -f $$@
+	-$(call openroad_stage,$(1),eco,CORNERS="$(ROUTE_CORNERS)" THREADS=$(ROUTE_THREADS))
+	test -s $$@ || { test -s $(BUILD)/$(1)/reports/5_3_eco_drc_no_access.txt && \
+		$(call openroad_stage,$(1),eco,CORNERS="$(ROUTE_CORNERS)" THREADS=$(ROUTE_THREADS),_again); }
 
 # clock-pin slew at the typical corner, setup misses behind surplus hold buffers, and the router's markers
 # at macro pins
 $(BUILD)/$(1)/5_4_fix.inputs: FORCE $(BUILD)/$(1)/5_3_eco.odb flow/scripts/eco_fix.tcl flow/scripts/eco_route.tcl $(call route_inputs,$(1))
 	$$(checksum)
 $(BUILD)/$(1)/5_4_fix.odb: $(BUILD)/$(1)/5_4_fix.inputs
-	$(call openroad_stage,$(1),eco_fix,CORNERS="$(ROUTE_CORNERS) typical" THREADS=$(ROUTE_THREADS))
+	rm -f $$@
+	-$(call openroad_stage,$(1),eco_fix,CORNERS="$(ROUTE_CORNERS) typical" THREADS=$(ROUTE_THREADS))
+	test -s $$@ || { test -s $(BUILD)/$(1)/reports/5_4_fix_drc_no_access.txt && \
+		$(call openroad_stage,$(1),eco_fix,CORNERS="$(ROUTE_CORNERS) typical" THREADS=$(ROUTE_THREADS),_again); }
 
 # hold misses left by the fix stage, by threshold-voltage swaps that keep every wire
 $(BUILD)/$(1)/5_5_swap.inputs: FORCE $(BUILD)/$(1)/5_4_fix.odb flow/scripts/eco_swap.tcl $(call route_inputs,$(1))

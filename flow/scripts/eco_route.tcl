@@ -1,35 +1,21 @@
 # detailed route of an ECO on a routed database
-# the router can stop with DRT-1231 on a pin of an untouched cell whose neighbour moved or grew, where the
-# old wires leave it no access point (gather-route-4, the test enable pin of a scheduler flop). The wires of
-# every net on that cell are taken off, the nets get guides again and the route is run once more.
+# the router can stop with DRT-1231 on a pin of an untouched cell whose neighbour moved or grew (the test
+# enable pin of a scheduler flop in the gather's ECO stage of gather-route-4). Routing on in the same session
+# after that stop left 577 markers, so the stage stops, the cell is listed beside the report, and the next run
+# of the stage takes the wires off every net of a listed cell before it routes.
 proc eco_detailed_route {report} {
   set block [ord::get_db_block]
-  set log [file rootname $report]_router.log
-  for {set attempt 1} {$attempt <= 4} {incr attempt} {
-    utl::teeFileBegin $log
-    set failed [catch {detailed_route -output_drc $report -droute_end_iter 12 -verbose 1} message]
-    utl::teeFileEnd
-    if {!$failed} {
-      return
-    }
-    set file [open $log]
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]
+  set listing [file rootname $report]_no_access.txt
+  if {[file exists $listing]} {
+    set file [open $listing]
+    set names [lsort -unique [split [string trim [read $file]] \n]]
     close $file
-    if {$message ne "DRT-1231" || [llength $pins] == 0 || $attempt == 4} {
-      error $message
-    }
-
     global_route -start_incremental
     set released 0
-    foreach {match pin} $pins {
-      # the log names the pin as the database does, with its brackets escaped
-      set name [regsub {/[^/]+$} $pin ""]
+    foreach name $names {
       set inst [$block findInst $name]
       if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ ""} $name]]
-      }
-      if {$inst eq "NULL"} {
-        error "no instance for $pin"
+        error "$listing names no instance $name"
       }
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -39,7 +25,28 @@ proc eco_detailed_route {report} {
         }
       }
     }
-    puts "router attempt $attempt stopped on [expr {[llength $pins] / 2}] pins without access; nets released: $released"
     global_route -end_incremental -allow_congestion
+    puts "cells without pin access in an earlier run: [llength $names]; nets released: $released"
   }
+
+  set log [file rootname $report]_router.log
+  utl::teeFileBegin $log
+  set failed [catch {detailed_route -output_drc $report -droute_end_iter 12 -verbose 1} message]
+  utl::teeFileEnd
+  if {!$failed} {
+    return
+  }
+  if {$message eq "DRT-1231"} {
+    set file [open $log]
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]
+    close $file
+    set file [open $listing a]
+    foreach {match pin} $pins {
+      # the log names the pin as the database does, brackets escaped
+      puts $file [regsub {/[^/]+$} $pin ""]
+    }
+    close $file
+    puts "cells without pin access listed in $listing for the next run of the stage"
+  }
+  error $message
 }
