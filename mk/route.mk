@@ -17,10 +17,10 @@ block_gds = $(if $(filter frx_top,$(1)),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/
 route_inputs = $(ROUTE_SCRIPTS) $(call level_inputs,$(1))
 # partitions whose last sign-off misses are mended on the routed database before the final stage
 FIX_LEVELS := frx_context frx_gather
-# the top goes from its detailed route straight to its final stage, without the ECO stage, in its first
-# routed pass (top-route-1)
-DIRECT_FINAL_LEVELS := frx_top
-final_source = $(if $(filter $(1),$(FIX_LEVELS)),5_5_swap,$(if $(filter $(1),$(DIRECT_FINAL_LEVELS)),5_2_route,5_3_eco))
+# the top is repaired and routed again by stages of its own, since the partitions' ECO stage did not end on it
+# (top-eco-1)
+ECO_TOP_LEVELS := frx_top
+final_source = $(if $(filter $(1),$(FIX_LEVELS)),5_5_swap,$(if $(filter $(1),$(ECO_TOP_LEVELS)),5_4_eco_route,5_3_eco))
 
 define route_rules
 $(BUILD)/$(1)/4_cts.inputs: FORCE $(BUILD)/$(1)/3_place.odb flow/scripts/cts.tcl $(call route_inputs,$(1))
@@ -86,6 +86,24 @@ gds-$(1): $(BUILD)/$(1)/final.gds
 endef
 
 $(foreach level,$(ROUTE_LEVELS),$(eval $(call route_rules,$(level))))
+
+# repair of the top on its extracted wires at every corner, then the route of the repaired design
+define eco_top_rules
+$(BUILD)/$(1)/5_3_eco_top.inputs: FORCE $(BUILD)/$(1)/5_2_route.odb flow/scripts/eco_top.tcl $(call route_inputs,$(1))
+	$$(checksum)
+$(BUILD)/$(1)/5_3_eco_top.odb: $(BUILD)/$(1)/5_3_eco_top.inputs
+	$(call openroad_stage,$(1),eco_top,CORNERS="$(ROUTE_CORNERS) typical")
+
+$(BUILD)/$(1)/5_4_eco_route.inputs: FORCE $(BUILD)/$(1)/5_3_eco_top.odb flow/scripts/eco_top_route.tcl $(call route_inputs,$(1))
+	$$(checksum)
+$(BUILD)/$(1)/5_4_eco_route.odb: $(BUILD)/$(1)/5_4_eco_route.inputs
+	$(call openroad_stage,$(1),eco_top_route,CORNERS="$(ROUTE_CORNERS) typical" ROUTE_THREADS=$(ROUTE_THREADS))
+
+eco-top-$(1): $(BUILD)/$(1)/5_4_eco_route.odb
+endef
+
+.PHONY: $(foreach level,$(ECO_TOP_LEVELS),eco-top-$(level))
+$(foreach level,$(ECO_TOP_LEVELS),$(eval $(call eco_top_rules,$(level))))
 
 # routed partition views for the top, one openroad session a corner. The driving cell is taken out of the
 # constraints because write_timing_model would count it into every arc.

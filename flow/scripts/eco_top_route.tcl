@@ -1,0 +1,77 @@
+set input_db $::env(LEVEL_DIR)/5_3_eco_top.odb
+set skip_sdc 1
+source $::env(FLOW_DIR)/scripts/open.tcl
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
+set_global_routing_layer_adjustment M2-$max_routing_layer $routing_adjustment
+foreach {layers adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+
+set block [ord::get_db_block]
+set file [open $::env(LEVEL_DIR)/5_3_eco_top_nets.txt]
+set touched [split [string trim [read $file]] \n]
+close $file
+set signal_nets {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+    lappend signal_nets $net
+  }
+}
+set share [expr {100.0 * [llength $touched] / [llength $signal_nets]}]
+
+# past this share of the nets, the whole design is routed again from the start: on the top, an
+# incremental global route of 29,268 touched nets (34%) ran 63 minutes without an end (top-eco-1), where a
+# whole global route takes four
+set fresh_route_share 5.0
+set congestion $::env(LEVEL_DIR)/reports/5_4_eco_route_congestion.rpt
+file delete $congestion
+if {$share > $fresh_route_share} {
+  puts [format "%d of %d nets touched (%.1f%%): every signal wire routed again" [llength $touched] \
+    [llength $signal_nets] $share]
+  foreach net $signal_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -congestion_report_file $congestion -congestion_iterations $congestion_iterations -allow_congestion -verbose
+} else {
+  puts [format "%d of %d nets touched (%.1f%%): those routed again" [llength $touched] [llength $signal_nets] $share]
+  global_route -start_incremental
+  foreach name $touched {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -congestion_report_file $congestion -congestion_iterations $congestion_iterations \
+    -allow_congestion
+}
+set overflow 0
+if {[file exists $congestion]} {
+  set file [open $congestion]
+  set overflow [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+}
+
+set_thread_count $::env(ROUTE_THREADS)
+detailed_route -output_drc $::env(LEVEL_DIR)/reports/5_4_eco_route_drc.rpt -drc_report_iter_step 10 -verbose 1 \
+  -droute_end_iter $detail_route_iterations
+set drc_count [drt::detailed_route_num_drvs]
+check_placement -verbose
+global_connect
+write_db $::env(LEVEL_DIR)/5_4_eco_route.odb
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(LEVEL_DIR)/5_4_eco_route.spef
+foreach spef_corner $corners {
+  read_spef -corner $spef_corner $::env(LEVEL_DIR)/5_4_eco_route.spef
+}
+read_sdc $::env(SDC)
+repair_exceptions
+set_propagated_clock [all_clocks]
+set stage 5_4_eco_route
+source $::env(FLOW_DIR)/scripts/route_reports.tcl
