@@ -32,54 +32,10 @@ foreach inst [$block getInsts] {
   dict set start [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# clock leaves that are slow from their length
-# a leaf whose slow sinks hang farther than the tree's sink reach from their driver gets a repeater halfway
-# between the driver and the sinks' centre. On g_pull[5]'s entry 3 (sinks 95 um from their repeater) that
-# took the slew at TT from 148.6 to 50.9 ps and moved the sinks by +8 ps at SS and none at TT (top-eco-2).
-# Leaves that are slow from their load alone, the pad chains' last buffers among them, are left as they are,
-# because a larger buffer there brought their registers 30 to 40 ps earlier.
-set clock_slew_target 60.0
-set clock_buffer BUFx12_ASAP7_75t_[lindex $vt_tags 0]
-set reach [ord::microns_to_dbu $sink_reach_um]
-set slow_sinks {}
-foreach pin [all_registers -clock_pins] {
-  sta::redirect_string_begin
-  report_slews -corner typical $pin
-  set slews [sta::redirect_string_end]
-  if {[regexp {\^ [\d.]+:([\d.]+) v [\d.]+:([\d.]+)} $slews -> rise fall] && max($rise, $fall) > $clock_slew_target} {
-    dict lappend slow_sinks [get_full_name [get_nets -of_objects $pin]] $pin
-  }
-}
-# the incremental router is opened before the netlist changes with parasitics loaded, as in the ECO stage
-global_route -start_incremental
-set split 0
-dict for {net_name pins} $slow_sinks {
-  set net [sta::sta_to_db_net [get_nets $net_name]]
-  lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
-  set sum_x 0
-  set sum_y 0
-  set far 0
-  foreach pin $pins {
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-    set far [expr {max($far, abs($x - $driver_x) + abs($y - $driver_y))}]
-  }
-  if {$far <= $reach} {
-    continue
-  }
-  set loads [get_pins -of_objects [get_nets $net_name] -filter "direction == input"]
-  set x [ord::dbu_to_microns [expr {($driver_x + $sum_x / [llength $pins]) / 2}]]
-  set y [ord::dbu_to_microns [expr {($driver_y + $sum_y / [llength $pins]) / 2}]]
-  insert_buffer -buffer_cell $clock_buffer -net $net_name -load_pins $loads -location [list $x $y] \
-    -buffer_name clkbuf_split_$split -net_name clknet_split_$split
-  [[sta::sta_to_db_pin [lindex $loads 0]] getNet] setSigType CLOCK
-  puts [format "%d sinks of %s behind a repeater at (%.1f, %.1f), %.1f um from the farthest" [llength $loads] \
-    $net_name $x $y [ord::dbu_to_microns $far]]
-  incr split
-}
-puts "clock leaves split: $split"
-report_corners clock_split
+# clock pins over the 60 ps slew target at TT are left as the tree stage built them. A repeater halfway
+# along each of the 18 leaves whose sinks lay 80 to 99 um from their driver met the target on estimates,
+# but once routed those sinks arrived 25 to 45 ps later than the rest of the tree, and a larger buffer at
+# the pad chains' ends brought their registers 30 to 40 ps earlier (top-eco-2).
 
 # slew and load on the routed wires, with the test enable's buffers among them
 # a tenth of the slew limit is kept back for the detours of the new route
