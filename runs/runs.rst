@@ -87,6 +87,9 @@ top-route-4         frx_top      global rt.  -104.1    -10.086   -80.0      659 
 top-route-4         frx_top      det. route  -181.6    -43.490   -189.2     659       0      14,084       452.30 x 266.49
 top-route-4         frx_top      final       -181.6    n/a       -81.9      659       0      14,085       452.30 x 266.49
 context-reclaim-1   frx_context  func. ECO   -241.0    -7.159    +2.1       n/a       n/a    n/a          79.38 x 140.40
+top-eco-2           frx_top      ECO         -91.0     n/a       +5.0       n/a       n/a    n/a          452.30 x 266.49
+top-eco-2           frx_top      det. route  -144.5    -8.843    -51.9      704       5      14,727       452.30 x 266.49
+top-eco-2           frx_top      final       -144.5    n/a       -51.9      704       5      14,727       452.30 x 266.49
 ==================  ===========  ==========  ========  ========  =========  ========  =====  ===========  ===================
 
 context-place-3 and gather-place-3 repeat the second runs with repair buffers joined to the supplies and
@@ -168,3 +171,8 @@ sign-off's slack (setup at SS, hold at FF) and the cell area that its sign-off r
 context-reclaim-1 is the functional ECO of the ECO revision on the routed database of context-eco-1, with
 its figures from the stage's own report on the placed patch before routing; its detailed route was stopped
 (see its record).
+top-eco-2 repairs top-route-4's routed database on its extracted wires (5_3_eco_top) and routes the
+repaired design again from the start (5_4_eco_route). Its ECO row gives the repair stage's own figures on
+those wires, with estimates on the changed nets, at SS for setup and at the worst corner for hold. Its
+detailed-route row is the route stage's own report, and its final row the sign-off's slack (setup at SS,
+hold at FF) with the route stage's cell area.

@@ -16,8 +16,10 @@ project's own drop probe, 53.3 ps of skew at the tree stage), but that run was s
 routing and has no sign-off. The top's latest pass is top-route-4: its clock pin is drawn on M7 across
 the gather as the trunk, so the clock net no longer crosses the partition, the detailed route ends with
 no marker and routing, DRC and LVS pass, and its pad chains are balanced on the first global route. Its timing is still far from
-met, because the top's own registers spread over 450.5 to 685.9 ps at SS and no repair runs between its
-tree stage and sign-off: flat setup at SS -181.6 ps and hold at FF -97.5 ps. The figures below come from
+met, because the top's own registers spread over 450.5 to 685.9 ps at SS: flat setup at SS -181.6 ps and
+hold at FF -97.5 ps. top-eco-2 repairs that database on its extracted wires and routes it again, which
+takes setup at SS to -144.5 ps and hold at FF to -51.9 ps (flat -156.5 and -62.1 ps), but leaves five
+router markers and has no clock figures. The figures below come from
 the runs named in each row, on the RTL of commit c31364b and the flow commit that each run's record
 names; the sign-off of top-route-4 ran at flow commit 214c1a9. The ECO revision passes its bench,
 coverage and mutants on the patched sources, but its ECO stage changes far more than the 150 cells
@@ -52,13 +54,13 @@ derates and 27/8 ps uncertainty; placement figures use ideal clocks.
 | context slack, sign-off | 0 | setup +0.8 ps, hold +2.1 ps | context-eco-1 |
 | gather slack, sign-off | 0 | setup +0.2 ps, hold +2.0 ps | gather-eco-1 |
 | top clock insertion | 595 ps to every flop and SRAM pin, 100 ps skew die-wide | die-wide 429.3 to 685.9 ps, skew 256.6 ps; every partition register within 595 ps, the top's own 450.5 to 685.9 ps (open) | `make clock-report` on top-route-4 |
-| flat timing | 0 | setup at SS -181.6 ps (1,803 endpoints), hold at FF -97.5 ps (6,656 endpoints) (open) | `make flat-timing` on top-route-4 |
+| flat timing | 0 | setup at SS -156.5 ps (1,230 endpoints), hold at FF -62.1 ps (5,101 endpoints) (open); -181.6 and -97.5 ps in top-route-4 | `make flat-timing` on top-eco-2 |
 | scan shift, routed top | every chain shifts | 24 chains of 883 to 884 flops pass | `make scan-shift-frx_top` on top-route-4 |
 | SLVT share | at most 28% | 0% at every level, routed | `make vt-share STAGE=final` on top-route-4, context-eco-1, gather-eco-1 |
 | top aspect ratio | near 1.7:1 | 452.30 x 266.49 um, 1.70:1 | top-route-4 |
 | plain channels | at most 12 um | 10 um | top-route-1 |
 | static IR drop | 3% (2.0% top, 1.0% per partition) | context 0.68%; gather 1.40% (open); top 86.4% on VDD and 58.3% on VSS at the gather's one-node load, its own cells up to 4.0% and 5.9% (open) | context-eco-1, gather-eco-1, top-route-4 |
-| routing, DRC, LVS | clean | context and gather 0 router markers, DRC and LVS pass; top 0 router markers, routing, DRC and LVS pass | context-eco-1, gather-eco-1, top-route-4 |
+| routing, DRC, LVS | clean | context and gather 0 router markers, DRC and LVS pass; top 0 router markers, routing, DRC and LVS pass (top-route-4), 5 markers and one short after its repair (top-eco-2, open) | context-eco-1, gather-eco-1, top-route-4, top-eco-2 |
 
 Cell counts are far over the requirements' estimates because the design is register-bound and every
 flip-flop maps to a QN-only cell and an inverter: the kit's only scan-capable flip-flops have QN alone. The
@@ -93,9 +95,11 @@ Open, each listed in `signoff/pending` with its figure where a sign-off check fa
   185 ps more; gate clones and gated registers on one tree did not shorten it (top-cts-7);
 - the top's setup and hold: setup at SS -181.6 ps on 971 endpoints (lanes' queues into the crossbar),
   hold at FF -81.9 ps on 5,699 endpoints (top-route-4), with 11,269 hold buffers from the tree stage.
-  repair_timing on global-route parasitics did not finish a pass in 23 minutes, and the routed ECO
-  stage's incremental route did not end in 63 minutes (top-eco-1), so no repair runs after the tree;
-- the top's slew (492 pins over 320 ps at SS, top-route-4);
+  The top's own repair stage on the routed wires (top-eco-2) met hold at every corner and left setup at
+  -91.0 ps on its estimates, with 8,164 more hold buffers, but the whole route that follows moved the
+  tree and the new nets: setup at SS -144.5 ps on 358 endpoints and hold at FF -51.9 ps on 2,488, with
+  five router markers on one pin of the gather;
+- the top's slew (199 pins over 320 ps at SS, 492 in top-route-4, top-eco-2);
 - the top's IR drop and grid (top-ir-1): the sign-off counts each partition with the power of its own
   run (253.9 mW in all, where top-route-1's 17.5 mW had the top's cells alone) and reports each
   partition at one node at its centre, which reads 86.4% on VDD at the gather's; the top's own cells
