@@ -5,10 +5,10 @@ The routed database of top-route-4 (5_2_route, with its own extraction) is repai
 top's own, flow/scripts/eco_top.tcl (5_3_eco_top), with SS, FF and TT loaded and each corner reading the
 extracted wires by read_spef -corner. Nets that the repair changes get placement estimates. The stage
 opens at exactly the sign-off's figures (setup at SS -181.6 ps, hold -85.0, -81.9 and -76.0 ps at SS, FF
-and TT), since the constraints are read after the parasitics. flow/scripts/eco_top_route.tcl (5_4_eco_route)
-then routes the repaired design, and the final stage reads that route. The stages before the repair were
-not run again (make was given ``-o build/frx_top/5_2_route.odb``), and the tree stage, the floorplan and
-the partitions are those of top-route-4.
+and TT), since the constraints are read after the parasitics. flow/scripts/eco_top_route.tcl
+(5_4_eco_route) then routes the repaired design, and the final stage reads that route. The stages before
+the repair were not run again (make was given ``-o build/frx_top/5_2_route.odb``), and the tree stage, the
+floorplan and the partitions are those of top-route-4.
 
 Cause
 -----
@@ -24,10 +24,10 @@ four threads:
    placement estimates, same session   SS FF    20 of 154 (-repair_tns 5)     60    34      0.57 s
 
 Every move is followed by a timing update of all 82,000 cells at each corner loaded, and on global-route
-parasitics the touched nets are routed again as well. The top-route-4 run asked for every failing
-endpoint (the default -repair_tns 100, 1,280 endpoints), and at the table's rates its first pass needs
-some 2,000 to 2,500 moves, which is 25 to 30 minutes on global-route parasitics. Most of those moves gain
-nothing. The worst endpoints are clock gate enables fed from ready ports (``pull_ready[3]`` into
+parasitics the touched nets are routed again as well. The top-route-4 run asked for every failing endpoint
+(the default -repair_tns 100, 1,280 endpoints), and at the table's rates its first pass needs some 2,000
+to 2,500 moves by that estimate, which is 25 to 30 minutes on global-route parasitics. Most of those moves
+gain nothing. The worst endpoints are clock gate enables fed from ready ports (``pull_ready[3]`` into
 g_pull[3]'s pull gate), whose gates are clocked about 140 ps ahead of the ports' reference register, and
 in the first trial the worst slack stayed at -93.0 ps from move 26 to move 398 while the resizer worked
 through them. The crossbar's 804 misses (``u_crossbar/req_data``) share the lanes' ``head_request`` cones,
@@ -40,19 +40,20 @@ Setup is repaired on the extracted wires, with -repair_tns 25 and a 5 ps margin,
 pass and without buffer removal, which would take out the tree stage's hold buffers. Slew and load go
 first (repair_design with a 10% slew margin, the test enable freed), and hold is repaired with a 5 ps
 margin at every corner loaded, then setup again on the quarter of the endpoints that the hold buffers
-pushed out. One hold call stopped with RSZ-0064 and left 232 endpoints at FF, and a second call met
-them all, so the stage calls it again for as long as it gains. Unchanged cells are locked around
-detailed_placement.
+pushed out. One hold call stopped with RSZ-0064 at -49.2 ps at FF, and a second call found 83 endpoints
+under the margin and met them all, so the stage calls it again for as long as it gains. Unchanged cells
+are locked around detailed_placement.
 
 The clock-pin slew misses at TT fall into three groups. The sign-off's worst pin, g_pull[5]'s entry 3
-``info_value[14]`` at 148.6 ps, hangs on one of 17 leaf nets whose sinks lie 93 to 99 um from the
-repeater that drives them (176 pins). A repeater halfway between that driver and the sinks' centre took
-the slew to 50.9 ps and moved the sinks by +8 ps at SS and none at TT, on estimates, so the stage of this
-run put one on each leaf whose slow sinks lay farther than the tree's 60 um sink reach (18 leaves, 184
-sinks). A repeater at the sinks' centre gave 17.8 ps but moved them by +30 ps. The second group (572 pins) hangs on the pad chains' last
-BUFx4, each driving 22 to 30 registers within 57 um. Its slew comes from the load, and a BUFx8 or BUFx12
-there brought the registers 30 to 40 ps earlier at SS, so these are left as they are, as are the 68 pins
-on 16 gated leaves of BUFx12 within 56 um, where a halfway repeater moved the sinks by +17 ps.
+``info_value[14]`` at 148.6 ps, hangs on one of 17 leaf nets whose sinks lie 93 to 99 um from the repeater
+that drives them (176 pins). A repeater halfway between that driver and the sinks' centre took the slew to
+50.9 ps and moved the sinks by +8 ps at SS and none at TT, on estimates, so the stage of this run put one
+on each leaf whose slow sinks lay farther than the tree's 60 um sink reach (18 leaves, 184 sinks). A
+repeater at the sinks' centre gave 17.8 ps but moved them by +30 ps. The second group (572 pins) hangs on
+the pad chains' last BUFx4, each driving 22 to 30 registers within 57 um. Its slew comes from the load,
+and a BUFx8 or BUFx12 there brought the registers 30 to 40 ps earlier at SS, so these are left as they
+are, as are the 68 pins on 16 gated leaves of BUFx12 within 56 um, where a halfway repeater moved the
+sinks by +17 ps.
 
 The estimates did not hold for the split leaves either. Against top-route-4's sign-off, the 184 sinks
 behind the new repeaters arrive later by 43.0 ps at TT, 58.7 ps at SS and 33.6 ps at FF (medians), where
@@ -77,10 +78,10 @@ run.
    setup_after_hold: slow setup -91.0 ps, hold 5.4 ps
    cells added 8375, moved or resized 188, removed 0; nets touched 15809 of 93940 (16.8%)
 
-The 8,375 cells added are 8,164 hold buffers, 179 slew and load buffers, 14 setup buffers and the 18
-clock repeaters, 10% more than the top's 82,054 cells. 525 cells took another threshold voltage
-and 168 another size. The repair stage ran 8 minutes. With 16.8% of the nets touched, every signal
-wire is taken out and the design is routed again from the start.
+The 8,375 cells added are 8,164 hold buffers, 179 slew and load buffers, 14 setup buffers and the 18 clock
+repeaters, 10% more than the top's 82,054 cells. 525 cells took another threshold voltage and 168 another
+size. The repair stage ran 8 minutes. With 16.8% of the nets touched, every signal wire is taken out and
+the design is routed again from the start.
 
 Route
 -----
@@ -99,13 +100,12 @@ start at flow commit 96c86db (global route 4 threads, detailed route 6):
 
 The repair's figures did not survive the new route. The worst hold path is a queue hop in g_lane[0]
 (``tail[60]`` to ``head[60]``, 82 ps of data) whose capture clock now arrives 130 ps after its launch at
-FF. With its wires taken out, the clock tree was routed again as well, and its registers arrive later
-than in top-route-4 by 13.1 ps at SS and 8.9 ps at FF (medians, 36.9 and 28.0 ps at the 95th percentile),
+FF. With its wires taken out, the clock tree was routed again as well, and its registers arrive later than
+in top-route-4 by 13.1 ps at SS and 8.9 ps at FF (medians, 36.9 and 28.0 ps at the 95th percentile),
 unevenly enough to open hold paths that the repair had closed. The worst setup path is again a lane's
 ``head_request[7]`` into the crossbar (g_lane[3] into ``u_crossbar/req_data[773]``), with 948 ps of data
-against 975 ps in top-route-4. The five markers
-are two shorts and three end-of-line keep-outs on M6 where ``out_data[219]`` reaches the gather's pin at
-(422.6, 32.7) beside ``out_data[400]``.
+against 975 ps in top-route-4. The five markers are two shorts and three end-of-line keep-outs on M6 where
+``out_data[219]`` reaches the gather's pin at (422.6, 32.7) beside ``out_data[400]``.
 
 Sign-off
 --------
@@ -159,18 +159,18 @@ What failed or went unchecked
 
 The clocks check did not run: the machine ran out of memory under other routes while it timed the
 constraints at SS, its session was stopped (exit -15), and a second start was stopped at its export, so
-neither clock slew at TT nor port skew has a figure on this database. The same shortage stopped the
-rule check of one strip in the routing check. A route of the markers' two nets alone was started and
-stopped again for want of memory, so the short stays. The sign-off ran only slack, electrical, clocks and routing;
+neither clock slew at TT nor port skew has a figure on this database. The same shortage stopped the rule
+check of one strip in the routing check. A route of the markers' two nets alone was started and stopped
+again for want of memory, so the short stays. The sign-off ran only slack, electrical, clocks and routing;
 drc, lvs, power, ir and the logic checks were not run, and no GDS was streamed. make clock-report, the
 scan shift and the views were not run.
 
 The repair is made on the old wires and then loses much of its gain to the route that follows, because
-that route rebuilds the clock nets and routes the new buffers' nets unlike their estimates. Hold is met on the estimates at
-every corner and misses on 2,488 endpoints at FF once routed. A repair that keeps the clock nets' wires,
-and a second round of hold repair on the new route's extracted wires with an incremental route of the
-few nets it touches, are the next steps. The slew misses left at SS lie partly on the reserved completion
-bits (``value[114]`` to ``value[127]`` and ``value[15]`` of the completion entries, 45 pins), whose nets
-are held at 0 by case analysis, which repair_design leaves alone. The setup misses that no move reaches
-are the clock gate enables fed from ready ports (``pull_ready[3]``, ``egr_tready``, ``cpl_ready``), clocked
-about 140 ps ahead of the ports' reference register.
+that route rebuilds the clock nets and routes the new buffers' nets unlike their estimates. Hold is met on
+the estimates at every corner and misses on 2,488 endpoints at FF once routed. A repair that keeps the
+clock nets' wires, and a second round of hold repair on the new route's extracted wires with an
+incremental route of the few nets it touches, are the next steps. The slew misses left at SS lie partly on
+the reserved completion bits (``value[114]`` to ``value[127]`` and ``value[15]`` of the completion
+entries, 45 pins), whose nets are held at 0 by case analysis, which repair_design leaves alone. The setup
+misses that no move reaches are the clock gate enables fed from ready ports (``pull_ready[3]``,
+``egr_tready``, ``cpl_ready``), clocked about 140 ps ahead of the ports' reference register.

@@ -55,8 +55,8 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_share -skip_
 report_corners setup
 
 # hold at every corner loaded, then setup again on the paths that the hold buffers slowed
-# one call of the repair stopped with RSZ-0064 and left 232 endpoints at FF (-49.2 ps), and a second call
-# met them all in half a minute (top-eco-2), so it is called again for as long as it gains
+# one call of the repair stopped with RSZ-0064 at -49.2 ps at FF, and a second call met the 83 endpoints
+# left under the margin (top-eco-2), so it is called again for as long as it gains
 proc worst_hold {} {
   return [tcl::mathfunc::min {*}[lmap corner $::corners {sta::worst_slack -min -corner $corner}]]
 }
