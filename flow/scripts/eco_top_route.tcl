@@ -25,7 +25,8 @@ set share [expr {100.0 * [llength $touched] / [llength $signal_nets]}]
 
 # past this share of the nets, the whole design is routed again from the start: on the top, an
 # incremental global route of 29,268 touched nets (34%) ran 63 minutes without an end (top-eco-1), where a
-# whole global route takes four
+# whole global route takes four. The clock nets are routed again too, and on the top that moved its
+# registers by 9 to 13 ps (medians, up to 37 ps) and opened hold paths that the repair had closed (top-eco-2).
 set fresh_route_share 5.0
 set congestion $::env(LEVEL_DIR)/reports/5_4_eco_route_congestion.rpt
 file delete $congestion
