@@ -101,10 +101,13 @@ $(BUILD)/$(1)/5_3_eco_top.inputs: FORCE $(BUILD)/$(1)/5_2_route.odb flow/scripts
 $(BUILD)/$(1)/5_3_eco_top.odb: $(BUILD)/$(1)/5_3_eco_top.inputs
 	$(call openroad_stage,$(1),eco_top,CORNERS="$(ROUTE_CORNERS) typical")
 
-$(BUILD)/$(1)/5_4_eco_route.inputs: FORCE $(BUILD)/$(1)/5_3_eco_top.odb flow/scripts/eco_top_route.tcl $(call route_inputs,$(1))
+$(BUILD)/$(1)/5_4_eco_route.inputs: FORCE $(BUILD)/$(1)/5_3_eco_top.odb flow/scripts/eco_top_route.tcl flow/scripts/eco_route.tcl $(call route_inputs,$(1))
 	$$(checksum)
 $(BUILD)/$(1)/5_4_eco_route.odb: $(BUILD)/$(1)/5_4_eco_route.inputs
-	$(call openroad_stage,$(1),eco_top_route,CORNERS="$(ROUTE_CORNERS) typical" ROUTE_THREADS=$(ROUTE_THREADS))
+	rm -f $$@
+	-$(call openroad_stage,$(1),eco_top_route,CORNERS="$(ROUTE_CORNERS) typical" ROUTE_THREADS=$(ROUTE_THREADS))
+	test -s $$@ || { test -s $(BUILD)/$(1)/reports/5_4_eco_route_drc_no_access.txt && \
+		$(call openroad_stage,$(1),eco_top_route,CORNERS="$(ROUTE_CORNERS) typical" ROUTE_THREADS=$(ROUTE_THREADS),_again); }
 
 eco-top-$(1): $(BUILD)/$(1)/5_4_eco_route.odb
 endef

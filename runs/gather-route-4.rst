@@ -105,3 +105,25 @@ swap and final stages, the views and sign-off did not run. The placed database p
 run (``signoff run signoff/frx_gather.toml --early build/frx_gather/3_place.odb``: lock, placement
 taps on 47,065 cells, exceptions, constrained and sdc, SIGNOFF PARTIAL).
 
+
+Detailed route, run again
+-------------------------
+
+The detailed route ran again from the saved global route at 8 threads (flow of commit 06297f6) with
+more memory free, and ended clean in 37 minutes at 21.6 GB at peak. Its own report on the extracted
+wires, with both corners loaded:
+
+.. code-block:: text
+
+   5_2_route  0 markers; setup -110.1 ps, hold -7.6 ps; insertion at SS 297.4 to 366.6 ps (69.2 ps),
+              at FF 170.7 to 223.0 ps; 53,576 cells, 4,950 hold buffers
+
+The ECO stage's repair met setup within 3.7 ps and hold (+1.6 ps) with 66 hold buffers and 5 slew
+buffers, but its incremental route stopped six minutes in with DRT-1231: the test enable pin of
+``u_scheduler/gen_queue[3].u_queue/gen_entry[1].value[19]`` had no access point beside its new
+neighbours. A retry in the same session (commit 71d51db) released that cell's five nets and routed on
+from the stopped state. It ended its twelve passes with 577 markers. The fix stage stopped on the same
+pin, and its retry held 806 markers from its eighth pass to its twelfth, when the machine's memory killed
+it. The stage now lists such a cell beside its report and runs once more in a fresh session with the
+cell's nets released before the route (commit 25f8197). That version was not run, so the ECO, fix, swap
+and final stages, the views and the sign-off of this grid are still missing.

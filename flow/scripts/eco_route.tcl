@@ -1,9 +1,9 @@
 # detailed route of an ECO on a routed database
 # the router can stop with DRT-1231 on a pin of an untouched cell whose neighbour moved or grew (the test
-# enable pin of a scheduler flop in the gather's ECO stage of gather-route-4). Routing on in the same session
+# enable pin of a scheduler flop in the gather's ECO stage of gather-route-4, of a pull flop in the top's). Routing on in the same session
 # after that stop left 577 markers, so the stage stops, the cell is listed beside the report, and the next run
 # of the stage takes the wires off every net of a listed cell before it routes.
-proc eco_detailed_route {report} {
+proc eco_detailed_route {report {options {-droute_end_iter 12 -verbose 1}}} {
   set block [ord::get_db_block]
   set listing [file rootname $report]_no_access.txt
   if {[file exists $listing]} {
@@ -31,7 +31,7 @@ proc eco_detailed_route {report} {
 
   set log [file rootname $report]_router.log
   utl::teeFileBegin $log
-  set failed [catch {detailed_route -output_drc $report -droute_end_iter 12 -verbose 1} message]
+  set failed [catch {detailed_route -output_drc $report {*}$options} message]
   utl::teeFileEnd
   if {!$failed} {
     return

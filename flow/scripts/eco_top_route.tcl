@@ -59,8 +59,9 @@ if {[file exists $congestion]} {
 }
 
 set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc $::env(LEVEL_DIR)/reports/5_4_eco_route_drc.rpt -drc_report_iter_step 10 -verbose 1 \
-  -droute_end_iter $detail_route_iterations
+source $::env(FLOW_DIR)/scripts/eco_route.tcl
+eco_detailed_route $::env(LEVEL_DIR)/reports/5_4_eco_route_drc.rpt \
+  [list -drc_report_iter_step 10 -verbose 1 -droute_end_iter $detail_route_iterations]
 set drc_count [drt::detailed_route_num_drvs]
 check_placement -verbose
 global_connect
