@@ -54,18 +54,37 @@ endef
 
 .PHONY: eco-frx_context final-frx_context_eco gds-frx_context_eco views-frx_context_eco eco scan-shift-eco
 
-# the changed registers' cones copied into the routed base database, placed beside the merge stages,
-# hung on clock leaves and chains, repaired and routed incrementally
-$(ECO_DIR)/6_1_functional.inputs: FORCE $(ECO_BASE)/final.odb $(ECO_BASE)/final.spef $(ECO_BASE)/scan_chains.txt \
-	$(ECO_DIR)/synth.v flow/scripts/eco_functional.tcl $$(call route_inputs,$(ECO_LEVEL))
-	$(checksum)
-$(ECO_DIR)/6_1_functional.odb $(ECO_DIR)/scan_chains.txt &: $(ECO_DIR)/6_1_functional.inputs
-	$(call eco_stage,eco_functional,CORNERS="$(ROUTE_CORNERS)" ECO_NETLIST=$(ECO_DIR)/synth.odb)
+# the patch: new gates on the base's nets at the points of eco/points.py, proved against the new netlist.
+# the generator reads the slow libraries of the base's flavours, unpacked beside it.
+ECO_PATCH := $(ECO_DIR)/patch
+ECO_PATCH_SCRIPTS := flow/scripts/eco_patch.py flow/scripts/eco_netlist.py flow/scripts/eco_signals.py eco/points.py
+ECO_PATCH_LIBS = $(foreach vt,$(call vt_config,$(ECO_LEVEL)),$(foreach group,AO INVBUF OA SIMPLE SEQ,\
+	$(firstword $(wildcard $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))))
 
-$(ECO_DIR)/6_final.inputs: FORCE $(ECO_DIR)/6_1_functional.odb flow/scripts/final.tcl $$(call route_inputs,$(ECO_LEVEL))
+$(ECO_PATCH).inputs: FORCE $(ECO_BASE)/final.v $(ECO_BASE)/synth.v $(ECO_DIR)/synth.v $(ECO_PATCH_SCRIPTS) $(RAM_VIEW_FILES)
+	$(checksum)
+$(ECO_PATCH)/eco_edits.tcl: $(ECO_PATCH).inputs
+	rm -rf $(ECO_PATCH)
+	mkdir -p $(ECO_PATCH)/lib
+	for lib in $(ECO_PATCH_LIBS); do case $$lib in *.gz) zcat $$lib ;; *) cat $$lib ;; esac \
+		> $(ECO_PATCH)/lib/$$(basename $$lib .gz); done
+	python3 flow/scripts/eco_patch.py --base $(ECO_BASE)/final.v --base-synth $(ECO_BASE)/synth.v \
+		--new $(ECO_DIR)/synth.v --points eco/points.py --out $(ECO_PATCH) \
+		--liberty $(ECO_PATCH)/lib/*.lib $(BUILD)/views/ram_1r1w_128x64.lib > $(ECO_PATCH)/generator.log 2>&1 \
+		|| { tail -20 $(ECO_PATCH)/generator.log; exit 1; }
+
+# the edits on the routed base database, placed beside their fan-in with every other cell held,
+# repaired on the touched cells and routed incrementally
+$(ECO_DIR)/6_1_patch.inputs: FORCE $(ECO_BASE)/final.odb $(ECO_BASE)/final.spef $(ECO_BASE)/scan_chains.txt \
+	$(ECO_PATCH)/eco_edits.tcl flow/scripts/eco_patch.tcl $$(call route_inputs,$(ECO_LEVEL))
+	$(checksum)
+$(ECO_DIR)/6_1_patch.odb $(ECO_DIR)/scan_chains.txt &: $(ECO_DIR)/6_1_patch.inputs
+	$(call eco_stage,eco_patch,CORNERS="$(ROUTE_CORNERS)" ECO_EDITS=$(ECO_PATCH)/eco_edits.tcl)
+
+$(ECO_DIR)/6_final.inputs: FORCE $(ECO_DIR)/6_1_patch.odb flow/scripts/final.tcl $$(call route_inputs,$(ECO_LEVEL))
 	$(checksum)
 $(ECO_DIR)/final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/final.spef &: $(ECO_DIR)/6_final.inputs
-	$(call eco_stage,final,CORNERS="$(ROUTE_CORNERS)" FINAL_SOURCE=6_1_functional)
+	$(call eco_stage,final,CORNERS="$(ROUTE_CORNERS)" FINAL_SOURCE=6_1_patch)
 
 $(ECO_DIR)/final.gds: $(ECO_DIR)/final.def $$(call cell_gds,$(ECO_LEVEL))
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7_DIR)/KLayout/asap7.lyt \
@@ -97,7 +116,7 @@ endef
 ECO_VIEW_CORNERS := slow fast typical
 $(foreach corner,$(ECO_VIEW_CORNERS),$(eval $(call eco_view_lib,$(corner))))
 
-eco-frx_context: $(ECO_DIR)/6_1_functional.odb
+eco-frx_context: $(ECO_DIR)/6_1_patch.odb
 final-frx_context_eco: $(ECO_DIR)/final.odb $(ECO_DIR)/final.gds
 gds-frx_context_eco: $(ECO_DIR)/final.gds
 views-frx_context_eco: $(ECO_DIR)/views/$(ECO_LEVEL).lef $(foreach corner,$(ECO_VIEW_CORNERS),$(ECO_DIR)/views/$(ECO_LEVEL)_$(corner).lib)
