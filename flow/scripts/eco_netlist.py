@@ -1,4 +1,5 @@
 import json
+import os
 import random
 import re
 import subprocess
@@ -7,7 +8,14 @@ import subprocess
 # terms such as an accepted request get patterns of their own, and ones in which every bus bit of one index
 # shares a word with few flips, so that compares of two buses (keys, pages, entries) also come out equal
 BLOCK = 2048
-PATTERNS = 5 * BLOCK
+
+# counterexamples of an earlier proof, one pattern each, named as the boundary's variables
+DIRECTED = {}
+if os.environ.get("ECO_DIRECTED"):
+    with open(os.environ["ECO_DIRECTED"]) as directed_file:
+        DIRECTED = json.load(directed_file)
+DIRECTED_COUNT = max([len(bits) for bits in DIRECTED.values()] + [0])
+PATTERNS = 5 * BLOCK + DIRECTED_COUNT
 MASK = (1 << PATTERNS) - 1
 
 
@@ -99,7 +107,13 @@ def variable(name, seed):
             shared.append(common ^ flips)
         else:
             shared.append(source.getrandbits(BLOCK))
-    return uniform | (low << BLOCK) | (high << (2 * BLOCK)) | (shared[0] << (3 * BLOCK)) | (shared[1] << (4 * BLOCK))
+    directed = 0
+    for position in range(DIRECTED_COUNT):
+        bits = DIRECTED.get(name)
+        bit = bits[position] if bits and position < len(bits) else source.getrandbits(1)
+        directed |= bit << position
+    return uniform | (low << BLOCK) | (high << (2 * BLOCK)) | (shared[0] << (3 * BLOCK)) | \
+        (shared[1] << (4 * BLOCK)) | (directed << (5 * BLOCK))
 
 
 class Netlist:

@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 import argparse
 import importlib.util
+import json
+import random
 import os
 import re
 import subprocess
@@ -515,6 +517,54 @@ def write_edits(patch, base, path):
     return live, rewired, removed
 
 
+def unproved(path):
+    failed = []
+    with open(path) as handle:
+        trying = None
+        for line in handle:
+            found = re.search(r"Trying to prove \$equiv for \\ep:(.*):ezsat", line)
+            if found:
+                trying = found.group(1)
+            elif "failed" in line and trying:
+                failed.append(trying)
+                trying = None
+    return failed
+
+
+def counterexample(new, base, library, new_loads, endpoints, label, folder):
+    gold = cut_module(new, "gold", "n", {label: new_loads[label]}, library)
+    gate = cut_module(base, "gate", "g", {label: endpoints[label]}, library)
+    source = os.path.join(folder, "counterexample.v")
+    dump = os.path.join(folder, "counterexample.json")
+    with open(source, "w") as handle:
+        handle.write(gold + gate)
+    if os.path.exists(dump):
+        os.remove(dump)
+    subprocess.run(["yosys", "-q", "-p", "read_verilog %s; miter -equiv -flatten -make_outputs gold gate miter; "
+                    "hierarchy -top miter; sat -prove trigger 0 -dump_json %s miter" % (source, dump)],
+                   capture_output=True, text=True)
+    if not os.path.exists(dump):
+        return None
+    with open(dump) as handle:
+        signals = json.load(handle)["signal"]
+    example = {}
+    for signal in signals:
+        name = signal["name"]
+        if not name.startswith("in_"):
+            continue
+        kind, _, label_name = name[3:].partition(":")
+        if kind == "in":
+            variable_name = label_name
+        elif kind == "q":
+            variable_name = label_name
+        elif kind == "out":
+            variable_name = label_name
+        else:
+            continue
+        example[variable_name] = 1 if signal["wave"][0] == "1" else 0
+    return example
+
+
 def load_points(path):
     spec = importlib.util.spec_from_file_location("eco_points", path)
     module = importlib.util.module_from_spec(spec)
@@ -628,9 +678,10 @@ def main():
     parser.add_argument("--points", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--drop", type=int, default=0)
+    parser.add_argument("--round", type=int, default=1)
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
-    report = open(os.path.join(arguments.out, "eco_patch.log"), "w")
+    report = open(os.path.join(arguments.out, "eco_patch.log"), "a" if arguments.round > 1 else "w")
 
     def log(text):
         print(text)
@@ -749,7 +800,41 @@ def main():
     gold = cut_module(new, "gold", "n", new_loads, library)
     gate = cut_module(base, "gate", "g", endpoints, library)
     if not prove(gold, gate, arguments.out, "eco_proof", log):
-        raise SystemExit("eco: the patched netlist is not proved equal to the new netlist")
+        # each endpoint left unproved gives a counterexample, and the generator starts again with them
+        # among its patterns
+        if arguments.round >= 4:
+            raise SystemExit("eco: the patched netlist is not proved equal to the new netlist")
+        failed = unproved(os.path.join(arguments.out, "eco_proof.log"))
+        directed = {}
+        if os.environ.get("ECO_DIRECTED"):
+            with open(os.environ["ECO_DIRECTED"]) as handle:
+                directed = json.load(handle)
+        count = max([len(bits) for bits in directed.values()] + [0])
+        found = 0
+        for label in failed[:16]:
+            example = counterexample(new, base, library, new_loads, endpoints, label, arguments.out)
+            if example is None:
+                continue
+            for name, bit in example.items():
+                directed.setdefault(name, [])
+                directed[name] += [random.getrandbits(1) for _ in range(count - len(directed[name]))]
+                directed[name].append(bit)
+            count += 1
+            found += 1
+        log("round %d: %d endpoints unproved, %d counterexamples taken as patterns" % (arguments.round, len(failed), found))
+        if not found:
+            raise SystemExit("eco: the patched netlist is not proved equal to the new netlist")
+        path = os.path.join(arguments.out, "directed.json")
+        with open(path, "w") as handle:
+            json.dump(directed, handle)
+        environment = dict(os.environ, ECO_DIRECTED=path)
+        argv = [sys.executable, os.path.abspath(__file__)] + [item for item in sys.argv[1:]]
+        if "--round" in argv:
+            index = argv.index("--round")
+            del argv[index:index + 2]
+        argv += ["--round", str(arguments.round + 1)]
+        report.close()
+        os.execve(sys.executable, argv, environment)
     log("patched netlist proved equal to the new netlist at %d endpoints" % len(endpoints))
     return patch, base, new, library, live, removed, left, arguments, log
 

@@ -258,14 +258,20 @@ puts "cells open to repair: [dict size $repairable]"
 
 repair_design
 set hold_margin 2
-repair_timing -setup -skip_last_gasp -skip_buffer_removal
-hold_repair $hold_margin
+repair_timing -setup -skip_last_gasp -sequence "vt_swap,sizeup,swap,buffer"
+# hold repair cannot put a buffer ahead of a held load (RSZ-3009), and what it leaves is reported below
+proc held_hold_repair {margin} {
+  if {[catch {hold_repair $margin} message]} {
+    puts "hold repair stopped: $message"
+  }
+}
+held_hold_repair $hold_margin
 read_sdc [string map {_func.sdc _shift.sdc} $::env(SDC)]
-hold_repair $hold_margin
+held_hold_repair $hold_margin
 read_sdc $::env(SDC)
 repair_exceptions
 set_propagated_clock [all_clocks]
-repair_timing -setup -skip_last_gasp -skip_buffer_removal
+repair_timing -setup -skip_last_gasp -sequence "vt_swap,sizeup,swap,buffer"
 
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
@@ -352,6 +358,18 @@ dict for {name flag} $touched {
 puts "nets routed again: $rerouted"
 global_route -end_incremental -allow_congestion
 
+# the machine is shared, so the router starts only once 12 GB are free
+proc free_gigabytes {} {
+  set meminfo [open /proc/meminfo]
+  set text [read $meminfo]
+  close $meminfo
+  regexp {MemAvailable:\s+(\d+)} $text -> kilobytes
+  return [expr {$kilobytes / 1048576.0}]
+}
+while {[free_gigabytes] < 12} {
+  puts [format "waiting for memory: %.1f GB free" [free_gigabytes]]
+  after 60000
+}
 detailed_route -output_drc $reports/6_1_patch_drc.rpt -droute_end_iter 12 -verbose 1
 check_placement -verbose
 global_connect
