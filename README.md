@@ -104,13 +104,14 @@ Open, each listed in `signoff/pending` with its figure where a sign-off check fa
   converge in global placement;
 - the flat checks (`make clock-report`, `make flat-timing`, figures above);
 - the ECO revision: specified, reviewed (R20 to R29), its RTL and bench patches pass the bench (12 of
-  12), coverage (99.56% lines) and mutants on the patched sources, but its physical ECO stage
-  (flow/scripts/eco_functional.tcl) carries the resynthesized cones into the routed context and so
-  changed 4,065 cells added, 76 moved, 322 resized and 4,431 removed against the limit of 150 added or
-  moved, since synthesis remaps the changed modules whole, and left setup at SS at -241.0 ps
-  (context-reclaim-1); the hand-counted change is 127 cells (the ECO revision's specification, section
-  Implementation). Its detailed route was not run to the end, so it has no signed-off database, and the
-  top on its views and its hand-off views are not built;
+  12), coverage (99.56% lines) and mutants on the patched sources. Its physical ECO stage
+  (flow/scripts/eco_patch.py and eco_patch.tcl) patches the routed context at the specification's points
+  and proves the patched netlist equal to the resynthesized one at all 6,749 endpoints, but the base
+  netlist shares the page checks and folds the C4 accept into its count-raise gates, so the patch still
+  copies the new netlist's cones at 209 endpoints: 1,414 cells added (1,121 by the patch, 293 by
+  repair), 46 moved, 330 resized and 1,236 removed against the limit of 150 added or moved, with setup
+  at SS at -246.1 ps on the placed patch (context-reclaim-2, after context-reclaim-1's 4,141). It has no
+  routed, signed-off database, and the top on its views and its hand-off views are not built;
 - the release 1.0 run (`make signoff` from a clean checkout for both revisions, `signoff run
   --release`), which waits on the items above.
 
