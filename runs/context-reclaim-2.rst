@@ -49,3 +49,71 @@ no-pages flags, took the new netlist's cones down to nets that the patched netli
 (868 cells). The count is therefore 1,121 cells added before repair, against the specification's 150,
 and a patch within 150 needs the page selection and the count raise to be split by hand in the base
 netlist's own structure, which the generator does not do.
+
+Placement and repair
+--------------------
+
+The stage (``flow/scripts/eco_patch.tcl``) applied the edits to the routed base, placed each new cell at
+the mean of the pins it connects to and legalized with every unchanged cell LOCKED. Repair was held to
+the new cells and the cells on the 1,969 touched nets. The new cells open the page checks to the key
+compare and to the copied cones, and the worst path before repair ran 645 ps late. Setup repair
+without buffering ahead of held loads (``-sequence vt_swap,sizeup,swap,buffer``, since buffer
+insertion ahead of a held load stops with RSZ-3006) added 293 buffers and resized 330 cells. Hold
+repair stopped at the first held load (RSZ-3009).
+
+.. code-block:: text
+
+   eco edits: 1121 cells added, 1969 nets touched, 1236 nets emptied
+   setup at SS after the edits: -645.3 ps
+       0* |  ... |   -246.820 |    -9912.1 |   -12514.1 |    157 | g_subbank\[1\].u_pipeline/s3_all_no_pages$_DFF_P_/D
+   hold repair stopped: RSZ-3009
+   eco cells: added 1414 removed 1236 resized 330 moved 46
+   nets routed again: 2884
+
+The 46 moved cells are resized ones that legalization shifted. No flop was added, so the scan listing is
+the base's, and ``make scan-shift-eco ECO_SCAN_STAGE=6_1_patch_placed`` shifts all 8 chains of 756 and
+757 flops through the placed patch.
+
+Figures
+-------
+
+=========================  ==========================  ===========================  ===========================
+figure                     base (context-eco-1)        context-reclaim-1 (placed)   context-reclaim-2 (placed)
+=========================  ==========================  ===========================  ===========================
+cells added                                            4,065                        1,414 (1,121 patch, 293 repair)
+cells moved                                            76                           46
+cells added and moved                                  4,141 (specification: 150)   1,460 (specification: 150)
+cells resized                                          322                          330
+cells removed                                          4,431                        1,236
+patched netlist proved                                 6,717 endpoints              6,749 endpoints
+setup at SS, flow          -0.4 ps                     -241.0 ps, TNS -7.16 ns      -246.1 ps, TNS -11.72 ns
+hold at FF, flow           +2.1 ps                     +2.1 ps                      -12.8 ps
+router markers             0                           not routed                   not routed
+=========================  ==========================  ===========================  ===========================
+
+Sign-off
+--------
+
+``signoff run signoff/frx_context.toml -D variant=eco -D eco_stage=6_1_patch_placed`` judged the placed
+patch in 20 minutes on 4 cores. Equivalence passes on it, as do the bench, coverage, mutants, gate-level
+simulation, design, size, structure, crossings, frozen, placement, macros and grid. The goal fails at
+1,460 cells added and moved against 150. Every timing check stops on the parasitics of the unrouted
+database (STA-1670), and routing, power, IR drop, DRC and LVS have no routed database or GDS to judge.
+
+=============  =======  ===================================================================
+check          verdict  figure
+=============  =======  ===================================================================
+equiv          pass     6 of 6 items, against the resynthesized netlist and the patched RTL
+bench          pass     15 of 15 items, sustained 5.298 descriptors a cycle
+gatesim        pass     24 of 24 runs
+coverage       pass
+mutants        pass
+frozen         pass     ports, pins, pin order, outline and clock tree
+placement      pass     4 of 4 items
+goals          open     1,460 cells added and moved against 150
+routing        open     2,241 of 34,278 signal nets open on the placed patch
+timing         error    parasitics of the unrouted database (STA-1670)
+power, ir      error    the activity bench did not build on the placed patch
+drc, lvs       error    no final.gds
+record         error    no row of runs/signoff.csv for a placed patch
+=============  =======  ===================================================================
