@@ -12,7 +12,7 @@ import time
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from eco_netlist import MASK, Netlist, compile_cells, liberty_cells, yosys_json
-from eco_signals import NOT, Mapper, Reference, truth_table
+from eco_signals import Mapper, Reference, truth_table
 
 SEED = 1
 # scan chains are stitched after synthesis, so the new netlist ties these ports
@@ -580,10 +580,9 @@ def escape(label):
     return "\\%s " % label
 
 
-def cut_module(netlist, name, prefix, endpoints, library, extra=()):
+def cut_module(netlist, name, prefix, endpoints, library):
     # the netlist with every register, macro and clock gate cut into an input and its inputs into outputs
     lines = []
-    ports = []
     inputs = {}
 
     def net(bit):
@@ -636,9 +635,6 @@ def cut_module(netlist, name, prefix, endpoints, library, extra=()):
     for label, load in sorted(endpoints.items()):
         outputs.append(escape("ep:" + label))
         lines.append("  assign %s = %s;" % (escape("ep:" + label), net(netlist.bit_of(load))))
-    for label, bit in extra:
-        outputs.append(escape("match:" + label))
-        lines.append("  assign %s = %s;" % (escape("match:" + label), net(bit)))
     for cell_name, cell in netlist.cells.items():
         if netlist.kind(cell_name) == "flop":
             for pin, bits in cell["pins"].items():
@@ -677,7 +673,6 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--points", required=True)
     parser.add_argument("--out", required=True)
-    parser.add_argument("--drop", type=int, default=0)
     parser.add_argument("--round", type=int, default=1)
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
@@ -728,9 +723,6 @@ def main():
     patch.cut(pairs)
     log("loop inputs cut: %d bits, mismatch %d" % (len(pairs), patch.mismatch()))
     points = load_points(arguments.points).points(reference)
-    if arguments.drop:
-        log("point %d left out on purpose" % arguments.drop)
-        del points[arguments.drop - 1]
     # points depend on each other (the page selection on the masked valid bits), so they are visited again
     # until a pass moves nothing
     for round_number in range(1, 3):
@@ -817,7 +809,8 @@ def main():
                 continue
             for name, bit in example.items():
                 directed.setdefault(name, [])
-                directed[name] += [random.getrandbits(1) for _ in range(count - len(directed[name]))]
+                padding = random.Random("directed %s/%d" % (name, count))
+                directed[name] += [padding.getrandbits(1) for _ in range(count - len(directed[name]))]
                 directed[name].append(bit)
             count += 1
             found += 1

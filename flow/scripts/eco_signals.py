@@ -5,12 +5,11 @@ from eco_netlist import MASK, variable
 
 class Signal:
     # a function over the shared boundary, known by its value on the random patterns
-    def __init__(self, value, label, inputs=(), function=None, verilog=None):
+    def __init__(self, value, label, inputs=(), function=None):
         self.value = value & MASK
         self.label = label
         self.inputs = list(inputs)
         self.function = function
-        self.verilog = verilog
 
     def __invert__(self):
         return gate(lambda a: ~a, [self], "~(%s)")
@@ -19,7 +18,7 @@ class Signal:
 def gate(function, inputs, template):
     value = function(*[signal.value for signal in inputs])
     label = template % tuple(signal.label for signal in inputs) if "%" in template else template
-    return Signal(value, label, inputs, function, template)
+    return Signal(value, label, inputs, function)
 
 
 def AND(*inputs):
@@ -55,10 +54,6 @@ def NOT(signal):
 
 def MUX(select, high, low):
     return gate(lambda s, a, n, b: (s & a) | (n & b), [select, high, NOT(select), low], "((%s & %s) | (%s & %s))")
-
-
-def MAJ(a, b, c):
-    return gate(lambda x, y, z: (x & y) | (x & z) | (y & z), [a, b, c], "((%s & %s) | (%s & %s) | (%s & %s))")
 
 
 # reference signals of the base revision, by name in its synthesized netlist or by register
