@@ -74,11 +74,45 @@ The 46 moved cells are resized ones that legalization shifted. No flop was added
 the base's, and ``make scan-shift-eco ECO_SCAN_STAGE=6_1_patch_placed`` shifts all 8 chains of 756 and
 757 flops through the placed patch.
 
+Routing
+-------
+
+The stage destroyed the wires of the 2,884 touched nets, routed them globally as an increment (with
+congestion left) and ran the detailed router, which waited until 12 GB of the machine were free. It
+ended clean in 37 minutes on 4 threads, and the final stage filled, wrote the views and extracted the
+database.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 7073.
+   [INFO DRT-0199]   Number of violations = 669.
+   [INFO DRT-0199]   Number of violations = 493.
+   [INFO DRT-0199]   Number of violations = 27.
+   [INFO DRT-0199]   Number of violations = 12.
+   [INFO DRT-0199]   Number of violations = 12.
+   [INFO DRT-0199]   Number of violations = 0.
+
+On the extracted wires the worst path runs from the SRAM's read data of sub-bank 0 through the key
+compare, whose last gate drives 44 loads, into the new page mask and the copied page count and page
+selection, and ends at ``s3_taken`` 333.7 ps late. The specification's Implementation section foresaw
+this: the page mask puts the key compare in series with the page selection, and it closes only if the
+48-bit compare is made faster, which held repair does not do.
+
+.. code-block:: text
+
+    239.8  512.4 ^ g_subbank[0].u_pipeline/u_ram_low/u_macro/rd_out[2] (ram_1r1w_128x64)
+    97.5  924.8 v g_subbank[0].u_pipeline/_8404_/Y (OA211x2_ASAP7_75t_L)
+    35.9 1042.0 ^ eco_reclaim_96/Y (AND2x4_ASAP7_75t_L)
+    47.3 1147.1 v eco_reclaim_820/Y (MAJx2_ASAP7_75t_L)
+    80.1 1397.9 ^ eco_reclaim_1161/Y (AO221x1_ASAP7_75t_L)
+         1408.2 ^ g_subbank[0].u_pipeline/s3_taken[4]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+  -333.7   slack (VIOLATED)
+
 Figures
 -------
 
 =========================  ==========================  ===========================  ===========================
-figure                     base (context-eco-1)        context-reclaim-1 (placed)   context-reclaim-2 (placed)
+figure                     base (context-eco-1)        context-reclaim-1 (placed)   context-reclaim-2
 =========================  ==========================  ===========================  ===========================
 cells added                                            4,065                        1,414 (1,121 patch, 293 repair)
 cells moved                                            76                           46
@@ -88,7 +122,9 @@ cells removed                                          4,431                    
 patched netlist proved                                 6,717 endpoints              6,749 endpoints
 setup at SS, flow          -0.4 ps                     -241.0 ps, TNS -7.16 ns      -246.1 ps, TNS -11.72 ns
 hold at FF, flow           +2.1 ps                     +2.1 ps                      -12.8 ps
-router markers             0                           not routed                   not routed
+setup at SS, routed                                    not routed                   -333.7 ps, TNS -28.11 ns
+hold at FF, routed                                     not routed                   +2.4 ps
+router markers             0                           not routed                   0
 =========================  ==========================  ===========================  ===========================
 
 Sign-off

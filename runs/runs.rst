@@ -88,6 +88,7 @@ top-route-4         frx_top      det. route  -181.6    -43.490   -189.2     659 
 top-route-4         frx_top      final       -181.6    n/a       -81.9      659       0      14,085       452.30 x 266.49
 context-reclaim-1   frx_context  func. ECO   -241.0    -7.159    +2.1       n/a       n/a    n/a          79.38 x 140.40
 context-reclaim-2   frx_context  ECO patch   -246.1    -11.720   -12.8      n/a       n/a    n/a          79.38 x 140.40
+context-reclaim-2   frx_context  final       -333.7    -28.112   +2.4       n/a       0      4,972        79.38 x 140.40
 ==================  ===========  ==========  ========  ========  =========  ========  =====  ===========  ===================
 
 context-place-3 and gather-place-3 repeat the second runs with repair buffers joined to the supplies and
@@ -169,5 +170,6 @@ sign-off's slack (setup at SS, hold at FF) and the cell area that its sign-off r
 context-reclaim-1 is the functional ECO of the ECO revision on the routed database of context-eco-1, with
 its figures from the stage's own report on the placed patch before routing; its detailed route was stopped
 (see its record).
-context-reclaim-2 makes the same change as a netlist patch on the same database; its row gives the stage's
-own report on the placed patch before routing (see its record).
+context-reclaim-2 makes the same change as a netlist patch on the same database; its first row gives the
+stage's own report on the placed patch before routing, and its final row the final stage's report on the
+extracted wires.

@@ -109,9 +109,10 @@ Open, each listed in `signoff/pending` with its figure where a sign-off check fa
   and proves the patched netlist equal to the resynthesized one at all 6,749 endpoints, but the base
   netlist shares the page checks and folds the C4 accept into its count-raise gates, so the patch still
   copies the new netlist's cones at 209 endpoints: 1,414 cells added (1,121 by the patch, 293 by
-  repair), 46 moved, 330 resized and 1,236 removed against the limit of 150 added or moved, with setup
-  at SS at -246.1 ps on the placed patch (context-reclaim-2, after context-reclaim-1's 4,141). It has no
-  routed, signed-off database, and the top on its views and its hand-off views are not built;
+  repair), 46 moved, 330 resized and 1,236 removed against the limit of 150 added or moved
+  (context-reclaim-2, after context-reclaim-1's 4,141). It routes clean (0 router markers), but setup at
+  SS is -333.7 ps on the extracted wires, on the key compare in series with the page selection, so it
+  is not signed off, and the top on its views and its hand-off views are not built;
 - the release 1.0 run (`make signoff` from a clean checkout for both revisions, `signoff run
   --release`), which waits on the items above.
 
