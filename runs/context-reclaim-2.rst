@@ -166,7 +166,7 @@ the slew misses is added.
 check          verdict  figure (routed database)
 =============  =======  ===================================================================
 equiv          pass     6 of 6 items
-routing        pass     0 open, 0 short; only the stale pending row failed, now removed
+routing        pass     5 of 6 items; the sixth was the stale pending row, now removed
 lvs            pass     7 of 7 items
 frozen         pass     ports, pins, pin order, outline and clock tree
 ir, power      pass
