@@ -155,7 +155,7 @@ record         error    no row of runs/signoff.csv for a placed patch
 =============  =======  ===================================================================
 
 The routed database was then judged in full with ``signoff run signoff/frx_context.toml -D variant=eco``
-on 4 cores. Routing, LVS, equivalence, IR drop, power, the bench, parasitics, every corner, clocks, the
+on 4 cores. Routing, DRC, LVS, equivalence, IR drop, power, the bench, parasitics, every corner, clocks, the
 SDC checks and hold pass. Setup fails at SS by 333.7 ps on 434 of 12,446 endpoints (TNS -28.02 ns),
 at TT by 40.4 ps, and the port budget of ``pull_ret_data`` by 37.9 ps. The slew limit of 0.32 ns is
 broken at 40 pins at SS, worst 0.542 ns at a new cell, since hold repair stopped and no repair ran after
@@ -168,9 +168,12 @@ check          verdict  figure (routed database)
 equiv          pass     6 of 6 items
 routing        pass     5 of 6 items; the sixth was the stale pending row, now removed
 lvs            pass     7 of 7 items
+drc            pass     3 of 3 items
 frozen         pass     ports, pins, pin order, outline and clock tree
 ir, power      pass
 bench          pass     15 of 15 items
+coverage, rtl  pass
+gatesim        pass     24 of 24 runs
 slack          open     setup at SS -333.7 ps (434 endpoints), TT -40.4 ps, port -37.9 ps
 electrical     fail     slew over 0.32 ns at 40 pins at SS, worst 0.542 ns
 =============  =======  ===================================================================
