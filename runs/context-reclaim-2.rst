@@ -176,4 +176,14 @@ coverage, rtl  pass
 gatesim        pass     24 of 24 runs
 slack          open     setup at SS -333.7 ps (434 endpoints), TT -40.4 ps, port -37.9 ps
 electrical     fail     slew over 0.32 ns at 40 pins at SS, worst 0.542 ns
+mutants        pass     2 of 2 items
+goals          open     1,460 cells added and moved against 150
+record         error    runs/signoff.csv has no row for frx_context-eco, since no run with --record
 =============  =======  ===================================================================
+
+The verdict was SIGNOFF FAIL, with 24 checks passed, routing, electrical and record failed, and slack
+and goals open. With the pending rows as now committed, routing passes and electrical is open. Not run:
+the sign-off again on the new pending rows or with ``--record``, the ECO revision's views, the top on
+them and the hand-off views. The generator was last run end to end before its final clean-up, which
+draws the padding of the counterexample patterns from a seeded source, and the stages were started with
+the environment of mk/eco.mk by hand, so ``make eco`` has not been run from a clean checkout.
