@@ -92,6 +92,8 @@ top-cts-8           frx_top      global rt.  -181.3    -26.317   -24.8      573 
 top-eco-2           frx_top      ECO         -91.0     n/a       +5.0       n/a       n/a    n/a          452.30 x 266.49
 top-eco-2           frx_top      det. route  -144.5    -8.843    -51.9      704       5      14,727       452.30 x 266.49
 top-eco-2           frx_top      final       -144.5    n/a       -51.9      704       5      14,727       452.30 x 266.49
+context-reclaim-2   frx_context  ECO patch   -246.1    -11.720   -12.8      n/a       n/a    n/a          79.38 x 140.40
+context-reclaim-2   frx_context  final       -333.7    -28.112   +2.4       n/a       0      4,972        79.38 x 140.40
 ==================  ===========  ==========  ========  ========  =========  ========  =====  ===========  ===================
 
 context-place-3 and gather-place-3 repeat the second runs with repair buffers joined to the supplies and
@@ -181,3 +183,6 @@ repaired design again from the start (5_4_eco_route). Its ECO row gives the repa
 those wires, with estimates on the changed nets, at SS for setup and at the worst corner for hold. Its
 detailed-route row is the route stage's own report, and its final row the sign-off's slack (setup at SS,
 hold at FF) with the route stage's cell area.
+context-reclaim-2 makes the same change as a netlist patch on the same database; its first row gives the
+stage's own report on the placed patch before routing, and its final row the final stage's report on the
+extracted wires.
