@@ -94,6 +94,9 @@ top-eco-2           frx_top      det. route  -144.5    -8.843    -51.9      704 
 top-eco-2           frx_top      final       -144.5    n/a       -51.9      704       5      14,727       452.30 x 266.49
 context-reclaim-2   frx_context  ECO patch   -246.1    -11.720   -12.8      n/a       n/a    n/a          79.38 x 140.40
 context-reclaim-2   frx_context  final       -333.7    -28.112   +2.4       n/a       0      4,972        79.38 x 140.40
+top-route-5         frx_top      det. route  -240.4    -79.526   -166.7     573       0      13,927       452.30 x 266.49
+top-route-5         frx_top      final       -240.4    n/a       -34.7      573       0      13,927       452.30 x 266.49
+gather-route-4      frx_gather   det. route  -110.1    -0.150    -7.6       3 gcells  0      7,044        347.54 x 74.79
 ==================  ===========  ==========  ========  ========  =========  ========  =====  ===========  ===================
 
 context-place-3 and gather-place-3 repeat the second runs with repair buffers joined to the supplies and
@@ -186,3 +189,7 @@ hold at FF) with the route stage's cell area.
 context-reclaim-2 makes the same change as a netlist patch on the same database; its first row gives the
 stage's own report on the placed patch before routing, and its final row the final stage's report on the
 extracted wires.
+top-route-5 routes top-cts-8's global route of the designed tree in detail at flow commit cb56d9a. Its
+detailed-route row is the stage's own report with both corners loaded, and its final row the sign-off's
+slack (setup at SS, hold at FF). gather-route-4's detailed-route row is its route run again, the stage's
+own report with both corners loaded; its ECO and fix stages stopped (see its record).

@@ -41,16 +41,16 @@ frx_top,bench_ingress_beats_per_cycle,1
 frx_top,bench_peak_descriptors_per_cycle,8
 frx_top,bench_steady_descriptors_per_cycle,0.836
 frx_top,bench_sustained_descriptors_per_cycle,5.307
-frx_top,cell_area_um2,14085
+frx_top,cell_area_um2,13927.2
 frx_top,core_area_um2,117448
 frx_top,die_area_um2,120534
 frx_top,excepted_endpoints,16
 frx_top,exceptions,11
-frx_top,hold_slack_ns,-0.084996
+frx_top,hold_slack_ns,-0.036853
 frx_top,max_delays_ns,0.88889
 frx_top,period_ns,0.88889
-frx_top,power_mw,253.912
-frx_top,setup_slack_ns,-0.181637
+frx_top,power_mw,259.121
+frx_top,setup_slack_ns,-0.240394
 frx_top,synth_cells,61339
-frx_top,timed_endpoints,92390
-frx_top,wire_length_um,1.26606e+06
+frx_top,timed_endpoints,94802
+frx_top,wire_length_um,1.2618e+06
