@@ -7,23 +7,23 @@ completion. It is built in ASAP7 at 1.125 GHz (888.89 ps at SS, 0.63 V, 100 C) a
 with four context partitions `frx_context` (256 contexts each, four SRAMs) and one gather partition
 `frx_gather` (16 KB of page SRAM in sixteen macros).
 
-![routed top level (top-route-4): the four context partitions along the north, the gather along the south, the top's cell rows in the west, middle and east bands, the M8 and M9 grid, the clock nets and the clock trunk crossing the gather on M7](runs/top-route-4.png)
+![routed top level (top-route-5): the four context partitions along the north, the gather along the south, the top's cell rows in the west, middle and east bands, the M8 and M9 grid, the clock nets of the designed tree and the clock trunk crossing the gather on M7](runs/top-route-5.png)
 
 The block is **not signed off**. The context partition signs off (SIGNOFF PASS, context-eco-1). The
-gather (gather-eco-1) passes every sign-off check but IR drop (1.40% against 1.0%); its grid is now set
-by the SRAM column pitch and its tree balanced (gather-place-7, gather-route-4: 0.56% and 0.58% by the
-project's own drop probe, 53.3 ps of skew at the tree stage), but that run was stopped in detailed
-routing and has no sign-off. The top's latest pass is top-route-4: its clock pin is drawn on M7 across
-the gather as the trunk, so the clock net no longer crosses the partition, the detailed route ends with
-no marker and routing, DRC and LVS pass, and its pad chains are balanced on the first global route. Its timing is still far from
-met, because the top's own registers spread over 450.5 to 685.9 ps at SS: flat setup at SS -181.6 ps and
-hold at FF -97.5 ps. top-eco-2 repairs that database on its extracted wires and routes it again, which
-takes setup at SS to -144.5 ps and hold at FF to -51.9 ps (flat -156.5 and -62.1 ps), but leaves five
-router markers and has no clock figures. The figures below come from
-the runs named in each row, on the RTL of commit c31364b and the flow commit that each run's record
-names; the sign-off of top-route-4 ran at flow commit 214c1a9. The ECO revision passes its bench,
-coverage and mutants on the patched sources, but its ECO stage changes far more than the 150 cells
-allowed, so it has no signed-off layout.
+gather (gather-eco-1) passes every sign-off check but IR drop (1.40% against 1.0%). Its grid set by the
+SRAM column pitch reads 0.56% and 0.58% by the project's own drop probe and is routed clean
+(gather-route-4), but that run's ECO stages stopped on a router error (DRT-1231), so it has no sign-off.
+The top's latest pass is top-route-5. Its tree stage now lays the top's clock tree out level by level
+with one insertion target, and as routed every register of the die lies within 411.3 to 515.6 ps at SS
+(skew 104.3 ps against 100 ps, 256.6 ps in top-route-4), port skew is 47.5 ps and clock slew at TT
+72.2 ps, and hold at FF is -34.7 ps on 608 endpoints. Setup at SS is -240.4 ps on the lanes' request
+paths into the crossbar, which no repair has seen since the tree stage; the top's routed repair stage
+(top-eco-2, on top-route-4) took setup from -181.6 to -144.5 ps, and its route on top-route-5 has not
+yet ended. The top's IR figure is open, and its LVS was not run on top-route-5. The figures below come
+from the runs named in each row, on the RTL of commit c31364b and the flow commit that each run's record
+names. The ECO revision passes its bench, coverage and mutants on the patched sources and its netlist
+patch routes clean, but it changes 1,460 cells against the 150 allowed and misses setup, so it has no
+signed-off layout.
 
 ## Targets and results
 
@@ -53,14 +53,14 @@ derates and 27/8 ps uncertainty; placement figures use ideal clocks.
 | gather clock insertion and skew | same | 317 to 405 ps, 89 ps (over the partitions' 250 to 300 ps) | gather-eco-1 |
 | context slack, sign-off | 0 | setup +0.8 ps, hold +2.1 ps | context-eco-1 |
 | gather slack, sign-off | 0 | setup +0.2 ps, hold +2.0 ps | gather-eco-1 |
-| top clock insertion | 595 ps to every flop and SRAM pin, 100 ps skew die-wide | die-wide 429.3 to 685.9 ps, skew 256.6 ps; every partition register within 595 ps, the top's own 450.5 to 685.9 ps (open) | `make clock-report` on top-route-4 |
-| flat timing | 0 | setup at SS -156.5 ps (1,230 endpoints), hold at FF -62.1 ps (5,101 endpoints) (open); -181.6 and -97.5 ps in top-route-4 | `make flat-timing` on top-eco-2 |
-| scan shift, routed top | every chain shifts | 24 chains of 883 to 884 flops pass | `make scan-shift-frx_top` on top-route-4 |
-| SLVT share | at most 28% | 0% at every level, routed | `make vt-share STAGE=final` on top-route-4, context-eco-1, gather-eco-1 |
-| top aspect ratio | near 1.7:1 | 452.30 x 266.49 um, 1.70:1 | top-route-4 |
+| top clock insertion | 595 ps to every flop and SRAM pin, 100 ps skew die-wide | die-wide 411.3 to 515.6 ps, skew 104.3 ps (open); every register within 595 ps; 429.3 to 685.9 ps in top-route-4 | `make clock-report` on top-route-5 |
+| flat timing | 0 | setup at SS -240.4 ps (1,358 endpoints), hold at FF -38.2 ps (1,233 endpoints) (open); top-eco-2, the repair of top-route-4, -156.5 and -62.1 ps | `make flat-timing` on top-route-5 |
+| scan shift, routed top | every chain shifts | 24 chains of 883 to 884 flops pass, with the tree's 1,206 gate clones | `make scan-shift-frx_top` on top-route-5 |
+| SLVT share | at most 28% | 0% at every level, routed | `make vt-share STAGE=final` on top-route-5, context-eco-1, gather-eco-1 |
+| top aspect ratio | near 1.7:1 | 452.30 x 266.49 um, 1.70:1 | top-route-5 |
 | plain channels | at most 12 um | 10 um | top-route-1 |
-| static IR drop | 3% (2.0% top, 1.0% per partition) | context 0.68%; gather 1.40% (open); top 86.4% on VDD and 58.3% on VSS at the gather's one-node load, its own cells up to 4.0% and 5.9% (open) | context-eco-1, gather-eco-1, top-route-4 |
-| routing, DRC, LVS | clean | context and gather 0 router markers, DRC and LVS pass; top 0 router markers, routing, DRC and LVS pass (top-route-4), 5 markers and one short after its repair (top-eco-2, open) | context-eco-1, gather-eco-1, top-route-4, top-eco-2 |
+| static IR drop | 3% (2.0% top, 1.0% per partition) | context 0.68%; gather 1.40% (open); top 86.4% on VDD and 58.3% on VSS at the gather's one-node load, its own cells up to 4.98% and 7.07% (open) | context-eco-1, gather-eco-1, top-route-5 |
+| routing, DRC, LVS | clean | context and gather 0 router markers, DRC and LVS pass; top 0 router markers and routing passes (top-route-5), DRC DRC_RESULT, LVS not run on top-route-5 (passed on top-route-4) | context-eco-1, gather-eco-1, top-route-5 |
 
 Cell counts are far over the requirements' estimates because the design is register-bound and every
 flip-flop maps to a QN-only cell and an inverter: the kit's only scan-capable flip-flops have QN alone. The
@@ -73,9 +73,9 @@ the review of the ECO revision's specification), the RTL at full size, the refer
 self-checking testbench (fifteen runs, all passing, with directed cases for every design review
 finding), coverage and mutants at the top level, the four-state run, scan insertion and the shift
 simulation, the SRAM abstract generator and its QA, constraints for both modes at every level, the
-landing gates in CI (17.1 minutes on four cores), and the hand-off views of the base revision
+landing gates in CI (7.6 minutes on four cores on commit d2d1019), and the hand-off views of the base revision
 (`make handoff-base`). Both partitions are routed to GDS with routed views, and the top is routed with
-no router marker (top-route-4). The context partition signs off (context-eco-1), and the gather passes
+no router marker (top-route-5). The context partition signs off (context-eco-1), and the gather passes
 every sign-off check but IR drop (gather-eco-1).
 
 **RTL freeze** is declared at commit c31364b, whose RTL every later run used. After it, an RTL change
@@ -86,29 +86,29 @@ sources are unchanged.
 Open, each listed in `signoff/pending` with its figure where a sign-off check fails:
 
 - the gather's IR drop (1.36% on VDD, 1.40% on VSS at column 2's group-1 SRAM, gather-eco-1); the grid
-  by the SRAM column pitch reads 0.56% and 0.58% by the project's own probe (gather-place-7), but its
-  run (gather-route-4) was stopped in detailed routing by the machine's memory, so it has no sign-off;
-- the top's clock tree: the trunk over the gather and the balance on the first global route brought
-  the die-wide insertion at SS to 429.3 to 685.9 ps (skew 256.6 ps) from 459.0 to 744.8 ps, every
-  partition register lies within 595 ps, but the top's own registers spread over 450.5 to 685.9 ps
-  (top-route-4). The builder's tree takes five levels to its leaves and the gates' subtrees up to
-  185 ps more; gate clones and gated registers on one tree did not shorten it (top-cts-7). The tree
-  stage now lays the top's tree out level by level with one insertion target (top-cts-8): at that stage
-  the top's registers read 499.0 to 545.3 ps and the die-wide span 46.3 ps, but on the first global
-  route's parasitics 551.7 to 641.6 ps, and the tree has not been routed in detail;
-- the top's setup and hold: setup at SS -181.6 ps on 971 endpoints (lanes' queues into the crossbar),
-  hold at FF -81.9 ps on 5,699 endpoints (top-route-4), with 11,269 hold buffers from the tree stage.
-  The top's own repair stage on the routed wires (top-eco-2) met hold at every corner and left setup at
-  -91.0 ps on its estimates, with 8,164 more hold buffers, but the whole route that follows moved the
-  tree and the new nets: setup at SS -144.5 ps on 358 endpoints and hold at FF -51.9 ps on 2,488, with
-  five router markers on one pin of the gather;
-- the top's slew (199 pins over 320 ps at SS, 492 in top-route-4, top-eco-2);
+  by the SRAM column pitch reads 0.56% and 0.58% by the project's own probe (gather-place-7) and its
+  detailed route ends clean (gather-route-4), but its ECO stage stopped on a test enable pin without
+  access (DRT-1231), and routing on in that session left 577 markers. The ECO stages now list such a
+  cell and run again in a fresh session with its nets released; the gather has no sign-off on this grid;
+- the top's clock tree: the designed tree (top-cts-8, routed in top-route-5) puts every register of the
+  die within 411.3 to 515.6 ps at SS, so insertion is met, but the skew is 104.3 ps against 100 ps,
+  18 of 4,000 port registers lie 47.5 ps from their mean against 44.4 ps, and 22 clock pins see 72.2 ps
+  of slew at TT against 60 ps. The builder's tree of top-route-4 spread 429.3 to 685.9 ps (256.6 ps);
+- the top's setup and hold: setup at SS -240.4 ps on 1,354 endpoints, the lanes' request paths into the
+  crossbar with 991 ps of data, and hold at FF -34.7 ps on 608 endpoints (top-route-5), since no repair
+  runs between the tree stage and sign-off there. The top's repair stage on the routed wires took
+  top-route-4 from -181.6 to -144.5 ps of setup and from 5,699 to 2,488 hold misses at FF, but its whole
+  route rerouted the clock and left five router markers (top-eco-2). On top-route-5 the same repair met
+  hold at every corner and left setup at -126.5 ps on its estimates with 1,572 cells added (4.5% of the
+  nets touched, so the route is incremental), and that route stopped twice on pins without access;
+- the top's slew (626 pins over 320 ps at SS in top-route-5, 199 after the repair of top-eco-2);
 - the top's IR drop and grid (top-ir-1): the sign-off counts each partition with the power of its own
-  run (253.9 mW in all, where top-route-1's 17.5 mW had the top's cells alone) and reports each
-  partition at one node at its centre, which reads 86.4% on VDD at the gather's; the top's own cells
-  read up to 4.0% on VDD at the west band's south end and 5.9% on VSS in the east band (top-route-4),
-  through its 0.12-um M5 straps. A grid with M5 at 5.4 um read 0.66% by the project's probe but did not
-  converge in global placement;
+  run (259.1 mW in all in top-route-5) and reports each partition at one node at its centre, which
+  reads 86.4% on VDD at the gather's; the top's own cells read up to 4.98% on VDD beside that node and
+  7.07% on VSS in the east band (top-route-5), through its 0.12-um M5 straps. A grid with M5 at 5.4 um
+  read 0.66% by the project's probe but did not converge in global placement;
+- the top's LVS on top-route-5, whose run was killed by the machine's memory and not run again (LVS
+  passed on top-route-4);
 - the flat checks (`make clock-report`, `make flat-timing`, figures above);
 - the ECO revision: specified, reviewed (R20 to R29), its RTL and bench patches pass the bench (12 of
   12), coverage (99.56% lines) and mutants on the patched sources. Its physical ECO stage
