@@ -67,7 +67,8 @@ and the sign-off ran, and was not run again.
 
    pass    lock, size, design, structure, equiv (6 of 6, with the gate clones), placement, crossings,
            coverage, bench (15 of 15), rtl, gatesim (24 of 24), mutants, power, grid, parasitics,
-           corners, macros, exceptions, constrained, sdc, routing (5 of 5), goals (5 of 5)
+           corners, macros, exceptions, constrained, sdc, routing (5 of 5), goals (5 of 5),
+           drc (3 of 3 on the deck's 249 of 1,242 windows)
    open    slack: setup SS -240.4 ps on 1,354 endpoints (TNS -73.6 ns); output setup at pull_valid[3]
            -43.1 ps; hold SS -36.4 ps on 26 endpoints, TT -34.0 ps on 96, FF -34.7 ps on 608, shift FF
            -34.7 ps on 676 (a scan hop in g_pull[7])

@@ -60,7 +60,7 @@ derates and 27/8 ps uncertainty; placement figures use ideal clocks.
 | top aspect ratio | near 1.7:1 | 452.30 x 266.49 um, 1.70:1 | top-route-5 |
 | plain channels | at most 12 um | 10 um | top-route-1 |
 | static IR drop | 3% (2.0% top, 1.0% per partition) | context 0.68%; gather 1.40% (open); top 86.4% on VDD and 58.3% on VSS at the gather's one-node load, its own cells up to 4.98% and 7.07% (open) | context-eco-1, gather-eco-1, top-route-5 |
-| routing, DRC, LVS | clean | context and gather 0 router markers, DRC and LVS pass; top 0 router markers and routing passes (top-route-5), DRC DRC_RESULT, LVS not run on top-route-5 (passed on top-route-4) | context-eco-1, gather-eco-1, top-route-5 |
+| routing, DRC, LVS | clean | context and gather 0 router markers, DRC and LVS pass; top 0 router markers and routing passes (top-route-5), DRC passes (3 of 3 on the deck's 249 windows), LVS not run on top-route-5 (passed on top-route-4) | context-eco-1, gather-eco-1, top-route-5 |
 
 Cell counts are far over the requirements' estimates because the design is register-bound and every
 flip-flop maps to a QN-only cell and an inverter: the kit's only scan-capable flip-flops have QN alone. The
