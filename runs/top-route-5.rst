@@ -60,15 +60,16 @@ Sign-off
 
 ``signoff run signoff/frx_top.toml`` on the final database and GDS, started at commit cb56d9a, with --record
 (which wrote the top's 19 figures to runs/signoff.csv), every check but drc and lvs; drc ran beside it
-with its own --out. The lvs run was killed by the machine's memory (exit 137) while a partition's route
-and the sign-off ran, and was not run again.
+with its own --out. The first lvs run was killed by the machine's memory (exit 137) while a partition's
+route and the sign-off ran, and lvs ran again alone after them (1,057 s).
 
 .. code-block:: text
 
    pass    lock, size, design, structure, equiv (6 of 6, with the gate clones), placement, crossings,
            coverage, bench (15 of 15), rtl, gatesim (24 of 24), mutants, power, grid, parasitics,
            corners, macros, exceptions, constrained, sdc, routing (5 of 5), goals (5 of 5),
-           drc (3 of 3 on the deck's 249 of 1,242 windows)
+           drc (3 of 3 on the deck's 249 of 1,242 windows), lvs (7 of 7, every pin and port on its net, the
+           partitions to their pins)
    open    slack: setup SS -240.4 ps on 1,354 endpoints (TNS -73.6 ns); output setup at pull_valid[3]
            -43.1 ps; hold SS -36.4 ps on 26 endpoints, TT -34.0 ps on 96, FF -34.7 ps on 608, shift FF
            -34.7 ps on 676 (a scan hop in g_pull[7])
@@ -78,7 +79,6 @@ and the sign-off ran, and was not run again.
            at TT 72.2 ps against 60 ps on 22 pins (g_lane[1]'s queue tail[109])
            ir: 86.4% on VDD and 58.3% on VSS at u_gather's one node, as in top-route-3 and -4
            levels: the gather's own run is open on its IR
-   not run lvs (killed, see above)
    power   259.1 mW on the workload
 
 Among the top's own cells the IR solution reads at most 34.9 mV (4.98%) on VDD at clkbuf_line14_0
