@@ -125,5 +125,18 @@ neighbours. A retry in the same session (commit 71d51db) released that cell's fi
 from the stopped state. It ended its twelve passes with 577 markers. The fix stage stopped on the same
 pin, and its retry held 806 markers from its eighth pass to its twelfth, when the machine's memory killed
 it. The stage now lists such a cell beside its report and runs once more in a fresh session with the
-cell's nets released before the route (commit 25f8197). That version was not run, so the ECO, fix, swap
-and final stages, the views and the sign-off of this grid are still missing.
+cell's nets released before the route (commit 25f8197).
+
+So run, with the scheduler flop listed from the stopped runs, each stage routed clean in a fresh session
+(8 threads). Figures are each stage's own report, with both corners loaded:
+
+.. code-block:: text
+
+   stage        markers  setup WNS  hold WNS  insertion at SS      cells   hold buffers
+   5_3_eco      0        -11.1 ps   +1.9 ps   skew 69.1 ps
+   5_4_fix      0        +2.2 ps    +0.4 ps   skew 69.3 ps
+   5_5_swap     0        +2.2 ps    +2.1 ps   skew 69.3 ps                 (1 cell swapped)
+   6_final      0        -2.6 ps    +2.1 ps   297.8 to 367.1 ps    53,655  5,018
+
+The final stage's report reads setup 2.6 ps short after fill and extraction, where the swap stage read
+2.2 ps to spare. The sign-off of this database had not ended at the time of this record.
