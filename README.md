@@ -12,7 +12,9 @@ with four context partitions `frx_context` (256 contexts each, four SRAMs) and o
 The block is **not signed off**. The context partition signs off (SIGNOFF PASS, context-eco-1). The
 gather (gather-eco-1) passes every sign-off check but IR drop (1.40% against 1.0%). Its grid set by the
 SRAM column pitch reads 0.56% and 0.58% by the project's own drop probe and is routed clean
-(gather-route-4), but that run's ECO stages stopped on a router error (DRT-1231), so it has no sign-off.
+(gather-route-4). Its ECO stages first stopped on a router error (DRT-1231) and now run again in a fresh
+session with the cell's nets released, which took it through its final stage with no marker, but it has
+no sign-off yet.
 The top's latest pass is top-route-5. Its tree stage now lays the top's clock tree out level by level
 with one insertion target, and as routed every register of the die lies within 411.3 to 515.6 ps at SS
 (skew 104.3 ps against 100 ps, 256.6 ps in top-route-4), port skew is 47.5 ps and clock slew at TT
@@ -86,10 +88,9 @@ sources are unchanged.
 Open, each listed in `signoff/pending` with its figure where a sign-off check fails:
 
 - the gather's IR drop (1.36% on VDD, 1.40% on VSS at column 2's group-1 SRAM, gather-eco-1); the grid
-  by the SRAM column pitch reads 0.56% and 0.58% by the project's own probe (gather-place-7) and its
-  detailed route ends clean (gather-route-4), but its ECO stage stopped on a test enable pin without
-  access (DRT-1231), and routing on in that session left 577 markers. The ECO stages now list such a
-  cell and run again in a fresh session with its nets released; the gather has no sign-off on this grid;
+  by the SRAM column pitch reads 0.56% and 0.58% by the project's own probe (gather-place-7) and is
+  routed through its final stage with no marker (gather-route-4, setup -2.6 ps and hold +2.1 ps by the
+  final stage's own report), but its sign-off has not ended;
 - the top's clock tree: the designed tree (top-cts-8, routed in top-route-5) puts every register of the
   die within 411.3 to 515.6 ps at SS, so insertion is met, but the skew is 104.3 ps against 100 ps,
   18 of 4,000 port registers lie 47.5 ps from their mean against 44.4 ps, and 22 clock pins see 72.2 ps
