@@ -147,6 +147,46 @@ dict for {name delay} $surplus {
   puts [format "hold buffer %s removed, %.1f ps on its hold path" $name $delay]
 }
 
+# long data nets
+# a repair buffer of the gather's ingress stood 120 um from its three loads, which read 491 ps of slew on
+# the extracted wires through the ECO stage's repair_design (gather-route-4). Each data net whose loads
+# still break the slew limit gets a repeater halfway between its driver and those loads.
+set data_buffer BUFx4_ASAP7_75t_[lindex $vt_tags 0]
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set slow_loads {}
+foreach {match pin_name} [regexp -all -inline -line {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $slew_report] {
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+  if {[llength $pin] != 1 || [get_property $pin direction] ne "input"} {
+    continue
+  }
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  if {[$net getSigType] eq "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  dict lappend slow_loads [$net getName] $pin
+}
+set index 0
+dict for {net_name pins} $slow_loads {
+  set net [[ord::get_db_block] findNet $net_name]
+  lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set x [ord::dbu_to_microns [expr {($driver_x + $sum_x / [llength $pins]) / 2}]]
+  set y [ord::dbu_to_microns [expr {($driver_y + $sum_y / [llength $pins]) / 2}]]
+  insert_buffer -buffer_cell $data_buffer -net $net_name -load_pins $pins -location [list $x $y] \
+    -buffer_name slew_repeat_$index -net_name slew_net_$index
+  puts [format "%d loads of %s behind a repeater at (%.1f, %.1f)" [llength $pins] $net_name $x $y]
+  incr index
+}
+puts "data nets given a repeater for slew: $index"
+
 # last setup and hold misses
 set hold_margin 2
 repair_timing -setup -skip_last_gasp -skip_buffer_removal
