@@ -29,5 +29,8 @@ The incremental route stopped twice with DRT-1231, each time on an untouched flo
 first on the test enable pin of ``g_pull[7].u_pull_issue/g_entry[1].info_value[27]`` in its first pass,
 then, in a fresh session with that flop's five nets released (commit b937e55), on the data pin of
 ``u_egress_port/out_data[424]`` in its third pass, after 8,870 and 537 violations. Both cells are listed
-for the next run of the stage. That third run had not ended at the time of this record, so the route,
-the final stage and the sign-off of this repair are not known.
+for the next run of the stage. The third run, with both cells' ten nets released, passed the point of
+both stops and brought the markers to 346 by its third pass, but the router then stopped in its post
+processing with DRT-0206 (a connectivity check) on ``u_crossbar/net9350``, the output net of a repair
+buffer. The route, the final stage and the sign-off of this repair were therefore not reached, and
+top-route-5 stays the top's signed-off database.
