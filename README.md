@@ -20,8 +20,8 @@ with one insertion target, and as routed every register of the die lies within 4
 (skew 104.3 ps against 100 ps, 256.6 ps in top-route-4), port skew is 47.5 ps and clock slew at TT
 72.2 ps, and hold at FF is -34.7 ps on 608 endpoints. Setup at SS is -240.4 ps on the lanes' request
 paths into the crossbar, which no repair has seen since the tree stage; the top's routed repair stage
-(top-eco-2, on top-route-4) took setup from -181.6 to -144.5 ps, and its route on top-route-5 has not
-yet ended. Routing, DRC and LVS pass on it, and its IR figure is open. The figures below come
+(top-eco-2, on top-route-4) took setup from -181.6 to -144.5 ps, and on top-route-5 its repair met
+hold with setup at -126.5 ps, but that route stopped in the router (top-eco-3). Routing, DRC and LVS pass on it, and its IR figure is open. The figures below come
 from the runs named in each row, on the RTL of commit c31364b and the flow commit that each run's record
 names. The ECO revision passes its bench, coverage and mutants on the patched sources and its netlist
 patch routes clean, but it changes 1,460 cells against the 150 allowed and misses setup, so it has no
@@ -101,7 +101,8 @@ Open, each listed in `signoff/pending` with its figure where a sign-off check fa
   top-route-4 from -181.6 to -144.5 ps of setup and from 5,699 to 2,488 hold misses at FF, but its whole
   route rerouted the clock and left five router markers (top-eco-2). On top-route-5 the same repair met
   hold at every corner and left setup at -126.5 ps on its estimates with 1,572 cells added (4.5% of the
-  nets touched, so the route is incremental), and that route stopped twice on pins without access;
+  nets touched, so the route is incremental), but that route stopped twice on pins without access and
+  then in the router's post processing (DRT-0206), so it has no routed database (top-eco-3);
 - the top's slew (626 pins over 320 ps at SS in top-route-5, 199 after the repair of top-eco-2);
 - the top's IR drop and grid (top-ir-1): the sign-off counts each partition with the power of its own
   run (259.1 mW in all in top-route-5) and reports each partition at one node at its centre, which
