@@ -139,4 +139,27 @@ So run, with the scheduler flop listed from the stopped runs, each stage routed 
    6_final      0        -2.6 ps    +2.1 ps   297.8 to 367.1 ps    53,655  5,018
 
 The final stage's report reads setup 2.6 ps short after fill and extraction, where the swap stage read
-2.2 ps to spare. The sign-off of this database had not ended at the time of this record.
+2.2 ps to spare, with both corners loaded.
+
+Sign-off
+--------
+
+``signoff run signoff/frx_gather.toml`` on this final database and GDS, in a clean worktree of commit
+2a46a2a whose folder has no copy of the lock beside it, so the lock item was not compared (its other
+checks read the same committed files):
+
+.. code-block:: text
+
+   pass    size, structure, placement, crossings, design, grid, lvs, equiv, macros, parasitics, slack
+           (36 of 36: setup at SS +2.2 ps, hold at FF +2.1 ps), corners, coverage, bench, rtl, gatesim,
+           drc (3 of 3), mutants, goals, record, routing, power (110.3 mW), clocks (skew 69.3 ps,
+           clock slew 49.2 ps, port skew 37.0 ps), sdc, constrained, exceptions
+   ir      0.80% (5.6 mV) against 1.0%: passes, so the pending row frx_gather:ir fails as one under
+           which nothing fails (1.40% in gather-eco-1)
+   fail    electrical: 3 pins over the 320 ps slew limit at every corner, worst 491.2 ps at SS on
+           u_ingress/_9375_/A, the three loads of a repair buffer (u_ingress/place9160) that stands
+           120 um west of them
+
+The grid set by the SRAM column pitch thus meets the gather's IR share as routed. The long net came
+through the ECO stage's repair_design on the extracted wires unflagged, and the fix stage now gives each
+data net whose loads still break the slew limit a repeater halfway to them (commit 92f45e8).
