@@ -163,3 +163,46 @@ checks read the same committed files):
 The grid set by the SRAM column pitch thus meets the gather's IR share as routed. The long net came
 through the ECO stage's repair_design on the extracted wires unflagged, and the fix stage now gives each
 data net whose loads still break the slew limit a repeater halfway to them (commit 92f45e8).
+
+Fix stage run again
+-------------------
+
+With the long-net step, the fix stage (from the same 5_3_eco database) put one repeater on
+``u_ingress/net9160`` at (122.3, 72.0), halfway between its driver and its three loads, and routed clean
+in a fresh session with the scheduler flop's nets released. The swap stage swapped one cell. The stages'
+own reports, with both corners loaded:
+
+.. code-block:: text
+
+   stage        markers  setup WNS  hold WNS  cells   slew misses
+   5_4_fix      0        +2.2 ps    +0.4 ps   53,656
+   5_5_swap     0        +2.2 ps    +2.0 ps   53,656
+   6_final      0        -2.6 ps    +2.0 ps   53,656  0
+
+The routed views were written from this database one corner a session (``make views-frx_gather``), and
+the database went into the build folder in place of gather-eco-1's. ``signoff run
+signoff/frx_gather.toml`` at commit 51606df, with the lock compared, gives SIGNOFF PASS:
+
+.. code-block:: text
+
+   pass    lock, size, structure, crossings, design, placement, lvs, equiv, grid, coverage, macros, bench
+           (15 of 15), electrical (13 of 13), parasitics, slack (36 of 36), corners, routing (0 markers),
+           power, rtl, ir, gatesim, drc (3 of 3), clocks, constrained, sdc, mutants, goals, record
+   n/a     frozen, antenna, rebuilt, levels, faults
+
+.. code-block:: text
+
+   figure                       gather-eco-1     gather-route-4
+   IR drop                      1.40% (VSS)      0.80% (5.6 mV)
+   setup at SS                  +0.2 ps          +2.2 ps
+   hold at FF / SS / TT         +2.0 ps          +2.0 / +12.1 / +7.5 ps
+   clock skew at SS             89.4 ps          69.3 ps
+   port skew at SS                               37.0 ps
+   clock slew at TT                              49.2 ps
+   power                        110.5 mW         110.3 mW
+   placed cells                 54,246           53,658
+   router markers               0                0
+
+The top's figures in top-route-5 were read on gather-eco-1's views and GDS; the top has not been timed or
+signed off on this database's views.
+
