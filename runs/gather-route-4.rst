@@ -181,7 +181,8 @@ own reports, with both corners loaded:
 
 The routed views were written from this database one corner a session (``make views-frx_gather``), and
 the database went into the build folder in place of gather-eco-1's. ``signoff run
-signoff/frx_gather.toml`` at commit 51606df, with the lock compared, gives SIGNOFF PASS:
+signoff/frx_gather.toml`` at commit 51606df, with the gather's IR row taken out of the pending list and the lock
+compared, gives SIGNOFF PASS:
 
 .. code-block:: text
 

@@ -98,6 +98,7 @@ top-route-5         frx_top      det. route  -240.4    -79.526   -166.7     573 
 top-route-5         frx_top      final       -240.4    n/a       -34.7      573       0      13,927       452.30 x 266.49
 top-eco-3           frx_top      ECO         -126.5    n/a       -0.4       n/a       n/a    n/a          452.30 x 266.49
 gather-route-4      frx_gather   det. route  -110.1    -0.150    -7.6       3 gcells  0      7,044        347.54 x 74.79
+gather-route-4      frx_gather   final       +2.2      0         +2.0       3 gcells  0      7,052        347.54 x 74.79
 ==================  ===========  ==========  ========  ========  =========  ========  =====  ===========  ===================
 
 context-place-3 and gather-place-3 repeat the second runs with repair buffers joined to the supplies and
@@ -193,7 +194,8 @@ extracted wires.
 top-route-5 routes top-cts-8's global route of the designed tree in detail at flow commit cb56d9a. Its
 detailed-route row is the stage's own report with both corners loaded, and its final row the sign-off's
 slack (setup at SS, hold at FF). gather-route-4's detailed-route row is its route run again, the stage's
-own report with both corners loaded; its ECO and fix stages stopped (see its record).
+own report with both corners loaded, and its final row the sign-off's slack (setup at SS, hold at FF) with
+the final stage's cell area, after its ECO and fix stages were run again (see its record).
 top-eco-3 repairs top-route-5's routed database on its extracted wires; its ECO row gives the repair
 stage's own figures at SS for setup and at the worst corner for hold, and its route had not ended (see its
 record).

@@ -9,13 +9,9 @@ with four context partitions `frx_context` (256 contexts each, four SRAMs) and o
 
 ![routed top level (top-route-5): the four context partitions along the north, the gather along the south, the top's cell rows in the west, middle and east bands, the M8 and M9 grid, the clock nets of the designed tree and the clock trunk crossing the gather on M7](runs/top-route-5.png)
 
-The block is **not signed off**. The context partition signs off (SIGNOFF PASS, context-eco-1). The
-gather (gather-eco-1) passes every sign-off check but IR drop (1.40% against 1.0%). Its grid set by the
-SRAM column pitch reads 0.56% and 0.58% by the project's own drop probe and is routed clean
-(gather-route-4). Its ECO stages first stopped on a router error (DRT-1231) and now run again in a fresh
-session with the cell's nets released, which took it through its final stage with no marker, but it has
-no sign-off yet.
-The top's latest pass is top-route-5. Its tree stage now lays the top's clock tree out level by level
+The block is **not signed off**. Both partitions sign off: the context (SIGNOFF PASS, context-eco-1) and
+the gather (SIGNOFF PASS, gather-route-4), whose grid set by the SRAM column pitch takes its IR drop to
+0.80% against 1.0% (1.40% in gather-eco-1). The top's latest pass is top-route-5. Its tree stage now lays the top's clock tree out level by level
 with one insertion target, and as routed every register of the die lies within 411.3 to 515.6 ps at SS
 (skew 104.3 ps against 100 ps, 256.6 ps in top-route-4), port skew is 47.5 ps and clock slew at TT
 72.2 ps, and hold at FF is -34.7 ps on 608 endpoints. Setup at SS is -240.4 ps on the lanes' request
@@ -23,7 +19,8 @@ paths into the crossbar, which no repair has seen since the tree stage; the top'
 (top-eco-2, on top-route-4) took setup from -181.6 to -144.5 ps, and on top-route-5 its repair met
 hold with setup at -126.5 ps, but that route stopped in the router (top-eco-3). Routing, DRC and LVS pass on it, and its IR figure is open. The figures below come
 from the runs named in each row, on the RTL of commit c31364b and the flow commit that each run's record
-names. The ECO revision passes its bench, coverage and mutants on the patched sources and its netlist
+names; the top's were read on gather-eco-1's views, and the top has not been timed on gather-route-4's.
+The ECO revision passes its bench, coverage and mutants on the patched sources and its netlist
 patch routes clean, but it changes 1,460 cells against the 150 allowed and misses setup, so it has no
 signed-off layout.
 
@@ -47,22 +44,22 @@ derates and 27/8 ps uncertainty; placement figures use ideal clocks.
 | four-state run after reset | no unknown control output | 3,589 of 3,589 checks pass | `make fourstate` |
 | scan chains | at most 1,000 flops, every chain shifts | context 8 x 757, gather 10 x 714; both shift clean | `make scan-shift-frx_context scan-shift-frx_gather` |
 | context partition cells | 18,000 (estimate) | 29,536 synthesized, 33,564 routed | context-eco-1 |
-| gather partition cells | 20,000 (estimate) | 47,010 placed with scan and port buffers, 54,246 routed | gather-eco-1 |
+| gather partition cells | 20,000 (estimate) | 47,010 placed with scan and port buffers (gather-place-6), 53,658 routed | gather-route-4 |
 | top cells of its own | 16,000 (the requirements' estimate); planned 56,000 from the first full synthesis, sign-off bar 84,000 | 56,146 logic cells; the size check counts 61,339 cells in the synthesized netlist and passes | top-size-1, `signoff run --only size` on commit 47595c7 |
 | context start utilization | 54% | 53.9% | context-place-7 |
 | gather start utilization | 47% | 46.9% | gather-place-6 |
 | context clock insertion and skew | 250 to 300 ps inside, 100 ps die-wide | 228 to 263 ps, 34 ps | context-eco-1 |
-| gather clock insertion and skew | same | 317 to 405 ps, 89 ps (over the partitions' 250 to 300 ps) | gather-eco-1 |
+| gather clock insertion and skew | same | 297.8 to 367.1 ps, 69.3 ps (over the partitions' 250 to 300 ps) | gather-route-4 |
 | context slack, sign-off | 0 | setup +0.8 ps, hold +2.1 ps | context-eco-1 |
-| gather slack, sign-off | 0 | setup +0.2 ps, hold +2.0 ps | gather-eco-1 |
+| gather slack, sign-off | 0 | setup +2.2 ps, hold +2.0 ps | gather-route-4 |
 | top clock insertion | 595 ps to every flop and SRAM pin, 100 ps skew die-wide | die-wide 411.3 to 515.6 ps, skew 104.3 ps (open); every register within 595 ps; 429.3 to 685.9 ps in top-route-4 | `make clock-report` on top-route-5 |
 | flat timing | 0 | setup at SS -240.4 ps (1,358 endpoints), hold at FF -38.2 ps (1,233 endpoints) (open); top-eco-2, the repair of top-route-4, -156.5 and -62.1 ps | `make flat-timing` on top-route-5 |
 | scan shift, routed top | every chain shifts | 24 chains of 883 to 884 flops pass, with the tree's 1,206 gate clones | `make scan-shift-frx_top` on top-route-5 |
 | SLVT share | at most 28% | 0% at every level, routed | `make vt-share STAGE=final` on top-route-5, context-eco-1, gather-eco-1 |
 | top aspect ratio | near 1.7:1 | 452.30 x 266.49 um, 1.70:1 | top-route-5 |
 | plain channels | at most 12 um | 10 um | top-route-1 |
-| static IR drop | 3% (2.0% top, 1.0% per partition) | context 0.68%; gather 1.40% (open); top 86.4% on VDD and 58.3% on VSS at the gather's one-node load, its own cells up to 4.98% and 7.07% (open) | context-eco-1, gather-eco-1, top-route-5 |
-| routing, DRC, LVS | clean | context and gather 0 router markers, DRC and LVS pass; top 0 router markers and routing passes (top-route-5), DRC passes (3 of 3 on the deck's 249 windows) and LVS passes | context-eco-1, gather-eco-1, top-route-5 |
+| static IR drop | 3% (2.0% top, 1.0% per partition) | context 0.68%; gather 0.80%; top 86.4% on VDD and 58.3% on VSS at the gather's one-node load, its own cells up to 4.98% and 7.07% (open) | context-eco-1, gather-route-4, top-route-5 |
+| routing, DRC, LVS | clean | context and gather 0 router markers, DRC and LVS pass; top 0 router markers and routing passes (top-route-5), DRC passes (3 of 3 on the deck's 249 windows) and LVS passes | context-eco-1, gather-route-4, top-route-5 |
 
 Cell counts are far over the requirements' estimates because the design is register-bound and every
 flip-flop maps to a QN-only cell and an inverter: the kit's only scan-capable flip-flops have QN alone. The
@@ -77,8 +74,7 @@ finding), coverage and mutants at the top level, the four-state run, scan insert
 simulation, the SRAM abstract generator and its QA, constraints for both modes at every level, the
 landing gates in CI (7.6 minutes on four cores on commit d2d1019), and the hand-off views of the base revision
 (`make handoff-base`). Both partitions are routed to GDS with routed views, and the top is routed with
-no router marker (top-route-5). The context partition signs off (context-eco-1), and the gather passes
-every sign-off check but IR drop (gather-eco-1).
+no router marker (top-route-5). Both partitions sign off (context-eco-1, gather-route-4).
 
 **RTL freeze** is declared at commit c31364b, whose RTL every later run used. After it, an RTL change
 needs a reason from a report, a review or a failing test, named in its commit. The ECO revision's RTL and
@@ -87,10 +83,6 @@ sources are unchanged.
 
 Open, each listed in `signoff/pending` with its figure where a sign-off check fails:
 
-- the gather's IR drop (1.36% on VDD, 1.40% on VSS at column 2's group-1 SRAM, gather-eco-1); the grid
-  by the SRAM column pitch reads 0.56% and 0.58% by the project's own probe (gather-place-7) and is
-  routed through its final stage with no marker (gather-route-4, setup -2.6 ps and hold +2.1 ps by the
-  final stage's own report), but its sign-off has not ended;
 - the top's clock tree: the designed tree (top-cts-8, routed in top-route-5) puts every register of the
   die within 411.3 to 515.6 ps at SS, so insertion is met, but the skew is 104.3 ps against 100 ps,
   18 of 4,000 port registers lie 47.5 ps from their mean against 44.4 ps, and 22 clock pins see 72.2 ps
