@@ -45,7 +45,7 @@ $(BUILD)/$(1)/5_3_eco.inputs: FORCE $(BUILD)/$(1)/5_2_route.odb flow/scripts/eco
 $(BUILD)/$(1)/5_3_eco.odb: $(BUILD)/$(1)/5_3_eco.inputs
 	rm -f $$@
 	-$(call openroad_stage,$(1),eco,CORNERS="$(ROUTE_CORNERS)" THREADS=$(ROUTE_THREADS))
-	test -s $$@ || { test -s $(BUILD)/$(1)/reports/5_3_eco_drc_no_access.txt && \
+	test -s $$@ || { { test -s $(BUILD)/$(1)/reports/5_3_eco_drc_no_access.txt || test -s $(BUILD)/$(1)/reports/5_3_eco_drc_broken_nets.txt; } && \
 		$(call openroad_stage,$(1),eco,CORNERS="$(ROUTE_CORNERS)" THREADS=$(ROUTE_THREADS),_again); }
 
 # clock-pin slew at the typical corner, setup misses behind surplus hold buffers, and the router's markers
@@ -55,7 +55,7 @@ $(BUILD)/$(1)/5_4_fix.inputs: FORCE $(BUILD)/$(1)/5_3_eco.odb flow/scripts/eco_f
 $(BUILD)/$(1)/5_4_fix.odb: $(BUILD)/$(1)/5_4_fix.inputs
 	rm -f $$@
 	-$(call openroad_stage,$(1),eco_fix,CORNERS="$(ROUTE_CORNERS) typical" THREADS=$(ROUTE_THREADS))
-	test -s $$@ || { test -s $(BUILD)/$(1)/reports/5_4_fix_drc_no_access.txt && \
+	test -s $$@ || { { test -s $(BUILD)/$(1)/reports/5_4_fix_drc_no_access.txt || test -s $(BUILD)/$(1)/reports/5_4_fix_drc_broken_nets.txt; } && \
 		$(call openroad_stage,$(1),eco_fix,CORNERS="$(ROUTE_CORNERS) typical" THREADS=$(ROUTE_THREADS),_again); }
 
 # hold misses left by the fix stage, by threshold-voltage swaps that keep every wire
@@ -96,7 +96,9 @@ $(foreach level,$(ROUTE_LEVELS),$(eval $(call route_rules,$(level))))
 
 # repair of the top on its extracted wires at every corner, then the route of the repaired design
 define eco_top_rules
-$(BUILD)/$(1)/5_3_eco_top.inputs: FORCE $(BUILD)/$(1)/5_2_route.odb flow/scripts/eco_top.tcl $(call route_inputs,$(1))
+# the clock trim reads each partition's latency from the report of its final stage
+$(BUILD)/$(1)/5_3_eco_top.inputs: FORCE $(BUILD)/$(1)/5_2_route.odb flow/scripts/eco_top.tcl flow/scripts/clock_trim.tcl \
+	$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/final.odb) $(call route_inputs,$(1))
 	$$(checksum)
 $(BUILD)/$(1)/5_3_eco_top.odb: $(BUILD)/$(1)/5_3_eco_top.inputs
 	$(call openroad_stage,$(1),eco_top,CORNERS="$(ROUTE_CORNERS) typical")
@@ -106,7 +108,7 @@ $(BUILD)/$(1)/5_4_eco_route.inputs: FORCE $(BUILD)/$(1)/5_3_eco_top.odb flow/scr
 $(BUILD)/$(1)/5_4_eco_route.odb: $(BUILD)/$(1)/5_4_eco_route.inputs
 	rm -f $$@
 	-$(call openroad_stage,$(1),eco_top_route,CORNERS="$(ROUTE_CORNERS) typical" ROUTE_THREADS=$(ROUTE_THREADS))
-	test -s $$@ || { test -s $(BUILD)/$(1)/reports/5_4_eco_route_drc_no_access.txt && \
+	test -s $$@ || { { test -s $(BUILD)/$(1)/reports/5_4_eco_route_drc_no_access.txt || test -s $(BUILD)/$(1)/reports/5_4_eco_route_drc_broken_nets.txt; } && \
 		$(call openroad_stage,$(1),eco_top_route,CORNERS="$(ROUTE_CORNERS) typical" ROUTE_THREADS=$(ROUTE_THREADS),_again); }
 
 eco-top-$(1): $(BUILD)/$(1)/5_4_eco_route.odb

@@ -32,6 +32,10 @@ foreach inst [$block getInsts] {
   dict set start [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# clock trim, before any repair, so that setup and hold are repaired against the trimmed tree
+source $::env(FLOW_DIR)/scripts/clock_trim.tcl
+report_corners clock_trim
+
 # clock pins over the 60 ps slew target at TT are left as the tree stage built them. A repeater halfway
 # along each of the 18 leaves whose sinks lay 80 to 99 um from their driver met the target on estimates,
 # but once routed those sinks arrived 25 to 45 ps later than the rest of the tree, and a larger buffer at
@@ -110,6 +114,11 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && ![$net isSpecial]} {
       dict set touched [$net getName] 1
     }
+  }
+}
+foreach name $trim_nets {
+  if {[$block findNet $name] ne "NULL"} {
+    dict set touched $name 1
   }
 }
 set removed 0

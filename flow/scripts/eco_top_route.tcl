@@ -15,6 +15,12 @@ set block [ord::get_db_block]
 set file [open $::env(LEVEL_DIR)/5_3_eco_top_nets.txt]
 set touched [split [string trim [read $file]] \n]
 close $file
+# nets listed by an earlier run of the stage go into the same incremental route
+source $::env(FLOW_DIR)/scripts/eco_route.tcl
+set report $::env(LEVEL_DIR)/reports/5_4_eco_route_drc.rpt
+set listed [eco_listed_nets $report]
+puts "nets listed by earlier runs: [llength $listed]"
+set touched [lsort -unique [concat $touched $listed]]
 set signal_nets {}
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
@@ -59,9 +65,7 @@ if {[file exists $congestion]} {
 }
 
 set_thread_count $::env(ROUTE_THREADS)
-source $::env(FLOW_DIR)/scripts/eco_route.tcl
-eco_detailed_route $::env(LEVEL_DIR)/reports/5_4_eco_route_drc.rpt \
-  [list -drc_report_iter_step 10 -verbose 1 -droute_end_iter $detail_route_iterations]
+eco_detailed_route $report [list -drc_report_iter_step 10 -verbose 1 -droute_end_iter $detail_route_iterations] 0
 set drc_count [drt::detailed_route_num_drvs]
 check_placement -verbose
 global_connect
