@@ -178,8 +178,9 @@ foreach {name steps} $edits {
     }
   } else {
     # insert_buffer refuses extracted wires beside estimates (EST-0104), so the pads are joined by hand
+    # each pad goes at the pin it feeds, which on a partition lies on its edge, far from its origin
     set input [trim_input $inst]
-    lassign [$inst getLocation] x y
+    lassign [$input getAvgXY] found x y
     for {set step 0} {$step < $steps} {incr step} {
       set pad [odb::dbInst_create $block $trim_pad_master clkbuf_trim_pad_$added]
       set net [odb::dbNet_create $block clknet_trim_pad_$added]

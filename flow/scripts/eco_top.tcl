@@ -9,13 +9,16 @@ set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
 # extracted wires of the detailed route at every corner loaded, placement estimates for the nets that
 # repair changes. The constraints come after the parasitics, because the ports' reference register is
 # chosen by its clock arrival when they are read, and sign-off chooses it on extracted wires.
-estimate_parasitics -placement
-foreach spef_corner $corners {
-  read_spef -corner $spef_corner $::env(LEVEL_DIR)/5_2_route.spef
+proc read_routed {} {
+  estimate_parasitics -placement
+  foreach spef_corner $::corners {
+    read_spef -corner $spef_corner $::env(LEVEL_DIR)/5_2_route.spef
+  }
+  read_sdc $::env(SDC)
+  repair_exceptions
+  set_propagated_clock [all_clocks]
 }
-read_sdc $::env(SDC)
-repair_exceptions
-set_propagated_clock [all_clocks]
+read_routed
 
 proc report_corners {step} {
   foreach corner $::corners {
@@ -33,7 +36,10 @@ foreach inst [$block getInsts] {
 }
 
 # clock trim, before any repair, so that setup and hold are repaired against the trimmed tree
+# the trim's edits leave the estimator out of step (EST-0104 at the next repair), so the parasitics and
+# the constraints are read again, the extracted wires of the nets it changed without the moved pins
 source $::env(FLOW_DIR)/scripts/clock_trim.tcl
+read_routed
 report_corners clock_trim
 
 # clock pins over the 60 ps slew target at TT are left as the tree stage built them. A repeater halfway

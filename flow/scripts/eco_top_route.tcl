@@ -33,7 +33,9 @@ set share [expr {100.0 * [llength $touched] / [llength $signal_nets]}]
 # incremental global route of 29,268 touched nets (34%) ran 63 minutes without an end (top-eco-1), where a
 # whole global route takes four. The clock nets are routed again too, and on the top that moved its
 # registers by 9 to 13 ps (medians, up to 37 ps) and opened hold paths that the repair had closed (top-eco-2).
-set fresh_route_share 5.0
+# The clock trim sizes its pads on the routed clock wires, which a fresh route would change again, and with
+# its 1,364 pads the repair of top-route-5 touched 7.2% of the nets.
+set fresh_route_share 10.0
 set congestion $::env(LEVEL_DIR)/reports/5_4_eco_route_congestion.rpt
 file delete $congestion
 if {$share > $fresh_route_share} {
