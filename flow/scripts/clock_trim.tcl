@@ -54,8 +54,29 @@ proc trim_level {inst} {
   return 0
 }
 
-# registers of the core clock and the nodes above them
+# clock gates with a slow edge at their registers
+# the x5 gates that drive 14 to 17 registers gave 61 to 72 ps at TT against 60 ps (top-route-5), about 87 ps
+# at SS, where the edge reads 1.48 times slower. Each such gate of the regular threshold takes the low one of
+# the same layout, so its wires stay.
 set_propagated_clock [all_clocks]
+set trim_swaps 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[get_property $pin slew_max_rise] < 80.0} {
+    continue
+  }
+  set driver [trim_driver [sta::sta_to_db_pin $pin]]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set master [[$driver getMaster] getName]
+  if {[regsub {_ASAP7_75t_R$} $master _ASAP7_75t_L faster] && [[ord::get_db] findMaster $faster] ne "NULL"} {
+    $driver swapMaster [[ord::get_db] findMaster $faster]
+    incr trim_swaps
+  }
+}
+puts "clock trim: $trim_swaps clock drivers swapped to the low threshold"
+
+# registers of the core clock and the nodes above them
 set arrivals {}
 array unset node_registers
 foreach pin [all_registers -edge_triggered -clock_pins] {
