@@ -97,6 +97,7 @@ context-reclaim-2   frx_context  final       -333.7    -28.112   +2.4       n/a 
 top-route-5         frx_top      det. route  -240.4    -79.526   -166.7     573       0      13,927       452.30 x 266.49
 top-route-5         frx_top      final       -240.4    n/a       -34.7      573       0      13,927       452.30 x 266.49
 top-eco-3           frx_top      ECO         -126.5    n/a       -0.4       n/a       n/a    n/a          452.30 x 266.49
+top-eco-4           frx_top      ECO         -125.9    n/a       +5.0       n/a       n/a    n/a          452.30 x 266.49
 gather-route-4      frx_gather   det. route  -110.1    -0.150    -7.6       3 gcells  0      7,044        347.54 x 74.79
 gather-route-4      frx_gather   final       +2.2      0         +2.0       3 gcells  0      7,052        347.54 x 74.79
 ==================  ===========  ==========  ========  ========  =========  ========  =====  ===========  ===================
@@ -199,3 +200,6 @@ the final stage's cell area, after its ECO and fix stages were run again (see it
 top-eco-3 repairs top-route-5's routed database on its extracted wires; its ECO row gives the repair
 stage's own figures at SS for setup and at the worst corner for hold, and its route had not ended (see its
 record).
+top-eco-4 trims the clock tree of top-route-5's routed database on its extracted wires before the same
+repair; its ECO row gives the repair stage's own figures (setup at SS, hold at FF), and no route ran on it
+(see its record).
