@@ -15,6 +15,8 @@ from eco_netlist import MASK, Netlist, compile_cells, liberty_cells, yosys_json
 from eco_signals import Mapper, Reference, truth_table
 
 SEED = 1
+# copied cells allowed for one split
+SPLIT_LIMIT = 40
 # scan chains are stitched after synthesis, so the new netlist ties these ports
 INSERTED = re.compile(r"scan_out(\[\d+\])?$")
 
@@ -45,6 +47,8 @@ class Patch:
             if isinstance(bit, int) and bit in base.driver:
                 self.index.setdefault(value, set()).add(bit)
         self.created = []
+        self.origin = {}
+        self.stage = "point"
         self.serial = 0
         self.moves = []
         self.touched = set()
@@ -159,6 +163,7 @@ class Patch:
         name = "eco_reclaim_%d" % self.serial
         self.base.add_cell(name, master, connections, self.library)
         self.created.append(name)
+        self.origin[name] = self.stage
         # nets are known by their function in the base revision, and simulated on the patched netlist
         self.index.setdefault(value ^ (MASK if inverted else 0), set()).add(net)
         self.base.evaluate(name, self.values)
@@ -268,15 +273,13 @@ class Patch:
         self.touched.add(load[0])
         self.base.order()
 
-    def apply(self, point, depth=0):
+    def apply(self, point):
         old = point["old"]
         new = point["new"]
         scope = point.get("scope")
         candidates = []
-        old_bits = point.get("old_bits")
         for polarity in (0, 1):
-            bits = old_bits.get(polarity, ()) if old_bits else self.index.get(old.value ^ (MASK if polarity else 0), ())
-            for bit in bits:
+            for bit in self.index.get(old.value ^ (MASK if polarity else 0), ()):
                 for load in self.base.loads.get(bit, ()):
                     if scope and not any(load[0].startswith(prefix) for prefix in scope):
                         continue
@@ -284,21 +287,19 @@ class Patch:
                         continue
                     candidates.append((load, polarity))
         if not candidates:
-            if depth == 0 and not point.get("reported"):
+            if not point.get("reported"):
                 self.log("  %s: no base net carries the old signal" % point["label"])
                 point["reported"] = True
             return 0
-        carriers = dict(point.get("carriers", {}))
-        accepted = 0
+        carriers = {}
+        moved = 0
+        split = 0
         while True:
             best = None
-            splits = []
+            refused = []
             for load, polarity in candidates:
                 if polarity not in carriers:
-                    if new is None:
-                        continue
                     carriers[polarity] = self.carrier(new, polarity)
-                if ("cone", polarity) not in carriers:
                     carriers[("cone", polarity)] = self.fanin(carriers[polarity])
                 bit = carriers[polarity]
                 if load[0] in carriers[("cone", polarity)] or self.base.bit_of(load) == bit:
@@ -307,55 +308,140 @@ class Patch:
                 if delta < 0 and (best is None or delta < best[0]):
                     best = (delta, load, bit, overlay)
                 if delta > 0 and load[0] and self.base.kind(load[0]) == "logic":
-                    splits.append((len(overlay), load, bit))
-            if best is None:
-                done = None
-                if depth < 2:
-                    for _, load, bit in sorted(splits, key=lambda item: -item[0])[:2]:
-                        if self.split(load, bit, point, depth):
-                            done = load
-                            break
-                if done is not None:
-                    accepted += 1
-                    candidates = [(load, polarity) for load, polarity in candidates if load != done]
-                    continue
-                break
-            self.commit(best[1], best[2], best[3])
-            accepted += 1
-            candidates = [(load, polarity) for load, polarity in candidates if load != best[1]]
-        if depth == 0 and accepted:
-            self.log("  %s: %d loads moved, mismatch %d" % (point["label"], accepted, self.mismatch()))
-        return accepted
+                    refused.append(({load: bit}, overlay))
+            if best is not None:
+                self.commit(best[1], best[2], best[3])
+                moved += 1
+                done = best[1]
+            else:
+                plans = [plan for plan in (self.plan_split(*item) for item in refused)
+                         if plan and len(plan["copies"]) <= SPLIT_LIMIT]
+                if not plans:
+                    break
+                plan = min(plans, key=lambda item: (len(item["copies"]), item["delta"]))
+                self.split(plan)
+                split += 1
+                done = next(iter(plan["moves"]))
+            candidates = [(load, polarity) for load, polarity in candidates if load != done]
+        if moved or split:
+            self.log("  %s: %d loads moved, %d split, mismatch %d" % (point["label"], moved, split, self.mismatch()))
+        return moved + split
 
-    # a load whose cell serves both cones gets a copy of that cell on the new net, and only the loads
-    # that gain move to the copy
-    def split(self, load, bit, point, depth):
-        name, pin, _ = load
-        cell = self.base.cells[name]
-        outputs = [(output_pin, bits[0]) for output_pin, bits in cell["pins"].items()
-                   if cell["directions"].get(output_pin) == "output" and bits and not isinstance(bits[0], str)]
-        if len(outputs) != 1:
-            return False
-        output_pin, output_bit = outputs[0]
-        connections = {input_pin: bits[0] for input_pin, bits in cell["pins"].items()
-                       if cell["directions"].get(input_pin) != "output"}
-        connections[pin] = bit
-        net = self.base.new_net()
-        connections[output_pin] = net
-        self.serial += 1
-        copy = "eco_reclaim_%d" % self.serial
-        self.base.add_cell(copy, cell["type"], connections, self.library)
-        self.created.append(copy)
-        self.base.evaluate(copy, self.values)
+    # moves refused because a cell serves both a cone that must change and one that must not. the changed
+    # cells that reach both are copied, the copies take the new signals, and each sink takes the version
+    # that it gains from.
+    def plan_split(self, moves, overlay):
+        changed = {key for key in overlay if not isinstance(key, tuple)}
+        held = {key[1] for key in overlay if isinstance(key, tuple)}
+        drivers = {}
+        for net in changed | held:
+            driver = self.base.driver.get(net)
+            if not driver or not driver[0] or self.base.kind(driver[0]) != "logic":
+                return None
+            outputs = [pin for pin, bits in self.base.cells[driver[0]]["pins"].items()
+                       if self.base.cells[driver[0]]["directions"].get(pin) == "output"]
+            if len(outputs) != 1:
+                return None
+            drivers[driver[0]] = net
+
+        # sinks: endpoints and held loop inputs, judged against the new netlist
+        wants = {}
+        delta = 0
+
+        def judge(sink, before, after):
+            nonlocal delta
+            wants[sink] = "old" if after & ~before else "new"
+            if wants[sink] == "new":
+                delta += popcount(after) - popcount(before)
+
+        for net in held:
+            judge(("held", net), self.natural[net] ^ self.force[net], overlay[("natural", net)] ^ self.force[net])
+        for net in changed:
+            for sink in self.base.loads.get(net, ()):
+                if sink[0] in drivers or sink[0] and self.base.kind(sink[0]) == "logic":
+                    continue
+                label = self.endpoint_of.get(sink)
+                if label is None or sink[0] == "":
+                    wants[sink] = "old"
+                    continue
+                judge(sink, self.values[net] ^ self.target[label], overlay[net] ^ self.target[label])
+
+        # which versions each changed cell must keep, from the sinks back
+        order = sorted(drivers, key=lambda name: -self.base.position[name])
+        need = {}
+        for name in order:
+            net = drivers[name]
+            if net in held:
+                need[name] = {wants[("held", net)]}
+                continue
+            need[name] = set()
+            for sink in self.base.loads.get(net, ()):
+                if sink[0] in drivers:
+                    need[name] |= need[sink[0]]
+                elif sink in wants:
+                    need[name].add(wants[sink])
+        if delta >= 0:
+            return None
+        copies = [name for name in order if need[name] == {"old", "new"}]
+        return {"moves": moves, "overlay": overlay, "drivers": drivers, "need": need, "wants": wants,
+                "held": held, "copies": copies[::-1], "delta": delta}
+
+    def split(self, plan):
+        moves = plan["moves"]
+        overlay = plan["overlay"]
+        drivers = plan["drivers"]
+        need = plan["need"]
+
+        def source(name, pin, bit):
+            if (name, pin, 0) in moves:
+                return moves[(name, pin, 0)]
+            return copy_of.get(bit)
+
+        copy_of = {}
+        for name in plan["copies"]:
+            cell = self.base.cells[name]
+            connections = {}
+            for pin, bits in cell["pins"].items():
+                if cell["directions"].get(pin) == "output":
+                    output_pin = pin
+                    continue
+                connections[pin] = source(name, pin, bits[0]) or bits[0]
+            net = self.base.new_net()
+            connections[output_pin] = net
+            self.serial += 1
+            copy = "eco_reclaim_%d" % self.serial
+            self.base.add_cell(copy, cell["type"], connections, self.library)
+            self.created.append(copy)
+            self.origin[copy] = "split"
+            copy_of[drivers[name]] = net
+            self.values[net] = overlay[drivers[name]]
+
+        # cells that serve only the new cone change in place
+        for name in drivers:
+            if need[name] != {"new"}:
+                continue
+            cell = self.base.cells[name]
+            for pin, bits in cell["pins"].items():
+                target = source(name, pin, bits[0]) if cell["directions"].get(pin) != "output" else None
+                if target is not None:
+                    self.base.move_load((name, pin, 0), target)
+                    self.moves.append(((name, pin, 0), target))
+            self.touched.add(name)
+            net = drivers[name]
+            if net in plan["held"]:
+                self.natural[net] = overlay[("natural", net)]
+            else:
+                self.values[net] = overlay[net]
+
+        # endpoints that gain take the new version
+        for sink, kind in plan["wants"].items():
+            if kind != "new" or sink[0] == "held":
+                continue
+            target = copy_of.get(self.base.bit_of(sink))
+            if target is not None:
+                self.base.move_load(sink, target)
+                self.moves.append((sink, target))
         self.base.order()
-        sub = {"label": point["label"], "old": None, "new": None, "scope": point.get("scope"),
-               "old_bits": {0: [output_bit]}, "carriers": {0: net}}
-        if self.apply(sub, depth + 1):
-            return True
-        self.base.remove_cell(copy)
-        self.created.remove(copy)
-        self.base.order()
-        return False
 
     # a signal of the new netlist built from nets that the patched netlist already carries, copying the
     # new netlist's cells where none does
@@ -397,6 +483,7 @@ class Patch:
         name = "eco_reclaim_%d" % self.serial
         self.base.add_cell(name, cell["type"], connections, self.library)
         self.created.append(name)
+        self.origin[name] = self.stage
         self.base.evaluate(name, self.values)
         self.now_index.setdefault(self.values[net], set()).add(net)
         self.made[new_bit] = net
@@ -746,6 +833,7 @@ def main():
     log("endpoints left unequal by the points: %d" % len(left))
     if left:
         before = len(patch.created)
+        patch.stage = "named"
         # forwarded words into the loops and the pipelines' outputs to the other modules, at the signal
         fixed = patch.rectify_named(synth, synth_values, new, new_values,
                                     r"g_subbank\[\d\]\.u_pipeline\.(u_loop\.(context_old|key_match|other_count|other_claims)|"
@@ -756,15 +844,23 @@ def main():
     if left:
         patch.current_index()
         before = len(patch.created)
+        patch.stage = "cone"
+        groups = {}
         for label in left:
             load = patch.endpoints[label]
+            made = len(patch.created)
             bit = patch.build_new(new, new_values, new_endpoints[label])
             if base.bit_of(load) != bit:
                 base.move_load(load, bit)
                 patch.moves.append((load, bit))
+            group = groups.setdefault(re.sub(r"\[\d+\]", "[]", label), [0, 0])
+            group[0] += 1
+            group[1] += len(patch.created) - made
         base.order()
         patch.resimulate()
         log("endpoints given the new netlist's cone: %d, with %d cells" % (len(left), len(patch.created) - before))
+        for key, (count, cells) in sorted(groups.items()):
+            log("  %4d %4d %s" % (count, cells, key))
     left = patch.differing()
     groups = {}
     for label in left:
@@ -780,6 +876,11 @@ def main():
         raise SystemExit("eco: an output port would change its driver")
     live, rewired, removed = write_edits(patch, base, os.path.join(arguments.out, "eco_edits.tcl"))
     log("cells added: %d, base pins connected to new nets: %d, cells removed: %d" % (len(live), rewired, len(removed)))
+    origins = {}
+    for name in live:
+        origins[patch.origin[name]] = origins.get(patch.origin[name], 0) + 1
+    log("cells added by points %d, by splits %d, by named signals %d, by cone copies %d" %
+        tuple(origins.get(stage, 0) for stage in ("point", "split", "named", "cone")))
     with open(os.path.join(arguments.out, "eco_cells.txt"), "w") as handle:
         for name in live:
             handle.write("added %s %s\n" % (name, base.cells[name]["type"]))
