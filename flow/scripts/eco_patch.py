@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import importlib.util
+import itertools
 import json
 import random
 import os
@@ -17,12 +18,35 @@ from eco_signals import Mapper, Reference, truth_table
 SEED = 1
 # copied cells allowed for one split
 SPLIT_LIMIT = 40
+# fan-in nets tried as inputs of a one-cell patch
+RESUBSTITUTE_POOL = 60
 # scan chains are stitched after synthesis, so the new netlist ties these ports
 INSERTED = re.compile(r"scan_out(\[\d+\])?$")
 
 
 def popcount(value):
     return bin(value).count("1")
+
+
+def consistent(target, values):
+    # the rows of a truth table that the patterns show, or None when two patterns disagree on a row
+    rows = 0
+    known = 0
+    for row in range(1 << len(values)):
+        patterns = MASK
+        for index, value in enumerate(values):
+            patterns &= value if row >> index & 1 else ~value
+            if not patterns:
+                break
+        if not patterns:
+            continue
+        ones = patterns & target
+        if ones and ones != patterns:
+            return None
+        known |= 1 << row
+        if ones:
+            rows |= 1 << row
+    return rows, known
 
 
 class Patch:
@@ -489,6 +513,72 @@ class Patch:
         self.made[new_bit] = net
         return net
 
+    # a net that still differs, patched where it is used by one cell on itself and at most two nets of its own
+    # fan-in or of the points, before any cone of the new netlist is copied
+    def resubstitute(self, bit, value):
+        bits = self.now_index.get(value)
+        if bits:
+            return self.root(bits)
+        pool = []
+        seen = {bit}
+        frontier = [bit]
+        while frontier and len(pool) < RESUBSTITUTE_POOL:
+            driver = self.base.driver.get(frontier.pop(0))
+            if not driver or not driver[0] or self.base.kind(driver[0]) != "logic":
+                continue
+            cell = self.base.cells[driver[0]]
+            for pin, pin_bits in cell["pins"].items():
+                source = pin_bits[0]
+                if cell["directions"].get(pin) == "output" or isinstance(source, str) or source in seen:
+                    continue
+                seen.add(source)
+                frontier.append(source)
+                if self.values[source] not in (0, MASK):
+                    pool.append(source)
+        for name in self.created:
+            if self.origin[name] == "point" and name in self.base.cells:
+                cell = self.base.cells[name]
+                net = [bits[0] for pin, bits in cell["pins"].items() if cell["directions"][pin] == "output"][0]
+                if net not in seen:
+                    seen.add(net)
+                    pool.append(net)
+        current = self.values[bit]
+        for count in (1, 2):
+            for chosen in itertools.combinations(pool, count):
+                inputs = [bit] + list(chosen)
+                table = consistent(value, [current] + [self.values[net] for net in chosen])
+                if table is None:
+                    continue
+                net = self.realize(table, inputs, value)
+                if net is not None:
+                    return net
+        return None
+
+    def realize(self, table, inputs, value):
+        # rows that no pattern shows may take either value, and inputs that the table then ignores are dropped
+        rows, known = table
+        size = 1 << len(inputs)
+        free_rows = [row for row in range(size) if not known >> row & 1]
+        for fill in range(1 << len(free_rows)):
+            full = rows
+            for index, row in enumerate(free_rows):
+                full |= (fill >> index & 1) << row
+            used = [position for position in range(len(inputs))
+                    if any((full >> row & 1) != (full >> (row ^ 1 << position) & 1) for row in range(size))]
+            if not used:
+                continue
+            reduced = 0
+            for row in range(1 << len(used)):
+                spread = sum((row >> index & 1) << position for index, position in enumerate(used))
+                reduced |= (full >> spread & 1) << row
+            choice = self.mapper.find(reduced, len(used), [[0]] * len(used))
+            if choice is None or choice[0]:
+                continue
+            net, _ = self.build(reduced, [[(inputs[position], 0)] for position in used], value, "resubstitution")
+            self.now_index.setdefault(value, set()).add(net)
+            return net
+        return None
+
     # signals named at module ports that still differ take the new netlist's value on every load, upstream first
     def rectify_named(self, synth, synth_values, new, new_values, pattern):
         self.base.order()
@@ -526,19 +616,19 @@ class Patch:
                      if self.values[b] != new_values[new_bit] ^ (MASK if polarity else 0)]
             if not wrong:
                 continue
-            carriers = {}
             for b, polarity in wrong:
-                if polarity not in carriers:
+                target = new_values[new_bit] ^ (MASK if polarity else 0)
+                carrier = self.resubstitute(b, target)
+                if carrier is None:
                     carrier = self.build_new(new, new_values, new_bit)
                     if polarity:
-                        carrier = self.inverter(carrier, new_values[new_bit] ^ MASK)
-                    carriers[polarity] = carrier
-                cone = self.fanin(carriers[polarity])
+                        carrier = self.inverter(carrier, target)
+                cone = self.fanin(carrier)
                 for load in list(self.base.loads.get(b, ())):
                     if load[0] in cone or load[0] in self.created:
                         continue
-                    self.base.move_load(load, carriers[polarity])
-                    self.moves.append((load, carriers[polarity]))
+                    self.base.move_load(load, carrier)
+                    self.moves.append((load, carrier))
             count += 1
           if count:
             self.base.order()
@@ -849,7 +939,9 @@ def main():
         for label in left:
             load = patch.endpoints[label]
             made = len(patch.created)
-            bit = patch.build_new(new, new_values, new_endpoints[label])
+            bit = patch.resubstitute(base.bit_of(load), patch.target[label])
+            if bit is None:
+                bit = patch.build_new(new, new_values, new_endpoints[label])
             if base.bit_of(load) != bit:
                 base.move_load(load, bit)
                 patch.moves.append((load, bit))
