@@ -224,7 +224,10 @@ class Netlist:
                 if isinstance(bit, str):
                     continue
                 label = "%s[%d]" % (name, position) if len(bits) > 1 else name
-                values[bit] = 0 if name == "scan_en" else variable(label, seed)
+                values[bit] = variable(label, seed)
+                # scan shift stays off on the random patterns, but a counterexample may need it on
+                if name == "scan_en":
+                    values[bit] &= ~((1 << 5 * BLOCK) - 1)
         for name, cell in self.cells.items():
             kind = self.kind(name)
             if kind == "logic" or kind == "physical":

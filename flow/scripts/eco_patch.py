@@ -17,9 +17,12 @@ from eco_signals import Mapper, Reference, truth_table
 
 SEED = 1
 # copied cells allowed for one split
-SPLIT_LIMIT = 40
+SPLIT_LIMIT = 6
 # fan-in nets tried as inputs of a one-cell patch
 RESUBSTITUTE_POOL = 60
+# proof rounds, and the counterexamples that one round takes into the patterns
+ROUNDS = 6
+COUNTEREXAMPLES = 64
 # scan chains are stitched after synthesis, so the new netlist ties these ports
 INSERTED = re.compile(r"scan_out(\[\d+\])?$")
 
@@ -709,8 +712,8 @@ def unproved(path):
 
 
 def counterexample(new, base, library, new_loads, endpoints, label, folder):
-    gold = cut_module(new, "gold", "n", {label: new_loads[label]}, library)
-    gate = cut_module(base, "gate", "g", {label: endpoints[label]}, library)
+    gold = cut_module(new, "gold", "n", {label: new_loads[label]}, library, True)
+    gate = cut_module(base, "gate", "g", {label: endpoints[label]}, library, True)
     source = os.path.join(folder, "counterexample.v")
     dump = os.path.join(folder, "counterexample.json")
     with open(source, "w") as handle:
@@ -757,10 +760,23 @@ def escape(label):
     return "\\%s " % label
 
 
-def cut_module(netlist, name, prefix, endpoints, library):
-    # the netlist with every register, macro and clock gate cut into an input and its inputs into outputs
+def cut_module(netlist, name, prefix, endpoints, library, cone=False):
+    # the netlist with every register, macro and clock gate cut into an input and its inputs into outputs.
+    # a cone holds only the logic that drives the endpoints.
     lines = []
     inputs = {}
+    kept = None
+    if cone:
+        kept = set()
+        stack = [netlist.bit_of(load) for load in endpoints.values()]
+        while stack:
+            driver = netlist.driver.get(stack.pop())
+            if not driver or not driver[0] or driver[0] in kept or netlist.kind(driver[0]) != "logic":
+                continue
+            kept.add(driver[0])
+            cell = netlist.cells[driver[0]]
+            stack.extend(bits[0] for pin, bits in cell["pins"].items()
+                         if cell["directions"].get(pin) != "output" and not isinstance(bits[0], str))
 
     def net(bit):
         if isinstance(bit, str):
@@ -796,7 +812,7 @@ def cut_module(netlist, name, prefix, endpoints, library):
                     inputs[bit] = escape("out:%s.%s[%d]" % (cell_name, pin, position))
     wires = set()
     for cell_name, cell in netlist.cells.items():
-        if netlist.kind(cell_name) != "logic":
+        if netlist.kind(cell_name) != "logic" or kept is not None and cell_name not in kept:
             continue
         master = cell["type"]
         for pin, function in library[master]["outputs"].items():
@@ -987,7 +1003,7 @@ def main():
     if not prove(gold, gate, arguments.out, "eco_proof", log):
         # each endpoint left unproved gives a counterexample, and the generator starts again with them
         # among its patterns
-        if arguments.round >= 4:
+        if arguments.round >= ROUNDS:
             raise SystemExit("eco: the patched netlist is not proved equal to the new netlist")
         failed = unproved(os.path.join(arguments.out, "eco_proof.log"))
         directed = {}
@@ -996,7 +1012,7 @@ def main():
                 directed = json.load(handle)
         count = max([len(bits) for bits in directed.values()] + [0])
         found = 0
-        for label in failed[:16]:
+        for label in failed[:COUNTEREXAMPLES]:
             example = counterexample(new, base, library, new_loads, endpoints, label, arguments.out)
             if example is None:
                 continue
