@@ -334,25 +334,64 @@ class Patch:
                 delta, overlay = self.trial(load, bit)
                 if delta < 0 and (best is None or delta < best[0]):
                     best = (delta, load, bit, overlay)
-                if delta > 0 and load[0] and self.base.kind(load[0]) == "logic":
+                if delta >= 0 and load[0] and self.base.kind(load[0]) == "logic":
                     refused.append(({load: bit}, overlay))
             if best is not None:
                 self.commit(best[1], best[2], best[3])
                 moved += 1
-                done = best[1]
+                done = {best[1]}
             else:
-                plans = [plan for plan in (self.plan_split(*item) for item in refused)
+                plans = [plan for plan in (self.plan_split(*item) for item in refused + self.clusters(refused))
                          if plan and len(plan["copies"]) <= SPLIT_LIMIT]
                 if not plans:
                     break
                 plan = min(plans, key=lambda item: (len(item["copies"]), item["delta"]))
                 self.split(plan)
-                split += 1
-                done = next(iter(plan["moves"]))
-            candidates = [(load, polarity) for load, polarity in candidates if load != done]
+                split += len(plan["moves"])
+                done = set(plan["moves"])
+            candidates = [(load, polarity) for load, polarity in candidates if load not in done]
         if moved or split:
             self.log("  %s: %d loads moved, %d split, mismatch %d" % (point["label"], moved, split, self.mismatch()))
         return moved + split
+
+    # refused moves into the same groups of endpoints are tried together, since one input of a priority
+    # select or a compare alone can make some patterns worse, or change none, while all of them make it right
+    def clusters(self, refused):
+        groups = {}
+        for moves, _ in refused:
+            load = next(iter(moves))
+            reach = set()
+            seen = set()
+            stack = [load[0]]
+            while stack:
+                name = stack.pop()
+                if name in seen:
+                    continue
+                seen.add(name)
+                cell = self.base.cells[name]
+                for pin, bits in cell["pins"].items():
+                    if cell["directions"].get(pin) != "output" or isinstance(bits[0], str):
+                        continue
+                    if bits[0] in self.force:
+                        reach.add(re.sub(r"\[\d+\]", "[]", self.cut_label[bits[0]]))
+                        continue
+                    for sink in self.base.loads.get(bits[0], ()):
+                        if sink in self.endpoint_of:
+                            reach.add(re.sub(r"\[\d+\]", "[]", self.endpoint_of[sink]))
+                        elif sink[0] and self.base.kind(sink[0]) == "logic":
+                            stack.append(sink[0])
+            groups.setdefault(frozenset(reach), {}).update(moves)
+        result = []
+        for moves in groups.values():
+            if len(moves) < 2:
+                continue
+            previous = {load: self.base.move_load(load, bit) for load, bit in moves.items()}
+            overlay = {}
+            self.propagate({load[0] for load in moves}, overlay)
+            for load, bit in previous.items():
+                self.base.move_load(load, bit)
+            result.append((moves, overlay))
+        return result
 
     # moves refused because a cell serves both a cone that must change and one that must not. the changed
     # cells that reach both are copied, the copies take the new signals, and each sink takes the version
