@@ -1,0 +1,121 @@
+context-reclaim-3: shared cones split in the patch generator
+============================================================
+
+The third attempt at the cell count of the ECO revision keeps the netlist patch of context-reclaim-2
+and its proof, and changes how the generator (``flow/scripts/eco_patch.py``) treats a load move that it
+refuses. In context-reclaim-2 a move at a point of change was refused whenever one endpoint got worse on
+one pattern, and the gate that the base netlist shares between the first fragment's page check and the
+pair's page check, or between the count raise and the allocation mask, kept its old input. The
+endpoints behind it then took the new netlist's cones.
+
+The routed base of the rebuilt context was not written while these runs were made. Every figure below
+therefore comes from a stand-in: the netlist written from the placed database of the same rebuild
+(``write_verilog`` on 3_place.odb, tap cells left out), which carries the scan flops and the placement
+buffers but not the cells of the clock tree and of the repair after it. The base's synthesized netlist
+and the resynthesized ECO netlist are those of the rebuild. The generator of context-reclaim-2, run
+unchanged on the stand-in, reaches the figures that it gave on the routed base of context-eco-1 (1,121
+cells added, 209 endpoints copied from the new netlist), so the stand-in shows the same sharing.
+
+Fix
+---
+
+A refused move is now split. The generator propagates the move through the cells whose outputs it
+changes, judges every endpoint and held loop input behind them against the new netlist, and copies only
+the changed cells that feed both an endpoint that gains and one that would get worse. The copies take
+the new signal, endpoints that gain move onto them, and cells that feed only endpoints that gain change
+in place. A split may copy at most 6 cells. In the first round, limits of 80, 12 and 6 gave 1,436, 933
+and 913 cells added, because a long copied chain costs more than the cone that it saves.
+
+Moves that one point leaves refused or without effect are then grouped by the endpoint groups that
+their fan-out reaches, and each group is moved and split as one. This is what the count raise needs.
+The base netlist folds the accept term of C4 into the AND terms of the priority select of
+``raise_words``, one per window, and their inverted forms into its OR terms. One of those inputs alone
+makes the select worse on some patterns, or changes nothing on the patterns at hand, while all of them
+together give the new function exactly.
+
+A named signal or endpoint that still differs is first patched by one cell on its own net and at most
+two nets of its fan-in or of the points, before a cone of the new netlist is copied. This serves the
+state bits of the registered grown word (4 cells instead of 86).
+
+The proof is unchanged: yosys proves the whole patched netlist against the resynthesized one, every
+register, macro and clock gate cut, and an endpoint left unproved sends its counterexample into the
+patterns of the next round. The counterexample is now found on the endpoint's own cone (about 2 s
+instead of 13 s), each round takes up to 64 of them, and the generator stops after 6 rounds. The
+unchanged generator stalled on the stand-in with ``g_subbank[0].u_pipeline.s3_all_no_pages`` unproved in
+rounds 3 and 4, because that endpoint's counterexample needs ``scan_en`` set, which the patterns held at
+0. The directed patterns now take ``scan_en`` from the counterexample.
+
+Results
+-------
+
+``make build/frx_context_eco/patch/eco_edits.tcl ECO_BASE=<stand-in>`` at commit 5e668cc, on the
+stand-in:
+
+.. code-block:: text
+
+   pass 1
+     g_subbank[0].u_pipeline: accept with the reclaim: 52 loads moved, 21 split, mismatch 625199
+     g_subbank[0].u_pipeline.u_loop.: page map bit 3 masked: 4 loads moved, 3 split, mismatch 588728
+     g_subbank[1].u_pipeline: accept with the reclaim: 53 loads moved, 22 split, mismatch 379195
+     g_subbank[1].u_pipeline.u_loop.: page map bit 3 masked: 4 loads moved, 8 split, mismatch 335360
+   endpoints left unequal by the points: 567
+   named signals redriven from the new netlist: 55, with 100 cells
+   endpoints given the new netlist's cone: 98, with 333 cells
+   cells added: 600, base pins connected to new nets: 862, cells removed: 541
+   cells added by points 161, by splits 14, by named signals 92, by cone copies 333
+   round 1: 34 endpoints unproved, 34 counterexamples taken as patterns
+     eco_proof: Of those cells 6749 are proven and 0 are unproven. (71 s)
+   patched netlist proved equal to the new netlist at 6749 endpoints
+
+=========================================  ===================  ===================  ===================
+figure                                     context-reclaim-2    same generator,      this attempt,
+                                           (routed base)        stand-in             stand-in
+=========================================  ===================  ===================  ===================
+cells added by the points                  149                  149                  161
+cells added by splits                                                                14
+cells added for named signals              104                  104                  92
+cells added by cone copies                 868                  868                  333
+endpoints left to cone copies              209                  209                  98
+cells added before repair                  1,121                1,121                600
+cells removed                              1,236                1,233                541
+proof rounds                               3                    4                    2
+endpoints proved                           6,749 of 6,749       6,748 of 6,749       6,749 of 6,749
+generator run time                         not recorded         about 30 min         9 min
+=========================================  ===================  ===================  ===================
+
+The cone copies left are mostly the page selection of each loop (the registered page map, which
+synthesis names ``egress``, the pages taken and the no-pages flag):
+
+.. code-block:: text
+
+       36  164 g_subbank[].u_pipeline.egress[]$_DFF_P_
+       27   13 g_subbank[].u_pipeline.pull_ret[]$_DFF_P_
+        2   73 g_subbank[].u_pipeline.s3_all_no_pages$_DFF_P_
+        4    4 g_subbank[].u_pipeline.s3_grown[]$_DFF_P_
+        1    0 g_subbank[].u_pipeline.s3_post_ready$_DFF_P_
+       16   72 g_subbank[].u_pipeline.s3_taken[]$_DFF_P_
+       12    7 g_subbank[].u_pipeline.s4_word[]$_DFF_P_
+
+Cause of what is left
+---------------------
+
+The patch is still 4 times the specification's 150 cells, and it cannot reach 150 with these points,
+since the points alone map to 161 single ASAP7 cells for both sub-banks (the specification counts 127).
+The rest is the page map masked by the key compare. The masked valid bits feed the count of the windows
+that the request lacks, the rank of each window in the page selection and the first fragment's page
+check, which must keep the unmasked map, and the base netlist shares their gates. Moved one point at a
+time the page selection gets worse on some patterns, and the moves that reach the same endpoints need
+more than 6 copied cells. Three trials failed. The 16 page-map points of one loop moved together copied
+36 and 54 cells and took only 36 cells off the cone copies (1,039 cells added in the first round against
+968). The accept, keep and forwarding points moved together needed 203 and 236 copies. The refused moves
+of all points of one module, grouped by the endpoints that they reach, gave no group within 6 copies.
+The 55 named signals (the forwarded page map and strip bits, the allocation masks, the claim count and
+the egress and completion bits) still take 92 cells from the new netlist.
+
+Not run
+-------
+
+The routed base (final.v of the rebuild) did not exist when these runs were made, so no figure here is
+of the routed netlist. The physical stage (``make eco``) was not run: there is no placement, repair,
+routing or timing of this patch, and the cells that legalization moves and that repair adds are not
+counted. In context-reclaim-2 repair added 293 cells and 46 cells moved. Sign-off was not run.
