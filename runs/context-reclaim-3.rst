@@ -101,16 +101,22 @@ Cause of what is left
 
 The patch is still 4 times the specification's 150 cells, and it cannot reach 150 with these points,
 since the points alone map to 161 single ASAP7 cells for both sub-banks (the specification counts 127).
-The rest is the page map masked by the key compare. The masked valid bits feed the count of the windows
-that the request lacks, the rank of each window in the page selection and the first fragment's page
-check, which must keep the unmasked map, and the base netlist shares their gates. Moved one point at a
-time the page selection gets worse on some patterns, and the moves that reach the same endpoints need
-more than 6 copied cells. Three trials failed. The 16 page-map points of one loop moved together copied
+Most of the rest is the page selection of the loops. With the loops' inputs held at the new netlist's
+values, the points still leave the 16 bits of the pages taken, 16 bits of the registered page map and
+both no-pages flags wrong, so the masked page map does not yet reach every gate of the selection. After
+the hold is released, 20 more page-map bits differ through the forwarded page map and the pages
+offered, which the named signals mend only at the loop's ports. Moving every load still left on the
+page-map points in the fan-in of these endpoints at once mends none of the 27 endpoints of sub-bank 0
+and one of the 26 of sub-bank 1, and would copy 63 and 45 cells, so the difference is not carried by
+the page-map points alone. Its source was not found in this attempt.
+
+Three other trials failed and were left out. The 16 page-map points of one loop moved together copied
 36 and 54 cells and took only 36 cells off the cone copies (1,039 cells added in the first round against
 968). The accept, keep and forwarding points moved together needed 203 and 236 copies. The refused moves
 of all points of one module, grouped by the endpoints that they reach, gave no group within 6 copies.
-The 55 named signals (the forwarded page map and strip bits, the allocation masks, the claim count and
-the egress and completion bits) still take 92 cells from the new netlist.
+A split limit of 12 with the grouped moves gave 619 cells in the first round against 599. The 55 named
+signals (the forwarded page map and strip bits, the allocation masks, the claim count and the egress
+and completion bits) still take 92 cells from the new netlist.
 
 Not run
 -------
