@@ -8,13 +8,13 @@ one pattern, and the gate that the base netlist shares between the first fragmen
 pair's page check, or between the count raise and the allocation mask, kept its old input. The
 endpoints behind it then took the new netlist's cones.
 
-The routed base of the rebuilt context was not written while these runs were made. Every figure below
-therefore comes from a stand-in: the netlist written from the placed database of the same rebuild
+The routed base of the rebuilt context was written only late in this attempt. The development runs
+therefore used a stand-in: the netlist written from the placed database of the same rebuild
 (``write_verilog`` on 3_place.odb, tap cells left out), which carries the scan flops and the placement
-buffers but not the cells of the clock tree and of the repair after it. The base's synthesized netlist
-and the resynthesized ECO netlist are those of the rebuild. The generator of context-reclaim-2, run
-unchanged on the stand-in, reaches the figures that it gave on the routed base of context-eco-1 (1,121
-cells added, 209 endpoints copied from the new netlist), so the stand-in shows the same sharing.
+buffers but not the cells of the clock tree and of the repair after it. The generator of this attempt, and the
+generator of context-reclaim-2 for comparison, were then run on the routed netlist (final.v) of the
+rebuild. Both sets of figures are given below, each marked with its netlist. The base's synthesized
+netlist and the resynthesized ECO netlist are those of the rebuild.
 
 Fix
 ---
@@ -48,40 +48,45 @@ rounds 3 and 4, because that endpoint's counterexample needs ``scan_en`` set, wh
 Results
 -------
 
-``make build/frx_context_eco/patch/eco_edits.tcl ECO_BASE=<stand-in>`` at commit 5e668cc, on the
-stand-in:
+``make build/frx_context_eco/patch/eco_edits.tcl ECO_BASE=<folder>`` at commit 5e668cc, with the
+routed netlist of the rebuild as the base:
 
 .. code-block:: text
 
    pass 1
-     g_subbank[0].u_pipeline: accept with the reclaim: 52 loads moved, 21 split, mismatch 625199
-     g_subbank[0].u_pipeline.u_loop.: page map bit 3 masked: 4 loads moved, 3 split, mismatch 588728
-     g_subbank[1].u_pipeline: accept with the reclaim: 53 loads moved, 22 split, mismatch 379195
-     g_subbank[1].u_pipeline.u_loop.: page map bit 3 masked: 4 loads moved, 8 split, mismatch 335360
-   endpoints left unequal by the points: 567
+     g_subbank[0].u_pipeline: accept with the reclaim: 52 loads moved, 21 split, mismatch 624739
+     g_subbank[0].u_pipeline.u_loop.: page map bit 3 masked: 4 loads moved, 3 split, mismatch 588989
+     g_subbank[1].u_pipeline: accept with the reclaim: 53 loads moved, 22 split, mismatch 379347
+     g_subbank[1].u_pipeline.u_loop.: page map bit 3 masked: 4 loads moved, 8 split, mismatch 335386
+   endpoints left unequal by the points: 568
    named signals redriven from the new netlist: 55, with 100 cells
    endpoints given the new netlist's cone: 98, with 333 cells
-   cells added: 600, base pins connected to new nets: 862, cells removed: 541
+   cells added: 600, base pins connected to new nets: 862, cells removed: 544
    cells added by points 161, by splits 14, by named signals 92, by cone copies 333
-   round 1: 34 endpoints unproved, 34 counterexamples taken as patterns
-     eco_proof: Of those cells 6749 are proven and 0 are unproven. (71 s)
+   round 3: 1 endpoints unproved, 1 counterexamples taken as patterns
+     eco_proof: Of those cells 6749 are proven and 0 are unproven. (75 s)
    patched netlist proved equal to the new netlist at 6749 endpoints
 
-=========================================  ===================  ===================  ===================
-figure                                     context-reclaim-2    same generator,      this attempt,
-                                           (routed base)        stand-in             stand-in
-=========================================  ===================  ===================  ===================
-cells added by the points                  149                  149                  161
-cells added by splits                                                                14
-cells added for named signals              104                  104                  92
-cells added by cone copies                 868                  868                  333
-endpoints left to cone copies              209                  209                  98
-cells added before repair                  1,121                1,121                600
-cells removed                              1,236                1,233                541
-proof rounds                               3                    4                    2
-endpoints proved                           6,749 of 6,749       6,748 of 6,749       6,749 of 6,749
-generator run time                         not recorded         about 30 min         9 min
-=========================================  ===================  ===================  ===================
+Rounds 1 to 3 left 33, 1 and 1 endpoints unproved (the last two ``g_subbank[0].u_pipeline.s3_hit_open``),
+and the fourth was proved. The stand-in gave the same counts (600 cells, 98 endpoints copied) and was
+proved in round 2.
+
+=================================  ===============  ===============  ===============  ===============
+figure                             context-         same generator,  same generator,  this attempt,
+                                   reclaim-2        stand-in         routed rebuild   routed rebuild
+                                   (context-eco-1)
+=================================  ===============  ===============  ===============  ===============
+cells added by the points          149              149              149              161
+cells added by splits                                                                 14
+cells added for named signals      104              104              104              92
+cells added by cone copies         868              868              868              333
+endpoints left to cone copies      209              209              209              98
+cells added before repair          1,121            1,121            1,121            600
+cells removed                      1,236            1,233            1,236            544
+proof rounds                       3                4                3                4
+endpoints proved                   6,749 of 6,749   6,748 of 6,749   6,749 of 6,749   6,749 of 6,749
+generator run time                 not recorded     about 30 min     22 min           18 min
+=================================  ===============  ===============  ===============  ===============
 
 The cone copies left are mostly the page selection of each loop (the registered page map, which
 synthesis names ``egress``, the pages taken and the no-pages flag):
@@ -121,7 +126,10 @@ and completion bits) still take 92 cells from the new netlist.
 Not run
 -------
 
-The routed base (final.v of the rebuild) did not exist when these runs were made, so no figure here is
-of the routed netlist. The physical stage (``make eco``) was not run: there is no placement, repair,
-routing or timing of this patch, and the cells that legalization moves and that repair adds are not
-counted. In context-reclaim-2 repair added 293 cells and 46 cells moved. Sign-off was not run.
+The physical stage (``make eco``) was not run on either netlist: there is no placement, repair, routing
+or timing of this patch, and the cells that legalization moves and that repair adds are not counted.
+In context-reclaim-2 repair added 293 cells and 46 cells moved, and the page mask put the key compare in
+series with the page selection (setup -333.7 ps at SS), which this patch keeps. Sign-off was not run.
+The step-by-step figures in the commits (limits, one-cell patches, grouped moves) are first-round figures
+on the stand-in, before the proof's counterexamples. The cause of the page selection's remaining
+difference was not found.
