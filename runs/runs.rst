@@ -102,6 +102,8 @@ gather-route-4      frx_gather   det. route  -110.1    -0.150    -7.6       3 gc
 gather-route-4      frx_gather   final       +2.2      0         +2.0       3 gcells  0      7,052        347.54 x 74.79
 context-route-4     frx_context  det. route  -5.9      -0.009    +1.3       n/a       2      4,938        79.38 x 140.40
 context-route-4     frx_context  final       +0.8      0         +2.1       n/a       0      4,938        79.38 x 140.40
+gather-route-5      frx_gather   det. route  -110.1    -0.150    -7.6       n/a       0      7,044        347.54 x 74.79
+gather-route-5      frx_gather   final       +2.2      0         +2.0       n/a       0      7,052        347.54 x 74.79
 ==================  ===========  ==========  ========  ========  =========  ========  =====  ===========  ===================
 
 context-place-3 and gather-place-3 repeat the second runs with repair buffers joined to the supplies and
@@ -205,5 +207,5 @@ record).
 top-eco-4 trims the clock tree of top-route-5's routed database on its extracted wires before the same
 repair; its ECO row gives the repair stage's own figures (setup at SS, hold at FF), and no route ran on it
 (see its record).
-context-route-4 rebuilds the context partition from a clean checkout of commit fe73d96; its detailed-route
-row is the stage's own report, and its final row the sign-off's slack (setup at SS, hold at FF).
+context-route-4 and gather-route-5 rebuild the partitions from a clean checkout of commit fe73d96; each
+detailed-route row is the stage's own report, and each final row the sign-off's slack (setup at SS, hold at FF).

@@ -23,18 +23,18 @@ frx_gather,bench_ingress_beats_per_cycle,1
 frx_gather,bench_peak_descriptors_per_cycle,8
 frx_gather,bench_steady_descriptors_per_cycle,0.836
 frx_gather,bench_sustained_descriptors_per_cycle,5.307
-frx_gather,cell_area_um2,7102.88
+frx_gather,cell_area_um2,7052.24
 frx_gather,core_area_um2,25537.9
 frx_gather,die_area_um2,25992.8
 frx_gather,excepted_endpoints,0
 frx_gather,exceptions,2
-frx_gather,hold_slack_ns,0.002002
+frx_gather,hold_slack_ns,0.002048
 frx_gather,period_ns,0.88889
-frx_gather,power_mw,110.451
-frx_gather,setup_slack_ns,0.00019
+frx_gather,power_mw,110.292
+frx_gather,setup_slack_ns,0.002221
 frx_gather,synth_cells,45771
 frx_gather,timed_endpoints,32618
-frx_gather,wire_length_um,578767
+frx_gather,wire_length_um,569912
 frx_top,bench_cycles,8218
 frx_top,bench_egress_beats_per_cycle,1
 frx_top,bench_ingress_beats_per_cycle,1
