@@ -123,13 +123,58 @@ A split limit of 12 with the grouped moves gave 619 cells in the first round aga
 signals (the forwarded page map and strip bits, the allocation masks, the claim count and the egress
 and completion bits) still take 92 cells from the new netlist.
 
+Placement, route and sign-off
+-----------------------------
+
+The ECO stage then ran from the merged flow on the rebuilt base (``make final-frx_context_eco THREADS=4
+ROUTE_THREADS=4``, commit a778afb). It placed the 600 cells beside their fan-in with every other cell
+held, repaired setup on the touched cells and routed 2,097 nets again. Hold repair again stopped at a
+held load (RSZ-3009 on ``g_subbank[0].u_pipeline/pull_ret[45]``), as in context-reclaim-2. The router
+went from 401 to 0 violations in 31 minutes.
+
+.. code-block:: text
+
+   eco edits: 600 cells added, 1213 nets touched, 544 nets emptied
+   setup at SS after the edits: -566.8 ps
+   final |       0 |     248 |       89 |      0 |    41 |    +0.2% | -242.583 |    -9129.1 |   -12147.5 |    119 | g_subbank\[1\].u_pipeline/s3_all_no_pages$_DFF_P_/D
+   eco cells: added 873 removed 544 resized 328 moved 42
+   nets routed again: 2097
+
+``signoff run signoff/frx_context.toml -D variant=eco --record`` on the routed patch gave SIGNOFF FAIL
+with 26 checks passed. Equivalence, frozen, LVS, DRC, routing (0 markers), IR drop (0.68%), hold, the
+bench (sustained 5.298 descriptors a cycle), coverage and mutants pass. Slew now passes, so the pending
+row for it was removed, which was the one failure. Setup and the cell goal stay open.
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.29481 ns, g_subbank[1].u_pipeline/u_ram_low/u_macro/rd_out[2] to
+        g_subbank[1].u_pipeline/s3_all_no_pages$_DFF_P_/D; 163 of 12446 endpoints miss, by 19.83 ns in all
+   fail output_setup/func/SS: -0.003641 ns, pull_ret_data[101]; 4 of 303 endpoints miss
+   fail setup/func/TT: -0.008401 ns; 2 of 12446 endpoints miss
+   fail eco_cells_added_and_moved: 915 (at most 150)
+
+=================================  ====================  ====================
+figure                             context-reclaim-2     context-reclaim-3
+=================================  ====================  ====================
+cells added (patch, repair)        1,414 (1,121, 293)    873 (600, 273)
+cells moved                        46                    42
+cells added and moved              1,460                 915 (specification: 150)
+cells resized, removed             330, 1,236            328, 544
+setup at SS, routed                -333.7 ps, 434 ends   -294.8 ps, 163 ends
+setup at TT, port output at SS     -40.4 ps, -37.9 ps    -8.4 ps, -3.6 ps
+slew over 0.32 ns at SS            40 pins               none
+hold at FF                         +2.4 ps               +2.2 ps
+router markers                     0                     0
+=================================  ====================  ====================
+
+This is the third attempt at the count, after copying the new netlist's cones (context-reclaim-1) and
+the netlist patch at the specification's points (context-reclaim-2). All three missed the 150 cells,
+so the goal stays open in the pending list with this run's figure and its cause.
+
 Not run
 -------
 
-The physical stage (``make eco``) was not run on either netlist: there is no placement, repair, routing
-or timing of this patch, and the cells that legalization moves and that repair adds are not counted.
-In context-reclaim-2 repair added 293 cells and 46 cells moved, and the page mask put the key compare in
-series with the page selection (setup -333.7 ps at SS), which this patch keeps. Sign-off was not run.
+The top on the ECO revision's views and the revision's hand-off views were not built.
 The step-by-step figures in the commits (limits, one-cell patches, grouped moves) are first-round figures
 on the stand-in, before the proof's counterexamples. The cause of the page selection's remaining
 difference was not found.

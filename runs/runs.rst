@@ -105,6 +105,8 @@ context-route-4     frx_context  final       +0.8      0         +2.1       n/a 
 gather-route-5      frx_gather   det. route  -110.1    -0.150    -7.6       n/a       0      7,044        347.54 x 74.79
 gather-route-5      frx_gather   final       +2.2      0         +2.0       n/a       0      7,052        347.54 x 74.79
 top-place-13        frx_top      placement   -85.2     -0.140    +18.1      not run   n/a    12,813       456.03 x 268.38
+context-reclaim-3   frx_context  ECO patch   -242.6    -9.129    -12.8      n/a       n/a    n/a          79.38 x 140.40
+context-reclaim-3   frx_context  final       -294.8    -19.830   +2.2       n/a       0      4,979        79.38 x 140.40
 ==================  ===========  ==========  ========  ========  =========  ========  =====  ===========  ===================
 
 context-place-3 and gather-place-3 repeat the second runs with repair buffers joined to the supplies and
@@ -213,3 +215,5 @@ detailed-route row is the stage's own report, and each final row the sign-off's 
 top-place-13 places the RTL change of runs/top-place-13.patch, whose crossbar selects the granted request a cycle after
 the grant, on the placed partitions; its row is the detailed placement's own report. The base RTL placed
 beside it the same way stopped in detailed placement (see its record).
+context-reclaim-3 is the ECO patch with split cones on the routed base of context-route-4; its ECO patch row
+is the stage's repair figures and its final row the sign-off's slack (setup at SS, hold at FF).

@@ -17,6 +17,27 @@ frx_context,setup_slack_ns,0.000816
 frx_context,synth_cells,29536
 frx_context,timed_endpoints,25482
 frx_context,wire_length_um,186629
+frx_context-eco,bench_cycles,8164
+frx_context-eco,bench_egress_beats_per_cycle,1
+frx_context-eco,bench_ingress_beats_per_cycle,1
+frx_context-eco,bench_peak_descriptors_per_cycle,8
+frx_context-eco,bench_steady_descriptors_per_cycle,0.844
+frx_context-eco,bench_sustained_descriptors_per_cycle,5.298
+frx_context-eco,cell_area_um2,4979.29
+frx_context-eco,core_area_um2,10908.8
+frx_context-eco,die_area_um2,11145
+frx_context-eco,eco_cells_added_and_moved,915
+frx_context-eco,eco_cells_removed,544
+frx_context-eco,eco_cells_resized,328
+frx_context-eco,excepted_endpoints,0
+frx_context-eco,exceptions,2
+frx_context-eco,hold_slack_ns,0.002229
+frx_context-eco,period_ns,0.88889
+frx_context-eco,power_mw,31.5247
+frx_context-eco,setup_slack_ns,-0.294808
+frx_context-eco,synth_cells,29294
+frx_context-eco,timed_endpoints,25498
+frx_context-eco,wire_length_um,194595
 frx_gather,bench_cycles,8218
 frx_gather,bench_egress_beats_per_cycle,1
 frx_gather,bench_ingress_beats_per_cycle,1
