@@ -56,7 +56,7 @@
     "plusargs": [
       "+test=workload",
       "+test=windows,excepted_handle",
-      "+test=forwarding",
+      "+test=forwarding,handle_fill",
       "+test=reuse",
       "+test=coverage,hole,posted_duplicate,partial_word",
       "+test=exhaustion",

@@ -21,6 +21,10 @@ module frx_tb;
   localparam logic [1:0] RESPONSE_OKAY = 2'b00;
   localparam logic [1:0] RESPONSE_SLVERR = 2'b10;
 
+  // handle queue of a sub-bank port and the fill up to which the port is granted
+  localparam int HANDLE_QUEUE = 16;
+  localparam int HANDLE_ROOM = 12;
+
   // ports
   logic           clk;
   logic           rst_n;
@@ -149,6 +153,7 @@ module frx_tb;
   int             cpl_ready_percent;
   bit             egr_hold;
   logic [PARTITIONS-1:0] cpl_hold;
+  logic [PORTS-1:0] pull_hold;
 
   // resets
   bit             core_in_reset;
@@ -184,6 +189,9 @@ module frx_tb;
   longint         steady_cycles;
   longint         steady_accepted;
   int             accepted_now;
+
+  // refused fragments by sub-bank port, a merged refusal counting two
+  longint         refused_fragments [PORTS];
 
   // clock, in whole picoseconds
   initial begin
@@ -291,6 +299,18 @@ module frx_tb;
     end
 
     drive(taken, pay_taken);
+  end
+
+  always @(posedge clk) begin
+    if (started && !core_in_reset) begin
+      for (int q = 0; q < PARTITIONS; q++) begin
+        if (cpl_valid[q] && cpl_ready[q]) begin
+          cpl_t value;
+          value = cpl_t'(cpl_data[128 * q +: 128]);
+          if (value.status == STATUS_MISS_OCCUPIED) refused_fragments[2 * q + int'(value.subbank)] += 1 + longint'(value.merged);
+        end
+      end
+    end
   end
 
   task automatic measure();
@@ -407,7 +427,7 @@ module frx_tb;
       end
     end
 
-    for (int p = 0; p < PORTS; p++) pull_ready[p] <= random.chance(pull_ready_percent);
+    for (int p = 0; p < PORTS; p++) pull_ready[p] <= !pull_hold[p] && random.chance(pull_ready_percent);
     egr_tready <= !egr_hold && random.chance(egr_ready_percent);
     for (int q = 0; q < PARTITIONS; q++) cpl_ready[q] <= !cpl_hold[q] && random.chance(cpl_ready_percent);
   endtask
@@ -1139,6 +1159,7 @@ module frx_tb;
         "posted_duplicate": test_posted_duplicate();
         "hole": test_hole();
         "excepted_handle": test_excepted_handle();
+        "handle_fill": test_handle_fill();
         "completion_storm": test_completion_storm();
         "reset_order": test_reset_order();
         "partial_word": test_partial_word();
@@ -2667,6 +2688,164 @@ module frx_tb;
     check_counters();
   endtask
 
+  // The pull lane of one port is held while fragments queue for it, so that its handle queue in the top fills. The
+  // port is granted while the queue holds at most HANDLE_ROOM entries with the pushes in flight, so it must stop with
+  // 13 to 16 fragments queued behind the pull presented on the lane. Refused fragments make the fill visible, since
+  // each posts its completion without waiting for its pull.
+  task automatic test_handle_fill();
+    int ports [4] = '{5, 2, 7, 0};
+    int fullest;
+    watchdog_cycles = 30000;
+    wait_ready();
+    fullest = 0;
+    for (int round = 0; round < 8; round++) begin
+      int queued;
+      handle_fill_round(ports[round % 4], 100 + round, 3600 + 40 * round, HANDLE_ROOM - round % 4, queued);
+      if (queued > fullest) fullest = queued;
+    end
+    $display("handle fill: fullest queue %0d of %0d", fullest, HANDLE_QUEUE);
+    if (fullest < HANDLE_QUEUE) model.fail($sformatf("handle fill: the fullest handle queue held %0d of %0d", fullest, HANDLE_QUEUE));
+    for (int round = 0; round < 4; round++) handle_fill_traffic(ports[round], 110, 4000 + 40 * round);
+    check_counters();
+  endtask
+
+  // Single fragments bring the queue to a known fill, then three merged pairs offered in one cycle are granted back
+  // to back while the room runs out, and more fragments wait behind them.
+  task automatic handle_fill_round(int port, int entry, int salt, int prefill, output int queued);
+    frx_plan occupant;
+    int refused [$];
+    longint start;
+    longint taken;
+    int waited;
+    string label;
+    label = $sformatf("handle fill on port %0d from %0d queued", port, prefill);
+    occupant = plan_of(port, entry, salt, 128, 0);
+    single(0, occupant, fragment(0, 64, 1, 0));
+    pull_hold[port] = 1'b1;
+    start = refused_fragments[port];
+
+    // one pull presented, the rest queued
+    for (int k = 0; k <= prefill; k++) refused.push_back(send(0, make_key(port, entry, salt + 1 + k), fragment(0, 8, 1, 0), 0));
+    waited = 0;
+    while (refused_fragments[port] - start < prefill + 1 && waited < 500) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(20);
+    if (refused_fragments[port] - start != prefill + 1 || !pull_valid[port])
+      model.fail($sformatf("%s: %0d fragments taken and pull_valid %0b before the pairs, expected %0d and 1", label,
+                           refused_fragments[port] - start, pull_valid[port], prefill + 1));
+
+    // merged pairs, then singles behind them
+    for (int pair = 0; pair < 3; pair++) begin
+      logic [47:0] key;
+      key = make_key(port, entry, salt + 20 + pair);
+      refused.push_back(send(2 + 2 * pair, key, fragment(0, 8, 1, 0), 0));
+      refused.push_back(send(3 + 2 * pair, key, fragment(8, 8, 1, 0), 0));
+    end
+    wait_cycles(30);
+    for (int k = 0; k < 8; k++) refused.push_back(send(k % 2, make_key(port, entry, salt + 24 + k), fragment(0, 8, 1, 0), 0));
+    wait_cycles(150);
+    taken = refused_fragments[port] - start;
+    wait_cycles(100);
+    queued = int'(taken) - 1;
+    $display("%s: %0d fragments taken, %0d queued", label, taken, queued);
+    if (refused_fragments[port] - start != taken)
+      model.fail($sformatf("%s: the port took %0d more fragments while its queue was full", label, refused_fragments[port] - start - taken));
+    if (queued <= HANDLE_ROOM || queued > HANDLE_QUEUE)
+      model.fail($sformatf("%s: %0d fragments queued behind the held pull lane, expected %0d to %0d", label, queued, HANDLE_ROOM + 1, HANDLE_QUEUE));
+    if (taken >= refused.size()) model.fail($sformatf("%s: the port took all %0d fragments, so none waited for room", label, taken));
+
+    pull_hold[port] = 1'b0;
+    settle(3000, label);
+    if (refused_fragments[port] - start != refused.size())
+      model.fail($sformatf("%s: %0d refused fragments reported, expected %0d", label, refused_fragments[port] - start, refused.size()));
+    foreach (refused[i]) expect_discard(refused[i], 1, label);
+    single(0, occupant, fragment(64, 64, 0, 0));
+  endtask
+
+  // Datagrams of one and two fragments with refusals between them, while the pull lane is held long enough for the
+  // queue to fill and then released at random. Every datagram must leave once with its own payload.
+  task automatic handle_fill_traffic(int port, int entry, int salt);
+    frx_plan occupant;
+    int refused [$];
+    int taken [$];
+    longint start;
+    longint ok;
+    longint packets;
+    int datagrams;
+    int next;
+    string label;
+    label = $sformatf("handle fill traffic on port %0d", port);
+    ok = model.count_ok;
+    packets = model.count_egress_packets;
+    occupant = plan_of(port, entry, salt, 128, 0);
+    single(0, occupant, fragment(0, 64, 1, 0));
+    start = refused_fragments[port];
+    datagrams = 0;
+    next = 1;
+
+    for (int hold = 0; hold < 2; hold++) begin
+      pull_hold[port] = 1'b1;
+      for (int step = 0; step < 3; step++) begin
+        frx_plan plan;
+        int total;
+        int strip;
+        int cut;
+        logic [47:0] key;
+
+        // one fragment
+        total = random.range(1, 512);
+        strip = random.below(64);
+        if (strip >= total) strip = total - 1;
+        plan = plan_of(port, entry + next, salt + next, total, strip);
+        next++;
+        taken.push_back(send(0, plan.key, fragment(0, total, 0, strip), 0));
+        datagrams++;
+
+        // two fragments side by side, either one on the lower lane
+        total = random.range(16, 512);
+        strip = random.below(64);
+        if (strip >= total) strip = total - 1;
+        cut = 8 * random.range(1, (total - 1) / 8);
+        plan = plan_of(port, entry + next, salt + next, total, strip);
+        next++;
+        if (random.chance(50)) begin
+          taken.push_back(send(2, plan.key, fragment(0, cut, 1, strip), 0));
+          taken.push_back(send(3, plan.key, fragment(cut, total - cut, 0, random.below(64)), 0));
+        end else begin
+          taken.push_back(send(2, plan.key, fragment(cut, total - cut, 0, random.below(64)), 0));
+          taken.push_back(send(3, plan.key, fragment(0, cut, 1, strip), 0));
+        end
+        datagrams++;
+
+        // refusals, alone and in a pair
+        key = make_key(port, entry, salt + 20 + 4 * step + hold);
+        refused.push_back(send(4, key, fragment(0, 8, 1, 0), 0));
+        refused.push_back(send(5, key, fragment(8, 8, 1, 0), 0));
+        refused.push_back(send(1, make_key(port, entry, salt + 30 + 4 * step + hold), fragment(0, 8, 1, 0), 0));
+        refused.push_back(send(6, make_key(port, entry, salt + 40 + 4 * step + hold), fragment(8, 8, 1, 0), 0));
+        wait_cycles(1 + random.below(6));
+      end
+      wait_cycles(300);
+      pull_hold[port] = 1'b0;
+      pull_ready_percent = 40;
+      wait_cycles(200);
+      pull_ready_percent = 100;
+      settle(4000, label);
+    end
+
+    if (refused_fragments[port] - start != refused.size())
+      model.fail($sformatf("%s: %0d refused fragments reported, expected %0d", label, refused_fragments[port] - start, refused.size()));
+    foreach (refused[i]) expect_discard(refused[i], 1, label);
+    foreach (taken[i]) expect_discard(taken[i], 0, label);
+    single(0, occupant, fragment(64, 64, 0, 0));
+    if (model.count_ok != ok + datagrams + 1)
+      model.fail($sformatf("%s: %0d datagrams delivered, expected %0d", label, model.count_ok - ok, datagrams + 1));
+    if (model.count_egress_packets != packets + datagrams + 1)
+      model.fail($sformatf("%s: %0d egress packets, expected %0d", label, model.count_egress_packets - packets, datagrams + 1));
+  endtask
+
   // Reset order: the AXI4-Lite reset is released while the core reset is still asserted. Accesses raised with the
   // release must complete and read back before the core leaves reset.
   task automatic test_reset_order();
@@ -2823,6 +3002,7 @@ module frx_tb;
     test_start = 0;
     watchdog_cycles = 60000;
     next_handle = 1;
+    for (int p = 0; p < PORTS; p++) refused_fragments[p] = 0;
     lane_offer_percent = 100;
     payload_percent = 100;
     payload_shuffle = 0;
@@ -2831,6 +3011,7 @@ module frx_tb;
     cpl_ready_percent = 100;
     egr_hold = 0;
     cpl_hold = '0;
+    pull_hold = '0;
     core_in_reset = 1;
     core_release_next = 0;
     // the pin is low before the first edge, so the synchronizer's clear sees no falling edge and the reset
