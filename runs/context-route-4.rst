@@ -1,5 +1,5 @@
 context-route-4: the context partition rebuilt from a clean checkout
-===================================================================
+====================================================================
 
 The machine's build folder was empty, so the context partition was built again from synthesis to its
 views with the committed flow (checkout of commit fe73d96, ``make final-frx_context views-frx_context

@@ -1,5 +1,5 @@
 gather-route-5: the gather partition rebuilt from a clean checkout
-=================================================================
+==================================================================
 
 The gather was built again from synthesis to its views with the committed flow (checkout of commit
 fe73d96, ``make final-frx_gather views-frx_gather THREADS=4 ROUTE_THREADS=8``), beside the context's

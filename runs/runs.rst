@@ -107,6 +107,10 @@ gather-route-5      frx_gather   final       +2.2      0         +2.0       n/a 
 top-place-13        frx_top      placement   -85.2     -0.140    +18.1      not run   n/a    12,813       456.03 x 268.38
 context-reclaim-3   frx_context  ECO patch   -242.6    -9.129    -12.8      n/a       n/a    n/a          79.38 x 140.40
 context-reclaim-3   frx_context  final       -294.8    -19.830   +2.2       n/a       0      4,979        79.38 x 140.40
+top-route-6         frx_top      global rt.  -246.8    -39.291   -30.8      271       n/a    n/a          452.30 x 266.49
+top-route-6         frx_top      det. route  -245.4    -92.199   -147.0     271       0      13,939       452.30 x 266.49
+top-route-7         frx_top      global rt.  -202.0    -22.072   -18.6      234       n/a    n/a          456.03 x 268.38
+top-route-7         frx_top      det. route  -222.3    -40.433   -166.6     234       0      14,774       456.03 x 268.38
 ==================  ===========  ==========  ========  ========  =========  ========  =====  ===========  ===================
 
 context-place-3 and gather-place-3 repeat the second runs with repair buffers joined to the supplies and
@@ -217,3 +221,5 @@ the grant, on the placed partitions; its row is the detailed placement's own rep
 beside it the same way stopped in detailed placement (see its record).
 context-reclaim-3 is the ECO patch with split cones on the routed base of context-route-4; its ECO patch row
 is the stage's repair figures and its final row the sign-off's slack (setup at SS, hold at FF).
+top-route-6 routes the top of commit fe73d96 on the partitions of context-route-4 and gather-route-5, and
+top-route-7 the retimed crossbar of top-place-13 beside it; their rows are the stages' own reports.

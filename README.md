@@ -9,8 +9,9 @@ with four context partitions `frx_context` (256 contexts each, four SRAMs) and o
 
 ![routed top level (top-route-5): the four context partitions along the north, the gather along the south, the top's cell rows in the west, middle and east bands, the M8 and M9 grid, the clock nets of the designed tree and the clock trunk crossing the gather on M7](runs/top-route-5.png)
 
-The block is **not signed off**. Both partitions sign off: the context (SIGNOFF PASS, context-eco-1) and
-the gather (SIGNOFF PASS, gather-route-4), whose grid set by the SRAM column pitch takes its IR drop to
+The block is **not signed off**. Both partitions sign off, and both were rebuilt from a clean checkout of
+commit fe73d96 with every sign-off figure unchanged: the context (SIGNOFF PASS, context-route-4, as
+context-eco-1) and the gather (SIGNOFF PASS, gather-route-5, as gather-route-4), whose grid set by the SRAM column pitch takes its IR drop to
 0.80% against 1.0% (1.40% in gather-eco-1). The top's latest pass is top-route-5. Its tree stage now lays the top's clock tree out level by level
 with one insertion target, and as routed every register of the die lies within 411.3 to 515.6 ps at SS
 (skew 104.3 ps against 100 ps, 256.6 ps in top-route-4), port skew is 47.5 ps and clock slew at TT
@@ -20,16 +21,20 @@ paths into the crossbar, which no repair has seen since the tree stage; the top'
 hold with setup at -126.5 ps, but that route stopped in the router (top-eco-3). The repair stage now trims the routed tree first (top-eco-4, flow of commit 7b289d8): by its estimate on the extracted wires every top register lies within 475.3 to 508.5 ps, and repair reached setup -125.9 ps with hold met, but no route or sign-off has run on it. Routing, DRC and LVS pass on it, and its IR figure is open. The figures below come
 from the runs named in each row, on the RTL of commit c31364b and the flow commit that each run's record
 names; the top's were read on gather-eco-1's views, and the top has not been timed on gather-route-4's.
+The top was routed again on the rebuilt partitions' views (top-route-6, no router marker) and reads
+setup -245.4 ps and hold -147.0 ps at its detailed route, as top-route-5 did, with 677 of the crossbar's
+857 request bits failing; a crossbar that selects the granted request a cycle after the grant was
+placed and routed beside it as an experiment (top-place-13, top-route-7) and is not in the design.
 The ECO revision passes its bench, coverage and mutants on the patched sources and its netlist
-patch routes clean, but it changes 1,460 cells against the 150 allowed and misses setup, so it has no
-signed-off layout.
+patch routes clean, but after three attempts it changes 915 cells against the 150 allowed
+(context-reclaim-3) and misses setup by 294.8 ps, so it has no signed-off layout.
 
 ## Targets and results
 
 Figures come from the RTL of commit c31364b and the flow commit that each run's record names, measured
 by the run that each row names (records under runs/). The bench figures come from
-`signoff run signoff/frx_top.toml --only lock,design,bench,mutants,coverage` on commit 2e93124, which
-carries the current bench. Timing is at the slow corner for setup and the fast corner for hold, with 5%
+`make test`, `make mutants` and `make coverage` on commit 79e08b9, which carries the current bench with
+its handle-queue run. Timing is at the slow corner for setup and the fast corner for hold, with 5%
 derates and 27/8 ps uncertainty; placement figures use ideal clocks.
 
 | target | specification | measured | run |
@@ -39,19 +44,19 @@ derates and 27/8 ps uncertainty; placement figures use ideal clocks.
 | ingress beats per cycle | 1.0 | 1.0 | same |
 | egress beats per cycle | 1.0 | 1.0 | same |
 | descriptor to context write, uncontended | 12 cycles | 10 cycles by the pipeline; pull on `pull_` checked within 14 | same, `test=windows` |
-| line and branch coverage | 90% | 99.5% lines, 99.0% branches | `make coverage` |
-| mutants caught | 85% of 30, 70% of 20 in control | passed | `make mutants` |
+| line and branch coverage | 90% | 99.56% lines, 99.28% branches | `make coverage` |
+| mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 in control | `make mutants` |
 | four-state run after reset | no unknown control output | 3,589 of 3,589 checks pass | `make fourstate` |
 | scan chains | at most 1,000 flops, every chain shifts | context 8 x 757, gather 10 x 714; both shift clean | `make scan-shift-frx_context scan-shift-frx_gather` |
-| context partition cells | 18,000 (estimate) | 29,536 synthesized, 33,564 routed | context-eco-1 |
-| gather partition cells | 20,000 (estimate) | 47,010 placed with scan and port buffers (gather-place-6), 53,658 routed | gather-route-4 |
+| context partition cells | 18,000 (estimate) | 29,536 synthesized, 33,564 routed | context-route-4 |
+| gather partition cells | 20,000 (estimate) | 47,010 placed with scan and port buffers (gather-place-6), 53,658 routed | gather-route-5 |
 | top cells of its own | 16,000 (the requirements' estimate); planned 56,000 from the first full synthesis, sign-off bar 84,000 | 56,146 logic cells; the size check counts 61,339 cells in the synthesized netlist and passes | top-size-1, `signoff run --only size` on commit 47595c7 |
 | context start utilization | 54% | 53.9% | context-place-7 |
 | gather start utilization | 47% | 46.9% | gather-place-6 |
-| context clock insertion and skew | 250 to 300 ps inside, 100 ps die-wide | 228 to 263 ps, 34 ps | context-eco-1 |
-| gather clock insertion and skew | same | 297.8 to 367.1 ps, 69.3 ps (over the partitions' 250 to 300 ps) | gather-route-4 |
-| context slack, sign-off | 0 | setup +0.8 ps, hold +2.1 ps | context-eco-1 |
-| gather slack, sign-off | 0 | setup +2.2 ps, hold +2.0 ps | gather-route-4 |
+| context clock insertion and skew | 250 to 300 ps inside, 100 ps die-wide | 228 to 263 ps, 34 ps | context-route-4 |
+| gather clock insertion and skew | same | 297.8 to 367.1 ps, 69.3 ps (over the partitions' 250 to 300 ps) | gather-route-5 |
+| context slack, sign-off | 0 | setup +0.8 ps, hold +2.1 ps | context-route-4 |
+| gather slack, sign-off | 0 | setup +2.2 ps, hold +2.0 ps | gather-route-5 |
 | top clock insertion | 595 ps to every flop and SRAM pin, 100 ps skew die-wide | die-wide 411.3 to 515.6 ps, skew 104.3 ps (open); every register within 595 ps; 429.3 to 685.9 ps in top-route-4 | `make clock-report` on top-route-5 |
 | flat timing | 0 | setup at SS -240.4 ps (1,358 endpoints), hold at FF -38.2 ps (1,233 endpoints) (open); top-eco-2, the repair of top-route-4, -156.5 and -62.1 ps | `make flat-timing` on top-route-5 |
 | scan shift, routed top | every chain shifts | 24 chains of 883 to 884 flops pass, with the tree's 1,206 gate clones | `make scan-shift-frx_top` on top-route-5 |
@@ -69,12 +74,13 @@ specification gives the measured sizes and the reason.
 
 Closed: the specification and interface documents, the design review table (R1 to R29, R20 to R29 from
 the review of the ECO revision's specification), the RTL at full size, the reference model and the
-self-checking testbench (fifteen runs, all passing, with directed cases for every design review
-finding), coverage and mutants at the top level, the four-state run, scan insertion and the shift
+self-checking testbench (fifteen items in twelve runs, all passing, with directed cases for every design
+review finding and a run that fills a port's handle queue to its room limit), coverage and mutants at the top level, the four-state run, scan insertion and the shift
 simulation, the SRAM abstract generator and its QA, constraints for both modes at every level, the
 landing gates in CI (7.6 minutes on four cores on commit d2d1019), and the hand-off views of the base revision
 (`make handoff-base`). Both partitions are routed to GDS with routed views, and the top is routed with
-no router marker (top-route-5). Both partitions sign off (context-eco-1, gather-route-4).
+no router marker (top-route-5, top-route-6). Both partitions sign off, rebuilt from a clean checkout
+(context-route-4, gather-route-5).
 
 **RTL freeze** is declared at commit c31364b, whose RTL every later run used. After it, an RTL change
 needs a reason from a report, a review or a failing test, named in its commit. The ECO revision's RTL and
@@ -95,6 +101,15 @@ Open, each listed in `signoff/pending` with its figure where a sign-off check fa
   hold at every corner and left setup at -126.5 ps on its estimates with 1,572 cells added (4.5% of the
   nets touched, so the route is incremental), but that route stopped twice on pins without access and
   then in the router's post processing (DRT-0206), so it has no routed database (top-eco-3);
+- the top's request paths into the crossbar, which no repair has closed in three attempts (top-eco-2, -3
+  and -4, stalling near -126 ps). A crossbar that selects the granted request a cycle after the grant
+  (runs/top-place-13.patch) took the failing request bits at the detailed route from 677 to 294 of 857
+  and the TNS from -92.2 to -40.4 ns, but its worst bit only from -201.9 to -188.4 ps, since the long
+  wire from the west band to the registers beside the partitions' pins stays in the cycle (top-route-6,
+  top-route-7), so it is not in the design. The worst paths of both are now the pull issues' clock gate
+  enables from `pull_ready` (-245.4 ps), whose gate clones are clocked about 140 ps before the ports'
+  reference. The top's tree also clocks the gather's pin for gather-eco-1's latency (368 ps) while the
+  rebuilt gather's registers lie at 297.8 to 367.1 ps;
 - the top's slew (626 pins over 320 ps at SS in top-route-5, 199 after the repair of top-eco-2);
 - the top's IR drop and grid (top-ir-1): the sign-off counts each partition with the power of its own
   run (259.1 mW in all in top-route-5) and reports each partition at one node at its centre, which
@@ -105,13 +120,14 @@ Open, each listed in `signoff/pending` with its figure where a sign-off check fa
 - the ECO revision: specified, reviewed (R20 to R29), its RTL and bench patches pass the bench (12 of
   12), coverage (99.56% lines) and mutants on the patched sources. Its physical ECO stage
   (flow/scripts/eco_patch.py and eco_patch.tcl) patches the routed context at the specification's points
-  and proves the patched netlist equal to the resynthesized one at all 6,749 endpoints, but the base
-  netlist shares the page checks and folds the C4 accept into its count-raise gates, so the patch still
-  copies the new netlist's cones at 209 endpoints: 1,414 cells added (1,121 by the patch, 293 by
-  repair), 46 moved, 330 resized and 1,236 removed against the limit of 150 added or moved
-  (context-reclaim-2, after context-reclaim-1's 4,141). It routes clean (0 router markers), but setup at
-  SS is -333.7 ps on the extracted wires, on the key compare in series with the page selection, so it
-  is not signed off, and the top on its views and its hand-off views are not built;
+  and proves the patched netlist equal to the resynthesized one at all 6,749 endpoints. The generator
+  now splits the gates that the base shares between the cones that change and those that do not, and
+  moves the count raise's folded accept terms together, which leaves 98 endpoints to the new netlist's
+  cones: 873 cells added (600 by the patch, 273 by repair) and 42 moved, 915 against the limit of 150
+  (context-reclaim-3, the third attempt after 4,141 and 1,460). The points alone map to 161 cells, and
+  the loops' page selection still differs in a way that the page-map points do not carry. It routes
+  clean and its slew is met, but setup at SS is -294.8 ps on the key compare in series with the page
+  selection, so it is not signed off, and the top on its views and its hand-off views are not built;
 - the release 1.0 run (`make signoff` from a clean checkout for both revisions, `signoff run
   --release`), which waits on the items above.
 
