@@ -20,7 +20,7 @@ paths into the crossbar, which no repair has seen since the tree stage; the top'
 (top-eco-2, on top-route-4) took setup from -181.6 to -144.5 ps, and on top-route-5 its repair met
 hold with setup at -126.5 ps, but that route stopped in the router (top-eco-3). The repair stage now trims the routed tree first (top-eco-4, flow of commit 7b289d8): by its estimate on the extracted wires every top register lies within 475.3 to 508.5 ps, and repair reached setup -125.9 ps with hold met, but no route or sign-off has run on it. Routing, DRC and LVS pass on it, and its IR figure is open. The figures below come
 from the runs named in each row, on the RTL of commit c31364b and the flow commit that each run's record
-names; the top's were read on gather-eco-1's views, and the top has not been timed on gather-route-4's.
+names; the top's sign-off figures were read on gather-eco-1's views, and the top has no sign-off on the rebuilt partitions' views.
 The top was routed again on the rebuilt partitions' views (top-route-6, no router marker) and reads
 setup -245.4 ps and hold -147.0 ps at its detailed route, as top-route-5 did, with 677 of the crossbar's
 857 request bits failing; a crossbar that selects the granted request a cycle after the grant was
