@@ -103,9 +103,10 @@ set tree_line_um 80.0
 # the root drives every line head beside it, 37 in all
 set tree_root_cell BUFx24_ASAP7_75t_L
 # latency of each partition's own tree, midway through its registers' arrivals at the slow corner
-# (context-eco-1: 235.0 to 269.7 ps, gather-eco-1: 323.0 to 412.4 ps), so that the top's tree clocks each
-# partition pin that much early
-set partition_clock_latency {frx_context 252 frx_gather 368}
+# (context-route-4: 228.7 to 262.4 ps, gather-route-5: 297.8 to 367.1 ps), so that the top's tree clocks each
+# partition pin that much early. The gather's 368 ps of gather-eco-1 left the rebuilt gather 35 ps early in
+# top-route-6.
+set partition_clock_latency {frx_context 246 frx_gather 332}
 
 # scan chains follow the clock leaves once the tree is built
 set scan_reorder 1
