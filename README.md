@@ -109,7 +109,8 @@ Open, each listed in `signoff/pending` with its figure where a sign-off check fa
   top-route-7), so it is not in the design. The worst paths of both are now the pull issues' clock gate
   enables from `pull_ready` (-245.4 ps), whose gate clones are clocked about 140 ps before the ports'
   reference. The top's tree also clocks the gather's pin for gather-eco-1's latency (368 ps) while the
-  rebuilt gather's registers lie at 297.8 to 367.1 ps;
+  rebuilt gather's registers lie at 297.8 to 367.1 ps. The flow now takes the rebuilt partitions'
+  midpoints (246 and 332 ps), which no run has used yet;
 - the top's slew (626 pins over 320 ps at SS in top-route-5, 199 after the repair of top-eco-2);
 - the top's IR drop and grid (top-ir-1): the sign-off counts each partition with the power of its own
   run (259.1 mW in all in top-route-5) and reports each partition at one node at its centre, which
