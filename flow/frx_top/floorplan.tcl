@@ -4,8 +4,8 @@
 # the bands are sized from that area, west at 50% and east at 30% over the full core height. At the height of
 # the partitions alone (129.06 + 10 + 71.55 um) the bands come to 79 and 29 um and the die to 2.1:1, so the
 # core is raised until the die is 1.7:1 (255.15 um, bands 65.4 and 23.9 um). The extra height lies between the
-# row and the gather as a middle band of 54.5 um, which holds the crossbar outputs and pull returns beside the
-# partitions' south pins, so it is a logic band and not a plain channel.
+# row and the gather as a middle band of 54.5 um, which holds the pull returns beside the partitions' south
+# pins, so it is a logic band and not a plain channel.
 set partition_row u_context_*
 set south_partition u_gather
 set channel 10.0
@@ -29,6 +29,18 @@ set macro_track_y 0.192
 set pin_keepout_masters {}
 set pin_keepout_width 0
 set pin_keepout_density 0
+
+# crossbar output registers
+# the request and handle registers stand in a block at u_context_0's south-west corner, in the west band
+# beside the lanes, the arbiters and the select. Left to the placer, the request registers stood beside
+# the partitions' pins, and the wire of up to 300 um from the west band lay in the cycle of the arbiter and
+# the select: req_data[807] missed by 201.9 ps with 170 ps of buffered wire, and 677 of the 857 request bits
+# failed (top-route-6). From the block the wire lies in the register-to-pin cycle, where the context's
+# request pins take their data 86 ps after their clock pin (setup -85.9 ps in context-route-4's slow view)
+# and the pin is clocked 246 ps ahead of the registers, so about 650 ps are left for the wire.
+set register_blocks {
+  {{u_crossbar/req_data* u_crossbar/req_valid* u_crossbar/handle_*} u_context_0 sw 0.5}
+}
 
 # pins
 # every south pin lies under the west band, because global routing finds no vertical track over the gather

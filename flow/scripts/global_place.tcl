@@ -9,13 +9,101 @@ if {[info exists layer_adjustments]} {
   }
 }
 
+# register blocks
+# each block's registers are laid out on free sites in a square at a macro's corner before global placement
+# and fixed while it runs, so that the logic that feeds them is placed beside them; detailed placement
+# legalises them with the rest. A block is {patterns macro corner density}, the corner being the macro's
+# south-west (sw) or south-east (se) one, and the square lies outside the macro's halo to the west or east
+# of it, with its top at the macro's bottom edge.
+set block [ord::get_db_block]
+set held_registers {}
+if {[info exists register_blocks]} {
+  foreach register_block $register_blocks {
+    lassign $register_block patterns macro_name corner density
+    set macro [$block findInst $macro_name]
+    if {$macro eq "NULL"} {
+      error "register block: no macro $macro_name"
+    }
+    set registers {}
+    set area 0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {![$master isSequential] || [$master isBlock]} {
+        continue
+      }
+      foreach pattern $patterns {
+        if {[string match $pattern [$inst getName]]} {
+          lappend registers $inst
+          incr area [expr {[$master getWidth] * [$master getHeight]}]
+          break
+        }
+      }
+    }
+    if {[llength $registers] == 0} {
+      error "register block at $macro_name: no register matches $patterns"
+    }
+    set rows [lsort -integer -index 1 [lmap row [$block getRows] {list $row [[$row getBBox] yMin]}]]
+    set row_height [[[lindex $rows 0 0] getSite] getHeight]
+    set site_width [[[lindex $rows 0 0] getSite] getWidth]
+    set side [expr {sqrt(double($area) / $density)}]
+    set row_count [expr {int(ceil($side / $row_height))}]
+    set per_row [expr {int(ceil(double([llength $registers]) / $row_count))}]
+    set width [expr {int(ceil($side / $site_width)) * $site_width}]
+    set box [$macro getBBox]
+    set halo [ord::microns_to_dbu [lindex $macro_halo 0]]
+    if {$corner eq "sw"} {
+      set x0 [expr {[$box xMin] - $halo - $width}]
+    } else {
+      set x0 [expr {[$box xMax] + $halo}]
+    }
+    set top [expr {[$box yMin] - $halo}]
+    # rows that hold the square's whole width, one for each height
+    set used_rows {}
+    set heights {}
+    foreach row $rows {
+      lassign $row row_object row_y
+      set row_box [$row_object getBBox]
+      if {$row_y + $row_height <= $top && [$row_box xMin] <= $x0 && [$row_box xMax] >= $x0 + $width &&
+          $row_y ni $heights} {
+        lappend used_rows $row_object
+        lappend heights $row_y
+      }
+    }
+    if {[llength $used_rows] < $row_count} {
+      error "register block at $macro_name: [llength $used_rows] rows hold it, $row_count needed"
+    }
+    set used_rows [lrange $used_rows end-[expr {$row_count - 1}] end]
+    set index 0
+    foreach row [lreverse $used_rows] {
+      set row_x0 [[$row getBBox] xMin]
+      set y [[$row getBBox] yMin]
+      for {set slot 0} {$slot < $per_row && $index < [llength $registers]} {incr slot} {
+        set x [expr {$x0 + ($width * $slot / $per_row)}]
+        set x [expr {$row_x0 + (($x - $row_x0) / $site_width) * $site_width}]
+        set inst [lindex $registers $index]
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIXED
+        lappend held_registers $inst
+        incr index
+      }
+    }
+    puts [format "register block: %d registers of %s at %s's %s corner, %.1f x %.1f um from (%.1f, %.1f)" \
+      [llength $registers] $patterns $macro_name $corner [ord::dbu_to_microns $width] \
+      [ord::dbu_to_microns [expr {$row_count * $row_height}]] [ord::dbu_to_microns $x0] \
+      [ord::dbu_to_microns [expr {$top - $row_count * $row_height}]]]
+  }
+}
+
 global_placement -timing_driven -routability_driven -density $place_density
+foreach inst $held_registers {
+  $inst setPlacementStatus PLACED
+}
 
 # chains by location, once the flops have their places
 source $::env(FLOW_DIR)/scripts/scan_stitch.tcl
 
 # eco provision: free sites kept beside each merge stage
-set block [ord::get_db_block]
 foreach stage $eco_merge_stages {
   set count 0
   set sum_x 0.0

@@ -45,7 +45,6 @@ module frx_top_pull_issue
   pull_info_t  head_info;
   logic        head_ready;
   logic        pull_load;
-  logic        pull_clock;
 
   // return lane capture
   always_ff @(posedge clk) begin
@@ -175,20 +174,17 @@ module frx_top_pull_issue
     end
   end
 
-  frx_clock_gate u_pull_gate (
-    .clk         (clk),
-    .enable      (pull_load && head_ready),
-    .test_enable (scan_en),
-    .gated_clk   (pull_clock)
-  );
-
-  always_ff @(posedge pull_clock) begin
-    pull_data.discard <= head_info.discard;
-    pull_data.partition <= PARTITION;
-    pull_data.pages <= head_info.pages;
-    pull_data.length <= head_info.length;
-    pull_data.offset <= head_info.offset;
-    pull_data.handle <= head_handle;
+  // the pull register loads on an enable of its own and not behind a clock gate: pull_ready arrives
+  // 355 ps into the cycle, and a gate is clocked a gate delay ahead of the registers that it feeds
+  always_ff @(posedge clk) begin
+    if (pull_load && head_ready) begin
+      pull_data.discard <= head_info.discard;
+      pull_data.partition <= PARTITION;
+      pull_data.pages <= head_info.pages;
+      pull_data.length <= head_info.length;
+      pull_data.offset <= head_info.offset;
+      pull_data.handle <= head_handle;
+    end
   end
 
 endmodule
