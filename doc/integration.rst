@@ -125,9 +125,9 @@ platform's M7 estimate (12.5 ohm and 0.147 fF per um).
 The specification's insertion delay is at most 595 ps to every flop and SRAM clock pin (714 ps through
 the divider), with skew within 100 ps, to match the parser and DMA blocks on the DPU spine. The top
 feeds each partition's clock pin early by the partition's own latency, which the tree stage takes from
-its setting ``partition_clock_latency``: 252 ps for a context partition and 368 ps for the gather, the
-middle of each partition's register arrivals at SS in context-eco-1 (235.0 to 269.7 ps) and
-gather-eco-1 (323.0 to 412.4 ps), with the driving cell of the constraints at the pin. The hand-off
+its setting ``partition_clock_latency``: 246 ps for a context partition and 332 ps for the gather, the
+middle of each partition's register arrivals at SS in the final reports of context-route-4 (228.7 to
+262.4 ps) and gather-route-5 (297.8 to 367.1 ps). The hand-off
 Liberty models give the clock-tree paths from the pin with no drive, rise edge, in ps:
 
 ================  =============  =============  =============  ===================

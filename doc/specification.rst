@@ -690,8 +690,8 @@ and the east band at 30%. At the height of the partitions alone the bands would 
 29 um and the die to 2.1:1, so the core is raised until the die is 1.70:1. The die is
 441.61 x 260.01 um with 2.16-um margins, the west band 65.4 um and the east band 23.9 um
 (2.16 + 65.4 + 347.5 + 23.9 + 2.16 um). The extra height, about 55 um, lies between the context
-row and the gather. It holds the crossbar outputs and pull returns beside the partitions' south
-pins, so it is a band of logic and not a plain channel. With the scanned partitions of
+row and the gather. It holds the pull returns beside the partitions' south pins, so it is a band of
+logic and not a plain channel. With the scanned partitions of
 top-place-6 the die is 452.90 x 266.49 um, still 1.70:1. The plain channels between the context
 partitions are 10 um, within the 12-um limit.
 
@@ -719,6 +719,19 @@ overflowed the tracks next to it (top-grt-6). Every south pin lies under the wes
 ``test_mode``, ``scan_en`` and the scan ports, except the ports of the five easternmost top chains,
 which lie under the east band. No top net crosses the gather, because a trial global route of the
 top found no vertical capacity over it (top-grt-1).
+
+The crossbar's request and handle registers (1,224 flops) are laid out on free sites in a square of
+about 30 x 30 um at ``u_context_0``'s south-west corner, in the west band, before global placement, and
+held there while it runs, so that the arbiters and the select are placed beside the lanes. Left to the
+placer, the request registers stood beside the partitions' pins, and the wire of up to 300 um from the
+west band lay in the cycle of the arbiter and the select (top-route-6). From the block, that wire lies
+in the register-to-pin cycle: a context partition takes its request data 86 ps after its clock pin, and
+the pin is clocked 246 ps ahead of the top's registers, so about 650 ps are left for the wire.
+
+The pull port registers load on an enable of their own and are not behind a clock gate. ``pull_ready``
+arrives 355 ps into the cycle, counted from the registers' mean clock arrival, and a clock gate is
+clocked a gate delay ahead of the registers that it feeds, so its enable had about 140 ps less than
+the registers: the pull gates' enables missed by 245.4 ps in top-route-6.
 
 In each context partition the two macros of sub-bank 0 are stacked at the north-west corner and
 those of sub-bank 1 at the north-east corner, 1.08 um apart, with their pins facing the centre. Each
@@ -794,7 +807,7 @@ registers on average gets buffers ahead of its clock pin until it is within that
 stands more than 25 um from its leaf buffer moves to the nearest leaf of the same tree, and sinks
 that no leaf reaches get a leaf buffer of their own.
 
-At the top most registers sit behind the 333 clock gates of the RTL. The top's tree is not left to the
+At the top most registers sit behind the 325 clock gates of the RTL. The top's tree is not left to the
 builder but laid out level by level, so that every register lies the same number of stages from the
 root. Each gate's registers are split into groups of at most 16 within 45 um (width plus height), and
 the gate clocks the first group and a copy of it, on the same enable and test enable, each further one
@@ -804,8 +817,9 @@ or one channel of the context row, so that no buffer lands on a partition. A BUF
 the trunk's end drives the gather's clock pin and one line of BUFx12 cells, 80 um apart, to each branch,
 each context partition's clock pin and the divider's gate, up to the middle of the middle band, along it
 and then along the sink's own band or channel. The insertion target is the latest register's arrival
-before padding, or a partition pin's arrival plus that partition's own latency (252 ps for a context
-partition, 368 ps for the gather), whichever is later. Each branch, tap, gate or leaf buffer and
+before padding, or a partition pin's arrival plus that partition's own latency (246 ps for a context
+partition, 332 ps for the gather, the middle of their registers' arrivals at SS in context-route-4 and
+gather-route-5), whichever is later. Each branch, tap, gate or leaf buffer and
 partition pin then gets the chain of BUFx4 cells that puts its registers on the target, 26 ps a cell at
 SS. The partition clock pins are taken off the clock net while the tree is laid out. The top's clock
 nets get no non-default rule.

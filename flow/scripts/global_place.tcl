@@ -83,7 +83,7 @@ if {[info exists register_blocks]} {
         set inst [lindex $registers $index]
         $inst setOrient [$row getOrient]
         $inst setLocation $x $y
-        $inst setPlacementStatus FIXED
+        $inst setPlacementStatus FIRM
         lappend held_registers $inst
         incr index
       }
