@@ -11,6 +11,10 @@ set south_partition u_gather
 set channel 10.0
 set core_margin 2.16
 set aspect_ratio 1.7
+# the outline is frozen at RTL freeze (452.30 x 266.49 um, at most 120,600 um2 by the specification's goal):
+# the skid registers of the pull ports took the outline from the cell area to 455.33 x 268.11 um
+# (top-route-9's first placement)
+set frozen_die {452.30 266.49}
 set west_band_min 33.0
 set west_band_utilization 0.50
 set east_band_min 8.0
@@ -30,17 +34,14 @@ set pin_keepout_masters {}
 set pin_keepout_width 0
 set pin_keepout_density 0
 
-# crossbar output registers
-# the request and handle registers stand in a block at u_context_0's south-west corner, in the west band
-# beside the lanes, the arbiters and the select. Left to the placer, the request registers stood beside
-# the partitions' pins, and the wire of up to 300 um from the west band lay in the cycle of the arbiter and
-# the select: req_data[807] missed by 201.9 ps with 170 ps of buffered wire, and 677 of the 857 request bits
-# failed (top-route-6). From the block the wire lies in the register-to-pin cycle, where the context's
-# request pins take their data 86 ps after their clock pin (setup -85.9 ps in context-route-4's slow view)
-# and the pin is clocked 246 ps ahead of the registers, so about 650 ps are left for the wire.
-set register_blocks {
-  {{u_crossbar/req_data* u_crossbar/req_valid* u_crossbar/handle_*} u_context_0 sw 0.5}
-}
+# pull port registers
+# the pull port registers stand at their pins, and each skid register beside its pull register: pull_ready
+# reaches only these, and the handle queue is read on registered state. The pull register loaded on an
+# enable from pull_ready and stood by the handle queue, up to 228 um from its pins, and the pull_ready path
+# to it missed by 332.4 ps at global route (top-route-8); behind a clock gate, the gate's enable had missed
+# by 245.4 ps (top-route-6).
+set pin_registers {g_pull*u_pull_issue/pull_data* g_pull*u_pull_issue/pull_valid*}
+set pin_companions {{g_pull*u_pull_issue/skid_data* skid_data pull_data}}
 
 # pins
 # every south pin lies under the west band, because global routing finds no vertical track over the gather

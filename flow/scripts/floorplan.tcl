@@ -55,13 +55,22 @@ if {[info exists partition_row]} {
   set linear [expr {$partition_width + 2 * $core_margin * (1 - $aspect_ratio)}]
   set core_height [expr {($linear + sqrt($linear * $linear + 4 * $aspect_ratio * $band_area)) / (2 * $aspect_ratio)}]
   set core_height [expr {max($core_height, $row_depth + $channel + $south_depth)}]
-  set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+  # a frozen outline gives the height, and the west band takes what the partitions and the east band leave
+  if {[info exists frozen_die]} {
+    set core_height [expr {[lindex $frozen_die 1] - 2 * $core_margin}]
+  }
+  set core_height [expr {ceil($core_height / $row_height - 1e-6) * $row_height}]
   set middle_band [expr {$core_height - $row_depth - $south_depth}]
 
   set west_band [expr {max($west_band_min, $west_area / ($west_band_utilization * $core_height))}]
   set east_band [expr {max($east_band_min, $east_area / ($east_band_utilization * $core_height))}]
-  set west_band [expr {ceil($west_band / $site_width) * $site_width}]
   set east_band [expr {ceil($east_band / $site_width) * $site_width}]
+  if {[info exists frozen_die]} {
+    set west_band [expr {[lindex $frozen_die 0] - 2 * $core_margin - $partition_width - $east_band}]
+    set west_band [expr {floor($west_band / $site_width + 1e-6) * $site_width}]
+  } else {
+    set west_band [expr {ceil($west_band / $site_width) * $site_width}]
+  }
   set core_width [expr {$west_band + $partition_width + $east_band}]
   puts [format "bands: west %.2f um for %.1f um2, east %.2f um for %.1f um2, middle %.2f um" \
     $west_band $west_area $east_band $east_area $middle_band]

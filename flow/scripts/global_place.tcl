@@ -95,6 +95,114 @@ if {[info exists register_blocks]} {
   }
 }
 
+# port registers
+# each register named by a pattern of pin_registers stands at the port that it drives, straight or through
+# one inverter or buffer, on the row nearest the pin inside the core, and is fixed while global placement
+# runs, like the register blocks. Each register named by the first pattern of an entry of pin_companions
+# then stands beside the port register whose name has the entry's second word in place of its first.
+set pinned_at {}
+if {[info exists pin_registers]} {
+  set core [$block getCoreArea]
+  set rows_by_y {}
+  foreach row [$block getRows] {
+    dict lappend rows_by_y [[$row getBBox] yMin] $row
+  }
+  set row_ys [lsort -integer [dict keys $rows_by_y]]
+  proc place_on_row {inst x y} {
+    global rows_by_y row_ys held_registers
+    set master [$inst getMaster]
+    set best ""
+    foreach row_y $row_ys {
+      if {$best eq "" || abs($row_y - $y) < abs($best - $y)} {
+        foreach row [dict get $rows_by_y $row_y] {
+          set row_box [$row getBBox]
+          if {[$row_box xMin] <= $x && [$row_box xMax] >= $x + [$master getWidth]} {
+            set best $row_y
+            set best_row $row
+          }
+        }
+      }
+    }
+    if {$best eq ""} {
+      error "port register [$inst getName]: no row at ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y])"
+    }
+    set site_width [[$best_row getSite] getWidth]
+    set row_x0 [[$best_row getBBox] xMin]
+    set x [expr {$row_x0 + (($x - $row_x0) / $site_width) * $site_width}]
+    $inst setOrient [$best_row getOrient]
+    $inst setLocation $x $best
+    $inst setPlacementStatus FIRM
+    lappend held_registers $inst
+  }
+  proc named_by {inst patterns} {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        return 1
+      }
+    }
+    return 0
+  }
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock] || ![named_by $inst $pin_registers]} {
+      continue
+    }
+    # the port on the register's output net, or one cell further on
+    set bterm "NULL"
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set nets [list [$iterm getNet]]
+      foreach sink [[$iterm getNet] getITerms] {
+        set sink_inst [$sink getInst]
+        if {[$sink isInputSignal] && [regexp {^(INV|BUF)} [[$sink_inst getMaster] getName]]} {
+          foreach output [$sink_inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend nets [$output getNet]
+            }
+          }
+        }
+      }
+      foreach net $nets {
+        foreach port [$net getBTerms] {
+          set bterm $port
+        }
+      }
+    }
+    if {$bterm eq "NULL"} {
+      error "port register [$inst getName] drives no port"
+    }
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], ([$pin_box xMin] + [$pin_box xMax]) / 2))}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    place_on_row $inst $x $y
+    regexp {^[^$]*} [$inst getName] key
+    dict set pinned_at $key $inst
+  }
+  set companions 0
+  if {[info exists pin_companions]} {
+    foreach inst [$block getInsts] {
+      foreach {pattern own partner} [concat {*}$pin_companions] {
+        if {![string match $pattern [$inst getName]]} {
+          continue
+        }
+        regexp {^[^$]*} [$inst getName] key
+        set key [string map [list $own $partner] $key]
+        if {![dict exists $pinned_at $key]} {
+          puts "port register companion [$inst getName]: no port register $key, left to the placer"
+          continue
+        }
+        set partner_inst [dict get $pinned_at $key]
+        lassign [$partner_inst getLocation] x y
+        place_on_row $inst [expr {$x + [[$partner_inst getMaster] getWidth]}] $y
+        incr companions
+      }
+    }
+  }
+  puts "port registers at their pins: [dict size $pinned_at], with $companions companions"
+}
+
 global_placement -timing_driven -routability_driven -density $place_density
 foreach inst $held_registers {
   $inst setPlacementStatus PLACED

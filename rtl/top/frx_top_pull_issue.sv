@@ -45,6 +45,10 @@ module frx_top_pull_issue
   pull_info_t  head_info;
   logic        head_ready;
   logic        pull_load;
+  logic        pop;
+  logic        skid_valid;
+  pull_t       skid_data;
+  pull_t       head_pull;
 
   // return lane capture
   always_ff @(posedge clk) begin
@@ -131,7 +135,9 @@ module frx_top_pull_issue
   // room check one cycle early
   // The flag is registered to keep the pointers out of the grant path. It
   // leaves room for two more entries, which a grant made meanwhile can take.
-  assign occupied = write_pointer - read_pointer;
+  // An entry held in the skid register still counts, so the room is the
+  // same as if it had stayed in the queue.
+  assign occupied = write_pointer - read_pointer + 5'(skid_valid);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -142,9 +148,14 @@ module frx_top_pull_issue
     end
   end
 
-  // pull register next to the pins
+  // pull register and skid register next to the pins
+  // pull_ready reaches only these two registers and pull_valid. The queue is read on registered state
+  // alone: its head is taken while the skid register is free, since the pull register or, if pull_ready
+  // stays low, the skid register then has room for it. The skid register is emptied into the pull
+  // register first, so the pulls leave in queue order and at one a cycle while pull_ready stays high.
   assign head_ready = read_pointer != join_pointer;
   assign pull_load = !pull_valid || pull_ready;
+  assign pop = head_ready && !skid_valid;
 
   // the read pointer is also kept one-hot for the head select
   always_ff @(posedge clk) begin
@@ -152,12 +163,14 @@ module frx_top_pull_issue
       read_pointer <= '0;
       read_select <= HANDLE_DEPTH'(1);
       pull_valid <= 1'b0;
+      skid_valid <= 1'b0;
       pull_sent <= 1'b0;
     end else begin
       if (pull_load) begin
-        pull_valid <= head_ready;
+        pull_valid <= skid_valid || pop;
       end
-      if (pull_load && head_ready) begin
+      skid_valid <= skid_valid ? !pull_load : pop && !pull_load;
+      if (pop) begin
         read_pointer <= read_pointer + 5'd1;
         read_select <= {read_select[HANDLE_DEPTH-2:0], read_select[HANDLE_DEPTH-1]};
       end
@@ -174,16 +187,26 @@ module frx_top_pull_issue
     end
   end
 
-  // the pull register loads on an enable of its own and not behind a clock gate: pull_ready arrives
-  // 355 ps into the cycle, and a gate is clocked a gate delay ahead of the registers that it feeds
+  always_comb begin
+    head_pull.discard = head_info.discard;
+    head_pull.partition = PARTITION;
+    head_pull.pages = head_info.pages;
+    head_pull.length = head_info.length;
+    head_pull.offset = head_info.offset;
+    head_pull.handle = head_handle;
+  end
+
+  // neither register is behind a clock gate: pull_ready arrives 355 ps into the cycle, and a gate is
+  // clocked a gate delay ahead of the registers that it feeds
   always_ff @(posedge clk) begin
-    if (pull_load && head_ready) begin
-      pull_data.discard <= head_info.discard;
-      pull_data.partition <= PARTITION;
-      pull_data.pages <= head_info.pages;
-      pull_data.length <= head_info.length;
-      pull_data.offset <= head_info.offset;
-      pull_data.handle <= head_handle;
+    if (pull_load && (skid_valid || pop)) begin
+      pull_data <= skid_valid ? skid_data : head_pull;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop && !pull_load) begin
+      skid_data <= head_pull;
     end
   end
 
