@@ -111,6 +111,9 @@ top-route-6         frx_top      global rt.  -246.8    -39.291   -30.8      271 
 top-route-6         frx_top      det. route  -245.4    -92.199   -147.0     271       0      13,939       452.30 x 266.49
 top-route-7         frx_top      global rt.  -202.0    -22.072   -18.6      234       n/a    n/a          456.03 x 268.38
 top-route-7         frx_top      det. route  -222.3    -40.433   -166.6     234       0      14,774       456.03 x 268.38
+top-route-8         frx_top      placement   -57.0     -0.386    +18.0      not run   n/a    12,268       452.74 x 266.49
+top-route-8         frx_top      tree        -82.6     -0.921    +4.7       not run   n/a    13,923       452.74 x 266.49
+top-route-8         frx_top      global rt.  -332.4    -38.641   -20.8      1,601     n/a    13,961       452.74 x 266.49
 ==================  ===========  ==========  ========  ========  =========  ========  =====  ===========  ===================
 
 context-place-3 and gather-place-3 repeat the second runs with repair buffers joined to the supplies and
@@ -223,3 +226,5 @@ context-reclaim-3 is the ECO patch with split cones on the routed base of contex
 is the stage's repair figures and its final row the sign-off's slack (setup at SS, hold at FF).
 top-route-6 routes the top of commit fe73d96 on the partitions of context-route-4 and gather-route-5, and
 top-route-7 the retimed crossbar of top-place-13 beside it; their rows are the stages' own reports.
+top-route-8 puts the pull register on an enable and the crossbar's registers in one block at
+``u_context_0``'s corner, and was stopped in its detailed route; its rows are the stages' own reports.
