@@ -720,18 +720,18 @@ overflowed the tracks next to it (top-grt-6). Every south pin lies under the wes
 which lie under the east band. No top net crosses the gather, because a trial global route of the
 top found no vertical capacity over it (top-grt-1).
 
-The crossbar's request and handle registers (1,224 flops) are laid out on free sites in a square of
-about 30 x 30 um at ``u_context_0``'s south-west corner, in the west band, before global placement, and
-held there while it runs, so that the arbiters and the select are placed beside the lanes. Left to the
-placer, the request registers stood beside the partitions' pins, and the wire of up to 300 um from the
-west band lay in the cycle of the arbiter and the select (top-route-6). From the block, that wire lies
-in the register-to-pin cycle: a context partition takes its request data 86 ps after its clock pin, and
-the pin is clocked 246 ps ahead of the top's registers, so about 650 ps are left for the wire.
-
-The pull port registers load on an enable of their own and are not behind a clock gate. ``pull_ready``
-arrives 355 ps into the cycle, counted from the registers' mean clock arrival, and a clock gate is
-clocked a gate delay ahead of the registers that it feeds, so its enable had about 140 ps less than
-the registers: the pull gates' enables missed by 245.4 ps in top-route-6.
+Each pull port has a pull register and a skid register, and both stand at the port's pins: before
+global placement each pull register is placed on the row nearest the pin that it drives, and each skid
+register beside the pull register of the same bit. ``pull_ready`` reaches only these two registers and
+``pull_valid``. The handle queue is read on registered state alone: its head is taken while the skid
+register is free, and goes to the pull register, or to the skid register if ``pull_ready`` stays low;
+the skid register is emptied into the pull register first. An entry in the skid register still counts
+against the handle room, so the port behaves as if the entry had stayed in the queue. Neither register
+is behind a clock gate, since ``pull_ready`` arrives 355 ps into the cycle, counted from the registers'
+mean clock arrival, and a gate is clocked a gate delay ahead of the registers that it feeds: the pull
+gates' enables missed by 245.4 ps in top-route-6. A pull register on an enable, left to the placer,
+stood beside its handle queue up to 228 um from its pins, and its path from ``pull_ready`` missed by
+332.4 ps at global route (top-route-8).
 
 In each context partition the two macros of sub-bank 0 are stacked at the north-west corner and
 those of sub-bank 1 at the north-east corner, 1.08 um apart, with their pins facing the centre. Each
