@@ -279,7 +279,11 @@ completion lane and ``EGR_CREDITS = 4`` for egress (``REQ_CREDITS``, ``CPL_CREDI
 ``EGR_CREDITS`` are set in ``frx_top_pkg``). The east band holds the egress buffer and one
 completion buffer per lane, each an output register at the pins and three entries behind it. A
 credit returns when a transfer leaves the output register, and an empty buffer passes a beat
-straight to the output register.
+straight to the output register. The output register loads on an enable of its own and is not behind
+a clock gate, since ``egr_tready`` and ``cpl_ready`` arrive 445 ps into the cycle and a gate is clocked a
+gate delay ahead of the registers that it feeds: behind a gate, the completion port's enables from
+``cpl_ready[1]`` missed by 185.1 ps at the detailed route and by 84.5 ps after the routed repair
+(top-route-9), where the repair left no other path failing.
 
 Context loop and forwarding
 ---------------------------
@@ -807,7 +811,7 @@ registers on average gets buffers ahead of its clock pin until it is within that
 stands more than 25 um from its leaf buffer moves to the nearest leaf of the same tree, and sinks
 that no leaf reaches get a leaf buffer of their own.
 
-At the top most registers sit behind the 325 clock gates of the RTL. The top's tree is not left to the
+At the top most registers sit behind the 320 clock gates of the RTL. The top's tree is not left to the
 builder but laid out level by level, so that every register lies the same number of stages from the
 root. Each gate's registers are split into groups of at most 16 within 45 um (width plus height), and
 the gate clocks the first group and a copy of it, on the same enable and test enable, each further one

@@ -26,7 +26,6 @@ module frx_top_credit_port #(
   logic [POINTER_W:0]   count;
   logic                 out_load;
   logic                 take;
-  logic                 out_clock;
 
   // the ready pin reaches only the output register and the read side
   assign out_load = !out_valid || out_ready;
@@ -81,15 +80,12 @@ module frx_top_credit_port #(
     end
   end
 
-  frx_clock_gate u_out_gate (
-    .clk         (clk),
-    .enable      (take),
-    .test_enable (scan_en),
-    .gated_clk   (out_clock)
-  );
-
-  always_ff @(posedge out_clock) begin
-    out_data <= head;
+  // the output register loads on an enable of its own and not behind a clock gate: out_ready arrives
+  // 445 ps into the cycle, and a gate is clocked a gate delay ahead of the registers that it feeds
+  always_ff @(posedge clk) begin
+    if (take) begin
+      out_data <= head;
+    end
   end
 
 endmodule
