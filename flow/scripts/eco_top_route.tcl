@@ -50,12 +50,27 @@ if {$share > $fresh_route_share} {
 } else {
   puts [format "%d of %d nets touched (%.1f%%): those routed again" [llength $touched] [llength $signal_nets] $share]
   global_route -start_incremental
+  # a net that the repair stage made, such as a clock trim pad's output, has no wire and no guide, and the
+  # incremental route takes up only nets changed in its own session: each is taken off its driver and put
+  # back. Left out, the 1,518 trim nets of top-route-9 stayed unrouted.
+  set wireless 0
   foreach name $touched {
     set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
+    } else {
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL"} {
+        $driver disconnect
+        $driver connect $net
+        incr wireless
+      }
     }
   }
+  puts "touched nets without a wire, taken up by the route: $wireless"
   global_route -end_incremental -congestion_report_file $congestion -congestion_iterations $congestion_iterations \
     -allow_congestion
 }
@@ -69,6 +84,16 @@ if {[file exists $congestion]} {
 set_thread_count $::env(ROUTE_THREADS)
 eco_detailed_route $report [list -drc_report_iter_step 10 -verbose 1 -droute_end_iter $detail_route_iterations] 0
 set drc_count [drt::detailed_route_num_drvs]
+set unrouted {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 &&
+      [$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted] > 0} {
+  error "[llength $unrouted] signal nets without a wire after the route, first [lindex $unrouted 0]"
+}
 check_placement -verbose
 global_connect
 write_db $::env(LEVEL_DIR)/5_4_eco_route.odb
