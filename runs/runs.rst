@@ -114,6 +114,16 @@ top-route-7         frx_top      det. route  -222.3    -40.433   -166.6     234 
 top-route-8         frx_top      placement   -57.0     -0.386    +18.0      not run   n/a    12,268       452.74 x 266.49
 top-route-8         frx_top      tree        -82.6     -0.921    +4.7       not run   n/a    13,923       452.74 x 266.49
 top-route-8         frx_top      global rt.  -332.4    -38.641   -20.8      1,601     n/a    13,961       452.74 x 266.49
+top-grt-9b          frx_top      tree        -42.5     -0.243    +1.1       not run   n/a    14,272       452.25 x 266.49
+top-route-9         frx_top      placement   +0.2      0         +18.9      not run   n/a    12,601       452.25 x 266.49
+top-route-9         frx_top      tree        -98.4     -0.750    +1.1       not run   n/a    14,338       452.25 x 266.49
+top-route-9         frx_top      global rt.  -133.6    -14.931   -20.0      206       n/a    14,374       452.25 x 266.49
+top-route-9         frx_top      det. route  -186.5    -44.716   -151.0     206       0      14,374       452.25 x 266.49
+top-route-9         frx_top      ECO         -84.5     -0.498    +3.5       n/a       n/a    n/a          452.25 x 266.49
+top-grt-10          frx_top      placement   -39.4     -0.062    +19.0      not run   n/a    12,788       452.25 x 266.49
+top-grt-10          frx_top      tree        -19.2     -0.686    +4.6       not run   n/a    14,511       452.25 x 266.49
+top-grt-10          frx_top      global rt.  -105.8    -53.476   -19.4      273       n/a    14,534       452.25 x 266.49
+top-grt-10          frx_top      det. route  -182.1    -112.207  -172.7     273       0      n/a          452.25 x 266.49
 ==================  ===========  ==========  ========  ========  =========  ========  =====  ===========  ===================
 
 context-place-3 and gather-place-3 repeat the second runs with repair buffers joined to the supplies and
@@ -228,3 +238,8 @@ top-route-6 routes the top of commit fe73d96 on the partitions of context-route-
 top-route-7 the retimed crossbar of top-place-13 beside it; their rows are the stages' own reports.
 top-route-8 puts the pull register on an enable and the crossbar's registers in one block at
 ``u_context_0``'s corner, and was stopped in its detailed route; its rows are the stages' own reports.
+top-route-9 puts the pull port's pull and skid registers at the pins (commit 72febbc); its ECO row is its
+routed repair stage's own estimate (setup at SS, hold at FF). top-grt-9b is the same with the crossbar's
+registers in a column beside ``u_context_0``, stopped in the legalisation after its global route.
+top-grt-10 adds the credit ports' output register on an enable (commit b68284e); its global route needed
+the wider legalisation of the flow change beside it (see top-route-9's record).

@@ -142,6 +142,9 @@ set routing_adjustment 0.25
 # their tracks; at 0.25 the crossbar's lanes over u_context_0 overflowed by 1,161 tracks of m6 (top-grt-4)
 set layer_adjustments {M6-M7 0.10}
 set place_density 0.50
+# the repair after global route put two repeaters of g_pull[1]'s long wires where no free site lay within
+# 500 sites and 100 rows, and legalisation stopped (DPL-0036, top-grt-10); a context partition is 520 rows tall
+set legalize_displacement {1000 600}
 set place_repair_timing 1
 # sign-off asks for a buffer at every port that switches
 set place_buffer_ports 1

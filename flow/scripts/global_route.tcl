@@ -2,6 +2,13 @@ set input_db $::env(LEVEL_DIR)/4_cts.odb
 set skip_sdc 1
 source $::env(FLOW_DIR)/scripts/open.tcl
 
+# a level may let legalisation move cells farther than the placer's default of 500 sites and 100 rows, for
+# repeaters that repair puts over a partition
+set legalize_options {}
+if {[info exists legalize_displacement]} {
+  set legalize_options [list -max_displacement $legalize_displacement]
+}
+
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 repair_exceptions
@@ -55,14 +62,14 @@ if {$global_route_repair} {
     estimate_parasitics -placement
     repair_design
     set_case_analysis 0 $test_enable
-    detailed_placement
+    detailed_placement {*}$legalize_options
     global_route -congestion_report_file $congestion -congestion_iterations $congestion_iterations -allow_congestion -verbose
   } elseif {[info exists global_route_again] && $global_route_again} {
     set_case_analysis 0 $test_enable
   } else {
     set_case_analysis 0 $test_enable
     global_route -start_incremental
-    detailed_placement
+    detailed_placement {*}$legalize_options
     global_route -end_incremental -congestion_report_file $congestion -allow_congestion
   }
 
@@ -95,11 +102,11 @@ if {$global_route_repair} {
   # incremental route of 29,268 touched nets ran 63 minutes without an end (top-eco-1), where a whole
   # global route takes four
   if {[info exists global_route_again] && $global_route_again} {
-    detailed_placement
+    detailed_placement {*}$legalize_options
     global_route -congestion_report_file $congestion -congestion_iterations $congestion_iterations -allow_congestion -verbose
   } else {
     global_route -start_incremental
-    detailed_placement
+    detailed_placement {*}$legalize_options
     global_route -end_incremental -congestion_report_file $congestion -allow_congestion
   }
 }

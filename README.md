@@ -11,20 +11,27 @@ with four context partitions `frx_context` (256 contexts each, four SRAMs) and o
 
 The block is **not signed off**. Both partitions sign off, and both were rebuilt from a clean checkout of
 commit fe73d96 with every sign-off figure unchanged: the context (SIGNOFF PASS, context-route-4, as
-context-eco-1) and the gather (SIGNOFF PASS, gather-route-5, as gather-route-4), whose grid set by the SRAM column pitch takes its IR drop to
-0.80% against 1.0% (1.40% in gather-eco-1). The top's latest pass is top-route-5. Its tree stage now lays the top's clock tree out level by level
-with one insertion target, and as routed every register of the die lies within 411.3 to 515.6 ps at SS
-(skew 104.3 ps against 100 ps, 256.6 ps in top-route-4), port skew is 47.5 ps and clock slew at TT
-72.2 ps, and hold at FF is -34.7 ps on 608 endpoints. Setup at SS is -240.4 ps on the lanes' request
-paths into the crossbar, which no repair has seen since the tree stage; the top's routed repair stage
-(top-eco-2, on top-route-4) took setup from -181.6 to -144.5 ps, and on top-route-5 its repair met
-hold with setup at -126.5 ps, but that route stopped in the router (top-eco-3). The repair stage now trims the routed tree first (top-eco-4, flow of commit 7b289d8): by its estimate on the extracted wires every top register lies within 475.3 to 508.5 ps, and repair reached setup -125.9 ps with hold met, but no route or sign-off has run on it. Routing, DRC and LVS pass on it, and its IR figure is open. The figures below come
-from the runs named in each row, on the RTL of commit c31364b and the flow commit that each run's record
-names; the top's sign-off figures were read on gather-eco-1's views, and the top has no sign-off on the rebuilt partitions' views.
-The top was routed again on the rebuilt partitions' views (top-route-6, no router marker) and reads
-setup -245.4 ps and hold -147.0 ps at its detailed route, as top-route-5 did, with 677 of the crossbar's
-857 request bits failing; a crossbar that selects the granted request a cycle after the grant was
-placed and routed beside it as an experiment (top-place-13, top-route-7) and is not in the design.
+context-eco-1) and the gather (SIGNOFF PASS, gather-route-5, as gather-route-4), whose grid set by the
+SRAM column pitch takes its IR drop to 0.80% against 1.0%.
+
+The top's latest run is top-route-9 (RTL and flow of commit 72febbc, on the rebuilt partitions). Its
+pull ports now have a skid register beside the pull register, both placed at the pins, and read the
+handle queue on registered state, so `pull_ready` reaches only those registers. It placed with setup
+met (+0.2 ps), read -133.6 ps at global route (top-route-6: -246.8 ps), -186.5 ps at its detailed route
+with no router marker (top-route-6: -245.4 ps), and its routed repair left 9 endpoints at -84.5 ps on its
+estimates, all clock gate enables of one completion port from `cpl_ready`; the crossbar's request paths,
+which no earlier repair closed, closed there. On its final database the clock report passes for the
+first time (every register of the die within 440.6 to 517.2 ps at SS, skew 76.6 ps against 100 ps),
+and the scan chains shift. But that database is not a valid layout: the incremental route after the
+repair left 3,019 signal nets without a wire, 1,518 of them the outputs of the clock trim's pads that
+the repair stage made (the flat timing check found them; the sign-off's parasitics check fails on 3,029
+nets), so its sign-off figures (setup at SS -56.7 ps, hold at
+FF -19.5 ps) are not the design's. Commit a692c6e routes such nets and makes the stage fail on any
+signal net left without a wire; the route after the repair is being run again on it (top-route-9c).
+Commit b68284e takes the credit ports' output register off its clock gate, as the pull port's, which
+took the completion port's enables from -98.4 to -19.2 ps at the tree stage (top-grt-10); no run of that
+RTL has reached sign-off.
+
 The ECO revision passes its bench, coverage and mutants on the patched sources and its netlist
 patch routes clean, but after three attempts it changes 915 cells against the 150 allowed
 (context-reclaim-3) and misses setup by 294.8 ps, so it has no signed-off layout.
