@@ -59,8 +59,45 @@ port that arrives 445 ps into the cycle while the gate is clocked a gate delay a
 registers, which no repair can mend: commit b68284e takes the credit ports' output register off its
 gate (top-grt-10).
 
-The incremental route after the repair stopped twice: at DRT-1231 (a pin of g_lane[3]'s queue tail[30]
+The incremental route after the repair (5_4_eco_route) then read setup -56.4 ps, TNS -3.70 ns and hold
+-9.0 ps with no router marker, on the nets that it routed. It stopped twice before that: at DRT-1231 (a pin of g_lane[3]'s queue tail[30]
 without access, listed by the stage) and in the router's post processing at DRT-0206 on the net
 ``u_crossbar/_04759_``. The router prints that net on its console and not through its logger, so the
 stage's own listing of broken nets stayed empty; the net was taken from the stage's log into the listing
 and the stage run a third time.
+
+Final database and checks
+-------------------------
+
+On the final database of the third run, started at commit b68284e with the flow of 72febbc:
+
+.. code-block:: text
+
+   make scan-shift-frx_top     24 chains of 903 to 904 flops, 1,032 shift cycles, 24 passed
+   make clock-report           PASS: die-wide 440.6 to 517.2 ps at SS (skew 76.6 ps), the top's own
+                               21,580 registers 446.2 to 493.9 ps (47.7 ps), contexts 440.6 to 484.8 ps,
+                               gather 447.2 to 517.2 ps, axil_clk 453.5 to 458.2 ps
+   make flat-timing            UNMEASURED: 3,049 loaded drivers without parasitics, first the outputs
+                               of clkbuf_trim_pad_0 to _1014
+
+The flat timing check found the fault of this database: 3,019 signal nets have no wire, 1,518 of them
+the outputs of the clock trim's pads, which the repair stage made; the stage's next run found 3,017 of
+its 6,023 touched nets without a wire. The incremental route takes up only nets changed in its own
+session, and those nets had no wire to take off. The clock report read the trim nets without
+parasitics, so its pass is not counted. Commit a692c6e routes such nets and fails the stage on any
+signal net left without a wire.
+
+``signoff run signoff/frx_top.toml --only`` (every check but drc and lvs) on that database read the
+following before it was stopped, once the fault was known, with macros, routing, ir, clocks,
+crossings, constraints, levels and goals not yet reported; drc, run beside it, was stopped too. The
+figures are those of a layout with open nets and are not the design's, and none was recorded.
+
+.. code-block:: text
+
+   pass    lock, size, structure, design, equiv (6 of 6), bench (15 of 15), placement, coverage,
+           gatesim (24 of 24), rtl, mutants, power, corners, grid
+   fail    parasitics: 3,029 of 89,216 loaded nets with no or partial parasitics at every corner
+   open    slack: setup at SS -56.7 ps on 251 of 46,627 endpoints (TNS -3.71 ns), cpl_ready[1] to
+           g_completion[1]'s output gate clone 7; hold at FF -19.5 ps on 46 endpoints, at SS -6.8 ps
+           on 2, shift hold at FF -23.9 ps on 84
+           electrical: slew over 320 ps on 57 pins at SS (52 at TT, 56 at FF), worst 609.9 ps
