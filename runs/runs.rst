@@ -242,4 +242,5 @@ top-route-9 puts the pull port's pull and skid registers at the pins (commit 72f
 routed repair stage's own estimate (setup at SS, hold at FF). top-grt-9b is the same with the crossbar's
 registers in a column beside ``u_context_0``, stopped in the legalisation after its global route.
 top-grt-10 adds the credit ports' output register on an enable (commit b68284e); its global route needed
-the wider legalisation of the flow change beside it (see top-route-9's record).
+the wider legalisation of the flow change beside it (see top-route-9's record); its repair stage was
+stopped before it reported.

@@ -84,8 +84,12 @@ The flat timing check found the fault of this database: 3,019 signal nets have n
 the outputs of the clock trim's pads, which the repair stage made; the stage's next run found 3,017 of
 its 6,023 touched nets without a wire. The incremental route takes up only nets changed in its own
 session, and those nets had no wire to take off. The clock report read the trim nets without
-parasitics, so its pass is not counted. Commit a692c6e routes such nets and fails the stage on any
-signal net left without a wire.
+parasitics, so its pass is not counted. Commit a692c6e takes each touched net without a wire off its
+driver and puts it back after the incremental route starts, and fails the stage on any signal net left
+without a wire. Run again on that commit (top-route-9c), the stage took up 3,017 such nets, routed,
+and then stopped on its own check: 3,019 signal nets still had no wire, first
+``u_crossbar/_04758_``. Putting a pin back does not bring a net into the incremental route, so the
+nets that the repair stage makes are still not routed, and the top has no valid final database.
 
 ``signoff run signoff/frx_top.toml --only`` (every check but drc and lvs) on that database read the
 following before it was stopped, once the fault was known, with macros, routing, ir, clocks,

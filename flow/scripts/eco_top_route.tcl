@@ -52,7 +52,8 @@ if {$share > $fresh_route_share} {
   global_route -start_incremental
   # a net that the repair stage made, such as a clock trim pad's output, has no wire and no guide, and the
   # incremental route takes up only nets changed in its own session: each is taken off its driver and put
-  # back. Left out, the 1,518 trim nets of top-route-9 stayed unrouted.
+  # back. Left out, the 1,518 trim nets of top-route-9 stayed unrouted; with it, the route still left
+  # 3,019 nets without a wire (top-route-9c), which the check after the route reports.
   set wireless 0
   foreach name $touched {
     set net [$block findNet $name]

@@ -26,8 +26,10 @@ and the scan chains shift. But that database is not a valid layout: the incremen
 repair left 3,019 signal nets without a wire, 1,518 of them the outputs of the clock trim's pads that
 the repair stage made (the flat timing check found them; the sign-off's parasitics check fails on 3,029
 nets), so its sign-off figures (setup at SS -56.7 ps, hold at
-FF -19.5 ps) are not the design's. Commit a692c6e routes such nets and makes the stage fail on any
-signal net left without a wire; the route after the repair is being run again on it (top-route-9c).
+FF -19.5 ps) are not the design's. Commit a692c6e makes that stage fail on any signal net left without
+a wire; its attempt to bring those nets into the incremental route (taking each off its driver and
+putting it back) did not take them up, and the stage stopped on 3,019 unrouted nets (top-route-9c), so
+the top has no valid final database.
 Commit b68284e takes the credit ports' output register off its clock gate, as the pull port's, which
 took the completion port's enables from -98.4 to -19.2 ps at the tree stage (top-grt-10); no run of that
 RTL has reached sign-off.
@@ -89,8 +91,12 @@ landing gates in CI (7.6 minutes on four cores on commit d2d1019), and the hand-
 no router marker (top-route-5, top-route-6). Both partitions sign off, rebuilt from a clean checkout
 (context-route-4, gather-route-5).
 
-**RTL freeze** is declared at commit c31364b, whose RTL every later run used. After it, an RTL change
-needs a reason from a report, a review or a failing test, named in its commit. The ECO revision's RTL and
+**RTL freeze** is declared at commit c31364b, whose RTL every run up to top-route-7 used. After it, an RTL
+change needs a reason from a report, a review or a failing test, named in its commit. Three have been
+made since, each with its report in its commit and the bench, mutants and coverage passing on it: the
+pull register on an enable (b8f9b6a, top-route-6), the pull port's skid register with the handle
+queue read on registered state (0722682, top-route-8) and the credit ports' output register on an
+enable (b68284e, top-route-9). The ECO revision's RTL and
 bench changes stand as patches in eco/ (see the ECO revision's specification); the base revision's
 sources are unchanged.
 
