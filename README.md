@@ -42,8 +42,9 @@ patch routes clean, but after three attempts it changes 915 cells against the 15
 
 Figures come from the RTL of commit c31364b and the flow commit that each run's record names, measured
 by the run that each row names (records under runs/). The bench figures come from
-`make test`, `make mutants` and `make coverage` on commit 79e08b9, which carries the current bench with
-its handle-queue run. Timing is at the slow corner for setup and the fast corner for hold, with 5%
+`make test`, `make mutants` and `make coverage` on the RTL of commit b68284e (the current RTL and
+bench, with the handle-queue run); the same figures but coverage's branch share (99.28%) were read on
+commit 79e08b9 before the three RTL changes since the freeze. Timing is at the slow corner for setup and the fast corner for hold, with 5%
 derates and 27/8 ps uncertainty; placement figures use ideal clocks.
 
 | target | specification | measured | run |
@@ -53,7 +54,7 @@ derates and 27/8 ps uncertainty; placement figures use ideal clocks.
 | ingress beats per cycle | 1.0 | 1.0 | same |
 | egress beats per cycle | 1.0 | 1.0 | same |
 | descriptor to context write, uncontended | 12 cycles | 10 cycles by the pipeline; pull on `pull_` checked within 14 | same, `test=windows` |
-| line and branch coverage | 90% | 99.56% lines, 99.28% branches | `make coverage` |
+| line and branch coverage | 90% | 99.56% lines, 99.30% branches | `make coverage` |
 | mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 in control | `make mutants` |
 | four-state run after reset | no unknown control output | 3,589 of 3,589 checks pass | `make fourstate` |
 | scan chains | at most 1,000 flops, every chain shifts | context 8 x 757, gather 10 x 714; both shift clean | `make scan-shift-frx_context scan-shift-frx_gather` |
