@@ -49,31 +49,34 @@ if {$share > $fresh_route_share} {
   global_route -congestion_report_file $congestion -congestion_iterations $congestion_iterations -allow_congestion -verbose
 } else {
   puts [format "%d of %d nets touched (%.1f%%): those routed again" [llength $touched] [llength $signal_nets] $share]
-  global_route -start_incremental
-  # a net that the repair stage made, such as a clock trim pad's output, has no wire and no guide, and the
-  # incremental route takes up only nets changed in its own session: each is taken off its driver and put
-  # back. Left out, the 1,518 trim nets of top-route-9 stayed unrouted; with it, the route still left
-  # 3,019 nets without a wire (top-route-9c), which the check after the route reports.
-  set wireless 0
+  # global_route -start_incremental in a session of its own knows no routes and no changed nets: it rerouted
+  # 0 nets, so the touched nets kept their old guides, and the 3,017 nets that the repair stage made had
+  # none, which the detailed route passes over (top-route-9, -9c). Listed by add_net_to_route, a global route
+  # routes only those nets and writes their guides, and the other nets keep theirs (3,017 nets in 49 s).
+  set released 0
   foreach name $touched {
     set net [$block findNet $name]
-    if {$net eq "NULL"} {
+    if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
       continue
     }
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
-    } else {
-      set driver [$net getFirstOutput]
-      if {$driver ne "NULL"} {
-        $driver disconnect
-        $driver connect $net
-        incr wireless
-      }
+      incr released
+    }
+    grt::add_net_to_route $net
+  }
+  puts "touched nets routed again: $released with a wire, [expr {[llength $touched] - $released}] at most without"
+  global_route -congestion_report_file $congestion -congestion_iterations $congestion_iterations -allow_congestion
+  set unguided {}
+  foreach name $touched {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
+      lappend unguided $name
     }
   }
-  puts "touched nets without a wire, taken up by the route: $wireless"
-  global_route -end_incremental -congestion_report_file $congestion -congestion_iterations $congestion_iterations \
-    -allow_congestion
+  if {[llength $unguided] > 0} {
+    error "[llength $unguided] touched nets without a guide after the global route, first [lindex $unguided 0]"
+  }
 }
 set overflow 0
 if {[file exists $congestion]} {
