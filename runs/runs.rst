@@ -124,6 +124,12 @@ top-grt-10          frx_top      placement   -39.4     -0.062    +19.0      not 
 top-grt-10          frx_top      tree        -19.2     -0.686    +4.6       not run   n/a    14,511       452.25 x 266.49
 top-grt-10          frx_top      global rt.  -105.8    -53.476   -19.4      273       n/a    14,534       452.25 x 266.49
 top-grt-10          frx_top      det. route  -182.1    -112.207  -172.7     273       0      n/a          452.25 x 266.49
+top-route-10        frx_top      ECO         -18.2     n/a       -1.3       n/a       n/a    n/a          452.25 x 266.49
+top-route-10        frx_top      ECO route   -177.0    -26.987   -7.8       26        0      14,782       452.25 x 266.49
+top-route-10        frx_top      final       -177.0    -26.80    -32.3      26        0      14,782       452.25 x 266.49
+top-ir-2e           frx_top      placement   -1.5      -0.005    +18.8      not run   n/a    12,789       452.25 x 266.49
+top-ir-2e           frx_top      tree        -32.4     -1.335    +4.7       not run   n/a    14,525       452.25 x 266.49
+top-ir-2e           frx_top      global rt.  -125.0    -58.045   -17.4      308       n/a    14,562       452.25 x 266.49
 ==================  ===========  ==========  ========  ========  =========  ========  =====  ===========  ===================
 
 context-place-3 and gather-place-3 repeat the second runs with repair buffers joined to the supplies and
@@ -244,3 +250,7 @@ registers in a column beside ``u_context_0``, stopped in the legalisation after 
 top-grt-10 adds the credit ports' output register on an enable (commit b68284e); its global route needed
 the wider legalisation of the flow change beside it (see top-route-9's record); its repair stage was
 stopped before it reported.
+top-route-10 continues top-grt-10 through the repair stage and the route after it (commit of its record); its
+ECO row is the repair's own estimate (setup at SS, hold at FF), its ECO route row the route stage's own report
+on extracted wires, and its final row the sign-off's slack (setup at SS, hold at FF). top-ir-2e is the grid
+of top-ir-2's candidate e, run to global route on top-grt-10's netlist.

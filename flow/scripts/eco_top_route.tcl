@@ -77,6 +77,14 @@ if {$share > $fresh_route_share} {
   if {[llength $unguided] > 0} {
     error "[llength $unguided] touched nets without a guide after the global route, first [lindex $unguided 0]"
   }
+  # the detailed route then starts from no wire on any signal net, on those guides. Routed on over the
+  # untouched wires, it stopped in each of four runs, three times on DRT-1231 at pins of untouched flops
+  # and once on DRT-0206, each 20 to 35 minutes in (top-route-10)
+  foreach net $signal_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
 }
 set overflow 0
 if {[file exists $congestion]} {

@@ -7,32 +7,22 @@ completion. It is built in ASAP7 at 1.125 GHz (888.89 ps at SS, 0.63 V, 100 C) a
 with four context partitions `frx_context` (256 contexts each, four SRAMs) and one gather partition
 `frx_gather` (16 KB of page SRAM in sixteen macros).
 
-![routed top level (top-route-5): the four context partitions along the north, the gather along the south, the top's cell rows in the west, middle and east bands, the M8 and M9 grid, the clock nets of the designed tree and the clock trunk crossing the gather on M7](runs/top-route-5.png)
+![routed top level (top-route-10): the four context partitions along the north and the gather along the south as black boxes, the top's cell rows in the west, middle and east bands, the M8 and M9 grid, the clock nets of the designed tree and the clock pin under the gather](runs/top-route-10.png)
 
 The block is **not signed off**. Both partitions sign off, and both were rebuilt from a clean checkout of
 commit fe73d96 with every sign-off figure unchanged: the context (SIGNOFF PASS, context-route-4, as
 context-eco-1) and the gather (SIGNOFF PASS, gather-route-5, as gather-route-4), whose grid set by the
 SRAM column pitch takes its IR drop to 0.80% against 1.0%.
 
-The top's latest run is top-route-9 (RTL and flow of commit 72febbc, on the rebuilt partitions). Its
-pull ports now have a skid register beside the pull register, both placed at the pins, and read the
-handle queue on registered state, so `pull_ready` reaches only those registers. It placed with setup
-met (+0.2 ps), read -133.6 ps at global route (top-route-6: -246.8 ps), -186.5 ps at its detailed route
-with no router marker (top-route-6: -245.4 ps), and its routed repair left 9 endpoints at -84.5 ps on its
-estimates, all clock gate enables of one completion port from `cpl_ready`; the crossbar's request paths,
-which no earlier repair closed, closed there. On its final database the clock report passes for the
-first time (every register of the die within 440.6 to 517.2 ps at SS, skew 76.6 ps against 100 ps),
-and the scan chains shift. But that database is not a valid layout: the incremental route after the
-repair left 3,019 signal nets without a wire, 1,518 of them the outputs of the clock trim's pads that
-the repair stage made (the flat timing check found them; the sign-off's parasitics check fails on 3,029
-nets), so its sign-off figures (setup at SS -56.7 ps, hold at
-FF -19.5 ps) are not the design's. Commit a692c6e makes that stage fail on any signal net left without
-a wire; its attempt to bring those nets into the incremental route (taking each off its driver and
-putting it back) did not take them up, and the stage stopped on 3,019 unrouted nets (top-route-9c), so
-the top has no valid final database.
-Commit b68284e takes the credit ports' output register off its clock gate, as the pull port's, which
-took the completion port's enables from -98.4 to -19.2 ps at the tree stage (top-grt-10); no run of that
-RTL has reached sign-off.
+The top's latest run is top-route-10 (RTL of commit b68284e, flow of this commit, on the rebuilt
+partitions). It is the first top whose every signal net is routed after the repair: the route stage
+now gives each net that the repair touched or made a guide of its own and routes the whole design
+again on its guides, since the incremental route over the untouched wires stopped on pins without
+access in four runs. On its final database the clock report passes (every register of the die within
+424.6 to 494.6 ps at SS, skew 70.0 ps against 100 ps), every scan chain shifts and every net carries
+parasitics. Setup at SS is -177.0 ps on 802 endpoints (TNS -26.80 ns), the crossbar's request paths,
+where the repair's own estimate had been -18.2 ps, and hold at FF is -32.3 ps on 89 endpoints, the scan
+hops from the AXI-Lite registers into the counters. Slew exceeds 320 ps on 147 pins at SS.
 
 The ECO revision passes its bench, coverage and mutants on the patched sources and its netlist
 patch routes clean, but after three attempts it changes 915 cells against the 150 allowed
@@ -67,13 +57,14 @@ derates and 27/8 ps uncertainty; placement figures use ideal clocks.
 | gather clock insertion and skew | same | 297.8 to 367.1 ps, 69.3 ps (over the partitions' 250 to 300 ps) | gather-route-5 |
 | context slack, sign-off | 0 | setup +0.8 ps, hold +2.1 ps | context-route-4 |
 | gather slack, sign-off | 0 | setup +2.2 ps, hold +2.0 ps | gather-route-5 |
-| top clock insertion | 595 ps to every flop and SRAM pin, 100 ps skew die-wide | die-wide 411.3 to 515.6 ps, skew 104.3 ps (open); every register within 595 ps; 429.3 to 685.9 ps in top-route-4 | `make clock-report` on top-route-5 |
-| flat timing | 0 | setup at SS -240.4 ps (1,358 endpoints), hold at FF -38.2 ps (1,233 endpoints) (open); top-eco-2, the repair of top-route-4, -156.5 and -62.1 ps | `make flat-timing` on top-route-5 |
-| scan shift, routed top | every chain shifts | 24 chains of 883 to 884 flops pass, with the tree's 1,206 gate clones | `make scan-shift-frx_top` on top-route-5 |
-| SLVT share | at most 28% | 0% at every level, routed | `make vt-share STAGE=final` on top-route-5, context-eco-1, gather-eco-1 |
+| top slack, sign-off | 0 | setup at SS -177.0 ps (802 endpoints), hold at FF -32.3 ps (89 endpoints) (open) | `signoff run --only` on top-route-10 |
+| top clock insertion | 595 ps to every flop and SRAM pin, 100 ps skew die-wide | die-wide 424.6 to 494.6 ps, skew 70.0 ps (passes); the top's own registers 434.1 to 494.3 ps; 411.3 to 515.6 ps in top-route-5 | `make clock-report` on top-route-10 |
+| flat timing | 0 | setup at SS -177.0 ps (759 endpoints), hold at FF -32.3 ps (144 endpoints) (open); -240.4 and -38.2 ps in top-route-5 | `make flat-timing` on top-route-10 |
+| scan shift, routed top | every chain shifts | 24 chains of 903 to 904 flops pass | `make scan-shift-frx_top` on top-route-10 |
+| SLVT share | at most 28% | 0% at every level, routed | `make vt-share STAGE=final` on top-route-10, context-route-4, gather-route-5 |
 | top aspect ratio | near 1.7:1 | 452.30 x 266.49 um, 1.70:1 | top-route-5 |
 | plain channels | at most 12 um | 10 um | top-route-1 |
-| static IR drop | 3% (2.0% top, 1.0% per partition) | context 0.68%; gather 0.80%; top 86.4% on VDD and 58.3% on VSS at the gather's one-node load, its own cells up to 4.98% and 7.07% (open) | context-eco-1, gather-route-4, top-route-5 |
+| static IR drop | 3% (2.0% top, 1.0% per partition) | context 0.68%; gather 0.80%; top 86.4% on VDD and 58.3% on VSS by the sign-off's load of each partition along its centre line (top-route-5), the top's own cells 4.92% on VDD and 8.75% on VSS with the partitions' power at zero (open) | context-eco-1, gather-route-4, top-route-5, top-ir-2 |
 | routing, DRC, LVS | clean | context and gather 0 router markers, DRC and LVS pass; top 0 router markers and routing passes (top-route-5), DRC passes (3 of 3 on the deck's 249 windows) and LVS passes | context-eco-1, gather-route-4, top-route-5 |
 
 Cell counts are far over the requirements' estimates because the design is register-bound and every
@@ -89,49 +80,44 @@ review finding and a run that fills a port's handle queue to its room limit), co
 simulation, the SRAM abstract generator and its QA, constraints for both modes at every level, the
 landing gates in CI (7.6 minutes on four cores on commit d2d1019), and the hand-off views of the base revision
 (`make handoff-base`). Both partitions are routed to GDS with routed views, and the top is routed with
-no router marker (top-route-5, top-route-6). Both partitions sign off, rebuilt from a clean checkout
-(context-route-4, gather-route-5).
+no router marker and every net annotated (top-route-10). Both partitions sign off, rebuilt from a
+clean checkout (context-route-4, gather-route-5). The clock report passes on every level and die-wide
+(top-route-10).
 
 **RTL freeze** is declared at commit c31364b, whose RTL every run up to top-route-7 used. After it, an RTL
 change needs a reason from a report, a review or a failing test, named in its commit. Three have been
 made since, each with its report in its commit and the bench, mutants and coverage passing on it: the
 pull register on an enable (b8f9b6a, top-route-6), the pull port's skid register with the handle
 queue read on registered state (0722682, top-route-8) and the credit ports' output register on an
-enable (b68284e, top-route-9). The ECO revision's RTL and
+enable (b68284e, top-route-9, routed in top-route-10). The ECO revision's RTL and
 bench changes stand as patches in eco/ (see the ECO revision's specification); the base revision's
 sources are unchanged.
 
 Open, each listed in `signoff/pending` with its figure where a sign-off check fails:
 
-- the top's clock tree: the designed tree (top-cts-8, routed in top-route-5) puts every register of the
-  die within 411.3 to 515.6 ps at SS, so insertion is met, but the skew is 104.3 ps against 100 ps,
-  18 of 4,000 port registers lie 47.5 ps from their mean against 44.4 ps, and 22 clock pins see 72.2 ps
-  of slew at TT against 60 ps. The builder's tree of top-route-4 spread 429.3 to 685.9 ps (256.6 ps);
-- the top's setup and hold: setup at SS -240.4 ps on 1,354 endpoints, the lanes' request paths into the
-  crossbar with 991 ps of data, and hold at FF -34.7 ps on 608 endpoints (top-route-5), since no repair
-  runs between the tree stage and sign-off there. The top's repair stage on the routed wires took
-  top-route-4 from -181.6 to -144.5 ps of setup and from 5,699 to 2,488 hold misses at FF, but its whole
-  route rerouted the clock and left five router markers (top-eco-2). On top-route-5 the same repair met
-  hold at every corner and left setup at -126.5 ps on its estimates with 1,572 cells added (4.5% of the
-  nets touched, so the route is incremental), but that route stopped twice on pins without access and
-  then in the router's post processing (DRT-0206), so it has no routed database (top-eco-3);
-- the top's request paths into the crossbar, which no repair has closed in three attempts (top-eco-2, -3
-  and -4, stalling near -126 ps). A crossbar that selects the granted request a cycle after the grant
-  (runs/top-place-13.patch) took the failing request bits at the detailed route from 677 to 294 of 857
-  and the TNS from -92.2 to -40.4 ns, but its worst bit only from -201.9 to -188.4 ps, since the long
-  wire from the west band to the registers beside the partitions' pins stays in the cycle (top-route-6,
-  top-route-7), so it is not in the design. The worst paths of both are now the pull issues' clock gate
-  enables from `pull_ready` (-245.4 ps), whose gate clones are clocked about 140 ps before the ports'
-  reference. The top's tree also clocks the gather's pin for gather-eco-1's latency (368 ps) while the
-  rebuilt gather's registers lie at 297.8 to 367.1 ps. The flow now takes the rebuilt partitions'
-  midpoints (246 and 332 ps), which no run has used yet;
-- the top's slew (626 pins over 320 ps at SS in top-route-5, 199 after the repair of top-eco-2);
-- the top's IR drop and grid (top-ir-1): the sign-off counts each partition with the power of its own
-  run (259.1 mW in all in top-route-5) and reports each partition at one node at its centre, which
-  reads 86.4% on VDD at the gather's; the top's own cells read up to 4.98% on VDD beside that node and
-  7.07% on VSS in the east band (top-route-5), through its 0.12-um M5 straps. A grid with M5 at 5.4 um
-  read 0.66% by the project's probe but did not converge in global placement;
-- the flat checks (`make clock-report`, `make flat-timing`, figures above);
+- the top's setup: -177.0 ps at SS on 802 endpoints (top-route-10), the crossbar's request paths from
+  the merge stage's pending flags and the lanes' queue heads through the grant and select logic to the
+  registers beside the partitions' pins. The repair on the routed wires estimated -18.2 ps, and the
+  route after it, which draws every net again, lost most of that on the paths' long repeater nets
+  (top-route-10). No routed repair has closed these paths (top-eco-2 to -4, top-route-10);
+  top-route-9's repair closed them on its estimates, but its route left 3,019 nets without a wire. A crossbar that selects the granted request a cycle after the grant (runs/top-place-13.patch)
+  took the failing request bits at the detailed route from 677 to 294 of 857, but its worst bit only
+  from -201.9 to -188.4 ps, since the long wire from the west band to those registers stays in the cycle
+  (top-route-6, top-route-7), so it is not in the design;
+- the top's hold: -32.3 ps at FF on 89 endpoints (128 in shift mode), the scan hops from the AXI-Lite
+  registers (axil_clk) into the counters (clk), and the shift output at `axil_clk_out`;
+- the top's slew: 147 pins over 320 ps at SS (top-route-10), most of them in one completion port's
+  entries, on nets that the repair judged on estimates;
+- the top's clocks check: top-route-5's port skew of 47.5 ps against 44.4 ps and clock slew of 72.2 ps
+  against 60 ps at TT have not been read again on top-route-10, whose die-wide spread the clock report
+  measures at 70.0 ps;
+- the top's IR drop (top-ir-2): the sign-off counts each partition with the power of its own run and
+  draws it along a line through the partition's centre, which reads 86.4% on VDD at the gather. With
+  the partitions' power at zero, the top's own cells read 4.92% on VDD at the clock tree's line buffers
+  on the middle band's south edge and 8.75% on VSS in the east band, whose 30-um width holds no VSS M9
+  column of the bump lattice. A moved M9 lattice, a VDD M8 row in the middle band and wider M5 straps
+  read 2.37% and 2.39% by the same solve, and cost 19 ps and 35 overflowing gcells at global route;
+- the flat timing check (`make flat-timing`, figures above);
 - the ECO revision: specified, reviewed (R20 to R29), its RTL and bench patches pass the bench (12 of
   12), coverage (99.56% lines) and mutants on the patched sources. Its physical ECO stage
   (flow/scripts/eco_patch.py and eco_patch.tcl) patches the routed context at the specification's points
