@@ -250,7 +250,7 @@ registers in a column beside ``u_context_0``, stopped in the legalisation after 
 top-grt-10 adds the credit ports' output register on an enable (commit b68284e); its global route needed
 the wider legalisation of the flow change beside it (see top-route-9's record); its repair stage was
 stopped before it reported.
-top-route-10 continues top-grt-10 through the repair stage and the route after it (commit of its record); its
+top-route-10 continues top-grt-10 through the repair stage and the route after it (commit d460ef0); its
 ECO row is the repair's own estimate (setup at SS, hold at FF), its ECO route row the route stage's own report
 on extracted wires, and its final row the sign-off's slack (setup at SS, hold at FF). top-ir-2e is the grid
 of top-ir-2's candidate e, run to global route on top-grt-10's netlist.

@@ -14,7 +14,7 @@ commit fe73d96 with every sign-off figure unchanged: the context (SIGNOFF PASS, 
 context-eco-1) and the gather (SIGNOFF PASS, gather-route-5, as gather-route-4), whose grid set by the
 SRAM column pitch takes its IR drop to 0.80% against 1.0%.
 
-The top's latest run is top-route-10 (RTL of commit b68284e, flow of this commit, on the rebuilt
+The top's latest run is top-route-10 (RTL of commit b68284e, flow of commit d460ef0, on the rebuilt
 partitions). It is the first top whose every signal net is routed after the repair: the route stage
 now gives each net that the repair touched or made a guide of its own and routes the whole design
 again on its guides, since the incremental route over the untouched wires stopped on pins without
