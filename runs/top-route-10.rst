@@ -84,21 +84,29 @@ report passes on a valid layout for the first time.
 Sign-off
 --------
 
-``signoff run signoff/frx_top.toml --only`` with every check but drc, lvs, frozen, rebuilt, faults and record,
-at ``-j 6``. The run was stopped after about 90 minutes, with the checks below reported; sdc, constrained and
-exceptions were in their second mode's audit, and routing, ir, clocks, levels and goals had not reported. The figures
-were not recorded in runs/signoff.csv.
+``signoff run signoff/frx_top.toml --only`` with every check but drc, lvs, frozen, rebuilt, faults and
+record, at ``-j 6`` (112 minutes). The figures were not recorded in runs/signoff.csv.
 
 .. code-block:: text
 
    pass    lock, size, structure, design, equiv (6 of 6), crossings, bench (15 of 15), coverage,
-           gatesim (24 of 24), rtl, mutants, grid, power, placement, parasitics (3 of 3), corners,
-           macros; antenna N/A (the kit has no antenna rules)
-   open    slack (28 of 36 items): setup at SS -177.0 ps on 802 endpoints (TNS -26.80 ns), met at TT
-           (+38.3 ps) and FF (+95.4 ps); hold in func mode -27.7 ps at SS, -31.3 ps at TT and -32.3 ps
-           at FF on 89 endpoints, in shift mode -32.3 ps at FF on 128, worst at u_counters/pulls[18]'s
-           scan input from u_axil's s_axil_rdata[30]
-           electrical (7 of 13 items): slew over 320 ps on 147 pins at SS and 107 at TT and FF, worst
-           875.4 ps at g_completion[0]'s entry value[115] D pins; capacitance and fanout pass
+           gatesim (24 of 24), rtl, mutants, grid, power (265.9 mW), placement, parasitics (3 of 3),
+           corners, macros, routing (0 opens, 0 shorts, 0 violations in 90,371 signal nets), sdc,
+           constrained, exceptions, goals (die 120,520 um2 against 120,600); antenna N/A
+   open    slack: setup at SS -177.0 ps on 798 of 46,546 endpoints (TNS -26.74 ns), met at TT
+           (+38.3 ps) and FF (+95.4 ps); output setup at SS -25.9 ps on 4 endpoints (cpl_data[232]);
+           hold in func mode -27.7 ps at SS (2 endpoints), -31.3 ps at TT (11) and -32.3 ps at FF (89),
+           in shift mode -32.3 ps at FF (128), worst at u_counters/pulls[18]'s scan input from u_axil's
+           s_axil_rdata[30]
+           electrical: slew over 320 ps on 147 pins at SS and 107 at TT and FF, worst 875.4 ps at
+           g_completion[0]'s entry value[115] D pins; capacitance and fanout pass
+           clocks: clock slew at TT 70.9 ps against 60 ps on 11 of 21,687 pins (g_lane[5]'s queue
+           tail[104]); port skew passes at every corner, 21.3 ps at SS against 44.4 ps
+           ir: 85.8% on VDD and 61.2% on VSS at u_gather, the partitions' load model (top-ir-2)
+   fail    levels: both partitions' sign-off reports say PASS but predate the top's RTL changes
+           (frx_top_credit_port.sv, frx_top_pull_issue.sv)
 
-The parasitics check passes, where top-route-9's database failed it on 3,029 nets.
+Against top-route-5, the port skew item now passes (47.5 ps then), the clock slew misses fall from
+22 to 11 pins, and the routing and parasitics checks pass on a database whose every net is routed.
+The levels item asks for the partitions' sign-off on the current RTL. Their layouts are unchanged, and
+their sign-off runs on the current sources were started after this run.

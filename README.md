@@ -20,7 +20,7 @@ now gives each net that the repair touched or made a guide of its own and routes
 again on its guides, since the incremental route over the untouched wires stopped on pins without
 access in four runs. On its final database the clock report passes (every register of the die within
 424.6 to 494.6 ps at SS, skew 70.0 ps against 100 ps), every scan chain shifts and every net carries
-parasitics. Setup at SS is -177.0 ps on 802 endpoints (TNS -26.80 ns), the crossbar's request paths,
+parasitics, and the sign-off's routing check passes. Setup at SS is -177.0 ps on 798 endpoints (TNS -26.74 ns), the crossbar's request paths,
 where the repair's own estimate had been -18.2 ps, and hold at FF is -32.3 ps on 89 endpoints, the scan
 hops from the AXI-Lite registers into the counters. Slew exceeds 320 ps on 147 pins at SS.
 
@@ -57,7 +57,7 @@ derates and 27/8 ps uncertainty; placement figures use ideal clocks.
 | gather clock insertion and skew | same | 297.8 to 367.1 ps, 69.3 ps (over the partitions' 250 to 300 ps) | gather-route-5 |
 | context slack, sign-off | 0 | setup +0.8 ps, hold +2.1 ps | context-route-4 |
 | gather slack, sign-off | 0 | setup +2.2 ps, hold +2.0 ps | gather-route-5 |
-| top slack, sign-off | 0 | setup at SS -177.0 ps (802 endpoints), hold at FF -32.3 ps (89 endpoints) (open) | `signoff run --only` on top-route-10 |
+| top slack, sign-off | 0 | setup at SS -177.0 ps (798 endpoints), output setup -25.9 ps (4), hold at FF -32.3 ps (89 endpoints) (open) | `signoff run --only` on top-route-10 |
 | top clock insertion | 595 ps to every flop and SRAM pin, 100 ps skew die-wide | die-wide 424.6 to 494.6 ps, skew 70.0 ps (passes); the top's own registers 434.1 to 494.3 ps; 411.3 to 515.6 ps in top-route-5 | `make clock-report` on top-route-10 |
 | flat timing | 0 | setup at SS -177.0 ps (759 endpoints), hold at FF -32.3 ps (144 endpoints) (open); -240.4 and -38.2 ps in top-route-5 | `make flat-timing` on top-route-10 |
 | scan shift, routed top | every chain shifts | 24 chains of 903 to 904 flops pass | `make scan-shift-frx_top` on top-route-10 |
@@ -65,7 +65,7 @@ derates and 27/8 ps uncertainty; placement figures use ideal clocks.
 | top aspect ratio | near 1.7:1 | 452.30 x 266.49 um, 1.70:1 | top-route-5 |
 | plain channels | at most 12 um | 10 um | top-route-1 |
 | static IR drop | 3% (2.0% top, 1.0% per partition) | context 0.68%; gather 0.80%; top 86.4% on VDD and 58.3% on VSS by the sign-off's load of each partition along its centre line (top-route-5), the top's own cells 4.92% on VDD and 8.75% on VSS with the partitions' power at zero (open) | context-eco-1, gather-route-4, top-route-5, top-ir-2 |
-| routing, DRC, LVS | clean | context and gather 0 router markers, DRC and LVS pass; top 0 router markers and routing passes (top-route-5), DRC passes (3 of 3 on the deck's 249 windows) and LVS passes | context-eco-1, gather-route-4, top-route-5 |
+| routing, DRC, LVS | clean | context and gather 0 router markers, DRC and LVS pass; top 0 router markers and routing passes (top-route-10), DRC passes (3 of 3 on the deck's 249 windows) and LVS passes (top-route-5; not run on top-route-10) | context-eco-1, gather-route-4, top-route-5, top-route-10 |
 
 Cell counts are far over the requirements' estimates because the design is register-bound and every
 flip-flop maps to a QN-only cell and an inverter: the kit's only scan-capable flip-flops have QN alone. The
@@ -95,7 +95,7 @@ sources are unchanged.
 
 Open, each listed in `signoff/pending` with its figure where a sign-off check fails:
 
-- the top's setup: -177.0 ps at SS on 802 endpoints (top-route-10), the crossbar's request paths from
+- the top's setup: -177.0 ps at SS on 798 endpoints (top-route-10), the crossbar's request paths from
   the merge stage's pending flags and the lanes' queue heads through the grant and select logic to the
   registers beside the partitions' pins. The repair on the routed wires estimated -18.2 ps, and the
   route after it, which draws every net again, lost most of that on the paths' long repeater nets
@@ -108,9 +108,8 @@ Open, each listed in `signoff/pending` with its figure where a sign-off check fa
   registers (axil_clk) into the counters (clk), and the shift output at `axil_clk_out`;
 - the top's slew: 147 pins over 320 ps at SS (top-route-10), most of them in one completion port's
   entries, on nets that the repair judged on estimates;
-- the top's clocks check: top-route-5's port skew of 47.5 ps against 44.4 ps and clock slew of 72.2 ps
-  against 60 ps at TT have not been read again on top-route-10, whose die-wide spread the clock report
-  measures at 70.0 ps;
+- the top's clocks check: port skew now passes at every corner (21.3 ps at SS against 44.4 ps), but 11
+  clock pins see 70.9 ps of slew at TT against 60 ps (top-route-10);
 - the top's IR drop (top-ir-2): the sign-off counts each partition with the power of its own run and
   draws it along a line through the partition's centre, which reads 86.4% on VDD at the gather. With
   the partitions' power at zero, the top's own cells read 4.92% on VDD at the clock tree's line buffers
@@ -118,6 +117,9 @@ Open, each listed in `signoff/pending` with its figure where a sign-off check fa
   column of the bump lattice. A moved M9 lattice, a VDD M8 row in the middle band and wider M5 straps
   read 2.37% and 2.39% by the same solve, and cost 19 ps and 35 overflowing gcells at global route;
 - the flat timing check (`make flat-timing`, figures above);
+- the top's levels check, which fails because both partitions' sign-off reports predate the top's RTL
+  changes since the freeze; their layouts are unchanged and their sign-off has to be run again on the
+  current sources;
 - the ECO revision: specified, reviewed (R20 to R29), its RTL and bench patches pass the bench (12 of
   12), coverage (99.56% lines) and mutants on the patched sources. Its physical ECO stage
   (flow/scripts/eco_patch.py and eco_patch.tcl) patches the routed context at the specification's points
