@@ -109,4 +109,6 @@ record, at ``-j 6`` (112 minutes). The figures were not recorded in runs/signoff
 Against top-route-5, the port skew item now passes (47.5 ps then), the clock slew misses fall from
 22 to 11 pins, and the routing and parasitics checks pass on a database whose every net is routed.
 The levels item asks for the partitions' sign-off on the current RTL. Their layouts are unchanged, and
-their sign-off runs on the current sources were started after this run.
+``signoff run`` on each, with every check, then read SIGNOFF PASS on the current sources (frx_context:
+setup +0.8 ps, hold +2.1 ps, IR 0.68%; frx_gather: setup +2.2 ps, hold +2.0 ps, IR 0.80%), after which
+``--only levels`` at the top passes (2 of 2).

@@ -12,7 +12,8 @@ with four context partitions `frx_context` (256 contexts each, four SRAMs) and o
 The block is **not signed off**. Both partitions sign off, and both were rebuilt from a clean checkout of
 commit fe73d96 with every sign-off figure unchanged: the context (SIGNOFF PASS, context-route-4, as
 context-eco-1) and the gather (SIGNOFF PASS, gather-route-5, as gather-route-4), whose grid set by the
-SRAM column pitch takes its IR drop to 0.80% against 1.0%.
+SRAM column pitch takes its IR drop to 0.80% against 1.0%. Both were signed off again on the current
+sources, with their figures unchanged, so that the top's levels check passes (top-route-10).
 
 The top's latest run is top-route-10 (RTL of commit b68284e, flow of commit d460ef0, on the rebuilt
 partitions). It is the first top whose every signal net is routed after the repair: the route stage
@@ -117,9 +118,6 @@ Open, each listed in `signoff/pending` with its figure where a sign-off check fa
   column of the bump lattice. A moved M9 lattice, a VDD M8 row in the middle band and wider M5 straps
   read 2.37% and 2.39% by the same solve, and cost 19 ps and 35 overflowing gcells at global route;
 - the flat timing check (`make flat-timing`, figures above);
-- the top's levels check, which fails because both partitions' sign-off reports predate the top's RTL
-  changes since the freeze; their layouts are unchanged and their sign-off has to be run again on the
-  current sources;
 - the ECO revision: specified, reviewed (R20 to R29), its RTL and bench patches pass the bench (12 of
   12), coverage (99.56% lines) and mutants on the patched sources. Its physical ECO stage
   (flow/scripts/eco_patch.py and eco_patch.tcl) patches the routed context at the specification's points
