@@ -18,12 +18,13 @@ sources, with their figures unchanged, so that the top's levels check passes (to
 The top's latest run is top-route-10 (RTL of commit b68284e, flow of commit d460ef0, on the rebuilt
 partitions). It is the first top whose every signal net is routed after the repair: the route stage
 now gives each net that the repair touched or made a guide of its own and routes the whole design
-again on its guides, since the incremental route over the untouched wires stopped on pins without
-access in four runs. On its final database the clock report passes (every register of the die within
-424.6 to 494.6 ps at SS, skew 70.0 ps against 100 ps), every scan chain shifts and every net carries
-parasitics, and the sign-off's routing check passes. Setup at SS is -177.0 ps on 798 endpoints (TNS -26.74 ns), the crossbar's request paths,
-where the repair's own estimate had been -18.2 ps, and hold at FF is -32.3 ps on 89 endpoints, the scan
-hops from the AXI-Lite registers into the counters. Slew exceeds 320 ps on 147 pins at SS.
+again on its guides, since the incremental route over the untouched wires stopped in four runs, three
+times on pins without access and once in the router's post processing. On its final database the
+clock report passes (every register of the die within 424.6 to 494.6 ps at SS, skew 70.0 ps against
+100 ps), every scan chain shifts, every net carries parasitics and the sign-off's routing check
+passes. Setup at SS is -177.0 ps on 798 endpoints (TNS -26.74 ns), the crossbar's request paths, where
+the repair's own estimate had been -18.2 ps, and hold at FF is -32.3 ps on 89 endpoints, the scan hops
+from the AXI-Lite registers into the counters. Slew exceeds 320 ps on 147 pins at SS.
 
 The ECO revision passes its bench, coverage and mutants on the patched sources and its netlist
 patch routes clean, but after three attempts it changes 915 cells against the 150 allowed
