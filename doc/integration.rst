@@ -106,7 +106,9 @@ Clocks
 ``clk`` is the core clock, 888.89 ps in ``func`` and 10 ns in ``shift``. The block divides it by two
 with a clock gate to make ``axil_clk`` for its AXI4-Lite block and forwards that clock on
 ``axil_clk_out``. The DPU's AXI4-Lite master must be clocked by ``axil_clk_out``, and its ports are
-timed against it. The two clocks are synchronous. In ``shift`` the divider passes ``clk`` unchanged.
+timed against it. In ``func`` the gate passes one core pulse in two, so ``axil_clk_out`` is high for
+444.4 ps and low for 1,333.3 ps. The two clocks are synchronous. In ``shift`` the divider passes
+``clk`` unchanged.
 
 The top's clock pin faces the gather's own clock pin on M7 and is drawn as the clock trunk, a strip
 of M7 on that track (x = 248.912 um) from the die's south edge across the gather to y = 77.13 um,
@@ -268,8 +270,9 @@ Reset                      What it does alone
 ``s_axil_aresetn``         CONTROL, TIMEOUT and PRESCALE return to their reset values, and the
                            core keeps running with them (enable 1, TIMEOUT 0x100, PRESCALE
                            0xFF). The AXI4-Lite ready and valid outputs drop from the second
-                           ``axil_clk`` edge after the pin falls, an access in flight is
-                           dropped, and the counters keep counting.
+                           ``axil_clk`` edge after the pin falls, or from the third when the
+                           first ``clk`` edge after the fall is also an ``axil_clk`` edge. An
+                           access in flight is dropped, and the counters keep counting.
 =========================  =================================================================
 
 ``axil_clk_out`` runs whenever ``clk`` runs, through either reset and both together. The parser's pull

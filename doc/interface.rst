@@ -212,9 +212,10 @@ before its egress starts. The packet carries datagram bytes ``strip`` to ``total
 * ``egr_tuser`` is ``{partition, tag}`` on every beat, where the tag is ``{sub-bank, entry}``.
 * Packets do not interleave. ``egr_tvalid`` may fall between beats of a packet.
 
-Bytes outside ``egr_tkeep`` carry no meaning. The order of packets between datagrams is free. A
-packet can leave before or after the completion of its datagram, and the DMA matches the two by
-partition and tag.
+Bytes outside ``egr_tkeep`` carry no meaning. The order of packets between datagrams is free,
+except that a partition's packets leave in the order in which their datagrams completed, so one can
+wait for the payload of an earlier one. A packet can leave before or after the completion of its
+datagram, and the DMA matches the two by partition and tag.
 
 Completions
 -----------
@@ -289,9 +290,10 @@ no meaning, except that ``merged`` and ``occupant_older`` are 0 where they do no
      - fragment fields
    * - PAST_TOTAL
      - 4
-     - received bytes would exceed the total (or 2,048 while the total is unknown), a last
-       fragment disagrees with a known total, a fragment ends beyond a known total, or a last
-       fragment sets a total below the end of a fragment already accepted
+     - received bytes would exceed the total, including one that the fragment itself sets (or
+       2,048 while the total is unknown), a last fragment disagrees with a known total, a
+       fragment ends beyond a known total, or a last fragment sets a total below the end of a
+       fragment already accepted
      - see below
      - fragment fields
    * - NO_PAGES
@@ -311,10 +313,12 @@ no meaning, except that ``merged`` and ``occupant_older`` are 0 where they do no
      - the occupant's key and context fields
 
 The end of a fragment is ``8*offset + length``, one past its last byte, and PAST_END applies when
-the end exceeds 2,048. A last fragment (``more`` = 0) sets the total to its end. The datagram
-completes when received bytes equal a known, non-zero total. The age of an entry is
-``(now - arrival) mod 2^16`` in time-base ticks, where ``arrival`` is the time base when the
-context was opened, and an entry is older than TIMEOUT when its age exceeds TIMEOUT.
+the end exceeds 2,048. A last fragment (``more`` = 0) sets the total to its end. An accepted
+offset-0 fragment sets the strip. When a datagram accepts two, which strip it keeps, and so the
+outcome of its strip check, is free. The datagram completes when received bytes equal a known,
+non-zero total. The age of an entry is ``(now - arrival) mod 2^16`` in time-base ticks, where
+``arrival`` is the time base when the context was opened, and an entry is older than TIMEOUT when
+its age exceeds TIMEOUT.
 
 For BAD_LENGTH, PAST_END, PAST_TOTAL and NO_PAGES, ``aborted`` is 1 when the entry was OPEN. When
 the entry was FREE, ``aborted`` is 1 if the first fragment passed its own checks and the request
@@ -432,7 +436,7 @@ Access
 * A write is taken once both its address and its data are valid, in either order. At most one
   write and one read are outstanding. ``bvalid`` and ``rvalid`` stay high until accepted.
 * ``wstrb`` selects the bytes of an RW register that a write changes. A write with ``wstrb`` = 0
-  changes nothing and answers OKAY.
+  to an RW register changes nothing and answers OKAY.
 * An address above 0x24 and a write to a RO register answer SLVERR (``2'b10``) and change
   nothing. ``rdata`` of a read answered SLVERR carries no meaning. Every other access answers
   OKAY (``2'b00``).
@@ -478,9 +482,10 @@ accepts a transfer while the logic behind it is in reset.
      - The core keeps running with the reset values of the registers (enable 1, TIMEOUT 0x100,
        PRESCALE 0xFF). The counters keep counting.
      - CONTROL, TIMEOUT and PRESCALE return to reset. ``awready``, ``wready``, ``arready``,
-       ``bvalid`` and ``rvalid`` are low from the second ``axil_clk`` edge after the pin falls
-       until the reset ends (see below). An access in flight is dropped and the master must be
-       reset with the slave.
+       ``bvalid`` and ``rvalid`` are low from the second ``axil_clk`` edge after the pin falls,
+       or from the third when the first ``clk`` edge after the fall is also an ``axil_clk``
+       edge, until the reset ends (see below). An access in flight is dropped and the master
+       must be reset with the slave.
    * - both
      - as for ``rst_n`` alone
      - as for ``s_axil_aresetn`` alone. ``axil_clk_out`` keeps running, so the AXI4-Lite
@@ -508,7 +513,7 @@ After ``s_axil_aresetn`` rises, ``awready``, ``wready`` and ``arready`` rise wit
 held by the master until it is taken and then completes normally with the reset values. When the
 two resets rise in either order or together, each side follows its own rule above. While
 ``s_axil_aresetn`` is low, ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` are low
-from the second ``axil_clk`` edge after it falls, whatever the state of ``rst_n``, because
+from the ``axil_clk`` edge that the table gives, whatever the state of ``rst_n``, because
 ``axil_clk`` keeps running through both resets.
 
 Where requests meet
@@ -588,7 +593,9 @@ transfer, unless stated otherwise.
    * - 1 payload beat per cycle in
      - Always, since ``pay_tready`` is high out of reset.
    * - 1 egress beat per cycle out
-     - Complete datagrams of any lengths and strips are waiting and ``egr_tready`` is high.
+     - Complete datagrams of any lengths and strips whose payload has landed are waiting, none
+       behind a datagram of its partition whose payload is outstanding, and ``egr_tready`` is
+       high.
    * - Pull by cycle 14
      - A descriptor accepted in cycle 0 has its pull on ``pull_*`` by cycle 14 when its lane,
        port and sub-bank are otherwise idle.

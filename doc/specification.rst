@@ -343,9 +343,10 @@ with the exception status. The checks apply in this order and the first that fai
 #. zero-length fragment that is not last, or a last fragment whose end makes the total zero
    (BAD_LENGTH)
 #. fragment ending past byte 2,048 (PAST_END)
-#. received bytes exceeding the total, or 2,048 while the total is unknown, a last fragment that
-   disagrees with a known total, a fragment ending beyond a known total, or a last fragment that
-   sets a total below the end of a fragment already accepted (PAST_TOTAL)
+#. received bytes exceeding the total, including one that the fragment itself sets (or 2,048
+   while the total is unknown), a last fragment that disagrees with a known total, a fragment
+   ending beyond a known total, or a last fragment that sets a total below the end of a fragment
+   already accepted (PAST_TOTAL)
 #. too few free pages (NO_PAGES)
 #. a strip not below the total when the datagram completes (BAD_LENGTH)
 
