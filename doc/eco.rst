@@ -285,14 +285,16 @@ with the page count and the page selection of its own sub-bank only, because sub
 counted from the fragment terms (see Page offer between the sub-banks).
 
 The reclaim flag is formed from the key compare, the entry state, the age compare and the checks
-against an empty context. It is registered in the flag of a hit on an OPEN entry, because both
-abort the occupant when the request is rejected, and C4 tells them apart by the miss flag. In C4 a
-reclaim counts as an abort of an OPEN entry for the write, the release and the completion. The
-completion's key and context fields come from the unchanged word that C3 already registers, and the
-release mask from its page map. When the request also passes check 5, it counts as an accepted
-request for the write, the pull return, the allocation, the raise of the outstanding counts, the
-egress request and the forwarding select. RECLAIMED is the first status code with bit 3 set, which
-the base ties to 0.
+against an empty context. It is registered in the flag of a hit on an OPEN entry, because both abort
+the occupant when the request is rejected, and C4 tells them apart by the miss flag. C4 takes a
+reclaim only from a valid request in C3 with both flags set, as it takes the abort of a rejected
+hit. The flags have no reset and are loaded in every cycle, request or not, so they can be unknown
+after reset while the request flag is a known 0. In C4 a reclaim counts as an abort of an OPEN entry
+for the write, the release and the completion. The completion's key and context fields come from the
+unchanged word that C3 already registers, and the release mask from its page map. When the request
+also passes check 5, it counts as an accepted request for the write, the pull return, the
+allocation, the raise of the outstanding counts, the egress request and the forwarding select.
+RECLAIMED is the first status code with bit 3 set, which the base ties to 0.
 
 The limit of 150 cells added or moved counts both copies. The count below is of the cells that the
 change adds to the base netlist, with the ASAP7 cells that the synthesis may use.

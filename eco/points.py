@@ -51,7 +51,7 @@ def points(reference):
         reject = OR(flop("s3_miss_occupied"), flop("s3_static_fail"), flop("s3_first_past_total"),
                     flop("s3_second_past_total"), flop("s3_all_no_pages"), flop("s3_strip_fails"))
         accept = AND(s3_request, NOT(reject))
-        reclaim = AND(flop("s3_hit_open"), flop("s3_miss_occupied"))
+        reclaim = AND(s3_request, flop("s3_hit_open"), flop("s3_miss_occupied"))
         reclaim_accept = AND(reclaim, NOT(flop("s3_all_no_pages")))
         result.append({"label": "%s: accept with the reclaim" % pipeline, "old": accept,
                        "new": OR(accept, reclaim_accept), "scope": scope})
@@ -68,11 +68,10 @@ def points(reference):
                        "new": AND(fwd_c3, keep, NOT(reclaim_accept)), "scope": scope})
 
         completion = [reference.net(pipeline + ".completion", bit) for bit in range(128)]
-        reclaim_status = AND(s3_request, reclaim)
         result.append({"label": "%s: status RECLAIMED" % pipeline, "old": completion[3],
-                       "new": reclaim_status, "scope": ["g_completion[%d]." % subbank]})
+                       "new": reclaim, "scope": ["g_completion[%d]." % subbank]})
         result.append({"label": "%s: status code of the miss cleared" % pipeline, "old": completion[0],
-                       "new": AND(completion[0], NOT(reclaim_status)),
+                       "new": AND(completion[0], NOT(reclaim)),
                        "scope": ["g_completion[%d]." % subbank]})
         result.append({"label": "%s: completion fields from the unchanged word" % pipeline, "old": s3_request,
                        "new": AND(s3_request, NOT(reclaim)), "scope": scope})

@@ -200,7 +200,7 @@
    assign reject = s3_miss_occupied || s3_static_fail || s3_first_past_total || s3_second_past_total
                 || s3_all_no_pages || s3_strip_fails;
 -  assign accept = s3_request && !reject;
-+  assign reclaim = s3_hit_open && s3_miss_occupied;
++  assign reclaim = s3_request && s3_hit_open && s3_miss_occupied;
 +  assign reclaim_accept = reclaim && !s3_all_no_pages;
 +  assign accept = (s3_request && !reject) || reclaim_accept;
    assign internal_release = s3_valid && (s3_internal_abort || s3_egress_release);

@@ -157,6 +157,12 @@ gds-frx_top_eco: $(ECO_TOP_DIR)/final.gds
 # the whole ECO revision: the context to its views, then the top's stream on it
 eco: final-frx_context_eco views-frx_context_eco gds-frx_top_eco
 
+# four-state run of the ECO revision's context netlist with the base's top and gather, and the testbench from
+# the patched copy
+.PHONY: fourstate-eco
+fourstate-eco: $$(FOURSTATE_DIR)/cells_lvt.v $(ECO_SRC)/patched
+	$(call fourstate,$(ECO_TOP_BASE)/synth.v $(ECO_DIR)/synth.v $(ECO_GATHER)/synth.v,$(ECO_SRC),$(FOURSTATE_DIR)/eco)
+
 # sign-off of the ECO revision, the context before the top that holds it
 .PHONY: signoff-frx_context-eco signoff-frx_top-eco
 signoff-frx_context-eco:
