@@ -30,7 +30,7 @@ early: place-frx_context place-frx_gather abstract-frx_context abstract-frx_gath
 # every level to gds and its views, then the sign-off command on each level and the project's own checks.
 # Each step runs whatever the ones before it gave, and the target fails at the end if any of them failed.
 SIGNOFF_STEPS := signoff-frx_context signoff-frx_gather signoff-frx_top scan-shift check-floorplan fourstate clock-report \
-	vt-share flat-timing signoff-frx_context-eco signoff-frx_top-eco scan-shift-eco
+	vt-share flat-timing check-clock-waveform signoff-frx_context-eco signoff-frx_top-eco scan-shift-eco fourstate-eco
 
 signoff: final-frx_context final-frx_gather views-frx_context views-frx_gather final-frx_top eco
 	failed=""; \

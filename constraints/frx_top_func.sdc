@@ -9,7 +9,7 @@ set divider_output [get_pins -of_objects $divider_gate -filter "direction == out
 
 # axil_clk is created on the output of the divider's clock gate, not on its phase register, because
 # the tree builder stops on a generated clock at a register output
-create_generated_clock -name axil_clk -source [get_ports clk] -divide_by 2 $divider_output
+create_generated_clock -name axil_clk -source [get_ports clk] -edges {1 2 5} $divider_output
 
 # axil_clk forwarded to the master, so the port carries a generated clock of its own
 create_generated_clock -name axil_clk_out -source $divider_output -divide_by 1 [get_ports axil_clk_out]

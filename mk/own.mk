@@ -171,3 +171,41 @@ flat-timing-bad: $(call flat_netlists,place)
 	grep -q "^UNMEASURED .* loaded drivers have no parasitics" $(CASE_DIR)/flat_cut.log
 	grep -q "^MISSING .*absent.spef" $(CASE_DIR)/flat_missing.log
 	@echo "flat timing: the long wire, the cut parasitics and the missing file are all turned down"
+
+# the divider's gate simulated against axil_clk and axil_clk_out as the func constraints declare them on the
+# synthesized top, with the partitions' views that it was synthesized on
+.PHONY: check-clock-waveform check-clock-waveform-bad
+WAVEFORM_DIR = $(CHECK_ROOT)/clock_waveform
+WAVEFORM_SIMULATION = $(WAVEFORM_DIR)/frx_clock_waveform_tb.vvp
+WAVEFORM_SOURCES := rtl/common/frx_clock_divider.sv rtl/common/frx_clock_gate.sv \
+	$(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_*.v) \
+	tests/clock_waveform/frx_clock_waveform_tb.sv
+WAVEFORM_LINES := ^(declared|simulated|axil_clk|MISSING|UNMEASURED|RESULT)|^Error
+waveform_libs = $(RAM_VIEW_LIB) $(foreach p,$(PARTITIONS),$(call synth_view_dir,$(p))/$(p)_%CORNER%.lib)
+waveform_session = $(call sta_session,$(1),clock_waveform,slow,frx_top,$(2),,$(waveform_libs),$(3),place,$(WAVEFORM_DIR),\
+	SIMULATION=$(WAVEFORM_SIMULATION))
+
+$(WAVEFORM_SIMULATION): $(WAVEFORM_SOURCES)
+	mkdir -p $(WAVEFORM_DIR)
+	iverilog -g2012 -s frx_clock_waveform_tb -o $@ $^ > $(WAVEFORM_DIR)/compile.log 2>&1 \
+		|| { grep -v ifnone $(WAVEFORM_DIR)/compile.log; rm -f $@; exit 1; }
+
+check-clock-waveform: $(WAVEFORM_SIMULATION)
+	$(call waveform_session,clock_waveform,$(BUILD)/frx_top/synth.v,constraints/frx_top_func.sdc) || true
+	@grep -h -E "$(WAVEFORM_LINES)" $(WAVEFORM_DIR)/clock_waveform.log || true
+	@grep -qx "RESULT clock waveform PASS" $(WAVEFORM_DIR)/clock_waveform.log || { echo "clock waveform: FAIL"; exit 1; }
+	@echo "clock waveform: PASS"
+
+# axil_clk declared high for half its period, and a netlist that is not there
+check-clock-waveform-bad: $(WAVEFORM_SIMULATION)
+	sed -f tests/cases/axil_clk_divide_by_2.sed constraints/frx_top_func.sdc > $(WAVEFORM_DIR)/frx_top_func_divide_by_2.sdc
+	! cmp -s constraints/frx_top_func.sdc $(WAVEFORM_DIR)/frx_top_func_divide_by_2.sdc
+	$(call waveform_session,clock_waveform_divide_by_2,$(BUILD)/frx_top/synth.v,$(WAVEFORM_DIR)/frx_top_func_divide_by_2.sdc); \
+		test $$? = 1
+	$(call waveform_session,clock_waveform_missing,$(WAVEFORM_DIR)/absent.v,constraints/frx_top_func.sdc); test $$? = 2
+	grep -h -E "$(WAVEFORM_LINES)" $(WAVEFORM_DIR)/clock_waveform_divide_by_2.log $(WAVEFORM_DIR)/clock_waveform_missing.log
+	grep -qE "^declared axil_clk +period +1777\.780 rise +0\.000 fall +888\.890$$" $(WAVEFORM_DIR)/clock_waveform_divide_by_2.log
+	test $$(grep -cE "^axil_clk(_out)? +phase [01] .* FAIL$$" $(WAVEFORM_DIR)/clock_waveform_divide_by_2.log) = 4
+	grep -qx "RESULT clock waveform FAIL" $(WAVEFORM_DIR)/clock_waveform_divide_by_2.log
+	grep -q "^MISSING .*absent.v" $(WAVEFORM_DIR)/clock_waveform_missing.log
+	@echo "clock waveform: the even-halved axil_clk and the missing netlist are both turned down"

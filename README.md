@@ -154,6 +154,7 @@ the ASAP7 kit.
 | `make check-floorplan` | placed levels against the floorplan and scan targets |
 | `make fourstate` | the four-state simulation of the synthesized netlists in Icarus |
 | `make clock-report`, `make vt-share`, `make flat-timing` | clock insertion and skew per level and flat, SLVT share and utilization, flat timing across the hierarchy |
+| `make check-clock-waveform` | the divider's clock gate simulated in Icarus from either power-up phase, against `axil_clk` and `axil_clk_out` as the `func` constraints declare them on the synthesized top; `check-clock-waveform-bad` must see an evenly halved `axil_clk` and a missing netlist turned down |
 | `make eco` | the ECO revision: eco/rtl.patch and eco/tb.patch applied to a copy of the sources in build/eco/src, the patched context synthesized with the base's settings, the functional ECO stage on the routed base database, fill, netlist, SPEF, GDS and views of `frx_context_eco`, and the top's stream on them |
 | `make scan-shift-eco` | the shift simulation through the ECO revision's chains, on its routed database |
 | `make signoff` | every level to GDS, then the sign-off command on each and the scripts above |
