@@ -61,7 +61,7 @@
       "+test=coverage,hole,posted_duplicate,partial_word",
       "+test=exhaustion",
       "+test=reset_order,resets",
-      "+test=strips",
+      "+test=strips,egress_rate",
       "+test=backpressure,completion_storm",
       "+test=registers",
       "+test=random +seed=1",

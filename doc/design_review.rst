@@ -110,9 +110,13 @@ Throughput.
      - A 1,480-byte datagram with a 20-byte strip needs 24 row reads for 23 beats, so
        back-to-back datagrams leave at 0.96 beats per cycle.
      - medium
-     - Reads start at word floor(strip/8) through per-column addresses, the byte rotate shifts 0
-       to 7 bytes with a one-row carry, and consecutive datagrams overlap by one row.
-     - ``test=workload`` egress figure (1.0) and ``test=strips``
+     - Reads start at word floor(strip/8) through per-column addresses, and the byte rotate shifts
+       0 to 7 bytes with a one-word carry from the next read, so that datagram needs 23 reads. A
+       last beat that reaches one word into a further row reads that word beside the next
+       datagram's first row when the next is in the other macro group, and the partitions are
+       served in the order 0, 2, 1, 3 so that the groups alternate. Within one group it costs a
+       cycle, since both words are in one single-port macro.
+     - ``test=workload`` egress figure (1.0), ``test=strips`` and ``test=egress_rate``
    * - R12
      - Four input FIFO entries against a credit loop of about six cycles cap a port below one
        request per cycle, so the peak of eight descriptors per cycle fails.

@@ -451,13 +451,38 @@ per-column read addresses, starting at word ``floor(strip/8)``. The words come b
 order, so a word rotate by ``floor(strip/8)`` puts them in datagram order. The byte rotate then
 shifts by ``strip mod 8`` bytes and carries one word of the next row into the beat.
 
-When the egress output waits for a credit, the column read enables are held low and every stage
-of the read pipeline keeps its contents. The macro output then keeps the last word read, which the
-stalled read stage still needs (see Memories). The last row of one datagram
-overlaps the first row of the next, so back-to-back datagrams leave at one beat per cycle with any
-strip (a 1,480-byte datagram with a 20-byte strip needs 23 reads for 23 beats).
+A datagram takes one row read per beat. Each beat also takes up to 7 bytes from the first word of
+the read after it, so a datagram whose last beat holds more than 64 - (strip mod 8) bytes needs one
+more word, in the column of its first word and one row further on (a 79-byte datagram with a 15-byte
+strip, say). That carry read shares its cycle with the first row of the next datagram when the two
+datagrams are in different macro groups, because each macro of a column has its own row address. In
+the same group both would need the one read port of the same macro, so the carry read takes a cycle
+of its own. The partitions are served round robin in the order 0, 2, 1, 3, and after a datagram
+with a carry read a partition of the other group goes first. A partition of the same group then
+waits while the egress has no credit, and a carry read with no datagram behind it waits likewise,
+because either would otherwise sit in the held pipeline as a read without a beat. Back-to-back
+datagrams leave at one beat per cycle with any strip (a 1,480-byte datagram with a 20-byte strip
+needs 23 reads for 23 beats), except that a carry read between two datagrams of one group costs a
+cycle. Datagrams of partitions 0 and 1 alone whose last beats all need a carry read leave at one
+beat per two cycles.
 
-After the last row is read the gather sends ``egr_done`` with the tag. The partition releases the
+The status of each queue head (pages full, drained and flagged, and the column checks of its last
+page) is registered. Once the head's pages are drained and either full and written or flagged,
+nothing lands in them any more, so its status is held and the evaluation turns to the entry behind
+it, whose status the head takes after a pop. A partition can therefore start a datagram in every
+cycle. A request that enters an empty queue waits one cycle for its status.
+
+When the egress output waits for a credit, the beat register holds its beat and every earlier stage
+of the read pipeline moves up while the stage ahead of it is empty, so the pipeline fills while the
+egress is held. A stage that holds keeps its column read enables low, and the macro output keeps
+the last word read, which the held stage still needs (see Memories). The first word of each read is
+the carry of the row just ahead of it, which is in the align or the beat stage, and it is written
+into that row's own carry register as the read leaves the fetch stage. A carry read alone ends
+there and takes no slot in the later stages. A beat that needs a carry leaves once its carry
+register is written.
+
+After the datagram's last read, of a row or of its carry word, the gather sends ``egr_done`` with
+the tag. The partition releases the
 context and pages and posts an OK completion, or OVERLAP when the gather reports one.
 
 Throughput

@@ -190,6 +190,19 @@ module frx_tb;
   longint         steady_accepted;
   int             accepted_now;
 
+  // egress spans of the directed shapes
+  bit             span_open;
+  longint         span_opened;
+  longint         span_first;
+  longint         span_last;
+  int             span_beats;
+  int             span_mark_beats;
+  longint         span_mark_cycle;
+  bit             measure_stalls;
+  longint         stall_ready_cycles;
+  longint         stall_beats;
+  longint         stall_idle;
+
   // refused fragments by sub-bank port, a merged refusal counting two
   longint         refused_fragments [PORTS];
 
@@ -345,6 +358,20 @@ module frx_tb;
     if (measure_steady) begin
       steady_cycles++;
       steady_accepted += accepted_now;
+    end
+    if (span_open) begin
+      if (egr_tready && span_opened < 0) span_opened = cycle;
+      if (egr_tvalid && egr_tready) begin
+        if (span_first < 0) span_first = cycle;
+        span_last = cycle;
+        span_beats++;
+        if (span_beats == span_mark_beats) span_mark_cycle = cycle;
+      end
+    end
+    if (measure_stalls && egr_tready && model.egress_expected.size() > 0) begin
+      stall_ready_cycles++;
+      if (egr_tvalid) stall_beats++;
+      else stall_idle++;
     end
   endtask
 
@@ -1161,8 +1188,10 @@ module frx_tb;
         "excepted_handle": test_excepted_handle();
         "handle_fill": test_handle_fill();
         "completion_storm": test_completion_storm();
+        "egress_carry_subbank": test_egress_carry_subbank();
         "reset_order": test_reset_order();
         "partial_word": test_partial_word();
+        "egress_rate": test_egress_rate();
         default: begin
           model.fail($sformatf("unknown test %s", test_list[i]));
         end
@@ -1319,6 +1348,220 @@ module frx_tb;
     egr_hold = 0;
     while (!lanes_empty()) @(posedge clk);
     settle(6000, "egress");
+    egress_shapes();
+  endtask
+
+  // The shapes that cost egress cycles join the figure, each counted from the cycle egr_tready is high with a
+  // complete datagram waiting to its last beat. TIMEOUT is raised so that no sweep ends a datagram held back.
+  task automatic egress_shapes();
+    int beats;
+    int cycles;
+    int lead;
+    int short_cycles;
+    check_write(ADDRESS_TIMEOUT, 32'h0000_FFFF, 4'hF, 0, RESPONSE_OKAY);
+
+    held_shape(79, 15, PORTS, 100, 1400, 1, "carry rows", beats, cycles, lead);
+    egress_beats += beats;
+    egress_cycles += cycles;
+    held_shape(72, 8, PORTS, 104, 1440, 0, "restart", beats, cycles, lead);
+    egress_beats += beats;
+    egress_cycles += cycles;
+    one_partition(108, 1480, 64, 0, "one partition", beats, cycles, short_cycles);
+    egress_beats += beats;
+    egress_cycles += cycles;
+    stalled_mix(1000, 1500);
+    egress_beats += stall_beats;
+    egress_cycles += stall_ready_cycles;
+
+    check_write(ADDRESS_TIMEOUT, 32'h0000_0100, 4'hF, 0, RESPONSE_OKAY);
+  endtask
+
+  // the last beat's bytes end in one more row than its first word's, so the datagram reads one row more than it sends
+  function automatic bit carry_row(int total, int strip);
+    return ((total - 1) / 8 - strip / 8) / 8 > (total - 1 - strip) / 64;
+  endfunction
+
+  // open the held egress and count from the first cycle egr_tready is high to the last of the expected beats
+  task automatic open_span(int expected, string label, output int beats, output int cycles, output int lead);
+    int waited;
+    span_opened = -1;
+    span_first = -1;
+    span_last = -1;
+    span_beats = 0;
+    span_open = 1;
+    egr_hold = 0;
+    waited = 0;
+    while (span_beats < expected && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    @(posedge clk);
+    span_open = 0;
+    beats = span_beats;
+    cycles = span_first < 0 ? 0 : int'(span_last - span_opened + 1);
+    lead = span_first < 0 ? 0 : int'(span_first - span_opened);
+    $display("egress %s: %0d beats in %0d cycles, first beat %0d cycles after egr_tready rose", label, beats, cycles, lead);
+    if (beats != expected) model.fail($sformatf("egress %s: %0d beats, expected %0d", label, beats, expected));
+  endtask
+
+  // Four datagrams of one shape on each of the first ports, every one complete while the egress is held. All of
+  // a round go in one cycle, so the payload lands in port order. With alternate set they go one every two cycles,
+  // partitions 0, 2, 1, 3 in turn, so the payload lands alternating the SRAM groups.
+  task automatic held_shape(int total, int strip, int ports, int entry, int salt, bit alternate, string label,
+                            output int beats, output int cycles, output int lead);
+    frx_plan plans [$];
+    int turn [4] = '{0, 2, 1, 3};
+    egr_hold = 1;
+    for (int k = 0; k < 4; k++) begin
+      for (int i = 0; i < ports; i++) begin
+        frx_plan plan;
+        int port;
+        port = alternate ? 2 * turn[i % 4] + i / 4 : i;
+        plan = plan_of(port, entry + k, salt + 8 * k + port, total, strip);
+        plan.handles.push_back(send(port, plan.key, fragment(0, total, 0, strip), 0));
+        plans.push_back(plan);
+        if (alternate) wait_cycles(2);
+      end
+    end
+    foreach (plans[i]) wait_resolved(plans[i], 2000, label);
+
+    // payload goes out in pull order
+    if (alternate) begin
+      for (int i = 1; i < plans.size(); i++) begin
+        if (model.descriptors[plans[i].handles[0]].pull_cycle <= model.descriptors[plans[i - 1].handles[0]].pull_cycle)
+          model.fail($sformatf("%s: handle %0d pulled before or with handle %0d, so the groups do not alternate", label,
+                               plans[i].handles[0], plans[i - 1].handles[0]));
+      end
+    end
+    wait_cycles(100);
+    open_span(plans.size() * ((total - strip + 63) / 64), label, beats, cycles, lead);
+    settle(3000, label);
+  endtask
+
+  // A 2,048-byte datagram of partition 1 leaves with egr_tready high. Eight short datagrams of partition 0 are
+  // accepted with it, and their payload is held until its first beat, so they land while it leaves and follow it
+  // with no beat held in the egress. The cycles of the short ones alone are counted from the first of them.
+  task automatic one_partition(int entry, int salt, int total, int strip, string label,
+                               output int beats, output int cycles, output int short_cycles);
+    frx_plan long_plan;
+    frx_plan plans [$];
+    int waited;
+    int expected;
+    expected = 32 + 8 * ((total - strip + 63) / 64);
+    egr_hold = 0;
+    span_opened = -1;
+    span_first = -1;
+    span_last = -1;
+    span_beats = 0;
+    span_mark_beats = 33;
+    span_mark_cycle = -1;
+    span_open = 1;
+    long_plan = plan_of(2, entry, salt, 2048, 0);
+    long_plan.handles.push_back(send(2, long_plan.key, fragment(0, 1024, 1, 0), 0));
+    long_plan.handles.push_back(send(2, long_plan.key, fragment(1024, 1024, 0, 0), 0));
+    for (int k = 0; k < 4; k++) begin
+      for (int port = 0; port < 2; port++) begin
+        frx_plan plan;
+        plan = plan_of(port, entry + k, salt + 1 + 2 * k + port, total, strip);
+        payload_hold.push_back(plan.key);
+        plan.handles.push_back(send(port, plan.key, fragment(0, total, 0, strip), 0));
+        plans.push_back(plan);
+      end
+    end
+
+    waited = 0;
+    while (span_beats == 0 && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    payload_hold.delete();
+    while (span_beats < expected && waited < 2400) begin
+      @(posedge clk);
+      waited++;
+    end
+    @(posedge clk);
+    span_open = 0;
+    beats = span_beats;
+    cycles = span_first < 0 ? 0 : int'(span_last - span_first + 1);
+    short_cycles = span_mark_cycle < 0 ? 0 : int'(span_last - span_mark_cycle + 1);
+    $display("egress %s: %0d beats in %0d cycles, the short datagrams' %0d in %0d", label, beats, cycles, beats - 32, short_cycles);
+    if (beats != expected) model.fail($sformatf("egress %s: %0d beats, expected %0d", label, beats, expected));
+    settle(3000, label);
+  endtask
+
+  // Complete datagrams of 64 to 512 bytes on every port wait while egr_tready goes low and high in runs of random
+  // length. Their last beats end in their own rows, so no datagram reads a row more than it sends. The pool is
+  // filled before the egress first opens, so no cycle counted waits on a datagram that has only just landed.
+  task automatic stalled_mix(int fill, int span);
+    frx_plan active [$];
+    int budget [PARTITIONS];
+    bit busy [PORTS][ENTRIES];
+    int run;
+    bit sending;
+    for (int q = 0; q < PARTITIONS; q++) budget[q] = 0;
+    for (int p = 0; p < PORTS; p++) for (int e = 0; e < ENTRIES; e++) busy[p][e] = 0;
+    stall_ready_cycles = 0;
+    stall_beats = 0;
+    stall_idle = 0;
+    egr_hold = 1;
+    run = 0;
+    sending = 1;
+    for (int spent = 0; sending || active.size() > 0; spent++) begin
+      @(posedge clk);
+      if (spent == fill) measure_stalls = 1;
+      if (spent == fill + span) sending = 0;
+      if (spent > fill + span + 4000) begin
+        model.fail("stalled egress: datagrams still waiting 4,000 cycles after the last was offered");
+        break;
+      end
+
+      for (int i = active.size() - 1; i >= 0; i--) begin
+        frx_plan plan;
+        frx_descriptor d;
+        if (!handle_done(active[i].handles[0])) continue;
+        plan = active[i];
+        d = model.descriptors[plan.handles[0]];
+        if (d.datagram != null && d.datagram.state != DATAGRAM_DONE && d.datagram.state != DATAGRAM_DEAD) continue;
+        budget[plan.port / 2]--;
+        busy[plan.port][plan.entry] = 0;
+        active.delete(i);
+      end
+
+      for (int lane = 0; sending && lane < LANES; lane++) begin
+        frx_plan plan;
+        int port;
+        int entry;
+        int total;
+        int strip;
+        if (lane_queue[lane].size() > 0) continue;
+        port = random.below(PORTS);
+        entry = 40 + random.below(40);
+        if (busy[port][entry] || budget[port / 2] >= PAGES) continue;
+        total = random.range(64, 512);
+        strip = random.below(64);
+        if (carry_row(total, strip)) strip = strip - strip % 8;
+        plan = plan_of(port, entry, random.range(1, 32'h7FFF_FFFF), total, strip);
+        plan.fragments.push_back(fragment(0, total, 0, strip));
+        plan.handles.push_back(send(lane, plan.key, plan.fragments[0], 0));
+        budget[port / 2]++;
+        busy[port][entry] = 1;
+        active.push_back(plan);
+      end
+
+      // egr_tready low for 1 to 8 cycles, then high for 1 to 16
+      if (spent >= fill) begin
+        run--;
+        if (run <= 0) begin
+          egr_hold = !egr_hold;
+          run = egr_hold ? random.range(1, 8) : random.range(1, 16);
+        end
+      end
+    end
+    measure_stalls = 0;
+    egr_hold = 0;
+    $display("stalled egress: %0d beats in %0d cycles with egr_tready high and complete datagrams waiting, %0d idle",
+             stall_beats, stall_ready_cycles, stall_idle);
+    settle(4000, "stalled egress");
   endtask
 
   // single 64-byte datagrams, as fast as pages come back
@@ -2099,6 +2342,65 @@ module frx_tb;
     $display("egress turns: packets by partition %0d %0d %0d %0d", sent[0], sent[1], sent[2], sent[3]);
     if (starved) model.fail("egress turns: a partition sent six packets while partition 0 or 2 had a datagram waiting");
     settle(3000, "egress turns");
+  endtask
+
+  // Egress rate of the shapes that the workload figure holds, with their exact cycle counts. Each case starts from
+  // reset and the init walk. A datagram that reads one row more than it sends overlaps the next datagram's first row
+  // only when that one is of the other SRAM group, so partition 0 alone loses a cycle between each pair of them.
+  // That bound is taken behind a long packet, because beats read into a held egress would hide the lost cycles.
+  task automatic test_egress_rate();
+    int beats;
+    int cycles;
+    int lead;
+    int short_cycles;
+    watchdog_cycles = 30000;
+
+    egress_case_start();
+    held_shape(79, 15, PORTS, 20, 1500, 1, "carry rows", beats, cycles, lead);
+    expect_span("carry rows", cycles, 32);
+
+    egress_case_start();
+    held_shape(72, 8, PORTS, 24, 1540, 0, "restart", beats, cycles, lead);
+    expect_span("restart", cycles, 32);
+
+    egress_case_start();
+    one_partition(28, 1580, 64, 0, "one partition", beats, cycles, short_cycles);
+    expect_span("one partition", cycles, 40);
+
+    egress_case_start();
+    one_partition(32, 1600, 79, 15, "carry rows of partition 0", beats, cycles, short_cycles);
+    expect_span("carry rows of partition 0", short_cycles, 15);
+
+    egress_case_start();
+    stalled_mix(600, 1000);
+    if (stall_idle != 0)
+      model.fail($sformatf("stalled egress: %0d idle cycles with egr_tready high and complete datagrams waiting", stall_idle));
+    check_counters();
+  endtask
+
+  // The same carry rows landing in sub-bank order. The first seven datagrams enter the read pipeline before
+  // egr_tready is seen low, four of group 0 and three of group 1, and the rest cannot alternate the groups to
+  // the end, so one carry read goes alone and the design takes 33 cycles (a listed miss).
+  task automatic test_egress_carry_subbank();
+    int beats;
+    int cycles;
+    int lead;
+    watchdog_cycles = 20000;
+    egress_case_start();
+    held_shape(79, 15, PORTS, 20, 1500, 0, "carry rows in sub-bank order", beats, cycles, lead);
+    expect_span("carry rows in sub-bank order", cycles, 32);
+    check_counters();
+  endtask
+
+  task automatic egress_case_start();
+    settle(3000, "egress rate");
+    core_reset(16);
+    wait_cycles(300);
+    check_write(ADDRESS_TIMEOUT, 32'h0000_FFFF, 4'hF, 0, RESPONSE_OKAY);
+  endtask
+
+  task automatic expect_span(string label, int cycles, int want);
+    if (cycles != want) model.fail($sformatf("egress %s: %0d cycles, expected %0d", label, cycles, want));
   endtask
 
   task automatic wait_resolved(frx_plan plan, int limit, string label);
@@ -3012,6 +3314,8 @@ module frx_tb;
     egr_hold = 0;
     cpl_hold = '0;
     pull_hold = '0;
+    span_open = 0;
+    measure_stalls = 0;
     core_in_reset = 1;
     core_release_next = 0;
     // the pin is low before the first edge, so the synchronizer's clear sees no falling edge and the reset

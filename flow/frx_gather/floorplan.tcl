@@ -4,6 +4,9 @@ set utilization 0.47
 set core_margin 0.54
 set core_width [expr {4 * 79.38 + 3 * 10.0 - 2 * $core_margin}]
 
+# outline frozen at RTL freeze; the top's south row is drawn for it
+set frozen_die {347.54 74.79}
+
 # macros
 # eight columns, group 0 on the north edge and group 1 on the south edge, pins west into the column's gap.
 # A ninth gap at the east end holds the byte rotate and the egress registers, because with the last column

@@ -75,8 +75,11 @@ if {[info exists partition_row]} {
   puts [format "bands: west %.2f um for %.1f um2, east %.2f um for %.1f um2, middle %.2f um" \
     $west_band $west_area $east_band $east_area $middle_band]
 } else {
-  # partition: width from the row above or below, height from area
+  # partition: width from the row above or below, height from area or from a frozen outline
   set core_height [expr {($cell_area + $macro_area) / $utilization / $core_width}]
+  if {[info exists frozen_die]} {
+    set core_height [expr {[lindex $frozen_die 1] - 2 * $core_margin}]
+  }
   puts [format "start utilization %.0f%%" [expr {100 * $utilization}]]
 }
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]

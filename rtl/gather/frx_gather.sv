@@ -89,13 +89,21 @@ module frx_gather
   logic [31:0]  column_check_done;
   logic [31:0]  check_page;
   logic [23:0]  check_last;
-  logic         read_stall;
+  logic         read_ready;
+  logic         read_fetch;
+  logic         read_take;
+  logic         egress_blocked;
   logic         read_issue;
   logic [4:0]   read_row;
   logic [2:0]   read_shift;
   logic [11:0]  read_pages;
   logic [1:0]   read_partition;
-  logic [511:0] read_words;
+  logic         carry_issue;
+  logic [4:0]   carry_row;
+  logic [2:0]   carry_shift;
+  logic [11:0]  carry_pages;
+  logic [1:0]   carry_partition;
+  logic [511:0] carry_words;
   logic [511:0] read_data;
 
   for (genvar column = 0; column < 8; column++) begin : gen_column
@@ -118,13 +126,20 @@ module frx_gather
       .check_page      (check_page),
       .check_last      (check_last),
       .check_done      (column_check_done[4*column +: 4]),
-      .read_stall      (read_stall),
+      .read_load       (read_ready),
+      .read_fetch      (read_fetch),
+      .read_take       (read_take),
       .read_issue      (read_issue),
       .read_row        (read_row),
       .read_shift      (read_shift),
       .read_pages      (read_pages),
       .read_partition  (read_partition),
-      .read_word       (read_words[64*column +: 64]),
+      .carry_issue     (carry_issue),
+      .carry_row       (carry_row),
+      .carry_shift     (carry_shift),
+      .carry_pages     (carry_pages),
+      .carry_partition (carry_partition),
+      .carry_word      (carry_words[64*column +: 64]),
       .read_data       (read_data[64*column +: 64])
     );
   end
@@ -133,9 +148,11 @@ module frx_gather
   logic       stage_valid;
   logic       stage_emit;
   logic       stage_last;
+  logic       stage_need_next;
   logic [5:0] stage_keep;
   logic [2:0] stage_word_shift;
   logic [2:0] stage_byte_shift;
+  logic [2:0] stage_carry_shift;
   logic [9:0] stage_user;
 
   frx_gather_scheduler u_scheduler (
@@ -150,18 +167,27 @@ module frx_gather
     .column_check_done (column_check_done),
     .check_page        (check_page),
     .check_last        (check_last),
-    .read_stall        (read_stall),
+    .read_ready        (read_ready),
+    .read_fetch        (read_fetch),
+    .egress_blocked    (egress_blocked),
     .read_issue        (read_issue),
     .read_row          (read_row),
     .read_shift        (read_shift),
     .read_pages        (read_pages),
     .read_partition    (read_partition),
+    .carry_issue       (carry_issue),
+    .carry_row         (carry_row),
+    .carry_shift       (carry_shift),
+    .carry_pages       (carry_pages),
+    .carry_partition   (carry_partition),
     .stage_valid       (stage_valid),
     .stage_emit        (stage_emit),
     .stage_last        (stage_last),
+    .stage_need_next   (stage_need_next),
     .stage_keep        (stage_keep),
     .stage_word_shift  (stage_word_shift),
     .stage_byte_shift  (stage_byte_shift),
+    .stage_carry_shift (stage_carry_shift),
     .stage_user        (stage_user),
     .egr_done_valid    (egr_done_valid),
     .egr_done_tag      (egr_done_tag),
@@ -178,13 +204,18 @@ module frx_gather
     .stage_valid      (stage_valid),
     .stage_emit       (stage_emit),
     .stage_last       (stage_last),
+    .stage_need_next  (stage_need_next),
     .stage_keep       (stage_keep),
     .stage_word_shift (stage_word_shift),
     .stage_byte_shift (stage_byte_shift),
+    .stage_carry_shift (stage_carry_shift),
     .stage_user       (stage_user),
-    .read_words       (read_words),
+    .carry_words      (carry_words),
     .read_data        (read_data),
-    .read_stall       (read_stall),
+    .read_ready       (read_ready),
+    .read_fetch       (read_fetch),
+    .read_take        (read_take),
+    .egress_blocked   (egress_blocked),
     .out_valid        (out_valid),
     .out_last         (out_last),
     .out_data         (out_data),

@@ -22,13 +22,20 @@ module frx_gather_column
   input  logic [23:0] check_last,
   output logic [3:0]  check_done,
 
-  input  logic        read_stall,
+  input  logic        read_load,
+  input  logic        read_fetch,
+  input  logic        read_take,
   input  logic        read_issue,
   input  logic [4:0]  read_row,
   input  logic [2:0]  read_shift,
   input  logic [11:0] read_pages,
   input  logic [1:0]  read_partition,
-  output logic [63:0] read_word,
+  input  logic        carry_issue,
+  input  logic [4:0]  carry_row,
+  input  logic [2:0]  carry_shift,
+  input  logic [11:0] carry_pages,
+  input  logic [1:0]  carry_partition,
+  output logic [63:0] carry_word,
   output logic [63:0] read_data
 );
 
@@ -75,38 +82,58 @@ module frx_gather_column
     write_data <= write_word;
   end
 
-  // read registers
+  // read registers, one address per macro. A carry read of one group can share the cycle with a row
+  // read of the other, so each macro takes its own row and the two selects below can differ.
   logic       read_clk;
+  logic       data_hit [2];
+  logic       carry_hit [2];
   logic [1:0] read_enable;
-  logic [6:0] read_address;
-  logic       read_capture;
-  logic       read_group;
+  logic [6:0] read_address [2];
+  logic       data_group;
+  logic       carry_group;
+  logic       fetch_data_group;
+  logic       fetch_carry_group;
   logic [63:0] group0_data;
   logic [63:0] group1_data;
+
+  always_comb begin
+    for (int group = 0; group < 2; group++) begin
+      data_hit[group] = read_issue && read_partition[1] == 1'(group);
+      carry_hit[group] = carry_issue && carry_partition[1] == 1'(group) && carry_shift == 3'(COLUMN);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_enable <= 2'b00;
-      read_capture <= 1'b0;
-    end else if (!read_stall) begin
-      read_enable[0] <= read_issue && !read_partition[1];
-      read_enable[1] <= read_issue && read_partition[1];
-      read_capture <= |read_enable;
+    end else if (read_load) begin
+      read_enable <= {data_hit[1] || carry_hit[1], data_hit[0] || carry_hit[0]};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!read_stall) begin
-      read_address <= row_address(read_row, read_shift, read_pages, read_partition[0]);
-      read_group <= read_enable[1];
+    if (read_load) begin
+      for (int group = 0; group < 2; group++) begin
+        read_address[group] <= data_hit[group] ? row_address(read_row, read_shift, read_pages, read_partition[0])
+                                               : row_address(carry_row, carry_shift, carry_pages, carry_partition[0]);
+      end
+      data_group <= read_partition[1];
+      carry_group <= carry_issue ? carry_partition[1] : read_partition[1];
     end
   end
 
-  // page macros; during a stall the read enable is low and the macro output keeps the last word read
+  always_ff @(posedge clk) begin
+    if (read_fetch) begin
+      fetch_data_group <= data_group;
+      fetch_carry_group <= carry_group;
+    end
+  end
+
+  // page macros; a macro whose read is held keeps the last word read at its output
   frx_ram_128x64 u_group0 (
     .clk           (clk),
-    .read_enable   (read_enable[0] && !read_stall),
-    .read_address  (read_address),
+    .read_enable   (read_enable[0] && read_fetch),
+    .read_address  (read_address[0]),
     .read_data     (group0_data),
     .write_enable  (write_enable[0]),
     .write_address (write_address),
@@ -115,25 +142,25 @@ module frx_gather_column
 
   frx_ram_128x64 u_group1 (
     .clk           (clk),
-    .read_enable   (read_enable[1] && !read_stall),
-    .read_address  (read_address),
+    .read_enable   (read_enable[1] && read_fetch),
+    .read_address  (read_address[1]),
     .read_data     (group1_data),
     .write_enable  (write_enable[1]),
     .write_address (write_address),
     .write_data    (write_data)
   );
 
-  assign read_word = read_group ? group1_data : group0_data;
+  assign carry_word = fetch_carry_group ? group1_data : group0_data;
 
   frx_clock_gate u_read_gate (
     .clk         (clk),
-    .enable      (read_capture && !read_stall),
+    .enable      (read_take),
     .test_enable (scan_en),
     .gated_clk   (read_clk)
   );
 
   always_ff @(posedge read_clk) begin
-    read_data <= read_word;
+    read_data <= fetch_data_group ? group1_data : group0_data;
   end
 
   // written bits, one per word of this column, indexed {partition, page, row}
@@ -170,7 +197,7 @@ module frx_gather_column
     end
   end
 
-  // rows of the last page of each queue head, up to its last word
+  // rows of the last page that each partition checks, up to its last word
   logic [3:0] check_result;
 
   always_comb begin

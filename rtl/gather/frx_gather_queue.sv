@@ -10,7 +10,9 @@ module frx_gather_queue #(
   input  logic             pop,
   output logic             head_valid,
   output logic [WIDTH-1:0] head_data,
-  output logic             head_load
+  output logic             head_load,
+  output logic             head_refill,
+  output logic [WIDTH-1:0] next_data
 );
 
   // the head register is the oldest entry, the rest wait in storage
@@ -31,6 +33,7 @@ module frx_gather_queue #(
   assign to_head = head_free && stored == '0 && push;
   assign to_storage = push && !to_head;
   assign head_load = from_storage || to_head;
+  assign head_refill = from_storage;
 
   function automatic logic [POINTER_W-1:0] advance(input logic [POINTER_W-1:0] pointer);
     return pointer == POINTER_W'(STORED - 1) ? '0 : pointer + 1'b1;
@@ -74,6 +77,9 @@ module frx_gather_queue #(
 
     assign entries[entry] = value;
   end
+
+  // oldest stored entry, the head after the next pop
+  assign next_data = entries[read_pointer];
 
   // head
   logic head_clk;

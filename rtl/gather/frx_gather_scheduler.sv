@@ -15,19 +15,28 @@ module frx_gather_scheduler
   output logic [31:0]  check_page,
   output logic [23:0]  check_last,
 
-  input  logic         read_stall,
+  input  logic         read_ready,
+  input  logic         read_fetch,
+  input  logic         egress_blocked,
   output logic         read_issue,
   output logic [4:0]   read_row,
   output logic [2:0]   read_shift,
   output logic [11:0]  read_pages,
   output logic [1:0]   read_partition,
+  output logic         carry_issue,
+  output logic [4:0]   carry_row,
+  output logic [2:0]   carry_shift,
+  output logic [11:0]  carry_pages,
+  output logic [1:0]   carry_partition,
 
   output logic         stage_valid,
   output logic         stage_emit,
   output logic         stage_last,
+  output logic         stage_need_next,
   output logic [5:0]   stage_keep,
   output logic [2:0]   stage_word_shift,
   output logic [2:0]   stage_byte_shift,
+  output logic [2:0]   stage_carry_shift,
   output logic [9:0]   stage_user,
 
   output logic [3:0]   egr_done_valid,
@@ -48,10 +57,18 @@ module frx_gather_scheduler
     logic [11:0] pages;
     logic [2:0]  word_shift;
     logic [2:0]  byte_shift;
-    logic [4:0]  last_read;
+    logic        carry;
     logic [4:0]  last_beat;
     logic [5:0]  last_keep;
   } plan_t;
+
+  typedef struct packed {
+    logic [1:0]  partition;
+    logic [7:0]  tag;
+    logic [11:0] pages;
+    logic [2:0]  word_shift;
+    logic [4:0]  row;
+  } carry_t;
 
   localparam int QUEUED_W = $bits(queued_t);
 
@@ -79,12 +96,15 @@ module frx_gather_scheduler
   // request queues
   logic [3:0] head_valid;
   logic [3:0] head_load;
+  logic [3:0] head_refill;
   logic [3:0] pop;
   queued_t    head [PARTITIONS];
+  queued_t    next [PARTITIONS];
 
   for (genvar partition = 0; partition < PARTITIONS; partition++) begin : gen_queue
     queued_t entry;
     logic [QUEUED_W-1:0] head_bits;
+    logic [QUEUED_W-1:0] next_bits;
 
     always_comb begin
       entry.strip = request[partition].strip;
@@ -105,10 +125,13 @@ module frx_gather_scheduler
       .pop        (pop[partition]),
       .head_valid (head_valid[partition]),
       .head_data  (head_bits),
-      .head_load  (head_load[partition])
+      .head_load  (head_load[partition]),
+      .head_refill (head_refill[partition]),
+      .next_data  (next_bits)
     );
 
     assign head[partition] = queued_t'(head_bits);
+    assign next[partition] = queued_t'(next_bits);
   end
 
   // page status of every partition
@@ -121,79 +144,127 @@ module frx_gather_scheduler
     end
   end
 
-  // head status, registered; the column checks of the last page register in parallel
-  logic [3:0] status_fresh;
-  logic [3:0] full_ok;
-  logic [3:0] drained_ok;
-  logic [3:0] overlap_seen;
-  logic [4:0] last_read [PARTITIONS];
-  logic [4:0] last_beat [PARTITIONS];
-  logic [5:0] last_keep [PARTITIONS];
+  // head status, registered. A head whose pages are drained and either full and written or flagged is
+  // final, since nothing lands in them any more, so it is held, and from the next cycle the evaluation
+  // turns to the entry behind it. After a pop the new head takes that result, so a partition can start
+  // every cycle. The turn is registered to keep the column checks off the arbitration's path. A head
+  // whose entry was not evaluated before the pop, or that was pushed into an empty queue, waits a cycle.
+  typedef struct packed {
+    logic       full;
+    logic       drained;
+    logic       overlap;
+    logic       carry;
+    logic [4:0] last_beat;
+    logic [5:0] last_keep;
+  } status_t;
+
+  status_t    evaluated [PARTITIONS];
+  status_t    held [PARTITIONS];
+  status_t    status [PARTITIONS];
+  queued_t    checked [PARTITIONS];
+  logic [3:0] column_done;
+  logic [3:0] column_held;
+  logic [3:0] head_ready;
+  logic [3:0] look_next;
+  logic [3:0] looked_next;
+  logic [3:0] loaded;
+  logic [3:0] refilled;
+  logic [3:0] use_evaluated;
+  logic [3:0] status_known;
+  logic [3:0] held_known;
+  logic [3:0] column_ok;
 
   always_comb begin
     for (int partition = 0; partition < PARTITIONS; partition++) begin
       logic [7:0] last_word;
-      last_word = head[partition].last_byte[10:3];
+      checked[partition] = look_next[partition] ? next[partition] : head[partition];
+      last_word = checked[partition].last_byte[10:3];
       for (int page = 0; page < 8; page++) begin
-        check_page[8*partition + page] = head[partition].pages[last_word[7:6]].page == 3'(page);
+        check_page[8*partition + page] = checked[partition].pages[last_word[7:6]].page == 3'(page);
       end
       check_last[6*partition +: 6] = last_word[5:0];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      status_fresh <= 4'b0000;
-      full_ok <= 4'b0000;
-      drained_ok <= 4'b0000;
-      overlap_seen <= 4'b0000;
-    end else begin
-      for (int partition = 0; partition < PARTITIONS; partition++) begin
-        logic [1:0] last_window;
-        logic full;
-        logic empty;
-        logic seen;
-        last_window = head[partition].last_byte[10:9];
-        full = 1'b1;
-        empty = 1'b1;
-        seen = 1'b0;
-        for (int window = 0; window < WINDOWS; window++) begin
-          page_slot_t slot;
-          logic [4:0] page;
-          slot = head[partition].pages[window];
-          page = {2'(partition), slot.page};
-          if (window < int'(last_window) && !page_full[page]) begin
-            full = 1'b0;
-          end
-          if (slot.valid && !drained[page]) begin
-            empty = 1'b0;
-          end
-          if (slot.valid && overlap_flags[page]) begin
-            seen = 1'b1;
-          end
+    for (int partition = 0; partition < PARTITIONS; partition++) begin
+      logic [1:0]  last_window;
+      logic [7:0]  last_word;
+      logic [10:0] payload_last;
+      logic [4:0]  last_read;
+      logic        full;
+      logic        empty;
+      logic        seen;
+      last_window = checked[partition].last_byte[10:9];
+      last_word = checked[partition].last_byte[10:3];
+      payload_last = checked[partition].last_byte - {5'd0, checked[partition].strip};
+      last_read = 5'((last_word - {5'd0, checked[partition].strip[5:3]}) >> 3);
+      full = 1'b1;
+      empty = 1'b1;
+      seen = 1'b0;
+      for (int window = 0; window < WINDOWS; window++) begin
+        page_slot_t slot;
+        logic [4:0] page;
+        slot = checked[partition].pages[window];
+        page = {2'(partition), slot.page};
+        if (window < int'(last_window) && !page_full[page]) begin
+          full = 1'b0;
         end
-        status_fresh[partition] <= !head_load[partition];
-        full_ok[partition] <= full;
-        drained_ok[partition] <= empty;
-        overlap_seen[partition] <= seen;
+        if (slot.valid && !drained[page]) begin
+          empty = 1'b0;
+        end
+        if (slot.valid && overlap_flags[page]) begin
+          seen = 1'b1;
+        end
       end
+      evaluated[partition].full <= full;
+      evaluated[partition].drained <= empty;
+      evaluated[partition].overlap <= seen;
+      evaluated[partition].carry <= last_read != payload_last[10:6];
+      evaluated[partition].last_beat <= payload_last[10:6];
+      evaluated[partition].last_keep <= payload_last[5:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      look_next <= 4'b0000;
+      looked_next <= 4'b0000;
+      loaded <= 4'b0000;
+      refilled <= 4'b0000;
+      held_known <= 4'b0000;
+    end else begin
+      look_next <= head_ready;
+      looked_next <= look_next;
+      loaded <= head_load;
+      refilled <= head_refill;
+      held_known <= status_known;
+    end
+  end
+
+  always_comb begin
+    for (int partition = 0; partition < PARTITIONS; partition++) begin
+      column_done[partition] = 1'b1;
+      for (int column = 0; column < 8; column++) begin
+        column_done[partition] = column_done[partition] && column_check_done[4*column + partition];
+      end
+      use_evaluated[partition] = looked_next[partition] ? refilled[partition] : !loaded[partition];
+      status_known[partition] = use_evaluated[partition] || (!loaded[partition] && held_known[partition]);
+      status[partition] = use_evaluated[partition] ? evaluated[partition] : held[partition];
+      column_ok[partition] = use_evaluated[partition] ? column_done[partition] : column_held[partition];
+      head_ready[partition] = head_valid[partition] && status_known[partition] && status[partition].drained
+                              && (status[partition].overlap || (status[partition].full && column_ok[partition]));
     end
   end
 
   always_ff @(posedge clk) begin
     for (int partition = 0; partition < PARTITIONS; partition++) begin
-      logic [7:0]  last_word;
-      logic [10:0] payload_last;
-      last_word = head[partition].last_byte[10:3];
-      payload_last = head[partition].last_byte - {5'd0, head[partition].strip};
-      last_read[partition] <= 5'((last_word - {5'd0, head[partition].strip[5:3]}) >> 3);
-      last_beat[partition] <= payload_last[10:6];
-      last_keep[partition] <= payload_last[5:0];
+      held[partition] <= status[partition];
+      column_held[partition] <= column_ok[partition];
     end
   end
 
-  // round robin over the partitions
-  logic [3:0] column_done;
+  // round robin over the partitions in the order 0, 2, 1, 3, which alternates the two macro groups
   logic [3:0] done_busy;
   logic [3:0] startable;
   logic [3:0] droppable;
@@ -204,32 +275,55 @@ module frx_gather_scheduler
   logic       pick_drop;
   logic [1:0] plan_count;
   logic       stage_finish;
-
-  always_comb begin
-    column_done = 4'b1111;
-    for (int column = 0; column < 8; column++) begin
-      column_done = column_done & column_check_done[4*column +: 4];
-    end
-  end
+  logic       stage_carry_done;
+  logic [9:0] stage_carry_user;
 
   // a drop waits while the last read of the same partition is due to report done
   always_comb begin
     for (int partition = 0; partition < PARTITIONS; partition++) begin
-      logic ready;
-      ready = head_valid[partition] && status_fresh[partition] && drained_ok[partition];
-      done_busy[partition] = stage_valid && stage_finish && stage_user[9:8] == 2'(partition);
-      startable[partition] = ready && !overlap_seen[partition] && full_ok[partition] && column_done[partition] && plan_count != 2'd2;
-      droppable[partition] = ready && overlap_seen[partition] && !done_busy[partition];
+      done_busy[partition] = stage_valid && ((stage_finish && stage_user[9:8] == 2'(partition))
+                                             || (stage_carry_done && stage_carry_user[9:8] == 2'(partition)));
+      startable[partition] = head_ready[partition] && !status[partition].overlap && plan_count != 2'd2;
+      droppable[partition] = head_ready[partition] && status[partition].overlap && !done_busy[partition];
+    end
+  end
+
+  // After a datagram with a carry read the other group goes first, so that the carry read shares a cycle.
+  // The same group waits while the egress has no credit, because its carry read would stay in the held
+  // pipeline as a read without a beat.
+  logic       last_carry;
+  logic       last_group;
+  logic [3:0] preferred;
+  logic [3:0] allowed;
+
+  always_comb begin
+    for (int partition = 0; partition < PARTITIONS; partition++) begin
+      logic same;
+      same = last_carry && partition[1] == last_group;
+      preferred[partition] = droppable[partition] || (startable[partition] && !same);
+      allowed[partition] = droppable[partition] || (startable[partition] && !(same && egress_blocked));
     end
   end
 
   always_comb begin
     picked = 1'b0;
-    pick = turn;
+    pick = 2'd0;
     for (int offset = 0; offset < PARTITIONS; offset++) begin
+      logic [1:0] place;
       logic [1:0] candidate;
-      candidate = turn + 2'(offset);
-      if (!picked && (startable[candidate] || droppable[candidate])) begin
+      place = turn + 2'(offset);
+      candidate = {place[0], place[1]};
+      if (!picked && preferred[candidate]) begin
+        picked = 1'b1;
+        pick = candidate;
+      end
+    end
+    for (int offset = 0; offset < PARTITIONS; offset++) begin
+      logic [1:0] place;
+      logic [1:0] candidate;
+      place = turn + 2'(offset);
+      candidate = {place[0], place[1]};
+      if (!picked && allowed[candidate]) begin
         picked = 1'b1;
         pick = candidate;
       end
@@ -245,7 +339,17 @@ module frx_gather_scheduler
     if (!rst_n) begin
       turn <= 2'd0;
     end else if (picked) begin
-      turn <= pick + 2'd1;
+      turn <= {pick[0], pick[1]} + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_carry <= 1'b0;
+      last_group <= 1'b0;
+    end else if (pick_start) begin
+      last_carry <= status[pick].carry;
+      last_group <= pick[1];
     end
   end
 
@@ -270,9 +374,9 @@ module frx_gather_scheduler
     end
     chosen.word_shift = head[pick].strip[5:3];
     chosen.byte_shift = head[pick].strip[2:0];
-    chosen.last_read = last_read[pick];
-    chosen.last_beat = last_beat[pick];
-    chosen.last_keep = last_keep[pick];
+    chosen.carry = status[pick].carry;
+    chosen.last_beat = status[pick].last_beat;
+    chosen.last_keep = status[pick].last_keep;
   end
 
   assign first_load = (plan_take && plan_count == 2'd2) || (pick_start && (plan_count == 2'd0 || (plan_count == 2'd1 && plan_take)));
@@ -311,14 +415,21 @@ module frx_gather_scheduler
     current_plan <= plan_first;
   end
 
-  // row reads of the current datagram, one per cycle unless the output stalls
+  // rows of the current datagram, one per cycle while the read stage takes them. A datagram whose last beat
+  // reaches one word into a further row reads that word once its rows are done. That carry read goes beside
+  // the next datagram's row when the two are in different macro groups, and alone when they share one.
+  // With no datagram behind it, it waits while the egress has no credit, for one to pair with.
   logic [4:0] read_index;
-  logic       emit;
+  logic       carry_pending;
+  logic       carry_clash;
   logic       finish;
+  logic       carry_clk;
+  carry_t     carry;
 
-  assign emit = read_index <= current_plan.last_beat;
-  assign read_issue = current_valid && !read_stall;
-  assign finish = read_issue && read_index == current_plan.last_read;
+  assign carry_clash = carry_pending && current_plan.partition[1] == carry.partition[1];
+  assign read_issue = read_ready && current_valid && !carry_clash;
+  assign carry_issue = read_ready && carry_pending && (current_valid || !egress_blocked);
+  assign finish = read_issue && read_index == current_plan.last_beat;
   assign plan_take = plan_count != 2'd0 && (!current_valid || finish);
 
   always_ff @(posedge clk) begin
@@ -326,6 +437,7 @@ module frx_gather_scheduler
       plan_count <= 2'd0;
       current_valid <= 1'b0;
       read_index <= 5'd0;
+      carry_pending <= 1'b0;
     end else begin
       plan_count <= plan_count + 2'(pick_start) - 2'(plan_take);
       if (plan_take) begin
@@ -336,41 +448,76 @@ module frx_gather_scheduler
       end else if (read_issue) begin
         read_index <= read_index + 5'd1;
       end
+      if (finish && current_plan.carry) begin
+        carry_pending <= 1'b1;
+      end else if (carry_issue) begin
+        carry_pending <= 1'b0;
+      end
     end
+  end
+
+  frx_clock_gate u_carry_gate (
+    .clk         (clk),
+    .enable      (finish && current_plan.carry),
+    .test_enable (scan_en),
+    .gated_clk   (carry_clk)
+  );
+
+  always_ff @(posedge carry_clk) begin
+    carry.partition <= current_plan.partition;
+    carry.tag <= current_plan.tag;
+    carry.pages <= current_plan.pages;
+    carry.word_shift <= current_plan.word_shift;
+    carry.row <= current_plan.last_beat + 5'd1;
   end
 
   assign read_row = read_index;
   assign read_shift = current_plan.word_shift;
   assign read_pages = current_plan.pages;
   assign read_partition = current_plan.partition;
+  assign carry_row = carry.row;
+  assign carry_shift = carry.word_shift;
+  assign carry_pages = carry.pages;
+  assign carry_partition = carry.partition;
 
   // address stage of the read pipeline
+  logic last_row;
+
+  assign last_row = read_index == current_plan.last_beat;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_valid <= 1'b0;
-    end else if (!read_stall) begin
-      stage_valid <= read_issue;
+    end else if (read_ready) begin
+      stage_valid <= read_issue || carry_issue;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!read_stall) begin
-      stage_emit <= emit;
-      stage_last <= read_index == current_plan.last_beat;
-      stage_keep <= read_index == current_plan.last_beat ? current_plan.last_keep : 6'd63;
+    if (read_ready) begin
+      stage_emit <= read_issue;
+      stage_last <= last_row;
+      stage_need_next <= !last_row || current_plan.carry;
+      stage_keep <= last_row ? current_plan.last_keep : 6'd63;
       stage_word_shift <= current_plan.word_shift;
       stage_byte_shift <= current_plan.byte_shift;
+      stage_carry_shift <= carry_issue ? carry.word_shift : current_plan.word_shift;
       stage_user <= {current_plan.partition, current_plan.tag};
-      stage_finish <= finish;
+      stage_finish <= finish && !current_plan.carry;
+      stage_carry_done <= carry_issue;
+      stage_carry_user <= {carry.partition, carry.tag};
     end
   end
 
-  // egress done once the last row is read, or at once for an overlap
+  // egress done once the datagram's last read leaves the address stage, or at once for an overlap.
+  // A carry read and the next datagram's last row can finish two partitions in one cycle.
   logic [3:0] done_read;
+  logic [3:0] done_carry;
 
   always_comb begin
     for (int partition = 0; partition < PARTITIONS; partition++) begin
-      done_read[partition] = done_busy[partition] && !read_stall;
+      done_read[partition] = done_busy[partition] && read_fetch;
+      done_carry[partition] = stage_carry_done && stage_carry_user[9:8] == 2'(partition);
     end
   end
 
@@ -386,11 +533,12 @@ module frx_gather_scheduler
     end
   end
 
+  // the tag counts only with its valid, so a drop's tag is the head's whatever the pick
   always_ff @(posedge clk) begin
     for (int partition = 0; partition < PARTITIONS; partition++) begin
       if (done_read[partition]) begin
-        egr_done_tag[8*partition +: 8] <= stage_user[7:0];
-      end else if (pick_drop && pick == 2'(partition)) begin
+        egr_done_tag[8*partition +: 8] <= done_carry[partition] ? stage_carry_user[7:0] : stage_user[7:0];
+      end else begin
         egr_done_tag[8*partition +: 8] <= head[partition].tag;
       end
     end
