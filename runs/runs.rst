@@ -130,6 +130,10 @@ top-route-10        frx_top      final       -177.0    -26.80    -32.3      26  
 top-ir-2e           frx_top      placement   -1.5      -0.005    +18.8      not run   n/a    12,789       452.25 x 266.49
 top-ir-2e           frx_top      tree        -32.4     -1.335    +4.7       not run   n/a    14,525       452.25 x 266.49
 top-ir-2e           frx_top      global rt.  -125.0    -58.045   -17.4      308       n/a    14,562       452.25 x 266.49
+context-route-5     frx_context  final       -0.4      0         +2.1       n/a       0      4,938        79.38 x 140.40
+context-reclaim-4   frx_context  final       -298.0    -27.625   +2.1       n/a       0      4,974        79.38 x 140.40
+gather-route-6a     frx_gather   placement   -83.4     -9.436    +16.5      not run   n/a    6,719        347.54 x 74.79
+gather-route-6      frx_gather   placement   -3.7      -0.021    +17.4      not run   n/a    6,671        347.54 x 74.79
 ==================  ===========  ==========  ========  ========  =========  ========  =====  ===========  ===================
 
 context-place-3 and gather-place-3 repeat the second runs with repair buffers joined to the supplies and

@@ -1,5 +1,5 @@
 name,figure,value
-frx_context,bench_cycles,8218
+frx_context,bench_cycles,11650
 frx_context,bench_egress_beats_per_cycle,1
 frx_context,bench_ingress_beats_per_cycle,1
 frx_context,bench_peak_descriptors_per_cycle,8
@@ -12,7 +12,7 @@ frx_context,excepted_endpoints,0
 frx_context,exceptions,2
 frx_context,hold_slack_ns,0.002107
 frx_context,period_ns,0.88889
-frx_context,power_mw,31.4929
+frx_context,power_mw,31.4511
 frx_context,setup_slack_ns,0.000816
 frx_context,synth_cells,29536
 frx_context,timed_endpoints,25482

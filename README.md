@@ -9,34 +9,35 @@ with four context partitions `frx_context` (256 contexts each, four SRAMs) and o
 
 ![routed top level (top-route-10): the four context partitions along the north and the gather along the south as black boxes, the top's cell rows in the west, middle and east bands, the M8 and M9 grid, the clock nets of the designed tree and the clock pin under the gather](runs/top-route-10.png)
 
-The block is **not signed off**. Both partitions sign off, and both were rebuilt from a clean checkout of
-commit fe73d96 with every sign-off figure unchanged: the context (SIGNOFF PASS, context-route-4, as
-context-eco-1) and the gather (SIGNOFF PASS, gather-route-5, as gather-route-4), whose grid set by the
-SRAM column pitch takes its IR drop to 0.80% against 1.0%. Both were signed off again on the current
-sources, with their figures unchanged, so that the top's levels check passes (top-route-10).
+The block is **not signed off**. The gather's RTL changed at commit cfe4c66 so that egress leaves at one
+beat per cycle with any strip, from one partition or several and after `egr_tready` has been low. The
+bench, coverage and mutants pass on it, but its new layout (gather-route-6) reached only global route in
+the session that built it, so the gather has no routed or signed-off layout of the current RTL. Its last
+signed-off layout is gather-route-5 (SIGNOFF PASS, RTL before the mend), and the top's latest run,
+top-route-10, is built on that gather. The context partition was rebuilt on the current sources and
+signs off again (SIGNOFF PASS, context-route-5, figures equal to context-route-4).
 
-The top's latest run is top-route-10 (RTL of commit b68284e, flow of commit d460ef0, on the rebuilt
-partitions). It is the first top whose every signal net is routed after the repair: the route stage
-now gives each net that the repair touched or made a guide of its own and routes the whole design
-again on its guides, since the incremental route over the untouched wires stopped in four runs, three
-times on pins without access and once in the router's post processing. On its final database the
-clock report passes (every register of the die within 424.6 to 494.6 ps at SS, skew 70.0 ps against
-100 ps), every scan chain shifts, every net carries parasitics and the sign-off's routing check
-passes. Setup at SS is -177.0 ps on 798 endpoints (TNS -26.74 ns), the crossbar's request paths, where
-the repair's own estimate had been -18.2 ps, and hold at FF is -32.3 ps on 89 endpoints, the scan hops
-from the AXI-Lite registers into the counters. Slew exceeds 320 ps on 147 pins at SS.
+top-route-10 (RTL of commit b68284e, flow of commit d460ef0) is the first top whose every signal net is
+routed after the repair. On its final database the clock report passes (every register of the die within
+424.6 to 494.6 ps at SS, skew 70.0 ps against 100 ps), every scan chain shifts, every net carries
+parasitics and the sign-off's routing check passes. Setup at SS is -177.0 ps on 798 endpoints (TNS
+-26.74 ns), the crossbar's request paths, where the repair's own estimate had been -18.2 ps, and hold at
+FF is -32.3 ps on 89 endpoints, the scan hops from the AXI-Lite registers into the counters. Slew exceeds
+320 ps on 147 pins at SS. The top has not been rebuilt on the mended gather.
 
-The ECO revision passes its bench, coverage and mutants on the patched sources and its netlist
-patch routes clean, but after three attempts it changes 915 cells against the 150 allowed
-(context-reclaim-3) and misses setup by 294.8 ps, so it has no signed-off layout.
+The ECO revision now takes its reclaim only from a valid request in C3, so its four-state run (`make
+fourstate-eco`) leaves no control output unknown. Its netlist patch routes clean, but it changes 740
+cells against the 150 allowed (context-reclaim-4, the fourth attempt) and misses setup by 298.0 ps, and
+on the current testbench its workload loses one datagram of a held egress shape, so it has no signed-off
+layout.
 
 ## Targets and results
 
-Figures come from the RTL of commit c31364b and the flow commit that each run's record names, measured
-by the run that each row names (records under runs/). The bench figures come from
-`make test`, `make mutants` and `make coverage` on the RTL of commit b68284e (the current RTL and
-bench, with the handle-queue run); the same figures but coverage's branch share (99.28%) were read on
-commit 79e08b9 before the three RTL changes since the freeze. Timing is at the slow corner for setup and the fast corner for hold, with 5%
+Layout figures come from the RTL and flow commits that each run's record names, measured by the run that
+each row names (records under runs/). The bench, coverage and mutant figures come from `signoff run
+signoff/frx_top.toml --only lock,design,bench,coverage,mutants` on the RTL and testbench of commit
+cfe4c66, the current ones, and the four-state figures from `make fourstate` and `make fourstate-eco` on
+that commit's synthesized netlists. Timing is at the slow corner for setup and the fast corner for hold, with 5%
 derates and 27/8 ps uncertainty; placement figures use ideal clocks.
 
 | target | specification | measured | run |
@@ -44,21 +45,21 @@ derates and 27/8 ps uncertainty; placement figures use ideal clocks.
 | peak descriptors per cycle | 8.0 | 8.0 | `make coverage` (`test=workload`) |
 | sustained descriptors per cycle | 4.0 | 5.307 | same |
 | ingress beats per cycle | 1.0 | 1.0 | same |
-| egress beats per cycle | 1.0 | 1.0 | same |
+| egress beats per cycle | 1.0 | 1.0 (2,280 beats in 2,280 cycles over the held shapes, with carry reads, one partition alone and restarts after a stall); 33 cycles for 32 beats when 32 carry-read datagrams land in sub-bank order (listed miss, `test=egress_carry_subbank`) | same, `test=egress_rate` |
 | descriptor to context write, uncontended | 12 cycles | 10 cycles by the pipeline; pull on `pull_` checked within 14 | same, `test=windows` |
-| line and branch coverage | 90% | 99.56% lines, 99.30% branches | `make coverage` |
+| line and branch coverage | 90% | 99.51% lines, 99.15% branches | `make coverage` |
 | mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 in control | `make mutants` |
-| four-state run after reset | no unknown control output | 3,589 of 3,589 checks pass | `make fourstate` |
+| four-state run after reset | no unknown control output | base 3,589 of 3,589 checks pass, ECO revision 3,589 of 3,589 | `make fourstate`, `make fourstate-eco` |
 | scan chains | at most 1,000 flops, every chain shifts | context 8 x 757, gather 10 x 714; both shift clean | `make scan-shift-frx_context scan-shift-frx_gather` |
-| context partition cells | 18,000 (estimate) | 29,536 synthesized, 33,564 routed | context-route-4 |
-| gather partition cells | 20,000 (estimate) | 47,010 placed with scan and port buffers (gather-place-6), 53,658 routed | gather-route-5 |
+| context partition cells | 18,000 (estimate) | 29,536 synthesized, 33,564 routed | context-route-5 |
+| gather partition cells | 20,000 (estimate) | 47,513 synthesized, 49,779 placed with scan and port buffers (gather-route-6, current RTL); 53,658 routed on the RTL before the mend (gather-route-5) | gather-route-6, gather-route-5 |
 | top cells of its own | 16,000 (the requirements' estimate); planned 56,000 from the first full synthesis, sign-off bar 84,000 | 56,146 logic cells; the size check counts 61,339 cells in the synthesized netlist and passes | top-size-1, `signoff run --only size` on commit 47595c7 |
 | context start utilization | 54% | 53.9% | context-place-7 |
-| gather start utilization | 47% | 46.9% | gather-place-6 |
-| context clock insertion and skew | 250 to 300 ps inside, 100 ps die-wide | 228 to 263 ps, 34 ps | context-route-4 |
-| gather clock insertion and skew | same | 297.8 to 367.1 ps, 69.3 ps (over the partitions' 250 to 300 ps) | gather-route-5 |
-| context slack, sign-off | 0 | setup +0.8 ps, hold +2.1 ps | context-route-4 |
-| gather slack, sign-off | 0 | setup +2.2 ps, hold +2.0 ps | gather-route-5 |
+| gather start utilization | 47% | 47.8% in the frozen outline (current RTL) | gather-route-6 |
+| context clock insertion and skew | 250 to 300 ps inside, 100 ps die-wide | 228 to 263 ps, 34 ps | context-route-5 |
+| gather clock insertion and skew | same | 297.8 to 367.1 ps, 69.3 ps (over the partitions' 250 to 300 ps), RTL before the mend | gather-route-5 |
+| context slack, sign-off | 0 | setup +0.8 ps, hold +2.1 ps | context-route-5 |
+| gather slack, sign-off | 0 | setup +2.2 ps, hold +2.0 ps on the RTL before the mend; not routed on the current RTL (placement -3.7 ps) | gather-route-5, gather-route-6 |
 | top slack, sign-off | 0 | setup at SS -177.0 ps (798 endpoints), output setup -25.9 ps (4), hold at FF -32.3 ps (89 endpoints) (open) | `signoff run --only` on top-route-10 |
 | top clock insertion | 595 ps to every flop and SRAM pin, 100 ps skew die-wide | die-wide 424.6 to 494.6 ps, skew 70.0 ps (passes); the top's own registers 434.1 to 494.3 ps; 411.3 to 515.6 ps in top-route-5 | `make clock-report` on top-route-10 |
 | flat timing | 0 | setup at SS -177.0 ps (759 endpoints), hold at FF -32.3 ps (144 endpoints) (open); -240.4 and -38.2 ps in top-route-5 | `make flat-timing` on top-route-10 |
@@ -78,24 +79,38 @@ specification gives the measured sizes and the reason.
 Closed: the specification and interface documents, the design review table (R1 to R29, R20 to R29 from
 the review of the ECO revision's specification), the RTL at full size, the reference model and the
 self-checking testbench (fifteen items in twelve runs, all passing, with directed cases for every design
-review finding and a run that fills a port's handle queue to its room limit), coverage and mutants at the top level, the four-state run, scan insertion and the shift
-simulation, the SRAM abstract generator and its QA, constraints for both modes at every level, the
-landing gates in CI (7.6 minutes on four cores on commit d2d1019), and the hand-off views of the base revision
-(`make handoff-base`). Both partitions are routed to GDS with routed views, and the top is routed with
-no router marker and every net annotated (top-route-10). Both partitions sign off, rebuilt from a
-clean checkout (context-route-4, gather-route-5). The clock report passes on every level and die-wide
-(top-route-10).
+review finding, a run that fills a port's handle queue to its room limit and the egress-rate cases),
+coverage and mutants at the top level, the four-state runs of both revisions, scan insertion and the
+shift simulation, the SRAM abstract generator and its QA, constraints for both modes at every level
+with `axil_clk` declared as the divider makes it (`make check-clock-waveform`), the landing gates in
+CI (7.3 minutes on four cores on commit cfe4c66), and the hand-off generator of the base revision
+(`make handoff-base`). The context partition is routed and signs off on the current sources
+(context-route-5). The top is routed with no router marker and every net annotated, on the gather
+before the mend (top-route-10), and the clock report passes on every level and die-wide there.
 
 **RTL freeze** is declared at commit c31364b, whose RTL every run up to top-route-7 used. After it, an RTL
 change needs a reason from a report, a review or a failing test, named in its commit. Three have been
 made since, each with its report in its commit and the bench, mutants and coverage passing on it: the
 pull register on an enable (b8f9b6a, top-route-6), the pull port's skid register with the handle
 queue read on registered state (0722682, top-route-8) and the credit ports' output register on an
-enable (b68284e, top-route-9, routed in top-route-10). The ECO revision's RTL and
+enable (b68284e, top-route-9, routed in top-route-10). The gather's egress mend (cfe4c66) follows the
+bench cases that show idle egress cycles with complete datagrams waiting, and its bench, coverage and
+mutants pass (gather-route-6 places it). The ECO revision's RTL and
 bench changes stand as patches in eco/ (see the ECO revision's specification); the base revision's
 sources are unchanged.
 
 Open, each listed in `signoff/pending` with its figure where a sign-off check fails:
+
+- the gather's layout on the current RTL: gather-route-6 is placed (setup -3.7 ps) and ended its
+  session in the global route, so the gather is not routed, not signed off and has no views of the
+  current RTL; the top, the hand-off views and constraints (which carry the new `axil_clk` waveform
+  once rebuilt) and the flat checks wait on it;
+- egress with 32 carry-read datagrams that land in sub-bank order: 33 cycles for 32 beats against 32
+  (`test=egress_carry_subbank`, run by hand with `bench
+  +test=egress_carry_subbank` from the signoff bench's build, not in the signoff bench). The first seven
+  datagrams start while credits are free, four of group 0 and three of group 1, after which no order
+  of the rest alternates the groups, so one carry read takes a cycle of its own. The same datagrams
+  landing with the groups alternating leave in 32 cycles (`test=egress_rate`);
 
 - the top's setup: -177.0 ps at SS on 798 endpoints (top-route-10), the crossbar's request paths from
   the merge stage's pending flags and the lanes' queue heads through the grant and select logic to the
@@ -119,17 +134,21 @@ Open, each listed in `signoff/pending` with its figure where a sign-off check fa
   column of the bump lattice. A moved M9 lattice, a VDD M8 row in the middle band and wider M5 straps
   read 2.37% and 2.39% by the same solve, and cost 19 ps and 35 overflowing gcells at global route;
 - the flat timing check (`make flat-timing`, figures above);
-- the ECO revision: specified, reviewed (R20 to R29), its RTL and bench patches pass the bench (12 of
-  12), coverage (99.56% lines) and mutants on the patched sources. Its physical ECO stage
+- the ECO revision: specified, reviewed (R20 to R29). On the testbench of commit cfe4c66 its workload
+  loses one datagram of the held 'carry rows' shape (not resolved within 2,000 cycles) and its
+  groups-alternating egress case takes 33 cycles, where the base revision passes both; the cause is not
+  yet found, and the bench, coverage, mutants, gate-level simulation, power and IR checks of its
+  sign-off fail on it (context-reclaim-4). Its reclaim is qualified by the request in C3, and
+  `make fourstate-eco` passes. Its physical ECO stage
   (flow/scripts/eco_patch.py and eco_patch.tcl) patches the routed context at the specification's points
   and proves the patched netlist equal to the resynthesized one at all 6,749 endpoints. The generator
   now splits the gates that the base shares between the cones that change and those that do not, and
-  moves the count raise's folded accept terms together, which leaves 98 endpoints to the new netlist's
-  cones: 873 cells added (600 by the patch, 273 by repair) and 42 moved, 915 against the limit of 150
-  (context-reclaim-3, the third attempt after 4,141 and 1,460). The points alone map to 161 cells, and
-  the loops' page selection still differs in a way that the page-map points do not carry. It routes
-  clean and its slew is met, but setup at SS is -294.8 ps on the key compare in series with the page
-  selection, so it is not signed off, and the top on its views and its hand-off views are not built;
+  moves the count raise's folded accept terms together. With the qualified reclaim, 257 endpoints take
+  the new netlist's cones (218 of them the egress queue's entries, at no cell cost): 707 cells added (492
+  by the patch, 215 by repair) and 33 moved, 740 against the limit of 150 (context-reclaim-4, the fourth
+  attempt after 4,141, 1,460 and 915). It routes clean and its slew is met, but setup at SS is -298.0 ps
+  on the key compare in series with the page selection, so it is not signed off, and the top on its
+  views and its hand-off views are not built;
 - the release 1.0 run (`make signoff` from a clean checkout for both revisions, `signoff run
   --release`), which waits on the items above.
 
@@ -153,6 +172,7 @@ the ASAP7 kit.
 | `make scan-shift` | the shift simulation through every chain of every placed level |
 | `make check-floorplan` | placed levels against the floorplan and scan targets |
 | `make fourstate` | the four-state simulation of the synthesized netlists in Icarus |
+| `make fourstate-eco` | the same on the ECO revision's netlists: the base top and gather with the patched context |
 | `make clock-report`, `make vt-share`, `make flat-timing` | clock insertion and skew per level and flat, SLVT share and utilization, flat timing across the hierarchy |
 | `make check-clock-waveform` | the divider's clock gate simulated in Icarus from either power-up phase, against `axil_clk` and `axil_clk_out` as the `func` constraints declare them on the synthesized top; `check-clock-waveform-bad` must see an evenly halved `axil_clk` and a missing netlist turned down |
 | `make eco` | the ECO revision: eco/rtl.patch and eco/tb.patch applied to a copy of the sources in build/eco/src, the patched context synthesized with the base's settings, the functional ECO stage on the routed base database, fill, netlist, SPEF, GDS and views of `frx_context_eco`, and the top's stream on them |
