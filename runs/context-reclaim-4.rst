@@ -56,8 +56,9 @@ crossings, macros, parasitics, electrical, corners, exceptions, constrained, clo
 pass. Open: slack (setup
 -298.0 ps at SS on 390 endpoints, -10.6 ps at TT on 1, port output -2.9 ps on 3) and the cell goal
 (740). Failed: the bench and every check that runs its workload (coverage, mutants, gate-level
-simulation, power, IR), because the testbench of commit cfe4c66 adds held egress shapes to the
-workload, and on the ECO revision one datagram of the 'carry rows' shape is not resolved within
-2,000 cycles and the groups-alternating case of ``test=egress_rate`` takes 33 cycles against 32. The
-base revision passes both with the same testbench. The cause is not yet found; it stands in
-signoff/pending.
+simulation, power, IR). That run read the patched copy of the sources made when this ECO started,
+before the testbench's last change. On a fresh copy of the sources of commit 91fd83f, ``signoff run
+signoff/frx_top.toml -D variant=eco --only lock,design,bench`` gives 14 of 15: ``test=egress_rate``
+passes, and in the workload's held 'restart' shape the datagram of key 5f870000011e is not resolved
+within 2,000 cycles, so that shape gives 31 beats against 32. The base revision resolves every
+datagram of the same testbench. The cause is not yet found; it stands in signoff/pending.

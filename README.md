@@ -134,10 +134,9 @@ Open, each listed in `signoff/pending` with its figure where a sign-off check fa
   column of the bump lattice. A moved M9 lattice, a VDD M8 row in the middle band and wider M5 straps
   read 2.37% and 2.39% by the same solve, and cost 19 ps and 35 overflowing gcells at global route;
 - the flat timing check (`make flat-timing`, figures above);
-- the ECO revision: specified, reviewed (R20 to R29). On the testbench of commit cfe4c66 its workload
-  loses one datagram of the held 'carry rows' shape (not resolved within 2,000 cycles) and its
-  groups-alternating egress case takes 33 cycles, where the base revision passes both; the cause is not
-  yet found, and the bench, coverage, mutants, gate-level simulation, power and IR checks of its
+- the ECO revision: specified, reviewed (R20 to R29). On the current testbench its workload loses one
+  datagram of the held 'restart' shape (not resolved within 2,000 cycles), where the base revision
+  resolves every datagram; the cause is not yet found, and the bench, coverage, mutants, gate-level simulation, power and IR checks of its
   sign-off fail on it (context-reclaim-4). Its reclaim is qualified by the request in C3, and
   `make fourstate-eco` passes. Its physical ECO stage
   (flow/scripts/eco_patch.py and eco_patch.tcl) patches the routed context at the specification's points
