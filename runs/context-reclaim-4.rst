@@ -61,4 +61,8 @@ before the testbench's last change. On a fresh copy of the sources of commit 91f
 signoff/frx_top.toml -D variant=eco --only lock,design,bench`` gives 14 of 15: ``test=egress_rate``
 passes, and in the workload's held 'restart' shape the datagram of key 5f870000011e is not resolved
 within 2,000 cycles, so that shape gives 31 beats against 32. The base revision resolves every
-datagram of the same testbench. The cause is not yet found; it stands in signoff/pending.
+datagram of the same testbench. The descriptor (entry 107 of partition 1's sub-bank 1) is refused
+with NO_PAGES, as the reference model predicts, so the design and the model agree. The shape needs all
+eight pages of each partition free and does not wait for the pool to drain, and on the ECO revision
+one page of partition 1 is still held when it starts. The testbench is to be mended; the item stands
+in signoff/pending.

@@ -33,7 +33,22 @@ loaded from the head in every cycle, so neither path crosses the die twice. Plac
 -3.7 ps (``u_scheduler/stage_user[9]`` to ``plan_count[1]``), hold +17.4 ps with ideal clocks, 48.75%
 placed.
 
-Global route ran its 30 passes against overflow, as in gather-route-4 and -5, and was followed by the
-stage's repair. The stages after it had not ended when the session's time ran out, so this run has no
-routed figures and the gather is not signed off on this RTL. The signed-off layout remains that of
-gather-route-5, on the RTL before the mend.
+Global route did not converge. After its 30 passes against overflow 762 gcell overflows remained,
+where gather-route-5 left 3:
+
+.. code-block:: text
+
+   layer   usage    overflow
+   M2      54.5%    94
+   M3      48.9%    78
+   M4      47.9%    243
+   M5      14.8%    131
+   M6      38.3%    216
+   total   40.9%    762     (gather-route-5: 3)
+
+The stage's repair then started at -197.1 ps on 491 endpoints (worst ``landed_data[47]``) on those
+wires and had not ended its first pass after 30 minutes, so the run was stopped there. The congestion
+map was not read, so where the added wires (two row addresses per column, the carry words and the
+check choice) crowd the columns' gaps is not yet known. The gather has no routed figures on this RTL
+and is not signed off on it; the signed-off layout remains that of gather-route-5, on the RTL before
+the mend. The picture (runs/gather-route-6.png) is the placement's density map.

@@ -134,6 +134,7 @@ context-route-5     frx_context  final       -0.4      0         +2.1       n/a 
 context-reclaim-4   frx_context  final       -298.0    -27.625   +2.1       n/a       0      4,974        79.38 x 140.40
 gather-route-6a     frx_gather   placement   -83.4     -9.436    +16.5      not run   n/a    6,719        347.54 x 74.79
 gather-route-6      frx_gather   placement   -3.7      -0.021    +17.4      not run   n/a    6,671        347.54 x 74.79
+gather-route-6      frx_gather   global rt.  -197.1    -27.066   n/a        762       n/a    n/a          347.54 x 74.79
 ==================  ===========  ==========  ========  ========  =========  ========  =====  ===========  ===================
 
 context-place-3 and gather-place-3 repeat the second runs with repair buffers joined to the supplies and

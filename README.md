@@ -11,8 +11,9 @@ with four context partitions `frx_context` (256 contexts each, four SRAMs) and o
 
 The block is **not signed off**. The gather's RTL changed at commit cfe4c66 so that egress leaves at one
 beat per cycle with any strip, from one partition or several and after `egr_tready` has been low. The
-bench, coverage and mutants pass on it, but its new layout (gather-route-6) reached only global route in
-the session that built it, so the gather has no routed or signed-off layout of the current RTL. Its last
+bench, coverage and mutants pass on it, but its new layout (gather-route-6) places at -3.7 ps and did not converge at global route (762
+overflowing gcells against 3 before the mend), so the gather has no routed or signed-off layout of the
+current RTL. Its last
 signed-off layout is gather-route-5 (SIGNOFF PASS, RTL before the mend), and the top's latest run,
 top-route-10, is built on that gather. The context partition was rebuilt on the current sources and
 signs off again (SIGNOFF PASS, context-route-5, figures equal to context-route-4).
@@ -101,9 +102,9 @@ sources are unchanged.
 
 Open, each listed in `signoff/pending` with its figure where a sign-off check fails:
 
-- the gather's layout on the current RTL: gather-route-6 is placed (setup -3.7 ps) and ended its
-  session in the global route, so the gather is not routed, not signed off and has no views of the
-  current RTL; the top, the hand-off views and constraints (which carry the new `axil_clk` waveform
+- the gather's layout on the current RTL: gather-route-6 places at -3.7 ps, but its global route
+  left 762 overflowing gcells (3 in gather-route-5) and its repair did not finish a pass, so the
+  gather is not routed, not signed off and has no views of the current RTL; the top, the hand-off views and constraints (which carry the new `axil_clk` waveform
   once rebuilt) and the flat checks wait on it;
 - egress with 32 carry-read datagrams that land in sub-bank order: 33 cycles for 32 beats against 32
   (`test=egress_carry_subbank`, run by hand with `bench
@@ -135,8 +136,9 @@ Open, each listed in `signoff/pending` with its figure where a sign-off check fa
   read 2.37% and 2.39% by the same solve, and cost 19 ps and 35 overflowing gcells at global route;
 - the flat timing check (`make flat-timing`, figures above);
 - the ECO revision: specified, reviewed (R20 to R29). On the current testbench its workload loses one
-  datagram of the held 'restart' shape (not resolved within 2,000 cycles), where the base revision
-  resolves every datagram; the cause is not yet found, and the bench, coverage, mutants, gate-level simulation, power and IR checks of its
+  datagram of the held 'restart' shape (not resolved within 2,000 cycles), refused with NO_PAGES
+  as the reference model also predicts, because the shape needs every page of a partition free and does
+  not wait for the pool to drain, which the base revision's timing hides, and the bench, coverage, mutants, gate-level simulation, power and IR checks of its
   sign-off fail on it (context-reclaim-4). Its reclaim is qualified by the request in C3, and
   `make fourstate-eco` passes. Its physical ECO stage
   (flow/scripts/eco_patch.py and eco_patch.tcl) patches the routed context at the specification's points
