@@ -47,8 +47,12 @@ where gather-route-5 left 3:
    total   40.9%    762     (gather-route-5: 3)
 
 The stage's repair then started at -197.1 ps on 491 endpoints (worst ``landed_data[47]``) on those
-wires and had not ended its first pass after 30 minutes, so the run was stopped there. The congestion
-map was not read, so where the added wires (two row addresses per column, the carry words and the
-check choice) crowd the columns' gaps is not yet known. The gather has no routed figures on this RTL
+wires and had not ended its first pass after 30 minutes, so the run was stopped there. Of the 512 gcells in the congestion report, 406 lie in the north-west corner
+(x below 10.3 um, y 50.2 to 74.1 um), on the nets of the ingress pins (``in_data``, ``in_keep``,
+``in_user``), the ingress logic and their buffers. That corner holds 1,048 of the ingress's cells and
+1,744 others (the first column's and buffers), and none of the scheduler's or the egress's, whose
+cells sit at a mean x of 183 and 304 um. The ingress is unchanged, so the cause is the denser
+placement around it at 47.8% start utilization against 46.9%, which is not yet confirmed by a run;
+the next run is to widen or pad the west gap. The gather has no routed figures on this RTL
 and is not signed off on it; the signed-off layout remains that of gather-route-5, on the RTL before
 the mend. The picture (runs/gather-route-6.png) is the placement's density map.
