@@ -1294,6 +1294,7 @@ module frx_tb;
     bit busy [PORTS][ENTRIES];
     int spent;
     bit filled;
+    drain_pages(16'h0100, "egress");
     for (int q = 0; q < PARTITIONS; q++) budget[q] = 0;
     for (int p = 0; p < PORTS; p++) for (int e = 0; e < ENTRIES; e++) busy[p][e] = 0;
     egr_hold = 1;
@@ -1352,13 +1353,14 @@ module frx_tb;
   endtask
 
   // The shapes that cost egress cycles join the figure, each counted from the cycle egr_tready is high with a
-  // complete datagram waiting to its last beat. TIMEOUT is raised so that no sweep ends a datagram held back.
+  // complete datagram waiting to its last beat. TIMEOUT is raised so that no sweep ends a datagram held back, but
+  // only once the sweep has ended what earlier traffic left open.
   task automatic egress_shapes();
     int beats;
     int cycles;
     int lead;
     int short_cycles;
-    check_write(ADDRESS_TIMEOUT, 32'h0000_FFFF, 4'hF, 0, RESPONSE_OKAY);
+    drain_pages(16'hFFFF, "egress shapes");
 
     held_shape(79, 15, PORTS, 100, 1400, 1, "carry rows", beats, cycles, lead);
     egress_beats += beats;
@@ -1411,6 +1413,7 @@ module frx_tb;
                             output int beats, output int cycles, output int lead);
     frx_plan plans [$];
     int turn [4] = '{0, 2, 1, 3};
+    wait_pages_free(2000, label);
     egr_hold = 1;
     for (int k = 0; k < 4; k++) begin
       for (int i = 0; i < ports; i++) begin
@@ -1448,6 +1451,7 @@ module frx_tb;
     int waited;
     int expected;
     expected = 32 + 8 * ((total - strip + 63) / 64);
+    wait_pages_free(2000, label);
     egr_hold = 0;
     span_opened = -1;
     span_first = -1;
@@ -1500,6 +1504,7 @@ module frx_tb;
     bit sending;
     for (int q = 0; q < PARTITIONS; q++) budget[q] = 0;
     for (int p = 0; p < PORTS; p++) for (int e = 0; e < ENTRIES; e++) busy[p][e] = 0;
+    wait_pages_free(2000, "stalled egress");
     stall_ready_cycles = 0;
     stall_beats = 0;
     stall_idle = 0;
@@ -2299,6 +2304,7 @@ module frx_tb;
     int waited;
     bit in_packet;
     bit starved;
+    wait_pages_free(2000, "egress turns");
     egr_hold = 1;
     for (int i = 0; i < 2 * PAGES; i++) begin
       frx_plan plan;
@@ -2415,6 +2421,43 @@ module frx_tb;
       waited++;
     end
     model.fail($sformatf("%s: key %012h did not complete within %0d cycles", label, plan.key, limit));
+  endtask
+
+  // pages released but still draining count as in use
+  function automatic bit pages_free();
+    for (int q = 0; q < PARTITIONS; q++) if (model.pages_maybe_used(q) != 0) return 0;
+    return 1;
+  endfunction
+
+  task automatic wait_pages_free(int limit, string label);
+    int waited;
+    waited = 0;
+    while (!pages_free() && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    for (int q = 0; q < PARTITIONS; q++) begin
+      string holders;
+      if (model.pages_maybe_used(q) == 0) continue;
+      holders = "";
+      for (int p = 0; p < PAGES; p++) begin
+        if (model.page_owner[q][p] != null) holders = {holders, $sformatf(" %0d (key %012h)", p, model.page_owner[q][p].key)};
+      end
+      model.fail($sformatf("%s: %0d pages of partition %0d still in use after %0d cycles, held:%s", label,
+                           model.pages_maybe_used(q), q, limit, holders == "" ? " none, draining" : holders));
+    end
+  endtask
+
+  // A datagram that lost fragments to NO_PAGES can stay OPEN and hold its pages until the sweep ends it. A short
+  // TIMEOUT lets the sweep end it before traffic that needs every page, and the given TIMEOUT applies after.
+  task automatic drain_pages(int timeout_ticks, string label);
+    logic [31:0] occupancy;
+    write_timing(20, 3);
+    wait_pages_free(3000, label);
+    settle(3000, label);
+    read_value(ADDRESS_OCCUPANCY, occupancy);
+    if ((occupancy & 32'h0F0F_0F0F) != 0) model.fail($sformatf("%s: OCCUPANCY %08h after the sweep, expected 0", label, occupancy));
+    write_timing(timeout_ticks, 16'h00FF);
   endtask
 
   // Every lane feeds its own sub-bank port with zero-length fragments, each of which is refused with one completion,
