@@ -40,6 +40,10 @@ set pin_groups {
   {edge top span {0.8858 0.9315} pins {egr_req_valid[3] egr_req_data[126:167] egr_done_valid[3] egr_done_overlap[3] egr_done_tag[24:31] landed_valid[3] landed_data[45:59] page_clear[24:31] page_drained[24:31]}}
   {edge top span {0.01 0.10} pins {rst_n scan_*}}
 }
+# the 604 ingress pins are spread evenly over the west edge: placed beside the rough placement's ingress
+# logic they sat between y = 25 and 75 um, and global routing overflowed 762 gcells, 406 of them within
+# 10 um of that edge's north half (gather-route-6)
+set pin_spread_edges left
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical M5
 set pin_min_distance 0.048

@@ -103,7 +103,9 @@ module frx_gather
   logic [2:0]   carry_shift;
   logic [11:0]  carry_pages;
   logic [1:0]   carry_partition;
-  logic [511:0] carry_words;
+  logic [7:0]   carry_select;
+  logic [63:0]  column_carry [8];
+  logic [63:0]  carry_word;
   logic [511:0] read_data;
 
   for (genvar column = 0; column < 8; column++) begin : gen_column
@@ -139,10 +141,16 @@ module frx_gather
       .carry_shift     (carry_shift),
       .carry_pages     (carry_pages),
       .carry_partition (carry_partition),
-      .carry_word      (carry_words[64*column +: 64]),
+      .carry_select    (carry_select[column]),
+      .carry_word      (column_carry[column]),
       .read_data       (read_data[64*column +: 64])
     );
   end
+
+  // carry words of the columns ORed, so that 64 wires run to the egress at the east end where a mux
+  // there drew all 512
+  assign carry_word = ((column_carry[0] | column_carry[1]) | (column_carry[2] | column_carry[3]))
+                    | ((column_carry[4] | column_carry[5]) | (column_carry[6] | column_carry[7]));
 
   // egress scheduling
   logic       stage_valid;
@@ -210,12 +218,13 @@ module frx_gather
     .stage_byte_shift (stage_byte_shift),
     .stage_carry_shift (stage_carry_shift),
     .stage_user       (stage_user),
-    .carry_words      (carry_words),
+    .carry_word       (carry_word),
     .read_data        (read_data),
     .read_ready       (read_ready),
     .read_fetch       (read_fetch),
     .read_take        (read_take),
     .egress_blocked   (egress_blocked),
+    .carry_select     (carry_select),
     .out_valid        (out_valid),
     .out_last         (out_last),
     .out_data         (out_data),

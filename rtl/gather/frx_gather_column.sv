@@ -35,6 +35,7 @@ module frx_gather_column
   input  logic [2:0]  carry_shift,
   input  logic [11:0] carry_pages,
   input  logic [1:0]  carry_partition,
+  input  logic        carry_select,
   output logic [63:0] carry_word,
   output logic [63:0] read_data
 );
@@ -150,7 +151,8 @@ module frx_gather_column
     .write_data    (write_data)
   );
 
-  assign carry_word = fetch_carry_group ? group1_data : group0_data;
+  // only the column that holds the carry read drives its word, so that the gather can OR the eight words
+  assign carry_word = carry_select ? (fetch_carry_group ? group1_data : group0_data) : '0;
 
   frx_clock_gate u_read_gate (
     .clk         (clk),

@@ -17,13 +17,14 @@ module frx_gather_egress
   input  logic [2:0]   stage_carry_shift,
   input  logic [9:0]   stage_user,
 
-  input  logic [511:0] carry_words,
+  input  logic [63:0]  carry_word,
   input  logic [511:0] read_data,
 
   output logic         read_ready,
   output logic         read_fetch,
   output logic         read_take,
   output logic         egress_blocked,
+  output logic [7:0]   carry_select,
 
   output logic         out_valid,
   output logic         out_last,
@@ -58,7 +59,7 @@ module frx_gather_egress
   control_t   stage_control;
   control_t   fetch_control;
   logic       fetch_emit;
-  logic [2:0] fetch_carry_shift;
+  logic [7:0] fetch_carry_select;
   control_t   align_control;
   logic       beat_last;
   logic       beat_need_next;
@@ -124,7 +125,7 @@ module frx_gather_egress
     if (fetch_free) begin
       fetch_control <= stage_control;
       fetch_emit <= stage_emit;
-      fetch_carry_shift <= stage_carry_shift;
+      fetch_carry_select <= 8'(1) << stage_carry_shift;
     end
     if (align_free) begin
       align_control <= fetch_control;
@@ -139,7 +140,6 @@ module frx_gather_egress
   end
 
   // carry registers of the align and beat stages
-  logic [63:0] carry_word;
   logic        align_carry_clk;
   logic [63:0] align_carry;
   logic        align_carried;
@@ -149,7 +149,7 @@ module frx_gather_egress
   logic        beat_carried;
   logic        beat_absorb;
 
-  assign carry_word = carry_words[64*fetch_carry_shift +: 64];
+  assign carry_select = fetch_carry_select;
   assign align_absorb = fetch_take && carry_to_align;
   assign beat_absorb = fetch_take && !align_valid && !beat_carried;
 
