@@ -60,13 +60,16 @@ module frx_gather_queue #(
   end
 
   // storage, one clock gate per entry
+  // A push is written at the write pointer even when it goes straight to the head. The slot is free then
+  // and the pointer stays, so the write is never read, and the gates' enables do not wait for the pop,
+  // which ends the scheduler's longest path.
   for (genvar entry = 0; entry < STORED; entry++) begin : gen_entry
     logic             entry_clk;
     logic [WIDTH-1:0] value;
 
     frx_clock_gate u_gate (
       .clk         (clk),
-      .enable      (to_storage && write_pointer == POINTER_W'(entry)),
+      .enable      (push && write_pointer == POINTER_W'(entry)),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
