@@ -146,6 +146,7 @@ module frx_tb;
   int             payload_percent;
   bit             payload_shuffle;
   logic [47:0]    payload_hold [$];
+  logic [63:0]    payload_keep [int];
 
   // output back-pressure
   int             pull_ready_percent;
@@ -436,7 +437,10 @@ module frx_tb;
         start = int'(payload_current.desc.offset) * 8 + 64 * payload_beat;
         length = int'(payload_current.desc.length);
         for (int j = 0; j < 64; j++) begin
-          if (64 * payload_beat + j < length) begin
+          bit kept;
+          kept = 64 * payload_beat + j < length;
+          if (payload_keep.exists(payload_current.handle)) kept = kept && payload_keep[payload_current.handle][j];
+          if (kept) begin
             keep[j] = 1'b1;
             data[8 * j +: 8] = payload_byte(payload_current.desc.key, start + j);
           end else begin
@@ -1362,13 +1366,13 @@ module frx_tb;
     int short_cycles;
     drain_pages(16'hFFFF, "egress shapes");
 
-    held_shape(79, 15, PORTS, 100, 1400, 1, "carry rows", beats, cycles, lead);
+    held_shape(79, 15, '{0, 4, 2, 6, 1, 5, 3, 7}, 100, 1400, 1, "carry rows", beats, cycles, lead);
     egress_beats += beats;
     egress_cycles += cycles;
-    held_shape(72, 8, PORTS, 104, 1440, 0, "restart", beats, cycles, lead);
+    held_shape(72, 8, '{0, 1, 2, 3, 4, 5, 6, 7}, 104, 1440, 0, "restart", beats, cycles, lead);
     egress_beats += beats;
     egress_cycles += cycles;
-    one_partition(108, 1480, 64, 0, "one partition", beats, cycles, short_cycles);
+    one_partition(0, 108, 1480, 64, 0, "one partition", beats, cycles, short_cycles);
     egress_beats += beats;
     egress_cycles += cycles;
     stalled_mix(1000, 1500);
@@ -1406,20 +1410,19 @@ module frx_tb;
     if (beats != expected) model.fail($sformatf("egress %s: %0d beats, expected %0d", label, beats, expected));
   endtask
 
-  // Four datagrams of one shape on each of the first ports, every one complete while the egress is held. All of
-  // a round go in one cycle, so the payload lands in port order. With alternate set they go one every two cycles,
-  // partitions 0, 2, 1, 3 in turn, so the payload lands alternating the SRAM groups.
-  task automatic held_shape(int total, int strip, int ports, int entry, int salt, bit alternate, string label,
+  // Four rounds of datagrams of one shape, one on each port of the order in turn, every one complete while the
+  // egress is held. All of a round go in one cycle, so the payload lands in port order. With alternate set they go
+  // one every two cycles, so the payload lands in the given order, which then alternates the SRAM groups.
+  task automatic held_shape(int total, int strip, int order [$], int entry, int salt, bit alternate, string label,
                             output int beats, output int cycles, output int lead);
     frx_plan plans [$];
-    int turn [4] = '{0, 2, 1, 3};
     wait_pages_free(2000, label);
     egr_hold = 1;
     for (int k = 0; k < 4; k++) begin
-      for (int i = 0; i < ports; i++) begin
+      foreach (order[i]) begin
         frx_plan plan;
         int port;
-        port = alternate ? 2 * turn[i % 4] + i / 4 : i;
+        port = order[i];
         plan = plan_of(port, entry + k, salt + 8 * k + port, total, strip);
         plan.handles.push_back(send(port, plan.key, fragment(0, total, 0, strip), 0));
         plans.push_back(plan);
@@ -1443,11 +1446,13 @@ module frx_tb;
 
   // A 2,048-byte datagram of partition 1 leaves with egr_tready high. Eight short datagrams of partition 0 are
   // accepted with it, and their payload is held until its first beat, so they land while it leaves and follow it
-  // with no beat held in the egress. The cycles of the short ones alone are counted from the first of them.
-  task automatic one_partition(int entry, int salt, int total, int strip, string label,
+  // with no beat held in the egress. The cycles of the short ones alone are counted from the first of them. For
+  // group 1 the long datagram is of partition 2 and the short ones of partition 3.
+  task automatic one_partition(int group, int entry, int salt, int total, int strip, string label,
                                output int beats, output int cycles, output int short_cycles);
     frx_plan long_plan;
     frx_plan plans [$];
+    int long_port;
     int waited;
     int expected;
     expected = 32 + 8 * ((total - strip + 63) / 64);
@@ -1460,13 +1465,16 @@ module frx_tb;
     span_mark_beats = 33;
     span_mark_cycle = -1;
     span_open = 1;
-    long_plan = plan_of(2, entry, salt, 2048, 0);
-    long_plan.handles.push_back(send(2, long_plan.key, fragment(0, 1024, 1, 0), 0));
-    long_plan.handles.push_back(send(2, long_plan.key, fragment(1024, 1024, 0, 0), 0));
+    long_port = group == 0 ? 2 : 4;
+    long_plan = plan_of(long_port, entry, salt, 2048, 0);
+    long_plan.handles.push_back(send(long_port, long_plan.key, fragment(0, 1024, 1, 0), 0));
+    long_plan.handles.push_back(send(long_port, long_plan.key, fragment(1024, 1024, 0, 0), 0));
     for (int k = 0; k < 4; k++) begin
-      for (int port = 0; port < 2; port++) begin
+      for (int subbank = 0; subbank < SUBBANKS; subbank++) begin
         frx_plan plan;
-        plan = plan_of(port, entry + k, salt + 1 + 2 * k + port, total, strip);
+        int port;
+        port = group == 0 ? subbank : 6 + subbank;
+        plan = plan_of(port, entry + k, salt + 1 + 2 * k + subbank, total, strip);
         payload_hold.push_back(plan.key);
         plan.handles.push_back(send(port, plan.key, fragment(0, total, 0, strip), 0));
         plans.push_back(plan);
@@ -1835,6 +1843,8 @@ module frx_tb;
     longint ok;
     watchdog_cycles = 40000;
     wait_cycles(300);
+    overlap_last_window();
+    overlap_sparse_keep();
     for (int q = 0; q < PARTITIONS; q++) overlap_queued(q);
     overlap_pages();
 
@@ -2032,6 +2042,54 @@ module frx_tb;
     if (model.count_ok != ok + 4) model.fail($sformatf("%s: %0d datagrams delivered, expected 4", label, model.count_ok - ok));
     if (model.count_egress_packets != packets + 4)
       model.fail($sformatf("%s: %0d egress packets, expected 4", label, model.count_egress_packets - packets));
+  endtask
+
+  // One datagram in each partition whose payload lies in the last window alone, four times over, so that its
+  // byte count is complete with every word of the window written four times. Its page map holds that window's page
+  // alone. Each ends with one OVERLAP completion and no egress. It runs from a core reset, so that no other page
+  // of the partition keeps an overlap flag from earlier traffic.
+  task automatic overlap_last_window();
+    frx_plan plans [PARTITIONS];
+    longint overlap;
+    longint packets;
+    restart_core("overlap in the last window");
+    overlap = model.count_status[STATUS_OVERLAP];
+    packets = model.count_egress_packets;
+    for (int q = 0; q < PARTITIONS; q++) begin
+      frx_plan plan;
+      plan = plan_of(2 * q, 42, 1240 + q, 2048, 0);
+      payload_hold.push_back(plan.key);
+      plan.handles.push_back(send(2 * q, plan.key, fragment(1536, 512, 0, 0), 0));
+      for (int k = 0; k < 3; k++) plan.handles.push_back(send(2 * q, plan.key, fragment(1536, 512, 1, 0), 0));
+      plans[q] = plan;
+    end
+    for (int q = 0; q < PARTITIONS; q++) wait_handle(plans[q].handles[3], 500);
+    wait_cycles(20);
+    payload_hold.delete();
+    settle(3000, "overlap in the last window");
+    expect_status_count(STATUS_OVERLAP, overlap, PARTITIONS, "overlap in the last window");
+    if (model.count_egress_packets != packets) model.fail("overlap in the last window: a datagram was sent on egress");
+  endtask
+
+  // Against the payload rules, a beat keeps byte 30 alone, in word 3, or the bytes of word 5 alone, on words that
+  // the datagram's first fragment has written. Either is an overlap and aborts the open datagram. Such a beat lands
+  // fewer words than its pull counted, so the page never drains, and a core reset returns it.
+  task automatic overlap_sparse_keep();
+    logic [63:0] masks [2] = '{64'(1) << 30, 64'hFF << 40};
+    longint overlap;
+    overlap = model.count_status[STATUS_OVERLAP];
+    foreach (masks[i]) begin
+      frx_plan plan;
+      int handle;
+      plan = plan_of(0, 43 + i, 1250 + i, 64, 0);
+      single(0, plan, fragment(0, 48, 1, 0));
+      handle = send(0, plan.key, fragment(0, 48, 1, 0), 0);
+      payload_keep[handle] = masks[i];
+      settle(3000, "overlap on bytes kept apart");
+    end
+    expect_status_count(STATUS_OVERLAP, overlap, 2, "overlap on bytes kept apart");
+    payload_keep.delete();
+    restart_core("overlap on bytes kept apart");
   endtask
 
   // Hold pages so that the free ones are not the lowest or highest in a row, then send a fragment that needs every
@@ -2350,10 +2408,11 @@ module frx_tb;
     settle(3000, "egress turns");
   endtask
 
-  // Egress rate of the shapes that the workload figure holds, with their exact cycle counts. Each case starts from
-  // reset and the init walk. A datagram that reads one row more than it sends overlaps the next datagram's first row
-  // only when that one is of the other SRAM group, so partition 0 alone loses a cycle between each pair of them.
-  // That bound is taken behind a long packet, because beats read into a held egress would hide the lost cycles.
+  // Egress rate of the shapes that the workload figure holds, and of a few more, with their exact cycle counts. Each
+  // case starts from reset and the init walk. A datagram that reads one row more than it sends overlaps the next
+  // datagram's first row only when that one is of the other SRAM group, so partition 0 alone loses a cycle between
+  // each pair of them. That bound is taken behind a long packet, because beats read into a held egress would hide
+  // the lost cycles.
   task automatic test_egress_rate();
     int beats;
     int cycles;
@@ -2362,26 +2421,82 @@ module frx_tb;
     watchdog_cycles = 30000;
 
     egress_case_start();
-    held_shape(79, 15, PORTS, 20, 1500, 1, "carry rows", beats, cycles, lead);
+    held_shape(79, 15, '{0, 4, 2, 6, 1, 5, 3, 7}, 20, 1500, 1, "carry rows", beats, cycles, lead);
     expect_span("carry rows", cycles, 32);
 
+    // partition 1 idle, so after partition 2 the carry rule passes over partition 3 for partition 0
     egress_case_start();
-    held_shape(72, 8, PORTS, 24, 1540, 0, "restart", beats, cycles, lead);
+    held_shape(79, 15, '{0, 4, 1, 6}, 20, 1520, 1, "carry rows without partition 1", beats, cycles, lead);
+    expect_span("carry rows without partition 1", cycles, 16);
+
+    egress_case_start();
+    held_shape(72, 8, '{0, 1, 2, 3, 4, 5, 6, 7}, 24, 1540, 0, "restart", beats, cycles, lead);
     expect_span("restart", cycles, 32);
 
     egress_case_start();
-    one_partition(28, 1580, 64, 0, "one partition", beats, cycles, short_cycles);
+    one_partition(0, 28, 1580, 64, 0, "one partition", beats, cycles, short_cycles);
     expect_span("one partition", cycles, 40);
 
     egress_case_start();
-    one_partition(32, 1600, 79, 15, "carry rows of partition 0", beats, cycles, short_cycles);
+    one_partition(1, 28, 1590, 64, 0, "one partition of group 1", beats, cycles, short_cycles);
+    expect_span("one partition of group 1", cycles, 40);
+
+    egress_case_start();
+    one_partition(0, 32, 1600, 79, 15, "carry rows of partition 0", beats, cycles, short_cycles);
     expect_span("carry rows of partition 0", short_cycles, 15);
+
+    for (int delay = 0; delay < 4; delay++) begin
+      string label;
+      label = $sformatf("held head, opened after %0d cycles", 40 + delay);
+      egress_case_start();
+      held_head(36, 1610 + 8 * delay, 40 + delay, label, beats, cycles, lead);
+      expect_span(label, cycles, 19);
+    end
 
     egress_case_start();
     stalled_mix(600, 1000);
     if (stall_idle != 0)
       model.fail($sformatf("stalled egress: %0d idle cycles with egr_tready high and complete datagrams waiting", stall_idle));
     check_counters();
+  endtask
+
+  // While the egress is held, a 1,024-byte datagram of partition 1 is read up to the held beats and short ones of
+  // partitions 2 and 3 take both prepared places, so a short one of partition 0 waits at the head of its queue.
+  // The one behind it is posted with its payload held, so its pages are neither drained nor written. Once the
+  // egress opens after the given wait, the 19 beats of the first four leave at one per cycle. The cases open it
+  // after four consecutive waits, so that the opening meets every cycle of the status evaluation, which turns to
+  // the entry behind the head once the head is ready.
+  task automatic held_head(int entry, int salt, int wait_open, string label,
+                           output int beats, output int cycles, output int lead);
+    frx_plan long_plan;
+    frx_plan head;
+    frx_plan behind;
+    frx_plan shorts [$];
+    wait_pages_free(2000, label);
+    egr_hold = 1;
+    long_plan = plan_of(2, entry, salt, 1024, 0);
+    long_plan.handles.push_back(send(2, long_plan.key, fragment(0, 1024, 0, 0), 0));
+    wait_resolved(long_plan, 1000, label);
+    wait_cycles(40);
+    for (int q = 2; q < PARTITIONS; q++) begin
+      frx_plan plan;
+      plan = plan_of(2 * q, entry, salt + q, 64, 0);
+      plan.handles.push_back(send(2 * q, plan.key, fragment(0, 64, 0, 0), 0));
+      shorts.push_back(plan);
+    end
+    foreach (shorts[i]) wait_resolved(shorts[i], 1000, label);
+    wait_cycles(40);
+    head = plan_of(0, entry, salt + 4, 64, 0);
+    head.handles.push_back(send(0, head.key, fragment(0, 64, 0, 0), 0));
+    wait_resolved(head, 1000, label);
+    behind = plan_of(1, entry, salt + 5, 64, 0);
+    payload_hold.push_back(behind.key);
+    behind.handles.push_back(send(1, behind.key, fragment(0, 64, 0, 0), 0));
+    wait_handle(behind.handles[0], 500);
+    wait_cycles(wait_open);
+    open_span(19, label, beats, cycles, lead);
+    payload_hold.delete();
+    settle(3000, label);
   endtask
 
   // The same carry rows landing in sub-bank order. The first seven datagrams enter the read pipeline before
@@ -2393,16 +2508,21 @@ module frx_tb;
     int lead;
     watchdog_cycles = 20000;
     egress_case_start();
-    held_shape(79, 15, PORTS, 20, 1500, 0, "carry rows in sub-bank order", beats, cycles, lead);
+    held_shape(79, 15, '{0, 1, 2, 3, 4, 5, 6, 7}, 20, 1500, 0, "carry rows in sub-bank order", beats, cycles, lead);
     expect_span("carry rows in sub-bank order", cycles, 32);
     check_counters();
   endtask
 
   task automatic egress_case_start();
-    settle(3000, "egress rate");
+    restart_core("egress rate");
+    check_write(ADDRESS_TIMEOUT, 32'h0000_FFFF, 4'hF, 0, RESPONSE_OKAY);
+  endtask
+
+  // core reset and init walk from a block at rest
+  task automatic restart_core(string label);
+    settle(3000, label);
     core_reset(16);
     wait_cycles(300);
-    check_write(ADDRESS_TIMEOUT, 32'h0000_FFFF, 4'hF, 0, RESPONSE_OKAY);
   endtask
 
   task automatic expect_span(string label, int cycles, int want);
