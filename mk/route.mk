@@ -28,7 +28,8 @@ $(BUILD)/$(1)/4_cts.inputs: FORCE $(BUILD)/$(1)/3_place.odb flow/scripts/cts.tcl
 $(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/4_cts.inputs
 	$(call openroad_stage,$(1),cts,CORNERS="$(ROUTE_CORNERS)")
 
-$(BUILD)/$(1)/5_1_grt.inputs: FORCE $(BUILD)/$(1)/4_cts.odb flow/scripts/global_route.tcl $(call route_inputs,$(1))
+$(BUILD)/$(1)/5_1_grt.inputs: FORCE $(BUILD)/$(1)/4_cts.odb flow/scripts/global_route.tcl $(wildcard flow/$(1)/global_route.tcl) \
+		$(call route_inputs,$(1))
 	$$(checksum)
 $(BUILD)/$(1)/5_1_grt.odb: $(BUILD)/$(1)/5_1_grt.inputs
 	$(call openroad_stage,$(1),global_route,CORNERS="$(ROUTE_CORNERS)")

@@ -2,6 +2,11 @@ set input_db $::env(LEVEL_DIR)/4_cts.odb
 set skip_sdc 1
 source $::env(FLOW_DIR)/scripts/open.tcl
 
+# settings of this stage alone, so that a change to them does not place the level again
+if {[file exists $::env(FLOW_DIR)/$level/global_route.tcl]} {
+  source $::env(FLOW_DIR)/$level/global_route.tcl
+}
+
 # a level may let legalisation move cells farther than the placer's default of 500 sites and 100 rows, for
 # repeaters that repair puts over a partition
 set legalize_options {}
@@ -50,7 +55,13 @@ if {![info exists global_route_repair]} {
 if {$global_route_repair} {
   # repair_design leaves nets under case analysis alone, so the test enable, which fans out to every
   # clock gate, is freed while it runs and held at its functional value again after
-  estimate_parasitics -global_routing
+  # with overflow left, each repeater's update of global-route parasitics reruns the router's overflow
+  # passes, so a level can give its repair placement parasitics
+  if {[info exists global_route_repair_parasitics] && $global_route_repair_parasitics eq "placement"} {
+    estimate_parasitics -placement
+  } else {
+    estimate_parasitics -global_routing
+  }
   set test_enable [get_ports -quiet scan_en]
   unset_case_analysis $test_enable
   # on the gather this repair once stopped in the router's incremental update (GRT-0228, an edge's usage read
