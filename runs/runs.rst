@@ -135,6 +135,13 @@ context-reclaim-4   frx_context  final       -298.0    -27.625   +2.1       n/a 
 gather-route-6a     frx_gather   placement   -83.4     -9.436    +16.5      not run   n/a    6,719        347.54 x 74.79
 gather-route-6      frx_gather   placement   -3.7      -0.021    +17.4      not run   n/a    6,671        347.54 x 74.79
 gather-route-6      frx_gather   global rt.  -197.1    -27.066   n/a        762       n/a    n/a          347.54 x 74.79
+gather-route-7b     frx_gather   placement   -1.6      -0.007    +17.1      403       n/a    6,781        347.54 x 74.79
+gather-route-7c     frx_gather   placement   -11.7     -0.083    +17.9      44        n/a    6,700        347.54 x 74.79
+gather-route-7c     frx_gather   tree        -139.0    n/a       n/a        not run   n/a    n/a          347.54 x 74.79
+gather-route-7      frx_gather   placement   -12.7     -0.049    +17.5      not run   n/a    6,693        347.54 x 74.79
+gather-route-7      frx_gather   tree        -61.9     -4.580    +2.7       not run   n/a    7,336        347.54 x 74.79
+gather-route-7      frx_gather   global rt.  -106.6    -53.221   -47.3      65        n/a    7,481        347.54 x 74.79
+gather-route-7      frx_gather   det. route  -128.7    -71.735   -22.4      65        0      7,481        347.54 x 74.79
 ==================  ===========  ==========  ========  ========  =========  ========  =====  ===========  ===================
 
 context-place-3 and gather-place-3 repeat the second runs with repair buffers joined to the supplies and
@@ -259,3 +266,8 @@ top-route-10 continues top-grt-10 through the repair stage and the route after i
 ECO row is the repair's own estimate (setup at SS, hold at FF), its ECO route row the route stage's own report
 on extracted wires, and its final row the sign-off's slack (setup at SS, hold at FF). top-ir-2e is the grid
 of top-ir-2's candidate e, run to global route on top-grt-10's netlist.
+gather-route-7b and gather-route-7c are trials toward gather-route-7: 7b holds each column's registers at
+its north SRAM, 7c is the RTL of commit d3f2497; their overflow column gives a trial global route of five
+passes on the placement, with no repair. 7c's tree row is that stage's own report. gather-route-7 is the
+RTL of commit 79dfd85 on the flow of commit 8cf62f5, each row its stage's own report; its overflow is the
+router's last total.

@@ -10,13 +10,16 @@ with four context partitions `frx_context` (256 contexts each, four SRAMs) and o
 ![routed top level (top-route-10): the four context partitions along the north and the gather along the south as black boxes, the top's cell rows in the west, middle and east bands, the M8 and M9 grid, the clock nets of the designed tree and the clock pin under the gather](runs/top-route-10.png)
 
 The block is **not signed off**. The gather's RTL changed at commit cfe4c66 so that egress leaves at one
-beat per cycle with any strip, from one partition or several and after `egr_tready` has been low. The
-bench, coverage and mutants pass on it, but its new layout (gather-route-6) places at -3.7 ps and did not converge at global route (762
-overflowing gcells against 3 before the mend), so the gather has no routed or signed-off layout of the
-current RTL. Its last
-signed-off layout is gather-route-5 (SIGNOFF PASS, RTL before the mend), and the top's latest run,
-top-route-10, is built on that gather. The context partition was rebuilt on the current sources and
-signs off again (SIGNOFF PASS, context-route-5, figures equal to context-route-4).
+beat per cycle with any strip, from one partition or several and after `egr_tready` has been low, and
+again at commits d3f2497 and 79dfd85 for its layout: the columns' carry words are ORed so that 64 wires
+in place of 512 run to the egress, and a queue's entry gates no longer wait for the pop. The bench,
+coverage and mutants pass on it. Its new layout, gather-route-7, spreads the ingress pins over the west
+edge, global-routes with 65 overflowing gcells (762 in gather-route-6) and routes with no router
+marker at -128.7 ps setup and -22.4 ps hold, before the ECO stage's repair. Its ECO, fix and view stages
+had not ended when these figures were written, so the gather has no signed-off layout or views of the
+current RTL. Its last signed-off layout is gather-route-5 (SIGNOFF PASS, RTL before the mend), and the
+top's latest run, top-route-10, is built on that gather. The context partition signs off on the current
+sources (SIGNOFF PASS, context-route-5).
 
 top-route-10 (RTL of commit b68284e, flow of commit d460ef0) is the first top whose every signal net is
 routed after the repair. On its final database the clock report passes (every register of the die within
@@ -26,18 +29,18 @@ parasitics and the sign-off's routing check passes. Setup at SS is -177.0 ps on 
 FF is -32.3 ps on 89 endpoints, the scan hops from the AXI-Lite registers into the counters. Slew exceeds
 320 ps on 147 pins at SS. The top has not been rebuilt on the mended gather.
 
-The ECO revision now takes its reclaim only from a valid request in C3, so its four-state run (`make
-fourstate-eco`) leaves no control output unknown. Its netlist patch routes clean, but it changes 740
-cells against the 150 allowed (context-reclaim-4, the fourth attempt) and misses setup by 298.0 ps, and
-on the current testbench its workload loses one datagram of a held egress shape, so it has no signed-off
-layout.
+The ECO revision takes its reclaim only from a valid request in C3, so its four-state run (`make
+fourstate-eco`) leaves no control output unknown, and its bench, coverage, mutants, gate-level
+simulation, power and IR checks pass on the current testbench. Its netlist patch routes clean, but it
+changes 740 cells against the 150 allowed (context-reclaim-4, the fourth attempt) and misses setup by
+298.0 ps, so it has no signed-off layout.
 
 ## Targets and results
 
 Layout figures come from the RTL and flow commits that each run's record names, measured by the run that
 each row names (records under runs/). The bench, coverage and mutant figures come from `signoff run
 signoff/frx_top.toml --only lock,design,bench,coverage,mutants` on the RTL and testbench of commit
-cfe4c66, the current ones, and the four-state figures from `make fourstate` and `make fourstate-eco` on
+b600769, the current ones, and the four-state figures from `make fourstate` and `make fourstate-eco` on
 that commit's synthesized netlists. Timing is at the slow corner for setup and the fast corner for hold, with 5%
 derates and 27/8 ps uncertainty; placement figures use ideal clocks.
 
@@ -46,21 +49,21 @@ derates and 27/8 ps uncertainty; placement figures use ideal clocks.
 | peak descriptors per cycle | 8.0 | 8.0 | `make coverage` (`test=workload`) |
 | sustained descriptors per cycle | 4.0 | 5.307 | same |
 | ingress beats per cycle | 1.0 | 1.0 | same |
-| egress beats per cycle | 1.0 | 1.0 (2,280 beats in 2,280 cycles over the held shapes, with carry reads, one partition alone and restarts after a stall); 33 cycles for 32 beats when 32 carry-read datagrams land in sub-bank order (listed miss, `test=egress_carry_subbank`) | same, `test=egress_rate` |
+| egress beats per cycle | 1.0 | 1.0 (2,332 beats in 2,332 cycles over the held shapes, with carry reads, one partition alone and restarts after a stall); 33 cycles for 32 beats when 32 carry-read datagrams land in sub-bank order (listed miss, `test=egress_carry_subbank`) | same, `test=egress_rate` |
 | descriptor to context write, uncontended | 12 cycles | 10 cycles by the pipeline; pull on `pull_` checked within 14 | same, `test=windows` |
 | line and branch coverage | 90% | 99.51% lines, 99.15% branches | `make coverage` |
-| mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 in control | `make mutants` |
+| mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 in control; the gather's own draw 28 of 30 and 20 of 20, its two survivors changing no output of `frx_top` (listed) | `make mutants`, `signoff run signoff/frx_gather.toml --only lock,design,bench,coverage,mutants` |
 | four-state run after reset | no unknown control output | base 3,589 of 3,589 checks pass, ECO revision 3,589 of 3,589 | `make fourstate`, `make fourstate-eco` |
 | scan chains | at most 1,000 flops, every chain shifts | context 8 x 757, gather 10 x 714; both shift clean | `make scan-shift-frx_context scan-shift-frx_gather` |
 | context partition cells | 18,000 (estimate) | 29,536 synthesized, 33,564 routed | context-route-5 |
-| gather partition cells | 20,000 (estimate) | 47,513 synthesized, 49,779 placed with scan and port buffers (gather-route-6, current RTL); 53,658 routed on the RTL before the mend (gather-route-5) | gather-route-6, gather-route-5 |
+| gather partition cells | 20,000 (estimate) | 47,328 synthesized, 49,850 placed with scan and port buffers, 57,106 after the tree and the global route's repair (gather-route-7, current RTL); 53,658 routed on the RTL before the mend (gather-route-5) | gather-route-7, gather-route-5 |
 | top cells of its own | 16,000 (the requirements' estimate); planned 56,000 from the first full synthesis, sign-off bar 84,000 | 56,146 logic cells; the size check counts 61,339 cells in the synthesized netlist and passes | top-size-1, `signoff run --only size` on commit 47595c7 |
 | context start utilization | 54% | 53.9% | context-place-7 |
-| gather start utilization | 47% | 47.8% in the frozen outline (current RTL) | gather-route-6 |
+| gather start utilization | 47% | 47.8% in the frozen outline (current RTL) | gather-route-7 |
 | context clock insertion and skew | 250 to 300 ps inside, 100 ps die-wide | 228 to 263 ps, 34 ps | context-route-5 |
 | gather clock insertion and skew | same | 297.8 to 367.1 ps, 69.3 ps (over the partitions' 250 to 300 ps), RTL before the mend | gather-route-5 |
 | context slack, sign-off | 0 | setup +0.8 ps, hold +2.1 ps | context-route-5 |
-| gather slack, sign-off | 0 | setup +2.2 ps, hold +2.0 ps on the RTL before the mend; not routed on the current RTL (placement -3.7 ps) | gather-route-5, gather-route-6 |
+| gather slack, sign-off | 0 | setup +2.2 ps, hold +2.0 ps on the RTL before the mend; on the current RTL -128.7 ps setup and -22.4 ps hold after the detailed route, before the ECO stage's repair (open) | gather-route-5, gather-route-7 |
 | top slack, sign-off | 0 | setup at SS -177.0 ps (798 endpoints), output setup -25.9 ps (4), hold at FF -32.3 ps (89 endpoints) (open) | `signoff run --only` on top-route-10 |
 | top clock insertion | 595 ps to every flop and SRAM pin, 100 ps skew die-wide | die-wide 424.6 to 494.6 ps, skew 70.0 ps (passes); the top's own registers 434.1 to 494.3 ps; 411.3 to 515.6 ps in top-route-5 | `make clock-report` on top-route-10 |
 | flat timing | 0 | setup at SS -177.0 ps (759 endpoints), hold at FF -32.3 ps (144 endpoints) (open); -240.4 and -38.2 ps in top-route-5 | `make flat-timing` on top-route-10 |
@@ -84,7 +87,9 @@ review finding, a run that fills a port's handle queue to its room limit and the
 coverage and mutants at the top level, the four-state runs of both revisions, scan insertion and the
 shift simulation, the SRAM abstract generator and its QA, constraints for both modes at every level
 with `axil_clk` declared as the divider makes it (`make check-clock-waveform`), the landing gates in
-CI (7.3 minutes on four cores on commit cfe4c66), and the hand-off generator of the base revision
+CI (7.3 minutes on four cores on commit cfe4c66), the ECO revision's bench, coverage, mutants,
+gate-level, power and IR checks (`signoff run signoff/frx_context.toml -D variant=eco` on
+context-reclaim-4 and the sources of commit e840929), and the hand-off generator of the base revision
 (`make handoff-base`). The context partition is routed and signs off on the current sources
 (context-route-5). The top is routed with no router marker and every net annotated, on the gather
 before the mend (top-route-10), and the clock report passes on every level and die-wide there.
@@ -95,17 +100,30 @@ made since, each with its report in its commit and the bench, mutants and covera
 pull register on an enable (b8f9b6a, top-route-6), the pull port's skid register with the handle
 queue read on registered state (0722682, top-route-8) and the credit ports' output register on an
 enable (b68284e, top-route-9, routed in top-route-10). The gather's egress mend (cfe4c66) follows the
-bench cases that show idle egress cycles with complete datagrams waiting, and its bench, coverage and
-mutants pass (gather-route-6 places it). The ECO revision's RTL and
+bench cases that show idle egress cycles with complete datagrams waiting, and the carry words ORed
+(d3f2497) and the queue write (79dfd85) follow gather-route-6's congestion and gather-route-7's tree
+report; the bench, coverage and mutants pass on each. The ECO revision's RTL and
 bench changes stand as patches in eco/ (see the ECO revision's specification); the base revision's
 sources are unchanged.
 
 Open, each listed in `signoff/pending` with its figure where a sign-off check fails:
 
-- the gather's layout on the current RTL: gather-route-6 places at -3.7 ps, but its global route
-  left 762 overflowing gcells (3 in gather-route-5) and its repair did not finish a pass, so the
-  gather is not routed, not signed off and has no views of the current RTL; the top, the hand-off views and constraints (which carry the new `axil_clk` waveform
-  once rebuilt) and the flat checks wait on it;
+- the gather's layout on the current RTL: gather-route-7 global-routes with 65 overflowing gcells
+  (762 in gather-route-6) and routes with no router marker at -128.7 ps setup (TNS -71.7 ns) and
+  -22.4 ps hold, which the ECO and fix stages are to repair on the extracted wires. Those stages had not
+  ended when these figures were written, so the gather is not signed off and has no views of the
+  current RTL; the top, the hand-off views and constraints (which
+  carry the new `axil_clk` waveform once rebuilt) and the flat checks wait on it;
+- weaknesses of the testbench: `test=egress_rate`'s mixed-stall case and its partition-0 bound also
+  pass on the RTL before the egress mend (its restart case is the one that fails there); the held-head
+  case, which catches a status mutant of the scheduler, relies on its four opening waits covering that
+  mutant's four-cycle pattern; the last-window overlap case catches a page-lookup mutant only because
+  partition 0 gets an even page after a reset, which the specification leaves free; and the two cases
+  with a beat that keeps one word alone rely on the interface's one rule for such payload;
+- two mutants of the gather's own draw survive (28 of 30 caught, which passes): one column check of
+  partition 2 stuck true, and an overlap flag of a beat's second page raised on its first too. Neither
+  changes an output of `frx_top`, since a page counts as drained only after its words are written and
+  the first page's datagram is the same, so only a testbench at the gather's own ports could catch them;
 - egress with 32 carry-read datagrams that land in sub-bank order: 33 cycles for 32 beats against 32
   (`test=egress_carry_subbank`, run by hand with `bench
   +test=egress_carry_subbank` from the signoff bench's build, not in the signoff bench). The first seven
@@ -135,11 +153,7 @@ Open, each listed in `signoff/pending` with its figure where a sign-off check fa
   column of the bump lattice. A moved M9 lattice, a VDD M8 row in the middle band and wider M5 straps
   read 2.37% and 2.39% by the same solve, and cost 19 ps and 35 overflowing gcells at global route;
 - the flat timing check (`make flat-timing`, figures above);
-- the ECO revision: specified, reviewed (R20 to R29). On the current testbench its workload loses one
-  datagram of the held 'restart' shape (not resolved within 2,000 cycles), refused with NO_PAGES
-  as the reference model also predicts, because the shape needs every page of a partition free and does
-  not wait for the pool to drain, which the base revision's timing hides, and the bench, coverage, mutants, gate-level simulation, power and IR checks of its
-  sign-off fail on it (context-reclaim-4). Its reclaim is qualified by the request in C3, and
+- the ECO revision: specified, reviewed (R20 to R29). Its reclaim is qualified by the request in C3, and
   `make fourstate-eco` passes. Its physical ECO stage
   (flow/scripts/eco_patch.py and eco_patch.tcl) patches the routed context at the specification's points
   and proves the patched netlist equal to the resynthesized one at all 6,749 endpoints. The generator
