@@ -105,6 +105,30 @@ extracted wires, at SS for setup and FF for hold:
 
 The worst setup paths now run from ``rst_n`` through its repeater chain to the ingress beat index
 (-128.7 ps), where an AND2x2 at the end of a long wire takes 202.8 ps. Setup and hold had been left to
-the ECO stage, which repairs them on these wires. That stage, the fix and swap stages, the views and the
-sign-off had not run when this record was written. The picture (runs/gather-route-7.png) is the
-placement's density map, with the west end now as even as the middle.
+the ECO stage, which repairs them on these wires.
+
+ECO stage
+---------
+
+The ECO stage's repair on the extracted wires, at SS for setup:
+
+.. code-block:: text
+
+   repair_design    17 slew misses, 16 buffers
+   setup            1,595 endpoints at the start, -64.2 ps on 262 left (500 resized, 255 of them Vt swaps)
+   hold             288 endpoints, 319 hold buffers, +2.0 ps
+   setup again      -62.6 ps on 272 endpoints (TNS -8.49 ns)
+
+The worst endpoint left is the enable of a queue's head gate (``u_scheduler/gen_queue[1].u_queue/
+u_head_gate.u_icg``). Its path runs from a column's check register through the scheduler's start decision
+and the pop, and the gate is clocked ahead of the registers behind it, as the entry gates were before
+commit 79dfd85. The head must load only on a pop, so this enable cannot drop the pop. The path itself,
+about 800 ps of logic from the check register to the pop, has to become shorter, which is a change to the
+scheduler.
+
+The route after the repair stopped twice on a pin without access point (DRT-1231), first on
+``u_egress/align_carry[46]``'s SI pin in its third pass, then, with that cell's nets released, on
+``gen_column[1].u_column/write_data[26]``'s in the same pass. The stage runs once more only, so the build
+stopped there, with no ECO database, and the fix and swap stages, the views and the sign-off did not run.
+The picture (runs/gather-route-7.png) is the placement's density map, with the west end now as even as
+the middle.

@@ -142,6 +142,7 @@ gather-route-7      frx_gather   placement   -12.7     -0.049    +17.5      not 
 gather-route-7      frx_gather   tree        -61.9     -4.580    +2.7       not run   n/a    7,336        347.54 x 74.79
 gather-route-7      frx_gather   global rt.  -106.6    -53.221   -47.3      65        n/a    7,481        347.54 x 74.79
 gather-route-7      frx_gather   det. route  -128.7    -71.735   -22.4      65        0      7,481        347.54 x 74.79
+gather-route-7      frx_gather   ECO         -62.6     -8.486    +2.0       n/a       n/a    n/a          347.54 x 74.79
 ==================  ===========  ==========  ========  ========  =========  ========  =====  ===========  ===================
 
 context-place-3 and gather-place-3 repeat the second runs with repair buffers joined to the supplies and
@@ -270,4 +271,4 @@ gather-route-7b and gather-route-7c are trials toward gather-route-7: 7b holds e
 its north SRAM, 7c is the RTL of commit d3f2497; their overflow column gives a trial global route of five
 passes on the placement, with no repair. 7c's tree row is that stage's own report. gather-route-7 is the
 RTL of commit 79dfd85 on the flow of commit 8cf62f5, each row its stage's own report; its overflow is the
-router's last total.
+router's last total, and its ECO row the repair's own figures before the route that stopped (DRT-1231).

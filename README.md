@@ -15,8 +15,9 @@ again at commits d3f2497 and 79dfd85 for its layout: the columns' carry words ar
 in place of 512 run to the egress, and a queue's entry gates no longer wait for the pop. The bench,
 coverage and mutants pass on it. Its new layout, gather-route-7, spreads the ingress pins over the west
 edge, global-routes with 65 overflowing gcells (762 in gather-route-6) and routes with no router
-marker at -128.7 ps setup and -22.4 ps hold, before the ECO stage's repair. Its ECO, fix and view stages
-had not ended when these figures were written, so the gather has no signed-off layout or views of the
+marker at -128.7 ps setup and -22.4 ps hold. The ECO stage's repair reaches -62.6 ps, the worst path
+ending at a queue's head gate after the scheduler's start decision and the pop, and the route after it
+stopped twice on a pin without access point, so the gather has no signed-off layout or views of the
 current RTL. Its last signed-off layout is gather-route-5 (SIGNOFF PASS, RTL before the mend), and the
 top's latest run, top-route-10, is built on that gather. The context partition signs off on the current
 sources (SIGNOFF PASS, context-route-5).
@@ -63,7 +64,7 @@ derates and 27/8 ps uncertainty; placement figures use ideal clocks.
 | context clock insertion and skew | 250 to 300 ps inside, 100 ps die-wide | 228 to 263 ps, 34 ps | context-route-5 |
 | gather clock insertion and skew | same | 297.8 to 367.1 ps, 69.3 ps (over the partitions' 250 to 300 ps), RTL before the mend | gather-route-5 |
 | context slack, sign-off | 0 | setup +0.8 ps, hold +2.1 ps | context-route-5 |
-| gather slack, sign-off | 0 | setup +2.2 ps, hold +2.0 ps on the RTL before the mend; on the current RTL -128.7 ps setup and -22.4 ps hold after the detailed route, before the ECO stage's repair (open) | gather-route-5, gather-route-7 |
+| gather slack, sign-off | 0 | setup +2.2 ps, hold +2.0 ps on the RTL before the mend; on the current RTL -128.7 ps setup and -22.4 ps hold after the detailed route, -62.6 ps by the ECO stage's repair estimate (open) | gather-route-5, gather-route-7 |
 | top slack, sign-off | 0 | setup at SS -177.0 ps (798 endpoints), output setup -25.9 ps (4), hold at FF -32.3 ps (89 endpoints) (open) | `signoff run --only` on top-route-10 |
 | top clock insertion | 595 ps to every flop and SRAM pin, 100 ps skew die-wide | die-wide 424.6 to 494.6 ps, skew 70.0 ps (passes); the top's own registers 434.1 to 494.3 ps; 411.3 to 515.6 ps in top-route-5 | `make clock-report` on top-route-10 |
 | flat timing | 0 | setup at SS -177.0 ps (759 endpoints), hold at FF -32.3 ps (144 endpoints) (open); -240.4 and -38.2 ps in top-route-5 | `make flat-timing` on top-route-10 |
@@ -110,9 +111,11 @@ Open, each listed in `signoff/pending` with its figure where a sign-off check fa
 
 - the gather's layout on the current RTL: gather-route-7 global-routes with 65 overflowing gcells
   (762 in gather-route-6) and routes with no router marker at -128.7 ps setup (TNS -71.7 ns) and
-  -22.4 ps hold, which the ECO and fix stages are to repair on the extracted wires. Those stages had not
-  ended when these figures were written, so the gather is not signed off and has no views of the
-  current RTL; the top, the hand-off views and constraints (which
+  -22.4 ps hold. The ECO stage's repair on the extracted wires reaches -62.6 ps on 272 endpoints, the
+  worst the enable of a queue's head gate, about 800 ps of logic from a column's check register through
+  the scheduler's start decision and the pop, which needs a shorter path in the scheduler. The route
+  after that repair stopped twice on a pin without access point (DRT-1231), and the stage runs once
+  more only, so the gather is not signed off and has no views of the current RTL; the top, the hand-off views and constraints (which
   carry the new `axil_clk` waveform once rebuilt) and the flat checks wait on it;
 - weaknesses of the testbench: `test=egress_rate`'s mixed-stall case and its partition-0 bound also
   pass on the RTL before the egress mend (its restart case is the one that fails there); the held-head
