@@ -36,18 +36,25 @@ $(BUILD)/$(1)/5_1_grt.odb: $(BUILD)/$(1)/5_1_grt.inputs
 
 $(BUILD)/$(1)/5_2_route.inputs: FORCE $(BUILD)/$(1)/5_1_grt.odb flow/scripts/detail_route.tcl $(call route_inputs,$(1))
 	$$(checksum)
+# the later stages' lists of cells and nets to release name those of the layout routed before
 $(BUILD)/$(1)/5_2_route.odb: $(BUILD)/$(1)/5_2_route.inputs
+	rm -f $(BUILD)/$(1)/reports/5_*_drc_no_access.txt $(BUILD)/$(1)/reports/5_*_drc_broken_nets.txt
 	$(call openroad_stage,$(1),detail_route,CORNERS="$(ROUTE_CORNERS)" THREADS=$(ROUTE_THREADS))
 
 # last violations: port buffers, setup and hold repair on extracted wires, and the router's markers
 $(BUILD)/$(1)/5_3_eco.inputs: FORCE $(BUILD)/$(1)/5_2_route.odb flow/scripts/eco.tcl flow/scripts/eco_route.tcl $(call route_inputs,$(1))
 	$$(checksum)
-# a stage that stops on a pin without access lists its cell, and runs once more with that cell's nets released
+# a stage that stops on a pin without access lists its cell, and runs again with the nets of every listed
+# cell released, up to three times more: gather-route-7's route stopped on a second cell once the first was
+# released
 $(BUILD)/$(1)/5_3_eco.odb: $(BUILD)/$(1)/5_3_eco.inputs
 	rm -f $$@
 	-$(call openroad_stage,$(1),eco,CORNERS="$(ROUTE_CORNERS)" THREADS=$(ROUTE_THREADS))
-	test -s $$@ || { { test -s $(BUILD)/$(1)/reports/5_3_eco_drc_no_access.txt || test -s $(BUILD)/$(1)/reports/5_3_eco_drc_broken_nets.txt; } && \
-		$(call openroad_stage,$(1),eco,CORNERS="$(ROUTE_CORNERS)" THREADS=$(ROUTE_THREADS),_again); }
+	for attempt in again again_2 again_3; do \
+		test -s $$@ && break; \
+		{ test -s $(BUILD)/$(1)/reports/5_3_eco_drc_no_access.txt || test -s $(BUILD)/$(1)/reports/5_3_eco_drc_broken_nets.txt; } || exit 1; \
+		( $(call openroad_stage,$(1),eco,CORNERS="$(ROUTE_CORNERS)" THREADS=$(ROUTE_THREADS),_$$$$attempt) ) || true; \
+	done; test -s $$@
 
 # clock-pin slew at the typical corner, setup misses behind surplus hold buffers, and the router's markers
 # at macro pins

@@ -1,7 +1,7 @@
 module frx_gather
   import frx_pkg::*;
 #(
-  parameter int EGR_CREDITS = 4
+  parameter int EGR_CREDITS = 5
 ) (
   input  logic         clk,
   input  logic         rst_n,

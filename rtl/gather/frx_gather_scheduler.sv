@@ -95,16 +95,18 @@ module frx_gather_scheduler
 
   // request queues
   logic [3:0] head_valid;
-  logic [3:0] head_load;
-  logic [3:0] head_refill;
+  logic [3:0] head_ready;
+  logic [3:0] head_overlap;
+  logic [3:0] result_ready;
+  logic [3:0] result_overlap;
   logic [3:0] pop;
   queued_t    head [PARTITIONS];
-  queued_t    next [PARTITIONS];
+  queued_t    checked [PARTITIONS];
 
   for (genvar partition = 0; partition < PARTITIONS; partition++) begin : gen_queue
     queued_t entry;
     logic [QUEUED_W-1:0] head_bits;
-    logic [QUEUED_W-1:0] next_bits;
+    logic [QUEUED_W-1:0] check_bits;
 
     always_comb begin
       entry.strip = request[partition].strip;
@@ -117,21 +119,23 @@ module frx_gather_scheduler
       .WIDTH (QUEUED_W),
       .DEPTH (8)
     ) u_queue (
-      .clk        (clk),
-      .rst_n      (rst_n),
-      .scan_en    (scan_en),
-      .push       (request_valid[partition]),
-      .push_data  (entry),
-      .pop        (pop[partition]),
-      .head_valid (head_valid[partition]),
-      .head_data  (head_bits),
-      .head_load  (head_load[partition]),
-      .head_refill (head_refill[partition]),
-      .next_data  (next_bits)
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .scan_en        (scan_en),
+      .push           (request_valid[partition]),
+      .push_data      (entry),
+      .pop            (pop[partition]),
+      .head_valid     (head_valid[partition]),
+      .head_ready     (head_ready[partition]),
+      .head_overlap   (head_overlap[partition]),
+      .head_data      (head_bits),
+      .check_data     (check_bits),
+      .result_ready   (result_ready[partition]),
+      .result_overlap (result_overlap[partition])
     );
 
     assign head[partition] = queued_t'(head_bits);
-    assign next[partition] = queued_t'(next_bits);
+    assign checked[partition] = queued_t'(check_bits);
   end
 
   // page status of every partition
@@ -144,40 +148,21 @@ module frx_gather_scheduler
     end
   end
 
-  // head status, registered. A head whose pages are drained and either full and written or flagged is
-  // final, since nothing lands in them any more, so it is held, and from the next cycle the evaluation
-  // turns to the entry behind it. After a pop the new head takes that result, so a partition can start
-  // every cycle. The turn is registered to keep the column checks off the arbitration's path. A head
-  // whose entry was not evaluated before the pop, or that was pushed into an empty queue, waits a cycle.
+  // One entry of each queue is checked per cycle, and the result marks its slot a cycle later. An entry is
+  // ready once its pages are drained and either full and written or flagged. Nothing lands in them after
+  // that, so the mark stays, and the pick reads registered marks only.
   typedef struct packed {
-    logic       full;
-    logic       drained;
-    logic       overlap;
-    logic       carry;
-    logic [4:0] last_beat;
-    logic [5:0] last_keep;
+    logic full;
+    logic drained;
+    logic overlap;
   } status_t;
 
   status_t    evaluated [PARTITIONS];
-  status_t    held [PARTITIONS];
-  status_t    status [PARTITIONS];
-  queued_t    checked [PARTITIONS];
   logic [3:0] column_done;
-  logic [3:0] column_held;
-  logic [3:0] head_ready;
-  logic [3:0] look_next;
-  logic [3:0] looked_next;
-  logic [3:0] loaded;
-  logic [3:0] refilled;
-  logic [3:0] use_evaluated;
-  logic [3:0] status_known;
-  logic [3:0] held_known;
-  logic [3:0] column_ok;
 
   always_comb begin
     for (int partition = 0; partition < PARTITIONS; partition++) begin
       logic [7:0] last_word;
-      checked[partition] = look_next[partition] ? next[partition] : head[partition];
       last_word = checked[partition].last_byte[10:3];
       for (int page = 0; page < 8; page++) begin
         check_page[8*partition + page] = checked[partition].pages[last_word[7:6]].page == 3'(page);
@@ -188,17 +173,11 @@ module frx_gather_scheduler
 
   always_ff @(posedge clk) begin
     for (int partition = 0; partition < PARTITIONS; partition++) begin
-      logic [1:0]  last_window;
-      logic [7:0]  last_word;
-      logic [10:0] payload_last;
-      logic [4:0]  last_read;
-      logic        full;
-      logic        empty;
-      logic        seen;
+      logic [1:0] last_window;
+      logic       full;
+      logic       empty;
+      logic       seen;
       last_window = checked[partition].last_byte[10:9];
-      last_word = checked[partition].last_byte[10:3];
-      payload_last = checked[partition].last_byte - {5'd0, checked[partition].strip};
-      last_read = 5'((last_word - {5'd0, checked[partition].strip[5:3]}) >> 3);
       full = 1'b1;
       empty = 1'b1;
       seen = 1'b0;
@@ -220,25 +199,6 @@ module frx_gather_scheduler
       evaluated[partition].full <= full;
       evaluated[partition].drained <= empty;
       evaluated[partition].overlap <= seen;
-      evaluated[partition].carry <= last_read != payload_last[10:6];
-      evaluated[partition].last_beat <= payload_last[10:6];
-      evaluated[partition].last_keep <= payload_last[5:0];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      look_next <= 4'b0000;
-      looked_next <= 4'b0000;
-      loaded <= 4'b0000;
-      refilled <= 4'b0000;
-      held_known <= 4'b0000;
-    end else begin
-      look_next <= head_ready;
-      looked_next <= look_next;
-      loaded <= head_load;
-      refilled <= head_refill;
-      held_known <= status_known;
     end
   end
 
@@ -248,19 +208,32 @@ module frx_gather_scheduler
       for (int column = 0; column < 8; column++) begin
         column_done[partition] = column_done[partition] && column_check_done[4*column + partition];
       end
-      use_evaluated[partition] = looked_next[partition] ? refilled[partition] : !loaded[partition];
-      status_known[partition] = use_evaluated[partition] || (!loaded[partition] && held_known[partition]);
-      status[partition] = use_evaluated[partition] ? evaluated[partition] : held[partition];
-      column_ok[partition] = use_evaluated[partition] ? column_done[partition] : column_held[partition];
-      head_ready[partition] = head_valid[partition] && status_known[partition] && status[partition].drained
-                              && (status[partition].overlap || (status[partition].full && column_ok[partition]));
+      result_ready[partition] = evaluated[partition].drained
+                                && (evaluated[partition].overlap || (evaluated[partition].full && column_done[partition]));
+      result_overlap[partition] = evaluated[partition].overlap;
     end
   end
 
-  always_ff @(posedge clk) begin
+  // beats of each head, from its length and strip
+  typedef struct packed {
+    logic       carry;
+    logic [4:0] last_beat;
+    logic [5:0] last_keep;
+  } shape_t;
+
+  shape_t shape [PARTITIONS];
+
+  always_comb begin
     for (int partition = 0; partition < PARTITIONS; partition++) begin
-      held[partition] <= status[partition];
-      column_held[partition] <= column_ok[partition];
+      logic [7:0]  last_word;
+      logic [10:0] payload_last;
+      logic [4:0]  last_read;
+      last_word = head[partition].last_byte[10:3];
+      payload_last = head[partition].last_byte - {5'd0, head[partition].strip};
+      last_read = 5'((last_word - {5'd0, head[partition].strip[5:3]}) >> 3);
+      shape[partition].carry = last_read != payload_last[10:6];
+      shape[partition].last_beat = payload_last[10:6];
+      shape[partition].last_keep = payload_last[5:0];
     end
   end
 
@@ -283,25 +256,30 @@ module frx_gather_scheduler
     for (int partition = 0; partition < PARTITIONS; partition++) begin
       done_busy[partition] = stage_valid && ((stage_finish && stage_user[9:8] == 2'(partition))
                                              || (stage_carry_done && stage_carry_user[9:8] == 2'(partition)));
-      startable[partition] = head_ready[partition] && !status[partition].overlap && plan_count != 2'd2;
-      droppable[partition] = head_ready[partition] && status[partition].overlap && !done_busy[partition];
+      startable[partition] = head_ready[partition] && !head_overlap[partition] && plan_count != 2'd2;
+      droppable[partition] = head_ready[partition] && head_overlap[partition] && !done_busy[partition];
     end
   end
 
   // After a datagram with a carry read the other group goes first, so that the carry read shares a cycle.
-  // The same group waits while the egress has no credit, because its carry read would stay in the held
-  // pipeline as a read without a beat.
+  // While the egress has no credit and the other group has a request queued, the same group waits for it,
+  // because its carry read would otherwise take a slot of the held pipeline alone.
   logic       last_carry;
   logic       last_group;
+  logic [1:0] group_queued;
   logic [3:0] preferred;
   logic [3:0] allowed;
+
+  assign group_queued = {head_valid[3] || head_valid[2], head_valid[1] || head_valid[0]};
 
   always_comb begin
     for (int partition = 0; partition < PARTITIONS; partition++) begin
       logic same;
+      logic wait_other;
       same = last_carry && partition[1] == last_group;
+      wait_other = same && egress_blocked && group_queued[!last_group];
       preferred[partition] = droppable[partition] || (startable[partition] && !same);
-      allowed[partition] = droppable[partition] || (startable[partition] && !(same && egress_blocked));
+      allowed[partition] = droppable[partition] || (startable[partition] && !wait_other);
     end
   end
 
@@ -348,7 +326,7 @@ module frx_gather_scheduler
       last_carry <= 1'b0;
       last_group <= 1'b0;
     end else if (pick_start) begin
-      last_carry <= status[pick].carry;
+      last_carry <= shape[pick].carry;
       last_group <= pick[1];
     end
   end
@@ -361,8 +339,6 @@ module frx_gather_scheduler
   logic  plan_take;
   logic  first_load;
   logic  second_load;
-  logic  first_clk;
-  logic  second_clk;
   logic  current_clk;
   logic  current_valid;
 
@@ -374,34 +350,23 @@ module frx_gather_scheduler
     end
     chosen.word_shift = head[pick].strip[5:3];
     chosen.byte_shift = head[pick].strip[2:0];
-    chosen.carry = status[pick].carry;
-    chosen.last_beat = status[pick].last_beat;
-    chosen.last_keep = status[pick].last_keep;
+    chosen.carry = shape[pick].carry;
+    chosen.last_beat = shape[pick].last_beat;
+    chosen.last_keep = shape[pick].last_keep;
   end
 
   assign first_load = (plan_take && plan_count == 2'd2) || (pick_start && (plan_count == 2'd0 || (plan_count == 2'd1 && plan_take)));
   assign second_load = pick_start && plan_count == 2'd1 && !plan_take;
 
-  frx_clock_gate u_first_gate (
-    .clk         (clk),
-    .enable      (first_load),
-    .test_enable (scan_en),
-    .gated_clk   (first_clk)
-  );
-
-  always_ff @(posedge first_clk) begin
-    plan_first <= plan_count == 2'd2 ? plan_second : chosen;
-  end
-
-  frx_clock_gate u_second_gate (
-    .clk         (clk),
-    .enable      (second_load),
-    .test_enable (scan_en),
-    .gated_clk   (second_clk)
-  );
-
-  always_ff @(posedge second_clk) begin
-    plan_second <= chosen;
+  // the prepared plans load on an enable and not behind a clock gate, because the pick settles late in the
+  // cycle and a gate is clocked ahead of the registers that it feeds
+  always_ff @(posedge clk) begin
+    if (first_load) begin
+      plan_first <= plan_count == 2'd2 ? plan_second : chosen;
+    end
+    if (second_load) begin
+      plan_second <= chosen;
+    end
   end
 
   frx_clock_gate u_current_gate (
@@ -418,7 +383,8 @@ module frx_gather_scheduler
   // rows of the current datagram, one per cycle while the read stage takes them. A datagram whose last beat
   // reaches one word into a further row reads that word once its rows are done. That carry read goes beside
   // the next datagram's row when the two are in different macro groups, and alone when they share one.
-  // With no datagram behind it, it waits while the egress has no credit, for one to pair with.
+  // With no datagram behind it, it waits while the egress has no credit and the other group has a request
+  // queued, for one to pair with.
   logic [4:0] read_index;
   logic       carry_pending;
   logic       carry_clash;
@@ -428,7 +394,7 @@ module frx_gather_scheduler
 
   assign carry_clash = carry_pending && current_plan.partition[1] == carry.partition[1];
   assign read_issue = read_ready && current_valid && !carry_clash;
-  assign carry_issue = read_ready && carry_pending && (current_valid || !egress_blocked);
+  assign carry_issue = read_ready && carry_pending && (current_valid || !egress_blocked || !group_queued[!carry.partition[1]]);
   assign finish = read_issue && read_index == current_plan.last_beat;
   assign plan_take = plan_count != 2'd0 && (!current_valid || finish);
 

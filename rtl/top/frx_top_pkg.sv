@@ -4,7 +4,7 @@ package frx_top_pkg;
 
   localparam int REQ_CREDITS = 8;
   localparam int CPL_CREDITS = 4;
-  localparam int EGR_CREDITS = 4;
+  localparam int EGR_CREDITS = 5;
 
   localparam int HANDLE_DEPTH = 16;
 
