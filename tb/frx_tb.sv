@@ -1192,7 +1192,6 @@ module frx_tb;
         "excepted_handle": test_excepted_handle();
         "handle_fill": test_handle_fill();
         "completion_storm": test_completion_storm();
-        "egress_carry_subbank": test_egress_carry_subbank();
         "reset_order": test_reset_order();
         "partial_word": test_partial_word();
         "egress_rate": test_egress_rate();
@@ -1372,7 +1371,16 @@ module frx_tb;
     held_shape(72, 8, '{0, 1, 2, 3, 4, 5, 6, 7}, 104, 1440, 0, "restart", beats, cycles, lead);
     egress_beats += beats;
     egress_cycles += cycles;
-    one_partition(0, 108, 1480, 64, 0, "one partition", beats, cycles, short_cycles);
+    one_partition(0, 108, 1480, 64, 0, 0, "one partition", beats, cycles, short_cycles);
+    egress_beats += beats;
+    egress_cycles += cycles;
+    behind_head(112, 1500, 64, 0, "behind a held head", beats, cycles);
+    egress_beats += beats;
+    egress_cycles += cycles;
+    held_shape(79, 15, '{0, 1}, 120, 1520, 0, "held carry rows of partition 0", beats, cycles, lead);
+    egress_beats += beats;
+    egress_cycles += cycles;
+    held_shape(79, 15, '{0, 1, 2, 3, 4, 5, 6, 7}, 124, 1560, 0, "carry rows in sub-bank order", beats, cycles, lead);
     egress_beats += beats;
     egress_cycles += cycles;
     stalled_mix(1000, 1500);
@@ -1447,8 +1455,9 @@ module frx_tb;
   // A 2,048-byte datagram of partition 1 leaves with egr_tready high. Eight short datagrams of partition 0 are
   // accepted with it, and their payload is held until its first beat, so they land while it leaves and follow it
   // with no beat held in the egress. The cycles of the short ones alone are counted from the first of them. For
-  // group 1 the long datagram is of partition 2 and the short ones of partition 3.
-  task automatic one_partition(int group, int entry, int salt, int total, int strip, string label,
+  // group 1 the long datagram is of partition 2 and the short ones of partition 3. A head_wait holds the first
+  // short one's payload that many cycles longer.
+  task automatic one_partition(int group, int entry, int salt, int total, int strip, int head_wait, string label,
                                output int beats, output int cycles, output int short_cycles);
     frx_plan long_plan;
     frx_plan plans [$];
@@ -1487,6 +1496,11 @@ module frx_tb;
       waited++;
     end
     payload_hold.delete();
+    if (head_wait > 0) begin
+      payload_hold.push_back(plans[0].key);
+      wait_cycles(head_wait);
+      payload_hold.delete();
+    end
     while (span_beats < expected && waited < 2400) begin
       @(posedge clk);
       waited++;
@@ -1497,6 +1511,53 @@ module frx_tb;
     cycles = span_first < 0 ? 0 : int'(span_last - span_first + 1);
     short_cycles = span_mark_cycle < 0 ? 0 : int'(span_last - span_mark_cycle + 1);
     $display("egress %s: %0d beats in %0d cycles, the short datagrams' %0d in %0d", label, beats, cycles, beats - 32, short_cycles);
+    if (beats != expected) model.fail($sformatf("egress %s: %0d beats, expected %0d", label, beats, expected));
+    settle(3000, label);
+  endtask
+
+  // seven datagrams of partition 0 behind a held head
+  task automatic behind_head(int entry, int salt, int total, int strip, string label, output int beats, output int cycles);
+    frx_plan head;
+    frx_plan plans [$];
+    int ports [7] = '{1, 0, 1, 0, 1, 0, 1};
+    int expected;
+    int early;
+    int waited;
+    expected = 8 * ((total - strip + 63) / 64);
+    wait_pages_free(2000, label);
+    egr_hold = 0;
+    span_opened = -1;
+    span_first = -1;
+    span_last = -1;
+    span_beats = 0;
+    span_open = 1;
+    head = plan_of(0, entry, salt, total, strip);
+    payload_hold.push_back(head.key);
+    head.handles.push_back(send(0, head.key, fragment(0, total, 0, strip), 0));
+    wait_cycles(20);
+    foreach (ports[i]) begin
+      frx_plan plan;
+      plan = plan_of(ports[i], entry + 1 + i, salt + 1 + i, total, strip);
+      plan.handles.push_back(send(1 + i, plan.key, fragment(0, total, 0, strip), 0));
+      plans.push_back(plan);
+    end
+    foreach (plans[i]) wait_resolved(plans[i], 2000, label);
+    wait_cycles(60);
+
+    // counted from the head's first beat, since the head has only just landed
+    early = span_beats;
+    payload_hold.delete();
+    waited = 0;
+    while (span_beats < expected && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    @(posedge clk);
+    span_open = 0;
+    beats = span_beats;
+    cycles = span_first < 0 ? 0 : int'(span_last - span_first + 1);
+    $display("egress %s: %0d beats in %0d cycles from the head's first beat", label, beats, cycles);
+    if (early != 0) model.fail($sformatf("egress %s: %0d beats before the head's payload was returned", label, early));
     if (beats != expected) model.fail($sformatf("egress %s: %0d beats, expected %0d", label, beats, expected));
     settle(3000, label);
   endtask
@@ -2434,16 +2495,40 @@ module frx_tb;
     expect_span("restart", cycles, 32);
 
     egress_case_start();
-    one_partition(0, 28, 1580, 64, 0, "one partition", beats, cycles, short_cycles);
+    one_partition(0, 28, 1580, 64, 0, 0, "one partition", beats, cycles, short_cycles);
     expect_span("one partition", cycles, 40);
 
     egress_case_start();
-    one_partition(1, 28, 1590, 64, 0, "one partition of group 1", beats, cycles, short_cycles);
+    one_partition(1, 28, 1590, 64, 0, 0, "one partition of group 1", beats, cycles, short_cycles);
     expect_span("one partition of group 1", cycles, 40);
 
     egress_case_start();
-    one_partition(0, 32, 1600, 79, 15, "carry rows of partition 0", beats, cycles, short_cycles);
+    one_partition(0, 32, 1600, 79, 15, 0, "carry rows of partition 0", beats, cycles, short_cycles);
     expect_span("carry rows of partition 0", short_cycles, 15);
+
+    // one partition behind a held head
+    egress_case_start();
+    behind_head(20, 1700, 64, 0, "behind a held head", beats, cycles);
+    expect_span("behind a held head", cycles, 8);
+
+    egress_case_start();
+    behind_head(20, 1710, 72, 8, "behind a held head, strip 8", beats, cycles);
+    expect_span("behind a held head, strip 8", cycles, 8);
+
+    // the first lands 20 cycles before the long one's last beat, and one alone takes 17 from landing to a beat
+    egress_case_start();
+    one_partition(0, 28, 1720, 72, 8, 7, "one partition, strip 8, first held longer", beats, cycles, short_cycles);
+    expect_span("one partition, strip 8, first held longer", cycles, 40);
+
+    // held carry rows
+    egress_case_start();
+    held_shape(79, 15, '{0, 1}, 20, 1740, 0, "held carry rows of partition 0", beats, cycles, lead);
+    expect_span("held carry rows of partition 0", cycles, 8);
+
+    // after the first seven the groups cannot alternate, so a carry read must go while the egress is held
+    egress_case_start();
+    held_shape(79, 15, '{0, 1, 2, 3, 4, 5, 6, 7}, 20, 1760, 0, "carry rows in sub-bank order", beats, cycles, lead);
+    expect_span("carry rows in sub-bank order", cycles, 32);
 
     for (int delay = 0; delay < 4; delay++) begin
       string label;
@@ -2497,20 +2582,6 @@ module frx_tb;
     open_span(19, label, beats, cycles, lead);
     payload_hold.delete();
     settle(3000, label);
-  endtask
-
-  // The same carry rows landing in sub-bank order. The first seven datagrams enter the read pipeline before
-  // egr_tready is seen low, four of group 0 and three of group 1, and the rest cannot alternate the groups to
-  // the end, so one carry read goes alone and the design takes 33 cycles (a listed miss).
-  task automatic test_egress_carry_subbank();
-    int beats;
-    int cycles;
-    int lead;
-    watchdog_cycles = 20000;
-    egress_case_start();
-    held_shape(79, 15, '{0, 1, 2, 3, 4, 5, 6, 7}, 20, 1500, 0, "carry rows in sub-bank order", beats, cycles, lead);
-    expect_span("carry rows in sub-bank order", cycles, 32);
-    check_counters();
   endtask
 
   task automatic egress_case_start();

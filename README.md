@@ -12,9 +12,10 @@ with four context partitions `frx_context` (256 contexts each, four SRAMs) and o
 The block is **not signed off**. The gather's RTL changed at commit cfe4c66 so that egress leaves at one
 beat per cycle with any strip, from one partition or several and after `egr_tready` has been low, and
 again at commits d3f2497 and 79dfd85 for its layout: the columns' carry words are ORed so that 64 wires
-in place of 512 run to the egress, and a queue's entry gates no longer wait for the pop. The bench,
-coverage and mutants pass on it. Its new layout, gather-route-7, spreads the ingress pins over the west
-edge, global-routes with 65 overflowing gcells (762 in gather-route-6) and routes with no router
+in place of 512 run to the egress, and a queue's entry gates no longer wait for the pop. Coverage and
+mutants pass on it, and the bench fails on it in five egress cases and the workload's egress figure
+(listed below). Its new layout, gather-route-7, spreads the ingress pins over the west edge,
+global-routes with 65 overflowing gcells (762 in gather-route-6) and routes with no router
 marker at -128.7 ps setup and -22.4 ps hold. The ECO stage's repair reaches -62.6 ps, the worst path
 ending at a queue's head gate after the scheduler's start decision and the pop, and the route after it
 stopped twice on a pin without access point, so the gather has no signed-off layout or views of the
@@ -50,7 +51,7 @@ derates and 27/8 ps uncertainty; placement figures use ideal clocks.
 | peak descriptors per cycle | 8.0 | 8.0 | `make coverage` (`test=workload`) |
 | sustained descriptors per cycle | 4.0 | 5.307 | same |
 | ingress beats per cycle | 1.0 | 1.0 | same |
-| egress beats per cycle | 1.0 | 1.0 (2,332 beats in 2,332 cycles over the held shapes, with carry reads, one partition alone and restarts after a stall); 33 cycles for 32 beats when 32 carry-read datagrams land in sub-bank order (listed miss, `test=egress_carry_subbank`) | same, `test=egress_rate` |
+| egress beats per cycle | 1.0 | 0.992 (2,388 beats in 2,408 cycles over the held shapes, with carry reads, one partition alone or behind a held head and restarts after a stall, on the RTL of commit 4cf7ac8; listed miss) | same, `test=egress_rate` |
 | descriptor to context write, uncontended | 12 cycles | 10 cycles by the pipeline; pull on `pull_` checked within 14 | same, `test=windows` |
 | line and branch coverage | 90% | 99.51% lines, 99.15% branches | `make coverage` |
 | mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 in control; the gather's own draw 28 of 30 and 20 of 20, its two survivors changing no output of `frx_top` (listed) | `make mutants`, `signoff run signoff/frx_gather.toml --only lock,design,bench,coverage,mutants` |
@@ -121,18 +122,26 @@ Open, each listed in `signoff/pending` with its figure where a sign-off check fa
   pass on the RTL before the egress mend (its restart case is the one that fails there); the held-head
   case, which catches a status mutant of the scheduler, relies on its four opening waits covering that
   mutant's four-cycle pattern; the last-window overlap case catches a page-lookup mutant only because
-  partition 0 gets an even page after a reset, which the specification leaves free; and the two cases
-  with a beat that keeps one word alone rely on the interface's one rule for such payload;
+  partition 0 gets an even page after a reset, which the specification leaves free; the two cases
+  with a beat that keeps one word alone rely on the interface's one rule for such payload; and the
+  egress case of eight 72-byte datagrams behind a 2,048-byte one shows its fault only when the first
+  of them turns ready in the long datagram's last cycles, so a landing-to-beat latency 2 cycles
+  shorter than the current 17 passes it and one 5 cycles longer makes its 40 cycles unreachable;
 - two mutants of the gather's own draw survive (28 of 30 caught, which passes): one column check of
   partition 2 stuck true, and an overlap flag of a beat's second page raised on its first too. Neither
   changes an output of `frx_top`, since a page counts as drained only after its words are written and
   the first page's datagram is the same, so only a testbench at the gather's own ports could catch them;
-- egress with 32 carry-read datagrams that land in sub-bank order: 33 cycles for 32 beats against 32
-  (`test=egress_carry_subbank`, run by hand with `bench
-  +test=egress_carry_subbank` from the signoff bench's build, not in the signoff bench). The first seven
-  datagrams start while credits are free, four of group 0 and three of group 1, after which no order
-  of the rest alternates the groups, so one carry read takes a cycle of its own. The same datagrams
-  landing with the groups alternating leave in 32 cycles (`test=egress_rate`);
+- egress rate on the current RTL, five cases of `test=egress_rate` (their expected cycles in brackets).
+  Seven datagrams of partition 0 that wait behind a head whose payload lands last leave with it in
+  22 cycles for 8 beats (8), with or without an 8-byte strip, because after a head leaves in the cycle
+  its status turns ready, the entry behind it waits three cycles for its own. Eight 72-byte datagrams
+  with 8-byte strips behind a 2,048-byte one of partition 1, the first of them held 7 cycles longer,
+  take 50 cycles for 40 beats (40). Eight carry-read datagrams of partition 0 read into a held egress take 13 cycles
+  for 8 (8), since a partition of the same group waits while the egress has no credit. And 32
+  carry-read datagrams that land in sub-bank order take 33 cycles for 32 (32): the first seven start
+  while credits are free, four of group 0 and three of group 1, after which no order of the rest
+  alternates the groups, so one carry read takes a cycle of its own. The workload's egress figure
+  holds the first, third and fourth of these shapes and reads 0.992;
 
 - the top's setup: -177.0 ps at SS on 798 endpoints (top-route-10), the crossbar's request paths from
   the merge stage's pending flags and the lanes' queue heads through the grant and select logic to the
