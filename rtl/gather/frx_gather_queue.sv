@@ -49,8 +49,25 @@ module frx_gather_queue #(
     assign entries[entry] = value;
   end
 
-  // A slot's ready flag is set by the check of its own entry and cleared when the slot is written again.
+  // A slot's ready mark is set by the check of its own entry and cleared when the slot is written again.
   // Readiness never reverts while the entry waits, so entries behind the head may be found ready first.
+  logic [POINTER_W-1:0] following;
+  logic [DEPTH-1:0]     pushed;
+  logic [DEPTH-1:0]     marked;
+  logic [DEPTH-1:0]     ready_next;
+  logic [DEPTH-1:0]     overlap_next;
+
+  assign following = read_pointer + 1'b1;
+
+  always_comb begin
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      pushed[entry] = push && write_pointer == POINTER_W'(entry);
+      marked[entry] = checked_live && result_ready && checked_slot == POINTER_W'(entry);
+      ready_next[entry] = !pushed[entry] && (ready[entry] || marked[entry]);
+      overlap_next[entry] = pushed[entry] ? 1'b0 : marked[entry] ? result_overlap : overlap[entry];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
@@ -63,30 +80,41 @@ module frx_gather_queue #(
         write_pointer <= write_pointer + 1'b1;
       end
       if (pop) begin
-        read_pointer <= read_pointer + 1'b1;
+        read_pointer <= following;
       end
-      for (int entry = 0; entry < DEPTH; entry++) begin
-        if (push && write_pointer == POINTER_W'(entry)) begin
-          valid[entry] <= 1'b1;
-          ready[entry] <= 1'b0;
-          overlap[entry] <= 1'b0;
-        end else begin
-          if (pop && read_pointer == POINTER_W'(entry)) begin
-            valid[entry] <= 1'b0;
-          end
-          if (checked_live && result_ready && checked_slot == POINTER_W'(entry)) begin
-            ready[entry] <= 1'b1;
-            overlap[entry] <= result_overlap;
-          end
-        end
-      end
+      valid <= (valid & ~(DEPTH'(pop) << read_pointer)) | pushed;
+      ready <= ready_next;
+      overlap <= overlap_next;
     end
   end
 
-  assign head_valid = valid[read_pointer];
-  assign head_ready = valid[read_pointer] && ready[read_pointer];
-  assign head_overlap = overlap[read_pointer];
-  assign head_data = entries[read_pointer];
+  // The head's marks are registered for the slot that is the head in the next cycle, so the pick starts
+  // from registers. A pop only selects between the head slot and the one after it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      head_ready <= 1'b0;
+      head_overlap <= 1'b0;
+    end else if (pop) begin
+      head_valid <= valid[following] || pushed[following];
+      head_ready <= (valid[following] || pushed[following]) && ready_next[following];
+      head_overlap <= overlap_next[following];
+    end else begin
+      head_valid <= valid[read_pointer] || pushed[read_pointer];
+      head_ready <= (valid[read_pointer] || pushed[read_pointer]) && ready_next[read_pointer];
+      head_overlap <= overlap_next[read_pointer];
+    end
+  end
+
+  // the head's entry is registered likewise, on an enable and not behind a clock gate, since the pop
+  // settles late in the cycle
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      head_data <= pushed[following] ? push_data : entries[following];
+    end else if (pushed[read_pointer]) begin
+      head_data <= push_data;
+    end
+  end
 
   // slot to check next: the oldest waiting entry that has no check in flight, else the oldest waiting one.
   // An entry pushed in this cycle can be checked in the next. A check with no waiting entry marks nothing,
