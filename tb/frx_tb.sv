@@ -2479,6 +2479,7 @@ module frx_tb;
     int cycles;
     int lead;
     int short_cycles;
+    int partner_spans [4] = '{15, 15, 13, 11};
     watchdog_cycles = 30000;
 
     egress_case_start();
@@ -2506,6 +2507,15 @@ module frx_tb;
     one_partition(0, 32, 1600, 79, 15, 0, "carry rows of partition 0", beats, cycles, short_cycles);
     expect_span("carry rows of partition 0", short_cycles, 15);
 
+    // after a carry row of group 1 the round robin reaches partition 3 or 2 ahead of the group-0 one it must prefer
+    egress_case_start();
+    group_turns(2, 0, '{4, 6}, 32, 1640, "carry rows of partitions 0, 2 and 3", beats, cycles, short_cycles);
+    expect_span("carry rows of partitions 0, 2 and 3", cycles, 48);
+
+    egress_case_start();
+    group_turns(0, 2, '{4, 6}, 32, 1680, "carry rows of partitions 1, 2 and 3", beats, cycles, short_cycles);
+    expect_span("carry rows of partitions 1, 2 and 3", cycles, 48);
+
     // one partition behind a held head
     egress_case_start();
     behind_head(20, 1700, 64, 0, "behind a held head", beats, cycles);
@@ -2529,6 +2539,19 @@ module frx_tb;
     egress_case_start();
     held_shape(79, 15, '{0, 1, 2, 3, 4, 5, 6, 7}, 20, 1760, 0, "carry rows in sub-bank order", beats, cycles, lead);
     expect_span("carry rows in sub-bank order", cycles, 32);
+
+    egress_case_start();
+    after_credits(20, 1780, "carry rows after the credits are spent", beats, cycles, lead);
+    expect_span("carry rows after the credits are spent", cycles, 17);
+
+    // each cycle with queue 3 empty lets one more read into the held egress
+    for (int delay = -1; delay < 3; delay++) begin
+      string label;
+      label = $sformatf("carry rows behind a dropped overlap, request at %0d", delay);
+      egress_case_start();
+      partner_drop(20, 1800 + 16 * (delay + 1), delay, label, beats, cycles, lead);
+      expect_span(label, cycles, partner_spans[delay + 1]);
+    end
 
     for (int delay = 0; delay < 4; delay++) begin
       string label;
@@ -2582,6 +2605,129 @@ module frx_tb;
     open_span(19, label, beats, cycles, lead);
     payload_hold.delete();
     settle(3000, label);
+  endtask
+
+  // carry rows behind a long packet, eight on one port of group 0 and four on each of two ports of group 1
+  task automatic group_turns(int long_port, int port, int others [2], int entry, int salt, string label,
+                             output int beats, output int cycles, output int short_cycles);
+    frx_plan long_plan;
+    int waited;
+    int expected;
+    expected = 32 + 2 * PAGES;
+    wait_pages_free(2000, label);
+    egr_hold = 0;
+    span_opened = -1;
+    span_first = -1;
+    span_last = -1;
+    span_beats = 0;
+    span_mark_beats = 33;
+    span_mark_cycle = -1;
+    span_open = 1;
+    long_plan = plan_of(long_port, entry, salt, 2048, 0);
+    long_plan.handles.push_back(send(long_port, long_plan.key, fragment(0, 1024, 1, 0), 0));
+    long_plan.handles.push_back(send(long_port, long_plan.key, fragment(1024, 1024, 0, 0), 0));
+    for (int k = 0; k < PAGES; k++) begin
+      frx_plan plan;
+      plan = plan_of(port, entry + 1 + k, salt + 1 + k, 79, 15);
+      payload_hold.push_back(plan.key);
+      void'(send(port, plan.key, fragment(0, 79, 0, 15), 0));
+    end
+    for (int k = 0; k < PAGES / 2; k++) begin
+      foreach (others[i]) begin
+        frx_plan plan;
+        plan = plan_of(others[i], entry + 1 + k, salt + 9 + 2 * k + i, 79, 15);
+        payload_hold.push_back(plan.key);
+        void'(send(others[i], plan.key, fragment(0, 79, 0, 15), 0));
+      end
+    end
+
+    // short payload after the long one's, so the long one is picked first
+    wait_resolved(long_plan, 2000, label);
+    payload_hold.delete();
+    waited = 0;
+    while (span_beats < expected && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    @(posedge clk);
+    span_open = 0;
+    beats = span_beats;
+    cycles = span_first < 0 ? 0 : int'(span_last - span_first + 1);
+    short_cycles = span_mark_cycle < 0 ? 0 : int'(span_last - span_mark_cycle + 1);
+    $display("egress %s: %0d beats in %0d cycles, the short datagrams' %0d in %0d", label, beats, cycles, beats - 32, short_cycles);
+    if (beats != expected) model.fail($sformatf("egress %s: %0d beats, expected %0d", label, beats, expected));
+    settle(3000, label);
+  endtask
+
+  // five beats, one for each egress credit
+  task automatic spend_credits(int entry, int salt, string label);
+    frx_plan fill;
+    fill = plan_of(2, entry, salt, 320, 0);
+    fill.handles.push_back(send(2, fill.key, fragment(0, 320, 0, 0), 0));
+    wait_resolved(fill, 2000, label);
+    wait_cycles(40);
+  endtask
+
+  task automatic carry_rows(int entry, int salt, int rounds, string label, ref frx_plan plans [$]);
+    for (int k = 0; k < rounds; k++) begin
+      for (int subbank = 0; subbank < SUBBANKS; subbank++) begin
+        frx_plan plan;
+        plan = plan_of(subbank, entry + k, salt + 2 * k + subbank, 79, 15);
+        plan.handles.push_back(send(subbank, plan.key, fragment(0, 79, 0, 15), 0));
+        plans.push_back(plan);
+      end
+    end
+    foreach (plans[i]) wait_resolved(plans[i], 2000, label);
+    wait_cycles(40);
+  endtask
+
+  // carry rows landing once the credits are spent
+  task automatic after_credits(int entry, int salt, string label, output int beats, output int cycles, output int lead);
+    frx_plan plans [$];
+    wait_pages_free(2000, label);
+    egr_hold = 1;
+    spend_credits(entry, salt, label);
+    carry_rows(entry + 1, salt + 1, 4, label, plans);
+    open_span(5 + plans.size(), label, beats, cycles, lead);
+    settle(3000, label);
+  endtask
+
+  // The overlap head of partition 3 holds the carry rows as a partner would, until it drops. A request of partition 3
+  // sent with the overlap's payload (delay 0) reaches its queue in the cycle of the drop and must keep them waiting.
+  task automatic partner_drop(int entry, int salt, int delay, string label, output int beats, output int cycles, output int lead);
+    frx_plan overlap;
+    frx_plan late;
+    frx_plan plans [$];
+    longint dropped;
+    dropped = model.count_status[STATUS_OVERLAP];
+    wait_pages_free(2000, label);
+    egr_hold = 1;
+    spend_credits(entry, salt, label);
+    overlap = plan_of(6, entry, salt + 1, 24, 0);
+    payload_hold.push_back(overlap.key);
+    overlap.handles.push_back(send(6, overlap.key, fragment(16, 8, 0, 0), 0));
+    overlap.handles.push_back(send(6, overlap.key, fragment(0, 8, 1, 0), 0));
+    overlap.handles.push_back(send(6, overlap.key, fragment(0, 8, 1, 0), 0));
+    wait_handle(overlap.handles[2], 500);
+    wait_cycles(20);
+    carry_rows(entry + 1, salt + 2, 2, label, plans);
+
+    late = plan_of(7, entry, salt + 8, 64, 0);
+    payload_hold.push_back(late.key);
+    if (delay < 0) begin
+      late.handles.push_back(send(7, late.key, fragment(0, 64, 0, 0), 0));
+      wait_cycles(-delay);
+    end
+    payload_hold.delete(0);
+    if (delay >= 0) begin
+      wait_cycles(delay);
+      late.handles.push_back(send(7, late.key, fragment(0, 64, 0, 0), 0));
+    end
+    wait_cycles(80);
+    open_span(5 + plans.size(), label, beats, cycles, lead);
+    payload_hold.delete();
+    settle(3000, label);
+    expect_status_count(STATUS_OVERLAP, dropped, 1, label);
   endtask
 
   task automatic egress_case_start();
