@@ -114,8 +114,9 @@ Throughput.
        0 to 7 bytes with a one-word carry from the next read, so that datagram needs 23 reads. A
        last beat that reaches one word into a further row reads that word beside the next
        datagram's first row when the next is in the other macro group, and the partitions are
-       served in the order 0, 2, 1, 3 so that the groups alternate. Within one group it costs a
-       cycle, since both words are in one single-port macro.
+       served in the order 0, 2, 1, 3 so that the groups alternate. Within one group the carry
+       read goes alone, and a fifth egress credit lets the held pipeline absorb it, so datagrams
+       read while ``egr_tready`` is low leave at one beat per cycle once it rises.
      - ``test=workload`` egress figure (1.0), ``test=strips`` and ``test=egress_rate``
    * - R12
      - Four input FIFO entries against a credit loop of about six cycles cap a port below one
@@ -127,8 +128,8 @@ Throughput.
      - Egress and completion lanes whose ready is registered on both sides of a boundary stall
        unless buffering covers the loop, so egress falls below one beat per cycle.
      - high
-     - Credit-based egress and completion lanes, each with a buffer of four credits in the east
-       band (the output register and three entries).
+     - Credit-based egress and completion lanes in the east band, each with an output register
+       and entries behind it: four credits per completion lane and five for egress.
      - ``test=backpressure`` and the ``test=workload`` egress figure (1.0)
    * - R14
      - F0 carries bytes 0 to 7 and F1 bytes 24 to 31 before the total is known, then the last

@@ -595,9 +595,10 @@ transfer, unless stated otherwise.
    * - 1 egress beat per cycle out
      - Complete datagrams of any lengths and strips whose payload has landed are waiting, none
        behind a datagram of its partition whose payload is outstanding, and ``egr_tready`` is
-       high. A datagram whose last beat holds more than 64 - (strip mod 8) bytes costs one cycle
-       when the datagram that leaves after it belongs to the same pair of partitions (0 and 1, or
-       2 and 3).
+       high, with one exception. While only datagrams of one pair of partitions (0 and 1, or 2 and
+       3) wait with ``egr_tready`` high, a datagram whose last beat holds more than
+       64 - (strip mod 8) bytes takes one cycle more than it has beats, since that pair's page
+       macros have one read port.
    * - Pull by cycle 14
      - A descriptor accepted in cycle 0 has its pull on ``pull_*`` by cycle 14 when its lane,
        port and sub-bank are otherwise idle.

@@ -21,7 +21,7 @@ Level               Module            Instances                  Cells         S
 ==================  ================  =========================  ============  ======
 Top                 ``frx_top``       one                        61,806        none
 Context partition   ``frx_context``   ``u_context_0`` to ``_3``  29,540 each   4 each
-Gather partition    ``frx_gather``    ``u_gather``               45,787        16
+Gather partition    ``frx_gather``    ``u_gather``               52,662        16
 ==================  ================  =========================  ============  ======
 
 The context partitions are numbered west to east. Every level uses the kit's 7.5-track cells,
@@ -275,10 +275,12 @@ push in flight: two for a grant made meanwhile and two for the next one. Keeping
 context row.
 
 The completion lanes and the egress lane are also credit based, with ``CPL_CREDITS = 4`` per
-completion lane and ``EGR_CREDITS = 4`` for egress (``REQ_CREDITS``, ``CPL_CREDITS`` and
-``EGR_CREDITS`` are set in ``frx_top_pkg``). The east band holds the egress buffer and one
-completion buffer per lane, each an output register at the pins and three entries behind it. A
-credit returns when a transfer leaves the output register, and an empty buffer passes a beat
+completion lane and ``EGR_CREDITS = 5`` for egress (``REQ_CREDITS``, ``CPL_CREDITS`` and
+``EGR_CREDITS`` are set in ``frx_top_pkg``, and the gather's own default is the same). The east
+band holds the egress buffer and one completion buffer per lane, each an output register at the
+pins with the rest of its credits as entries behind it. Four credits cover the loop. The fifth
+lets one more beat wait while ``egr_tready`` is low, which covers a carry read that goes alone in
+the held read pipeline (see Egress and the byte rotate). A credit returns when a transfer leaves the output register, and an empty buffer passes a beat
 straight to the output register. The output register loads on an enable of its own and is not behind
 a clock gate, since ``egr_tready`` and ``cpl_ready`` arrive 445 ps into the cycle and a gate is clocked a
 gate delay ahead of the registers that it feeds: behind a gate, the completion port's enables from
@@ -456,21 +458,27 @@ the read after it, so a datagram whose last beat holds more than 64 - (strip mod
 more word, in the column of its first word and one row further on (a 79-byte datagram with a 15-byte
 strip, say). That carry read shares its cycle with the first row of the next datagram when the two
 datagrams are in different macro groups, because each macro of a column has its own row address. In
-the same group both would need the one read port of the same macro, so the carry read takes a cycle
-of its own. The partitions are served round robin in the order 0, 2, 1, 3, and after a datagram
-with a carry read a partition of the other group goes first. A partition of the same group then
-waits while the egress has no credit, and a carry read with no datagram behind it waits likewise,
-because either would otherwise sit in the held pipeline as a read without a beat. Back-to-back
-datagrams leave at one beat per cycle with any strip (a 1,480-byte datagram with a 20-byte strip
-needs 23 reads for 23 beats), except that a carry read between two datagrams of one group costs a
-cycle. Datagrams of partitions 0 and 1 alone whose last beats all need a carry read leave at one
-beat per two cycles.
+the same group both need the one read port of the same macro, so the carry read goes alone. The
+partitions are served round robin in the order 0, 2, 1, 3, and after a datagram with a carry read a
+partition of the other group goes first. While the egress has no credit and the other group has a
+request queued, a partition of the same group waits for it, and so does a carry read with no
+datagram behind it. Otherwise both go on, and what they read waits in the held pipeline and the
+egress buffer. Back-to-back datagrams leave at one beat per cycle with any strip (a 1,480-byte
+datagram with a 20-byte strip needs 23 reads for 23 beats), and so do datagrams read into a held
+egress whose carry reads cannot all share a cycle: eight {79, 15} datagrams of partition 0, or 32
+of all partitions landing in sub-bank order, leave in 8 and 32 cycles once ``egr_tready`` rises.
+One group's macros bound what it sustains on its own. With ``egr_tready`` high and only one
+group's datagrams waiting, each datagram whose last beat needs a carry read takes one read more
+than it has beats, so one-beat datagrams of that kind leave at one beat per two cycles.
 
-The status of each queue head (pages full, drained and flagged, and the column checks of its last
-page) is registered. Once the head's pages are drained and either full and written or flagged,
-nothing lands in them any more, so its status is held and the evaluation turns to the entry behind
-it, whose status the head takes after a pop. A partition can therefore start a datagram in every
-cycle. A request that enters an empty queue waits one cycle for its status.
+Each partition's queue holds eight requests with a ready mark per entry. In every cycle one
+waiting entry of each queue is checked (pages full, drained and flagged, and the column checks of
+its last page), the oldest without a check in flight first, and the result marks that entry two
+cycles later. Once an entry's pages are drained and either full and written or flagged, nothing
+lands in them any more, so its mark stays, and entries behind a head whose payload is outstanding
+are found ready before it. The pick reads the marks only, so a partition can start a datagram in
+every cycle once its entries are marked. A request that enters an empty queue can start three
+cycles later.
 
 When the egress output waits for a credit, the beat register holds its beat and every earlier stage
 of the read pipeline moves up while the stage ahead of it is empty, so the pipeline fills while the
@@ -648,7 +656,7 @@ Top                 24      ``[23:0]``           21,632    24,000
 ``u_context_1``     8       ``[39:32]``          6,087     8,000
 ``u_context_2``     8       ``[47:40]``          6,087     8,000
 ``u_context_3``     8       ``[55:48]``          6,087     8,000
-``u_gather``        10      ``[65:56]``          7,216     10,000
+``u_gather``        10      ``[65:56]``          7,747     10,000
 ==================  ======  ===================  ========  ============
 
 Context partition ``q`` has bits ``[24+8q+7:24+8q]``. ``scan_out`` has the same bit assignment,
@@ -687,13 +695,13 @@ ideal clocks. Their slack includes macro paths on the typical-only abstract and 
      - -15.8 ps
      - context-place-5
    * - ``frx_gather``
-     - 45,787
-     - 45,686
-     - 7,192
+     - 52,662
+     - 54,596
+     - 7,747
      - 347.54 x 74.79
-     - 47.0%
-     - -30.6 ps
-     - gather-place-4
+     - 50.8%
+     - -3.1 ps
+     - gather-route-8
    * - ``frx_top``
      - 61,806
      - 65,993
@@ -710,9 +718,10 @@ at a north corner take 43.2 um of the height and 16.7 um of the width, which lea
 44.9 um for the two pipelines and the merge stages.
 
 The gather is as wide as the context row, four partitions of 79.38 um and three 10-um channels,
-347.5 um. Its height follows from 47%, with the scan flops, and is 74.79 um, which places it at
-47.0%. It holds two macro
-rows of 21.6 um and a middle band for the column registers.
+347.5 um. Its height follows from 47%, with the scan flops, and is 74.79 um, which placed it at
+47.0%. It holds two macro rows of 21.6 um and a middle band for the column registers. The outline
+is frozen. The request queues' ready marks and the fifth egress credit raised the gather's own
+cells, and the same outline starts at 50.8% (gather-route-8).
 
 The top's own cells are mostly flops (10,165 um2 at the first synthesis, 1,828 um2 of it in the
 east band). The bands are sized from that area over the full core height, the west band at 50%
@@ -730,7 +739,7 @@ Region              Size                   Start utilization
 ==================  =====================  ==================================
 Die                 452.90 x 266.49 um     1.70:1 aspect
 Context partition   79.38 x 140.40 um      53.8% (target 54%)
-Gather partition    347.54 x 74.79 um      47.0% (target 47%)
+Gather partition    347.54 x 74.79 um      50.8% (target 47%)
 West band           73.6 x 262.17 um       30.2% placed (target 50%)
 East band           27.3 x 262.17 um       21.0% placed (target 30%)
 ==================  =====================  ==================================
