@@ -143,6 +143,11 @@ gather-route-7      frx_gather   tree        -61.9     -4.580    +2.7       not 
 gather-route-7      frx_gather   global rt.  -106.6    -53.221   -47.3      65        n/a    7,481        347.54 x 74.79
 gather-route-7      frx_gather   det. route  -128.7    -71.735   -22.4      65        0      7,481        347.54 x 74.79
 gather-route-7      frx_gather   ECO         -62.6     -8.486    +2.0       n/a       n/a    n/a          347.54 x 74.79
+gather-route-8      frx_gather   placement   -3.1      -0.020    +17.6      not run   n/a    7,187        347.54 x 74.79
+gather-route-8      frx_gather   tree        -0.0      -0.000    -0.4       not run   n/a    7,791        347.54 x 74.79
+gather-route-8      frx_gather   global rt.  -195.4    -8.864    -59.4      23        n/a    7,942        347.54 x 74.79
+gather-route-8      frx_gather   det. route  -227.1    -10.191   -45.6      23        0      7,942        347.54 x 74.79
+gather-route-8      frx_gather   ECO         +0.0      0         +1.9       n/a       n/a    n/a          347.54 x 74.79
 ==================  ===========  ==========  ========  ========  =========  ========  =====  ===========  ===================
 
 context-place-3 and gather-place-3 repeat the second runs with repair buffers joined to the supplies and
@@ -272,3 +277,5 @@ its north SRAM, 7c is the RTL of commit d3f2497; their overflow column gives a t
 passes on the placement, with no repair. 7c's tree row is that stage's own report. gather-route-7 is the
 RTL of commit 79dfd85 on the flow of commit 8cf62f5, each row its stage's own report; its overflow is the
 router's last total, and its ECO row the repair's own figures before the route that stopped (DRT-1231).
+gather-route-8 is the RTL of commit 6ee3811 on the flow of commit c86ee9b, each row its stage's own
+report; its ECO row is the repair's own estimate before the route after it.

@@ -1,0 +1,79 @@
+gather-route-8: the gather on the queue's ready marks and five egress credits
+=============================================================================
+
+gather-route-8 lays out the RTL of commit 6ee3811 on the flow of commit c86ee9b. Against
+gather-route-7 the scheduler changed in three ways:
+
+- each request queue is a ring of eight slots with a ready and an overlap mark per slot, one waiting
+  entry is checked per cycle, and the result marks its own slot, so entries behind a head whose payload
+  lands last are found ready before it (commit c86ee9b);
+- the pick reads only registered marks, and the head's marks and entry are registered for the slot
+  that is the head in the next cycle, the pop selecting between two slots (commit 6ee3811);
+- the prepared plans load on an enable instead of behind a clock gate (commit c86ee9b).
+
+The egress has five credits instead of four, and a partition of the group just served waits on a
+blocked egress only while the other group has a request queued.
+
+Synthesis and placement
+-----------------------
+
+The first placement of commit c86ee9b stopped its repair at -264.1 ps: the read pointer fanned out
+through five to seven buffers to the 41-bit head multiplexer and the slot marks ahead of the pick. On
+the synthesized netlist with ideal wires that path read -145.5 ps at ``read_pointer[2]``. Registering
+the head's marks and entry (commit 6ee3811) took the synthesized netlist's worst endpoint to a prepared
+plan at -45.3 ps, on gates not yet sized, and the run was started again from synthesis.
+
+.. code-block:: text
+
+   synthesized cells          52,662   (47,328 in gather-route-7)
+   placed cells               54,596   with scan flops and port buffers
+   flops                      7,747    10 chains of 769 to 770
+   start utilization          50.8%    in the frozen 347.54 x 74.79 um outline (48.8% in gather-route-7)
+   setup WNS, ideal clocks    -3.1 ps  (-12.7 ps), check_data of a queue from its checked slot
+   hold WNS                   +17.6 ps
+
+Tree, global and detailed route
+-------------------------------
+
+.. code-block:: text
+
+   stage      setup WNS   TNS          hold WNS   insertion (SS)      skew     cells    overflow  markers
+   4_cts      -0.0 ps     -0.000 ns    -0.4 ps    319.4 to 365.1 ps   45.7 ps  60,868
+   5_1_grt    -195.4 ps   -8.864 ns    -59.4 ps   333.2 to 425.3 ps   92.2 ps  61,583   23
+   5_2_route  -227.1 ps   -10.191 ns   -45.6 ps   310.1 to 387.3 ps   77.2 ps  61,583             0
+
+The tree stage's repair started at -124.5 ps on 619 endpoints, the worst a column's read gate enable,
+and ended at +0.05 ps with 5,284 hold buffers (5,429 in gather-route-7, -61.9 ps). The global route
+left 23 overflowing gcells (65 in gather-route-7). After it the worst paths are the carry words, from a
+column's macro through the OR of the eight columns to the egress's carry registers. In the worst, an
+AO21x1 and an OR4x1 drive the long wires with slews of 196 and 326 ps, and the macro's clock arrives
+130 ps after the carry register's. Those paths are left to the ECO stage, which repairs on extracted
+wires. Hold misses are the input ports into the scheduler's request registers (-59.4 ps). The
+detailed route took 61 minutes and left no marker.
+
+ECO stage
+---------
+
+.. code-block:: text
+
+   setup       427 endpoints, -153.1 ps at the start, +0.04 ps at the end (220 resized, one buffer)
+   hold        -45.3 ps, 384 hold buffers, +1.9 ps
+   setup again +0.04 ps, no endpoint left
+
+The repair's estimate met setup and hold. The route after it stopped on a pin without access point
+(DRT-1231) in its first pass, on ``u_scheduler/gen_queue[1].u_queue/head_data[2]``, and with that
+cell's nets released, on ``u_scheduler/gen_queue[1].u_queue/gen_entry[5].value[1]``. The third
+attempt, with both cells' nets released, routed with no marker (the stage runs up to four times since
+commit c86ee9b). On its extracted wires:
+
+.. code-block:: text
+
+   stage      setup WNS   TNS         hold WNS   insertion (SS)      skew     cells
+   5_3_eco    -165.9 ps   -6.800 ns   +0.4 ps    310.6 to 390.0 ps   79.4 ps  62,455
+
+The repair's estimate did not hold after the route. The worst paths are the input ports
+``egr_req_data`` into the scheduler's request registers, each through a chain of about ten hold
+buffers laid after the legalisation (-165.9 ps), and a column's page-full output, where an INVx1
+drives 29.7 fF over the die (486 ps of slew, -157.3 ps). The fix stage, which repairs setup behind
+surplus hold buffers on the routed database, estimated +0.12 ps setup and +2.0 ps hold before its own
+route.

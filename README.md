@@ -9,19 +9,23 @@ with four context partitions `frx_context` (256 contexts each, four SRAMs) and o
 
 ![routed top level (top-route-10): the four context partitions along the north and the gather along the south as black boxes, the top's cell rows in the west, middle and east bands, the M8 and M9 grid, the clock nets of the designed tree and the clock pin under the gather](runs/top-route-10.png)
 
-The block is **not signed off**. The gather's RTL changed at commit cfe4c66 so that egress leaves at one
-beat per cycle with any strip, from one partition or several and after `egr_tready` has been low, and
-again at commits d3f2497 and 79dfd85 for its layout: the columns' carry words are ORed so that 64 wires
-in place of 512 run to the egress, and a queue's entry gates no longer wait for the pop. Coverage and
-mutants pass on it, and the bench fails on it in five egress cases and the workload's egress figure
-(listed below). Its new layout, gather-route-7, spreads the ingress pins over the west edge,
-global-routes with 65 overflowing gcells (762 in gather-route-6) and routes with no router
-marker at -128.7 ps setup and -22.4 ps hold. The ECO stage's repair reaches -62.6 ps, the worst path
-ending at a queue's head gate after the scheduler's start decision and the pop, and the route after it
-stopped twice on a pin without access point, so the gather has no signed-off layout or views of the
-current RTL. Its last signed-off layout is gather-route-5 (SIGNOFF PASS, RTL before the mend), and the
-top's latest run, top-route-10, is built on that gather. The context partition signs off on the current
-sources (SIGNOFF PASS, context-route-5).
+The block is **not signed off**. The gather's RTL changed at commits c86ee9b and 6ee3811: each
+request queue marks its entries ready one check at a time and in any order, so a partition starts a
+datagram in every cycle behind a head whose payload lands last; the egress has five credits, so carry
+reads that go alone within one macro group while `egr_tready` is low cost no egress cycle once it
+rises; and the pick starts from registered marks. The bench, coverage, mutants and four-state runs pass
+on it (figures below). Its layout, gather-route-8, places at -3.1 ps, builds the tree at +0.0 ps with
+45.7 ps of skew, global-routes with 23 overflowing gcells and routes with no router marker at
+-227.1 ps setup and -45.6 ps hold, the carry words' long wires on undersized gates. The ECO stage's
+repair on the extracted wires met setup (+0.04 ps) and hold (+1.9 ps) by its own estimate; its route
+stopped twice on a pin without access point (DRT-1231) and routed clean at the third attempt, and on
+its extracted wires setup is -165.9 ps, on an input port's chain of hold buffers into the scheduler's
+request registers and on a column's page-full output driven by an INVx1 over a long wire, with hold
++0.4 ps. The fix stage that repairs such misses on the routed database, and the views and sign-off
+after it, had not ended at this commit. The gather therefore has no signed-off layout or views of the current RTL. Its last
+signed-off layout is gather-route-5 (SIGNOFF PASS, RTL before the egress mends), and the top's latest
+run, top-route-10, is built on that gather. The context partition signs off on the current sources
+(SIGNOFF PASS, context-route-5).
 
 top-route-10 (RTL of commit b68284e, flow of commit d460ef0) is the first top whose every signal net is
 routed after the repair. On its final database the clock report passes (every register of the die within
@@ -41,27 +45,27 @@ changes 740 cells against the 150 allowed (context-reclaim-4, the fourth attempt
 
 Layout figures come from the RTL and flow commits that each run's record names, measured by the run that
 each row names (records under runs/). The bench, coverage and mutant figures come from `signoff run
-signoff/frx_top.toml --only lock,design,bench,coverage,mutants` on the RTL and testbench of commit
-b600769, the current ones, and the four-state figures from `make fourstate` and `make fourstate-eco` on
-that commit's synthesized netlists. Timing is at the slow corner for setup and the fast corner for hold, with 5%
+signoff/frx_top.toml --only lock,design,bench,coverage,mutants` on the RTL of commit 6ee3811 and the
+testbench of commit 7a86df4, the current ones, and the four-state figures from `make fourstate` and
+`make fourstate-eco` on the synthesized netlists of that RTL. Timing is at the slow corner for setup and the fast corner for hold, with 5%
 derates and 27/8 ps uncertainty; placement figures use ideal clocks.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | peak descriptors per cycle | 8.0 | 8.0 | `make coverage` (`test=workload`) |
-| sustained descriptors per cycle | 4.0 | 5.307 | same |
+| sustained descriptors per cycle | 4.0 | 5.384 | same |
 | ingress beats per cycle | 1.0 | 1.0 | same |
-| egress beats per cycle | 1.0 | 0.992 (2,388 beats in 2,408 cycles over the held shapes, with carry reads, one partition alone or behind a held head and restarts after a stall, on the RTL of commit 4cf7ac8; listed miss) | same, `test=egress_rate` |
+| egress beats per cycle | 1.0 | 1.0 over the held shapes, with carry reads, one partition alone or behind a held head, carry reads into a held egress in sub-bank order and restarts after a stall (0.992 on the RTL of commit 4cf7ac8); one group alone with carry reads and `egr_tready` high is bound to one read port (listed) | same, `test=egress_rate` |
 | descriptor to context write, uncontended | 12 cycles | 10 cycles by the pipeline; pull on `pull_` checked within 14 | same, `test=windows` |
-| line and branch coverage | 90% | 99.51% lines, 99.15% branches | `make coverage` |
-| mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 in control; the gather's own draw 28 of 30 and 20 of 20, its two survivors changing no output of `frx_top` (listed) | `make mutants`, `signoff run signoff/frx_gather.toml --only lock,design,bench,coverage,mutants` |
+| line and branch coverage | 90% | 99.66% lines, 99.38% branches; the gather's own 100% and 100% | `make coverage` |
+| mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 in control; the gather's own draw 26 of 30 and 20 of 20, its four survivors listed | `make mutants`, `signoff run signoff/frx_gather.toml --only lock,design,bench,coverage,mutants` |
 | four-state run after reset | no unknown control output | base 3,589 of 3,589 checks pass, ECO revision 3,589 of 3,589 | `make fourstate`, `make fourstate-eco` |
-| scan chains | at most 1,000 flops, every chain shifts | context 8 x 757, gather 10 x 714; both shift clean | `make scan-shift-frx_context scan-shift-frx_gather` |
+| scan chains | at most 1,000 flops, every chain shifts | context 8 x 757, gather 10 x 769 to 770 (gather-route-8); the context's and gather-route-5's shift clean, gather-route-8's not run | `make scan-shift-frx_context scan-shift-frx_gather` |
 | context partition cells | 18,000 (estimate) | 29,536 synthesized, 33,564 routed | context-route-5 |
-| gather partition cells | 20,000 (estimate) | 47,328 synthesized, 49,850 placed with scan and port buffers, 57,106 after the tree and the global route's repair (gather-route-7, current RTL); 53,658 routed on the RTL before the mend (gather-route-5) | gather-route-7, gather-route-5 |
+| gather partition cells | 20,000 (estimate) | 52,662 synthesized, 54,596 placed with scan and port buffers, 61,583 after the tree and the global route's repair (current RTL) | gather-route-8 |
 | top cells of its own | 16,000 (the requirements' estimate); planned 56,000 from the first full synthesis, sign-off bar 84,000 | 56,146 logic cells; the size check counts 61,339 cells in the synthesized netlist and passes | top-size-1, `signoff run --only size` on commit 47595c7 |
 | context start utilization | 54% | 53.9% | context-place-7 |
-| gather start utilization | 47% | 47.8% in the frozen outline (current RTL) | gather-route-7 |
+| gather start utilization | 47% | 50.8% in the frozen outline (missed; the queue's marks and the fifth credit added cells) | gather-route-8 |
 | context clock insertion and skew | 250 to 300 ps inside, 100 ps die-wide | 228 to 263 ps, 34 ps | context-route-5 |
 | gather clock insertion and skew | same | 297.8 to 367.1 ps, 69.3 ps (over the partitions' 250 to 300 ps), RTL before the mend | gather-route-5 |
 | context slack, sign-off | 0 | setup +0.8 ps, hold +2.1 ps | context-route-5 |
@@ -104,45 +108,45 @@ queue read on registered state (0722682, top-route-8) and the credit ports' outp
 enable (b68284e, top-route-9, routed in top-route-10). The gather's egress mend (cfe4c66) follows the
 bench cases that show idle egress cycles with complete datagrams waiting, and the carry words ORed
 (d3f2497) and the queue write (79dfd85) follow gather-route-6's congestion and gather-route-7's tree
-report; the bench, coverage and mutants pass on each. The ECO revision's RTL and
+report. The queue's ready marks, the fifth egress credit and the blocked-egress rule (c86ee9b) follow
+the egress cases behind a held head and of carry reads into a held egress, which fail on the RTL of
+4cf7ac8 (22, 22, 50, 13 and 33 cycles against 8, 8, 40, 8 and 32), and the registered head (6ee3811)
+follows the first placement of c86ee9b. The bench, coverage and mutants pass on each. The ECO revision's RTL and
 bench changes stand as patches in eco/ (see the ECO revision's specification); the base revision's
 sources are unchanged.
 
 Open, each listed in `signoff/pending` with its figure where a sign-off check fails:
 
-- the gather's layout on the current RTL: gather-route-7 global-routes with 65 overflowing gcells
-  (762 in gather-route-6) and routes with no router marker at -128.7 ps setup (TNS -71.7 ns) and
-  -22.4 ps hold. The ECO stage's repair on the extracted wires reaches -62.6 ps on 272 endpoints, the
-  worst the enable of a queue's head gate, about 800 ps of logic from a column's check register through
-  the scheduler's start decision and the pop, which needs a shorter path in the scheduler. The route
-  after that repair stopped twice on a pin without access point (DRT-1231), and the stage runs once
-  more only, so the gather is not signed off and has no views of the current RTL; the top, the hand-off views and constraints (which
-  carry the new `axil_clk` waveform once rebuilt) and the flat checks wait on it;
+- the gather's layout on the current RTL (gather-route-8): the ECO stage's repair meets setup and hold
+  by its own estimate, but its route stopped on pins without access point (DRT-1231) on cells next to
+  repaired ones, each attempt releasing the nets of the cells that earlier ones listed, so the gather
+  is not signed off and has no views of the current RTL; the top, the hand-off views and constraints
+  (which carry the `axil_clk` waveform of commit 95632d2 once rebuilt), the gather's routed scan
+  shift and the flat checks wait on it;
 - weaknesses of the testbench: `test=egress_rate`'s mixed-stall case and its partition-0 bound also
-  pass on the RTL before the egress mend (its restart case is the one that fails there); the held-head
-  case, which catches a status mutant of the scheduler, relies on its four opening waits covering that
-  mutant's four-cycle pattern; the last-window overlap case catches a page-lookup mutant only because
-  partition 0 gets an even page after a reset, which the specification leaves free; the two cases
-  with a beat that keeps one word alone rely on the interface's one rule for such payload; and the
-  egress case of eight 72-byte datagrams behind a 2,048-byte one shows its fault only when the first
-  of them turns ready in the long datagram's last cycles, so a landing-to-beat latency 2 cycles
-  shorter than the current 17 passes it and one 5 cycles longer makes its 40 cycles unreachable;
-- two mutants of the gather's own draw survive (28 of 30 caught, which passes): one column check of
-  partition 2 stuck true, and an overlap flag of a beat's second page raised on its first too. Neither
-  changes an output of `frx_top`, since a page counts as drained only after its words are written and
-  the first page's datagram is the same, so only a testbench at the gather's own ports could catch them;
-- egress rate on the current RTL, five cases of `test=egress_rate` (their expected cycles in brackets).
-  Seven datagrams of partition 0 that wait behind a head whose payload lands last leave with it in
-  22 cycles for 8 beats (8), with or without an 8-byte strip, because after a head leaves in the cycle
-  its status turns ready, the entry behind it waits three cycles for its own. Eight 72-byte datagrams
-  with 8-byte strips behind a 2,048-byte one of partition 1, the first of them held 7 cycles longer,
-  take 50 cycles for 40 beats (40). Eight carry-read datagrams of partition 0 read into a held egress take 13 cycles
-  for 8 (8), since a partition of the same group waits while the egress has no credit. And 32
-  carry-read datagrams that land in sub-bank order take 33 cycles for 32 (32): the first seven start
-  while credits are free, four of group 0 and three of group 1, after which no order of the rest
-  alternates the groups, so one carry read takes a cycle of its own. The workload's egress figure
-  holds the first, third and fourth of these shapes and reads 0.992;
-
+  pass on the RTL before the egress mend of commit cfe4c66; the last-window overlap case catches a
+  page-lookup mutant only because partition 0 gets an even page after a reset, which the
+  specification leaves free; the two cases with a beat that keeps one word alone rely on the
+  interface's one rule for such payload; the case of eight 72-byte datagrams behind a 2,048-byte one
+  shows the fault it was written for only when the first of them turns ready in the long datagram's
+  last cycles, so a landing-to-beat latency 2 cycles shorter passes it and one 5 cycles longer makes
+  its 40 cycles unreachable; the dropped-overlap cases line a request up with a drop only while the
+  descriptor path and the payload-to-drop path keep their present latencies; the three-partition
+  carry cases rely on the first two payloads landing in different groups, which holds because lanes
+  are served in port order; and the workload's held-head shape counts from the head's first beat, so
+  it does not see a longer landing-to-beat latency;
+- four mutants of the gather's own draw survive (26 of 30 caught, which passes): one column check
+  stuck true, and an overlap flag of a beat's second page raised on its first too, neither of which
+  changes an output of `frx_top`, since a page counts as drained only after its words are written
+  and the first page's datagram is the same; and two that change which waiting queue entry is checked
+  next (one slot left out of the check order's first choice, one offset of the order turned to the
+  neighbouring slot), which delay a ready mark by a cycle or two in patterns that no case times;
+- egress with `egr_tready` high while only one pair of partitions (0 and 1, or 2 and 3) has datagrams
+  waiting: a datagram whose last beat needs a carry read takes two reads of one macro, so such
+  one-beat datagrams leave at one beat per two cycles (`test=egress_rate`, carry rows of partition 0
+  behind a long datagram: 15 cycles for 8 beats). This is the bound of one group's single-port macros,
+  so it misses the requirements' one beat out per cycle in that shape, and the interface's throughput
+  row states it;
 - the top's setup: -177.0 ps at SS on 798 endpoints (top-route-10), the crossbar's request paths from
   the merge stage's pending flags and the lanes' queue heads through the grant and select logic to the
   registers beside the partitions' pins. The repair on the routed wires estimated -18.2 ps, and the
