@@ -77,3 +77,21 @@ buffers laid after the legalisation (-165.9 ps), and a column's page-full output
 drives 29.7 fF over the die (486 ps of slew, -157.3 ps). The fix stage, which repairs setup behind
 surplus hold buffers on the routed database, estimated +0.12 ps setup and +2.0 ps hold before its own
 route.
+
+Fix, swap and final
+-------------------
+
+The fix stage's route also stopped once on DRT-1231 (``gen_column[2].u_column/written[58]``) and routed
+at its second attempt. The stages' own reports on extracted wires:
+
+.. code-block:: text
+
+   stage      setup WNS   TNS         hold WNS   cells
+   5_4_fix    -55.9 ps    -1.257 ns   -11.2 ps
+   6_final    -73.5 ps    -1.230 ns   -31.0 ps   62,415 (6,052 hold buffers)
+
+The worst setup endpoint at the final stage is the output ``egr_done_tag[6]`` (-73.5 ps), then the carry
+words into ``u_egress/beat_carry`` (-47.4 ps). Hold misses are the inputs ``egr_req_data`` into the
+scheduler's request registers (-31.0 ps at FF), where the setup repairs took hold buffers back out. The
+views of the three corners were written, one session each. The sign-off run on this database was
+started at the end of the session and its verdict is not part of this record.

@@ -148,6 +148,9 @@ gather-route-8      frx_gather   tree        -0.0      -0.000    -0.4       not 
 gather-route-8      frx_gather   global rt.  -195.4    -8.864    -59.4      23        n/a    7,942        347.54 x 74.79
 gather-route-8      frx_gather   det. route  -227.1    -10.191   -45.6      23        0      7,942        347.54 x 74.79
 gather-route-8      frx_gather   ECO         +0.0      0         +1.9       n/a       n/a    n/a          347.54 x 74.79
+gather-route-8      frx_gather   ECO route   -165.9    -6.800    +0.4       n/a       0      8,012        347.54 x 74.79
+gather-route-8      frx_gather   fix         -55.9     -1.257    -11.2      n/a       0      n/a          347.54 x 74.79
+gather-route-8      frx_gather   final       -73.5     -1.230    -31.0      n/a       0      8,012        347.54 x 74.79
 ==================  ===========  ==========  ========  ========  =========  ========  =====  ===========  ===================
 
 context-place-3 and gather-place-3 repeat the second runs with repair buffers joined to the supplies and

@@ -21,8 +21,11 @@ repair on the extracted wires met setup (+0.04 ps) and hold (+1.9 ps) by its own
 stopped twice on a pin without access point (DRT-1231) and routed clean at the third attempt, and on
 its extracted wires setup is -165.9 ps, on an input port's chain of hold buffers into the scheduler's
 request registers and on a column's page-full output driven by an INVx1 over a long wire, with hold
-+0.4 ps. The fix stage that repairs such misses on the routed database, and the views and sign-off
-after it, had not ended at this commit. The gather therefore has no signed-off layout or views of the current RTL. Its last
++0.4 ps. The fix stage, which repairs such misses on the routed
+database, also stopped once on DRT-1231 and then routed; at the final stage setup is -73.5 ps (the
+output `egr_done_tag[6]`, then the carry words at -47.4 ps) and hold -31.0 ps (the `egr_req_data`
+inputs into the request registers), by the flow's own reports. Views of the three corners are
+written. The gather therefore has no signed-off layout or views of the current RTL. Its last
 signed-off layout is gather-route-5 (SIGNOFF PASS, RTL before the egress mends), and the top's latest
 run, top-route-10, is built on that gather. The context partition signs off on the current sources
 (SIGNOFF PASS, context-route-5).
@@ -69,7 +72,7 @@ derates and 27/8 ps uncertainty; placement figures use ideal clocks.
 | context clock insertion and skew | 250 to 300 ps inside, 100 ps die-wide | 228 to 263 ps, 34 ps | context-route-5 |
 | gather clock insertion and skew | same | 297.8 to 367.1 ps, 69.3 ps (over the partitions' 250 to 300 ps), RTL before the mend | gather-route-5 |
 | context slack, sign-off | 0 | setup +0.8 ps, hold +2.1 ps | context-route-5 |
-| gather slack, sign-off | 0 | setup +2.2 ps, hold +2.0 ps on the RTL before the mend; on the current RTL -128.7 ps setup and -22.4 ps hold after the detailed route, -62.6 ps by the ECO stage's repair estimate (open) | gather-route-5, gather-route-7 |
+| gather slack, sign-off | 0 | setup +2.2 ps, hold +2.0 ps on the RTL before the egress mends; on the current RTL -73.5 ps setup and -31.0 ps hold at the final stage by the flow's report (open) | gather-route-5, gather-route-8 |
 | top slack, sign-off | 0 | setup at SS -177.0 ps (798 endpoints), output setup -25.9 ps (4), hold at FF -32.3 ps (89 endpoints) (open) | `signoff run --only` on top-route-10 |
 | top clock insertion | 595 ps to every flop and SRAM pin, 100 ps skew die-wide | die-wide 424.6 to 494.6 ps, skew 70.0 ps (passes); the top's own registers 434.1 to 494.3 ps; 411.3 to 515.6 ps in top-route-5 | `make clock-report` on top-route-10 |
 | flat timing | 0 | setup at SS -177.0 ps (759 endpoints), hold at FF -32.3 ps (144 endpoints) (open); -240.4 and -38.2 ps in top-route-5 | `make flat-timing` on top-route-10 |
@@ -117,12 +120,13 @@ sources are unchanged.
 
 Open, each listed in `signoff/pending` with its figure where a sign-off check fails:
 
-- the gather's layout on the current RTL (gather-route-8): the ECO stage's repair meets setup and hold
-  by its own estimate, but its route stopped on pins without access point (DRT-1231) on cells next to
-  repaired ones, each attempt releasing the nets of the cells that earlier ones listed, so the gather
-  is not signed off and has no views of the current RTL; the top, the hand-off views and constraints
-  (which carry the `axil_clk` waveform of commit 95632d2 once rebuilt), the gather's routed scan
-  shift and the flat checks wait on it;
+- the gather's layout on the current RTL (gather-route-8): routed with no marker, but setup -73.5 ps
+  (output `egr_done_tag`, the carry words into the egress) and hold -31.0 ps (`egr_req_data` inputs)
+  at the final stage. The ECO and fix stages' repairs met timing by their own estimates and lost it in
+  the routes after them; the routes stopped on pins without access point (DRT-1231) next to repaired
+  cells and passed only with those cells' nets released. So the gather is not signed off; the top, the
+  hand-off views and constraints (which carry the `axil_clk` waveform of commit 95632d2 once rebuilt),
+  the gather's routed scan shift and the flat checks wait on it;
 - weaknesses of the testbench: `test=egress_rate`'s mixed-stall case and its partition-0 bound also
   pass on the RTL before the egress mend of commit cfe4c66; the last-window overlap case catches a
   page-lookup mutant only because partition 0 gets an even page after a reset, which the
