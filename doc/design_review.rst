@@ -116,7 +116,11 @@ Throughput.
        datagram's first row when the next is in the other macro group, and the partitions are
        served in the order 0, 2, 1, 3 so that the groups alternate. Within one group the carry
        read goes alone, and a fifth egress credit lets the held pipeline absorb it, so datagrams
-       read while ``egr_tready`` is low leave at one beat per cycle once it rises.
+       read while ``egr_tready`` is low leave at one beat per cycle once it rises. With
+       ``egr_tready`` high and one group alone, one-beat datagrams with a carry read leave at one
+       beat per two cycles: the first word and the carry word share a macro with one read port, so
+       the requirement is not met in that shape, and eight 64-bit single-port macros a group bound
+       it below one beat per cycle in any page arrangement (nine words a beat).
      - ``test=workload`` egress figure (1.0), ``test=strips`` and ``test=egress_rate``
    * - R12
      - Four input FIFO entries against a credit loop of about six cycles cap a port below one

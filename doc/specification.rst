@@ -469,7 +469,13 @@ egress whose carry reads cannot all share a cycle: eight {79, 15} datagrams of p
 of all partitions landing in sub-bank order, leave in 8 and 32 cycles once ``egr_tready`` rises.
 One group's macros bound what it sustains on its own. With ``egr_tready`` high and only one
 group's datagrams waiting, each datagram whose last beat needs a carry read takes one read more
-than it has beats, so one-beat datagrams of that kind leave at one beat per two cycles.
+than it has beats, so one-beat datagrams of that kind leave at one beat per two cycles. That shape
+misses the requirements' one beat out per cycle, and no read schedule of these macros meets it: such
+a beat takes bytes from nine words, its first word and its carry word lie in one column one row
+apart and so in one macro, and each macro of the group gives one word per cycle through its one
+read port. Datagrams of one strip put that second read on the same column, which is the bound of
+one beat per two cycles; with the page words in any other arrangement, nine words a beat from the
+group's eight macros would still bound it at eight beats in nine cycles.
 
 Each partition's queue holds eight requests with a ready mark per entry. In every cycle one
 waiting entry of each queue is checked (pages full, drained and flagged, and the column checks of
