@@ -28,42 +28,113 @@ proc scan_reorder_leaf {inst} {
   return [$net getName]
 }
 
+# registers of a divided clock: the net of its generated clock's source pin, which the clock tree reaches
+# through its buffers and the gates of the core clock
+set divided_nets {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    if {![$source is_top_level_port] && [get_property $clock is_generated]} {
+      set net [[sta::sta_to_db_pin $source] getNet]
+      if {$net ne "NULL"} {
+        dict set divided_nets [$net getName] [get_name $clock]
+      }
+    }
+  }
+}
+# the clock whose source net a register's clock pin reaches, walking up through buffers, inverters and
+# clock gates; the core clock when none is met
+proc scan_reorder_domain {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    if {[dict exists $::divided_nets [$net getName]]} {
+      return [dict get $::divided_nets [$net getName]]
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        set master [[$driver getMaster] getName]
+        if {[string match BUF* $master] || [string match INV* $master]} {
+          set next [[$driver findITerm A] getNet]
+        } elseif {[string match ICG* $master]} {
+          set next [[$driver findITerm CLK] getNet]
+        }
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
 # new order
 # each chain visits the registers of one clock leaf before it moves on, nearest first, so that a hop
 # crosses leaves only where a leaf is done. Stitched by location alone, 15,559 of the top's hops missed
 # hold across branches of its 585-ps tree, and hold repair stopped at the resizer's buffer limit (top-cts-2).
+# A chain takes the core clock's registers first and a divided clock's last, so that its only hop between
+# the two runs from the core clock into the divided one: the hops from the AXI4-Lite registers (axil_clk)
+# into the counters (clk) missed hold at FF by up to 32.3 ps, and the flow leaves hold between the two
+# clocks to sign-off (top-route-10).
 set hops 0
 set crossings_before 0
 set crossings_after 0
+set domain_hops_before 0
+set domain_hops_after 0
 set orders {}
 dict for {bit members} $chains {
   set groups {}
   set leaf_of {}
+  set domain_of {}
   set previous_leaf ""
+  set previous_domain ""
   foreach inst $members {
     set leaf [scan_reorder_leaf $inst]
     dict set leaf_of $inst $leaf
+    dict set domain_of $inst [scan_reorder_domain $inst]
     dict lappend groups $leaf $inst
     if {$previous_leaf ne "" && $leaf ne $previous_leaf} {
       incr crossings_before
     }
+    if {$previous_leaf ne "" && [dict get $domain_of $inst] ne $previous_domain} {
+      incr domain_hops_before
+    }
     set previous_leaf $leaf
+    set previous_domain [dict get $domain_of $inst]
   }
   set position {}
   foreach inst $members {
     dict set position $inst [scan_reorder_centre $inst]
   }
-  lassign [dict get $position [lindex $members 0]] x y
-  set order [list [lindex $members 0]]
-  set leaf [dict get $leaf_of [lindex $members 0]]
-  dict set groups $leaf [lsearch -all -inline -not -exact [dict get $groups $leaf] [lindex $members 0]]
+  # the chain starts at its first register of the core clock, if it has one
+  set first [lindex $members 0]
+  foreach inst $members {
+    if {[dict get $domain_of $inst] eq ""} {
+      set first $inst
+      break
+    }
+  }
+  lassign [dict get $position $first] x y
+  set order [list $first]
+  set leaf [dict get $leaf_of $first]
+  set domain [dict get $domain_of $first]
+  dict set groups $leaf [lsearch -all -inline -not -exact [dict get $groups $leaf] $first]
   set left [expr {[llength $members] - 1}]
   while {$left > 0} {
     set candidates [dict get $groups $leaf]
     if {[llength $candidates] == 0} {
+      # another leaf of the same clock while the clock has any, then the divided clock's
       set candidates {}
+      set others {}
       dict for {other rest} $groups {
-        lappend candidates {*}$rest
+        foreach inst $rest {
+          if {[dict get $domain_of $inst] eq $domain} {
+            lappend candidates $inst
+          } else {
+            lappend others $inst
+          }
+        }
+      }
+      if {[llength $candidates] == 0} {
+        set candidates $others
       }
     }
     set best ""
@@ -80,7 +151,14 @@ dict for {bit members} $chains {
     if {$next_leaf ne $leaf} {
       incr crossings_after
     }
+    if {[dict get $domain_of $best] ne $domain} {
+      incr domain_hops_after
+      if {$domain ne ""} {
+        error "scan reorder: chain $bit hops from $domain into [dict get $domain_of $best] at [$best getName]"
+      }
+    }
     set leaf $next_leaf
+    set domain [dict get $domain_of $best]
     dict set groups $leaf [lsearch -all -inline -not -exact [dict get $groups $leaf] $best]
     lappend order $best
     lassign [dict get $position $best] x y
@@ -223,3 +301,5 @@ dict for {bit entry} $orders {
 close $file
 puts [format "scan reorder: %d hops, %d across clock leaves before and %d after, %d hop buffers removed" \
   $hops $crossings_before $crossings_after $buffers_removed]
+puts [format "scan reorder: %d hops between clocks before and %d after, every one into a divided clock" \
+  $domain_hops_before $domain_hops_after]
