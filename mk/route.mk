@@ -20,7 +20,10 @@ FIX_LEVELS := frx_context frx_gather
 # the top is repaired and routed again by stages of its own, since the partitions' ECO stage did not end on it
 # (top-eco-1)
 ECO_TOP_LEVELS := frx_top
-final_source = $(if $(filter $(1),$(FIX_LEVELS)),5_5_swap,$(if $(filter $(1),$(ECO_TOP_LEVELS)),5_4_eco_route,5_3_eco))
+# partitions whose swap stage leaves misses get a repair with margins for the route's detours, and a last
+# one on the routed result of that
+CLOSE_LEVELS := frx_gather
+final_source = $(if $(filter $(1),$(CLOSE_LEVELS)),5_7_last,$(if $(filter $(1),$(FIX_LEVELS)),5_5_swap,$(if $(filter $(1),$(ECO_TOP_LEVELS)),5_4_eco_route,5_3_eco)))
 
 define route_rules
 $(BUILD)/$(1)/4_cts.inputs: FORCE $(BUILD)/$(1)/3_place.odb flow/scripts/cts.tcl flow/scripts/clock_tree.tcl flow/scripts/clock_builder.tcl $(call route_inputs,$(1))
@@ -71,6 +74,31 @@ $(BUILD)/$(1)/5_5_swap.inputs: FORCE $(BUILD)/$(1)/5_4_fix.odb flow/scripts/eco_
 	$$(checksum)
 $(BUILD)/$(1)/5_5_swap.odb: $(BUILD)/$(1)/5_5_swap.inputs
 	$(call openroad_stage,$(1),eco_swap,CORNERS="$(ROUTE_CORNERS) typical")
+
+# setup and hold misses after the swap stage, repaired with margins and routed again; retried on DRT-1231 as
+# the ECO stage is
+$(BUILD)/$(1)/5_6_close.inputs: FORCE $(BUILD)/$(1)/5_5_swap.odb flow/scripts/eco_close.tcl flow/scripts/spef_drop.py flow/scripts/eco_route.tcl $(call route_inputs,$(1))
+	$$(checksum)
+$(BUILD)/$(1)/5_6_close.odb: $(BUILD)/$(1)/5_6_close.inputs
+	rm -f $$@
+	-$(call openroad_stage,$(1),eco_close,CORNERS="$(ROUTE_CORNERS) typical" THREADS=$(ROUTE_THREADS))
+	for attempt in again again_2 again_3; do \
+		test -s $$@ && break; \
+		{ test -s $(BUILD)/$(1)/reports/5_6_close_drc_no_access.txt || test -s $(BUILD)/$(1)/reports/5_6_close_drc_broken_nets.txt; } || exit 1; \
+		( $(call openroad_stage,$(1),eco_close,CORNERS="$(ROUTE_CORNERS) typical" THREADS=$(ROUTE_THREADS),_$$$$attempt) ) || true; \
+	done; test -s $$@
+
+# the few misses that the close stage's route leaves, repaired with margins on its routed database
+$(BUILD)/$(1)/5_7_last.inputs: FORCE $(BUILD)/$(1)/5_6_close.odb flow/scripts/eco_last.tcl flow/scripts/spef_drop.py flow/scripts/eco_route.tcl $(call route_inputs,$(1))
+	$$(checksum)
+$(BUILD)/$(1)/5_7_last.odb: $(BUILD)/$(1)/5_7_last.inputs
+	rm -f $$@
+	-$(call openroad_stage,$(1),eco_last,CORNERS="$(ROUTE_CORNERS) typical" THREADS=$(ROUTE_THREADS))
+	for attempt in again again_2 again_3; do \
+		test -s $$@ && break; \
+		{ test -s $(BUILD)/$(1)/reports/5_7_last_drc_no_access.txt || test -s $(BUILD)/$(1)/reports/5_7_last_drc_broken_nets.txt; } || exit 1; \
+		( $(call openroad_stage,$(1),eco_last,CORNERS="$(ROUTE_CORNERS) typical" THREADS=$(ROUTE_THREADS),_$$$$attempt) ) || true; \
+	done; test -s $$@
 
 $(BUILD)/$(1)/6_final.inputs: FORCE $(BUILD)/$(1)/$(call final_source,$(1)).odb flow/scripts/final.tcl $(call route_inputs,$(1))
 	$$(checksum)
