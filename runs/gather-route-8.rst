@@ -93,5 +93,64 @@ at its second attempt. The stages' own reports on extracted wires:
 The worst setup endpoint at the final stage is the output ``egr_done_tag[6]`` (-73.5 ps), then the carry
 words into ``u_egress/beat_carry`` (-47.4 ps). Hold misses are the inputs ``egr_req_data`` into the
 scheduler's request registers (-31.0 ps at FF), where the setup repairs took hold buffers back out. The
-views of the three corners were written, one session each. The sign-off run on this database was
-started at the end of the session and its verdict is not part of this record.
+views of the three corners were written, one session each.
+
+``signoff run signoff/frx_gather.toml --only parasitics,slack,electrical,clocks`` on this final
+database (4 cores):
+
+.. code-block:: text
+
+   PASS  electrical, parasitics (3 of 3)
+   FAIL  slack   output setup at SS -55.1 ps, egr_done_tag[6] (2 of 701 endpoints); setup at SS
+                 -47.4 ps, macro rd_out[52] of column 3 to u_egress/beat_carry[52] (142 of 16,718,
+                 1.212 ns in all); hold -5.6 ps at TT (2) and -13.5 ps at FF (7), egr_req_data into
+                 u_scheduler/request, in both modes
+   FAIL  clocks  port skew 54.1 ps at SS against 44.4 ps (76 of 3,874 port registers over), 52.8 ps
+                 at TT, 52.2 ps at FF; worst u_ingress/landed_data[18] at 386.8 ps, mean 332.6 ps
+
+The final stage's own report reads the constraints before the parasitics, so it picks the ports'
+reference registers on estimated wires, and its port figures (-73.5 and -31.0 ps) differ from
+sign-off's; the fix stage, which reads them after, read -55.9 and -11.2 ps.
+
+The late port registers are the scheduler's request registers of partition 1 and some of the
+ingress's landed registers near (145, 70), behind six leaf buffers (``clkbuf_leaf_133`` to ``136``,
+``141``, ``142``) on one branch net whose driver stands at (186.7, 60.8). Their inputs arrive 48 ps
+after that driver and, with the slow edge of that long net, the leaves take 56 ps where the leaves
+beside them take 40.
+
+Close stage
+-----------
+
+A stage after the swap stage (flow/scripts/eco_close.tcl) reads the fix stage's extraction and then
+the constraints, as sign-off does. Its starting figures match sign-off's: setup -57.5 ps at SS, hold
+-13.1 ps at FF and -4.9 ps at TT. Its first run stopped in repair_timing's rebuffering move
+(RSZ-0074, no tree from the global routes for a repair buffer's net), so setup is repaired without
+buffering. The second run, without a clock step, was stopped in its route once the port skew above was
+read. The third moves each leaf buffer with a port register more than 35 ps after the port
+registers' mean onto the branch net of the same ungated tree whose driver arrival plus 0.9 ps an um
+is nearest to the leaf's goal, and gives the changed nets placement estimates in place of their stale
+extraction. The stage's log, at SS unless stated:
+
+.. code-block:: text
+
+   start                setup -57.5 ps, hold -13.1 ps at FF, -4.9 ps at TT
+   leaf buffers moved   7 (133 to 136, 141 and 142 to clkbuf_3_1_0's and clkbuf_3_6_0's nets, about
+                        55 um away; one clock repeater to clkbuf_5_4_0's); setup -113.2 ps, hold
+                        -26.1 ps on estimates of the moved nets
+   setup repaired       -24.0 ps (1,077 endpoints at the first run's start)
+   hold repaired        setup -18.0 ps, hold +12.0 ps at FF, +15.5 ps at TT (margin 12 ps)
+   estimated            setup -9.0 ps, hold +6.6 ps at FF
+   routed               5,025 nets routed again, no marker; setup -44.0 ps, hold -9.1 ps at FF,
+                        -1.4 ps at TT
+
+The same stage run again from scratch, after a change to one of its inputs, gave the same figures
+at every step. On its extraction the port registers that the stage traces (1,449, through buffers and
+inverters) lie within 39.6 ps of their mean at SS with the flow's late derate (flow/scripts check,
+not sign-off's, whose set of port registers is wider).
+
+The routed misses are few (TNS -93.9 ps at SS, -97.8 ps at FF): the input ``page_drained[9]`` behind
+a chain of eight buffers, six of them hold buffers, with its capture register clocked 68 ps before
+the input's reference register (-44.0 ps); the output ``egr_done_tag[5]`` (-14.5 ps); the request
+registers of partition 1 behind the moved leaves (-12.7 ps); and hold at FF on the columns' scan hops
+(-9.1 ps).
+

@@ -14,21 +14,31 @@ request queue marks its entries ready one check at a time and in any order, so a
 datagram in every cycle behind a head whose payload lands last; the egress has five credits, so carry
 reads that go alone within one macro group while `egr_tready` is low cost no egress cycle once it
 rises; and the pick starts from registered marks. The bench, coverage, mutants and four-state runs pass
-on it (figures below). Its layout, gather-route-8, places at -3.1 ps, builds the tree at +0.0 ps with
-45.7 ps of skew, global-routes with 23 overflowing gcells and routes with no router marker at
--227.1 ps setup and -45.6 ps hold, the carry words' long wires on undersized gates. The ECO stage's
-repair on the extracted wires met setup (+0.04 ps) and hold (+1.9 ps) by its own estimate; its route
-stopped twice on a pin without access point (DRT-1231) and routed clean at the third attempt, and on
-its extracted wires setup is -165.9 ps, on an input port's chain of hold buffers into the scheduler's
-request registers and on a column's page-full output driven by an INVx1 over a long wire, with hold
-+0.4 ps. The fix stage, which repairs such misses on the routed
-database, also stopped once on DRT-1231 and then routed; at the final stage setup is -73.5 ps (the
-output `egr_done_tag[6]`, then the carry words at -47.4 ps) and hold -31.0 ps (the `egr_req_data`
-inputs into the request registers), by the flow's own reports. Views of the three corners are
-written. The gather therefore has no signed-off layout or views of the current RTL. Its last
-signed-off layout is gather-route-5 (SIGNOFF PASS, RTL before the egress mends), and the top's latest
-run, top-route-10, is built on that gather. The context partition signs off on the current sources
-(SIGNOFF PASS, context-route-5).
+on it (figures below). Its layout, gather-route-8, is routed with no router marker. On that layout's
+final database of commit ceb3683, sign-off (`--only parasitics,slack,electrical,clocks`) fails slack
+(output setup -55.1 ps at `egr_done_tag[6]`, setup -47.4 ps on 142 endpoints at the carry words,
+hold -13.5 ps at FF at `egr_req_data`) and clocks (port skew 54.1 ps against 44.4 ps, 76 port
+registers behind six leaf buffers on one long branch net). Two stages now follow the swap stage on
+the routed database (commit c0cc2c8): the close stage moves the late leaf buffers to branch nets that
+suit them and repairs with margins for the route's detours (routed: setup -44.0 ps, TNS -93.9 ps, hold
+-9.1 ps at FF; the port registers that it traces within 39.6 ps of their mean), and the last stage
+takes surplus hold buffers off the failing input chains and repairs the rest with margins (estimate
++2.0 ps setup, +18.0 ps hold). The last stage's route, its final stage, views and sign-off had not
+ended when these figures were written, so the gather has no signed-off layout or views of the current
+RTL. Its last signed-off layout is gather-route-5 (SIGNOFF PASS, RTL before the egress mends). The
+context partition signs off on its sources (SIGNOFF PASS, context-route-5); the shared global-route
+script changed after that run (commit 8cf62f5, a level's own settings file, which the context has
+none of), so a build from a clean checkout reruns the context from its global route, with the same
+settings, which has not been run here.
+
+top-route-11 builds the top of the current RTL on the views of gather-route-8's final stage as it
+stood before the close and last stages, with make told not to rebuild the partitions (`make -o`): it
+places at -2.6 ps, builds the tree at -33.3 ps, global-routes with 830 overflowing edges (298 gcells)
+and routes with no marker at -333.7 ps setup, on the crossbar's request paths as in top-route-10. Its
+chains now hop once between the clocks, from `clk` into `axil_clk`, in place of 32 times (commit
+5e335d3). Its repair estimate is -72.0 ps setup and +5.0 ps hold at FF; the route after it had not
+ended when these figures were written. It is not the top on the gather that the flow now builds, and
+its stages rerun once the gather's new views are written.
 
 top-route-10 (RTL of commit b68284e, flow of commit d460ef0) is the first top whose every signal net is
 routed after the repair. On its final database the clock report passes (every register of the die within
@@ -36,7 +46,7 @@ routed after the repair. On its final database the clock report passes (every re
 parasitics and the sign-off's routing check passes. Setup at SS is -177.0 ps on 798 endpoints (TNS
 -26.74 ns), the crossbar's request paths, where the repair's own estimate had been -18.2 ps, and hold at
 FF is -32.3 ps on 89 endpoints, the scan hops from the AXI-Lite registers into the counters. Slew exceeds
-320 ps on 147 pins at SS. The top has not been rebuilt on the mended gather.
+320 ps on 147 pins at SS. It is built on gather-route-5, the gather before the egress mends.
 
 The ECO revision takes its reclaim only from a valid request in C3, so its four-state run (`make
 fourstate-eco`) leaves no control output unknown, and its bench, coverage, mutants, gate-level
@@ -70,9 +80,9 @@ derates and 27/8 ps uncertainty; placement figures use ideal clocks.
 | context start utilization | 54% | 53.9% | context-place-7 |
 | gather start utilization | 47% | 50.8% in the frozen outline (missed; the queue's marks and the fifth credit added cells) | gather-route-8 |
 | context clock insertion and skew | 250 to 300 ps inside, 100 ps die-wide | 228 to 263 ps, 34 ps | context-route-5 |
-| gather clock insertion and skew | same | 297.8 to 367.1 ps, 69.3 ps (over the partitions' 250 to 300 ps), RTL before the mend | gather-route-5 |
+| gather clock insertion and skew | same | 297.8 to 367.1 ps, 69.3 ps (over the partitions' 250 to 300 ps), RTL before the mend; current RTL 307.5 to 379.4 ps, 72.0 ps after the close stage | gather-route-5, gather-route-8 |
 | context slack, sign-off | 0 | setup +0.8 ps, hold +2.1 ps | context-route-5 |
-| gather slack, sign-off | 0 | setup +2.2 ps, hold +2.0 ps on the RTL before the egress mends; on the current RTL -73.5 ps setup and -31.0 ps hold at the final stage by the flow's report (open) | gather-route-5, gather-route-8 |
+| gather slack, sign-off | 0 | setup +2.2 ps, hold +2.0 ps on the RTL before the egress mends; on the current RTL -55.1 ps output setup, -47.4 ps setup and -13.5 ps hold at FF by sign-off on the final stage of commit ceb3683, -44.0 ps and -9.1 ps after the close stage by its own report (open) | gather-route-5, gather-route-8 |
 | top slack, sign-off | 0 | setup at SS -177.0 ps (798 endpoints), output setup -25.9 ps (4), hold at FF -32.3 ps (89 endpoints) (open) | `signoff run --only` on top-route-10 |
 | top clock insertion | 595 ps to every flop and SRAM pin, 100 ps skew die-wide | die-wide 424.6 to 494.6 ps, skew 70.0 ps (passes); the top's own registers 434.1 to 494.3 ps; 411.3 to 515.6 ps in top-route-5 | `make clock-report` on top-route-10 |
 | flat timing | 0 | setup at SS -177.0 ps (759 endpoints), hold at FF -32.3 ps (144 endpoints) (open); -240.4 and -38.2 ps in top-route-5 | `make flat-timing` on top-route-10 |
@@ -96,7 +106,7 @@ review finding, a run that fills a port's handle queue to its room limit and the
 coverage and mutants at the top level, the four-state runs of both revisions, scan insertion and the
 shift simulation, the SRAM abstract generator and its QA, constraints for both modes at every level
 with `axil_clk` declared as the divider makes it (`make check-clock-waveform`), the landing gates in
-CI (7.3 minutes on four cores on commit cfe4c66), the ECO revision's bench, coverage, mutants,
+CI (10.6 minutes on four cores on commit c0cc2c8), the ECO revision's bench, coverage, mutants,
 gate-level, power and IR checks (`signoff run signoff/frx_context.toml -D variant=eco` on
 context-reclaim-4 and the sources of commit e840929), and the hand-off generator of the base revision
 (`make handoff-base`). The context partition is routed and signs off on the current sources
@@ -120,13 +130,15 @@ sources are unchanged.
 
 Open, each listed in `signoff/pending` with its figure where a sign-off check fails:
 
-- the gather's layout on the current RTL (gather-route-8): routed with no marker, but setup -73.5 ps
-  (output `egr_done_tag`, the carry words into the egress) and hold -31.0 ps (`egr_req_data` inputs)
-  at the final stage. The ECO and fix stages' repairs met timing by their own estimates and lost it in
-  the routes after them; the routes stopped on pins without access point (DRT-1231) next to repaired
-  cells and passed only with those cells' nets released. So the gather is not signed off; the top, the
-  hand-off views and constraints (which carry the `axil_clk` waveform of commit 95632d2 once rebuilt),
-  the gather's routed scan shift and the flat checks wait on it;
+- the gather's layout on the current RTL (gather-route-8): routed with no marker; sign-off on its
+  final database of commit ceb3683 fails slack (setup -55.1 ps at the output `egr_done_tag[6]`, -47.4 ps
+  at the carry words, hold -13.5 ps at FF at the `egr_req_data` inputs) and the clocks' port skew
+  (54.1 ps against 44.4 ps). Each repair met timing by its own estimate and lost up to 57 ps in the
+  route after it. The close stage (routed: setup -44.0 ps, hold -9.1 ps at FF) and the last stage
+  (estimate +2.0 ps and +18.0 ps, route not ended when this was written) repair with margins for that
+  loss. So the gather is not signed off; the top on it, the hand-off views and constraints (which carry
+  the `axil_clk` waveform of commit 95632d2 once rebuilt), the gather's routed scan shift and the flat
+  checks wait on it;
 - weaknesses of the testbench: `test=egress_rate`'s mixed-stall case and its partition-0 bound also
   pass on the RTL before the egress mend of commit cfe4c66; the last-window overlap case catches a
   page-lookup mutant only because partition 0 gets an even page after a reset, which the
@@ -150,7 +162,10 @@ Open, each listed in `signoff/pending` with its figure where a sign-off check fa
   one-beat datagrams leave at one beat per two cycles (`test=egress_rate`, carry rows of partition 0
   behind a long datagram: 15 cycles for 8 beats). This is the bound of one group's single-port macros,
   so it misses the requirements' one beat out per cycle in that shape, and the interface's throughput
-  row states it;
+  row states it. No read schedule of these macros meets it: such a beat takes bytes from nine words,
+  its first and carry words lie in one macro, and a group's eight single-port macros give eight words a
+  cycle, so any page arrangement stays at or below eight beats in nine cycles (the specification,
+  Egress and the byte rotate);
 - the top's setup: -177.0 ps at SS on 798 endpoints (top-route-10), the crossbar's request paths from
   the merge stage's pending flags and the lanes' queue heads through the grant and select logic to the
   registers beside the partitions' pins. The repair on the routed wires estimated -18.2 ps, and the
@@ -161,7 +176,9 @@ Open, each listed in `signoff/pending` with its figure where a sign-off check fa
   from -201.9 to -188.4 ps, since the long wire from the west band to those registers stays in the cycle
   (top-route-6, top-route-7), so it is not in the design;
 - the top's hold: -32.3 ps at FF on 89 endpoints (128 in shift mode), the scan hops from the AXI-Lite
-  registers (axil_clk) into the counters (clk), and the shift output at `axil_clk_out`;
+  registers (axil_clk) into the counters (clk), and the shift output at `axil_clk_out` (top-route-10).
+  The chains now take each clock's registers together and hop once, from `clk` into `axil_clk`
+  (commit 5e335d3, top-route-11); sign-off has not judged that hop;
 - the top's slew: 147 pins over 320 ps at SS (top-route-10), most of them in one completion port's
   entries, on nets that the repair judged on estimates;
 - the top's clocks check: port skew now passes at every corner (21.3 ps at SS against 44.4 ps), but 11
@@ -200,7 +217,7 @@ the ASAP7 kit.
 | `make views` | the `ram_1r1w_128x64` LEF and Liberty, generated into build/views |
 | `make check-views` | the views' QA, and its rejection of a damaged copy |
 | `make place-frx_context` | synthesis, floorplan with scan flops, macros, pins, power grid, global placement with the chains stitched, detailed placement; also `frx_gather`, `frx_top` |
-| `make final-frx_context` | clock tree, global and detailed routing, the ECO stage on the routed database, fill, netlist, SPEF and GDS of a level |
+| `make final-frx_context` | clock tree, global and detailed routing, the ECO, fix and swap stages on the routed database (the gather also its close and last stages), fill, netlist, SPEF and GDS of a level |
 | `make views-frx_context` | a routed partition's LEF and Liberty per corner, for the top |
 | `make handoff` | the hand-off views of both revisions (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, self-contained SDC per mode) in build/handoff/; `make handoff-base` or `handoff-eco` for one revision |
 | `make check-handoff-sdc-bad` | the hand-off constraints' generator and check, each turning down bad inputs |
