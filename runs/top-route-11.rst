@@ -47,4 +47,25 @@ The repair stage (5_3_eco_top) on the routed wires, its own figures:
    setup again         -72.0 ps at SS, +124.2 ps at FF
    cells added 3,362, moved or resized 247, removed 71; nets touched 6,908 of 91,234 (7.6%)
 
-runs/top-route-11.png is the placement's density map.
+Route after the repair and final stage
+--------------------------------------
+
+The route stage (5_4_eco_route) takes the wire off every signal net and routes the whole design on its
+guides, as in top-route-10. It ended with one marker, a metal spacing on M5 at a pin of ``u_context_1``
+(net11796). The stages' own reports:
+
+.. code-block:: text
+
+   stage              setup (ps)  TNS (ns)   hold (ps)  cells
+   route after repair -162.4      -58.132    -9.1       87,723 (9,324 hold buffers, 3,104 clock buffers)
+   final              -162.4      -53.964    -151.3     87,723
+
+The final stage reads the constraints before the parasitics and times the hop from ``clk`` into
+``axil_clk`` with several corners loaded, hence its hold figure; the route stage's report gives -9.1 ps.
+The worst setup path runs from ``u_merge/equal[20]`` through the merge stage's compare and two
+BUFx16f repeaters to the enable of ``g_lane[6]``'s head clock gate, launched at 507.8 ps and captured at
+372.0 ps, so the clock gate's early clock takes 136 ps of the cycle; the crossbar's request paths follow.
+Sign-off was not run on this database.
+
+runs/top-route-11.png is the routed top: the partitions as black boxes, the top's rows in the west,
+middle and east bands, the M8 and M9 grid and the clock pins.
