@@ -127,6 +127,13 @@ top-grt-10          frx_top      det. route  -182.1    -112.207  -172.7     273 
 top-route-10        frx_top      ECO         -18.2     n/a       -1.3       n/a       n/a    n/a          452.25 x 266.49
 top-route-10        frx_top      ECO route   -177.0    -26.987   -7.8       26        0      14,782       452.25 x 266.49
 top-route-10        frx_top      final       -177.0    -26.80    -32.3      26        0      14,782       452.25 x 266.49
+top-route-11        frx_top      placement   -2.6      -0.011    +18.8      not run   n/a    13,065       452.25 x 266.49
+top-route-11        frx_top      tree        -33.3     -3.650    +4.6       n/a       n/a    n/a          452.25 x 266.49
+top-route-11        frx_top      global rt.  -221.9    -107.347  -33.7      830       n/a    14,750       452.25 x 266.49
+top-route-11        frx_top      det. route  -333.7    -180.943  -148.7     830       0      14,750       452.25 x 266.49
+top-route-11        frx_top      ECO         -72.0     n/a       +5.0       n/a       n/a    n/a          452.25 x 266.49
+top-route-11        frx_top      ECO route   -162.4    -58.132   -9.1       n/a       1      15,072       452.25 x 266.49
+top-route-11        frx_top      final       -162.4    -53.964   -151.3     n/a       1      15,072       452.25 x 266.49
 top-ir-2e           frx_top      placement   -1.5      -0.005    +18.8      not run   n/a    12,789       452.25 x 266.49
 top-ir-2e           frx_top      tree        -32.4     -1.335    +4.7       not run   n/a    14,525       452.25 x 266.49
 top-ir-2e           frx_top      global rt.  -125.0    -58.045   -17.4      308       n/a    14,562       452.25 x 266.49
@@ -151,6 +158,10 @@ gather-route-8      frx_gather   ECO         +0.0      0         +1.9       n/a 
 gather-route-8      frx_gather   ECO route   -165.9    -6.800    +0.4       n/a       0      8,012        347.54 x 74.79
 gather-route-8      frx_gather   fix         -55.9     -1.257    -11.2      n/a       0      n/a          347.54 x 74.79
 gather-route-8      frx_gather   final       -73.5     -1.230    -31.0      n/a       0      8,012        347.54 x 74.79
+gather-route-8      frx_gather   sign-off    -55.1     -1.212    -13.5      n/a       n/a    n/a          347.54 x 74.79
+gather-route-8      frx_gather   close       -9.0      n/a       +6.6       n/a       n/a    n/a          347.54 x 74.79
+gather-route-8      frx_gather   close rt.   -44.0     -0.094    -9.1       n/a       0      8,197        347.54 x 74.79
+gather-route-8      frx_gather   last        +2.0      n/a       +18.0      n/a       n/a    n/a          347.54 x 74.79
 ==================  ===========  ==========  ========  ========  =========  ========  =====  ===========  ===================
 
 context-place-3 and gather-place-3 repeat the second runs with repair buffers joined to the supplies and
@@ -281,4 +292,12 @@ passes on the placement, with no repair. 7c's tree row is that stage's own repor
 RTL of commit 79dfd85 on the flow of commit 8cf62f5, each row its stage's own report; its overflow is the
 router's last total, and its ECO row the repair's own figures before the route that stopped (DRT-1231).
 gather-route-8 is the RTL of commit 6ee3811 on the flow of commit c86ee9b, each row its stage's own
-report; its ECO row is the repair's own estimate before the route after it.
+report; its ECO row is the repair's own estimate before the route after it. Its sign-off row is
+``signoff run --only parasitics,slack,electrical,clocks`` on the final stage (worst of setup and output
+setup at SS, hold at FF). Its close and last rows are the stages of commit c0cc2c8 on the routed
+database: the close row the repair's estimate, close rt. the stage's own report after its route, and the
+last row the last stage's estimate.
+top-route-11 is the RTL of commit 6ee3811 on the flow of commit 5e335d3, built on the views of
+gather-route-8's final stage of commit ceb3683 (see its record); each row is its stage's own report, the
+ECO row the repair's estimate, and the detailed route's and final rows' hold the one hop from clk into
+axil_clk as a session with several corners times it.

@@ -36,9 +36,11 @@ stood before the close and last stages, with make told not to rebuild the partit
 places at -2.6 ps, builds the tree at -33.3 ps, global-routes with 830 overflowing edges (298 gcells)
 and routes with no marker at -333.7 ps setup, on the crossbar's request paths as in top-route-10. Its
 chains now hop once between the clocks, from `clk` into `axil_clk`, in place of 32 times (commit
-5e335d3). Its repair estimate is -72.0 ps setup and +5.0 ps hold at FF; the route after it had not
-ended when these figures were written. It is not the top on the gather that the flow now builds, and
-its stages rerun once the gather's new views are written.
+5e335d3). Its repair estimate is -72.0 ps setup and +5.0 ps hold at FF; the whole route after it
+reads -162.4 ps setup (the merge stage's compare into a lane's head clock gate, whose early clock takes
+136 ps of the cycle, then the crossbar's request paths) and -9.1 ps hold at FF, with one router marker
+(a spacing at a pin of `u_context_1`). Sign-off was not run on it. It is not the top on the gather that
+the flow now builds, and its stages rerun once the gather's new views are written.
 
 top-route-10 (RTL of commit b68284e, flow of commit d460ef0) is the first top whose every signal net is
 routed after the repair. On its final database the clock report passes (every register of the die within
